@@ -1,0 +1,232 @@
+===============================================
+Pontevedra-CZT interface specification
+===============================================
+
+1. Ports
+========
+
+The block ``czt_engine`` has the ports listed below. Stream ports are
+sampled and driven on the rising edge of ``clk``, ring ports on the rising
+edge of ``ring_clk``. Every output is driven by a register.
+
+====================  =====  =====  ========  ================================
+Port                  Dir    Bits   Clock     Function
+====================  =====  =====  ========  ================================
+``clk``               in     1      -         radar clock, 150 MHz
+``rst_n``             in     1      -         radar reset, active low
+``s_axis_tdata``      in     128    clk       four input samples
+``s_axis_tuser``      in     32     clk       zoom-start phase, first beat
+``s_axis_tvalid``     in     1      clk       input beat valid
+``s_axis_tready``     out    1      clk       input beat taken
+``s_axis_tlast``      in     1      clk       last beat of a window
+``m_axis_tdata``      out    128    clk       four output bins
+``m_axis_tvalid``     out    1      clk       output beat valid
+``m_axis_tready``     in     1      clk       output beat taken
+``m_axis_tlast``      out    1      clk       beat 63 of a window
+``ring_clk``          in     1      -         ring clock, 25 MHz
+``ring_rst_n``        in     1      -         ring reset, active low
+``ring_in_valid``     in     1      ring_clk  flit valid from upstream
+``ring_in_data``      in     16     ring_clk  flit from upstream
+``ring_out_valid``    out    1      ring_clk  flit valid downstream
+``ring_out_data``     out    16     ring_clk  flit downstream
+``scan_mode``         in     1      -         test mode, reset bypass
+``scan_en``           in     1      -         scan shift enable
+``scan_in``           in     17     both      chain inputs (16 clk, 1 ring)
+``scan_out``          out    17     both      chain outputs
+====================  =====  =====  ========  ================================
+
+Bit 16 of ``scan_in`` and ``scan_out`` is the ``ring_clk`` chain. The scan
+chains are inserted after synthesis, and ``scan_out`` is driven low by the
+RTL.
+
+2. Input stream
+===============
+
+2.1 Beats and windows
+---------------------
+
+A beat is taken in a cycle in which ``s_axis_tvalid`` and ``s_axis_tready``
+are both high. Beat ``j`` of a window (0 to 63) carries samples ``j``,
+``j + 64``, ``j + 128`` and ``j + 192`` in bits 31:0, 63:32, 95:64 and
+127:96. Each sample is complex Q1.15 with the real part in the low 16 bits.
+``s_axis_tuser`` is taken on the first beat of a window and ignored on the
+others.
+
+A window is 64 beats by count, and TLAST on beat 63 closes it normally. The
+cases where TLAST and the count disagree are listed below.
+
+==========================  ===================================================
+Case                        Outcome
+==========================  ===================================================
+TLAST on beat ``j < 63``    The window closes after beat ``j``, and its later
+                            samples are zero. The framing error is set.
+No TLAST on beat 63         The window closes after beat 63. The following
+                            beats up to and including the next TLAST are
+                            taken and discarded. The framing error is set.
+Enable cleared mid-window   The window closes as after an early TLAST, without
+                            a framing error. The rest of the source's window
+                            is then taken and discarded up to and including
+                            its TLAST, even while the engine is disabled.
+==========================  ===================================================
+
+``s_axis_tready`` is high while a window is being taken and while beats are
+discarded. Between windows it is high when the engine is enabled and a new
+window can start (section 5.5 of the specification), and low otherwise. The
+source must start each window with its first beat. STATUS shows an input
+window as open while it is taken or discarded.
+
+2.2 Output stream
+-----------------
+
+An output window is 64 beats, beat ``t`` holding bins ``4 t`` to ``4 t + 3``
+in bits 31:0 to 127:96, each complex Q1.15 with the real part in the low
+half. ``m_axis_tlast`` is high on beat 63. Windows leave in the order in
+which they arrived. While ``m_axis_tvalid`` is high and ``m_axis_tready`` is
+low, the beat is held unchanged. The sink may hold ``m_axis_tready`` low for
+any time, and the engine then stops taking input once its slots are full.
+No bin is lost or repeated under back-pressure.
+
+3. Register ring
+================
+
+3.1 Flits and frames
+--------------------
+
+The ring is a daisy chain without back-pressure. The node forwards every
+flit one ``ring_clk`` cycle later, from ``ring_in_*`` to ``ring_out_*``,
+either unchanged or with its data replaced. A frame is four consecutive
+valid flits, and frames are separated by at least one idle cycle. The node
+takes a valid flit that follows an idle cycle as a header. The flits of a
+frame are listed below.
+
+=====  =========  ====================================================
+Flit   Name       Content
+=====  =========  ====================================================
+1      header     bits 15:8 node identifier, bit 0 write (1) or read (0),
+                  bits 7:1 ignored
+2      address    16-bit register address
+3      data       write data, or replaced by the read data
+4      status     sent as 0 by the master, replaced by the node
+=====  =========  ====================================================
+
+A frame whose identifier is not the node's parameter ``NODE_ID`` (default
+``8'h2C``) passes unchanged. For its own frames the node replaces the data
+flit of a read with the register value (0 for an ERROR) and the status flit
+of every frame with the code below, both decided from the registered
+address and data. A write is taken with the fourth flit. A frame longer than
+four flits is answered on its third and fourth flits and its later flits
+pass unchanged. A shorter frame never writes, but its third flit may be
+replaced.
+
+The status codes are listed below.
+
+=======  ======  ====================================================
+Code     Name    Meaning
+=======  ======  ====================================================
+0x0000   none    not answered (the master's own value)
+0x0001   OK      read data valid, or write taken
+0x0002   RETRY   write not taken because a crossing is pending
+0x0003   ERROR   unmapped address, read-only or write-only register,
+                 or a configuration write while enabled or not idle
+=======  ======  ====================================================
+
+3.2 Registers
+-------------
+
+Registers are 16 bits and all readable registers are held in the ring
+domain, so a read never waits on the radar domain. The map is listed below.
+
+================  ======  ======  =============================================
+Address           Name    Access  Content
+================  ======  ======  =============================================
+0x0000            ID      R       0xC2E1
+0x0001            CTRL    RW      bit 0 ENABLE, other bits read 0
+0x0002            STATUS  R/W1C   see below
+0x0003            CHIRP0  RW      chirp rate ``C`` bits 15:0
+0x0004            CHIRP1  RW      chirp rate ``C`` bits 31:16, write commits
+0x0005            WINDOWS R       completed windows, modulo 2^16
+0x0400 - 0x07FF   KERNEL  W       word ``i`` at 0x0400 + 2i (real part) and
+                                  0x0401 + 2i (imaginary part, commits)
+================  ======  ======  =============================================
+
+The STATUS bits are listed below.
+
+=====  ===============  =====================================================
+Bit    Name             Meaning
+=====  ===============  =====================================================
+0      IDLE             radar domain out of reset, disabled, no window held
+1      CORE_RESET       radar domain in reset
+2      INPUT_OPEN       an input window is taken or discarded
+3      PENDING          a crossing to the radar domain is under way
+7:4    SLOTS            one bit per window slot in use
+8      FRAME_ERROR      sticky framing error, write 1 to clear
+15:9   -                read 0
+=====  ===============  =====================================================
+
+3.3 Write outcomes
+------------------
+
+Writes to CHIRP0, CHIRP1 and KERNEL are configuration writes. They are
+answered with ERROR and dropped while CTRL.ENABLE is 1 or STATUS.IDLE is 0.
+Writes that must cross to the radar domain (CTRL, CHIRP1 and the odd KERNEL
+addresses) are answered with RETRY and dropped while STATUS.PENDING is 1.
+ERROR takes precedence over RETRY. A write of 1 to STATUS bit 8 clears the
+framing error, and other STATUS bits ignore writes. CHIRP0 and the even
+KERNEL addresses are held in the ring domain until the commit. OK on a
+write means that the node has taken it, and the node then completes the
+crossing by itself. Writes to ID and WINDOWS, reads of KERNEL and any access
+outside the map are answered with ERROR.
+
+The register values at reset and the outcome when two requests meet are
+listed below.
+
+==========================================  ================================================
+Requests that meet                          Outcome
+==========================================  ================================================
+two writes to one register                  frames are serial, the later frame wins
+write needing a crossing, crossing pending  RETRY, register unchanged
+CHIRP or KERNEL write while enabled         ERROR, nothing changes, output unchanged
+kernel load and a window in flight          cannot meet: the write is refused unless idle
+drain and passes on port A                  the drain keeps port A until its 64 reads
+framing error set and cleared in one cycle  the set wins
+window completes and WINDOWS is read        either value, the count is never torn
+==========================================  ================================================
+
+4. Resets at the ports
+======================
+
+A reset of one domain alone behaves as listed below. No port accepts a
+transfer while the logic behind it is in reset.
+
+=======================  ======================================================
+Reset                    Behaviour
+=======================  ======================================================
+radar reset alone        The radar domain enters reset at the third rising
+                         edge of ``clk`` after ``rst_n`` falls. Windows in
+                         flight, the input window and the output FIFO are
+                         lost. ``s_axis_tready`` and ``m_axis_tvalid`` stay
+                         low. The ring node keeps forwarding, the registers
+                         keep their values and STATUS.CORE_RESET is 1. After
+                         the reset the node sends CHIRP and then CTRL again,
+                         and ``s_axis_tready`` stays low until the enable has
+                         arrived. A crossing under way is completed after the
+                         reset, which repeats at most one write of the same
+                         word. The source must restart at a window boundary.
+ring reset alone         The ring node and registers are cleared,
+                         ``ring_out_valid`` is low and ``ring_in_valid`` is
+                         ignored. Frames in transit are lost. The radar domain
+                         sees the engine disabled, finishes the windows in
+                         flight and takes no new window. After the reset the
+                         node takes a header only after an idle cycle, so a
+                         flit in the first cycle after the reset passes
+                         unanswered. Firmware loads CHIRP and the kernel
+                         again before it sets ENABLE.
+both                     Both of the above. The kernel banks keep their
+                         contents.
+=======================  ======================================================
+
+The minimum lengths are 180 ns for ``rst_n`` and four ``ring_clk`` cycles
+(160 ns) for ``ring_rst_n``, derived in section 6 of the specification. A
+window taken by the input stage when the radar reset begins is lost, and if
+the source continues that window after the reset, its remaining beats are
+taken as a new window once the engine is enabled again.

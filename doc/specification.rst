@@ -1,0 +1,466 @@
+=====================================================
+Pontevedra-CZT chirp-Z zoom engine: specification
+=====================================================
+
+1. Design
+=========
+
+The engine ``czt_engine`` computes a 256-bin chirp-Z zoom spectrum of each
+256-sample slow-time window of an automotive radar. Each window is
+premultiplied by a quadratic-phase chirp, zero-padded to 512 points,
+transformed by a forward 512-point FFT, multiplied by a stored
+frequency-domain kernel, transformed back by an inverse FFT and multiplied
+by the post-chirp. Each transform is three radix-8 passes on one shared
+butterfly pipeline, so a window takes six passes.
+
+The block is one flat level in IHP SG13G2, clocked at 150 MHz by the radar
+clock ``clk``. Its register ring node runs on the asynchronous 25 MHz
+``ring_clk``. It holds eight two-port working banks and four single-port
+kernel banks. Samples arrive over a 128-bit AXI4-Stream slave from the cube
+DMA and bins leave over a 128-bit AXI4-Stream master to the detection block.
+The ports, registers and their behaviour are given in the interface
+specification (*Pontevedra-CZT interface specification*). A bit-exact Python
+reference model fixes every choice that this document leaves open.
+
+The sizing parameter ``LANES`` is the number of points that the pipeline
+reads and writes per cycle. The design is built with ``LANES = 8``, which
+sustains one window per 400 cycles or better. The four-lane variant of the
+plan (latency 13, one window per 800 cycles) is not implemented, and the
+RTL stops at elaboration for any value other than 8.
+
+The units are listed below.
+
+============================  ==================================================
+Unit                          Role
+============================  ==================================================
+input stage                   AXI4-Stream slave, skid buffer, window framing
+chirp generator               premultiplier phase of four samples per beat
+premultiplier                 four complex products with quarter-wave lookups
+read crossbar                 8x8 bank-to-lane rotation with wire stages
+butterfly                     radix-8 DFT of eight points, one-eighth scaling
+lane coefficient unit         twiddle, kernel word or post-chirp for one lane
+output multiplier             complex product with rounding and saturation
+write crossbar                8x8 lane-to-bank rotation
+bank scheduler                pass scheduler and bank address generator
+output reorder                drain in natural bin order, FIFO, stream master
+ring node                     register ring node, register file, crossings
+============================  ==================================================
+
+2. Number formats and arithmetic
+================================
+
+2.1 Formats
+-----------
+
+Data, kernel words and coefficients are complex Q1.15. A complex word is 32
+bits, with the real part in bits 15:0 and the imaginary part in bits 31:16,
+both two's complement. Phases are 32-bit unsigned fractions of a turn, and
+every phase sum is taken modulo 2^32.
+
+2.2 Rounding and saturation
+---------------------------
+
+Every rounding in the engine is round half up: ``rnd(v, s) = (v + 2^(s-1)) >> s``
+with an arithmetic shift. ``sat(v)`` limits a result to the range -32768 to
+32767. Each real component is rounded and saturated once, after its exact
+sum.
+
+2.3 Quarter-wave table
+----------------------
+
+The coefficient of a phase ``p`` is ``E(p) = cos(2 pi p / 2^32) + j sin(2 pi p / 2^32)``,
+taken from a table of 257 values ``T[i] = floor(32767 sin(pi i / 512) + 0.5)``
+for ``i`` = 0 to 256. The quadrant ``q`` is ``p[31:30]`` and the index ``i``
+is ``p[29:22]``. The lower 22 bits of the phase are not used.
+
+The table below gives the cosine and sine for each quadrant.
+
+========  ==============  ==============
+``q``     cosine          sine
+========  ==============  ==============
+0         ``T[256-i]``    ``T[i]``
+1         ``-T[i]``       ``T[256-i]``
+2         ``-T[256-i]``   ``-T[i]``
+3         ``T[i]``        ``-T[256-i]``
+========  ==============  ==============
+
+2.4 Complex product
+-------------------
+
+The product of ``a + jb`` and a coefficient ``c + jd`` is
+``sat(rnd(ac - bd, 15)) + j sat(rnd(ad + bc, 15))``, with both sums exact.
+The premultiplier and the output multipliers use this product.
+
+2.5 Radix-8 butterfly
+---------------------
+
+A butterfly takes eight points ``x[0]`` to ``x[7]`` and a direction, forward
+or inverse. Its outputs are
+
+``Y[k] = sat(rnd(S[k], 19))``, with ``S[k] = sum over n of x[n] w(n k mod 8)``,
+
+computed exactly for each real component. The weights ``w(m)`` are integers
+at a scale of 2^16. Even multiples of 45 degrees are exact, and odd multiples
+use the constant ``K = 46341``.
+
+The weights are listed below for the forward direction. The inverse
+direction uses the complex conjugates.
+
+=====  ==================  =====  ==================
+m      ``w(m)``            m      ``w(m)``
+=====  ==================  =====  ==================
+0      ``65536``           4      ``-65536``
+1      ``K - jK``          5      ``-K + jK``
+2      ``-65536 j``        6      ``65536 j``
+3      ``-K - jK``         7      ``K + jK``
+=====  ==================  =====  ==================
+
+The shift by 19 removes the scale of 2^16 and divides by eight, so every
+pass scales by one eighth with one rounding. The hardware may split the sum
+in any way (for example a radix-2 first level followed by the two rotated
+odd terms) as long as the exact sum is the same.
+
+3. Transform
+============
+
+3.1 Digits and locations
+------------------------
+
+A window occupies 512 locations ``m = 64 d2 + 8 d1 + d0`` with octal digits
+``d2``, ``d1`` and ``d0``. Every pass works in place on one digit position.
+Its butterfly index ``b`` (0 to 63) is formed by the other two digits, the
+higher one as ``b div 8``. Lane ``l`` (0 to 7) is the value of the pass's own
+digit, both for the point that it reads and for the result that it writes.
+The location of lane ``l`` in butterfly ``b`` is therefore:
+
+=====================  ====================  ===================================
+Pass                   Digit position        Location of lane ``l``
+=====================  ====================  ===================================
+F1, I3                 ``d2``                ``64 l + b``
+F2, I2                 ``d1``                ``64 (b div 8) + 8 l + (b mod 8)``
+F3, I1                 ``d0``                ``8 b + l``
+=====================  ====================  ===================================
+
+3.2 Pass sequence
+-----------------
+
+The window takes six passes in this order. The forward passes F1 to F3 use
+the forward butterfly and the inverse passes I1 to I3 the inverse one.
+Every lane's butterfly result is multiplied by the coefficient listed below
+(section 2.4), including lanes whose coefficient is 1, which becomes
+``T[256] = 32767``.
+
+=====  =====================================================
+Pass   Coefficient of lane ``l`` in butterfly ``b``
+=====  =====================================================
+F1     ``E(tf(l b))``
+F2     ``E(tf(8 l (b mod 8)))``
+F3     kernel word ``8 b + l``
+I1     ``E(ti(8 (b mod 8) l))``
+I2     ``E(ti((b div 8) (8 l + (b mod 8))))``
+I3     ``E(C (64 l + b)^2)``, the post-chirp
+=====  =====================================================
+
+The twiddle phases are ``tf(t) = -t 2^23`` and ``ti(t) = t 2^23``, modulo
+2^32, so that ``E(tf(t))`` is ``exp(-2 pi j t / 512)`` on the table's grid.
+``C`` is the 32-bit chirp rate register. The forward transform is therefore
+decimation in frequency and leaves the spectrum in digit-reversed order
+(location ``64 a + 8 b + c`` holds frequency ``a + 8 b + 64 c``), where the
+kernel word of the same location is applied. The inverse transform is
+decimation in time on that order, with the twiddles moved to the outputs of
+the pass before, and it leaves the result in natural order. Bin ``k`` of the
+window (0 to 255) is location ``k`` after I3. Locations 256 to 511 are
+computed and discarded.
+
+3.3 Premultiplier and first pass
+--------------------------------
+
+Sample ``n`` of the window (0 to 255) is multiplied by ``E(C n^2 - theta n)``,
+where ``theta`` is the window's 32-bit zoom-start phase taken from TUSER on
+its first beat. Input beat ``j`` (0 to 63) carries samples ``j``, ``j + 64``,
+``j + 128`` and ``j + 192``, which are the four non-zero points of F1
+butterfly ``b = j`` in lanes 0 to 3. Lanes 4 to 7 of every F1 butterfly are
+zero, which is the zero padding. Samples after an early TLAST are zero.
+
+3.4 Kernel and zoom
+-------------------
+
+The kernel is loaded by firmware in location order, so that word ``i`` is
+applied at location ``i`` in F3. With the kernel ``H[f] = G sum over m of
+h[m] exp(-2 pi j f m / 512)`` for ``h[m] = E(-C d^2)``, ``d = m`` for ``m``
+below 256 and ``d = m - 512`` otherwise, stored as word ``64 a + 8 b + c`` for
+frequency ``f = a + 8 b + 64 c``, bin ``k`` approximates
+``G 2^-18 sum over n of x[n] exp(2 pi j n (2 C k - theta) / 2^32)``. The
+zoom therefore starts at ``theta`` and steps by ``-2 C`` turns per bin, and
+the firmware chooses the gain ``G`` so that the kernel fills its range
+without saturation. The reference model holds this kernel computation.
+
+4. Memories
+===========
+
+4.1 Working banks
+-----------------
+
+Eight two-port banks ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.83 x 136.97
+um) hold 64 words of each of four window slots. Port A reads and port B
+writes. Location ``m = 64 d2 + 8 d1 + d0`` of the window in slot ``s`` is
+held in bank ``(d2 + d1 + d0) mod 8`` at word address ``64 s + 8 d2 + d1``.
+
+The eight points of a butterfly differ in one digit, so they lie in eight
+different banks, and lane ``l`` of butterfly ``b`` is in bank
+``(l + r) mod 8`` with the rotation ``r = (b div 8 + b mod 8) mod 8`` in every
+pass. Four consecutive bins differ in ``d0`` alone, so they lie in four
+different banks. The crossbars therefore see only rotations, and no two
+accesses meet on one port of one bank in one cycle.
+
+4.2 Kernel banks
+----------------
+
+Four single-port banks ``RM_IHPSG13_1P_64x64_c2_bm_bist`` (784.48 x 64.36
+um) hold the 512 kernel words. Word ``i`` is held in bank ``(i mod 8) div 2``,
+row ``i div 8``, in bits 31:0 of the row for even ``i`` and bits 63:32 for
+odd ``i``. In F3 butterfly ``b`` reads row ``b`` of all four banks, and bank
+``k`` feeds lanes ``2k`` and ``2k + 1``. The kernel banks are written only
+while the engine is disabled and idle, using the bit mask to write one half
+of a row.
+
+4.3 Macro pins and timing
+-------------------------
+
+Enables, write enables and addresses are active-high registers at the
+macro pins. ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST pins are tied
+inactive inside the wrappers. Read data leave the macro 5.15 to 5.43 ns
+after the clock at the slow corner, so read data are captured in flip-flops
+straight at ``A_DOUT`` with no logic between. The macro inputs need 0.85 to
+1.0 ns of hold at the slow corner, which the clock tree and delay cells
+provide. Neither reset clears a memory.
+
+5. Pipeline and schedule
+========================
+
+5.1 Fixed latency
+-----------------
+
+The butterfly latency ``L`` is 12 cycles in every pass. Cycle 0 of a
+butterfly is the cycle in which its read address is at the port A pins, and
+cycle ``L`` the cycle in which its write address and data are at the port B
+pins. The word is written at the end of cycle ``L`` and can be read by an
+address presented in cycle ``L + 1``. Assertions in the RTL check the
+write-back at exactly ``L`` cycles for every butterfly.
+
+The registers of the data path are listed below by the cycle in which each
+launches.
+
+======  ============================================================
+Cycle   Register and the logic ahead of it
+======  ============================================================
+0       read address and enable at the bank
+2       read capture at ``A_DOUT`` (memory access in cycle 1)
+3       bank-to-centre wire stage, with the premultiplier select
+4       read crossbar rotation, in lane order
+5       butterfly stage 1 (``bf_s1``)
+6       butterfly stage 2 (``bf_s2``)
+7       butterfly stage 3 (``bf_s3``), rounded and saturated result
+8       multiplier stage 1 (``mul_s1``)
+9       multiplier stage 2 (``mul_s2``)
+10      multiplier stage 3 (``mul_s3``), rounded and saturated product
+11      write crossbar rotation, in bank order
+12      write address, data and enable at the bank
+======  ============================================================
+
+The stage-balance target applies to the six butterfly and multiplier stages,
+those that end in ``bf_s1`` to ``mul_s3``. Their worst setup slacks must lie
+within 15% of the period (1.0 ns) of each other. The crossbar and wire
+stages are units of their own and are outside the set.
+
+5.2 Coefficient pipeline
+------------------------
+
+The coefficient of each lane is registered in a select register that
+launches in cycle 7, beside ``bf_s3``, and enters ``mul_s1`` with the
+butterfly result. The kernel banks are read with their address at the pins
+in cycle 3, captured at ``A_DOUT`` in cycle 5 and carried by a wire stage in
+cycle 6. Twiddle and post-chirp phases are formed ahead of the data and
+looked up in the quarter-wave table by cycle 6.
+
+5.3 Premultiplier
+-----------------
+
+An input beat taken in cycle ``h`` is held in the input register from cycle
+``h + 1``, with its TUSER. The phase register of its four samples launches
+in ``h + 2``, the quarter-wave lookup register in ``h + 3`` and the three
+product stages in ``h + 4`` to ``h + 6``. The product register takes the
+place of the read capture of F1 butterfly ``j``, whose cycle 0 is therefore
+``h + 4``. The chirp generator forms the phases by second-order
+accumulation. Sample ``n = j + 64 i`` of beat ``j`` in lane ``i`` has the phase
+``C n^2 - theta n``, which advances by ``C (2 n + 1) - theta`` from one beat
+to the next, and that step advances by ``2 C``. The first beat of a window
+starts lane ``i`` at ``4096 C i^2 - 64 theta i`` with the step
+``C (128 i + 1) - theta``.
+
+5.4 Pass order
+--------------
+
+Each pass issues its 64 butterflies in the order ``b = 0`` to 63. Passes F2
+to I3 issue one butterfly per cycle without a gap. F1 issues butterfly ``j``
+four cycles after input beat ``j`` is taken, so its gaps follow the
+source's. After an early TLAST the rest of F1 issues at one butterfly per
+cycle with zero data. The order of I3 lets the drain follow read after
+write (section 5.6).
+
+One pass issues at a time, and a pass may begin in the cycle after the last
+issue of the one before. A pass of a window begins no earlier than ``L + 1``
+cycles after the last issue of that window's previous pass, so a lone
+window waits 12 idle cycles between its passes.
+
+5.5 Scheduling windows
+----------------------
+
+A window is in flight from the first issue of its F1 to the last issue of
+its I3. At most two windows are in flight. When a pass ends, the scheduler
+chooses the next one by these rules, in order:
+
+1. A pass that reads port A (F2 to I3) waits while a drain has reads left.
+2. If the other window in flight is ready, it runs next, so two windows
+   alternate pass by pass.
+3. Otherwise, a new window starts if the engine is enabled, fewer than two
+   windows are in flight, a window slot is free and a first beat is offered.
+4. Otherwise, the oldest ready window runs.
+
+In steady state one window runs its forward passes while another runs its
+inverse passes, and the F1 of a new window runs beside the drain of the
+window that has just finished. Six passes of 64 cycles take 384 cycles, and
+the spare cycles of the 400-cycle budget absorb the switch to F1 and short
+stalls at the ports. A new window takes the free slot with the lowest index,
+and a slot is free again once the last read of its drain has been issued.
+Windows leave in the order in which they arrived.
+
+5.6 Drain and output
+--------------------
+
+The drain of a window reads its 256 bins in natural order, four per beat
+(bins ``4 t`` to ``4 t + 3`` in beat ``t``), on port A of four banks. It may
+start in the cycle after the last issue of the window's I3. Because I3
+issues ``b`` in natural order, every bin that beat ``t`` reads was written
+at least one cycle before, for every ``t``. RTL assertions check read after
+write on every bank word.
+
+Drain reads are issued against the credits of an output FIFO of six beats,
+which holds the read round trip of four cycles plus two beats. A drain read
+issued in cycle ``d`` reaches the output register in cycle ``d + 4`` when the
+FIFO is empty. Port A stays with the drain until all 64 reads of the window
+are issued, and the next pass that needs port A waits if a stalled sink
+delays them.
+
+5.7 Window latency
+------------------
+
+For a lone window (engine enabled and idle, 64 beats offered back to back,
+sink ready) whose first beat is taken in cycle ``h``, F1 issues in cycles
+``h + 4`` to ``h + 67``, each later pass 76 cycles after the one before, and
+I3 ends its issue in cycle ``h + 447``. The drain reads from cycle
+``h + 448``, the first output beat is valid in cycle ``h + 452`` and the last,
+with TLAST, in cycle ``h + 515``. Counted in rising edges of ``clk``,
+``m_axis_tvalid`` is first sampled high at the 452nd edge after the edge that
+takes the first beat. The testbench checks these cycles exactly.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The two clocks are listed below with their SDC names.
+
+=============  =====  ======================  ===========
+Clock          Port   Functional period       Shift period
+=============  =====  ======================  ===========
+``clk``        clk    6.667 ns (150 MHz)      40 ns
+``ring_clk``   ring   40 ns, asynchronous     40 ns
+=============  =====  ======================  ===========
+
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
+``scan_en``. A gate is enabled while its domain's reset is asserted, so that
+the synchronous reset reaches every register.
+
+6.2 Radar reset
+---------------
+
+``rst_n`` enters a two-stage synchronizer in the ``clk`` domain whose
+stages have no reset, so the radar reset is asserted and released
+synchronously. Every register of the radar domain is reset synchronously by
+the synchronizer output, which keeps reset edges away from the macros'
+setup and hold windows and keeps the kernel banks intact. The domain enters
+reset at the third rising edge of ``clk`` after ``rst_n`` falls and leaves it
+at the third rising edge after ``rst_n`` rises. In shift mode ``scan_mode``
+selects ``rst_n`` in place of the synchronizer output.
+
+The minimum length of a radar reset is 180 ns. The synchronizer needs three
+``clk`` cycles (20 ns) to enter reset, and the ring domain must then see the
+core in reset in two consecutive ``ring_clk`` edges through its own
+two-stage synchronizer, which four ``ring_clk`` cycles (160 ns) ensure.
+
+6.3 Ring reset
+--------------
+
+``ring_rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in the ``ring_clk`` domain. The ring domain holds no macro. The
+minimum length of a ring reset is four ``ring_clk`` cycles (160 ns): two for
+the synchronizer, and two more so that the radar domain has seen the ring
+in reset through its own synchronizer before the release.
+
+6.4 Crossings
+-------------
+
+Writes cross from the ring domain to the radar domain by a four-phase
+request and acknowledge handshake with two-stage synchronizers. The held
+address and data registers have no reset. Status crosses from the radar
+domain as levels, each bit with its own meaning and synchronizer, and
+events (a completed window, a framing error) cross as toggles. The
+behaviour of each reset at the ports is given in the interface
+specification.
+
+6.5 Modes
+---------
+
+Mode ``func`` has ``scan_mode`` and ``scan_en`` at 0. Mode ``shift`` has both
+at 1. The design has full scan: every flip-flop is replaced by its scan
+twin after the floorplan, in 16 chains in the ``clk`` domain and one in the
+``ring_clk`` domain, none of which ends on the first stage of a
+synchronizer.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+The outline is a 3:1 rectangle, wide east to west, between the cube memory
+on the north and the detection and angle block on the south. Its size
+follows the starting utilization of 62%, counted as the area of the cells
+with scan flip-flops in place plus the macro area, over the core area. The
+macros take 8 x 0.0963 + 4 x 0.0505 = 0.972 mm2. The cell area is taken
+from synthesis, and the floorplan script derives the core from it.
+
+7.2 Placement
+-------------
+
+The working banks form a north row (B0 to B3, orientation R0) and a south
+row (B4 to B7, orientation MX), with their pin edges facing the core and a
+channel at the centre of each row. The input pins enter through the north
+channel over the premultiplier, and the output pins leave through the south
+channel under the output reorder. The butterfly, crossbars, multipliers and
+scheduler form the data path in the middle band. Kernel banks K0 (R0) and K1
+(MX) stand at the west end of the middle band with their pin edges facing a
+shared channel, and feed lanes 0 to 3. K2 and K3 stand the same way at the
+east end for lanes 4 to 7. The ring node, reset synchronizers and scan ports
+sit at the west edge. No SRAM is rotated, because their Metal2 signal pins
+need vertical access.
+
+7.3 Power and routing
+---------------------
+
+The grid has Metal1 rails and TopMetal1 straps running north to south over
+the core and the SRAMs, with Metal5 straps in a macro grid picking up each
+SRAM's Metal4 supply pins. The block's supply pins are on TopMetal1.
+Signals route on Metal2 to TopMetal1. TopMetal2 is left to the chip.
