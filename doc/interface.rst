@@ -136,18 +136,18 @@ Code     Name    Meaning
 Registers are 16 bits and all readable registers are held in the ring
 domain, so a read never waits on the radar domain. The map is listed below.
 
-================  ======  ======  =============================================
-Address           Name    Access  Content
-================  ======  ======  =============================================
-0x0000            ID      R       0xC2E1
-0x0001            CTRL    RW      bit 0 ENABLE, other bits read 0
-0x0002            STATUS  R/W1C   see below
-0x0003            CHIRP0  RW      chirp rate ``C`` bits 15:0
-0x0004            CHIRP1  RW      chirp rate ``C`` bits 31:16, write commits
-0x0005            WINDOWS R       completed windows, modulo 2^16
-0x0400 - 0x07FF   KERNEL  W       word ``i`` at 0x0400 + 2i (real part) and
-                                  0x0401 + 2i (imaginary part, commits)
-================  ======  ======  =============================================
+================  =======  ======  =============================================
+Address           Name     Access  Content
+================  =======  ======  =============================================
+0x0000            ID       R       0xC2E1
+0x0001            CTRL     RW      bit 0 ENABLE, other bits read 0
+0x0002            STATUS   R/W1C   see below
+0x0003            CHIRP0   RW      chirp rate ``C`` bits 15:0
+0x0004            CHIRP1   RW      chirp rate ``C`` bits 31:16, write commits
+0x0005            WINDOWS  R       completed windows, modulo 2^16
+0x0400 - 0x07FF   KERNEL   W       word ``i`` at 0x0400 + 2i (real part) and
+                                   0x0401 + 2i (imaginary part, commits)
+================  =======  ======  =============================================
 
 The STATUS bits are listed below.
 

@@ -1,0 +1,64 @@
+=====================================
+Pontevedra-CZT design review record
+=====================================
+
+1. Review of the architecture plan
+==================================
+
+The plan was reviewed before design work by reading and arithmetic alone.
+Each finding below was worked as a concrete case. The severity, the fix
+taken into the specification and the test or run that covers it are listed
+in the table.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix or reason                                               Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+R1     Eleven stages from read capture to write register gave a    serious   The balance set is the six butterfly and multiplier         stage-balance script on placed and signed-off
+       spare stage and a two-level rotation stage beside a light             stages only, the crossbars being units of their own.        timing (``scripts/stage_balance.py``)
+       W8 stage, a slack spread of about 5 ns against 1.0 ns.                L is 12 with no spare stage, and carry-save cuts even
+                                                                             out the stages.
+R2     A one-cycle TREADY drop during a drain loses beats in a     serious   Six-beat output FIFO with credits, port A kept for the      bench run ``stalls``; read-after-write and port
+       two-entry skid buffer, and reading only into free space               drain until its 64 reads are issued, next pass held.        assertions in the RTL
+       runs the drain into the next pass.
+R3     A chirp-rate write while running makes the next window      minor     Chirp writes, like kernel writes, are refused with ERROR    bench run ``ring``
+       use the new chirp with the old kernel.                                unless disabled and idle.
+R4     At four lanes the halves of a butterfly need one more       minor     L is 12 at eight lanes. The four-lane variant (L = 13)      not built: the RTL accepts only eight lanes
+       stage, and with a spare stage L would reach 14.                       is not implemented.
+R5     The drain reads bin 7 before I3 writes it if I3 takes its   minor     I3 issues its butterflies in natural order, so the drain    read-after-write assertion in the RTL; model test
+       butterflies with the low digit as the slow index.                     follows read after write.                                   of the drain order
+R6     A radar reset after OK on a kernel write that is still      serious   Four-phase handshake with held registers without reset,     bench runs ``radar_reset`` and ``ring_reset``
+       crossing loses the word, a ring reset that clears the                 a pending request completed after a radar reset,
+       held data writes zero, and an asynchronous reset on SRAM              configuration resent, SRAM-side registers reset
+       enable flops can land inside the macro's hold window.                 synchronously.
+R7     A ring reset in mid-frame makes the node parse the next     serious   Four-flit frames separated by an idle cycle, a header is    bench run ``ring_reset``
+       frame out of step and take a data flit as a header.                   a valid flit after an idle cycle, and after a reset only
+                                                                             after an observed idle cycle.
+R8     The source stops mid-window and firmware disables: the      serious   Disabling closes the open window as an early TLAST would,   bench run ``framing``
+       window never closes, idle is never reached and every                  and STATUS shows an open input window.
+       kernel write gets ERROR.
+R9     With the status in the header, an ERROR for a write while   serious   A fourth flit carries the status, decided from the          bench run ``ring``
+       enabled or to an unmapped address cannot be sent.                     registered address and data.
+R10    A radar reset at beat 24 with the source still sending      minor     The source restarts at a window boundary after a radar      bench run ``radar_reset``
+       turns beats 24 to 63 into a window with a wrong TUSER.                reset, and the outcome when it does not is stated.
+R11    Utilization counted with plain flip-flops started the core  minor     Utilization is counted with scan flip-flops in place.       ``scripts/check_floorplan.py`` on the floorplan
+       at 65.5%, not 62%.
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+2. Second review of the plan
+============================
+
+A second reading of the plan found the three cases below. Each was given a
+test or a structural check on the design as it stands.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix or reason                                               Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+S1     A radar reset asserted asynchronously changes a kernel      serious   The radar reset is asserted and released synchronously in   bench run ``radar_reset`` (kernel kept across a
+       bank address inside the macro's hold window during an F3              the whole radar domain, so no reset edge reaches the        reset without reloading); netlist check that no
+       read, and the damaged kernel is never reloaded.                       macro pins or the logic feeding them at a random time.      radar-domain flip-flop has an asynchronous reset
+S2     After a disable in mid-window the DMA cannot withdraw its   serious   The disabled engine keeps TREADY high and discards the      bench run ``framing``
+       held beat, so on re-enable beat 20 is taken as beat 0.                rest of the source's window through its TLAST.
+S3     The node must replace the data flit before it can see the   serious   The node answers the third and fourth flits as they pass,   bench run ``ring``
+       frame's length, so "other lengths pass unchanged" cannot              takes a write with the fourth, and passes later flits
+       be built.                                                             unchanged. A shorter frame never writes.
+=====  ==========================================================  ========  ==========================================================  ===================================================
