@@ -1,0 +1,25 @@
+// ------------------------------------------------------------------
+// czt_sync.sv   two-stage synchronizer for levels and toggles
+// ------------------------------------------------------------------
+
+module czt_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] sync_stage1;
+  logic [WIDTH-1:0] sync_stage2;
+
+  // Every bit is a synchronizer of its own, so a bus may only carry
+  // independent levels or toggles, never a binary value.
+  always_ff @(posedge clk) begin
+    sync_stage1 <= d;
+    sync_stage2 <= sync_stage1;
+  end
+
+  assign q = sync_stage2;
+
+endmodule
