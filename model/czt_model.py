@@ -1,0 +1,512 @@
+# ----------------------------------------------------------------------
+# czt_model.py   bit-exact reference model of the chirp-Z engine
+# ----------------------------------------------------------------------
+
+import math
+from collections import deque
+
+import numpy
+
+# ----------------------------------------------------------------------
+# Constants
+# ----------------------------------------------------------------------
+
+POINTS          = 512
+BINS            = 256
+BEATS           = 64
+BUTTERFLIES     = 64
+LANES           = 8
+SLOTS           = 4
+LATENCY         = 12
+K               = 46341
+UNITY           = 65536
+FIFO_ROUND_TRIP = 4
+
+PASSES          = ("F1", "F2", "F3", "I1", "I2", "I3")
+PORT_A_PASSES   = ("F2", "F3", "I1", "I2", "I3")
+
+PHASE_MASK      = 0xFFFFFFFF
+WORD_MASK       = 0xFFFF
+
+# ----------------------------------------------------------------------
+# Rounding and saturation
+# ----------------------------------------------------------------------
+
+
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def sat(value):
+    return max(-32768, min(32767, value))
+
+
+# ----------------------------------------------------------------------
+# Complex words
+# ----------------------------------------------------------------------
+
+
+def to_signed16(value):
+    value &= WORD_MASK
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def pack_word(point):
+    real, imag = point
+    return ((imag & WORD_MASK) << 16) | (real & WORD_MASK)
+
+
+def unpack_word(word):
+    return (to_signed16(word), to_signed16(word >> 16))
+
+
+# ----------------------------------------------------------------------
+# Quarter-wave table
+# ----------------------------------------------------------------------
+
+QUARTER_WAVE = tuple(math.floor(32767 * math.sin(math.pi * i / 512) + 0.5)
+                     for i in range(257))
+
+
+def coefficient(phase):
+    quadrant = (phase >> 30) & 3
+    index = (phase >> 22) & 0xFF
+    low = QUARTER_WAVE[index]
+    high = QUARTER_WAVE[256 - index]
+    if quadrant == 0:
+        return (high, low)
+    if quadrant == 1:
+        return (-low, high)
+    if quadrant == 2:
+        return (-high, -low)
+    return (low, -high)
+
+
+# ----------------------------------------------------------------------
+# Complex product
+# ----------------------------------------------------------------------
+
+
+def complex_product(point, weight):
+    a, b = point
+    c, d = weight
+    return (sat(rnd(a * c - b * d, 15)), sat(rnd(a * d + b * c, 15)))
+
+
+# ----------------------------------------------------------------------
+# Radix-8 butterfly
+# ----------------------------------------------------------------------
+
+FORWARD_WEIGHTS = ((UNITY, 0), (K, -K), (0, -UNITY), (-K, -K),
+                   (-UNITY, 0), (-K, K), (0, UNITY), (K, K))
+INVERSE_WEIGHTS = tuple((real, -imag) for real, imag in FORWARD_WEIGHTS)
+
+
+def butterfly(points, inverse=False):
+    weights = INVERSE_WEIGHTS if inverse else FORWARD_WEIGHTS
+    results = []
+    for k in range(8):
+        sum_real = 0
+        sum_imag = 0
+        for n, (a, b) in enumerate(points):
+            c, d = weights[(n * k) % 8]
+            sum_real += a * c - b * d
+            sum_imag += a * d + b * c
+        results.append((sat(rnd(sum_real, 19)), sat(rnd(sum_imag, 19))))
+    return results
+
+
+# ----------------------------------------------------------------------
+# Chirp generator
+# ----------------------------------------------------------------------
+
+
+def chirp_phase(chirp, theta, n):
+    return (chirp * n * n - theta * n) & PHASE_MASK
+
+
+def chirp_phases(chirp, theta):
+    """Phases of the four lanes for each of the 64 beats, by accumulation."""
+    phases = [(4096 * chirp * i * i - 64 * theta * i) & PHASE_MASK
+              for i in range(4)]
+    steps = [(chirp * (128 * i + 1) - theta) & PHASE_MASK for i in range(4)]
+    step_increment = (2 * chirp) & PHASE_MASK
+    beats = []
+    for _ in range(BEATS):
+        beats.append(list(phases))
+        for i in range(4):
+            phases[i] = (phases[i] + steps[i]) & PHASE_MASK
+            steps[i] = (steps[i] + step_increment) & PHASE_MASK
+    return beats
+
+
+# ----------------------------------------------------------------------
+# Premultiplier
+# ----------------------------------------------------------------------
+
+
+def premultiply(samples, chirp, theta):
+    """Products of the 256 samples, indexed by sample number."""
+    products = [None] * BINS
+    for beat, phases in enumerate(chirp_phases(chirp, theta)):
+        for lane in range(4):
+            n = beat + 64 * lane
+            products[n] = complex_product(samples[n], coefficient(phases[lane]))
+    return products
+
+
+# ----------------------------------------------------------------------
+# Pass locations and coefficients
+# ----------------------------------------------------------------------
+
+
+def lane_location(pass_name, b, lane):
+    if pass_name in ("F1", "I3"):
+        return 64 * lane + b
+    if pass_name in ("F2", "I2"):
+        return 64 * (b // 8) + 8 * lane + b % 8
+    return 8 * b + lane
+
+
+def forward_twiddle(t):
+    return (-t << 23) & PHASE_MASK
+
+
+def inverse_twiddle(t):
+    return (t << 23) & PHASE_MASK
+
+
+def lane_phase(pass_name, b, lane, chirp):
+    if pass_name == "F1":
+        return forward_twiddle(lane * b)
+    if pass_name == "F2":
+        return forward_twiddle(8 * lane * (b % 8))
+    if pass_name == "I1":
+        return inverse_twiddle(8 * (b % 8) * lane)
+    if pass_name == "I2":
+        return inverse_twiddle((b // 8) * (8 * lane + b % 8))
+    if pass_name == "I3":
+        return (chirp * (64 * lane + b) ** 2) & PHASE_MASK
+    raise ValueError("pass %s takes kernel words" % pass_name)
+
+
+def lane_coefficient(pass_name, b, lane, chirp, kernel):
+    if pass_name == "F3":
+        return kernel[8 * b + lane]
+    return coefficient(lane_phase(pass_name, b, lane, chirp))
+
+
+# ----------------------------------------------------------------------
+# One pass in place
+# ----------------------------------------------------------------------
+
+
+def first_pass_points(products, b):
+    """F1 butterfly b takes samples b + 64 i in lanes 0 to 3 and zero padding."""
+    return [products[b + 64 * lane] for lane in range(4)] + [(0, 0)] * 4
+
+
+def run_pass(memory, pass_name, chirp, kernel, products=None):
+    inverse = pass_name.startswith("I")
+    for b in range(BUTTERFLIES):
+        locations = [lane_location(pass_name, b, lane) for lane in range(LANES)]
+        if pass_name == "F1":
+            points = first_pass_points(products, b)
+        else:
+            points = [memory[location] for location in locations]
+        results = butterfly(points, inverse)
+        for lane, location in enumerate(locations):
+            weight = lane_coefficient(pass_name, b, lane, chirp, kernel)
+            memory[location] = complex_product(results[lane], weight)
+    return memory
+
+
+# ----------------------------------------------------------------------
+# One window
+# ----------------------------------------------------------------------
+
+
+def window_samples(beats, last_beat=BEATS - 1):
+    """Samples of a window from its input beats, zero after the last beat."""
+    samples = [(0, 0)] * BINS
+    for j in range(last_beat + 1):
+        for lane in range(4):
+            samples[j + 64 * lane] = unpack_word(beats[j] >> (32 * lane))
+    return samples
+
+
+def transform_window(samples, theta, chirp, kernel, memory=None):
+    """All 512 locations after I3. The starting contents are never read."""
+    if memory is None:
+        memory = [(0, 0)] * POINTS
+    memory = list(memory)
+    products = premultiply(samples, chirp, theta)
+    for pass_name in PASSES:
+        run_pass(memory, pass_name, chirp, kernel, products)
+    return memory
+
+
+def window_bins(samples, theta, chirp, kernel):
+    return transform_window(samples, theta, chirp, kernel)[:BINS]
+
+
+# ----------------------------------------------------------------------
+# Stream beats
+# ----------------------------------------------------------------------
+
+
+def pack_beat(points):
+    beat = 0
+    for lane, point in enumerate(points):
+        beat |= pack_word(point) << (32 * lane)
+    return beat
+
+
+def input_beats(samples):
+    return [pack_beat([samples[j + 64 * lane] for lane in range(4)])
+            for j in range(BEATS)]
+
+
+def output_beats(bins):
+    return [pack_beat(bins[4 * t:4 * t + 4]) for t in range(BEATS)]
+
+
+# ----------------------------------------------------------------------
+# Bank maps
+# ----------------------------------------------------------------------
+
+
+def location_digits(location):
+    return (location >> 6) & 7, (location >> 3) & 7, location & 7
+
+
+def bank_map(location, slot):
+    """Working bank and word address of a location in a window slot."""
+    d2, d1, d0 = location_digits(location)
+    return (d2 + d1 + d0) % 8, 64 * slot + 8 * d2 + d1
+
+
+def bank_rotation(b):
+    return (b // 8 + b % 8) % 8
+
+
+def kernel_bank_map(word):
+    """Kernel bank, row and half (0 for bits 31:0) of a kernel word."""
+    return (word % 8) // 2, word // 8, word % 2
+
+
+# ----------------------------------------------------------------------
+# Firmware kernel
+# ----------------------------------------------------------------------
+
+
+def digit_reverse(value):
+    d2, d1, d0 = location_digits(value)
+    return 64 * d0 + 8 * d1 + d2
+
+
+def exact_coefficient(phase):
+    angle = 2.0 * math.pi * (phase & PHASE_MASK) / 2.0 ** 32
+    return complex(math.cos(angle), math.sin(angle))
+
+
+def kernel_chirp(chirp):
+    """h[m] = E(-C d^2) with d = m - 512 from m = 256 on."""
+    chirp_values = []
+    for m in range(POINTS):
+        d = m if m < 256 else m - POINTS
+        chirp_values.append(exact_coefficient(-chirp * d * d))
+    return numpy.array(chirp_values)
+
+
+def firmware_kernel(chirp):
+    """Kernel words in location order and the gain G in LSB units."""
+    spectrum = numpy.fft.fft(kernel_chirp(chirp))
+    peak = max(numpy.abs(spectrum.real).max(), numpy.abs(spectrum.imag).max())
+    gain = 32767.0 / peak
+    words = [None] * POINTS
+    for location in range(POINTS):
+        value = spectrum[digit_reverse(location)] * gain
+        real = math.floor(float(value.real) + 0.5)
+        imag = math.floor(float(value.imag) + 0.5)
+        words[location] = (sat(real), sat(imag))
+    return words, gain
+
+
+def zoom_bin_phase(theta, chirp, k):
+    """Tone phase step, in turns of 2^-32 per sample, that peaks at bin k."""
+    return (theta - 2 * chirp * k) & PHASE_MASK
+
+
+def reference_bins(samples, theta, chirp, gain):
+    """Floating-point chirp-Z transform that the engine approximates.
+
+    The gain is in LSB of the kernel words, so the scale is G 2^-15 for the
+    kernel product and 2^-9 for the two transforms together.
+    """
+    n = numpy.arange(BINS, dtype=numpy.int64)
+    x = numpy.array([complex(real, imag) for real, imag in samples])
+    bins = []
+    for k in range(BINS):
+        steps = (n * ((2 * chirp * k - theta) & PHASE_MASK)) & PHASE_MASK
+        angles = 2.0 * numpy.pi * steps.astype(numpy.float64) / 2.0 ** 32
+        bins.append(numpy.sum(x * numpy.exp(1j * angles)))
+    return numpy.array(bins) * gain / 32768.0 / 2.0 ** 9
+
+
+# ----------------------------------------------------------------------
+# Lone window timing
+# ----------------------------------------------------------------------
+
+
+def lone_window_cycles(latency=LATENCY):
+    """Cycles of a lone window counted from the cycle h of its first beat."""
+    pass_starts = []
+    start = 4
+    for _ in PASSES:
+        pass_starts.append(start)
+        start += BUTTERFLIES - 1 + latency + 1
+    i3_end = pass_starts[-1] + BUTTERFLIES - 1
+    drain_start = i3_end + 1
+    return {
+        "pass_starts": pass_starts,
+        "i3_end": i3_end,
+        "drain_start": drain_start,
+        "first_output": drain_start + FIFO_ROUND_TRIP,
+        "last_output": drain_start + BEATS - 1 + FIFO_ROUND_TRIP,
+    }
+
+
+# ----------------------------------------------------------------------
+# Drain read after write
+# ----------------------------------------------------------------------
+
+
+def drain_hazards(i3_issue_cycles, drain_read_cycles, latency=LATENCY):
+    """Bins read by the drain before their I3 write can be read back."""
+    readable = {}
+    for b, cycle in enumerate(i3_issue_cycles):
+        for lane in range(LANES):
+            readable[lane_location("I3", b, lane)] = cycle + latency + 1
+    hazards = []
+    for t, cycle in enumerate(drain_read_cycles):
+        for k in range(4 * t, 4 * t + 4):
+            if cycle < readable[k]:
+                hazards.append((k, cycle, readable[k]))
+    return hazards
+
+
+# ----------------------------------------------------------------------
+# Window schedule
+# ----------------------------------------------------------------------
+
+
+def schedule_windows(count, latency=LATENCY, limit=1000000):
+    """Cycle-level schedule of a stream of windows.
+
+    The source is always valid and the sink always ready. The first beat of
+    a window is taken in the cycle in which the scheduler chooses the new
+    window, and its F1 issues four cycles later.
+    """
+    windows = []
+    in_flight = []
+    free_slots = list(range(SLOTS))
+    drains = deque()
+    input_window = None
+    issuing = None
+    last_window = None
+    issues = []
+    drain_reads = []
+    tlast_cycles = []
+
+    for cycle in range(limit):
+        if len(tlast_cycles) == count:
+            break
+
+        # pass choice in a free issue cycle
+        f1_busy = any(w["passes_done"] == 0 for w in in_flight)
+        if issuing is None and not f1_busy:
+            drain_pending = bool(drains) and drains[0]["reads"] < BEATS
+            ready = [w for w in in_flight
+                     if 1 <= w["passes_done"] <= 5
+                     and cycle >= w["last_issue"] + latency + 1
+                     and not drain_pending]
+            others = [w for w in ready if w is not last_window]
+            offered = len(windows) < count
+            chosen = None
+            if others:
+                chosen = others[0]
+            elif len(in_flight) < 2 and free_slots and offered:
+                window = {"index": len(windows), "slot": min(free_slots),
+                          "passes_done": 0, "last_issue": None,
+                          "first_beat": cycle, "f1_issues": [],
+                          "issues": {}, "reads": 0, "drain_start": None}
+                free_slots.remove(window["slot"])
+                windows.append(window)
+                in_flight.append(window)
+                input_window = window
+                last_window = window
+            elif ready:
+                chosen = min(ready, key=lambda w: w["index"])
+            if chosen is not None:
+                pass_name = PASSES[chosen["passes_done"]]
+                chosen["issues"][pass_name] = []
+                issuing = (chosen, pass_name)
+                last_window = chosen
+
+        # input beats and F1 issue
+        if input_window is not None:
+            input_window["f1_issues"].append(cycle + 4)
+            if len(input_window["f1_issues"]) == BEATS:
+                input_window = None
+        for window in in_flight:
+            if window["passes_done"] == 0 and cycle in window["f1_issues"]:
+                issues.append((cycle, window["index"], "F1"))
+                if cycle == window["f1_issues"][-1]:
+                    window["issues"]["F1"] = window["f1_issues"]
+                    window["passes_done"] = 1
+                    window["last_issue"] = cycle
+
+        # F2 to I3 issue
+        if issuing is not None:
+            window, pass_name = issuing
+            window["issues"][pass_name].append(cycle)
+            issues.append((cycle, window["index"], pass_name))
+            if len(window["issues"][pass_name]) == BUTTERFLIES:
+                window["passes_done"] += 1
+                window["last_issue"] = cycle
+                issuing = None
+                if pass_name == "I3":
+                    in_flight.remove(window)
+                    drains.append(window)
+
+        # drain reads on port A
+        if drains and drains[0]["last_issue"] < cycle:
+            window = drains[0]
+            if window["drain_start"] is None:
+                window["drain_start"] = cycle
+            drain_reads.append((cycle, window["index"], window["reads"]))
+            window["reads"] += 1
+            if window["reads"] == BEATS:
+                tlast_cycles.append(cycle + FIFO_ROUND_TRIP)
+                free_slots.append(window["slot"])
+                drains.popleft()
+    else:
+        raise RuntimeError("schedule did not finish in %d cycles" % limit)
+
+    return {"windows": windows, "issues": issues, "drain_reads": drain_reads,
+            "tlast_cycles": tlast_cycles}
+
+
+def mean_window_cycles(count=36, skip=4):
+    """Mean cycles between output TLASTs over an even number of intervals.
+
+    The windows run in pairs, so the intervals alternate between short and
+    long and only an even number of them gives the window rate.
+    """
+    tlast_cycles = schedule_windows(count)["tlast_cycles"]
+    intervals = count - 1 - skip
+    intervals -= intervals % 2
+    first = tlast_cycles[skip]
+    last = tlast_cycles[skip + intervals]
+    return (last - first) / intervals

@@ -1,0 +1,392 @@
+# ----------------------------------------------------------------------
+# test_czt_model.py   unit tests of the chirp-Z reference model
+# ----------------------------------------------------------------------
+
+import pathlib
+import random
+import shutil
+import subprocess
+import sys
+import tempfile
+import unittest
+
+import numpy
+
+import czt_model as model
+
+MODEL_DIR = pathlib.Path(__file__).resolve().parent
+GENERATOR = MODEL_DIR / "gen_vectors.py"
+CASES_DIR = MODEL_DIR.parent / "tests" / "cases"
+
+
+def as_complex(points):
+    return numpy.array([complex(real, imag) for real, imag in points])
+
+
+def tone(amplitude, step, count=model.BINS):
+    return [model.complex_product((amplitude, 0),
+                                  model.coefficient((step * n) & model.PHASE_MASK))
+            for n in range(count)]
+
+
+# ----------------------------------------------------------------------
+# Quarter-wave table
+# ----------------------------------------------------------------------
+
+
+class QuarterWaveTableTest(unittest.TestCase):
+
+    def test_table_values(self):
+        self.assertEqual(len(model.QUARTER_WAVE), 257)
+        self.assertEqual(model.QUARTER_WAVE[0], 0)
+        self.assertEqual(model.QUARTER_WAVE[128], 23170)
+        self.assertEqual(model.QUARTER_WAVE[256], 32767)
+
+    def test_cardinal_phases(self):
+        self.assertEqual(model.coefficient(0x00000000), (32767, 0))
+        self.assertEqual(model.coefficient(0x40000000), (0, 32767))
+        self.assertEqual(model.coefficient(0x80000000), (-32767, 0))
+        self.assertEqual(model.coefficient(0xC0000000), (0, -32767))
+
+    def test_low_phase_bits_unused(self):
+        self.assertEqual(model.coefficient(0x003FFFFF), (32767, 0))
+        self.assertEqual(model.coefficient(0x00400000),
+                         (model.QUARTER_WAVE[255], model.QUARTER_WAVE[1]))
+
+    def test_quadrants_rotate(self):
+        rng = random.Random(3)
+        for _ in range(500):
+            phase = rng.getrandbits(32)
+            cosine, sine = model.coefficient(phase)
+            turned = model.coefficient((phase + 0x40000000) & model.PHASE_MASK)
+            self.assertEqual(turned, (-sine, cosine))
+
+
+# ----------------------------------------------------------------------
+# Rounding, saturation and the complex product
+# ----------------------------------------------------------------------
+
+
+class ArithmeticTest(unittest.TestCase):
+
+    def test_round_half_up(self):
+        self.assertEqual(model.rnd(1, 1), 1)
+        self.assertEqual(model.rnd(-1, 1), 0)
+        self.assertEqual(model.rnd(3, 1), 2)
+        self.assertEqual(model.rnd(-3, 1), -1)
+        self.assertEqual(model.rnd(1 << 14, 15), 1)
+        self.assertEqual(model.rnd(-(1 << 14), 15), 0)
+        self.assertEqual(model.rnd(-(1 << 14) - 1, 15), -1)
+        self.assertEqual(model.rnd(-(3 << 18), 19), -1)
+
+    def test_saturation(self):
+        self.assertEqual(model.sat(32767), 32767)
+        self.assertEqual(model.sat(32768), 32767)
+        self.assertEqual(model.sat(-32768), -32768)
+        self.assertEqual(model.sat(-32769), -32768)
+        self.assertEqual(model.sat(10 ** 9), 32767)
+
+    def test_product_rounding(self):
+        self.assertEqual(model.complex_product((1, 0), (16384, 0)), (1, 0))
+        self.assertEqual(model.complex_product((-1, 0), (16384, 0)), (0, 0))
+        self.assertEqual(model.complex_product((0, 1), (0, 16384)), (0, 0))
+        self.assertEqual(model.complex_product((0, -1), (0, 16384)), (1, 0))
+
+    def test_product_saturation(self):
+        self.assertEqual(model.complex_product((-32768, 0), (-32768, 0)), (32767, 0))
+        self.assertEqual(model.complex_product((-32768, -32768), (32767, -32767)),
+                         (-32768, 0))
+
+    def test_unity_coefficient_is_32767(self):
+        self.assertEqual(model.complex_product((-32768, 32767), model.coefficient(0)),
+                         (-32767, 32766))
+
+    def test_word_packing(self):
+        self.assertEqual(model.pack_word((-2, 1)), 0x0001FFFE)
+        self.assertEqual(model.unpack_word(0x80007FFF), (32767, -32768))
+
+
+# ----------------------------------------------------------------------
+# Radix-8 butterfly
+# ----------------------------------------------------------------------
+
+
+class ButterflyTest(unittest.TestCase):
+
+    def test_against_fft(self):
+        rng = random.Random(5)
+        for _ in range(300):
+            points = [(rng.randrange(-20000, 20000), rng.randrange(-20000, 20000))
+                      for _ in range(8)]
+            forward = as_complex(model.butterfly(points))
+            inverse = as_complex(model.butterfly(points, inverse=True))
+            spectrum = numpy.fft.fft(as_complex(points)) / 8
+            self.assertLess(numpy.abs(forward.real - spectrum.real).max(), 0.56)
+            self.assertLess(numpy.abs(forward.imag - spectrum.imag).max(), 0.56)
+            back = numpy.fft.ifft(as_complex(points))
+            self.assertLess(numpy.abs(inverse.real - back.real).max(), 0.56)
+            self.assertLess(numpy.abs(inverse.imag - back.imag).max(), 0.56)
+
+    def test_one_rounding_of_exact_sum(self):
+        points = [(4, -4)] + [(0, 0)] * 7
+        self.assertEqual(model.butterfly(points), [(1, 0)] * 8)
+        self.assertEqual(model.butterfly(points, inverse=True), [(1, 0)] * 8)
+
+    def test_saturation(self):
+        points = []
+        for n in range(8):
+            c, d = model.FORWARD_WEIGHTS[n]
+            real = 32767 if c > 0 else -32768 if c < 0 else 0
+            imag = -32768 if d > 0 else 32767 if d < 0 else 0
+            points.append((real, imag))
+        self.assertEqual(model.butterfly(points)[1][0], 32767)
+
+
+# ----------------------------------------------------------------------
+# Chirp generator
+# ----------------------------------------------------------------------
+
+
+class ChirpTest(unittest.TestCase):
+
+    def test_accumulation_matches_formula(self):
+        rng = random.Random(7)
+        pairs = [(0, 0), (0xFFFFFFFF, 0xFFFFFFFF), (0x80000000, 0x7FFFFFFF),
+                 (0xFFF00000, 0x12345678)]
+        pairs += [(rng.getrandbits(32), rng.getrandbits(32)) for _ in range(50)]
+        for chirp, theta in pairs:
+            beats = model.chirp_phases(chirp, theta)
+            for j in range(model.BEATS):
+                for lane in range(4):
+                    self.assertEqual(beats[j][lane],
+                                     model.chirp_phase(chirp, theta, j + 64 * lane))
+
+    def test_direct_formula(self):
+        self.assertEqual(model.chirp_phase(3, 5, 10), 250)
+        self.assertEqual(model.chirp_phase(0, 1, 1), 0xFFFFFFFF)
+
+
+# ----------------------------------------------------------------------
+# Transform
+# ----------------------------------------------------------------------
+
+
+class TransformTest(unittest.TestCase):
+
+    def test_forward_passes_give_digit_reversed_spectrum(self):
+        rng = random.Random(11)
+        samples = [(rng.randrange(-8000, 8000), rng.randrange(-8000, 8000))
+                   for _ in range(model.BINS)]
+        products = model.premultiply(samples, 0, 0)
+        unity = [(32767, 0)] * model.POINTS
+        memory = [(0, 0)] * model.POINTS
+        for pass_name in ("F1", "F2", "F3"):
+            model.run_pass(memory, pass_name, 0, unity, products)
+        padded = numpy.concatenate([as_complex(samples), numpy.zeros(256)])
+        spectrum = numpy.fft.fft(padded) / 512
+        result = as_complex(memory)
+        for location in range(model.POINTS):
+            expected = spectrum[model.digit_reverse(location)]
+            self.assertLess(abs(result[location] - expected), 2.5)
+
+    def test_inverse_passes_give_natural_order(self):
+        rng = random.Random(13)
+        memory = [(rng.randrange(-8000, 8000), rng.randrange(-8000, 8000))
+                  for _ in range(model.POINTS)]
+        spectrum = numpy.zeros(model.POINTS, dtype=complex)
+        for location, point in enumerate(memory):
+            spectrum[model.digit_reverse(location)] = complex(*point)
+        for pass_name in ("I1", "I2", "I3"):
+            model.run_pass(memory, pass_name, 0, None)
+        expected = numpy.fft.ifft(spectrum)
+        self.assertLess(numpy.abs(as_complex(memory) - expected).max(), 2.5)
+
+    def test_firmware_kernel_fills_range(self):
+        kernel, gain = model.firmware_kernel(0xFFF00000)
+        components = [value for word in kernel for value in word]
+        self.assertEqual(max(abs(value) for value in components), 32767)
+        self.assertNotIn(-32768, components)
+        self.assertGreater(gain, 0)
+
+    def test_tone_against_chirp_z(self):
+        rng = random.Random(17)
+        for chirp, peak_bin, amplitude in ((0xFFF00000, 77, 8192),
+                                           (0x00180000, 190, 6000),
+                                           (0xFFF00000, 3, 8192)):
+            theta = rng.getrandbits(32)
+            kernel, gain = model.firmware_kernel(chirp)
+            samples = tone(amplitude, model.zoom_bin_phase(theta, chirp, peak_bin))
+            bins = as_complex(model.window_bins(samples, theta, chirp, kernel))
+            reference = model.reference_bins(samples, theta, chirp, gain)
+            self.assertEqual(int(numpy.argmax(numpy.abs(bins))), peak_bin)
+            self.assertEqual(int(numpy.argmax(numpy.abs(reference))), peak_bin)
+            peak = abs(reference[peak_bin])
+            self.assertLess(numpy.abs(bins - reference).max(), 0.05 * peak)
+
+    def test_first_pass_ignores_memory(self):
+        rng = random.Random(19)
+        samples = [(rng.randrange(-9000, 9000), rng.randrange(-9000, 9000))
+                   for _ in range(model.BINS)]
+        kernel = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                  for _ in range(model.POINTS)]
+        stale = [(rng.randrange(-32768, 32768), 1) for _ in range(model.POINTS)]
+        clean = model.transform_window(samples, 5, 77, kernel)
+        reused = model.transform_window(samples, 5, 77, kernel, stale)
+        self.assertEqual(clean, reused)
+
+    def test_samples_after_last_beat_are_zero(self):
+        beats = [(1 << 128) - 1] * model.BEATS
+        samples = model.window_samples(beats, 17)
+        for n in range(model.BINS):
+            expected = (-1, -1) if n % 64 <= 17 else (0, 0)
+            self.assertEqual(samples[n], expected)
+
+    def test_beat_packing(self):
+        samples = [(n, -n) for n in range(model.BINS)]
+        beats = model.input_beats(samples)
+        self.assertEqual(beats[1] & 0xFFFFFFFF, model.pack_word((1, -1)))
+        self.assertEqual(beats[1] >> 96, model.pack_word((193, -193)))
+        self.assertEqual(model.window_samples(beats), samples)
+        self.assertEqual(model.output_beats(samples)[2] >> 32 & 0xFFFFFFFF,
+                         model.pack_word((9, -9)))
+
+
+# ----------------------------------------------------------------------
+# Bank maps
+# ----------------------------------------------------------------------
+
+
+class BankMapTest(unittest.TestCase):
+
+    def test_butterfly_points_in_eight_banks(self):
+        for pass_name in model.PASSES:
+            covered = set()
+            for b in range(model.BUTTERFLIES):
+                banks = []
+                for lane in range(model.LANES):
+                    location = model.lane_location(pass_name, b, lane)
+                    covered.add(location)
+                    bank, _ = model.bank_map(location, 2)
+                    banks.append(bank)
+                    self.assertEqual(bank, (lane + model.bank_rotation(b)) % 8)
+                self.assertEqual(len(set(banks)), 8, (pass_name, b))
+            self.assertEqual(covered, set(range(model.POINTS)))
+
+    def test_consecutive_bins_in_four_banks(self):
+        for slot in range(model.SLOTS):
+            for t in range(model.BEATS):
+                banks = {model.bank_map(k, slot)[0] for k in range(4 * t, 4 * t + 4)}
+                self.assertEqual(len(banks), 4)
+
+    def test_working_banks_hold_every_location_once(self):
+        words = {model.bank_map(location, slot)
+                 for slot in range(model.SLOTS) for location in range(model.POINTS)}
+        self.assertEqual(len(words), model.SLOTS * model.POINTS)
+        self.assertEqual({bank for bank, _ in words}, set(range(8)))
+        self.assertEqual({address for _, address in words}, set(range(256)))
+
+    def test_kernel_banks_feed_lane_pairs(self):
+        places = set()
+        for b in range(model.BUTTERFLIES):
+            for lane in range(model.LANES):
+                place = model.kernel_bank_map(8 * b + lane)
+                self.assertEqual(place, (lane // 2, b, lane % 2))
+                places.add(place)
+        self.assertEqual(len(places), model.POINTS)
+
+
+# ----------------------------------------------------------------------
+# Drain and schedule
+# ----------------------------------------------------------------------
+
+
+class ScheduleTest(unittest.TestCase):
+
+    def test_drain_follows_writes_of_lone_window(self):
+        cycles = model.lone_window_cycles(12)
+        i3_start = cycles["pass_starts"][-1]
+        i3_issues = [i3_start + b for b in range(model.BUTTERFLIES)]
+        drain = [cycles["drain_start"] + t for t in range(model.BEATS)]
+        self.assertEqual(model.drain_hazards(i3_issues, drain, 12), [])
+
+    def test_drain_hazard_with_low_digit_slow(self):
+        i3_issues = [0] * model.BUTTERFLIES
+        for order, b in enumerate(8 * (n % 8) + n // 8 for n in range(64)):
+            i3_issues[b] = order
+        drain = [64 + t for t in range(model.BEATS)]
+        hazards = model.drain_hazards(i3_issues, drain, 12)
+        self.assertIn(7, [k for k, _, _ in hazards])
+
+    def test_lone_window_latency(self):
+        cycles = model.lone_window_cycles(12)
+        self.assertEqual(cycles["pass_starts"], [4, 80, 156, 232, 308, 384])
+        self.assertEqual(cycles["i3_end"], 447)
+        self.assertEqual(cycles["drain_start"], 448)
+        self.assertEqual(cycles["first_output"], 452)
+        self.assertEqual(cycles["last_output"], 515)
+        run = model.schedule_windows(1)
+        window = run["windows"][0]
+        self.assertEqual(window["first_beat"], 0)
+        starts = [window["issues"][name][0] for name in model.PASSES]
+        self.assertEqual(starts, cycles["pass_starts"])
+        self.assertEqual(window["issues"]["F1"][-1], 67)
+        self.assertEqual(window["issues"]["I3"][-1], 447)
+        self.assertEqual(window["drain_start"], 448)
+        self.assertEqual(run["tlast_cycles"], [515])
+
+    def test_stream_rules(self):
+        run = model.schedule_windows(24)
+        issue_cycles = [cycle for cycle, _, _ in run["issues"]]
+        self.assertEqual(len(issue_cycles), len(set(issue_cycles)))
+        port_a = {cycle for cycle, _, name in run["issues"]
+                  if name in model.PORT_A_PASSES}
+        self.assertFalse(port_a & {cycle for cycle, _, _ in run["drain_reads"]})
+        self.assertEqual([index for _, index, read in run["drain_reads"] if read == 63],
+                         list(range(24)))
+        for window in run["windows"]:
+            for before, after in zip(model.PASSES, model.PASSES[1:]):
+                self.assertGreaterEqual(window["issues"][after][0],
+                                        window["issues"][before][-1] + model.LATENCY + 1)
+            reads = [cycle for cycle, index, _ in run["drain_reads"]
+                     if index == window["index"]]
+            self.assertEqual(model.drain_hazards(window["issues"]["I3"], reads), [])
+        spans = [(w["issues"]["F1"][0], w["issues"]["I3"][-1]) for w in run["windows"]]
+        for cycle in range(0, max(end for _, end in spans), 7):
+            self.assertLessEqual(sum(start <= cycle <= end for start, end in spans), 2)
+
+    def test_window_rate(self):
+        mean = model.mean_window_cycles()
+        self.assertGreaterEqual(mean, 384)
+        self.assertLessEqual(mean, 400)
+
+
+# ----------------------------------------------------------------------
+# Vector generator
+# ----------------------------------------------------------------------
+
+
+class GeneratorTest(unittest.TestCase):
+
+    def run_check(self, folder):
+        return subprocess.run([sys.executable, str(GENERATOR), "--check", "--out", str(folder)],
+                              capture_output=True, text=True)
+
+    def test_committed_cases_match(self):
+        result = self.run_check(CASES_DIR)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+
+    def test_check_fails_on_changed_file(self):
+        with tempfile.TemporaryDirectory() as scratch:
+            copy = pathlib.Path(scratch) / "cases"
+            shutil.copytree(CASES_DIR, copy)
+            target = copy / "tone_out.hex"
+            lines = target.read_text().splitlines()
+            lines[5] = lines[5][:-1] + ("0" if lines[5][-1] != "0" else "1")
+            target.write_text("\n".join(lines) + "\n")
+            result = self.run_check(copy)
+            self.assertNotEqual(result.returncode, 0)
+            self.assertIn("tone_out.hex", result.stdout)
+
+
+if __name__ == "__main__":
+    unittest.main()
