@@ -190,7 +190,9 @@ applied at location ``i`` in F3. With the kernel ``H[f] = G sum over m of
 h[m] exp(-2 pi j f m / 512)`` for ``h[m] = E(-C d^2)``, ``d = m`` for ``m``
 below 256 and ``d = m - 512`` otherwise, stored as word ``64 a + 8 b + c`` for
 frequency ``f = a + 8 b + 64 c``, bin ``k`` approximates
-``G 2^-18 sum over n of x[n] exp(2 pi j n (2 C k - theta) / 2^32)``. The
+``G 2^-9 sum over n of x[n] exp(2 pi j n (2 C k - theta) / 2^32)``, with the
+samples and bins in the same integer units and ``G`` applied to the kernel
+as a Q1.15 value. The
 zoom therefore starts at ``theta`` and steps by ``-2 C`` turns per bin, and
 the firmware chooses the gain ``G`` so that the kernel fills its range
 without saturation. The reference model holds this kernel computation.
@@ -327,13 +329,15 @@ chooses the next one by these rules, in order:
    windows are in flight, a window slot is free and a first beat is offered.
 4. Otherwise, the oldest ready window runs.
 
-In steady state one window runs its forward passes while another runs its
-inverse passes, and the F1 of a new window runs beside the drain of the
-window that has just finished. Six passes of 64 cycles take 384 cycles, and
-the spare cycles of the 400-cycle budget absorb the switch to F1 and short
-stalls at the ports. A new window takes the free slot with the lowest index,
-and a slot is free again once the last read of its drain has been issued.
-Windows leave in the order in which they arrived.
+Two windows that start close together run their passes one pass apart,
+and the next pair starts beside the drains of the pair before. Six passes of
+64 cycles take 384 cycles of each window's share, and each switch to a new
+F1 costs four cycles for the premultiplier, so the sustained rate is 388
+cycles per window, within the 400-cycle budget. Output windows therefore
+leave in pairs, 132 and 644 cycles apart, and a rate is measured over an
+even number of TLAST intervals. A new window takes the free slot with the
+lowest index, and a slot is free again once the last read of its drain has
+been issued. Windows leave in the order in which they arrived.
 
 5.6 Drain and output
 --------------------
