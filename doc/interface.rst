@@ -67,13 +67,25 @@ Enable cleared mid-window   The window closes as after an early TLAST, without
                             a framing error. The rest of the source's window
                             is then taken and discarded up to and including
                             its TLAST, even while the engine is disabled.
+Enable cleared with a beat  A beat taken in a cycle in which the radar domain
+                            still sees the enable belongs to the window. A
+                            TLAST beat ends the window with no discard after
+                            it, and a first beat opens a window that is then
+                            closed as above.
 ==========================  ===================================================
 
 ``s_axis_tready`` is high while a window is being taken and while beats are
-discarded. Between windows it is high when the engine is enabled and a new
-window can start (section 5.5 of the specification), and low otherwise. The
-source must start each window with its first beat. STATUS shows an input
-window as open while it is taken or discarded.
+discarded. Between windows it rises for a first beat only when a new window
+can start four cycles later (section 5.5 of the specification), so a first
+beat taken in cycle ``c`` claims the issue cycles from ``c + 4``. The source
+must start each window with its first beat. After a disable it must either
+finish the open window through its TLAST, or be reset with the engine,
+because the discard otherwise runs into its next window. STATUS shows an
+input window as open while it is taken or discarded.
+
+The engine takes a window without gaps of its own. The sustained rate of
+section 5.5 of the specification assumes that each window's 64 beats arrive
+within 80 cycles, because F1 follows the source's gaps.
 
 2.2 Output stream
 -----------------
@@ -83,7 +95,8 @@ in bits 31:0 to 127:96, each complex Q1.15 with the real part in the low
 half. ``m_axis_tlast`` is high on beat 63. Windows leave in the order in
 which they arrived. While ``m_axis_tvalid`` is high and ``m_axis_tready`` is
 low, the beat is held unchanged. The sink may hold ``m_axis_tready`` low for
-any time, and the engine then stops taking input once its slots are full.
+any time, and the engine then stops taking input once three windows are
+held (two in flight and one draining).
 No bin is lost or repeated under back-pressure.
 
 3. Register ring
@@ -115,8 +128,9 @@ flit of a read with the register value (0 for an ERROR) and the status flit
 of every frame with the code below, both decided from the registered
 address and data. A write is taken with the fourth flit. A frame longer than
 four flits is answered on its third and fourth flits and its later flits
-pass unchanged. A shorter frame never writes, but its third flit may be
-replaced.
+pass unchanged. A shorter frame never writes. A three-flit read has its
+third flit replaced exactly as in a full frame, and a three-flit write
+passes unchanged.
 
 The status codes are listed below.
 
@@ -154,11 +168,11 @@ The STATUS bits are listed below.
 =====  ===============  =====================================================
 Bit    Name             Meaning
 =====  ===============  =====================================================
-0      IDLE             radar domain out of reset, disabled, no window held
+0      IDLE             radar domain out of reset, disabled, SLOTS = 0
 1      CORE_RESET       radar domain in reset
 2      INPUT_OPEN       an input window is taken or discarded
 3      PENDING          a crossing to the radar domain is under way
-7:4    SLOTS            one bit per window slot in use
+7:4    SLOTS            one bit per window slot in use (at most three)
 8      FRAME_ERROR      sticky framing error, write 1 to clear
 15:9   -                read 0
 =====  ===============  =====================================================
@@ -172,7 +186,11 @@ Writes that must cross to the radar domain (CTRL, CHIRP1 and the odd KERNEL
 addresses) are answered with RETRY and dropped while STATUS.PENDING is 1.
 ERROR takes precedence over RETRY. A write of 1 to STATUS bit 8 clears the
 framing error, and other STATUS bits ignore writes. CHIRP0 and the even
-KERNEL addresses are held in the ring domain until the commit. OK on a
+KERNEL addresses are held in the ring domain until the commit, and CHIRP0
+reads back the held value. A KERNEL commit joins the imaginary part with the
+real part written last, whatever its address, so firmware writes each pair
+in turn. The node keeps a committed copy of the chirp rate for the resend
+after a radar reset. OK on a
 write means that the node has taken it, and the node then completes the
 crossing by itself. Writes to ID and WINDOWS, reads of KERNEL and any access
 outside the map are answered with ERROR.
@@ -180,17 +198,20 @@ outside the map are answered with ERROR.
 The register values at reset and the outcome when two requests meet are
 listed below.
 
-==========================================  ================================================
-Requests that meet                          Outcome
-==========================================  ================================================
-two writes to one register                  frames are serial, the later frame wins
-write needing a crossing, crossing pending  RETRY, register unchanged
-CHIRP or KERNEL write while enabled         ERROR, nothing changes, output unchanged
-kernel load and a window in flight          cannot meet: the write is refused unless idle
-drain and passes on port A                  the drain keeps port A until its 64 reads
-framing error set and cleared in one cycle  the set wins
-window completes and WINDOWS is read        either value, the count is never torn
-==========================================  ================================================
+==============================================  ================================================
+Requests that meet                              Outcome
+==============================================  ================================================
+two writes to one register                      frames are serial, the later frame wins
+write needing a crossing, crossing pending      RETRY, register unchanged
+write needing a crossing, resend after reset    RETRY, the resend goes first
+CHIRP or KERNEL write while enabled             ERROR, nothing changes, output unchanged
+kernel load and a window in flight              cannot meet, the write is refused unless idle
+drain and passes on port A                      the drain keeps port A until its 64 reads
+framing error set and cleared in one cycle      the set wins
+two framing errors within a few ring cycles     merged into one, the sticky bit is set
+window completes and WINDOWS is read            either value, the count is never torn
+an event in the cycle in which a reset begins   the event can be lost
+==============================================  ================================================
 
 4. Resets at the ports
 ======================
@@ -207,11 +228,15 @@ radar reset alone        The radar domain enters reset at the third rising
                          lost. ``s_axis_tready`` and ``m_axis_tvalid`` stay
                          low. The ring node keeps forwarding, the registers
                          keep their values and STATUS.CORE_RESET is 1. After
-                         the reset the node sends CHIRP and then CTRL again,
-                         and ``s_axis_tready`` stays low until the enable has
-                         arrived. A crossing under way is completed after the
-                         reset, which repeats at most one write of the same
-                         word. The source must restart at a window boundary.
+                         the reset the node sends the committed CHIRP and
+                         then CTRL again. The radar domain takes no window
+                         until a chirp rate has arrived since the reset and
+                         the enable is set, so a CTRL write that was under way
+                         at the reset cannot start a window with the chirp
+                         rate cleared. A crossing under way is completed
+                         after the reset, which repeats at most one write of
+                         the same word. The source must restart at a window
+                         boundary.
 ring reset alone         The ring node and registers are cleared,
                          ``ring_out_valid`` is low and ``ring_in_valid`` is
                          ignored. Frames in transit are lost. The radar domain
@@ -226,7 +251,11 @@ both                     Both of the above. The kernel banks keep their
 =======================  ======================================================
 
 The minimum lengths are 180 ns for ``rst_n`` and four ``ring_clk`` cycles
-(160 ns) for ``ring_rst_n``, derived in section 6 of the specification. A
+(160 ns) for ``ring_rst_n``, derived in section 6 of the specification.
+Because the radar reset is taken synchronously, ``clk`` must run while
+``rst_n`` is low, and ``s_axis_tready`` and ``m_axis_tvalid`` are defined
+from the third ``clk`` edge after ``rst_n`` falls. The cube DMA and the
+detection block share the radar reset and ignore them until then. A
 window taken by the input stage when the radar reset begins is lost, and if
 the source continues that window after the reset, its remaining beats are
 taken as a new window once the engine is enabled again.

@@ -319,8 +319,9 @@ window waits 12 idle cycles between its passes.
 ----------------------
 
 A window is in flight from the first issue of its F1 to the last issue of
-its I3. At most two windows are in flight. When a pass ends, the scheduler
-chooses the next one by these rules, in order:
+its I3. At most two windows are in flight. In every cycle in which no pass is
+issuing and no F1 is under way, the scheduler chooses the next pass by these
+rules, in order:
 
 1. A pass that reads port A (F2 to I3) waits while a drain has reads left.
 2. If the other window in flight is ready, it runs next, so two windows
@@ -328,6 +329,12 @@ chooses the next one by these rules, in order:
 3. Otherwise, a new window starts if the engine is enabled, fewer than two
    windows are in flight, a window slot is free and a first beat is offered.
 4. Otherwise, the oldest ready window runs.
+
+A window is ready when its previous pass ended at least ``L + 1`` cycles
+before. A new window is chosen in the cycle in which its first beat is
+taken, and its F1 issues from four cycles later, so the issue cycles in
+between stay empty. ``s_axis_tready`` is high for a first beat only in a
+cycle in which rule 3 can choose a new window.
 
 Two windows that start close together run their passes one pass apart,
 and the next pair starts beside the drains of the pair before. Six passes of
@@ -337,7 +344,8 @@ cycles per window, within the 400-cycle budget. Output windows therefore
 leave in pairs, 132 and 644 cycles apart, and a rate is measured over an
 even number of TLAST intervals. A new window takes the free slot with the
 lowest index, and a slot is free again once the last read of its drain has
-been issued. Windows leave in the order in which they arrived.
+been issued. At most three slots are in use (two windows in flight and one
+draining), and the fourth is spare. Windows leave in the order in which they arrived.
 
 5.6 Drain and output
 --------------------
@@ -408,7 +416,8 @@ two-stage synchronizer, which four ``ring_clk`` cycles (160 ns) ensure.
 --------------
 
 ``ring_rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in the ``ring_clk`` domain. The ring domain holds no macro. The
+synchronizer in the ``ring_clk`` domain, which ``scan_mode`` bypasses as for
+the radar reset. The ring domain holds no macro. The
 minimum length of a ring reset is four ``ring_clk`` cycles (160 ns): two for
 the synchronizer, and two more so that the radar domain has seen the ring
 in reset through its own synchronizer before the release.
@@ -420,7 +429,18 @@ Writes cross from the ring domain to the radar domain by a four-phase
 request and acknowledge handshake with two-stage synchronizers. The held
 address and data registers have no reset. Status crosses from the radar
 domain as levels, each bit with its own meaning and synchronizer, and
-events (a completed window, a framing error) cross as toggles. The
+events (a completed window, a framing error) cross as toggles. A toggle
+changes at most once in 24 ``clk`` cycles, and events that come closer are
+merged, which only a sticky error bit sees. Either reset clears the toggles
+of its own domain, so the ring side takes its reference copy of each toggle
+again without counting while it sees the radar domain in reset and for two
+cycles after a ring reset. The core-in-reset level is taken from the reset
+synchronizer's output, which changes one ``clk`` cycle before the toggles
+are cleared, so this reload never misses the change.
+
+After a radar reset the node sends its committed chirp rate and then the
+enable again. The radar domain keeps a flag, cleared by its reset and set
+when a chirp rate arrives, and takes no new window while it is clear. The
 behaviour of each reset at the ports is given in the interface
 specification.
 
