@@ -78,31 +78,31 @@ the changed documents. The faults found are listed below.
 No.    Failing case                                                Severity  Fix or reason                                               Covered by
 =====  ==========================================================  ========  ==========================================================  ===================================================
 C1     A CTRL write under way at a radar reset reaches the radar   serious   The radar domain takes no window until a chirp rate has     bench run ``radar_reset``
-       side before the resent chirp rate, so a window starts                 arrived since its reset.
-       with the chirp rate cleared.
+       side before the resent chirp rate, so a window starts with            arrived since its reset.
+       the chirp rate cleared.
 C2     Either reset clears the event toggles of its domain, so     serious   The ring side reloads its toggle references while it sees   bench runs ``radar_reset`` and ``ring_reset``
-       WINDOWS counts a window and FRAME_ERROR is set with no                the radar domain in reset and after a ring reset, with      (WINDOWS and STATUS read after each reset)
-       event.                                                                the core-in-reset level taken from the synchronizer.
+       WINDOWS counts a window and FRAME_ERROR is set with no                the radar domain in reset and after a ring reset, with the  (WINDOWS and STATUS read after each reset)
+       event.                                                                core-in-reset level taken from the synchronizer.
 C3     The cycle in which TREADY rises for a new window was not    serious   A new window is chosen in the cycle its first beat is       bench runs ``latency`` and ``workload``; the
-       defined, and two butterflies could compete for one issue             taken and claims the issue cycles from four cycles later.   model's cycle model (388 cycles per window)
+       defined, and two butterflies could compete for one issue              taken and claims the issue cycles from four cycles later.   model's cycle model (388 cycles per window)
        cycle.
 C4     Two framing errors within one ring cycle flip the toggle    minor     A toggle changes at most once in 24 clk cycles and events   bench run ``framing``
        twice, and the sticky bit is never set.                               in between are merged.
-C5     A disable in the cycle of a TLAST or first beat has no      minor     A beat taken while the enable is still seen belongs to      bench run ``framing``
-       stated outcome.                                                       the window, and a TLAST beat ends it with no discard.
-C6     A source that abandons its window after a disable loses     minor     Stated as the source's obligation; no logic added.          not tested: the source's own behaviour
+C5     A disable in the cycle of a TLAST or first beat has no      minor     A beat taken while the enable is still seen belongs to the  bench run ``framing``
+       stated outcome.                                                       window, and a TLAST beat ends it with no discard.
+C6     A source that abandons its window after a disable loses     minor     Stated as the source's obligation. No logic added.          not tested, the source's own behaviour
        its next window to the discard.
-C7     The ring reset synchronizer had no scan bypass, so shift    minor     ``scan_mode`` bypasses both reset synchronizers.            scan shift simulation (issue of the scan chains)
+C7     The ring reset synchronizer had no scan bypass, so shift    minor     ``scan_mode`` bypasses both reset synchronizers.            scan shift simulation, once chains are stitched
        data would reset the ring domain.
-C8     With a synchronous radar reset the stream handshake         minor     Integration rule: ``clk`` runs during reset and the         not tested: an integration rule
+C8     With a synchronous radar reset the stream handshake         minor     Integration rule: ``clk`` runs during reset and the         not tested, an integration rule
        outputs are undefined for three clk edges.                            neighbours share the radar reset.
 C9     The fourth window slot can never be used.                   minor     Documents corrected: at most three slots are in use.        bench run ``stalls`` (STATUS.SLOTS)
 C10    A source with gaps stretches F1 and misses the rate.        minor     The rate assumes 64 beats within 80 cycles.                 bench run ``workload``
-C11    A firmware write meeting the resend, a KERNEL commit after  minor     Rows added to the conflict table; the node resends its      bench run ``ring``
+C11    A firmware write meeting the resend, a KERNEL commit after  minor     Rows added to the conflict table. The node resends its      bench run ``ring``
        an even write to another word, and the resend of an                   committed chirp rate.
        uncommitted CHIRP0 were not stated.
 C12    "Its third flit may be replaced" cannot be checked.         minor     A three-flit read is answered on its third flit as a full   bench run ``ring``
-                                                                             frame; a three-flit write passes unchanged.
+                                                                             frame, and a three-flit write passes unchanged.
 C13    IDLE and INPUT_OPEN were not tied together.                 minor     IDLE is out of reset, disabled and SLOTS = 0.               bench run ``framing``
 =====  ==========================================================  ========  ==========================================================  ===================================================
 
