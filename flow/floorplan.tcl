@@ -1,0 +1,105 @@
+# ==============================================================================
+# floorplan.tcl : core outline, rows and tracks
+# ==============================================================================
+source flow/settings.tcl
+
+# ------------------------------------------------------------------------------
+# Netlist
+# ------------------------------------------------------------------------------
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $sram_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $flow_dir/synth.v
+link_design $design
+read_sdc $func_sdc
+
+# ------------------------------------------------------------------------------
+# Area with scan flip-flops in place
+# ------------------------------------------------------------------------------
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set cell_area  0.0
+set macro_area 0.0
+set flop_count 0
+set tie_loads  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        continue
+    }
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+        incr flop_count
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            foreach iterm [[$output getNet] getITerms] { if {[$iterm isInputSignal]} { incr tie_loads } }
+        }
+    }
+}
+
+# Tie cells as they will be: one for each constant input, and one for each
+# group of flip-flops whose scan pins are held until the chains are stitched.
+set tie_master [$db findMaster $scan_tie_master]
+set tie_area   [expr {double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
+set tie_count  [expr {$tie_loads + ($flop_count + $scan_tie_group - 1) / $scan_tie_group}]
+set cell_area  [expr {$cell_area + $tie_count * $tie_area}]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+puts [format "Floorplan: cells %.0f um2 (%d scan flip-flops, %d tie cells), macros %.0f um2" $cell_area $flop_count $tie_count $macro_area]
+puts [format "Floorplan: core %.2f x %.2f um, %.3f mm2, utilization %.1f%%" $core_width $core_height \
+    [expr {$core_width * $core_height / 1e6}] [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+
+# Both bank rows and the middle band must fit, or the outline is wrong for
+# the plan and the flow stops here.
+set work_master   [$db findMaster $work_bank_master]
+set kernel_master [$db findMaster $kernel_bank_master]
+set work_width    [expr {double([$work_master getWidth]) / $dbu}]
+set work_height   [expr {double([$work_master getHeight]) / $dbu}]
+set kernel_width  [expr {double([$kernel_master getWidth]) / $dbu}]
+set kernel_height [expr {double([$kernel_master getHeight]) / $dbu}]
+
+set row_span    [expr {4 * $work_width + 2 * $bank_gap + [io_channel_width]}]
+set kernel_span [expr {2 * $kernel_width + 2 * $macro_halo}]
+set band_height [expr {$core_height - 2 * ($work_height + $macro_halo)}]
+set stack       [expr {2 * $kernel_height + $kernel_channel + 2 * $macro_halo}]
+if {$row_span > $core_width || $kernel_span > $core_width || $stack > $band_height} {
+    error [format "Floorplan: the macros do not fit a %.0f x %.0f um core (bank row %.0f um, kernel stack %.0f um high in a band of %.0f um)" \
+        $core_width $core_height $row_span $stack $band_height]
+}
+
+initialize_floorplan \
+    -die_area  [list 0 0 [expr {$core_width + 2 * $core_margin_x}] [expr {$core_height + 2 * $core_margin_y}]] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$core_width + $core_margin_x}] [expr {$core_height + $core_margin_y}]] \
+    -site $site
+
+# ------------------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------------------
+# Lower metals on the site width across and the row pitch divided by nine
+# along, so that every track meets the cell pins.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+
+# ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+# Each constant input gets its own tie cell, so no tie net spans the die.
+repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
+
+save_stage floorplan

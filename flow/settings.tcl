@@ -1,0 +1,116 @@
+# ==============================================================================
+# settings.tcl : views and settings of the czt_engine flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# The cells come from the flow platform, as sign-off takes them. Both SRAMs
+# come from the PDK, whose kernel bank Liberty has the right capacitance limit
+# on A_DOUT (the platform's copy gives 6.4e-14 pF); the sign-off
+# configuration names the same files.
+set design       czt_engine
+set flow_dir     $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set work_bank_master   RM_IHPSG13_2P_256x32_c2_bm_bist
+set kernel_bank_master RM_IHPSG13_1P_64x64_c2_bm_bist
+
+set tech_lef  $platform_dir/lef/sg13g2_tech.lef
+set cell_lef  $platform_dir/lef/sg13g2_stdcell.lef
+set sram_lefs [list \
+    $sram_dir/lef/$work_bank_master.lef \
+    $sram_dir/lef/$kernel_bank_master.lef]
+
+set slow_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${work_bank_master}_slow_1p08V_125C.lib \
+    $sram_dir/lib/${kernel_bank_master}_slow_1p08V_125C.lib]
+
+set func_sdc constraints/czt_engine_func.sdc
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set target_utilization 0.62
+set core_aspect        3.0
+# Margins on the site width across and on whole rows along
+set core_margin_x      10.08
+set core_margin_y      11.34
+set site               CoreSite
+set row_height         3.78
+set site_width         0.48
+
+# Scan twin of each flip-flop, for the area count and the swap
+set scan_twins {
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+set scan_tie_master sg13g2_tielo
+set scan_tie_group  4
+
+# ------------------------------------------------------------------------------
+# Macros and pins
+# ------------------------------------------------------------------------------
+set macro_halo        10.08
+set bank_gap          20.16
+set kernel_channel    60.48
+set io_layer_vertical   Metal4
+set io_layer_horizontal Metal3
+set io_pin_tracks     2
+set io_track_pitch    0.48
+set io_channel_margin 20.16
+
+set north_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tready s_axis_tlast}
+set south_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tready m_axis_tlast}
+set west_ports  {clk rst_n ring_* scan_*}
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set rail_width        0.44
+set strap_width       2.20
+set strap_pitch       75.60
+set strap_offset      13.60
+set macro_strap_width 1.80
+set macro_strap_pitch 10.00
+# Core shapes clear of each bank; under the row halo, so the first rail
+# beside a bank keeps its vias
+set sram_grid_halo    2.0
+
+# ------------------------------------------------------------------------------
+# Routing and placement
+# ------------------------------------------------------------------------------
+set signal_layers  Metal2-TopMetal1
+set place_density  0.65
+
+# ------------------------------------------------------------------------------
+# Stage helpers
+# ------------------------------------------------------------------------------
+# Open the database of an earlier stage with the slow corner and the
+# functional constraints.
+proc open_stage {stage} {
+    foreach lib $::slow_libs { read_liberty $lib }
+    read_db $::flow_dir/$stage.odb
+    read_sdc $::func_sdc
+    source $::platform_dir/setRC.tcl
+}
+
+proc save_stage {stage} {
+    write_db $::flow_dir/$stage.odb
+}
+
+# Width of the pin channel at the centre of each bank row, from the larger
+# of the two stream pin groups.
+proc io_channel_width {} {
+    set count 0
+    foreach group [list $::north_ports $::south_ports] {
+        set count [expr {max($count, [llength [get_ports $group]])}]
+    }
+    set span [expr {$count * $::io_pin_tracks * $::io_track_pitch}]
+    set width [expr {$span + 2 * ($::macro_halo + $::io_channel_margin)}]
+    return [expr {ceil($width / $::site_width) * $::site_width}]
+}
