@@ -1,0 +1,439 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# check_floorplan.py : floorplan targets held against the flow's DEF
+# ==============================================================================
+"""Hold the flow's settings, its floorplan DEF and its placed DEF to the
+floorplan targets of czt_engine, and exit non-zero with a message per miss."""
+
+import argparse
+import fnmatch
+import math
+import os
+import re
+import sys
+import tomllib
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+TARGET_UTILIZATION = 0.62
+UTILIZATION_TOLERANCE = 0.01
+CORE_ASPECT = 3.0
+ASPECT_TOLERANCE = 0.01
+SIGNAL_BOTTOM_LAYER = "Metal2"
+CHIP_LAYER = "TopMetal2"
+
+WORK_MASTER = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+KERNEL_MASTER = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Orientation and row of each bank: R0 is N and MX is FS in DEF.
+WORK_ORIENT = {index: ("N" if index < 4 else "FS") for index in range(8)}
+KERNEL_ORIENT = {0: "N", 1: "FS", 2: "N", 3: "FS"}
+
+SCAN_FLOPS = re.compile(r"^sg13g2_sdfrbpq?_\d$")
+PLAIN_FLOPS = re.compile(r"^sg13g2_dfrbpq?_\d$")
+
+
+# ------------------------------------------------------------------------------
+# Readers
+# ------------------------------------------------------------------------------
+def read_settings(path):
+    """The scalar and list values of the 'set NAME VALUE' lines."""
+    settings = {}
+    text = open(path).read()
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M):
+        name, value = match.groups()
+        settings[name] = value.strip("{}").split() if value.startswith("{") else value
+    return settings
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+class Def:
+    def __init__(self, path):
+        self.path = path
+        self.text = open(path).read()
+        self.units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", self.text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", self.text)
+        self.die = [int(value) / self.units for value in die.groups()]
+        self.components = self._components()
+        self.pins = self._pins()
+        self.blockages = self._blockages()
+
+    def section(self, name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", self.text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    def _components(self):
+        found = []
+        for entry in self.section("COMPONENTS").split(";"):
+            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+            if not match:
+                continue
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
+            halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", entry)
+            found.append({
+                "name": match.group(1).replace("\\", ""),
+                "master": match.group(2),
+                "status": place.group(1) if place else "UNPLACED",
+                "x": int(place.group(2)) / self.units if place else None,
+                "y": int(place.group(3)) / self.units if place else None,
+                "orient": place.group(4) if place else None,
+                "halo": [int(value) / self.units for value in halo.groups()] if halo else None,
+            })
+        return found
+
+    def _pins(self):
+        found = []
+        for entry in self.section("PINS").split(";"):
+            match = re.search(r"-\s+(\S+)\s+\+ NET", entry)
+            if not match:
+                continue
+            use = re.search(r"\+ USE (\w+)", entry)
+            place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+            found.append({
+                "name": match.group(1).replace("\\", ""),
+                "use": use.group(1) if use else "SIGNAL",
+                "layers": set(re.findall(r"\+ LAYER (\S+)", entry)),
+                "x": int(place.group(1)) / self.units if place else None,
+                "y": int(place.group(2)) / self.units if place else None,
+            })
+        return found
+
+    def _blockages(self):
+        found = []
+        for entry in self.section("BLOCKAGES").split(";"):
+            if "PLACEMENT" not in entry:
+                continue
+            rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if rect:
+                found.append({"soft": "SOFT" in entry or "PARTIAL" in entry,
+                              "box": [int(value) / self.units for value in rect.groups()]})
+        return found
+
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+def placed_box(component, sizes):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def overlaps(a, b, slack=0.001):
+    return a[0] < b[2] - slack and b[0] < a[2] - slack and a[1] < b[3] - slack and b[1] < a[3] - slack
+
+
+def contains(outer, inner, slack=0.01):
+    return (outer[0] <= inner[0] + slack and outer[1] <= inner[1] + slack
+            and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
+
+
+def port_regex(patterns):
+    """Tcl port patterns as one regular expression: a[*] takes the bits of bus a."""
+    parts = []
+    for pattern in patterns:
+        escaped = re.escape(pattern).replace(r"\[\*\]", r"\[\d+\]").replace(r"\*", ".*")
+        parts.append(escaped)
+    return re.compile("^(?:" + "|".join(parts) + ")$")
+
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+class Checker:
+    def __init__(self, settings, limits, sizes, floorplan, placed):
+        self.settings = settings
+        self.limits = limits
+        self.sizes = sizes
+        self.floorplan = floorplan
+        self.placed = placed
+        self.failures = []
+        self.notes = []
+        margin_x = float(settings["core_margin_x"])
+        margin_y = float(settings["core_margin_y"])
+        die = placed.die
+        self.core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
+
+    def fail(self, message):
+        self.failures.append(message)
+
+    def note(self, message):
+        self.notes.append(message)
+
+    def settings_targets(self):
+        settings = self.settings
+        top_layer = self.limits.get("routing", {}).get("top_layer")
+        supply_layer = self.limits.get("routing", {}).get("top_supply_layer")
+        if abs(float(settings["target_utilization"]) - TARGET_UTILIZATION) > 1e-9:
+            self.fail(f"settings: target_utilization is {settings['target_utilization']}, the target is {TARGET_UTILIZATION}")
+        if abs(float(settings["core_aspect"]) - CORE_ASPECT) > 1e-9:
+            self.fail(f"settings: core_aspect is {settings['core_aspect']}, the target is {CORE_ASPECT}")
+        expected = f"{SIGNAL_BOTTOM_LAYER}-{top_layer}"
+        if settings.get("signal_layers") != expected:
+            self.fail(f"settings: signal_layers is {settings.get('signal_layers')}, the target is {expected}")
+        for name in ("io_layer_vertical", "io_layer_horizontal"):
+            if settings.get(name) == CHIP_LAYER:
+                self.fail(f"settings: {name} is {CHIP_LAYER}, which belongs to the chip")
+        self.supply_layer = supply_layer
+
+    def outline(self):
+        core = self.core
+        width, height = core[2] - core[0], core[3] - core[1]
+        aspect = width / height
+        self.note(f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
+        if abs(aspect - CORE_ASPECT) > ASPECT_TOLERANCE * CORE_ASPECT:
+            self.fail(f"outline: core aspect {aspect:.3f}, the target is {CORE_ASPECT}:1")
+
+    def utilization(self):
+        if self.floorplan is None:
+            self.note("utilization not checked: no floorplan DEF given")
+            return
+        core = self.core
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        area = 0.0
+        missing = set()
+        for component in self.floorplan.components:
+            if component["master"] not in self.sizes:
+                missing.add(component["master"])
+                continue
+            width, height = self.sizes[component["master"]]
+            area += width * height
+        if missing:
+            self.fail(f"utilization: no LEF size for {', '.join(sorted(missing))}")
+        utilization = area / core_area
+        self.note(f"floorplan utilization {100 * utilization:.2f}% ({area:.0f} um2 over {core_area:.0f} um2)")
+        if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+            self.fail(f"utilization: {100 * utilization:.2f}% at the floorplan, the target is "
+                      f"{100 * TARGET_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
+
+    def banks(self):
+        """The SRAM instances by kind and index, as placed."""
+        found = {"work": {}, "kernel": {}}
+        for component in self.placed.components:
+            for kind, master in (("work", WORK_MASTER), ("kernel", KERNEL_MASTER)):
+                if component["master"] != master:
+                    continue
+                index = re.search(rf"{kind}_bank\D*?(\d)", component["name"])
+                if not index:
+                    self.fail(f"macros: no bank index in {component['name']}")
+                    continue
+                found[kind][int(index.group(1))] = component
+        for kind, count in (("work", 8), ("kernel", 4)):
+            if sorted(found[kind]) != list(range(count)):
+                self.fail(f"macros: {kind} banks found {sorted(found[kind])}, expected 0 to {count - 1}")
+        return found
+
+    def macros(self, banks):
+        core = self.core
+        middle_y = (core[1] + core[3]) / 2
+        middle_x = (core[0] + core[2]) / 2
+        halo = float(self.settings["macro_halo"])
+        for kind, orients in (("work", WORK_ORIENT), ("kernel", KERNEL_ORIENT)):
+            for index, component in banks[kind].items():
+                name = component["name"]
+                if component["status"] not in ("FIXED", "FIRM"):
+                    self.fail(f"macros: {name} is {component['status']}, not fixed")
+                if component["orient"] != orients[index]:
+                    self.fail(f"macros: {name} is {component['orient']}, expected {orients[index]} "
+                              f"so that its pins face the core")
+                box = placed_box(component, self.sizes)
+                if not contains(core, box):
+                    self.fail(f"macros: {name} lies outside the core")
+                if not component["halo"] or min(component["halo"]) < halo - 0.01:
+                    self.fail(f"macros: {name} has halo {component['halo']}, at least {halo} um expected")
+                centre_y = (box[1] + box[3]) / 2
+                centre_x = (box[0] + box[2]) / 2
+                if kind == "work":
+                    north = index < 4
+                    if north != (centre_y > middle_y):
+                        self.fail(f"macros: bank B{index} is in the {'south' if north else 'north'} row")
+                    edge = core[3] - box[3] if north else box[1] - core[1]
+                    if edge > float(self.settings["row_height"]) + 0.01:
+                        self.fail(f"macros: bank B{index} stands {edge:.2f} um off the core edge")
+                else:
+                    west = index < 2
+                    if west != (centre_x < middle_x):
+                        self.fail(f"macros: kernel bank K{index} is at the {'east' if west else 'west'} end")
+        work = banks["work"]
+        kernel = banks["kernel"]
+        if len(work) == 8:
+            boxes = {index: placed_box(work[index], self.sizes) for index in work}
+            for row in (0, 4):
+                xs = [boxes[row + column][0] for column in range(4)]
+                if xs != sorted(xs):
+                    self.fail(f"macros: banks B{row} to B{row + 3} are not in order west to east")
+            for column in range(4):
+                if abs(boxes[column][0] - boxes[column + 4][0]) > 0.01:
+                    self.fail(f"macros: B{column} and B{column + 4} are not one above the other")
+            self.channels(boxes)
+        if len(kernel) == 4:
+            for upper, lower in ((0, 1), (2, 3)):
+                top = placed_box(kernel[upper], self.sizes)
+                bottom = placed_box(kernel[lower], self.sizes)
+                gap = top[1] - bottom[3]
+                expected = float(self.settings["kernel_channel"])
+                if gap <= 0:
+                    self.fail(f"macros: K{upper} is not above K{lower}")
+                elif abs(gap - expected) > float(self.settings["row_height"]):
+                    self.fail(f"macros: channel between K{upper} and K{lower} is {gap:.2f} um, expected {expected}")
+
+    def channels(self, boxes):
+        """Pin channels between the inner banks of each row: blocked, and clear of cells."""
+        halo = float(self.settings["macro_halo"])
+        self.channel = {}
+        for row, (west, east) in (("north", (1, 2)), ("south", (5, 6))):
+            x0, x1 = boxes[west][2], boxes[east][0]
+            if row == "north":
+                wanted = [x0, boxes[west][1] - halo, x1, self.core[3]]
+            else:
+                wanted = [x0, self.core[1], x1, boxes[west][3] + halo]
+            self.channel[row] = wanted
+            hard = [blockage for blockage in self.placed.blockages if not blockage["soft"]]
+            if not any(contains(blockage["box"], wanted) for blockage in hard):
+                self.fail(f"keep-outs: no placement blockage covers the {row} pin channel "
+                          f"({wanted[0]:.2f} {wanted[1]:.2f} {wanted[2]:.2f} {wanted[3]:.2f})")
+
+    def keepouts(self, banks):
+        macros = [placed_box(component, self.sizes) for kind in banks for component in banks[kind].values()]
+        halos = [[box[0] - h[0], box[1] - h[1], box[2] + h[2], box[3] + h[3]]
+                 for box, h in zip(macros, [component["halo"] or [0, 0, 0, 0]
+                                             for kind in banks for component in banks[kind].values()])]
+        keepouts = [("a macro halo", box) for box in halos]
+        keepouts += [(f"the {row} pin channel", box) for row, box in getattr(self, "channel", {}).items()]
+        inside = {}
+        for component in self.placed.components:
+            if component["master"] in (WORK_MASTER, KERNEL_MASTER) or component["x"] is None:
+                continue
+            if component["master"] not in self.sizes:
+                continue
+            box = placed_box(component, self.sizes)
+            for label, keepout in keepouts:
+                if overlaps(box, keepout):
+                    inside.setdefault(label, []).append(component["name"])
+                    break
+        for label, names in inside.items():
+            self.fail(f"keep-outs: {len(names)} cells lie in {label}, such as {names[0]}")
+
+    def pins(self):
+        die = self.placed.die
+        groups = [("north", port_regex(self.settings["north_ports"])),
+                  ("south", port_regex(self.settings["south_ports"])),
+                  ("west", port_regex(self.settings["west_ports"]))]
+        vertical = self.settings["io_layer_vertical"]
+        horizontal = self.settings["io_layer_horizontal"]
+        wrong = []
+        for pin in self.placed.pins:
+            if pin["use"] in ("POWER", "GROUND"):
+                if pin["layers"] != {self.supply_layer}:
+                    self.fail(f"pins: supply pin {pin['name']} on {sorted(pin['layers'])}, "
+                              f"expected {self.supply_layer} only")
+                continue
+            side = next((side for side, regex in groups if regex.match(pin["name"])), None)
+            if side is None:
+                self.fail(f"pins: {pin['name']} belongs to no interface group")
+                continue
+            if pin["x"] is None:
+                self.fail(f"pins: {pin['name']} is not placed")
+                continue
+            edge = {"north": abs(pin["y"] - die[3]) < 1.0, "south": abs(pin["y"] - die[1]) < 1.0,
+                    "west": abs(pin["x"] - die[0]) < 1.0}[side]
+            layer = horizontal if side == "west" else vertical
+            if not edge:
+                wrong.append(f"{pin['name']} is not on the {side} edge")
+            elif pin["layers"] != {layer}:
+                wrong.append(f"{pin['name']} is on {sorted(pin['layers'])}, expected {layer}")
+            elif side in getattr(self, "channel", {}):
+                channel = self.channel[side]
+                if not channel[0] <= pin["x"] <= channel[2]:
+                    wrong.append(f"{pin['name']} lies outside the {side} pin channel")
+        for message in wrong[:10]:
+            self.fail(f"pins: {message}")
+        if len(wrong) > 10:
+            self.fail(f"pins: {len(wrong) - 10} more pins misplaced")
+
+    def layers(self):
+        for label, design in (("floorplan", self.floorplan), ("placed", self.placed)):
+            if design is None:
+                continue
+            if re.search(rf"\b{CHIP_LAYER}\b", design.text):
+                line = next(line for line in design.text.splitlines() if CHIP_LAYER in line)
+                self.fail(f"layers: the {label} DEF uses {CHIP_LAYER}: {line.strip()[:100]}")
+        straps = re.findall(rf"{self.supply_layer} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                            self.placed.section("SPECIALNETS"))
+        units = self.placed.units
+        height = self.core[3] - self.core[1]
+        full = [strap for strap in straps if strap[1] == strap[3]
+                and abs(int(strap[4]) - int(strap[2])) / units >= 0.99 * height]
+        if not full:
+            self.fail(f"power grid: no {self.supply_layer} strap runs north to south over the core")
+        else:
+            self.note(f"{len(full)} {self.supply_layer} straps over the whole core height")
+
+    def scan(self):
+        plain = [component["name"] for component in self.placed.components if PLAIN_FLOPS.match(component["master"])]
+        scan = sum(1 for component in self.placed.components if SCAN_FLOPS.match(component["master"]))
+        self.note(f"{scan} scan flip-flops")
+        if plain:
+            self.fail(f"scan: {len(plain)} flip-flops have no scan twin, such as {plain[0]}")
+
+    def run(self):
+        self.settings_targets()
+        self.outline()
+        self.utilization()
+        banks = self.banks()
+        self.macros(banks)
+        self.keepouts(banks)
+        self.pins()
+        self.layers()
+        self.scan()
+        return not self.failures
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--limits", default="signoff/czt_engine.limits.toml")
+    parser.add_argument("--floorplan", help="DEF of the last floorplan stage; without it the utilization is not checked")
+    parser.add_argument("--placed", required=True, help="DEF of the placed design")
+    parser.add_argument("--lef", nargs="*", help="LEF files with the cell and macro sizes")
+    args = parser.parse_args()
+
+    lefs = args.lef or [
+        os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"),
+        os.path.expandvars(f"$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{WORK_MASTER}.lef"),
+        os.path.expandvars(f"$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{KERNEL_MASTER}.lef"),
+    ]
+    settings = read_settings(args.settings)
+    with open(args.limits, "rb") as handle:
+        limits = tomllib.load(handle)
+    sizes = read_lef_sizes(lefs)
+    placed = Def(args.placed)
+    floorplan = Def(args.floorplan) if args.floorplan else None
+
+    checker = Checker(settings, limits, sizes, floorplan, placed)
+    passed = checker.run()
+    for note in checker.notes:
+        print(f"check_floorplan: {note}")
+    for failure in checker.failures:
+        print(f"check_floorplan: FAIL {failure}")
+    print(f"check_floorplan: {'PASS' if passed else 'FAIL'} ({len(checker.failures)} misses)")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
