@@ -1,0 +1,647 @@
+// ------------------------------------------------------------------
+// czt_bank_sched.sv   pass scheduler and bank address generator
+// ------------------------------------------------------------------
+
+module czt_bank_sched (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        enable,
+
+  // input stage
+  input  logic        first_offered,
+  input  logic        beat_valid,
+  input  logic [5:0]  beat_index,
+  output logic        window_accept,
+
+  // drain
+  output logic        drain_start,
+  output logic [1:0]  drain_slot,
+  input  logic        drain_last_read,
+  input  logic [7:0]  drain_read_enable,
+  input  logic [63:0] drain_read_address,
+  input  logic        drain_issue_valid,
+  input  logic [1:0]  drain_issue_slot,
+  input  logic [5:0]  drain_issue_beat,
+
+  // working banks
+  output logic [7:0]  bank_read_enable,
+  output logic [63:0] bank_read_address,
+  output logic [7:0]  bank_write_enable,
+  output logic [63:0] bank_write_address,
+  input  logic [7:0]  read_pin_enable,
+  input  logic [63:0] read_pin_address,
+  input  logic [7:0]  write_pin_enable,
+  input  logic [63:0] write_pin_address,
+
+  // kernel banks
+  output logic [3:0]  kernel_read_enable,
+  output logic [23:0] kernel_read_address,
+
+  // data path control
+  output logic [7:0]  lane_issue_valid,
+  output logic [23:0] lane_issue_pass,
+  output logic [47:0] lane_issue_block,
+  output logic [7:0]  select_product,
+  output logic [23:0] read_rotation,
+  output logic        inverse,
+  output logic [23:0] write_rotation,
+  output logic        datapath_busy,
+
+  // status
+  output logic [3:0]  slots
+);
+
+  // ================================================================
+  // Pass codes and fixed values
+  // ================================================================
+
+  localparam logic [2:0] PASS_F1    = 3'd0;
+  localparam logic [2:0] PASS_F2    = 3'd1;
+  localparam logic [2:0] PASS_F3    = 3'd2;
+  localparam logic [2:0] PASS_I1    = 3'd3;
+  localparam logic [2:0] PASS_I2    = 3'd4;
+  localparam logic [2:0] PASS_I3    = 3'd5;
+  localparam logic [2:0] PASS_DRAIN = 3'd6;
+
+  localparam int         LATENCY    = 12;
+  localparam logic [3:0] GAP_READY  = 4'd12;
+
+  // ================================================================
+  // Bank address of one lane
+  // ================================================================
+
+  function automatic logic [2:0] rotation_of(input logic [5:0] block);
+    return block[5:3] + block[2:0];
+  endfunction
+
+  function automatic logic [7:0] address_of(input logic [2:0] pass,
+                                            input logic [5:0] block,
+                                            input logic [1:0] slot,
+                                            input logic [2:0] bank);
+    logic [2:0] lane;
+    lane = bank - rotation_of(block);
+    case (pass)
+      PASS_F1, PASS_I3: return {slot, lane, block[5:3]};
+      PASS_F2, PASS_I2: return {slot, block[5:3], lane};
+      default:          return {slot, block};
+    endcase
+  endfunction
+
+  // ================================================================
+  // Window slots and windows in flight
+  // ================================================================
+
+  logic [3:0]  slot_busy;
+  logic [2:0]  slot_pass [4];
+  logic [3:0]  slot_gap  [4];
+
+  logic [1:0]  flight_valid;
+  logic [1:0]  flight_slot [2];
+  logic [1:0]  last_slot;
+
+  logic        f1_active;
+  logic [1:0]  f1_slot;
+  logic        run_active;
+  logic        drain_busy;
+  logic [1:0]  drain_slot_q;
+
+  // issue register, cycle -2
+  logic        issue_valid;
+  logic [2:0]  issue_pass;
+  logic [5:0]  issue_block;
+  logic [1:0]  issue_slot;
+
+  // ================================================================
+  // Pass choice
+  // ================================================================
+
+  logic       pass_ending;
+  logic       engine_free;
+  logic       port_a_held;
+  logic [1:0] flight_ready;
+  logic [1:0] flight_other;
+  logic       new_window;
+  logic [1:0] free_slot;
+  logic       start_pass;
+  logic [1:0] start_slot;
+  logic [2:0] start_pass_code;
+  logic       commit;
+
+  assign pass_ending = issue_valid & (issue_block == 6'd63);
+  assign engine_free = ~f1_active & ~(run_active & (issue_block != 6'd63));
+
+  // The drain of a window is announced with its I3's last issue and keeps
+  // port A until its last read leaves, so a pass that reads waits on it.
+  assign port_a_held = drain_busy & ~drain_last_read;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      flight_ready[i] = flight_valid[i]
+                      & (slot_pass[flight_slot[i]] != PASS_F1)
+                      & (slot_pass[flight_slot[i]] != PASS_DRAIN)
+                      & (slot_gap[flight_slot[i]] >= GAP_READY);
+      flight_other[i] = flight_valid[i] & (flight_slot[i] != last_slot);
+    end
+  end
+
+  always_comb begin
+    free_slot = 2'd3;
+    for (int s = 3; s >= 0; s--) begin
+      if (!slot_busy[s]) begin
+        free_slot = 2'(s);
+      end
+    end
+  end
+
+  assign new_window = enable & first_offered & ~(&flight_valid) & ~(&slot_busy);
+
+  always_comb begin
+    start_pass      = 1'b0;
+    start_slot      = flight_slot[0];
+    commit          = 1'b0;
+    if (engine_free) begin
+      if (!port_a_held && (flight_ready[0] && flight_other[0])) begin
+        start_pass = 1'b1;
+        start_slot = flight_slot[0];
+      end else if (!port_a_held && (flight_ready[1] && flight_other[1])) begin
+        start_pass = 1'b1;
+        start_slot = flight_slot[1];
+      end else if (new_window) begin
+        commit     = 1'b1;
+      end else if (!port_a_held && flight_ready[0]) begin
+        start_pass = 1'b1;
+        start_slot = flight_slot[0];
+      end else if (!port_a_held && flight_ready[1]) begin
+        start_pass = 1'b1;
+        start_slot = flight_slot[1];
+      end
+    end
+    start_pass_code = slot_pass[start_slot];
+  end
+
+  // The first beat is taken two cycles after the choice, so that its F1
+  // issues as if the choice fell in the cycle after the last issue.
+  logic [1:0] accept_delay;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_delay <= 2'b00;
+    end else begin
+      accept_delay <= {accept_delay[0], commit};
+    end
+  end
+
+  assign window_accept = accept_delay[1];
+
+  // ================================================================
+  // Issue register and pass state
+  // ================================================================
+
+  logic f1_issue;
+  logic pass_continues;
+
+  assign f1_issue       = f1_active & beat_valid;
+  assign pass_continues = run_active & (issue_block != 6'd63);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      run_active  <= 1'b0;
+      f1_active   <= 1'b0;
+    end else begin
+      issue_valid <= start_pass | pass_continues | f1_issue;
+      run_active  <= start_pass | pass_continues;
+      f1_active   <= commit | (f1_active & ~(beat_valid & (beat_index == 6'd63)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_pass  <= PASS_F1;
+      issue_block <= 6'd0;
+      issue_slot  <= 2'd0;
+      f1_slot     <= 2'd0;
+      last_slot   <= 2'd0;
+    end else begin
+      if (start_pass) begin
+        issue_pass  <= start_pass_code;
+        issue_block <= 6'd0;
+        issue_slot  <= start_slot;
+        last_slot   <= start_slot;
+      end else if (pass_continues) begin
+        issue_block <= issue_block + 6'd1;
+      end else if (f1_issue) begin
+        issue_pass  <= PASS_F1;
+        issue_block <= beat_index;
+        issue_slot  <= f1_slot;
+      end
+      if (commit) begin
+        f1_slot   <= free_slot;
+        last_slot <= free_slot;
+      end
+    end
+  end
+
+  // ================================================================
+  // Slot bookkeeping
+  // ================================================================
+
+  // A pass ends when its last butterfly enters the issue register; the
+  // gap of its window counts from there.
+  logic       end_pass;
+  logic [2:0] end_pass_code;
+  logic [1:0] end_slot;
+
+  assign end_pass      = (pass_continues & (issue_block == 6'd62)) | (f1_issue & (beat_index == 6'd63));
+  assign end_pass_code = pass_continues ? issue_pass : PASS_F1;
+  assign end_slot      = pass_continues ? issue_slot : f1_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy    <= 4'b0000;
+      flight_valid <= 2'b00;
+      drain_busy   <= 1'b0;
+      drain_start  <= 1'b0;
+      drain_slot_q <= 2'd0;
+      for (int s = 0; s < 4; s++) begin
+        slot_pass[s] <= PASS_F1;
+        slot_gap[s]  <= 4'd0;
+      end
+      flight_slot[0] <= 2'd0;
+      flight_slot[1] <= 2'd0;
+    end else begin
+      drain_start <= 1'b0;
+
+      for (int s = 0; s < 4; s++) begin
+        if (slot_gap[s] != 4'd15) begin
+          slot_gap[s] <= slot_gap[s] + 4'd1;
+        end
+      end
+
+      if (end_pass) begin
+        slot_pass[end_slot] <= end_pass_code + 3'd1;
+        slot_gap[end_slot]  <= 4'd0;
+      end
+
+      // windows leave the flight with their I3 and start their drain
+      if (end_pass && end_pass_code == PASS_I3) begin
+        drain_busy   <= 1'b1;
+        drain_slot_q <= end_slot;
+        if (flight_slot[0] == end_slot) begin
+          flight_valid[0] <= flight_valid[1];
+          flight_slot[0]  <= flight_slot[1];
+        end
+        flight_valid[1] <= 1'b0;
+      end else if (drain_last_read) begin
+        drain_busy <= 1'b0;
+      end
+
+      if (pass_ending && issue_pass == PASS_I3) begin
+        drain_start <= 1'b1;
+      end
+
+      if (drain_last_read) begin
+        slot_busy[drain_slot_q] <= 1'b0;
+      end
+
+      if (commit) begin
+        slot_busy[free_slot] <= 1'b1;
+        slot_pass[free_slot] <= PASS_F1;
+        if (!flight_valid[0]) begin
+          flight_valid[0] <= 1'b1;
+          flight_slot[0]  <= free_slot;
+        end else begin
+          flight_valid[1] <= 1'b1;
+          flight_slot[1]  <= free_slot;
+        end
+      end
+    end
+  end
+
+  assign drain_slot    = drain_slot_q;
+  assign slots         = slot_busy;
+
+  // ================================================================
+  // Read side, cycles -1 and 0
+  // ================================================================
+
+  // Pass and block are cloned per bank here and per lane below, so that
+  // each copy sits next to its own loads.
+  logic       bank_valid [8];
+  logic [2:0] bank_pass  [8];
+  logic [5:0] bank_block [8];
+  logic [1:0] bank_slot  [8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        bank_valid[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        bank_valid[k] <= issue_valid;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      bank_pass[k]  <= issue_pass;
+      bank_block[k] <= issue_block;
+      bank_slot[k]  <= issue_slot;
+    end
+  end
+
+  logic [7:0] pass_read_enable;
+  logic [7:0] pass_read_address [8];
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      pass_read_enable[k]  = bank_valid[k] & (bank_pass[k] != PASS_F1);
+      pass_read_address[k] = address_of(bank_pass[k], bank_block[k], bank_slot[k], 3'(k));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      bank_read_enable[k]          = pass_read_enable[k] | drain_read_enable[k];
+      bank_read_address[8*k +: 8]  = drain_read_enable[k] ? drain_read_address[8*k +: 8] : pass_read_address[k];
+    end
+  end
+
+  // ================================================================
+  // Pipeline trunk, cycles -1 to 10
+  // ================================================================
+
+  logic       trunk_valid [-1:10];
+  logic [2:0] trunk_pass  [-1:10];
+  logic [5:0] trunk_block [-1:10];
+  logic [1:0] trunk_slot  [-1:10];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = -1; c <= 10; c++) begin
+        trunk_valid[c] <= 1'b0;
+      end
+    end else begin
+      trunk_valid[-1] <= issue_valid;
+      for (int c = 0; c <= 10; c++) begin
+        trunk_valid[c] <= trunk_valid[c-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    trunk_pass[-1]  <= issue_pass;
+    trunk_block[-1] <= issue_block;
+    trunk_slot[-1]  <= issue_slot;
+    for (int c = 0; c <= 10; c++) begin
+      trunk_pass[c]  <= trunk_pass[c-1];
+      trunk_block[c] <= trunk_block[c-1];
+      trunk_slot[c]  <= trunk_slot[c-1];
+    end
+  end
+
+  // ================================================================
+  // Data path control
+  // ================================================================
+
+  // coefficient issue, cycle 0, per lane
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_issue_valid <= 8'h00;
+    end else begin
+      for (int l = 0; l < 8; l++) begin
+        lane_issue_valid[l] <= trunk_valid[-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      lane_issue_pass[3*l +: 3]  <= trunk_pass[-1];
+      lane_issue_block[6*l +: 6] <= trunk_block[-1];
+    end
+  end
+
+  // premultiplier select and kernel read, cycle 2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_product     <= 8'h00;
+      kernel_read_enable <= 4'h0;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        select_product[k] <= trunk_valid[1] & (trunk_pass[1] == PASS_F1);
+      end
+      for (int q = 0; q < 4; q++) begin
+        kernel_read_enable[q] <= trunk_valid[1] & (trunk_pass[1] == PASS_F3);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 4; q++) begin
+      kernel_read_address[6*q +: 6] <= trunk_block[1];
+    end
+  end
+
+  // read rotation, cycle 3; the first pass enters in lane order
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      read_rotation[3*l +: 3] <= (trunk_pass[2] == PASS_F1) ? 3'd0 : rotation_of(trunk_block[2]);
+    end
+  end
+
+  // butterfly direction, cycle 4
+  always_ff @(posedge clk) begin
+    inverse <= trunk_pass[3] >= PASS_I1;
+  end
+
+  // write rotation, cycle 10
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      write_rotation[3*k +: 3] <= rotation_of(trunk_block[9]);
+    end
+  end
+
+  // write address and enable, cycle 11
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_write_enable <= 8'h00;
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        bank_write_enable[k] <= trunk_valid[10];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      bank_write_address[8*k +: 8] <= address_of(trunk_pass[10], trunk_block[10], trunk_slot[10], 3'(k));
+    end
+  end
+
+  // The crossbars, butterfly and multipliers hold nothing between
+  // butterflies, so their clock runs only while one is in cycles 2 to 10.
+  always_comb begin
+    datapath_busy = 1'b0;
+    for (int c = 2; c <= 10; c++) begin
+      datapath_busy = datapath_busy | trunk_valid[c];
+    end
+  end
+
+  // ================================================================
+  // Checks
+  // ================================================================
+
+  // Every butterfly is followed from its read pins in cycle 0 to its
+  // write pins in cycle L by a history of its own.
+  logic       history_valid [0:LATENCY];
+  logic [2:0] history_pass  [0:LATENCY];
+  logic [5:0] history_block [0:LATENCY];
+  logic [1:0] history_slot  [0:LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c <= LATENCY; c++) begin
+        history_valid[c] <= 1'b0;
+      end
+    end else begin
+      history_valid[0] <= bank_valid[0];
+      for (int c = 1; c <= LATENCY; c++) begin
+        history_valid[c] <= history_valid[c-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_pass[0]  <= bank_pass[0];
+    history_block[0] <= bank_block[0];
+    history_slot[0]  <= bank_slot[0];
+    for (int c = 1; c <= LATENCY; c++) begin
+      history_pass[c]  <= history_pass[c-1];
+      history_block[c] <= history_block[c-1];
+      history_slot[c]  <= history_slot[c-1];
+    end
+  end
+
+  // drain reads at the pins, cycle 0
+  logic       drain_pin_valid;
+  logic [1:0] drain_pin_slot;
+  logic [5:0] drain_pin_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_pin_valid <= 1'b0;
+    end else begin
+      drain_pin_valid <= drain_issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_pin_slot <= drain_issue_slot;
+    drain_pin_beat <= drain_issue_beat;
+  end
+
+  // The four bins of drain beat t lie in banks base to base + 3.
+  logic [2:0] drain_base;
+
+  assign drain_base = {1'b0, drain_pin_beat[5:4]} + drain_pin_beat[3:1] + {drain_pin_beat[0], 2'b00};
+
+  // write-back progress of each slot: the pass being written and how many
+  // of its butterflies have reached the pins
+  logic [2:0] written_pass  [4];
+  logic [6:0] written_count [4];
+  logic [3:0] drained;
+
+  logic       write_now;
+  logic [2:0] write_pass;
+  logic [5:0] write_block;
+  logic [1:0] write_slot;
+
+  assign write_now   = history_valid[LATENCY];
+  assign write_pass  = history_pass[LATENCY];
+  assign write_block = history_block[LATENCY];
+  assign write_slot  = history_slot[LATENCY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained <= 4'b1111;
+      for (int s = 0; s < 4; s++) begin
+        written_pass[s]  <= PASS_I3;
+        written_count[s] <= 7'd64;
+      end
+    end else begin
+      if (write_now) begin
+        if (write_pass == written_pass[write_slot]) begin
+          written_count[write_slot] <= written_count[write_slot] + 7'd1;
+        end else begin
+          written_pass[write_slot]  <= write_pass;
+          written_count[write_slot] <= 7'd1;
+        end
+        if (write_pass == PASS_F1) begin
+          drained[write_slot] <= 1'b0;
+        end
+      end
+      if (drain_pin_valid && drain_pin_beat == 6'd63) begin
+        drained[drain_pin_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        a_port_a_single: assert (!(pass_read_enable[k] && drain_read_enable[k]));
+
+        if (history_valid[0] && history_pass[0] != PASS_F1) begin
+          a_read_pins: assert (read_pin_enable[k]
+                               && read_pin_address[8*k +: 8] == address_of(history_pass[0], history_block[0], history_slot[0], 3'(k)));
+        end
+
+        a_write_latency: assert (write_pin_enable[k] == history_valid[LATENCY]);
+
+        if (history_valid[LATENCY]) begin
+          a_write_pins: assert (write_pin_address[8*k +: 8] == address_of(write_pass, write_block, write_slot, 3'(k)));
+        end
+      end
+
+      // butterflies of one pass are written back in order, and a pass
+      // follows the one before it only once that one is complete
+      if (write_now) begin
+        if (write_pass == written_pass[write_slot]) begin
+          a_write_order: assert (written_count[write_slot] == {1'b0, write_block});
+        end else begin
+          a_write_pass_order: assert (write_block == 6'd0
+                                      && written_count[write_slot] == 7'd64
+                                      && (write_pass == written_pass[write_slot] + 3'd1
+                                          || (write_pass == PASS_F1 && written_pass[write_slot] == PASS_I3)));
+        end
+        if (write_pass == PASS_F1 && write_block == 6'd0) begin
+          a_slot_drained: assert (drained[write_slot]);
+        end
+      end
+
+      // A read takes only words that the previous pass has written back;
+      // once its own pass writes, the order check above has seen that.
+      if (history_valid[0] && history_pass[0] != PASS_F1) begin
+        a_read_after_write: assert ((written_pass[history_slot[0]] == history_pass[0] - 3'd1
+                                     && written_count[history_slot[0]] == 7'd64)
+                                    || written_pass[history_slot[0]] == history_pass[0]);
+      end
+
+      for (int k = 0; k < 8; k++) begin
+        if (drain_pin_valid && (3'(k) - drain_base) < 3'd4) begin
+          a_drain_pins: assert (read_pin_enable[k]
+                                && read_pin_address[8*k +: 8] == {drain_pin_slot, 1'b0, drain_pin_beat[5:1]});
+        end
+      end
+
+      if (drain_pin_valid) begin
+        a_drain_after_write: assert (written_pass[drain_pin_slot] == PASS_I3
+                                     && written_count[drain_pin_slot] > {1'b0, drain_pin_beat[3:0], 2'b11});
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,149 @@
+// ------------------------------------------------------------------
+// czt_in_stage.sv   input stream slave and window framing
+// ------------------------------------------------------------------
+
+module czt_in_stage (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         enable,
+  input  logic         window_accept,
+
+  input  logic [127:0] s_axis_tdata,
+  input  logic [31:0]  s_axis_tuser,
+  input  logic         s_axis_tvalid,
+  output logic         s_axis_tready,
+  input  logic         s_axis_tlast,
+
+  output logic         first_offered,
+  output logic         beat_valid,
+  output logic         beat_first,
+  output logic [5:0]   beat_index,
+  output logic [127:0] beat_data,
+  output logic [31:0]  beat_theta,
+
+  output logic         premult_busy,
+  output logic         input_open,
+  output logic         busy,
+  output logic         frame_error
+);
+
+  // ------------------------------------------------------------------
+  // Handshake and framing
+  // ------------------------------------------------------------------
+
+  logic       open;
+  logic       discard;
+  logic       fill;
+  logic [5:0] count;
+
+  logic       take;
+  logic       take_first;
+  logic       take_beat;
+  logic       window_active;
+  logic [5:0] index;
+  logic       at_end;
+  logic       close;
+  logic       close_discard;
+  logic       fill_start;
+  logic [5:0] fill_from;
+  logic       early_last;
+  logic       missing_last;
+
+  assign take          = s_axis_tvalid & s_axis_tready;
+  assign take_first    = take & ~open & ~discard;
+  assign take_beat     = take & ~discard;
+  assign window_active = open | take_first;
+  assign index         = open ? count : 6'd0;
+  assign at_end        = index == 6'd63;
+
+  assign early_last    = take_beat & s_axis_tlast & ~at_end;
+  assign missing_last  = take_beat & ~s_axis_tlast & at_end;
+
+  // A window closes on its last beat by count or by TLAST, or at once
+  // when the engine is disabled; the source's rest is then discarded.
+  assign close         = window_active & ((take_beat & (s_axis_tlast | at_end)) | ~enable);
+  assign close_discard = close & ~(take_beat & s_axis_tlast);
+  assign fill_from     = take_beat ? index + 6'd1 : index;
+  assign fill_start    = close & ~(take_beat & at_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open          <= 1'b0;
+      discard       <= 1'b0;
+      fill          <= 1'b0;
+      count         <= 6'd0;
+      s_axis_tready <= 1'b0;
+      first_offered <= 1'b0;
+      frame_error   <= 1'b0;
+    end else begin
+      open          <= window_active & ~close;
+      discard       <= close_discard | (discard & ~(take & s_axis_tlast));
+      s_axis_tready <= (window_active & ~close) | close_discard | (discard & ~(take & s_axis_tlast)) | window_accept;
+      first_offered <= ~open & ~discard & s_axis_tvalid & ~s_axis_tready;
+      frame_error   <= enable & (early_last | missing_last);
+
+      if (fill) begin
+        fill  <= count != 6'd63;
+        count <= count + 6'd1;
+      end else if (fill_start) begin
+        fill  <= 1'b1;
+        count <= fill_from;
+      end else if (take_beat) begin
+        count <= index + 6'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Input register, cycle h + 1
+  // ------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_first <= 1'b0;
+    end else begin
+      beat_valid <= take_beat | fill;
+      beat_first <= take_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      beat_index <= count;
+      beat_data  <= '0;
+    end else if (take_beat) begin
+      beat_index <= index;
+      beat_data  <= s_axis_tdata;
+    end
+    if (take_first) begin
+      beat_theta <= s_axis_tuser;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Premultiplier activity
+  // ------------------------------------------------------------------
+
+  // A beat keeps the premultiplier clocked from the input register to the
+  // cycle after its product, h + 1 to h + 6.
+  logic [4:0] beat_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_history <= 5'b00000;
+    end else begin
+      beat_history <= {beat_history[3:0], beat_valid};
+    end
+  end
+
+  assign premult_busy = beat_valid | (|beat_history);
+
+  // ------------------------------------------------------------------
+  // Status
+  // ------------------------------------------------------------------
+
+  assign input_open = open | discard;
+  assign busy       = open | discard | fill;
+
+endmodule
