@@ -27,8 +27,8 @@ module czt_reset_sync #(
         end
       end
     end else begin : g_sync_assert
-      // The radar domain drives SRAM pins, so its reset is asserted and
-      // released on clk edges alone and the stages carry no reset.
+      // Radar domain: assertion and release both follow clk, because its
+      // registers drive SRAM pins.
       always_ff @(posedge clk) begin
         sync_stage1 <= rst_n;
         sync_stage2 <= sync_stage1;

@@ -111,8 +111,8 @@ module czt_ring_crossing (
   // Four-phase handshake
   // ================================================================
 
-  // A register-file launch is only taken while nothing is pending, so it
-  // never meets a resend.
+  // A register-file launch is only taken while nothing is pending and
+  // cannot meet a resend.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       request <= 1'b0;
@@ -124,8 +124,8 @@ module czt_ring_crossing (
   end
 
   // The held word changes with the rising request and is read by the radar
-  // side at least two clk cycles later, so its paths need a max delay of
-  // one clk period and no synchronizer.
+  // side two or more clk cycles later. Its paths need a max delay of one
+  // clk period, not a synchronizer.
   always_ff @(posedge ring_clk) begin
     if (launch) begin
       held_kind  <= launch_kind;
@@ -148,8 +148,9 @@ module czt_ring_crossing (
   // for an event before CORE_RESET is seen. Each toggle therefore passes one
   // more register than the flag, and the edge detectors are masked while
   // CORE_RESET is seen and for GUARD_CYCLES ring cycles after it and after a
-  // ring reset. A window or error that completes within about one ring cycle
-  // of the reset may be lost, but none is ever counted that did not occur.
+  // ring reset. A window or error that completes less than about two ring
+  // cycles before the reset may be lost, but none is counted that did not
+  // occur.
   logic       window_toggle_late;
   logic       error_toggle_late;
   logic       window_reference;

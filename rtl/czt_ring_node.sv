@@ -82,7 +82,7 @@ module czt_ring_node #(
     end
   end
 
-  // A ring reset leaves the input marked valid, so the first header is
+  // A ring reset leaves the input marked valid. The first header is then
   // taken only after an idle cycle has been seen.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin

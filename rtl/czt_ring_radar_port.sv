@@ -54,8 +54,8 @@ module czt_ring_radar_port (
     .q   ({request_seen, ring_running_seen})
   );
 
-  // A radar reset clears the acknowledge, so a request still raised after
-  // the reset is taken as new and its write is repeated at most once.
+  // A radar reset clears the acknowledge. A request still raised after the
+  // reset is then taken as new, and its write is repeated at most once.
   assign take        = request_seen && !acknowledge;
   assign take_ctrl   = take && held_kind == KIND_CTRL;
   assign take_chirp  = take && held_kind == KIND_CHIRP;
@@ -90,8 +90,9 @@ module czt_ring_radar_port (
   end
 
   // A CTRL request raised before a radar reset can complete ahead of the
-  // resent CHIRP, so after the reset the first CTRL also restores the chirp
-  // rate that travels with it. The enable then never runs on a cleared rate.
+  // resent CHIRP. After the reset the first CTRL therefore also restores
+  // the chirp rate that travels with it, and the enable does not run on a
+  // cleared rate.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       core_chirp_rate <= '0;
@@ -124,7 +125,7 @@ module czt_ring_radar_port (
   // Status levels and event toggles
   // ================================================================
 
-  // Every source is registered here, so the ring side samples no
+  // Each source is registered here, and the ring side samples no
   // combinational path. The toggles are cleared by the radar reset, which
   // the ring side masks.
   always_ff @(posedge clk) begin

@@ -13,8 +13,8 @@ module czt_sync #(
   logic [WIDTH-1:0] sync_stage1;
   logic [WIDTH-1:0] sync_stage2;
 
-  // Every bit is a synchronizer of its own, so a bus may only carry
-  // independent levels or toggles, never a binary value.
+  // Each bit is a synchronizer of its own: a bus may carry only
+  // independent levels or toggles, not a binary value.
   always_ff @(posedge clk) begin
     sync_stage1 <= d;
     sync_stage2 <= sync_stage1;
