@@ -1,0 +1,330 @@
+// ------------------------------------------------------------------
+// czt_butterfly.sv   radix-8 butterfly with one-eighth scaling
+// ------------------------------------------------------------------
+
+`default_nettype none
+
+module czt_butterfly (
+  input  wire          clk,
+  input  wire          inverse,
+  input  wire  [255:0] points,
+  output logic [255:0] result
+);
+
+  localparam int WIDTH   = 36;
+  localparam int TREE    = 16;
+  localparam int SHIFTS  = 7;
+  localparam int UNITY   = 16;
+  localparam int ROUND   = 18;
+  localparam int OPERAND = 18;
+
+  // K = 46341 as a sum of powers of two
+  localparam int K_SHIFT [SHIFTS] = '{0, 2, 8, 10, 12, 13, 15};
+
+  typedef logic [WIDTH-1:0]           row_t;
+  typedef logic [TREE-1:0][WIDTH-1:0] rows_t;
+  typedef logic signed [OPERAND-1:0]  operand_t;
+
+  // ------------------------------------------------------------------
+  // Row arithmetic
+  // ------------------------------------------------------------------
+
+  function automatic row_t csa_sum(input row_t x, input row_t y, input row_t z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic row_t csa_carry(input row_t x, input row_t y, input row_t z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // One level of 3:2 compression over the first count rows. Carries out of
+  // the top bit are dropped, which keeps every sum exact modulo 2^WIDTH.
+  function automatic rows_t compress(input rows_t rows, input int count);
+    rows_t next;
+    int    groups;
+    next   = '0;
+    groups = count / 3;
+    for (int g = 0; g < TREE / 3; g++) begin
+      if (g < groups) begin
+        next[2*g]   = csa_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
+        next[2*g+1] = csa_carry(rows[3*g], rows[3*g+1], rows[3*g+2]);
+      end
+    end
+    for (int r = 0; r < TREE; r++) begin
+      if (r >= 3 * groups && r < count) begin
+        next[r-groups] = rows[r];
+      end
+    end
+    return next;
+  endfunction
+
+  // Operand row with its sign bit inverted; the matching -2^(OPERAND-1+shift)
+  // is collected in the constant row.
+  function automatic row_t operand_row(input operand_t value, input int shift);
+    return row_t'({~value[OPERAND-1], value[OPERAND-2:0]}) << shift;
+  endfunction
+
+  function automatic row_t odd_constant();
+    row_t total;
+    total = row_t'(1) << ROUND;
+    for (int s = 0; s < SHIFTS; s++) begin
+      total = total - (row_t'(2) << (OPERAND - 1 + K_SHIFT[s]));
+    end
+    return total - (row_t'(1) << (OPERAND - 1 + UNITY));
+  endfunction
+
+  localparam row_t ODD_CONSTANT = odd_constant();
+
+  // Rows of 2^16 base + K (first + second), with the rounding constant
+  function automatic rows_t odd_rows(input operand_t base, input operand_t first, input operand_t second);
+    rows_t rows;
+    for (int s = 0; s < SHIFTS; s++) begin
+      rows[2*s]   = operand_row(first, K_SHIFT[s]);
+      rows[2*s+1] = operand_row(second, K_SHIFT[s]);
+    end
+    rows[TREE-2] = operand_row(base, UNITY);
+    rows[TREE-1] = ODD_CONSTANT;
+    return rows;
+  endfunction
+
+  // Four-operand sums as two 3:2 levels and one adder. On negate, c and d
+  // are subtracted, and the two +1 terms of their inversion go into the free
+  // low bits of the carry rows.
+  function automatic operand_t four_sum(
+    input operand_t a,
+    input operand_t b,
+    input operand_t c,
+    input operand_t d,
+    input logic     negate
+  );
+    operand_t third;
+    operand_t fourth;
+    operand_t first_sum;
+    operand_t first_majority;
+    operand_t first_carry;
+    operand_t second_sum;
+    operand_t second_majority;
+    operand_t second_carry;
+    third           = negate ? ~c : c;
+    fourth          = negate ? ~d : d;
+    first_sum       = a ^ b ^ third;
+    first_majority  = (a & b) | (a & third) | (b & third);
+    first_carry     = {first_majority[OPERAND-2:0], negate};
+    second_sum      = first_sum ^ first_carry ^ fourth;
+    second_majority = (first_sum & first_carry) | (first_sum & fourth) | (first_carry & fourth);
+    second_carry    = {second_majority[OPERAND-2:0], negate};
+    return second_sum + second_carry;
+  endfunction
+
+  // a + b + 4, or a - b + 4 on negate, as one 3:2 level against the
+  // constant row and one adder
+  function automatic logic [19:0] rounded_sum(input operand_t a, input operand_t b, input logic negate);
+    logic [19:0] first;
+    logic [19:0] second;
+    logic [19:0] constant;
+    logic [19:0] majority;
+    first    = 20'(a);
+    second   = negate ? ~20'(b) : 20'(b);
+    constant = negate ? 20'd5 : 20'd4;
+    majority = (first & second) | (first & constant) | (second & constant);
+    return (first ^ second ^ constant) + {majority[18:0], 1'b0};
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic [16:0] value);
+    if (value[16] == value[15]) begin
+      return value[15:0];
+    end
+    return value[16] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stage 1: four-point sums, odd operand select
+  // ------------------------------------------------------------------
+
+  operand_t x_real [8];
+  operand_t x_imag [8];
+
+  always_comb begin
+    for (int n = 0; n < 8; n++) begin
+      x_real[n] = 18'(signed'(points[32*n +: 16]));
+      x_imag[n] = 18'(signed'(points[32*n+16 +: 16]));
+    end
+  end
+
+  // even half: a0 to a3 of the radix-2 split
+  operand_t even_real [4];
+  operand_t even_imag [4];
+
+  always_comb begin
+    even_real[0] = four_sum(x_real[0], x_real[4], x_real[2], x_real[6], 1'b0);
+    even_imag[0] = four_sum(x_imag[0], x_imag[4], x_imag[2], x_imag[6], 1'b0);
+    even_real[1] = four_sum(x_real[0], x_real[4], x_real[2], x_real[6], 1'b1);
+    even_imag[1] = four_sum(x_imag[0], x_imag[4], x_imag[2], x_imag[6], 1'b1);
+    even_real[2] = four_sum(x_real[1], x_real[5], x_real[3], x_real[7], 1'b0);
+    even_imag[2] = four_sum(x_imag[1], x_imag[5], x_imag[3], x_imag[7], 1'b0);
+    even_real[3] = four_sum(x_real[1], x_real[5], x_real[3], x_real[7], 1'b1);
+    even_imag[3] = four_sum(x_imag[1], x_imag[5], x_imag[3], x_imag[7], 1'b1);
+  end
+
+  // odd half: base terms v0 +/- (-j v2) and skew terms p = re + im and
+  // q = im - re of v1 and v3, both signs, where vn = x[n] - x[n+4]
+  operand_t base_real         [2];
+  operand_t base_imag         [2];
+  operand_t skew_real         [2];
+  operand_t skew_imag         [2];
+  operand_t skew_real_negated [2];
+  operand_t skew_imag_negated [2];
+
+  always_comb begin
+    base_real[0] = four_sum(x_real[0], x_imag[2], x_real[4], x_imag[6], 1'b1);
+    base_imag[0] = four_sum(x_imag[0], x_real[6], x_imag[4], x_real[2], 1'b1);
+    base_real[1] = four_sum(x_real[0], x_imag[6], x_real[4], x_imag[2], 1'b1);
+    base_imag[1] = four_sum(x_imag[0], x_real[2], x_imag[4], x_real[6], 1'b1);
+    for (int h = 0; h < 2; h++) begin
+      skew_real[h]         = four_sum(x_real[2*h+1], x_imag[2*h+1], x_real[2*h+5], x_imag[2*h+5], 1'b1);
+      skew_imag[h]         = four_sum(x_imag[2*h+1], x_real[2*h+5], x_imag[2*h+5], x_real[2*h+1], 1'b1);
+      skew_real_negated[h] = four_sum(x_real[2*h+5], x_imag[2*h+5], x_real[2*h+1], x_imag[2*h+1], 1'b1);
+      skew_imag_negated[h] = four_sum(x_imag[2*h+5], x_real[2*h+1], x_imag[2*h+1], x_real[2*h+5], 1'b1);
+    end
+  end
+
+  // forward operands of outputs 1, 3, 5 and 7, real then imaginary
+  operand_t odd_base   [4][2];
+  operand_t odd_first  [4][2];
+  operand_t odd_second [4][2];
+
+  always_comb begin
+    odd_base[0][0]   = base_real[0];
+    odd_first[0][0]  = skew_real[0];
+    odd_second[0][0] = skew_imag[1];
+    odd_base[0][1]   = base_imag[0];
+    odd_first[0][1]  = skew_imag[0];
+    odd_second[0][1] = skew_real_negated[1];
+
+    odd_base[1][0]   = base_real[1];
+    odd_first[1][0]  = skew_imag[0];
+    odd_second[1][0] = skew_real[1];
+    odd_base[1][1]   = base_imag[1];
+    odd_first[1][1]  = skew_imag[1];
+    odd_second[1][1] = skew_real_negated[0];
+
+    odd_base[2][0]   = base_real[0];
+    odd_first[2][0]  = skew_real_negated[0];
+    odd_second[2][0] = skew_imag_negated[1];
+    odd_base[2][1]   = base_imag[0];
+    odd_first[2][1]  = skew_imag_negated[0];
+    odd_second[2][1] = skew_real[1];
+
+    odd_base[3][0]   = base_real[1];
+    odd_first[3][0]  = skew_imag_negated[0];
+    odd_second[3][0] = skew_real_negated[1];
+    odd_base[3][1]   = base_imag[1];
+    odd_first[3][1]  = skew_imag_negated[1];
+    odd_second[3][1] = skew_real[0];
+  end
+
+  operand_t bf_s1_even_real  [4];
+  operand_t bf_s1_even_imag  [4];
+  operand_t bf_s1_odd_base   [4][2];
+  operand_t bf_s1_odd_first  [4][2];
+  operand_t bf_s1_odd_second [4][2];
+  logic     bf_s1_inverse;
+
+  // The inverse butterfly is the forward one with output k taken from
+  // output 8 - k, so the odd operands are swapped here, where the stage has
+  // room for the multiplexer.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      bf_s1_even_real[m] <= even_real[m];
+      bf_s1_even_imag[m] <= even_imag[m];
+      for (int c = 0; c < 2; c++) begin
+        bf_s1_odd_base[m][c]   <= inverse ? odd_base[3-m][c] : odd_base[m][c];
+        bf_s1_odd_first[m][c]  <= inverse ? odd_first[3-m][c] : odd_first[m][c];
+        bf_s1_odd_second[m][c] <= inverse ? odd_second[3-m][c] : odd_second[m][c];
+      end
+    end
+    bf_s1_inverse <= inverse;
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 2: even outputs in full, odd outputs to two rows
+  // ------------------------------------------------------------------
+
+  logic signed [19:0] even_total_real [4];
+  logic signed [19:0] even_total_imag [4];
+  logic        [31:0] even_word       [4];
+
+  always_comb begin
+    even_total_real[0] = rounded_sum(bf_s1_even_real[0], bf_s1_even_real[2], 1'b0);
+    even_total_imag[0] = rounded_sum(bf_s1_even_imag[0], bf_s1_even_imag[2], 1'b0);
+    even_total_real[1] = rounded_sum(bf_s1_even_real[1], bf_s1_even_imag[3], 1'b0);
+    even_total_imag[1] = rounded_sum(bf_s1_even_imag[1], bf_s1_even_real[3], 1'b1);
+    even_total_real[2] = rounded_sum(bf_s1_even_real[0], bf_s1_even_real[2], 1'b1);
+    even_total_imag[2] = rounded_sum(bf_s1_even_imag[0], bf_s1_even_imag[2], 1'b1);
+    even_total_real[3] = rounded_sum(bf_s1_even_real[1], bf_s1_even_imag[3], 1'b1);
+    even_total_imag[3] = rounded_sum(bf_s1_even_imag[1], bf_s1_even_real[3], 1'b0);
+    for (int m = 0; m < 4; m++) begin
+      even_word[m] = {saturate(17'(even_total_imag[m] >>> 3)), saturate(17'(even_total_real[m] >>> 3))};
+    end
+  end
+
+  rows_t odd_tree [4][2];
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      for (int c = 0; c < 2; c++) begin
+        odd_tree[m][c] = odd_rows(bf_s1_odd_base[m][c], bf_s1_odd_first[m][c], bf_s1_odd_second[m][c]);
+        odd_tree[m][c] = compress(compress(compress(odd_tree[m][c], 16), 11), 8);
+        odd_tree[m][c] = compress(compress(compress(odd_tree[m][c], 6), 4), 3);
+      end
+    end
+  end
+
+  logic [31:0] bf_s2_even      [4];
+  row_t        bf_s2_odd_sum   [4][2];
+  row_t        bf_s2_odd_carry [4][2];
+
+  // outputs 2 and 6 trade places in the inverse direction
+  always_ff @(posedge clk) begin
+    bf_s2_even[0] <= even_word[0];
+    bf_s2_even[1] <= bf_s1_inverse ? even_word[3] : even_word[1];
+    bf_s2_even[2] <= even_word[2];
+    bf_s2_even[3] <= bf_s1_inverse ? even_word[1] : even_word[3];
+    for (int m = 0; m < 4; m++) begin
+      for (int c = 0; c < 2; c++) begin
+        bf_s2_odd_sum[m][c]   <= odd_tree[m][c][0];
+        bf_s2_odd_carry[m][c] <= odd_tree[m][c][1];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 3: carry-propagate add, rounding shift, saturation
+  // ------------------------------------------------------------------
+
+  row_t        odd_total [4][2];
+  logic [31:0] odd_word  [4];
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      for (int c = 0; c < 2; c++) begin
+        odd_total[m][c] = bf_s2_odd_sum[m][c] + bf_s2_odd_carry[m][c];
+      end
+      odd_word[m] = {saturate(odd_total[m][1][WIDTH-1:19]), saturate(odd_total[m][0][WIDTH-1:19])};
+    end
+  end
+
+  logic [255:0] bf_s3_result;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      bf_s3_result[64*m +: 32]    <= bf_s2_even[m];
+      bf_s3_result[64*m+32 +: 32] <= odd_word[m];
+    end
+  end
+
+  assign result = bf_s3_result;
+
+endmodule
+
+`default_nettype wire

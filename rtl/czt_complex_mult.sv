@@ -1,0 +1,242 @@
+// ------------------------------------------------------------------
+// czt_complex_mult.sv   complex Q1.15 product in three stages
+// ------------------------------------------------------------------
+
+`default_nettype none
+
+module czt_complex_mult (
+  input  wire         clk,
+  input  wire  [31:0] data_in,
+  input  wire  [31:0] coef_in,
+  output logic [31:0] product
+);
+
+  localparam int WIDTH   = 33;
+  localparam int DIGITS  = 8;
+  localparam int PARTIAL = 2 * DIGITS + 1;
+  localparam int STAGED  = 6;
+  localparam int ROUND   = 14;
+  localparam int LAST    = 2 * DIGITS - 2;
+  localparam int HIGH    = WIDTH - 15;
+
+  typedef logic [WIDTH-1:0]              row_t;
+  typedef logic [PARTIAL-1:0][WIDTH-1:0] rows_t;
+  typedef logic [DIGITS:0][WIDTH-1:0]    booth_t;
+
+  // ------------------------------------------------------------------
+  // Row arithmetic
+  // ------------------------------------------------------------------
+
+  function automatic row_t csa_sum(input row_t x, input row_t y, input row_t z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic row_t csa_carry(input row_t x, input row_t y, input row_t z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // One level of 3:2 compression over the first count rows. Carries out of
+  // the top bit are dropped, which keeps every sum exact modulo 2^WIDTH.
+  function automatic rows_t compress(input rows_t rows, input int count);
+    rows_t next;
+    int    groups;
+    next   = '0;
+    groups = count / 3;
+    for (int g = 0; g < PARTIAL / 3; g++) begin
+      if (g < groups) begin
+        next[2*g]   = csa_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
+        next[2*g+1] = csa_carry(rows[3*g], rows[3*g+1], rows[3*g+2]);
+      end
+    end
+    for (int r = 0; r < PARTIAL; r++) begin
+      if (r >= 3 * groups && r < count) begin
+        next[r-groups] = rows[r];
+      end
+    end
+    return next;
+  endfunction
+
+  // Radix-4 Booth rows of multiplicand times multiplier, negated on subtract.
+  // Each row carries its inverted partial-product sign (the matching -2^16
+  // sits in the constant row) and the negate bit of the row below it; the
+  // negate bit of the top row is left alone in the extra row DIGITS.
+  function automatic booth_t booth_rows(
+    input logic [15:0] multiplicand,
+    input logic [15:0] multiplier,
+    input logic        subtract
+  );
+    booth_t      rows;
+    logic [16:0] padded;
+    logic [2:0]  triplet;
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic        carried;
+    logic [16:0] magnitude;
+    logic [16:0] partial;
+    rows    = '0;
+    padded  = {multiplier, 1'b0};
+    carried = 1'b0;
+    for (int i = 0; i < DIGITS; i++) begin
+      triplet   = padded[2*i +: 3];
+      one       = triplet[1] ^ triplet[0];
+      two       = (triplet[2] ^ triplet[1]) & ~one;
+      negative  = triplet[2] ^ subtract;
+      magnitude = one ? {multiplicand[15], multiplicand} : (two ? {multiplicand, 1'b0} : 17'd0);
+      partial   = magnitude ^ {17{negative}};
+      rows[i]   = row_t'({~partial[16], partial[15:0]}) << (2 * i);
+      if (i > 0) begin
+        rows[i][2*i-2] = carried;
+      end
+      carried = negative;
+    end
+    rows[DIGITS][LAST] = carried;
+    return rows;
+  endfunction
+
+  // Sign correction of the sixteen rows of one component
+  function automatic row_t sign_correction();
+    row_t total;
+    total = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      total = total + (row_t'(2) << (16 + 2 * i));
+    end
+    return -total;
+  endfunction
+
+  localparam row_t SIGN_CORRECTION = sign_correction();
+
+  // Rows of x y - z w, or x y + z w, with the rounding constant. The
+  // rounding bit and the two top negate bits share column 14, so they are
+  // summed into bits 15:14 of the constant row.
+  function automatic rows_t product_rows(
+    input logic [15:0] x,
+    input logic [15:0] y,
+    input logic [15:0] z,
+    input logic [15:0] w,
+    input logic        subtract
+  );
+    rows_t      rows;
+    booth_t     first;
+    booth_t     second;
+    logic [1:0] low_constant;
+    first        = booth_rows(x, y, 1'b0);
+    second       = booth_rows(z, w, subtract);
+    low_constant = 2'd1 + 2'(first[DIGITS][LAST]) + 2'(second[DIGITS][LAST]);
+    for (int i = 0; i < DIGITS; i++) begin
+      rows[i]        = first[i];
+      rows[DIGITS+i] = second[i];
+    end
+    rows[PARTIAL-1] = SIGN_CORRECTION | (row_t'(low_constant) << ROUND);
+    return rows;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stage 1: partial products, three compression levels
+  // ------------------------------------------------------------------
+
+  logic [15:0] data_real;
+  logic [15:0] data_imag;
+  logic [15:0] coef_real;
+  logic [15:0] coef_imag;
+
+  rows_t real_rows;
+  rows_t imag_rows;
+  rows_t real_first;
+  rows_t imag_first;
+
+  assign data_real = data_in[15:0];
+  assign data_imag = data_in[31:16];
+  assign coef_real = coef_in[15:0];
+  assign coef_imag = coef_in[31:16];
+
+  always_comb begin
+    real_rows  = product_rows(data_real, coef_real, data_imag, coef_imag, 1'b1);
+    imag_rows  = product_rows(data_real, coef_imag, data_imag, coef_real, 1'b0);
+    real_first = compress(compress(compress(real_rows, 17), 12), 8);
+    imag_first = compress(compress(compress(imag_rows, 17), 12), 8);
+  end
+
+  row_t mul_s1_real [STAGED];
+  row_t mul_s1_imag [STAGED];
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < STAGED; r++) begin
+      mul_s1_real[r] <= real_first[r];
+      mul_s1_imag[r] <= imag_first[r];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 2: compression to two rows, carry out of the low bits
+  // ------------------------------------------------------------------
+
+  rows_t real_staged;
+  rows_t imag_staged;
+  rows_t real_second;
+  rows_t imag_second;
+
+  always_comb begin
+    real_staged = '0;
+    imag_staged = '0;
+    for (int r = 0; r < STAGED; r++) begin
+      real_staged[r] = mul_s1_real[r];
+      imag_staged[r] = mul_s1_imag[r];
+    end
+    real_second = compress(compress(compress(real_staged, 6), 4), 3);
+    imag_second = compress(compress(compress(imag_staged, 6), 4), 3);
+  end
+
+  // Bits below the rounding point only send a carry into bit 15, which
+  // is formed here to even out the work of stages 2 and 3.
+  logic [15:0] real_low;
+  logic [15:0] imag_low;
+
+  assign real_low = 16'(real_second[0][14:0]) + 16'(real_second[1][14:0]);
+  assign imag_low = 16'(imag_second[0][14:0]) + 16'(imag_second[1][14:0]);
+
+  logic [HIGH-1:0] mul_s2_real_sum;
+  logic [HIGH-1:0] mul_s2_real_carry;
+  logic            mul_s2_real_low;
+  logic [HIGH-1:0] mul_s2_imag_sum;
+  logic [HIGH-1:0] mul_s2_imag_carry;
+  logic            mul_s2_imag_low;
+
+  always_ff @(posedge clk) begin
+    mul_s2_real_sum   <= real_second[0][WIDTH-1:15];
+    mul_s2_real_carry <= real_second[1][WIDTH-1:15];
+    mul_s2_real_low   <= real_low[15];
+    mul_s2_imag_sum   <= imag_second[0][WIDTH-1:15];
+    mul_s2_imag_carry <= imag_second[1][WIDTH-1:15];
+    mul_s2_imag_low   <= imag_low[15];
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 3: carry-propagate add, rounding shift, saturation
+  // ------------------------------------------------------------------
+
+  function automatic logic [15:0] saturate(input logic [17:0] value);
+    if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
+      return value[15:0];
+    end
+    return value[17] ? 16'h8000 : 16'h7fff;
+  endfunction
+
+  // The low carry enters as the carry into a one-bit extension.
+  logic [HIGH:0] real_total;
+  logic [HIGH:0] imag_total;
+
+  assign real_total = {mul_s2_real_sum, 1'b1} + {mul_s2_real_carry, mul_s2_real_low};
+  assign imag_total = {mul_s2_imag_sum, 1'b1} + {mul_s2_imag_carry, mul_s2_imag_low};
+
+  logic [31:0] mul_s3_product;
+
+  always_ff @(posedge clk) begin
+    mul_s3_product <= {saturate(imag_total[HIGH:1]), saturate(real_total[HIGH:1])};
+  end
+
+  assign product = mul_s3_product;
+
+endmodule
+
+`default_nettype wire

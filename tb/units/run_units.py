@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------
+# run_units.py   unit benches of the arithmetic units in Verilator
+# ----------------------------------------------------------------------
+#
+# Each bench runs twice: on the reference vectors, where it must pass, and
+# on a copy with one expected bit flipped, where it must fail.
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
+
+BENCHES = {
+    "quarter_wave": ["czt_quarter_wave.sv"],
+    "complex_mult": ["czt_complex_mult.sv"],
+    "butterfly":    ["czt_butterfly.sv"],
+    "chirp_gen":    ["czt_chirp_gen.sv"],
+    "premult":      ["czt_quarter_wave.sv", "czt_complex_mult.sv", "czt_chirp_gen.sv",
+                     "czt_premult.sv"],
+    "coef_unit":    ["czt_quarter_wave.sv", "czt_coef_unit.sv"],
+}
+
+SUMMARY = re.compile(r"^tb_czt_\w+: (\d+) passed, (\d+) failed$", re.M)
+
+
+def run(command, cwd=None, timeout=600):
+    return subprocess.run(command, cwd=cwd, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                          text=True, timeout=timeout)
+
+
+def build(bench, build_root):
+    sources = [os.path.join(ROOT, "rtl", name) for name in BENCHES[bench]]
+    testbench = os.path.join(HERE, "tb_czt_%s.sv" % bench)
+    objects = os.path.join(build_root, "obj", bench)
+    lint = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDSIGNAL",
+                "--top-module", "czt_%s" % bench] + sources)
+    if lint.returncode != 0:
+        return None, "lint failed:\n" + lint.stdout
+    result = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-DECLFILENAME",
+                  "--top-module", "tb_czt_%s" % bench, "-Mdir", objects] + sources + [testbench],
+                 timeout=1200)
+    if result.returncode != 0:
+        return None, "build failed:\n" + result.stdout
+    return os.path.join(objects, "Vtb_czt_%s" % bench), ""
+
+
+def vectors(bench, folder, seed, scale, corrupt):
+    command = [sys.executable, os.path.join(HERE, "unit_vectors.py"), bench, folder,
+               "--seed", str(seed), "--scale", str(scale)]
+    if corrupt:
+        command.append("--corrupt")
+    result = run(command)
+    if result.returncode != 0:
+        raise RuntimeError("vector generation failed:\n" + result.stdout)
+
+
+def simulate(binary, folder):
+    result = run([binary, "+verilator+error+limit+20"], cwd=folder)
+    summary = SUMMARY.search(result.stdout)
+    passed = int(summary.group(1)) if summary else 0
+    failed = int(summary.group(2)) if summary else -1
+    return result.returncode == 0 and summary is not None and failed == 0 and passed > 0, \
+        passed, failed, result.stdout
+
+
+def main():
+    parser = argparse.ArgumentParser(description="unit benches in Verilator")
+    parser.add_argument("benches", nargs="*", default=list(BENCHES))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "units"))
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--scale", type=int, default=1)
+    args = parser.parse_args()
+    total_passed = 0
+    total_failed = 0
+    for bench in args.benches:
+        binary, message = build(bench, args.build)
+        if binary is None:
+            print("%s: FAILED, %s" % (bench, message))
+            total_failed += 1
+            continue
+        good = os.path.join(args.build, "sim", bench)
+        bad = os.path.join(args.build, "sim", bench + "_corrupt")
+        vectors(bench, good, args.seed, args.scale, False)
+        vectors(bench, bad, args.seed, args.scale, True)
+        ok, passed, failed, output = simulate(binary, good)
+        caught, _, bad_failed, _ = simulate(binary, bad)
+        if ok and not caught and bad_failed == 1:
+            print("%s: %d vectors passed; the flipped bit was caught" % (bench, passed))
+            total_passed += 1
+        else:
+            print("%s: FAILED (%d passed, %d failed; corrupt run %s)\n%s" %
+                  (bench, passed, failed, "passed" if caught else "failed", output[-3000:]))
+            total_failed += 1
+    print("%d passed, %d failed" % (total_passed, total_failed))
+    return 0 if total_failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
