@@ -229,11 +229,11 @@ radar reset alone        The radar domain enters reset at the third rising
                          low. The ring node keeps forwarding, the registers
                          keep their values and STATUS.CORE_RESET is 1. After
                          the reset the node sends the committed CHIRP and
-                         then CTRL again. The radar domain takes no window
-                         until a chirp rate has arrived since the reset and
-                         the enable is set, so a CTRL write that was under way
-                         at the reset cannot start a window with the chirp
-                         rate cleared. A crossing under way is completed
+                         then CTRL again, and CTRL carries the committed
+                         chirp rate, so a CTRL write that was under way at
+                         the reset cannot start a window with the chirp rate
+                         cleared. During the reset CTRL writes get RETRY and
+                         configuration writes get ERROR. A crossing under way is completed
                          after the reset, which repeats at most one write of
                          the same word. The source must restart at a window
                          boundary.

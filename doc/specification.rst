@@ -432,17 +432,31 @@ domain as levels, each bit with its own meaning and synchronizer, and
 events (a completed window, a framing error) cross as toggles. A toggle
 changes at most once in 24 ``clk`` cycles, and events that come closer are
 merged, which only a sticky error bit sees. Either reset clears the toggles
-of its own domain, so the ring side takes its reference copy of each toggle
-again without counting while it sees the radar domain in reset and for two
-cycles after a ring reset. The core-in-reset level is taken from the reset
-synchronizer's output, which changes one ``clk`` cycle before the toggles
-are cleared, so this reload never misses the change.
+of its own domain. Each toggle therefore passes one more ring register than
+the core-in-reset level, and the ring side counts no event while it sees the
+radar domain in reset, for three ring cycles after that, and for three ring
+cycles after a ring reset. No spurious event is counted, and an event less
+than about two ring cycles before a reset can be lost.
+
+A write taken by the ring side loads three held registers without reset
+(the kind, the index and 32 bits of data) and raises the request. The radar
+side sees the request through two stages, performs the write (the enable
+level, the chirp rate, or one ``kernel_write`` pulse with its index and
+data) and raises the acknowledge. The ring side drops the request when it
+sees the acknowledge, and stays busy until it has seen the acknowledge fall,
+also after a ring reset has cleared the request. The held registers change
+only when a request rises and are read two or more ``clk`` cycles later, so
+their paths are bounded by a maximum delay of one ``clk`` period.
 
 After a radar reset the node sends its committed chirp rate and then the
-enable again. The radar domain keeps a flag, cleared by its reset and set
-when a chirp rate arrives, and takes no new window while it is clear. The
-behaviour of each reset at the ports is given in the interface
-specification.
+enable again, and STATUS.PENDING stays 1 until both have crossed. A CTRL
+crossing also carries the committed chirp rate, and the radar side takes it
+when its reset has cleared the chirp rate since the last CHIRP or CTRL
+write. A CTRL request raised before the reset can therefore finish ahead of
+the resent chirp rate without starting a window on a cleared chirp rate.
+The radar side keeps ``core_enable`` low while it sees the ring in reset, and
+the enable returns only when CTRL is written again. The behaviour of each
+reset at the ports is given in the interface specification.
 
 6.5 Modes
 ---------
