@@ -230,9 +230,9 @@ UNITS = {
     "quarter_wave": lambda rng, scale: quarter_wave(rng),
     "complex_mult": lambda rng, scale: complex_mult(rng, 8000 * scale),
     "butterfly":    lambda rng, scale: butterfly(rng, 4000 * scale),
-    "chirp_gen":    lambda rng, scale: chirp_gen(rng, 24 * scale),
-    "premult":      lambda rng, scale: premult(rng, 24 * scale),
-    "coef_unit":    lambda rng, scale: coef_unit(rng, 6 * scale),
+    "chirp_gen":    lambda rng, scale: chirp_gen(rng, 48 * scale),
+    "premult":      lambda rng, scale: premult(rng, 48 * scale),
+    "coef_unit":    lambda rng, scale: coef_unit(rng, 12 * scale),
 }
 
 

@@ -1,0 +1,148 @@
+// ------------------------------------------------------------------
+// czt_coef_unit.sv   twiddle, kernel word or post-chirp of one lane
+// ------------------------------------------------------------------
+
+`default_nettype none
+
+module czt_coef_unit #(
+  parameter int LANE = 0
+) (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         issue_valid,
+  input  wire  [2:0]  issue_pass,
+  input  wire  [5:0]  issue_block,
+  input  wire  [31:0] chirp_rate,
+  input  wire  [31:0] kernel_word,
+  output logic [31:0] coef
+);
+
+  localparam logic [2:0] PASS_F1 = 3'd0;
+  localparam logic [2:0] PASS_F2 = 3'd1;
+  localparam logic [2:0] PASS_F3 = 3'd2;
+  localparam logic [2:0] PASS_I1 = 3'd3;
+  localparam logic [2:0] PASS_I2 = 3'd4;
+  localparam logic [2:0] PASS_I3 = 3'd5;
+
+  localparam logic [8:0]  LANE_VALUE   = 9'(LANE);
+  localparam logic [31:0] START_SCALE  = 32'(4096 * LANE * LANE);
+  localparam logic [31:0] STEP_SCALE   = 32'(128 * LANE + 1);
+
+  // ------------------------------------------------------------------
+  // Pass select pipeline
+  // ------------------------------------------------------------------
+
+  logic use_chirp;
+  logic use_kernel [1:6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      use_chirp <= 1'b0;
+      for (int c = 1; c <= 6; c++) begin
+        use_kernel[c] <= 1'b0;
+      end
+    end else begin
+      use_chirp     <= issue_pass == PASS_I3;
+      use_kernel[1] <= issue_pass == PASS_F3;
+      for (int c = 2; c <= 6; c++) begin
+        use_kernel[c] <= use_kernel[c-1];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Cycle 1: twiddle exponent and post-chirp accumulation
+  // ------------------------------------------------------------------
+
+  // Exponents t of the twiddle passes, modulo 512
+  logic [8:0] block;
+  logic [8:0] block_low;
+  logic [8:0] block_high;
+  logic [8:0] exponent;
+
+  assign block      = 9'(issue_block);
+  assign block_low  = 9'(issue_block[2:0]);
+  assign block_high = 9'(issue_block[5:3]);
+
+  always_comb begin
+    case (issue_pass)
+      PASS_F1: exponent = -(LANE_VALUE * block);
+      PASS_F2: exponent = -((LANE_VALUE * block_low) << 3);
+      PASS_I1: exponent = (LANE_VALUE * block_low) << 3;
+      PASS_I2: exponent = block_high * ((LANE_VALUE << 3) + block_low);
+      default: exponent = 9'd0;
+    endcase
+  end
+
+  // Post-chirp phase C (64 LANE + b)^2 by second-order accumulation over
+  // the I3 butterflies, which issue b = 0 to 63 in order
+  logic        chirp_issue;
+  logic [31:0] chirp_phase;
+  logic [31:0] chirp_step;
+
+  assign chirp_issue = issue_valid && issue_pass == PASS_I3;
+
+  always_ff @(posedge clk) begin
+    if (chirp_issue) begin
+      if (issue_block == 6'd0) begin
+        chirp_phase <= chirp_rate * START_SCALE;
+        chirp_step  <= chirp_rate * STEP_SCALE;
+      end else begin
+        chirp_phase <= chirp_phase + chirp_step;
+        chirp_step  <= chirp_step + (chirp_rate << 1);
+      end
+    end
+  end
+
+  logic [8:0] twiddle_exponent;
+
+  always_ff @(posedge clk) begin
+    twiddle_exponent <= exponent;
+  end
+
+  // ------------------------------------------------------------------
+  // Cycles 2 to 5: lookup index and its delay
+  // ------------------------------------------------------------------
+
+  logic [9:0] index_delay [2:5];
+
+  always_ff @(posedge clk) begin
+    index_delay[2] <= use_chirp ? chirp_phase[31:22] : {twiddle_exponent, 1'b0};
+    for (int c = 3; c <= 5; c++) begin
+      index_delay[c] <= index_delay[c-1];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Cycle 6: quarter-wave lookup
+  // ------------------------------------------------------------------
+
+  logic signed [15:0] cosine;
+  logic signed [15:0] sine;
+  logic        [31:0] lookup_word;
+
+  czt_quarter_wave u_quarter_wave (
+    .index  (index_delay[5]),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  always_ff @(posedge clk) begin
+    lookup_word <= {sine, cosine};
+  end
+
+  // ------------------------------------------------------------------
+  // Cycle 7: select register
+  // ------------------------------------------------------------------
+
+  logic [31:0] coef_word;
+
+  always_ff @(posedge clk) begin
+    coef_word <= use_kernel[6] ? kernel_word : lookup_word;
+  end
+
+  assign coef = coef_word;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,99 @@
+// ------------------------------------------------------------------
+// tb_czt_coef_unit.sv   eight lanes over pass sequences
+// ------------------------------------------------------------------
+
+`default_nettype none
+
+module tb_czt_coef_unit;
+
+  localparam int LATENCY = 7;
+  localparam int KERNEL  = 6;
+  localparam int DEPTH   = 1 << 14;
+
+  logic [43:0]  stimulus [DEPTH];
+  logic [255:0] kernels  [DEPTH];
+  logic [259:0] expected [DEPTH];
+  logic         clk;
+  logic         rst_n;
+  logic         issue_valid;
+  logic [2:0]   issue_pass;
+  logic [5:0]   issue_block;
+  logic [31:0]  chirp_rate;
+  logic [255:0] kernel_word;
+  logic [255:0] coef;
+  logic [259:0] entry;
+  int           count;
+  int           cycle;
+  int           passed;
+  int           failed;
+
+  for (genvar l = 0; l < 8; l++) begin : g_lane
+    czt_coef_unit #(
+      .LANE (l)
+    ) dut (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .issue_valid (issue_valid),
+      .issue_pass  (issue_pass),
+      .issue_block (issue_block),
+      .chirp_rate  (chirp_rate),
+      .kernel_word (kernel_word[32*l +: 32]),
+      .coef        (coef[32*l +: 32])
+    );
+  end
+
+  initial begin
+    $readmemh("coef_stimulus.hex", stimulus);
+    $readmemh("coef_kernel.hex", kernels);
+    $readmemh("coef_expected.hex", expected);
+    count  = int'(stimulus[0]);
+    cycle  = -4;
+    passed = 0;
+    failed = 0;
+    clk    = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // stimulus: issue in cycle 0, kernel words in cycle 6, after a reset
+  always @(posedge clk) begin
+    rst_n       <= cycle >= 0;
+    issue_valid <= 1'b0;
+    if (cycle >= 0 && cycle < count) begin
+      {chirp_rate, issue_valid, issue_pass, issue_block} <= stimulus[cycle+1][41:0];
+    end
+    if (cycle >= KERNEL && cycle < count + KERNEL) begin
+      kernel_word <= kernels[cycle+1-KERNEL];
+    end else begin
+      kernel_word <= {8{32'hdead_beef}};
+    end
+    cycle <= cycle + 1;
+  end
+
+  // check valid issues, LATENCY cycles later
+  always @(negedge clk) begin
+    if (cycle > LATENCY && cycle <= count + LATENCY) begin
+      entry = expected[cycle-LATENCY];
+      if (entry[256]) begin
+        if (coef === entry[255:0]) begin
+          passed++;
+        end else begin
+          failed++;
+          if (failed <= 10) begin
+            $error("issue %0d (%h): got %h, expected %h", cycle - LATENCY - 1,
+                   stimulus[cycle-LATENCY][41:0], coef, entry[255:0]);
+          end
+        end
+      end
+    end
+    if (cycle == count + LATENCY) begin
+      $display("tb_czt_coef_unit: %0d passed, %0d failed", passed, failed);
+      if (failed != 0 || passed == 0) begin
+        $fatal(1, "tb_czt_coef_unit failed");
+      end
+      $finish;
+    end
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,98 @@
+// ------------------------------------------------------------------
+// tb_czt_premult.sv   premultiplied beats against the model
+// ------------------------------------------------------------------
+
+`default_nettype none
+
+module tb_czt_premult;
+
+  localparam int LATENCY = 5;
+  localparam int DEPTH   = 1 << 14;
+
+  logic [195:0] stimulus [DEPTH];
+  logic [127:0] expected [DEPTH];
+  logic         clk;
+  logic         rst_n;
+  logic         beat_valid;
+  logic         beat_first;
+  logic [31:0]  beat_theta;
+  logic [31:0]  chirp_rate;
+  logic [127:0] beat_data;
+  logic [127:0] product_data;
+  logic         product_valid;
+  int           count;
+  int           cycle;
+  int           beat;
+  int           passed;
+  int           failed;
+
+  czt_premult dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .beat_valid    (beat_valid),
+    .beat_first    (beat_first),
+    .beat_data     (beat_data),
+    .beat_theta    (beat_theta),
+    .chirp_rate    (chirp_rate),
+    .product_valid (product_valid),
+    .product_data  (product_data)
+  );
+
+  initial begin
+    $readmemh("premult_stimulus.hex", stimulus);
+    $readmemh("premult_expected.hex", expected);
+    count  = int'(stimulus[0]);
+    cycle  = -4;
+    beat   = 0;
+    passed = 0;
+    failed = 0;
+    clk    = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // stimulus, one cycle per line, after a reset
+  always @(posedge clk) begin
+    rst_n      <= cycle >= 0;
+    beat_valid <= 1'b0;
+    beat_first <= 1'b0;
+    if (cycle >= 0 && cycle < count) begin
+      {chirp_rate, beat_valid, beat_first, beat_theta, beat_data} <= stimulus[cycle+1][193:0];
+    end
+    cycle <= cycle + 1;
+  end
+
+  // valid exactly LATENCY cycles after each beat, products in beat order
+  always @(negedge clk) begin
+    if (cycle > LATENCY && cycle <= count + LATENCY) begin
+      if (product_valid !== stimulus[cycle-LATENCY][161]) begin
+        failed++;
+        $error("cycle %0d: product_valid %b, expected %b", cycle - LATENCY - 1, product_valid,
+               stimulus[cycle-LATENCY][161]);
+      end else if (product_valid) begin
+        if (product_data === expected[beat+1]) begin
+          passed++;
+        end else begin
+          failed++;
+          if (failed <= 10) begin
+            $error("beat %0d: got %h, expected %h", beat, product_data, expected[beat+1]);
+          end
+        end
+        beat++;
+      end
+    end
+    if (cycle == count + LATENCY) begin
+      if (beat != int'(expected[0])) begin
+        failed++;
+        $error("%0d beats seen, %0d expected", beat, int'(expected[0]));
+      end
+      $display("tb_czt_premult: %0d passed, %0d failed", passed, failed);
+      if (failed != 0 || passed == 0) begin
+        $fatal(1, "tb_czt_premult failed");
+      end
+      $finish;
+    end
+  end
+
+endmodule
+
+`default_nettype wire
