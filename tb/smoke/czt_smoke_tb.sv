@@ -255,6 +255,7 @@ module czt_smoke_tb;
   longint       first_valid_cycle [$];
   longint       tlast_cycle [$];
   bit           sink_stalls = 1'b0;
+  int           stall_left = 0;
   bit           window_started = 1'b0;
 
   always @(posedge clk) begin
@@ -270,7 +271,15 @@ module czt_smoke_tb;
       end
       expect_true(m_axis_tlast == ((sink_beats.size() % 64) == 0), "TLAST on beat 63 alone");
     end
-    m_axis_tready <= sink_stalls ? ($urandom_range(3) != 0) : 1'b1;
+    if (stall_left != 0) begin
+      stall_left    <= stall_left - 1;
+      m_axis_tready <= 1'b0;
+    end else begin
+      m_axis_tready <= 1'b1;
+      if (sink_stalls && $urandom_range(15) == 0) begin
+        stall_left <= $urandom_range(24, 1);
+      end
+    end
   end
 
   task automatic check_windows(input string name, input int first, input int count);
@@ -329,17 +338,23 @@ module czt_smoke_tb;
     configure("random");
     windows = int'(info[0]);
     queue_window(0);
+
+    // The next windows are offered as the lone window's I3 ends, so that a
+    // new F1 starts beside its drain without touching its latency.
+    while (first_take_cycle.size() == 0 || cycle < first_take_cycle[0] + 440) begin
+      @(posedge clk);
+    end
+    for (int w = 1; w < windows; w++) begin
+      queue_window(w);
+    end
+
     wait_outputs(64);
     latency = first_valid_cycle[0] - first_take_cycle[0];
     $display("SMOKE lone window latency %0d edges", latency);
     expect_true(latency == LONE_LATENCY, "lone window latency");
-    check_windows("random", 0, 1);
 
-    for (int w = 1; w < windows; w++) begin
-      queue_window(w);
-    end
     wait_outputs(64 * windows);
-    check_windows("random", 1, windows - 1);
+    check_windows("random", 0, windows);
     // Windows leave in pairs, so the rate is taken over an even number of
     // TLAST intervals, clear of the lone window and of the last pair.
     intervals = SUSTAINED;
