@@ -116,6 +116,7 @@ module czt_engine #(
     .rst_n         (core_rst_n),
     .enable        (core_enable),
     .window_accept (window_accept),
+    .chirp_rate    (chirp_rate),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tvalid (s_axis_tvalid),

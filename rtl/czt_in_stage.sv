@@ -7,6 +7,7 @@ module czt_in_stage (
   input  logic         rst_n,
   input  logic         enable,
   input  logic         window_accept,
+  input  logic [31:0]  chirp_rate,
 
   input  logic [127:0] s_axis_tdata,
   input  logic [31:0]  s_axis_tuser,
@@ -126,8 +127,10 @@ module czt_in_stage (
   // ------------------------------------------------------------------
 
   // A beat keeps the premultiplier clocked from the input register to the
-  // cycle after its product, h + 1 to h + 6.
-  logic [4:0] beat_history;
+  // cycle after its product, h + 1 to h + 6. A new chirp rate also gets one
+  // edge, because the premultiplier registers multiples of it ahead of use.
+  logic [4:0]  beat_history;
+  logic [31:0] chirp_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,7 +140,11 @@ module czt_in_stage (
     end
   end
 
-  assign premult_busy = beat_valid | (|beat_history);
+  always_ff @(posedge clk) begin
+    chirp_seen <= chirp_rate;
+  end
+
+  assign premult_busy = beat_valid | (|beat_history) | (chirp_seen != chirp_rate);
 
   // ------------------------------------------------------------------
   // Status
