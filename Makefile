@@ -96,8 +96,10 @@ check_floorplan: detailed_place
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) \
 	    --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/detailed_place.def
 
+# The premultiplier reuses the output multiplier, and with it the stage
+# names, outside the butterfly pipeline.
 stage_balance: report_place
-	python3 scripts/stage_balance.py $(FLOW_DIR)/reports/place_setup_endpoints.rpt
+	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(FLOW_DIR)/reports/place_setup_endpoints.rpt
 
 # Each check on its own cases: the good input passes and every bad one fails.
 check_cases:

@@ -24,7 +24,6 @@ set dbu   [$block getDbUnitsPerMicron]
 set cell_area  0.0
 set macro_area 0.0
 set flop_count 0
-set tie_loads  0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -36,20 +35,7 @@ foreach inst [$block getInsts] {
         incr flop_count
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master getName] in {sg13g2_tielo sg13g2_tiehi}} {
-        foreach output [$inst getITerms] {
-            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-            foreach iterm [[$output getNet] getITerms] { if {[$iterm isInputSignal]} { incr tie_loads } }
-        }
-    }
 }
-
-# Tie cells as they will be: one for each constant input, and one for each
-# group of flip-flops whose scan pins are held until the chains are stitched.
-set tie_master [$db findMaster $scan_tie_master]
-set tie_area   [expr {double([$tie_master getWidth]) * [$tie_master getHeight] / $dbu / $dbu}]
-set tie_count  [expr {$tie_loads + ($flop_count + $scan_tie_group - 1) / $scan_tie_group}]
-set cell_area  [expr {$cell_area + $tie_count * $tie_area}]
 
 # ------------------------------------------------------------------------------
 # Outline
@@ -58,7 +44,7 @@ set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
-puts [format "Floorplan: cells %.0f um2 (%d scan flip-flops, %d tie cells), macros %.0f um2" $cell_area $flop_count $tie_count $macro_area]
+puts [format "Floorplan: cells %.0f um2 (%d scan flip-flops), macros %.0f um2" $cell_area $flop_count $macro_area]
 puts [format "Floorplan: core %.2f x %.2f um, %.3f mm2, utilization %.1f%%" $core_width $core_height \
     [expr {$core_width * $core_height / 1e6}] [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 
@@ -94,12 +80,5 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
-
-# ------------------------------------------------------------------------------
-# Tie cells
-# ------------------------------------------------------------------------------
-# Each constant input gets its own tie cell, so no tie net spans the die.
-repair_tie_fanout -separation 1 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 1 sg13g2_tiehi/L_HI
 
 save_stage floorplan

@@ -7,6 +7,14 @@ open_stage pdn
 set_routing_layers -signal $signal_layers
 
 # ------------------------------------------------------------------------------
+# Tie cells
+# ------------------------------------------------------------------------------
+# Each constant input first gets a tie cell of its own, placed with its load;
+# the electrical repair after placement merges neighbours that can share one.
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
 # Every switching port gets a buffer of its own, so the outside sees one
@@ -25,4 +33,5 @@ estimate_parasitics -placement
 repair_design
 
 report_design_area
+report_cell_usage
 save_stage global_place

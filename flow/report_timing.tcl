@@ -27,7 +27,7 @@ report_cell_usage >> $report_dir/place_summary.rpt
 # ------------------------------------------------------------------------------
 # Paths
 # ------------------------------------------------------------------------------
-report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew capacitance fanout} -digits 3 > $report_dir/place_setup_paths.rpt
 report_checks -path_delay max -format end -group_path_count 1000000 -endpoint_path_count 1 \
     -digits 3 > $report_dir/place_setup_endpoints.rpt

@@ -41,22 +41,18 @@ foreach inst $flops {
 # ------------------------------------------------------------------------------
 # Scan pins held low
 # ------------------------------------------------------------------------------
-# Until the chains are stitched, each group of flip-flops in name order shares
-# one tie cell on its scan enable and scan data pins. Groups stay within the
-# fan-out limit, and neighbours by name are mostly bits of one register.
+# Until the chains are stitched, every scan enable and scan data pin is held
+# low by one tie net, which is shared out over tie cells by place before
+# global placement.
 set tie_master [$db findMaster $scan_tie_master]
 set tie_pin    [lindex [lmap mterm [$tie_master getMTerms] { if {[$mterm getSigType] eq "SIGNAL"} { $mterm getName } else continue }] 0]
-set group 0
-for {set first 0} {$first < [llength $swapped]} {incr first $scan_tie_group} {
-    set tie [odb::dbInst_create $block $tie_master scan_tie_$group]
-    set net [odb::dbNet_create $block scan_tie_$group]
-    [$tie findITerm $tie_pin] connect $net
-    foreach scan [lrange $swapped $first [expr {$first + $scan_tie_group - 1}]] {
-        [$scan findITerm SCE] connect $net
-        [$scan findITerm SCD] connect $net
-    }
-    incr group
+set tie [odb::dbInst_create $block $tie_master scan_tie]
+set net [odb::dbNet_create $block scan_tie]
+[$tie findITerm $tie_pin] connect $net
+foreach scan $swapped {
+    [$scan findITerm SCE] connect $net
+    [$scan findITerm SCD] connect $net
 }
 
-puts "Scan swap: [llength $swapped] flip-flops, $group tie cells on their scan pins"
+puts "Scan swap: [llength $swapped] flip-flops, scan pins on net scan_tie"
 save_stage scan_swap

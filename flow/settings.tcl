@@ -50,7 +50,6 @@ set scan_twins {
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_tie_master sg13g2_tielo
-set scan_tie_group  4
 
 # ------------------------------------------------------------------------------
 # Macros and pins
