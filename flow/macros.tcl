@@ -119,6 +119,52 @@ set channel_x1 $inner_east
 create_blockage -region [list $channel_x0 [expr {$north_y - $macro_halo}] $channel_x1 $core_y1]
 create_blockage -region [list $channel_x0 $core_y0 $channel_x1 [expr {$south_y + $work_height + $macro_halo}]]
 
+# ------------------------------------------------------------------------------
+# Interface registers
+# ------------------------------------------------------------------------------
+# The address, write data and read capture registers of each bank are drawn
+# into a band along its pin edge, so that the pin wires stay short and the
+# macro clock can be set against them. The band is a region that the bank's
+# own registers may not leave; other cells may enter it.
+proc bank_band {name inst box} {
+    set region [odb::dbRegion_create $::block $name]
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $::dbu)} }]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
+    set count 0
+    foreach cell [$::block getInsts] {
+        if {$cell ne $inst && [string first $prefix [$cell getName]] == 0} {
+            $group addInst $cell
+            incr count
+        }
+    }
+    return $count
+}
+
+foreach column {0 1 2 3} {
+    set x0 [lindex $row_x $column]
+    set x1 [expr {$x0 + $work_width}]
+    set north_band [list $x0 [expr {$north_y - $macro_halo - $interface_band}] $x1 [expr {$north_y - $macro_halo}]]
+    set south_top  [expr {$south_y + $work_height + $macro_halo}]
+    set south_band [list $x0 $south_top $x1 [expr {$south_top + $interface_band}]]
+    bank_band bank_band_$column [dict get $work_banks $column] $north_band
+    bank_band bank_band_[expr {$column + 4}] [dict get $work_banks [expr {$column + 4}]] $south_band
+}
+
+# The kernel pairs share their channel: the upper half for K0 and K2, the
+# lower half for K1 and K3.
+set channel_y [expr {($lower_y + $kernel_height + $upper_y) / 2}]
+foreach {index x0} [list 0 $core_x0 1 $core_x0 2 $east_x 3 $east_x] {
+    set x1 [expr {$x0 + $kernel_width}]
+    if {$index % 2 == 0} {
+        set band [list $x0 $channel_y $x1 [expr {$upper_y - $macro_halo}]]
+    } else {
+        set band [list $x0 [expr {$lower_y + $kernel_height + $macro_halo}] $x1 $channel_y]
+    }
+    bank_band kernel_band_$index [dict get $kernel_banks $index] $band
+}
+
 puts [format "Macros: pin channels from x %.2f to %.2f, kernel channels from y %.2f to %.2f" \
     $channel_x0 $channel_x1 [expr {$lower_y + $kernel_height}] $upper_y]
 save_stage macros

@@ -56,7 +56,10 @@ set scan_tie_master sg13g2_tielo
 # ------------------------------------------------------------------------------
 set macro_halo        10.08
 set bank_gap          20.16
-set kernel_channel    60.48
+# Shared by the interface registers of two kernel banks (about 200 each)
+set kernel_channel    83.16
+# Depth of the band of interface registers along each bank's pin edge
+set interface_band    30.24
 set io_layer_vertical   Metal4
 set io_layer_horizontal Metal3
 set io_pin_tracks     2
@@ -84,7 +87,7 @@ set sram_grid_halo    2.0
 # Routing and placement
 # ------------------------------------------------------------------------------
 set signal_layers  Metal2-TopMetal1
-set place_density  0.65
+set place_density  0.72
 
 # ------------------------------------------------------------------------------
 # Stage helpers

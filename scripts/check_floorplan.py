@@ -326,6 +326,31 @@ class Checker:
         for label, names in inside.items():
             self.fail(f"keep-outs: {len(names)} cells lie in {label}, such as {names[0]}")
 
+    def interface_registers(self, banks):
+        """Each bank's own registers stand in the band along its pin edge."""
+        reach = float(self.settings["macro_halo"]) + float(self.settings["interface_band"])
+        far = []
+        count = 0
+        for kind in banks:
+            for component in banks[kind].values():
+                box = placed_box(component, self.sizes)
+                edge = box[1] if component["orient"] == "N" else box[3]
+                prefix = component["name"][:component["name"].rfind(".") + 1]
+                for cell in self.placed.components:
+                    if cell is component or not cell["name"].startswith(prefix) or cell["x"] is None:
+                        continue
+                    if not SCAN_FLOPS.match(cell["master"]) and not PLAIN_FLOPS.match(cell["master"]):
+                        continue
+                    count += 1
+                    cell_box = placed_box(cell, self.sizes)
+                    distance = max(edge - cell_box[3], cell_box[1] - edge, 0.0)
+                    if distance > reach + 0.01:
+                        far.append(f"{cell['name']} {distance:.1f} um")
+        self.note(f"{count} interface registers of the banks")
+        if far:
+            self.fail(f"interface registers: {len(far)} stand over {reach:.1f} um from their bank's pin edge, "
+                      f"such as {far[0]}")
+
     def pins(self):
         die = self.placed.die
         groups = [("north", port_regex(self.settings["north_ports"])),
@@ -395,6 +420,7 @@ class Checker:
         banks = self.banks()
         self.macros(banks)
         self.keepouts(banks)
+        self.interface_registers(banks)
         self.pins()
         self.layers()
         self.scan()
