@@ -29,30 +29,22 @@ module czt_butterfly (
   // Row arithmetic
   // ------------------------------------------------------------------
 
-  function automatic row_t csa_sum(input row_t x, input row_t y, input row_t z);
-    return x ^ y ^ z;
-  endfunction
-
-  function automatic row_t csa_carry(input row_t x, input row_t y, input row_t z);
-    return ((x & y) | (x & z) | (y & z)) << 1;
-  endfunction
-
-  // One level of 3:2 compression over the first count rows. Carries out of
-  // the top bit are dropped, which keeps every sum exact modulo 2^WIDTH.
-  function automatic rows_t compress(input rows_t rows, input int count);
+  // One level of 4:2 compression: each group of four rows becomes two. The
+  // carry out of a column depends only on three of its inputs, so it adds
+  // no delay along the row, and the sum path is three XORs deep.
+  function automatic rows_t compress_four(input rows_t rows, input int count);
     rows_t next;
-    int    groups;
-    next   = '0;
-    groups = count / 3;
-    for (int g = 0; g < TREE / 3; g++) begin
-      if (g < groups) begin
-        next[2*g]   = csa_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
-        next[2*g+1] = csa_carry(rows[3*g], rows[3*g+1], rows[3*g+2]);
-      end
-    end
-    for (int r = 0; r < TREE; r++) begin
-      if (r >= 3 * groups && r < count) begin
-        next[r-groups] = rows[r];
+    row_t  outgoing;
+    row_t  incoming;
+    row_t  parity;
+    next = '0;
+    for (int g = 0; g < TREE / 4; g++) begin
+      if (g < count / 4) begin
+        outgoing    = (rows[4*g] & rows[4*g+1]) | (rows[4*g] & rows[4*g+2]) | (rows[4*g+1] & rows[4*g+2]);
+        incoming    = outgoing << 1;
+        parity      = rows[4*g] ^ rows[4*g+1] ^ rows[4*g+2] ^ rows[4*g+3];
+        next[2*g]   = parity ^ incoming;
+        next[2*g+1] = ((parity & incoming) | (~parity & rows[4*g+3])) << 1;
       end
     end
     return next;
@@ -138,7 +130,7 @@ module czt_butterfly (
   endfunction
 
   // ------------------------------------------------------------------
-  // Stage 1: four-point sums, odd operand select
+  // Stage 1: four-point sums of the radix-2 split
   // ------------------------------------------------------------------
 
   operand_t x_real [8];
@@ -188,60 +180,28 @@ module czt_butterfly (
     end
   end
 
-  // forward operands of outputs 1, 3, 5 and 7, real then imaginary
-  operand_t odd_base   [4][2];
-  operand_t odd_first  [4][2];
-  operand_t odd_second [4][2];
-
-  always_comb begin
-    odd_base[0][0]   = base_real[0];
-    odd_first[0][0]  = skew_real[0];
-    odd_second[0][0] = skew_imag[1];
-    odd_base[0][1]   = base_imag[0];
-    odd_first[0][1]  = skew_imag[0];
-    odd_second[0][1] = skew_real_negated[1];
-
-    odd_base[1][0]   = base_real[1];
-    odd_first[1][0]  = skew_imag[0];
-    odd_second[1][0] = skew_real[1];
-    odd_base[1][1]   = base_imag[1];
-    odd_first[1][1]  = skew_imag[1];
-    odd_second[1][1] = skew_real_negated[0];
-
-    odd_base[2][0]   = base_real[0];
-    odd_first[2][0]  = skew_real_negated[0];
-    odd_second[2][0] = skew_imag_negated[1];
-    odd_base[2][1]   = base_imag[0];
-    odd_first[2][1]  = skew_imag_negated[0];
-    odd_second[2][1] = skew_real[1];
-
-    odd_base[3][0]   = base_real[1];
-    odd_first[3][0]  = skew_imag_negated[0];
-    odd_second[3][0] = skew_real_negated[1];
-    odd_base[3][1]   = base_imag[1];
-    odd_first[3][1]  = skew_imag_negated[1];
-    odd_second[3][1] = skew_real[0];
-  end
-
-  operand_t bf_s1_even_real  [4];
-  operand_t bf_s1_even_imag  [4];
-  operand_t bf_s1_odd_base   [4][2];
-  operand_t bf_s1_odd_first  [4][2];
-  operand_t bf_s1_odd_second [4][2];
+  operand_t bf_s1_even_real         [4];
+  operand_t bf_s1_even_imag         [4];
+  operand_t bf_s1_base_real         [2];
+  operand_t bf_s1_base_imag         [2];
+  operand_t bf_s1_skew_real         [2];
+  operand_t bf_s1_skew_imag         [2];
+  operand_t bf_s1_skew_real_negated [2];
+  operand_t bf_s1_skew_imag_negated [2];
   logic     bf_s1_inverse;
 
-  // The inverse butterfly is the forward one with output k taken from
-  // output 8 - k, so the odd operands are swapped here, where the stage has
-  // room for the multiplexer.
   always_ff @(posedge clk) begin
     for (int m = 0; m < 4; m++) begin
       bf_s1_even_real[m] <= even_real[m];
       bf_s1_even_imag[m] <= even_imag[m];
-      for (int c = 0; c < 2; c++) begin
-        bf_s1_odd_base[m][c]   <= inverse ? odd_base[3-m][c] : odd_base[m][c];
-        bf_s1_odd_first[m][c]  <= inverse ? odd_first[3-m][c] : odd_first[m][c];
-        bf_s1_odd_second[m][c] <= inverse ? odd_second[3-m][c] : odd_second[m][c];
-      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      bf_s1_base_real[h]         <= base_real[h];
+      bf_s1_base_imag[h]         <= base_imag[h];
+      bf_s1_skew_real[h]         <= skew_real[h];
+      bf_s1_skew_imag[h]         <= skew_imag[h];
+      bf_s1_skew_real_negated[h] <= skew_real_negated[h];
+      bf_s1_skew_imag_negated[h] <= skew_imag_negated[h];
     end
     bf_s1_inverse <= inverse;
   end
@@ -268,14 +228,55 @@ module czt_butterfly (
     end
   end
 
+  // forward operands of outputs 1, 3, 5 and 7, real then imaginary
+  operand_t odd_base   [4][2];
+  operand_t odd_first  [4][2];
+  operand_t odd_second [4][2];
+
+  always_comb begin
+    odd_base[0][0]   = bf_s1_base_real[0];
+    odd_first[0][0]  = bf_s1_skew_real[0];
+    odd_second[0][0] = bf_s1_skew_imag[1];
+    odd_base[0][1]   = bf_s1_base_imag[0];
+    odd_first[0][1]  = bf_s1_skew_imag[0];
+    odd_second[0][1] = bf_s1_skew_real_negated[1];
+
+    odd_base[1][0]   = bf_s1_base_real[1];
+    odd_first[1][0]  = bf_s1_skew_imag[0];
+    odd_second[1][0] = bf_s1_skew_real[1];
+    odd_base[1][1]   = bf_s1_base_imag[1];
+    odd_first[1][1]  = bf_s1_skew_imag[1];
+    odd_second[1][1] = bf_s1_skew_real_negated[0];
+
+    odd_base[2][0]   = bf_s1_base_real[0];
+    odd_first[2][0]  = bf_s1_skew_real_negated[0];
+    odd_second[2][0] = bf_s1_skew_imag_negated[1];
+    odd_base[2][1]   = bf_s1_base_imag[0];
+    odd_first[2][1]  = bf_s1_skew_imag_negated[0];
+    odd_second[2][1] = bf_s1_skew_real[1];
+
+    odd_base[3][0]   = bf_s1_base_real[1];
+    odd_first[3][0]  = bf_s1_skew_imag_negated[0];
+    odd_second[3][0] = bf_s1_skew_real_negated[1];
+    odd_base[3][1]   = bf_s1_base_imag[1];
+    odd_first[3][1]  = bf_s1_skew_imag_negated[1];
+    odd_second[3][1] = bf_s1_skew_real[0];
+  end
+
+  // The inverse butterfly is the forward one with output k taken from
+  // output 8 - k, so the odd outputs swap operands here and the even
+  // outputs 2 and 6 swap results in stage 3.
   rows_t odd_tree [4][2];
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       for (int c = 0; c < 2; c++) begin
-        odd_tree[m][c] = odd_rows(bf_s1_odd_base[m][c], bf_s1_odd_first[m][c], bf_s1_odd_second[m][c]);
-        odd_tree[m][c] = compress(compress(compress(odd_tree[m][c], 16), 11), 8);
-        odd_tree[m][c] = compress(compress(compress(odd_tree[m][c], 6), 4), 3);
+        if (bf_s1_inverse) begin
+          odd_tree[m][c] = odd_rows(odd_base[3-m][c], odd_first[3-m][c], odd_second[3-m][c]);
+        end else begin
+          odd_tree[m][c] = odd_rows(odd_base[m][c], odd_first[m][c], odd_second[m][c]);
+        end
+        odd_tree[m][c] = compress_four(compress_four(compress_four(odd_tree[m][c], 16), 8), 4);
       end
     end
   end
@@ -283,14 +284,12 @@ module czt_butterfly (
   logic [31:0] bf_s2_even      [4];
   row_t        bf_s2_odd_sum   [4][2];
   row_t        bf_s2_odd_carry [4][2];
+  logic        bf_s2_inverse;
 
-  // outputs 2 and 6 trade places in the inverse direction
   always_ff @(posedge clk) begin
-    bf_s2_even[0] <= even_word[0];
-    bf_s2_even[1] <= bf_s1_inverse ? even_word[3] : even_word[1];
-    bf_s2_even[2] <= even_word[2];
-    bf_s2_even[3] <= bf_s1_inverse ? even_word[1] : even_word[3];
+    bf_s2_inverse <= bf_s1_inverse;
     for (int m = 0; m < 4; m++) begin
+      bf_s2_even[m] <= even_word[m];
       for (int c = 0; c < 2; c++) begin
         bf_s2_odd_sum[m][c]   <= odd_tree[m][c][0];
         bf_s2_odd_carry[m][c] <= odd_tree[m][c][1];
@@ -310,15 +309,19 @@ module czt_butterfly (
       for (int c = 0; c < 2; c++) begin
         odd_total[m][c] = bf_s2_odd_sum[m][c] + bf_s2_odd_carry[m][c];
       end
-      odd_word[m] = {saturate(odd_total[m][1][WIDTH-1:19]), saturate(odd_total[m][0][WIDTH-1:19])};
+      odd_word[m] = {saturate(odd_total[m][1][WIDTH-1:ROUND+1]), saturate(odd_total[m][0][WIDTH-1:ROUND+1])};
     end
   end
 
   logic [255:0] bf_s3_result;
 
+  // outputs 2 and 6 trade places in the inverse direction
   always_ff @(posedge clk) begin
+    bf_s3_result[31:0]    <= bf_s2_even[0];
+    bf_s3_result[95:64]   <= bf_s2_inverse ? bf_s2_even[3] : bf_s2_even[1];
+    bf_s3_result[159:128] <= bf_s2_even[2];
+    bf_s3_result[223:192] <= bf_s2_inverse ? bf_s2_even[1] : bf_s2_even[3];
     for (int m = 0; m < 4; m++) begin
-      bf_s3_result[64*m +: 32]    <= bf_s2_even[m];
       bf_s3_result[64*m+32 +: 32] <= odd_word[m];
     end
   end

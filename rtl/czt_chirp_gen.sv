@@ -19,24 +19,68 @@ module czt_chirp_gen (
   // Start values of a window
   // ------------------------------------------------------------------
 
+  // a + b + c + d + ones as two 3:2 levels and one adder, with ones (0 to
+  // 2) in the free low bits of the carry rows
+  function automatic logic [31:0] sum_four(
+    input logic [31:0] a,
+    input logic [31:0] b,
+    input logic [31:0] c,
+    input logic [31:0] d,
+    input logic [1:0]  ones
+  );
+    logic [31:0] first_sum;
+    logic [31:0] first_majority;
+    logic [31:0] first_carry;
+    logic [31:0] second_sum;
+    logic [31:0] second_majority;
+    logic [31:0] second_carry;
+    first_sum       = a ^ b ^ c;
+    first_majority  = (a & b) | (a & c) | (b & c);
+    first_carry     = {first_majority[30:0], ones[1]};
+    second_sum      = first_sum ^ first_carry ^ d;
+    second_majority = (first_sum & first_carry) | (first_sum & d) | (first_carry & d);
+    second_carry    = {second_majority[30:0], ones != 2'd0};
+    return second_sum + second_carry;
+  endfunction
+
+  // The chirp rate comes from the register node across the block, so it is
+  // registered here, and so are the multiples that take an adder. C only
+  // changes while the engine is idle, which makes their lag harmless.
+  logic [31:0] rate;
+  logic [31:0] rate_129;
+  logic [31:0] rate_257;
+  logic [31:0] rate_385;
+  logic [31:0] rate_36864;
+
+  always_ff @(posedge clk) begin
+    rate       <= chirp_rate;
+    rate_129   <= (rate << 7) + rate;
+    rate_257   <= (rate << 8) + rate;
+    rate_385   <= sum_four(rate << 8, rate << 7, rate, 32'd0, 2'd0);
+    rate_36864 <= (rate << 15) + (rate << 12);
+  end
+
   // Lane i of the first beat starts at 4096 C i^2 - 64 theta i with the
   // step C (128 i + 1) - theta.
   logic [31:0] start_phase [4];
   logic [31:0] start_step  [4];
 
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      start_phase[i] = chirp_rate * 32'(4096 * i * i) - beat_theta * 32'(64 * i);
-      start_step[i]  = chirp_rate * 32'(128 * i + 1) - beat_theta;
-    end
-  end
+  assign start_phase[0] = 32'd0;
+  assign start_phase[1] = (rate << 12) - (beat_theta << 6);
+  assign start_phase[2] = (rate << 14) - (beat_theta << 7);
+  assign start_phase[3] = sum_four(rate_36864, ~(beat_theta << 7), ~(beat_theta << 6), 32'd0, 2'd2);
+
+  assign start_step[0] = rate - beat_theta;
+  assign start_step[1] = rate_129 - beat_theta;
+  assign start_step[2] = rate_257 - beat_theta;
+  assign start_step[3] = rate_385 - beat_theta;
 
   // ------------------------------------------------------------------
   // Second-order accumulation
   // ------------------------------------------------------------------
 
-  logic [31:0] lane_phase [4];
-  logic [31:0] lane_step  [4];
+  logic [3:0][31:0] lane_phase;
+  logic [3:0][31:0] lane_step;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
@@ -46,7 +90,7 @@ module czt_chirp_gen (
           lane_step[i]  <= start_step[i];
         end else begin
           lane_phase[i] <= lane_phase[i] + lane_step[i];
-          lane_step[i]  <= lane_step[i] + (chirp_rate << 1);
+          lane_step[i]  <= lane_step[i] + (rate << 1);
         end
       end
     end

@@ -24,9 +24,55 @@ module czt_coef_unit #(
   localparam logic [2:0] PASS_I2 = 3'd4;
   localparam logic [2:0] PASS_I3 = 3'd5;
 
-  localparam logic [8:0]  LANE_VALUE   = 9'(LANE);
-  localparam logic [31:0] START_SCALE  = 32'(4096 * LANE * LANE);
-  localparam logic [31:0] STEP_SCALE   = 32'(128 * LANE + 1);
+  localparam logic [8:0]  LANE_VALUE  = 9'(LANE);
+  localparam logic [31:0] START_SCALE = 32'(4096 * LANE * LANE);
+  localparam logic [31:0] STEP_SCALE  = 32'(128 * LANE + 1);
+
+  // ------------------------------------------------------------------
+  // Constant products
+  // ------------------------------------------------------------------
+
+  // a + b + c + d as two 3:2 levels and one adder
+  function automatic logic [31:0] sum_four(
+    input logic [31:0] a,
+    input logic [31:0] b,
+    input logic [31:0] c,
+    input logic [31:0] d
+  );
+    logic [31:0] first_sum;
+    logic [31:0] first_majority;
+    logic [31:0] second_sum;
+    logic [31:0] second_majority;
+    first_sum       = a ^ b ^ c;
+    first_majority  = (a & b) | (a & c) | (b & c);
+    second_sum      = first_sum ^ {first_majority[30:0], 1'b0} ^ d;
+    second_majority = (first_sum & {first_majority[30:0], 1'b0}) | (first_sum & d) | ({first_majority[30:0], 1'b0} & d);
+    return second_sum + {second_majority[30:0], 1'b0};
+  endfunction
+
+  // Positions of the set bits of a constant with at most four of them
+  typedef int shifts_t [4];
+
+  function automatic shifts_t set_bits(input logic [31:0] constant);
+    shifts_t shifts;
+    int      count;
+    shifts = '{-1, -1, -1, -1};
+    count  = 0;
+    for (int b = 0; b < 32; b++) begin
+      if (constant[b] && count < 4) begin
+        shifts[count] = b;
+        count++;
+      end
+    end
+    return shifts;
+  endfunction
+
+  localparam shifts_t START_SHIFTS = set_bits(START_SCALE);
+  localparam shifts_t STEP_SHIFTS  = set_bits(STEP_SCALE);
+
+  function automatic logic [31:0] shifted(input logic [31:0] value, input int shift);
+    return shift < 0 ? 32'd0 : value << shift;
+  endfunction
 
   // ------------------------------------------------------------------
   // Pass select pipeline
@@ -76,6 +122,22 @@ module czt_coef_unit #(
 
   // Post-chirp phase C (64 LANE + b)^2 by second-order accumulation over
   // the I3 butterflies, which issue b = 0 to 63 in order
+  // the start values 4096 C LANE^2 and C (128 LANE + 1) of b = 0; the
+  // chirp rate comes from the register node across the block and only
+  // changes while the engine is idle, so it is registered here first
+  logic [31:0] rate;
+  logic [31:0] start_phase;
+  logic [31:0] start_step;
+
+  always_ff @(posedge clk) begin
+    rate <= chirp_rate;
+  end
+
+  assign start_phase = sum_four(shifted(rate, START_SHIFTS[0]), shifted(rate, START_SHIFTS[1]),
+                                shifted(rate, START_SHIFTS[2]), shifted(rate, START_SHIFTS[3]));
+  assign start_step  = sum_four(shifted(rate, STEP_SHIFTS[0]), shifted(rate, STEP_SHIFTS[1]),
+                                shifted(rate, STEP_SHIFTS[2]), shifted(rate, STEP_SHIFTS[3]));
+
   logic        chirp_issue;
   logic [31:0] chirp_phase;
   logic [31:0] chirp_step;
@@ -85,11 +147,11 @@ module czt_coef_unit #(
   always_ff @(posedge clk) begin
     if (chirp_issue) begin
       if (issue_block == 6'd0) begin
-        chirp_phase <= chirp_rate * START_SCALE;
-        chirp_step  <= chirp_rate * STEP_SCALE;
+        chirp_phase <= start_phase;
+        chirp_step  <= start_step;
       end else begin
         chirp_phase <= chirp_phase + chirp_step;
-        chirp_step  <= chirp_step + (chirp_rate << 1);
+        chirp_step  <= chirp_step + (rate << 1);
       end
     end
   end

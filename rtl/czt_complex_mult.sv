@@ -14,10 +14,11 @@ module czt_complex_mult (
   localparam int WIDTH   = 33;
   localparam int DIGITS  = 8;
   localparam int PARTIAL = 2 * DIGITS + 1;
-  localparam int STAGED  = 6;
+  localparam int STAGED  = 8;
   localparam int ROUND   = 14;
   localparam int LAST    = 2 * DIGITS - 2;
-  localparam int HIGH    = WIDTH - 15;
+  localparam int SPLIT   = 19;
+  localparam int HIGH    = WIDTH - SPLIT;
 
   typedef logic [WIDTH-1:0]              row_t;
   typedef logic [PARTIAL-1:0][WIDTH-1:0] rows_t;
@@ -35,13 +36,12 @@ module czt_complex_mult (
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  // One level of 3:2 compression over the first count rows. Carries out of
-  // the top bit are dropped, which keeps every sum exact modulo 2^WIDTH.
-  function automatic rows_t compress(input rows_t rows, input int count);
+  // One level of 3:2 compression: groups adders on the first rows, the
+  // others of the first count rows passed on. Carries out of the top bit are
+  // dropped, which keeps every sum exact modulo 2^WIDTH.
+  function automatic rows_t compress(input rows_t rows, input int count, input int groups);
     rows_t next;
-    int    groups;
-    next   = '0;
-    groups = count / 3;
+    next = '0;
     for (int g = 0; g < PARTIAL / 3; g++) begin
       if (g < groups) begin
         next[2*g]   = csa_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
@@ -132,7 +132,7 @@ module czt_complex_mult (
   endfunction
 
   // ------------------------------------------------------------------
-  // Stage 1: partial products, three compression levels
+  // Stage 1: partial products, 17 rows to 8
   // ------------------------------------------------------------------
 
   logic [15:0] data_real;
@@ -150,11 +150,13 @@ module czt_complex_mult (
   assign coef_real = coef_in[15:0];
   assign coef_imag = coef_in[31:16];
 
+  // Nine adders in three levels of 4, 3 and 2 leave narrower rows to
+  // register than two full levels would.
   always_comb begin
     real_rows  = product_rows(data_real, coef_real, data_imag, coef_imag, 1'b1);
     imag_rows  = product_rows(data_real, coef_imag, data_imag, coef_real, 1'b0);
-    real_first = compress(compress(compress(real_rows, 17), 12), 8);
-    imag_first = compress(compress(compress(imag_rows, 17), 12), 8);
+    real_first = compress(compress(compress(real_rows, 17, 4), 13, 3), 10, 2);
+    imag_first = compress(compress(compress(imag_rows, 17, 4), 13, 3), 10, 2);
   end
 
   row_t mul_s1_real [STAGED];
@@ -168,7 +170,7 @@ module czt_complex_mult (
   end
 
   // ------------------------------------------------------------------
-  // Stage 2: compression to two rows, carry out of the low bits
+  // Stage 2: 8 rows to 2, low part of the final add
   // ------------------------------------------------------------------
 
   rows_t real_staged;
@@ -176,6 +178,8 @@ module czt_complex_mult (
   rows_t real_second;
   rows_t imag_second;
 
+  // One adder a level: the same six adders as a tree, but deep enough that
+  // this stage carries about as much logic as the others.
   always_comb begin
     real_staged = '0;
     imag_staged = '0;
@@ -183,36 +187,40 @@ module czt_complex_mult (
       real_staged[r] = mul_s1_real[r];
       imag_staged[r] = mul_s1_imag[r];
     end
-    real_second = compress(compress(compress(real_staged, 6), 4), 3);
-    imag_second = compress(compress(compress(imag_staged, 6), 4), 3);
+    real_second = real_staged;
+    imag_second = imag_staged;
+    for (int count = STAGED; count > 2; count--) begin
+      real_second = compress(real_second, count, 1);
+      imag_second = compress(imag_second, count, 1);
+    end
   end
 
-  // Bits below the rounding point only send a carry into bit 15, which
-  // is formed here to even out the work of stages 2 and 3.
-  logic [15:0] real_low;
-  logic [15:0] imag_low;
+  // The final add is split at bit SPLIT, and the part below it is done here
+  // to even out stages 2 and 3. Bits below 15 only send a carry.
+  logic [SPLIT:0] real_low;
+  logic [SPLIT:0] imag_low;
 
-  assign real_low = 16'(real_second[0][14:0]) + 16'(real_second[1][14:0]);
-  assign imag_low = 16'(imag_second[0][14:0]) + 16'(imag_second[1][14:0]);
+  assign real_low = (SPLIT+1)'(real_second[0][SPLIT-1:0]) + (SPLIT+1)'(real_second[1][SPLIT-1:0]);
+  assign imag_low = (SPLIT+1)'(imag_second[0][SPLIT-1:0]) + (SPLIT+1)'(imag_second[1][SPLIT-1:0]);
 
-  logic [HIGH-1:0] mul_s2_real_sum;
-  logic [HIGH-1:0] mul_s2_real_carry;
-  logic            mul_s2_real_low;
-  logic [HIGH-1:0] mul_s2_imag_sum;
-  logic [HIGH-1:0] mul_s2_imag_carry;
-  logic            mul_s2_imag_low;
+  logic [HIGH-1:0]     mul_s2_real_sum;
+  logic [HIGH-1:0]     mul_s2_real_carry;
+  logic [SPLIT-15:0]   mul_s2_real_low;
+  logic [HIGH-1:0]     mul_s2_imag_sum;
+  logic [HIGH-1:0]     mul_s2_imag_carry;
+  logic [SPLIT-15:0]   mul_s2_imag_low;
 
   always_ff @(posedge clk) begin
-    mul_s2_real_sum   <= real_second[0][WIDTH-1:15];
-    mul_s2_real_carry <= real_second[1][WIDTH-1:15];
-    mul_s2_real_low   <= real_low[15];
-    mul_s2_imag_sum   <= imag_second[0][WIDTH-1:15];
-    mul_s2_imag_carry <= imag_second[1][WIDTH-1:15];
-    mul_s2_imag_low   <= imag_low[15];
+    mul_s2_real_sum   <= real_second[0][WIDTH-1:SPLIT];
+    mul_s2_real_carry <= real_second[1][WIDTH-1:SPLIT];
+    mul_s2_real_low   <= real_low[SPLIT:15];
+    mul_s2_imag_sum   <= imag_second[0][WIDTH-1:SPLIT];
+    mul_s2_imag_carry <= imag_second[1][WIDTH-1:SPLIT];
+    mul_s2_imag_low   <= imag_low[SPLIT:15];
   end
 
   // ------------------------------------------------------------------
-  // Stage 3: carry-propagate add, rounding shift, saturation
+  // Stage 3: high part of the add, rounding shift, saturation
   // ------------------------------------------------------------------
 
   function automatic logic [15:0] saturate(input logic [17:0] value);
@@ -226,13 +234,14 @@ module czt_complex_mult (
   logic [HIGH:0] real_total;
   logic [HIGH:0] imag_total;
 
-  assign real_total = {mul_s2_real_sum, 1'b1} + {mul_s2_real_carry, mul_s2_real_low};
-  assign imag_total = {mul_s2_imag_sum, 1'b1} + {mul_s2_imag_carry, mul_s2_imag_low};
+  assign real_total = {mul_s2_real_sum, 1'b1} + {mul_s2_real_carry, mul_s2_real_low[SPLIT-15]};
+  assign imag_total = {mul_s2_imag_sum, 1'b1} + {mul_s2_imag_carry, mul_s2_imag_low[SPLIT-15]};
 
   logic [31:0] mul_s3_product;
 
   always_ff @(posedge clk) begin
-    mul_s3_product <= {saturate(imag_total[HIGH:1]), saturate(real_total[HIGH:1])};
+    mul_s3_product <= {saturate({imag_total[HIGH:1], mul_s2_imag_low[SPLIT-16:0]}),
+                       saturate({real_total[HIGH:1], mul_s2_real_low[SPLIT-16:0]})};
   end
 
   assign product = mul_s3_product;

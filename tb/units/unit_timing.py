@@ -52,6 +52,7 @@ UNITS = {
                   ("out", "coef", 32)],
         "stages": [],
         "parameters": "#(.LANE(7))",
+        "overrides": ["-G", "LANE=7"],
     },
     "czt_chirp_gen": {
         "files": ["czt_chirp_gen.sv"],
@@ -120,6 +121,20 @@ def yosys_script(unit, spec, folder):
     ]) + "\n"
 
 
+def plain_script(unit, spec, folder):
+    """The unit alone through the default mapping, for its cell count."""
+    files = " ".join(os.path.join(ROOT, "rtl", name) for name in spec["files"])
+    overrides = " ".join(spec.get("overrides", []))
+    return "\n".join([
+        "read_slang %s --top %s %s" % (overrides, unit, files),
+        "synth -top %s -flatten" % unit,
+        "dfflibmap -liberty %s" % LIBERTY,
+        "abc -liberty %s" % LIBERTY,
+        "opt_clean",
+        "tee -o %s stat -liberty %s" % (os.path.join(folder, "plain_stat.txt"), LIBERTY),
+    ]) + "\n"
+
+
 STA_SCRIPT = """
 read_liberty {liberty}
 read_verilog {netlist}
@@ -165,16 +180,21 @@ def run_unit(unit, build):
         handle.write("set_driving_cell sg13g2_buf_4\nset_load 5\n")
     with open(os.path.join(folder, "synth.ys"), "w") as handle:
         handle.write(yosys_script(unit, spec, folder))
+    with open(os.path.join(folder, "plain.ys"), "w") as handle:
+        handle.write(plain_script(unit, spec, folder))
     with open(os.path.join(folder, "timing.tcl"), "w") as handle:
         handle.write(STA_SCRIPT.format(liberty=LIBERTY, netlist=os.path.join(folder, "netlist.v"),
                                        period=PERIOD, uncertainty=UNCERTAINTY, derate=DERATE,
                                        report=os.path.join(folder, "slacks.txt")))
-    for name in ("netlist.v", "slacks.txt", "stat.txt"):
+    for name in ("netlist.v", "slacks.txt", "stat.txt", "plain_stat.txt"):
         path = os.path.join(folder, name)
         if os.path.exists(path):
             os.remove(path)
     with open(os.path.join(folder, "yosys.log"), "w") as log:
         subprocess.run(["yosys", "-q", "-s", os.path.join(folder, "synth.ys")],
+                       stdout=log, stderr=subprocess.STDOUT, check=True, timeout=1200)
+    with open(os.path.join(folder, "plain.log"), "w") as log:
+        subprocess.run(["yosys", "-q", "-s", os.path.join(folder, "plain.ys")],
                        stdout=log, stderr=subprocess.STDOUT, check=True, timeout=1200)
     with open(os.path.join(folder, "sta.log"), "w") as log:
         subprocess.run(["sta", "-no_init", "-exit", os.path.join(folder, "timing.tcl")],
@@ -199,7 +219,12 @@ def summarize(unit, spec, folder):
             group = group.replace("\\", "").strip()
             count, worst = groups.get(group, (0, float("inf")))
             groups[group] = (count + 1, min(worst, float(slack)))
-    lines = ["%s: %d cells, %d flip-flops (harness registers excluded)" % (unit, cells, flops)]
+    with open(os.path.join(folder, "plain_stat.txt")) as handle:
+        plain = handle.read()
+    plain_cells = int(re.search(r"^\s*(\d+)\s+\S+\s+cells\s*$", plain, re.M).group(1))
+    plain_area = float(re.search(r"Chip area for (?:top )?module .*?: ([\d.]+)", plain).group(1))
+    lines = ["%s: %d cells and %.0f um2 by the default mapping; %d cells and %d flip-flops "
+             "as timed (harness registers excluded)" % (unit, plain_cells, plain_area, cells, flops)]
     for group in sorted(groups, key=lambda g: groups[g][1]):
         lines.append("  %-32s %5d  %7.3f" % (group, groups[group][0], groups[group][1]))
     stages = {}
