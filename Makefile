@@ -12,7 +12,11 @@ SHIFT_SDC := constraints/czt_engine_shift.sdc
 SETTINGS  := flow/settings.tcl
 SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
-export FLOW_DIR
+# Kit locations, where the shell does not give them
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+
+export FLOW_DIR FLOW_HOME PDK_ROOT
 
 include tools/flow.mk
 
