@@ -29,9 +29,8 @@ module czt_butterfly (
   // Row arithmetic
   // ------------------------------------------------------------------
 
-  // One level of 4:2 compression: each group of four rows becomes two. The
-  // carry out of a column depends only on three of its inputs, so it adds
-  // no delay along the row, and the sum path is three XORs deep.
+  // 4:2 level. A column's carry out depends on three of its inputs only, so
+  // it adds no delay along the row, and the sum is three XORs deep.
   function automatic rows_t compress_four(input rows_t rows, input int count);
     rows_t next;
     row_t  outgoing;
@@ -50,12 +49,12 @@ module czt_butterfly (
     return next;
   endfunction
 
-  // Operand row with its sign bit inverted; the matching -2^(OPERAND-1+shift)
-  // is collected in the constant row.
+  // operand row, sign bit inverted
   function automatic row_t operand_row(input operand_t value, input int shift);
     return row_t'({~value[OPERAND-1], value[OPERAND-2:0]}) << shift;
   endfunction
 
+  // sign corrections and rounding
   function automatic row_t odd_constant();
     row_t total;
     total = row_t'(1) << ROUND;
@@ -67,7 +66,7 @@ module czt_butterfly (
 
   localparam row_t ODD_CONSTANT = odd_constant();
 
-  // Rows of 2^16 base + K (first + second), with the rounding constant
+  // rows of 2^16 base + K (first + second)
   function automatic rows_t odd_rows(input operand_t base, input operand_t first, input operand_t second);
     rows_t rows;
     for (int s = 0; s < SHIFTS; s++) begin
@@ -79,9 +78,8 @@ module czt_butterfly (
     return rows;
   endfunction
 
-  // Four-operand sums as two 3:2 levels and one adder. On negate, c and d
-  // are subtracted, and the two +1 terms of their inversion go into the free
-  // low bits of the carry rows.
+  // Four-operand sum. On negate, c and d are subtracted and the +1 terms of
+  // their inversion go into the free low bits of the carry rows.
   function automatic operand_t four_sum(
     input operand_t a,
     input operand_t b,
@@ -108,8 +106,7 @@ module czt_butterfly (
     return second_sum + second_carry;
   endfunction
 
-  // a + b + 4, or a - b + 4 on negate, as one 3:2 level against the
-  // constant row and one adder
+  // a +/- b + 4
   function automatic logic [19:0] rounded_sum(input operand_t a, input operand_t b, input logic negate);
     logic [19:0] first;
     logic [19:0] second;
@@ -122,6 +119,7 @@ module czt_butterfly (
     return (first ^ second ^ constant) + {majority[18:0], 1'b0};
   endfunction
 
+  // saturation to 16 bits
   function automatic logic [15:0] saturate(input logic [16:0] value);
     if (value[16] == value[15]) begin
       return value[15:0];
@@ -133,6 +131,7 @@ module czt_butterfly (
   // Stage 1: four-point sums of the radix-2 split
   // ------------------------------------------------------------------
 
+  // points, sign-extended
   operand_t x_real [8];
   operand_t x_imag [8];
 
@@ -143,7 +142,7 @@ module czt_butterfly (
     end
   end
 
-  // even half: a0 to a3 of the radix-2 split
+  // even half, a0 to a3
   operand_t even_real [4];
   operand_t even_imag [4];
 
@@ -158,8 +157,8 @@ module czt_butterfly (
     even_imag[3] = four_sum(x_imag[1], x_imag[5], x_imag[3], x_imag[7], 1'b1);
   end
 
-  // odd half: base terms v0 +/- (-j v2) and skew terms p = re + im and
-  // q = im - re of v1 and v3, both signs, where vn = x[n] - x[n+4]
+  // odd half: base v0 +/- (-j v2), skew p = re + im and q = im - re of v1
+  // and v3 in both signs, with vn = x[n] - x[n+4]
   operand_t base_real         [2];
   operand_t base_imag         [2];
   operand_t skew_real         [2];
@@ -180,6 +179,7 @@ module czt_butterfly (
     end
   end
 
+  // stage 1 registers
   operand_t bf_s1_even_real         [4];
   operand_t bf_s1_even_imag         [4];
   operand_t bf_s1_base_real         [2];
@@ -228,7 +228,7 @@ module czt_butterfly (
     end
   end
 
-  // forward operands of outputs 1, 3, 5 and 7, real then imaginary
+  // forward operands of outputs 1, 3, 5, 7
   operand_t odd_base   [4][2];
   operand_t odd_first  [4][2];
   operand_t odd_second [4][2];
@@ -301,6 +301,7 @@ module czt_butterfly (
   // Stage 3: carry-propagate add, rounding shift, saturation
   // ------------------------------------------------------------------
 
+  // odd outputs
   row_t        odd_total [4][2];
   logic [31:0] odd_word  [4];
 

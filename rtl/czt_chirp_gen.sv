@@ -19,8 +19,8 @@ module czt_chirp_gen (
   // Start values of a window
   // ------------------------------------------------------------------
 
-  // a + b + c + d + ones as two 3:2 levels and one adder, with ones (0 to
-  // 2) in the free low bits of the carry rows
+  // a + b + c + d + ones, with ones (0 to 2) in the free low bits of the
+  // carry rows
   function automatic logic [31:0] sum_four(
     input logic [31:0] a,
     input logic [31:0] b,
@@ -44,8 +44,8 @@ module czt_chirp_gen (
   endfunction
 
   // The chirp rate comes from the register node across the block, so it is
-  // registered here, and so are the multiples that take an adder. C only
-  // changes while the engine is idle, which makes their lag harmless.
+  // registered here with the multiples that take an adder. C only changes
+  // while the engine is idle, which makes their lag harmless.
   logic [31:0] rate;
   logic [31:0] rate_129;
   logic [31:0] rate_257;
@@ -60,8 +60,7 @@ module czt_chirp_gen (
     rate_36864 <= (rate << 15) + (rate << 12);
   end
 
-  // Lane i of the first beat starts at 4096 C i^2 - 64 theta i with the
-  // step C (128 i + 1) - theta.
+  // 4096 C i^2 - 64 theta i, step C (128 i + 1) - theta
   logic [31:0] start_phase [4];
   logic [31:0] start_step  [4];
 

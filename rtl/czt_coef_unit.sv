@@ -32,7 +32,7 @@ module czt_coef_unit #(
   // Constant products
   // ------------------------------------------------------------------
 
-  // a + b + c + d as two 3:2 levels and one adder
+  // four-operand sum
   function automatic logic [31:0] sum_four(
     input logic [31:0] a,
     input logic [31:0] b,
@@ -50,7 +50,7 @@ module czt_coef_unit #(
     return second_sum + {second_majority[30:0], 1'b0};
   endfunction
 
-  // Positions of the set bits of a constant with at most four of them
+  // set bits, at most four
   typedef int shifts_t [4];
 
   function automatic shifts_t set_bits(input logic [31:0] constant);
@@ -100,7 +100,7 @@ module czt_coef_unit #(
   // Cycle 1: twiddle exponent and post-chirp accumulation
   // ------------------------------------------------------------------
 
-  // Exponents t of the twiddle passes, modulo 512
+  // twiddle exponents modulo 512
   logic [8:0] block;
   logic [8:0] block_low;
   logic [8:0] block_high;
@@ -120,11 +120,8 @@ module czt_coef_unit #(
     endcase
   end
 
-  // Post-chirp phase C (64 LANE + b)^2 by second-order accumulation over
-  // the I3 butterflies, which issue b = 0 to 63 in order
-  // the start values 4096 C LANE^2 and C (128 LANE + 1) of b = 0; the
-  // chirp rate comes from the register node across the block and only
-  // changes while the engine is idle, so it is registered here first
+  // The chirp rate comes from the register node across the block. It only
+  // changes while the engine is idle, so a local copy is registered here.
   logic [31:0] rate;
   logic [31:0] start_phase;
   logic [31:0] start_step;
@@ -133,11 +130,13 @@ module czt_coef_unit #(
     rate <= chirp_rate;
   end
 
+  // start values of b = 0
   assign start_phase = sum_four(shifted(rate, START_SHIFTS[0]), shifted(rate, START_SHIFTS[1]),
                                 shifted(rate, START_SHIFTS[2]), shifted(rate, START_SHIFTS[3]));
   assign start_step  = sum_four(shifted(rate, STEP_SHIFTS[0]), shifted(rate, STEP_SHIFTS[1]),
                                 shifted(rate, STEP_SHIFTS[2]), shifted(rate, STEP_SHIFTS[3]));
 
+  // post-chirp accumulation over I3
   logic        chirp_issue;
   logic [31:0] chirp_phase;
   logic [31:0] chirp_step;

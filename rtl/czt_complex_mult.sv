@@ -36,9 +36,8 @@ module czt_complex_mult (
     return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
-  // One level of 3:2 compression: groups adders on the first rows, the
-  // others of the first count rows passed on. Carries out of the top bit are
-  // dropped, which keeps every sum exact modulo 2^WIDTH.
+  // 3:2 level, groups adders on the first rows; top carries drop, which
+  // keeps every sum exact modulo 2^WIDTH
   function automatic rows_t compress(input rows_t rows, input int count, input int groups);
     rows_t next;
     next = '0;
@@ -56,10 +55,9 @@ module czt_complex_mult (
     return next;
   endfunction
 
-  // Radix-4 Booth rows of multiplicand times multiplier, negated on subtract.
-  // Each row carries its inverted partial-product sign (the matching -2^16
-  // sits in the constant row) and the negate bit of the row below it; the
-  // negate bit of the top row is left alone in the extra row DIGITS.
+  // Radix-4 Booth rows, negated on subtract. A row holds its inverted sign
+  // (the -2^16 sits in the constant row) and the negate bit of the row
+  // below; the top negate bit is left alone in row DIGITS.
   function automatic booth_t booth_rows(
     input logic [15:0] multiplicand,
     input logic [15:0] multiplier,
@@ -94,7 +92,7 @@ module czt_complex_mult (
     return rows;
   endfunction
 
-  // Sign correction of the sixteen rows of one component
+  // sign correction of sixteen rows
   function automatic row_t sign_correction();
     row_t total;
     total = '0;
@@ -106,9 +104,9 @@ module czt_complex_mult (
 
   localparam row_t SIGN_CORRECTION = sign_correction();
 
-  // Rows of x y - z w, or x y + z w, with the rounding constant. The
-  // rounding bit and the two top negate bits share column 14, so they are
-  // summed into bits 15:14 of the constant row.
+  // Rows of x y -/+ z w with the rounding constant. The rounding bit and
+  // the two top negate bits share column 14, so their sum fills bits 15:14
+  // of the constant row.
   function automatic rows_t product_rows(
     input logic [15:0] x,
     input logic [15:0] y,
@@ -145,13 +143,14 @@ module czt_complex_mult (
   rows_t real_first;
   rows_t imag_first;
 
+  // operands
   assign data_real = data_in[15:0];
   assign data_imag = data_in[31:16];
   assign coef_real = coef_in[15:0];
   assign coef_imag = coef_in[31:16];
 
-  // Nine adders in three levels of 4, 3 and 2 leave narrower rows to
-  // register than two full levels would.
+  // Nine adders in three levels (4, 3, 2) leave narrower rows to register
+  // than two full levels.
   always_comb begin
     real_rows  = product_rows(data_real, coef_real, data_imag, coef_imag, 1'b1);
     imag_rows  = product_rows(data_real, coef_imag, data_imag, coef_real, 1'b0);
@@ -178,8 +177,8 @@ module czt_complex_mult (
   rows_t real_second;
   rows_t imag_second;
 
-  // One adder a level: the same six adders as a tree, but deep enough that
-  // this stage carries about as much logic as the others.
+  // One adder a level: the six adders of a tree, deep enough that this
+  // stage carries about as much logic as the others.
   always_comb begin
     real_staged = '0;
     imag_staged = '0;
@@ -195,8 +194,8 @@ module czt_complex_mult (
     end
   end
 
-  // The final add is split at bit SPLIT, and the part below it is done here
-  // to even out stages 2 and 3. Bits below 15 only send a carry.
+  // The final add is split at bit SPLIT and its low part done here, which
+  // evens out stages 2 and 3.
   logic [SPLIT:0] real_low;
   logic [SPLIT:0] imag_low;
 
@@ -223,6 +222,7 @@ module czt_complex_mult (
   // Stage 3: high part of the add, rounding shift, saturation
   // ------------------------------------------------------------------
 
+  // saturation to 16 bits
   function automatic logic [15:0] saturate(input logic [17:0] value);
     if (value[17:15] == 3'b000 || value[17:15] == 3'b111) begin
       return value[15:0];
@@ -230,7 +230,7 @@ module czt_complex_mult (
     return value[17] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  // The low carry enters as the carry into a one-bit extension.
+  // low carry into a one-bit extension
   logic [HIGH:0] real_total;
   logic [HIGH:0] imag_total;
 

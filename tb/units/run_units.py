@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------
 # run_units.py   unit benches of the arithmetic units in Verilator
 # ----------------------------------------------------------------------
-#
-# Each bench runs twice: on the reference vectors, where it must pass, and
-# on a copy with one expected bit flipped, where it must fail.
 
 import argparse
 import os
@@ -86,6 +83,7 @@ def main():
         bad = os.path.join(args.build, "sim", bench + "_corrupt")
         vectors(bench, good, args.seed, args.scale, False)
         vectors(bench, bad, args.seed, args.scale, True)
+        # the bench must pass on the vectors and fail on one flipped bit
         ok, passed, failed, output = simulate(binary, good)
         caught, _, bad_failed, _ = simulate(binary, bad)
         if ok and not caught and bad_failed == 1:

@@ -29,6 +29,9 @@ module tb_czt_butterfly;
   initial begin
     $readmemh("butterfly.hex", vectors);
     count  = int'(vectors[0]);
+    if (count >= 1 << 15) begin
+      $fatal(1, "%0d vectors do not fit", count);
+    end
     cycle  = 0;
     passed = 0;
     failed = 0;

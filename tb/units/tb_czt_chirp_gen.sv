@@ -7,7 +7,7 @@
 module tb_czt_chirp_gen;
 
   localparam int LATENCY = 1;
-  localparam int DEPTH   = 1 << 14;
+  localparam int DEPTH   = 1 << 16;
 
   logic [195:0] stimulus [DEPTH];
   logic [127:0] expected [DEPTH];
@@ -41,6 +41,9 @@ module tb_czt_chirp_gen;
     $readmemh("chirp_stimulus.hex", stimulus);
     $readmemh("chirp_expected.hex", expected);
     count  = int'(stimulus[0]);
+    if (count >= DEPTH) begin
+      $fatal(1, "%0d vectors do not fit", count);
+    end
     cycle  = -4;
     beat   = 0;
     passed = 0;

@@ -8,7 +8,7 @@ module tb_czt_coef_unit;
 
   localparam int LATENCY = 7;
   localparam int KERNEL  = 6;
-  localparam int DEPTH   = 1 << 14;
+  localparam int DEPTH   = 1 << 16;
 
   logic [43:0]  stimulus [DEPTH];
   logic [255:0] kernels  [DEPTH];
@@ -47,6 +47,9 @@ module tb_czt_coef_unit;
     $readmemh("coef_kernel.hex", kernels);
     $readmemh("coef_expected.hex", expected);
     count  = int'(stimulus[0]);
+    if (count >= DEPTH) begin
+      $fatal(1, "%0d vectors do not fit", count);
+    end
     cycle  = -4;
     passed = 0;
     failed = 0;

@@ -1,11 +1,6 @@
 # ----------------------------------------------------------------------
 # unit_timing.py   trial synthesis and timing of the arithmetic units
 # ----------------------------------------------------------------------
-#
-# Each unit is wrapped in a harness that registers every input and output,
-# synthesized alone with Yosys for the slow corner and timed in OpenSTA at
-# 150 MHz with 0.2 ns setup uncertainty and a 5% late derate. Registers are
-# grouped by the name of the net on their output, with bit indices removed.
 
 import argparse
 import concurrent.futures
@@ -26,7 +21,7 @@ DERATE = 1.05
 
 # delay-driven mapping with buffering and sizing; fast adders from the
 # Kogge-Stone choice, so that every stage shows its logic depth
-ABC_SCRIPT = os.environ.get("UNIT_ABC_SCRIPT", "+strash;dch -f;map -D 1500;buffer;upsize -D 1500;dnsize -D 1500")
+ABC_SCRIPT = "+strash;dch -f;map -D 1500;buffer;upsize -D 1500;dnsize -D 1500"
 
 UNITS = {
     "czt_quarter_wave": {
@@ -78,6 +73,7 @@ UNITS = {
 
 
 def harness(unit, spec):
+    """Wrapper that registers every input and output of the unit."""
     ports = ["  input wire clk"]
     body = []
     connections = ["    .clk (clk)"] if spec.get("clock", True) else []
@@ -203,6 +199,10 @@ def run_unit(unit, build):
 
 
 def summarize(unit, spec, folder):
+    """Cell counts and the worst slack of each register group.
+
+    Registers are grouped by the net on their output, bit indices removed.
+    """
     with open(os.path.join(folder, "stat.txt")) as handle:
         stat = handle.read()
     harness_flops = sum(width for _, _, width in spec["ports"])
