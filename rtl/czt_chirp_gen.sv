@@ -45,7 +45,8 @@ module czt_chirp_gen (
 
   // The chirp rate comes from the register node across the block, so it is
   // registered here with the multiples that take an adder. C only changes
-  // while the engine is idle, which makes their lag harmless.
+  // while the engine is idle, and the clock gate gives the change one edge,
+  // so every one of these registers loads straight from chirp_rate.
   logic [31:0] rate;
   logic [31:0] rate_129;
   logic [31:0] rate_257;
@@ -54,10 +55,10 @@ module czt_chirp_gen (
 
   always_ff @(posedge clk) begin
     rate       <= chirp_rate;
-    rate_129   <= (rate << 7) + rate;
-    rate_257   <= (rate << 8) + rate;
-    rate_385   <= sum_four(rate << 8, rate << 7, rate, 32'd0, 2'd0);
-    rate_36864 <= (rate << 15) + (rate << 12);
+    rate_129   <= (chirp_rate << 7) + chirp_rate;
+    rate_257   <= (chirp_rate << 8) + chirp_rate;
+    rate_385   <= sum_four(chirp_rate << 8, chirp_rate << 7, chirp_rate, 32'd0, 2'd0);
+    rate_36864 <= (chirp_rate << 15) + (chirp_rate << 12);
   end
 
   // 4096 C i^2 - 64 theta i, step C (128 i + 1) - theta

@@ -26,8 +26,31 @@ module tb_czt_chirp_gen;
   int           passed;
   int           failed;
 
+  // Clock gate as in the engine: a beat keeps the unit clocked through the
+  // cycle after its output, and a new chirp rate gets one edge.
+  logic        gated_clk;
+  logic        gate_enable;
+  logic        gate_latch;
+  logic [4:0]  beat_history;
+  logic [31:0] chirp_seen;
+
+  always @(posedge clk) begin
+    beat_history <= {beat_history[3:0], beat_valid === 1'b1};
+    chirp_seen   <= chirp_rate;
+  end
+
+  assign gate_enable = beat_valid === 1'b1 || beat_history != 5'd0 || chirp_seen !== chirp_rate || rst_n !== 1'b1;
+
+  always_latch begin
+    if (!clk) begin
+      gate_latch = gate_enable;
+    end
+  end
+
+  assign gated_clk = clk & gate_latch;
+
   czt_chirp_gen dut (
-    .clk         (clk),
+    .clk         (gated_clk),
     .rst_n       (rst_n),
     .beat_valid  (beat_valid),
     .beat_first  (beat_first),
@@ -36,6 +59,7 @@ module tb_czt_chirp_gen;
     .phase       (phase),
     .phase_valid (phase_valid)
   );
+
 
   initial begin
     $readmemh("chirp_stimulus.hex", stimulus);
@@ -48,7 +72,8 @@ module tb_czt_chirp_gen;
     beat   = 0;
     passed = 0;
     failed = 0;
-    clk    = 1'b0;
+    clk          = 1'b0;
+    beat_history = 5'd0;
     forever #5 clk = ~clk;
   end
 

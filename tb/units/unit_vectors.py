@@ -146,6 +146,9 @@ def beat_stream(rng, windows, gaps):
     previous = None
     for chirp, theta, samples in windows:
         if chirp != previous:
+            # the clock gate closes before the rate changes
+            if previous is not None:
+                cycles.extend([(previous, 0, 0, 0, 0)] * 8)
             cycles.extend([(chirp, 0, 0, 0, 0)] * 8)
             previous = chirp
         beat_phases = model.chirp_phases(chirp, theta)
