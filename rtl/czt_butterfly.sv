@@ -78,6 +78,95 @@ module czt_butterfly (
     return rows;
   endfunction
 
+  // Synthesis keeps every register, so stage 2 stores only the bits of the
+  // two rows that vary with the operands. They are found by running the
+  // same levels on rows that mark each bit as varying or fixed.
+  typedef struct packed {
+    rows_t varying;
+    rows_t value;
+  } pattern_t;
+
+  typedef int index_t [WIDTH];
+
+  function automatic pattern_t odd_pattern();
+    pattern_t pattern;
+    pattern = '0;
+    for (int s = 0; s < SHIFTS; s++) begin
+      pattern.varying[2*s]   = row_t'({OPERAND{1'b1}}) << K_SHIFT[s];
+      pattern.varying[2*s+1] = row_t'({OPERAND{1'b1}}) << K_SHIFT[s];
+    end
+    pattern.varying[TREE-2] = row_t'({OPERAND{1'b1}}) << UNITY;
+    pattern.value[TREE-1]   = ODD_CONSTANT;
+    return pattern;
+  endfunction
+
+  function automatic pattern_t compress_four_pattern(input pattern_t rows, input int count);
+    pattern_t next;
+    row_t     ones  [3];
+    row_t     zeros [3];
+    row_t     incoming_varying;
+    row_t     incoming_value;
+    row_t     parity_varying;
+    row_t     parity_value;
+    row_t     select_varying;
+    row_t     select_value;
+    next = '0;
+    for (int g = 0; g < TREE / 4; g++) begin
+      if (g < count / 4) begin
+        for (int k = 0; k < 3; k++) begin
+          ones[k]  = ~rows.varying[4*g+k] & rows.value[4*g+k];
+          zeros[k] = ~rows.varying[4*g+k] & ~rows.value[4*g+k];
+        end
+        incoming_value   = ((ones[0] & ones[1]) | (ones[0] & ones[2]) | (ones[1] & ones[2])) << 1;
+        incoming_varying = ~(((ones[0] & ones[1]) | (ones[0] & ones[2]) | (ones[1] & ones[2]))
+                           | ((zeros[0] & zeros[1]) | (zeros[0] & zeros[2]) | (zeros[1] & zeros[2]))) << 1;
+        parity_varying   = rows.varying[4*g] | rows.varying[4*g+1] | rows.varying[4*g+2] | rows.varying[4*g+3];
+        parity_value     = rows.value[4*g] ^ rows.value[4*g+1] ^ rows.value[4*g+2] ^ rows.value[4*g+3];
+        select_value     = (parity_value & ~parity_varying & incoming_value)
+                         | (~(parity_value & ~parity_varying) & rows.value[4*g+3]);
+        select_varying   = (~parity_varying & parity_value & incoming_varying)
+                         | (~parity_varying & ~parity_value & rows.varying[4*g+3])
+                         | (parity_varying & (incoming_varying | rows.varying[4*g+3]
+                                              | (incoming_value ^ rows.value[4*g+3])));
+        next.varying[2*g]   = parity_varying | incoming_varying;
+        next.value[2*g]     = parity_value ^ incoming_value;
+        next.varying[2*g+1] = select_varying << 1;
+        next.value[2*g+1]   = select_value << 1;
+      end
+    end
+    return next;
+  endfunction
+
+  localparam pattern_t TREE_PATTERN = compress_four_pattern(compress_four_pattern(compress_four_pattern(odd_pattern(), 16), 8), 4);
+
+  // position of each varying bit of a row in its stored word
+  function automatic index_t row_index(input row_t varying);
+    index_t index;
+    int     position;
+    position = 0;
+    for (int b = 0; b < WIDTH; b++) begin
+      index[b] = varying[b] ? position : 0;
+      position = varying[b] ? position + 1 : position;
+    end
+    return index;
+  endfunction
+
+  function automatic int row_count(input row_t varying);
+    int total;
+    total = 0;
+    for (int b = 0; b < WIDTH; b++) begin
+      total = varying[b] ? total + 1 : total;
+    end
+    return total;
+  endfunction
+
+  localparam row_t   SUM_VARYING   = TREE_PATTERN.varying[0];
+  localparam row_t   CARRY_VARYING = TREE_PATTERN.varying[1];
+  localparam index_t SUM_INDEX     = row_index(SUM_VARYING);
+  localparam index_t CARRY_INDEX   = row_index(CARRY_VARYING);
+  localparam int     SUM_STORED    = row_count(SUM_VARYING);
+  localparam int     CARRY_STORED  = row_count(CARRY_VARYING);
+
   // Four-operand sum. On negate, c and d are subtracted and the +1 terms of
   // their inversion go into the free low bits of the carry rows.
   function automatic operand_t four_sum(
@@ -281,18 +370,24 @@ module czt_butterfly (
     end
   end
 
-  logic [31:0] bf_s2_even      [4];
-  row_t        bf_s2_odd_sum   [4][2];
-  row_t        bf_s2_odd_carry [4][2];
-  logic        bf_s2_inverse;
+  logic [31:0]             bf_s2_even      [4];
+  logic [SUM_STORED-1:0]   bf_s2_odd_sum   [4][2];
+  logic [CARRY_STORED-1:0] bf_s2_odd_carry [4][2];
+  logic                    bf_s2_inverse;
 
   always_ff @(posedge clk) begin
     bf_s2_inverse <= bf_s1_inverse;
     for (int m = 0; m < 4; m++) begin
       bf_s2_even[m] <= even_word[m];
       for (int c = 0; c < 2; c++) begin
-        bf_s2_odd_sum[m][c]   <= odd_tree[m][c][0];
-        bf_s2_odd_carry[m][c] <= odd_tree[m][c][1];
+        for (int b = 0; b < WIDTH; b++) begin
+          if (SUM_VARYING[b]) begin
+            bf_s2_odd_sum[m][c][SUM_INDEX[b]] <= odd_tree[m][c][0][b];
+          end
+          if (CARRY_VARYING[b]) begin
+            bf_s2_odd_carry[m][c][CARRY_INDEX[b]] <= odd_tree[m][c][1][b];
+          end
+        end
       end
     end
   end
@@ -302,13 +397,19 @@ module czt_butterfly (
   // ------------------------------------------------------------------
 
   // odd outputs
+  row_t        odd_sum   [4][2];
+  row_t        odd_carry [4][2];
   row_t        odd_total [4][2];
   logic [31:0] odd_word  [4];
 
   always_comb begin
     for (int m = 0; m < 4; m++) begin
       for (int c = 0; c < 2; c++) begin
-        odd_total[m][c] = bf_s2_odd_sum[m][c] + bf_s2_odd_carry[m][c];
+        for (int b = 0; b < WIDTH; b++) begin
+          odd_sum[m][c][b]   = SUM_VARYING[b] ? bf_s2_odd_sum[m][c][SUM_INDEX[b]] : TREE_PATTERN.value[0][b];
+          odd_carry[m][c][b] = CARRY_VARYING[b] ? bf_s2_odd_carry[m][c][CARRY_INDEX[b]] : TREE_PATTERN.value[1][b];
+        end
+        odd_total[m][c] = odd_sum[m][c] + odd_carry[m][c];
       end
       odd_word[m] = {saturate(odd_total[m][1][WIDTH-1:ROUND+1]), saturate(odd_total[m][0][WIDTH-1:ROUND+1])};
     end

@@ -130,6 +130,96 @@ module czt_complex_mult (
   endfunction
 
   // ------------------------------------------------------------------
+  // Fixed bits of the stage 1 rows
+  // ------------------------------------------------------------------
+
+  // Synthesis keeps every register, so stage 1 stores only the row bits
+  // that vary with the operands. They are found by running the same levels
+  // on rows that mark each bit as varying or fixed, with its fixed value.
+  typedef struct packed {
+    rows_t varying;
+    rows_t value;
+  } pattern_t;
+
+  typedef int index_t [STAGED*WIDTH];
+
+  function automatic pattern_t partial_pattern();
+    pattern_t pattern;
+    pattern = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      for (int p = 0; p < 2; p++) begin
+        pattern.varying[p*DIGITS+i] = row_t'(17'h1ffff) << (2 * i);
+        if (i > 0) begin
+          pattern.varying[p*DIGITS+i][2*i-2] = 1'b1;
+        end
+      end
+    end
+    pattern.varying[PARTIAL-1] = row_t'(2'b11) << ROUND;
+    pattern.value[PARTIAL-1]   = SIGN_CORRECTION;
+    return pattern;
+  endfunction
+
+  function automatic pattern_t compress_pattern(input pattern_t rows, input int count, input int groups);
+    pattern_t next;
+    row_t     ones  [3];
+    row_t     zeros [3];
+    row_t     majority_one;
+    row_t     majority_zero;
+    next = '0;
+    for (int g = 0; g < PARTIAL / 3; g++) begin
+      if (g < groups) begin
+        for (int k = 0; k < 3; k++) begin
+          ones[k]  = ~rows.varying[3*g+k] & rows.value[3*g+k];
+          zeros[k] = ~rows.varying[3*g+k] & ~rows.value[3*g+k];
+        end
+        majority_one        = (ones[0] & ones[1]) | (ones[0] & ones[2]) | (ones[1] & ones[2]);
+        majority_zero       = (zeros[0] & zeros[1]) | (zeros[0] & zeros[2]) | (zeros[1] & zeros[2]);
+        next.varying[2*g]   = rows.varying[3*g] | rows.varying[3*g+1] | rows.varying[3*g+2];
+        next.value[2*g]     = rows.value[3*g] ^ rows.value[3*g+1] ^ rows.value[3*g+2];
+        next.varying[2*g+1] = ~(majority_one | majority_zero) << 1;
+        next.value[2*g+1]   = majority_one << 1;
+      end
+    end
+    for (int r = 0; r < PARTIAL; r++) begin
+      if (r >= 3 * groups && r < count) begin
+        next.varying[r-groups] = rows.varying[r];
+        next.value[r-groups]   = rows.value[r];
+      end
+    end
+    return next;
+  endfunction
+
+  localparam pattern_t FIRST = compress_pattern(compress_pattern(compress_pattern(partial_pattern(), 17, 4), 13, 3), 10, 2);
+
+  // position of each varying bit in the stored word
+  function automatic index_t first_index();
+    index_t index;
+    int     position;
+    position = 0;
+    for (int r = 0; r < STAGED; r++) begin
+      for (int b = 0; b < WIDTH; b++) begin
+        index[r*WIDTH+b] = FIRST.varying[r][b] ? position : 0;
+        position         = FIRST.varying[r][b] ? position + 1 : position;
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic int first_count();
+    int total;
+    total = 0;
+    for (int r = 0; r < STAGED; r++) begin
+      for (int b = 0; b < WIDTH; b++) begin
+        total = FIRST.varying[r][b] ? total + 1 : total;
+      end
+    end
+    return total;
+  endfunction
+
+  localparam index_t FIRST_INDEX = first_index();
+  localparam int     STORED      = first_count();
+
+  // ------------------------------------------------------------------
   // Stage 1: partial products, 17 rows to 8
   // ------------------------------------------------------------------
 
@@ -158,13 +248,17 @@ module czt_complex_mult (
     imag_first = compress(compress(compress(imag_rows, 17, 4), 13, 3), 10, 2);
   end
 
-  row_t mul_s1_real [STAGED];
-  row_t mul_s1_imag [STAGED];
+  logic [STORED-1:0] mul_s1_real;
+  logic [STORED-1:0] mul_s1_imag;
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < STAGED; r++) begin
-      mul_s1_real[r] <= real_first[r];
-      mul_s1_imag[r] <= imag_first[r];
+      for (int b = 0; b < WIDTH; b++) begin
+        if (FIRST.varying[r][b]) begin
+          mul_s1_real[FIRST_INDEX[r*WIDTH+b]] <= real_first[r][b];
+          mul_s1_imag[FIRST_INDEX[r*WIDTH+b]] <= imag_first[r][b];
+        end
+      end
     end
   end
 
@@ -183,8 +277,10 @@ module czt_complex_mult (
     real_staged = '0;
     imag_staged = '0;
     for (int r = 0; r < STAGED; r++) begin
-      real_staged[r] = mul_s1_real[r];
-      imag_staged[r] = mul_s1_imag[r];
+      for (int b = 0; b < WIDTH; b++) begin
+        real_staged[r][b] = FIRST.varying[r][b] ? mul_s1_real[FIRST_INDEX[r*WIDTH+b]] : FIRST.value[r][b];
+        imag_staged[r][b] = FIRST.varying[r][b] ? mul_s1_imag[FIRST_INDEX[r*WIDTH+b]] : FIRST.value[r][b];
+      end
     end
     real_second = real_staged;
     imag_second = imag_staged;
