@@ -51,14 +51,14 @@ module czt_chirp_gen (
   logic [31:0] rate_129;
   logic [31:0] rate_257;
   logic [31:0] rate_385;
-  logic [31:0] rate_36864;
+  logic [19:0] rate_9;
 
   always_ff @(posedge clk) begin
     rate       <= chirp_rate;
     rate_129   <= (chirp_rate << 7) + chirp_rate;
     rate_257   <= (chirp_rate << 8) + chirp_rate;
     rate_385   <= sum_four(chirp_rate << 8, chirp_rate << 7, chirp_rate, 32'd0, 2'd0);
-    rate_36864 <= (chirp_rate << 15) + (chirp_rate << 12);
+    rate_9     <= 20'((chirp_rate << 3) + chirp_rate);
   end
 
   // 4096 C i^2 - 64 theta i, step C (128 i + 1) - theta
@@ -68,7 +68,7 @@ module czt_chirp_gen (
   assign start_phase[0] = 32'd0;
   assign start_phase[1] = (rate << 12) - (beat_theta << 6);
   assign start_phase[2] = (rate << 14) - (beat_theta << 7);
-  assign start_phase[3] = sum_four(rate_36864, ~(beat_theta << 7), ~(beat_theta << 6), 32'd0, 2'd2);
+  assign start_phase[3] = sum_four({rate_9, 12'd0}, ~(beat_theta << 7), ~(beat_theta << 6), 32'd0, 2'd2);
 
   assign start_step[0] = rate - beat_theta;
   assign start_step[1] = rate_129 - beat_theta;
