@@ -167,8 +167,9 @@ module czt_butterfly (
   localparam int     SUM_STORED    = row_count(SUM_VARYING);
   localparam int     CARRY_STORED  = row_count(CARRY_VARYING);
 
-  // Four-operand sum. On negate, c and d are subtracted and the +1 terms of
-  // their inversion go into the free low bits of the carry rows.
+  // Four-operand sum as one 4:2 level and one adder. On negate, c and d are
+  // subtracted and the +1 terms of their inversion go into the free low bits
+  // of the two carry rows.
   function automatic operand_t four_sum(
     input operand_t a,
     input operand_t b,
@@ -178,21 +179,17 @@ module czt_butterfly (
   );
     operand_t third;
     operand_t fourth;
-    operand_t first_sum;
-    operand_t first_majority;
-    operand_t first_carry;
-    operand_t second_sum;
-    operand_t second_majority;
-    operand_t second_carry;
-    third           = negate ? ~c : c;
-    fourth          = negate ? ~d : d;
-    first_sum       = a ^ b ^ third;
-    first_majority  = (a & b) | (a & third) | (b & third);
-    first_carry     = {first_majority[OPERAND-2:0], negate};
-    second_sum      = first_sum ^ first_carry ^ fourth;
-    second_majority = (first_sum & first_carry) | (first_sum & fourth) | (first_carry & fourth);
-    second_carry    = {second_majority[OPERAND-2:0], negate};
-    return second_sum + second_carry;
+    operand_t outgoing;
+    operand_t incoming;
+    operand_t parity;
+    operand_t select;
+    third    = negate ? ~c : c;
+    fourth   = negate ? ~d : d;
+    outgoing = (a & b) | (a & third) | (b & third);
+    incoming = {outgoing[OPERAND-2:0], negate};
+    parity   = a ^ b ^ third ^ fourth;
+    select   = (parity & incoming) | (~parity & fourth);
+    return (parity ^ incoming) + {select[OPERAND-2:0], negate};
   endfunction
 
   // a +/- b + 4

@@ -189,7 +189,8 @@ module czt_complex_mult (
     return next;
   endfunction
 
-  localparam pattern_t FIRST = compress_pattern(compress_pattern(compress_pattern(partial_pattern(), 17, 4), 13, 3), 10, 2);
+  localparam pattern_t FIRST = compress_pattern(compress_pattern(compress_pattern(compress_pattern(
+    partial_pattern(), 17, 3), 14, 3), 11, 2), 9, 1);
 
   // position of each varying bit in the stored word
   function automatic index_t first_index();
@@ -239,13 +240,13 @@ module czt_complex_mult (
   assign coef_real = coef_in[15:0];
   assign coef_imag = coef_in[31:16];
 
-  // Nine adders in three levels (4, 3, 2) leave narrower rows to register
-  // than two full levels.
+  // Nine adders in four levels of 3, 3, 2 and 1 leave narrower rows to
+  // register than two full levels, and fill the stage.
   always_comb begin
     real_rows  = product_rows(data_real, coef_real, data_imag, coef_imag, 1'b1);
     imag_rows  = product_rows(data_real, coef_imag, data_imag, coef_real, 1'b0);
-    real_first = compress(compress(compress(real_rows, 17, 4), 13, 3), 10, 2);
-    imag_first = compress(compress(compress(imag_rows, 17, 4), 13, 3), 10, 2);
+    real_first = compress(compress(compress(compress(real_rows, 17, 3), 14, 3), 11, 2), 9, 1);
+    imag_first = compress(compress(compress(compress(imag_rows, 17, 3), 14, 3), 11, 2), 9, 1);
   end
 
   logic [STORED-1:0] mul_s1_real;

@@ -21,7 +21,7 @@ DERATE = 1.05
 
 # delay-driven mapping with buffering and sizing; fast adders from the
 # Kogge-Stone choice, so that every stage shows its logic depth
-ABC_SCRIPT = "+strash;dch -f;map -D 1500;buffer;upsize -D 1500;dnsize -D 1500"
+ABC_SCRIPT = "+strash;dch -f;map -D 1500;cleanup;buffer;upsize -D 1500;dnsize -D 1500"
 
 UNITS = {
     "czt_quarter_wave": {
