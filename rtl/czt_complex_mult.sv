@@ -19,6 +19,10 @@ module czt_complex_mult (
   localparam int LAST    = 2 * DIGITS - 2;
   localparam int SPLIT   = 19;
   localparam int HIGH    = WIDTH - SPLIT;
+  localparam int LEVELS  = 4;
+
+  // adders in each level of stage 1
+  localparam int FIRST_GROUPS [LEVELS] = '{3, 3, 2, 1};
 
   typedef logic [WIDTH-1:0]              row_t;
   typedef logic [PARTIAL-1:0][WIDTH-1:0] rows_t;
@@ -133,9 +137,9 @@ module czt_complex_mult (
   // Fixed bits of the stage 1 rows
   // ------------------------------------------------------------------
 
-  // Synthesis keeps every register, so stage 1 stores only the row bits
-  // that vary with the operands. They are found by running the same levels
-  // on rows that mark each bit as varying or fixed, with its fixed value.
+  // Registers are kept one to one with the RTL, so stage 1 stores only the
+  // row bits that vary with the operands. They are found by running the
+  // same levels on rows that mark each bit as varying or fixed.
   typedef struct packed {
     rows_t varying;
     rows_t value;
@@ -189,8 +193,19 @@ module czt_complex_mult (
     return next;
   endfunction
 
-  localparam pattern_t FIRST = compress_pattern(compress_pattern(compress_pattern(compress_pattern(
-    partial_pattern(), 17, 3), 14, 3), 11, 2), 9, 1);
+  function automatic pattern_t first_pattern();
+    pattern_t pattern;
+    int       count;
+    pattern = partial_pattern();
+    count   = PARTIAL;
+    for (int l = 0; l < LEVELS; l++) begin
+      pattern = compress_pattern(pattern, count, FIRST_GROUPS[l]);
+      count   = count - FIRST_GROUPS[l];
+    end
+    return pattern;
+  endfunction
+
+  localparam pattern_t FIRST = first_pattern();
 
   // position of each varying bit in the stored word
   function automatic index_t first_index();
@@ -245,8 +260,13 @@ module czt_complex_mult (
   always_comb begin
     real_rows  = product_rows(data_real, coef_real, data_imag, coef_imag, 1'b1);
     imag_rows  = product_rows(data_real, coef_imag, data_imag, coef_real, 1'b0);
-    real_first = compress(compress(compress(compress(real_rows, 17, 3), 14, 3), 11, 2), 9, 1);
-    imag_first = compress(compress(compress(compress(imag_rows, 17, 3), 14, 3), 11, 2), 9, 1);
+    real_first = real_rows;
+    imag_first = imag_rows;
+    for (int l = 0, count = PARTIAL; l < LEVELS; l++) begin
+      real_first = compress(real_first, count, FIRST_GROUPS[l]);
+      imag_first = compress(imag_first, count, FIRST_GROUPS[l]);
+      count      = count - FIRST_GROUPS[l];
+    end
   end
 
   logic [STORED-1:0] mul_s1_real;
