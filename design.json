@@ -24,27 +24,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.667, "target_ns": 6.667},
-    {"port": "ring_clk", "period_ns": 40, "target_ns": 40}
+    {
+      "port": "clk",
+      "period_ns": 6.667,
+      "target_ns": 6.667
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "czt_engine_tb",
-    "files": ["tb/czt_engine_tb.sv"],
+    "files": [
+      "tb/czt_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=framing",
+      "+test=ring",
+      "+test=radar_reset",
+      "+test=ring_reset",
+      "+test=resets_together"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/czt_model.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": ["constraints/czt_engine_func.sdc"]},
-  "goal": {"figure": "window_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/czt_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "window_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
