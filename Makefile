@@ -43,7 +43,8 @@ define stage
 endef
 
 .PHONY: all synth synth_units floorplan place \
-        floorplan_stage scan_swap macros pins pdn global_place detailed_place report_place \
+        floorplan_stage scan_swap macros pins pdn global_place scan_stitch detailed_place report_place \
+        cts global_route antenna detailed_route eco fill final gds signoff \
         check_floorplan stage_balance check_cases picture clean
 
 all: place
@@ -86,12 +87,71 @@ place: report_place
 global_place: pdn
 	$(call stage,$(FLOW_DIR)/global_place.odb,$(FLOW_DIR)/pdn.odb $(SETTINGS) flow/global_place.tcl $(FUNC_SDC),$(call pnr_cmd,global_place),$(PNR_VERSION))
 
-detailed_place: global_place
-	$(call stage,$(FLOW_DIR)/detailed_place.odb,$(FLOW_DIR)/global_place.odb $(SETTINGS) flow/detailed_place.tcl,$(call pnr_cmd,detailed_place),$(PNR_VERSION))
+scan_stitch: global_place
+	$(call stage,$(FLOW_DIR)/scan_stitch.odb,$(FLOW_DIR)/global_place.odb $(SETTINGS) flow/scan_stitch.tcl $(FUNC_SDC),$(call pnr_cmd,scan_stitch),$(PNR_VERSION))
+
+detailed_place: scan_stitch
+	$(call stage,$(FLOW_DIR)/detailed_place.odb,$(FLOW_DIR)/scan_stitch.odb $(SETTINGS) flow/detailed_place.tcl,$(call pnr_cmd,detailed_place),$(PNR_VERSION))
 
 report_place: detailed_place
 	$(call stage,$(FLOW_DIR)/reports/place_summary.rpt,$(FLOW_DIR)/detailed_place.odb $(SETTINGS) flow/report_timing.tcl $(FUNC_SDC),$(call pnr_cmd,report_timing),$(PNR_VERSION))
 	@cat $(FLOW_DIR)/reports/place_summary.rpt | head -n 6
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+cts: detailed_place
+	$(call stage,$(FLOW_DIR)/cts.odb,$(FLOW_DIR)/detailed_place.odb $(SETTINGS) flow/cts.tcl $(FUNC_SDC) $(SIGNOFF_SDC_HELPER),$(call pnr_cmd,cts),$(PNR_VERSION))
+
+global_route: cts
+	$(call stage,$(FLOW_DIR)/global_route.odb,$(FLOW_DIR)/cts.odb $(SETTINGS) flow/global_route.tcl $(FUNC_SDC),$(call pnr_cmd,global_route),$(PNR_VERSION))
+
+antenna: global_route
+	$(call stage,$(FLOW_DIR)/antenna.odb,$(FLOW_DIR)/global_route.odb $(SETTINGS) flow/antenna.tcl,$(call pnr_cmd,antenna),$(PNR_VERSION))
+
+detailed_route: antenna
+	$(call stage,$(FLOW_DIR)/detailed_route.odb,$(FLOW_DIR)/antenna.odb $(SETTINGS) flow/detailed_route.tcl,$(call pnr_cmd,detailed_route),$(PNR_VERSION))
+
+eco: detailed_route
+	$(call stage,$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/detailed_route.odb $(SETTINGS) flow/eco.tcl $(FUNC_SDC),$(call pnr_cmd,eco),$(PNR_VERSION))
+
+fill: eco
+	$(call stage,$(FLOW_DIR)/fill.odb,$(FLOW_DIR)/eco.odb $(SETTINGS) flow/fill.tcl,$(call pnr_cmd,fill),$(PNR_VERSION))
+
+final: fill
+	$(call stage,$(FLOW_DIR)/final.def,$(FLOW_DIR)/fill.odb $(SETTINGS) flow/final.tcl $(FUNC_SDC),$(call pnr_cmd,final),$(PNR_VERSION))
+	@head -n 2 $(FLOW_DIR)/reports/final_summary.rpt
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# The layout and the cells' own GDS merged by KLayout. The platform's
+# technology file names no LEF, and its LEF paths would count from the DEF's
+# folder, so a copy with the full paths is made beside the DEF.
+GDS_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+GDS_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+gds: final
+	sed 's|<lef-files></lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(FLOW_DIR)/klayout.lyt
+	$(call stage,$(FLOW_DIR)/final.gds,$(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt $(GDS_CELLS),klayout -zz -rd design_name=czt_engine -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# The whole run takes about an hour at this size; SIGNOFF_ARGS narrows it,
+# for example --only slack,electrical with its own --out.
+SIGNOFF_ARGS ?=
+
+signoff: gds
+	signoff run signoff/czt_engine.toml $(SIGNOFF_ARGS)
+	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(FLOW_DIR)/reports/final_setup_endpoints.rpt
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/final.def
 
 # ------------------------------------------------------------------------------
 # Checks

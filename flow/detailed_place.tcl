@@ -2,7 +2,7 @@
 # detailed_place.tcl : legal placement
 # ==============================================================================
 source flow/settings.tcl
-open_stage global_place
+open_stage scan_stitch
 
 detailed_placement
 optimize_mirroring

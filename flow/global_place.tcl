@@ -27,6 +27,45 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
 
 # ------------------------------------------------------------------------------
+# Bank registers and ties under their pins
+# ------------------------------------------------------------------------------
+# Placed for timing, the interface registers crowd the end of their band that
+# faces the datapath, and the wires from pins spread along the bank converge
+# there. Each register and tie cell alone on an SRAM pin is moved across to
+# the pin, keeping its row in the band; ties go just past the halo. The later
+# legalization spreads those that meet.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set clear [expr {round(($macro_halo + $row_height) * $dbu)}]
+set moved 0
+foreach sram [$block getInsts] {
+    if {![[$sram getMaster] isBlock]} continue
+    set edge [$sram getBBox]
+    foreach iterm [$sram getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 3} continue
+        set box [$iterm getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $sram} continue
+            set master [$inst getMaster]
+            set x [expr {$pin_x - [$master getWidth] / 2}]
+            lassign [$inst getLocation] - y
+            if {[string match sg13g2_tie* [$master getName]]} {
+                set y [expr {$pin_y - [$edge yMin] < [$edge yMax] - $pin_y ? [$edge yMin] - $clear : [$edge yMax] + $clear}]
+            } elseif {[$inst getGroup] eq "NULL"} {
+                continue
+            }
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+}
+puts "Global place: $moved bank registers and ties moved to their SRAM pins"
+
+# ------------------------------------------------------------------------------
 # Slew, capacitance and fan-out
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement

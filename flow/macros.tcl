@@ -94,10 +94,11 @@ foreach column {0 1 2 3} {
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 set lower_y  [snap_y [expr {$centre_y - $kernel_channel / 2 - $kernel_height}]]
 set upper_y  [snap_y [expr {$lower_y + $kernel_height + $kernel_channel}]]
-set east_x   [snap_x [expr {$core_x1 - $kernel_width}] floor]
+set west_x   [snap_x [expr {$core_x0 + $kernel_edge_gap}]]
+set east_x   [snap_x [expr {$core_x1 - $kernel_edge_gap - $kernel_width}] floor]
 
-place_bank [dict get $kernel_banks 0] $core_x0 $upper_y R0
-place_bank [dict get $kernel_banks 1] $core_x0 $lower_y MX
+place_bank [dict get $kernel_banks 0] $west_x  $upper_y R0
+place_bank [dict get $kernel_banks 1] $west_x  $lower_y MX
 place_bank [dict get $kernel_banks 2] $east_x  $upper_y R0
 place_bank [dict get $kernel_banks 3] $east_x  $lower_y MX
 
@@ -118,6 +119,14 @@ set channel_x0 [expr {$inner_west + $work_width}]
 set channel_x1 $inner_east
 create_blockage -region [list $channel_x0 [expr {$north_y - $macro_halo}] $channel_x1 $core_y1]
 create_blockage -region [list $channel_x0 $core_y0 $channel_x1 [expr {$south_y + $work_height + $macro_halo}]]
+
+# The gaps beside the outer ends of the kernel stacks carry wires past them,
+# chiefly between the west pins and the south of the middle band, and stay
+# free of cells.
+set stack_y0 [expr {$lower_y - $macro_halo}]
+set stack_y1 [expr {$upper_y + $kernel_height + $macro_halo}]
+create_blockage -region [list $core_x0 $stack_y0 $west_x $stack_y1]
+create_blockage -region [list [expr {$east_x + $kernel_width}] $stack_y0 $core_x1 $stack_y1]
 
 # ------------------------------------------------------------------------------
 # Interface registers
@@ -155,7 +164,7 @@ foreach column {0 1 2 3} {
 # The kernel pairs share their channel: the upper half for K0 and K2, the
 # lower half for K1 and K3.
 set channel_y [expr {($lower_y + $kernel_height + $upper_y) / 2}]
-foreach {index x0} [list 0 $core_x0 1 $core_x0 2 $east_x 3 $east_x] {
+foreach {index x0} [list 0 $west_x 1 $west_x 2 $east_x 3 $east_x] {
     set x1 [expr {$x0 + $kernel_width}]
     if {$index % 2 == 0} {
         set band [list $x0 $channel_y $x1 [expr {$upper_y - $macro_halo}]]

@@ -27,6 +27,10 @@ set slow_libs [list \
     $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $sram_dir/lib/${work_bank_master}_slow_1p08V_125C.lib \
     $sram_dir/lib/${kernel_bank_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${work_bank_master}_fast_1p32V_m55C.lib \
+    $sram_dir/lib/${kernel_bank_master}_fast_1p32V_m55C.lib]
 
 set func_sdc constraints/czt_engine_func.sdc
 
@@ -56,8 +60,13 @@ set scan_tie_master sg13g2_tielo
 # ------------------------------------------------------------------------------
 set macro_halo        10.08
 set bank_gap          20.16
-# Shared by the interface registers of two kernel banks (about 200 each)
-set kernel_channel    83.16
+# Shared by the interface registers of two kernel banks (about 200 each).
+# Their wires run along it to the end that faces the datapath, which
+# channels of 83 and 166 um could not carry at global route.
+set kernel_channel    249.48
+# Between the kernel banks and the core's west and east edges, for the wires
+# that pass the banks' outer ends
+set kernel_edge_gap   60.48
 # Depth of the band of interface registers along each bank's pin edge
 set interface_band    30.24
 set io_layer_vertical   Metal4
@@ -88,17 +97,60 @@ set sram_grid_halo    2.0
 # ------------------------------------------------------------------------------
 set signal_layers  Metal2-TopMetal1
 set place_density  0.72
+set diode_cell     sg13g2_antennanp
+
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+set clock_fanout      8
+set clock_max_skew    0.25
+# SRAM clock pins ahead of the registers. At -1.0 ns the fast corner, whose
+# tree is quicker, kept only 0.4 ns of it and missed the hold margin at most
+# SRAM inputs; delay cells on those pins then filled the crowded pin edges.
+set sram_clock_early  -1.30
+set setup_margin      0.05
+# The SRAMs' hold at the fast corner leaves little room, so 0.1 ns is kept.
+set hold_margin       0.10
+
+# Cells that repair never picks: clock gates, the bus holder, antenna diodes
+# and fill
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
 # ------------------------------------------------------------------------------
 # Stage helpers
 # ------------------------------------------------------------------------------
-# Open the database of an earlier stage with the slow corner and the
-# functional constraints.
-proc open_stage {stage} {
-    foreach lib $::slow_libs { read_liberty $lib }
+# Open the database of an earlier stage with the functional constraints, at
+# the slow corner or at both.
+proc open_stage {stage {corners slow}} {
+    if {$corners eq "slow"} {
+        foreach lib $::slow_libs { read_liberty $lib }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [set ::${corner}_libs] { read_liberty -corner $corner $lib }
+        }
+    }
     read_db $::flow_dir/$stage.odb
-    read_sdc $::func_sdc
+    read_constraints
     source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_cells
+
+    # Each tie cell keeps its one load. Merged ties ran long wires along the
+    # SRAM pin edges, into the channels that are already the most crowded.
+    set_opt_config -keep_tie_cells 1
+}
+
+# The functional constraints. Scan enable is left free in the layout, so that
+# the shift paths get hold repair and the enable a buffer tree.
+proc read_constraints {} {
+    read_sdc $::func_sdc
+    unset_case_analysis [get_ports scan_en]
+
+    # Scan enable only switches in shift mode, whose 40 ns period is six
+    # functional ones, so its setup is allowed six cycles here and its hold
+    # stays on the launching edge. Sign-off holds it by case analysis.
+    set_multicycle_path -setup 6 -from [get_ports scan_en]
+    set_multicycle_path -hold 5 -from [get_ports scan_en]
 }
 
 proc save_stage {stage} {

@@ -1,0 +1,44 @@
+# ==============================================================================
+# eco.tcl : timing repair on extracted routes
+# ==============================================================================
+source flow/settings.tcl
+set clock_tree_built 1
+open_stage detailed_route {slow fast}
+
+set_routing_layers -signal $signal_layers
+set rules $platform_dir/rcx_patterns.rules
+
+# ------------------------------------------------------------------------------
+# Before
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rules -for_timing
+foreach corner {slow fast} {
+    puts [format "ECO start: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner]]
+}
+
+# ------------------------------------------------------------------------------
+# Repair, route and extract again
+# ------------------------------------------------------------------------------
+# Each round is routed and extracted; a round that loses is taken back.
+repair_routed_timing \
+    -rounds       4 \
+    -setup_margin $setup_margin \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args   [list -output_drc $flow_dir/reports/eco_drc.rpt]
+
+# ------------------------------------------------------------------------------
+# After
+# ------------------------------------------------------------------------------
+extract_parasitics -ext_model_file $rules -for_timing
+foreach corner {slow fast} {
+    puts [format "ECO end: %s setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner]]
+}
+check_antennas -report_file $flow_dir/reports/antenna_eco.rpt
+check_placement -verbose
+
+save_stage eco

@@ -1,0 +1,268 @@
+# ==============================================================================
+# scan_stitch.tcl : scan chains stitched by location
+# ==============================================================================
+source flow/settings.tcl
+open_stage global_place
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set scan_masters [dict values $scan_twins]
+
+# ------------------------------------------------------------------------------
+# Clock domains
+# ------------------------------------------------------------------------------
+# Each scan flip-flop takes the domain of the clock port whose network reaches
+# its clock pin through buffers, inverters and clock gates.
+proc clock_sinks {port} {
+    set found {}
+    set nets [list [[$::block findBTerm $port] getNet]]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in $::scan_masters} {
+                if {[[$iterm getMTerm] getName] eq "CLK"} { lappend found $inst }
+            } elseif {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set domains [dict create clk [clock_sinks clk] ring_clk [clock_sinks ring_clk]]
+set flop_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters} { incr flop_count }
+}
+set reached [expr {[llength [dict get $domains clk]] + [llength [dict get $domains ring_clk]]}]
+if {$reached != $flop_count} {
+    error "Scan stitch: the clock networks reach $reached of $flop_count scan flip-flops"
+}
+
+# ------------------------------------------------------------------------------
+# Synchronizer pairs
+# ------------------------------------------------------------------------------
+# A first synchronizer stage is stitched straight into its own second stage,
+# so that it feeds no other register and never ends a chain.
+proc chain_units {insts} {
+    set seconds {}
+    foreach inst $insts {
+        if {[string match *sync_stage2* [$inst getName]]} { dict set seconds [$inst getName] $inst }
+    }
+    set units {}
+    set paired {}
+    foreach inst $insts {
+        set name [$inst getName]
+        if {[string match *sync_stage1* $name]} {
+            set partner [string map {sync_stage1 sync_stage2} $name]
+            if {![dict exists $seconds $partner]} { error "Scan stitch: no second stage for $name" }
+            lappend units [list $inst [dict get $seconds $partner]]
+            dict set paired $partner 1
+        }
+    }
+    foreach inst $insts {
+        set name [$inst getName]
+        if {![string match *sync_stage1* $name] && ![dict exists $paired $name]} { lappend units [list $inst] }
+    }
+    return $units
+}
+
+proc unit_location {unit} {
+    lassign [[lindex $unit 0] getLocation] x y
+    list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+# ------------------------------------------------------------------------------
+# Order by location
+# ------------------------------------------------------------------------------
+# The units are cut by height into bands of equal count, one a chain. Each
+# band runs east in its upper half and back west in its lower half, so that
+# both ends of every chain lie at the west edge beside the scan ports. A half
+# band is thin, so the chain follows x alone and seldom crosses an SRAM.
+proc sort_by {units index {order -increasing}} {
+    lsort -real $order -index 1 [lmap unit $units { list $unit [lindex [unit_location $unit] $index] }]
+}
+
+proc along {units direction} {
+    set order [expr {$direction eq "east" ? "-increasing" : "-decreasing"}]
+    lmap pair [sort_by $units 0 $order] { lindex $pair 0 }
+}
+
+# Splits units into count bands of equal flip-flop count, from south to north.
+proc bands {units count} {
+    set sorted [lmap pair [sort_by $units 1] { lindex $pair 0 }]
+    set total 0
+    foreach unit $sorted { incr total [llength $unit] }
+    set result {}
+    set band {}
+    set filled 0
+    set index 0
+    foreach unit $sorted {
+        lappend band $unit
+        incr filled [llength $unit]
+        if {$index < $count - 1 && $filled >= round(double($total) * ($index + 1) / $count)} {
+            lappend result $band
+            set band {}
+            incr index
+        }
+    }
+    lappend result $band
+    return $result
+}
+
+proc chain_order {units} {
+    set sorted [lmap pair [sort_by $units 1] { lindex $pair 0 }]
+    set half [expr {[llength $sorted] / 2}]
+    set lower [lrange $sorted 0 [expr {$half - 1}]]
+    set upper [lrange $sorted $half end]
+    set flops {}
+    foreach unit [concat [along $upper east] [along $lower west]] { lappend flops {*}$unit }
+    return $flops
+}
+
+set chains {}
+foreach band [bands [chain_units [dict get $domains clk]] 16] {
+    lappend chains [chain_order $band]
+}
+# The ring domain is one chain of its own.
+lappend chains [chain_order [chain_units [dict get $domains ring_clk]]]
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Each scan port gets a buffer of its own beside its pin, which the tool's
+# port buffering leaves out for ports under case analysis or without loads.
+set buffer_master [$db findMaster sg13g2_buf_4]
+
+proc pin_location {port} {
+    set box [[lindex [[$::block findBTerm $port] getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc port_buffer {name port} {
+    set inst [odb::dbInst_create $::block $::buffer_master $name]
+    lassign [pin_location $port] x y
+    $inst setLocation [expr {max($x, [[$::block getCoreArea] xMin])}] $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc net_named {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
+    return $net
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] eq "NULL"} { $iterm connect [odb::dbNet_create $::block [$inst getName]_$pin] }
+    return [$iterm getNet]
+}
+
+# Inputs: scan enable and scan mode move their loads behind the buffer.
+foreach port {scan_en scan_mode} {
+    set port_net [[$block findBTerm $port] getNet]
+    set buffer   [port_buffer ${port}_buffer $port]
+    set inside   [net_named ${port}_buffered]
+    foreach iterm [$port_net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        $iterm disconnect
+        [$inst findITerm $pin] connect $inside
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $inside
+}
+set scan_enable [$block findNet scan_en_buffered]
+
+# ------------------------------------------------------------------------------
+# Stitch
+# ------------------------------------------------------------------------------
+set lengths {}
+foreach chain $chains index [lsearch -all [lrepeat [llength $chains] x] x] {
+    set buffer [port_buffer scan_in_buffer_$index scan_in\[$index\]]
+    [$buffer findITerm A] connect [[$block findBTerm scan_in\[$index\]] getNet]
+    set data [net_named scan_in_buffered_$index]
+    [$buffer findITerm X] connect $data
+
+    foreach inst $chain {
+        foreach pin {SCE SCD} { [$inst findITerm $pin] disconnect }
+        [$inst findITerm SCE] connect $scan_enable
+        [$inst findITerm SCD] connect $data
+        set data [output_net $inst Q]
+    }
+
+    # The tie buffer that held the output low goes; the new buffer drives it.
+    set out_net [[$block findBTerm scan_out\[$index\]] getNet]
+    foreach iterm [$out_net getITerms] { $iterm disconnect }
+    set buffer [port_buffer scan_out_buffer_$index scan_out\[$index\]]
+    [$buffer findITerm A] connect $data
+    [$buffer findITerm X] connect $out_net
+    lappend lengths [llength $chain]
+}
+
+# ------------------------------------------------------------------------------
+# Dangling ties and buffers
+# ------------------------------------------------------------------------------
+# The tie cells that held the scan pins, and the buffers of the old scan
+# outputs, now drive nothing.
+set removed 0
+set again 1
+while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sg13g2_(tielo|tiehi|buf_\d+)$} [[$inst getMaster] getName]]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set used 1 }
+        }
+        if {$used} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                $iterm disconnect
+                if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set again 1
+    }
+}
+foreach net [$block getNets] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && [$net getSigType] eq "SIGNAL"} {
+        odb::dbNet_destroy $net
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Chain file
+# ------------------------------------------------------------------------------
+# One line a chain, input port first, for the shift simulation.
+set channel [open $flow_dir/scan_chains.txt w]
+foreach chain $chains index [lsearch -all [lrepeat [llength $chains] x] x] {
+    puts $channel "scan_in\[$index\] scan_out\[$index\] [llength $chain] [lmap inst $chain { $inst getName }]"
+}
+close $channel
+
+# ------------------------------------------------------------------------------
+# Scan enable tree and long scan wires
+# ------------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+
+puts "Scan stitch: chain lengths $lengths, $removed tie and buffer cells removed"
+report_design_area
+save_stage scan_stitch
