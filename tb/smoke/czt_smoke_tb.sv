@@ -26,7 +26,7 @@ module czt_smoke_tb;
   localparam logic [15:0] CODE_RETRY     = 16'h0002;
 
   real clk_half  = 3.3335;
-  real ring_half = 20.0;
+  real ring_half = 5.0;
 
   // ================================================================
   // Engine
@@ -192,12 +192,12 @@ module czt_smoke_tb;
     load_case(name);
     ring_write(ADDRESS_CTRL, 16'h0000);
     wait_idle();
-    ring_write(ADDRESS_CHIRP0, info[1][15:0]);
-    ring_write(ADDRESS_CHIRP1, info[1][31:16]);
     for (int i = 0; i < 512; i++) begin
       ring_write(ADDRESS_KERNEL + 16'(2 * i), kernel[i][15:0]);
       ring_write(ADDRESS_KERNEL + 16'(2 * i + 1), kernel[i][31:16]);
     end
+    ring_write(ADDRESS_CHIRP0, info[1][15:0]);
+    ring_write(ADDRESS_CHIRP1, info[1][31:16]);
     ring_write(ADDRESS_CTRL, 16'h0001);
   endtask
 
