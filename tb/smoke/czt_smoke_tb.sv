@@ -216,6 +216,9 @@ module czt_smoke_tb;
   beat_t  source_beat;
   longint first_take_cycle [$];
 
+  // Ports are judged only once the reset has reached the core.
+  bit traffic_on = 1'b0;
+
   always @(posedge clk) begin
     if (s_axis_tvalid && s_axis_tready && source_beat.first) begin
       first_take_cycle.push_back(cycle);
@@ -259,11 +262,11 @@ module czt_smoke_tb;
   bit           window_started = 1'b0;
 
   always @(posedge clk) begin
-    if (m_axis_tvalid && !window_started) begin
+    if (traffic_on && m_axis_tvalid && !window_started) begin
       first_valid_cycle.push_back(cycle);
       window_started <= 1'b1;
     end
-    if (m_axis_tvalid && m_axis_tready) begin
+    if (traffic_on && m_axis_tvalid && m_axis_tready) begin
       sink_beats.push_back(m_axis_tdata);
       if (m_axis_tlast) begin
         tlast_cycle.push_back(cycle);
@@ -330,6 +333,7 @@ module czt_smoke_tb;
     end
 
     repeat (10) @(posedge ring_clk);
+    traffic_on = 1'b1;
     rst_n      <= 1'b1;
     ring_rst_n <= 1'b1;
     repeat (10) @(posedge ring_clk);
