@@ -50,9 +50,11 @@ module czt_in_stage (
   logic       early_last;
   logic       missing_last;
 
+  // A beat belongs to the window while the enable is seen. A first beat
+  // always opens one, because its F1 issue cycles are already claimed.
   assign take          = s_axis_tvalid & s_axis_tready;
   assign take_first    = take & ~open & ~discard;
-  assign take_beat     = take & ~discard;
+  assign take_beat     = take_first | (take & open & enable);
   assign window_active = open | take_first;
   assign index         = open ? count : 6'd0;
   assign at_end        = index == 6'd63;
@@ -63,7 +65,7 @@ module czt_in_stage (
   // A window closes on its last beat by count or by TLAST, or at once
   // when the engine is disabled; the source's rest is then discarded.
   assign close         = window_active & ((take_beat & (s_axis_tlast | at_end)) | ~enable);
-  assign close_discard = close & ~(take_beat & s_axis_tlast);
+  assign close_discard = close & ~(take & s_axis_tlast);
   assign fill_from     = take_beat ? index + 6'd1 : index;
   assign fill_start    = close & ~(take_beat & at_end);
 
