@@ -179,8 +179,9 @@ module czt_bank_sched (
     start_pass_code = slot_pass[start_slot];
   end
 
-  // The first beat is taken two cycles after the choice, so that its F1
-  // issues as if the choice fell in the cycle after the last issue.
+  // The choice is made three cycles ahead of the bank pins, and the ready
+  // for a first beat waits for the choice's own cycle at the pins, so that
+  // F1 issues four cycles after its first beat.
   logic [1:0] accept_delay;
 
   always_ff @(posedge clk) begin

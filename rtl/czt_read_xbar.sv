@@ -35,9 +35,18 @@ module czt_read_xbar (
   // Rotation stage, cycle 4
   // ------------------------------------------------------------------
 
+  // Lane l takes position (l + r) mod 8.
+  logic [2:0] source [8];
+
+  always_comb begin
+    for (int l = 0; l < 8; l++) begin
+      source[l] = 3'(l) + rotation[3*l +: 3];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
-      lane_data[32*l +: 32] <= centre[3'(l + 32'(rotation[3*l +: 3]))];
+      lane_data[32*l +: 32] <= centre[source[l]];
     end
   end
 
