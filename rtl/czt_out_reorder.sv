@@ -181,36 +181,42 @@ module czt_out_reorder (
   // Output FIFO and stream register
   // ================================================================
 
-  logic [128:0] store [STORE];
-  logic [2:0]   head;
-  logic [2:0]   tail;
-  logic [2:0]   count;
-  logic         out_free;
-  logic         pop;
-  logic         push;
-
-  function automatic logic [2:0] advance(input logic [2:0] pointer);
-    return (pointer == 3'(STORE - 1)) ? 3'd0 : pointer + 3'd1;
-  endfunction
+  // The pointers are one-hot, so that a read never falls past the five
+  // entries.
+  logic [128:0]     store [STORE];
+  logic [STORE-1:0] head;
+  logic [STORE-1:0] tail;
+  logic [2:0]       count;
+  logic [128:0]     head_word;
+  logic             out_free;
+  logic             pop;
+  logic             push;
 
   assign out_free = ~m_axis_tvalid | m_axis_tready;
   assign pop      = out_free & (count != 3'd0);
   assign push     = reorder_valid & ~(out_free & (count == 3'd0));
 
+  always_comb begin
+    head_word = '0;
+    for (int i = 0; i < STORE; i++) begin
+      head_word = head_word | (store[i] & {129{head[i]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head          <= 3'd0;
-      tail          <= 3'd0;
+      head          <= STORE'(1);
+      tail          <= STORE'(1);
       count         <= 3'd0;
       m_axis_tvalid <= 1'b0;
       window_done   <= 1'b0;
     end else begin
       window_done <= taken & m_axis_tlast;
       if (pop) begin
-        head <= advance(head);
+        head <= {head[STORE-2:0], head[STORE-1]};
       end
       if (push) begin
-        tail <= advance(tail);
+        tail <= {tail[STORE-2:0], tail[STORE-1]};
       end
       count <= count + {2'b00, push} - {2'b00, pop};
       if (out_free) begin
@@ -220,11 +226,13 @@ module czt_out_reorder (
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      store[tail] <= {reorder_last, reorder_data};
+    for (int i = 0; i < STORE; i++) begin
+      if (push && tail[i]) begin
+        store[i] <= {reorder_last, reorder_data};
+      end
     end
     if (pop) begin
-      {m_axis_tlast, m_axis_tdata} <= store[head];
+      {m_axis_tlast, m_axis_tdata} <= head_word;
     end else if (out_free && reorder_valid) begin
       {m_axis_tlast, m_axis_tdata} <= {reorder_last, reorder_data};
     end
