@@ -21,3 +21,4 @@ pnr_cmd      = laypnr -exit -no_splash -threads $(THREADS) -log $(FLOW_DIR)/logs
 
 # The layout tool's database is read back by the same tool only; the open
 # tools and the checks take the DEF that each stage writes.
+include tools/equiv.mk
