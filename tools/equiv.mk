@@ -29,6 +29,6 @@ equiv_now:
 equiv_synth_now:
 	$(call equiv_cmd,$(FLOW_DIR)/synth.v,synth)
 
-# One gate changed: the proof has to fail.
+# One gate of the routed netlist changed: the proof has to find a difference.
 equiv_check_cases:
-	! $(call equiv_cmd,$(FLOW_DIR)/synth.v,synth_mutant,--mutate)
+	$(call equiv_cmd,$(FLOW_DIR)/final.v,final_mutant,--scan --mutate); test $$? -eq 1
