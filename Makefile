@@ -45,7 +45,7 @@ endef
 .PHONY: all synth synth_units floorplan place \
         floorplan_stage scan_swap macros pins pdn global_place scan_stitch detailed_place report_place \
         cts global_route antenna detailed_route eco fill final gds signoff \
-        check_floorplan stage_balance check_cases picture clean
+        check_floorplan stage_balance check_cases check_scan_cases picture clean
 
 all: place
 
@@ -136,10 +136,14 @@ GDS_LEFS  = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
+# The memories' LEFs name their bit-cell kit cells, which have no layout of
+# their own in the memories' GDS.
+GDS_ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 gds: final
 	sed 's|<lef-files></lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(FLOW_DIR)/klayout.lyt
-	$(call stage,$(FLOW_DIR)/final.gds,$(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt $(GDS_CELLS),klayout -zz -rd design_name=czt_engine -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
+	$(call stage,$(FLOW_DIR)/final.gds,$(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt $(GDS_CELLS),env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=czt_engine -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -149,6 +153,9 @@ gds: final
 SIGNOFF_ARGS ?=
 
 signoff: gds
+	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/final.gds
+	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v \
+	    --chains $(FLOW_DIR)/scan_chains.txt --work $(FLOW_DIR)/scan_shift_sim --threads $(THREADS)
 	signoff run signoff/czt_engine.toml $(SIGNOFF_ARGS)
 	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(FLOW_DIR)/reports/final_setup_endpoints.rpt
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/final.def
@@ -172,6 +179,23 @@ check_cases:
 	python3 scripts/stage_balance.py tests/cases/stage_balance_even.rpt
 	! python3 scripts/stage_balance.py tests/cases/stage_balance_spread.rpt
 	! python3 scripts/stage_balance.py tests/cases/stage_balance_missing.rpt
+	python3 tests/cases/topmetal2_gds.py $(FLOW_DIR)/check_cases
+	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/topmetal1_only.gds
+	! python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/topmetal2_pin.gds
+	! python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/missing.gds
+
+# Scan shift of the routed netlist with two chains' outputs swapped in a
+# copy of its chain list: every chain of the swapped pair must fail.
+check_scan_cases: final
+	mkdir -p $(FLOW_DIR)/scan_swapped
+	awk 'NR == 1 { first = $$2 } NR == 3 { third = $$2 } { line[NR] = $$0 } \
+	    END { sub(/ scan_out\[[0-9]+\] /, " " third " ", line[1]); sub(/ scan_out\[[0-9]+\] /, " " first " ", line[3]); \
+	          for (n = 1; n <= NR; n++) print line[n] }' \
+	    $(FLOW_DIR)/scan_chains.txt > $(FLOW_DIR)/scan_swapped/scan_chains.txt
+	! python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_swapped/scan_chains.txt \
+	    --work $(FLOW_DIR)/scan_swapped --threads $(THREADS) > $(FLOW_DIR)/scan_swapped/result.txt
+	grep -q '^scan_in\[0\] -> scan_out\[2\]: .* bits wrong' $(FLOW_DIR)/scan_swapped/result.txt
+	grep -q '^scan_in\[2\] -> scan_out\[0\]: .* bits wrong' $(FLOW_DIR)/scan_swapped/result.txt
 
 # ------------------------------------------------------------------------------
 # Picture of the placed design
