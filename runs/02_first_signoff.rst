@@ -103,3 +103,27 @@ Clock skew                       0.635 ns
 Router violations                0
 DRC markers                      0
 ================================ =====================
+
+5. Second run
+=============
+
+The flow was run again on the current RTL and the whole sign-off repeated.
+The comparisons with the RTL and the synthesis netlist, power and IR drop
+then pass, and electrical fails on five register outputs over the slow
+corner's capacitance limit and on the unbuffered input scan_in[16]. The
+figures of that run are below.
+
+================================ =====================
+Figure                           Value
+================================ =====================
+Die                              3714.24 x 1254.96 um
+Core                             3694.08 x 1232.28 um
+Utilisation                      67.2%
+Placed cells                     146,564
+Setup slack, func, slow          0.415 ns
+Hold slack, func, fast           0.066 ns
+Power                            86.8 mW
+IR drop                          0.18% (2.2 mV)
+================================ =====================
+
+``signoff/pending`` lists the items of this run that stay open.
