@@ -206,3 +206,40 @@ picture: detailed_place
 
 clean:
 	rm -rf $(FLOW_DIR)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+include tools/checks.mk
+
+KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+           $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+           $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+            $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+
+.PHONY: ci check_layout check_radar_resets check_script_cases
+
+ci:
+	bash scripts/ci.sh
+
+check_layout: final
+	LEFS="$(KIT_LEFS)" DEF=$(FLOW_DIR)/final.def REPORTS=$(FLOW_DIR)/reports PENDING=signoff/pending \
+	    openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_DIR)/logs/check_layout.log 2>&1 \
+	    || { grep -E "FAIL|unrouted|unconnected" $(FLOW_DIR)/logs/check_layout.log; exit 1; }
+	@grep -E "PASS|listed" $(FLOW_DIR)/logs/check_layout.log
+
+check_radar_resets: synth
+	LIBS="$(SLOW_LIBS)" NETLIST=$(FLOW_DIR)/synth.v TOP=czt_engine SDC=$(FUNC_SDC) \
+	    sta -no_init -exit scripts/check_radar_resets.tcl > $(FLOW_DIR)/logs/check_radar_resets.log 2>&1 \
+	    || { tail -n 5 $(FLOW_DIR)/logs/check_radar_resets.log; exit 1; }
+	@tail -n 1 $(FLOW_DIR)/logs/check_radar_resets.log
+
+# The project's own checks, each on a bad input that it must reject.
+check_script_cases:
+	! LEFS="$(KIT_LEFS)" DEF=tests/cases/floorplan_flipped_bank.def REPORTS=tests/cases/layout_bad_reports \
+	    PENDING=/dev/null openroad -exit -no_init scripts/check_layout.tcl > /dev/null 2>&1
+	! LIBS="$(SLOW_LIBS)" NETLIST=tests/cases/radar_async_reset.v TOP=czt_engine SDC=tests/cases/radar_async_reset.sdc \
+	    sta -no_init -exit scripts/check_radar_resets.tcl > /dev/null 2>&1

@@ -1,0 +1,156 @@
+# ------------------------------------------------------------------
+# check_layout.tcl   routed-layout checks run in CI
+# ------------------------------------------------------------------
+# Usage: openroad -exit -no_init scripts/check_layout.tcl
+#   with LEFS (technology first), DEF, REPORTS and PENDING in the
+#   environment. Fails on an unrouted net, an illegal macro, an
+#   unconnected supply pin, a router or antenna violation, or negative
+#   slack, unless signoff/pending lists the item.
+
+foreach lef $::env(LEFS) {
+  read_lef $lef
+}
+read_def $::env(DEF)
+
+set block    [ord::get_db_block]
+set failures {}
+
+proc pending_lists {key} {
+  if {![file exists $::env(PENDING)]} {
+    return 0
+  }
+  set channel [open $::env(PENDING)]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text "\n"] {
+    if {[lindex $line 0] eq $key} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc miss {key message} {
+  if {[pending_lists $key]} {
+    puts "listed in signoff/pending: $message"
+  } else {
+    lappend ::failures $message
+  }
+}
+
+# Unrouted signal nets
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK RESET SCAN}} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    if {$unrouted <= 10} {
+      puts "unrouted net: [$net getName]"
+    }
+  }
+}
+if {$unrouted > 0} {
+  miss czt_engine-unrouted "$unrouted signal nets have no wires"
+}
+
+# Macros
+set die [$block getDieArea]
+set macros 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macros
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+    miss czt_engine-macros "macro [$inst getName] is not placed"
+  }
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+      [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    miss czt_engine-macros "macro [$inst getName] lies outside the die"
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    miss czt_engine-macros "macro [$inst getName] has orientation [$inst getOrient]"
+  }
+}
+if {$macros != 12} {
+  miss czt_engine-macros "$macros macros found, 12 expected"
+}
+
+# Supply pins
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      incr floating
+      if {$floating <= 10} {
+        puts "unconnected supply pin: [$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+if {$floating > 0} {
+  miss czt_engine-supply "$floating supply pins are not connected"
+}
+
+# Router and antenna reports
+foreach {name key} {final_drc.rpt czt_engine-router-drc antenna_final.rpt czt_engine-antenna} {
+  set path $::env(REPORTS)/$name
+  if {![file exists $path]} {
+    lappend failures "report $path is missing"
+    continue
+  }
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set count [regexp -all -line {^\s*violation type} $text]
+  incr count [regexp -all -line {^\s*\[violation\]} $text]
+  if {[string trim $text] ne "" && $count == 0} {
+    lappend failures "report $path has content that is not understood"
+  }
+  if {$count > 0} {
+    miss $key "$count violations in $name"
+  }
+}
+
+# Slack of the routed design
+set path $::env(REPORTS)/final_summary.rpt
+if {![file exists $path]} {
+  lappend failures "report $path is missing"
+} else {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set corners 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\w+)\s+setup_wns_ns\s+(\S+)\s+setup_tns_ns\s+(\S+)\s+hold_wns_ns\s+(\S+)} $line -> corner setup tns hold]} {
+      incr corners
+      if {$setup < 0} {
+        miss czt_engine-setup-$corner "setup WNS $setup ns at the $corner corner"
+      }
+      if {$hold < 0} {
+        miss czt_engine-hold-$corner "hold WNS $hold ns at the $corner corner"
+      }
+    }
+  }
+  if {$corners != 2} {
+    lappend failures "$path gives $corners corners, 2 expected"
+  }
+}
+
+puts "signal nets: [llength [$block getNets]], macros: $macros"
+if {[llength $failures] > 0} {
+  foreach failure $failures {
+    puts "FAIL: $failure"
+  }
+  exit 1
+}
+puts "PASS: routed layout"

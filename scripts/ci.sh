@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# ci.sh   every check of a landing, with a closing count
+# ------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+listed=0
+out=build/ci
+mkdir -p "$out"
+
+# A step passes on exit 0. A step named in signoff/pending that fails is
+# counted as a listed miss and does not fail the landing.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  elif grep -q "^czt_engine-$name " signoff/pending 2>/dev/null; then
+    listed=$((listed + 1))
+    echo "LISTED $name ($((SECONDS - start)) s): $(grep "^czt_engine-$name " signoff/pending)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s)"
+  fi
+  tail -n 8 "$out/$name.log"
+}
+
+
+# Model and vectors
+step model_tests python3 -m unittest discover -s model
+step vectors python3 model/gen_vectors.py --check
+
+# Own checks on bad inputs
+step check_cases make -s check_cases
+step check_script_cases make -s check_script_cases
+
+# Sources, bench, coverage and mutants
+step signoff_function signoff run signoff/czt_engine.toml -j 6 \
+  --only lock,design,bench,coverage,mutants,goals --out build/signoff_ci/function
+
+# Flow at full size through detailed routing
+step flow make -s final
+step check_floorplan make -s check_floorplan
+step stage_balance make -s stage_balance
+step check_layout make -s check_layout
+step check_radar_resets make -s check_radar_resets
+step signoff_early signoff run signoff/czt_engine.toml --early build/flow/detailed_place.def \
+  --out build/signoff_ci/early
+
+# Equivalence of the last netlist with the RTL
+step equivalence make -s equiv
+
+echo
+echo "listed misses: $listed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
