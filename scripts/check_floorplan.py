@@ -327,11 +327,23 @@ class Checker:
             self.fail(f"keep-outs: {len(names)} cells lie in {label}, such as {names[0]}")
 
     def interface_registers(self, banks):
-        """Each bank's own registers stand in the band along its pin edge."""
-        reach = float(self.settings["macro_halo"]) + float(self.settings["interface_band"])
-        far = []
-        count = 0
-        for kind in banks:
+        """Each bank's own registers stand wholly within the band along its pin edge."""
+        # Reach is the halo plus the band depth, measured from the pin edge to
+        # the far side of each register. A kernel pair splits its shared
+        # channel at the middle, so a kernel bank's band runs from its halo to
+        # half the channel.
+        halo = float(self.settings["macro_halo"])
+        depth = {"work":   float(self.settings["interface_band"]),
+                 "kernel": float(self.settings["kernel_channel"]) / 2 - halo}
+        if depth["kernel"] <= 0:
+            self.fail(f"settings: kernel_channel {self.settings['kernel_channel']} leaves no interface band "
+                      f"beside halos of {halo} um")
+
+        for kind, label in (("work", "working banks"), ("kernel", "kernel banks")):
+            reach = halo + depth[kind]
+            count = 0
+            far = 0
+            worst = None
             for component in banks[kind].values():
                 box = placed_box(component, self.sizes)
                 edge = box[1] if component["orient"] == "N" else box[3]
@@ -343,13 +355,21 @@ class Checker:
                         continue
                     count += 1
                     cell_box = placed_box(cell, self.sizes)
-                    distance = max(edge - cell_box[3], cell_box[1] - edge, 0.0)
+                    distance = max(abs(cell_box[1] - edge), abs(cell_box[3] - edge))
                     if distance > reach + 0.01:
-                        far.append(f"{cell['name']} {distance:.1f} um")
-        self.note(f"{count} interface registers of the banks")
-        if far:
-            self.fail(f"interface registers: {len(far)} stand over {reach:.1f} um from their bank's pin edge, "
-                      f"such as {far[0]}")
+                        far += 1
+                    if worst is None or distance > worst[0]:
+                        worst = (distance, cell["name"])
+
+            if worst is None:
+                self.note(f"{label}: no interface registers placed, reach {reach:.1f} um")
+                continue
+            self.note(f"{label}: {count} interface registers, the farthest {worst[0]:.1f} um from its pin edge "
+                      f"({worst[1]}), reach {reach:.1f} um")
+            if far:
+                self.fail(f"interface registers: {far} of {count} at the {label} "
+                          f"{'stands' if far == 1 else 'stand'} over {reach:.1f} um from their bank's pin edge, "
+                          f"such as {worst[1]} {worst[0]:.1f} um")
 
     def pins(self):
         die = self.placed.die
