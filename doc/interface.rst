@@ -225,8 +225,8 @@ Reset                    Behaviour
 radar reset alone        The radar domain enters reset at the third rising
                          edge of ``clk`` after ``rst_n`` falls. Windows in
                          flight, the input window and the output FIFO are
-                         lost. ``s_axis_tready`` and ``m_axis_tvalid`` stay
-                         low. The ring node keeps forwarding, the registers
+                         lost. ``s_axis_tready``, ``m_axis_tvalid`` and
+                         ``m_axis_tlast`` stay low. The ring node keeps forwarding, the registers
                          keep their values and STATUS.CORE_RESET is 1. After
                          the reset the node sends the committed CHIRP and
                          then CTRL again, and CTRL carries the committed
@@ -253,8 +253,9 @@ both                     Both of the above. The kernel banks keep their
 The minimum lengths are 180 ns for ``rst_n`` and four ``ring_clk`` cycles
 (160 ns) for ``ring_rst_n``, derived in section 6 of the specification.
 Because the radar reset is taken synchronously, ``clk`` must run while
-``rst_n`` is low, and ``s_axis_tready`` and ``m_axis_tvalid`` are defined
-from the third ``clk`` edge after ``rst_n`` falls. The cube DMA and the
+``rst_n`` is low, and ``s_axis_tready``, ``m_axis_tvalid`` and
+``m_axis_tlast`` are defined from the third ``clk`` edge after ``rst_n``
+falls. ``m_axis_tdata`` is undefined until the first output beat. The cube DMA and the
 detection block share the radar reset and ignore them until then. A
 window taken by the input stage when the radar reset begins is lost, and if
 the source continues that window after the reset, its remaining beats are

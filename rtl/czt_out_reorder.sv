@@ -209,6 +209,7 @@ module czt_out_reorder (
       tail          <= STORE'(1);
       count         <= 3'd0;
       m_axis_tvalid <= 1'b0;
+      m_axis_tlast  <= 1'b0;
       window_done   <= 1'b0;
     end else begin
       window_done <= taken & m_axis_tlast;
@@ -222,6 +223,11 @@ module czt_out_reorder (
       if (out_free) begin
         m_axis_tvalid <= (count != 3'd0) | reorder_valid;
       end
+      if (pop) begin
+        m_axis_tlast <= head_word[128];
+      end else if (out_free && reorder_valid) begin
+        m_axis_tlast <= reorder_last;
+      end
     end
   end
 
@@ -232,9 +238,9 @@ module czt_out_reorder (
       end
     end
     if (pop) begin
-      {m_axis_tlast, m_axis_tdata} <= head_word;
+      m_axis_tdata <= head_word[127:0];
     end else if (out_free && reorder_valid) begin
-      {m_axis_tlast, m_axis_tdata} <= {reorder_last, reorder_data};
+      m_axis_tdata <= reorder_data;
     end
   end
 
