@@ -156,6 +156,7 @@ signoff: gds
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/final.gds
 	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v \
 	    --chains $(FLOW_DIR)/scan_chains.txt --work $(FLOW_DIR)/scan_shift_sim --threads $(THREADS)
+	$(MAKE) -s reset_x_check NETLIST=$(FLOW_DIR)/final.v WORK=$(FLOW_DIR)/reset_x
 	signoff run signoff/czt_engine.toml $(SIGNOFF_ARGS)
 	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(FLOW_DIR)/reports/final_setup_endpoints.rpt
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/final.def
@@ -176,6 +177,8 @@ stage_balance: report_place
 check_cases:
 	python3 scripts/check_floorplan.py --placed tests/cases/floorplan_banks.def
 	! python3 scripts/check_floorplan.py --placed tests/cases/floorplan_flipped_bank.def
+	python3 scripts/check_floorplan.py --placed tests/cases/floorplan_near_registers.def
+	! python3 scripts/check_floorplan.py --placed tests/cases/floorplan_far_register.def
 	python3 scripts/stage_balance.py tests/cases/stage_balance_even.rpt
 	! python3 scripts/stage_balance.py tests/cases/stage_balance_spread.rpt
 	! python3 scripts/stage_balance.py tests/cases/stage_balance_missing.rpt
@@ -211,6 +214,7 @@ clean:
 # Continuous integration
 # ------------------------------------------------------------------------------
 include tools/checks.mk
+include tools/reset_x.mk
 
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -39,6 +39,7 @@ step vectors python3 model/gen_vectors.py --check
 # Own checks on bad inputs
 step check_cases make -s check_cases
 step check_script_cases make -s check_script_cases
+step reset_x_cases make -s reset_x_cases
 
 # Sources, bench, coverage and mutants
 step signoff_function signoff run signoff/czt_engine.toml -j 6 \
@@ -50,6 +51,7 @@ step check_floorplan make -s check_floorplan
 step stage_balance make -s stage_balance
 step check_layout make -s check_layout
 step check_radar_resets make -s check_radar_resets
+step reset_x_check make -s reset_x_check NETLIST=build/flow/final.v WORK=build/flow/reset_x
 step signoff_early signoff run signoff/czt_engine.toml --early build/flow/detailed_place.def \
   --out build/signoff_ci/early
 
