@@ -1,0 +1,55 @@
+# ==============================================================================
+# views.mk : abstract, timing and parasitic views for the chip top
+# ==============================================================================
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_TARGETS := $(addprefix view_,$(VIEW_CORNERS))
+VIEW_DIR      = $(FLOW_DIR)/views
+VIEWS_SDC    := constraints/czt_engine_views.sdc
+VIEW_INPUTS   = $(FLOW_DIR)/fill.odb $(SETTINGS) flow/views.tcl $(VIEWS_SDC) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
+
+views_cmd = env VIEW_CORNER=$(1) laypnr -exit -no_splash -threads $(THREADS) \
+            -log $(FLOW_DIR)/logs/views_$(1).log flow/views.tcl
+
+.PHONY: views $(VIEW_TARGETS) check_views check_views_cases
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+views: $(VIEW_TARGETS)
+
+# One session a corner, each with only its own libraries loaded. The slow
+# session also writes the LEF.
+$(VIEW_TARGETS): view_%: fill
+	$(call stage,$(VIEW_DIR)/czt_engine_$*.lib,$(VIEW_INPUTS),$(call views_cmd,$*),$(PNR_VERSION))
+
+# The sessions run in turn on the pinned CPUs.
+view_typ_1p20V_25C: view_slow_1p08V_125C
+view_fast_1p32V_m40C: view_typ_1p20V_25C
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+view_lib   = $(VIEW_DIR)/czt_engine_$(1).lib
+check_view = python3 scripts/check_views.py --def $(FLOW_DIR)/final.def --lef $(VIEW_DIR)/czt_engine.lef \
+             --slow $(call view_lib,slow_1p08V_125C) --typ $(call view_lib,typ_1p20V_25C)
+
+check_views: views final
+	$(check_view) --fast $(call view_lib,fast_1p32V_m40C)
+
+# Broken copies of the real views, written at run time since each model is
+# over a megabyte: the slow model given as the fast one, and a fast model
+# without the m_axis_tlast pin. Each must fail for its own fault.
+VIEW_CASES = $(FLOW_DIR)/check_views_cases
+
+check_views_cases: views final
+	mkdir -p $(VIEW_CASES)
+	! $(check_view) --fast $(call view_lib,slow_1p08V_125C) > $(VIEW_CASES)/slow_as_fast.txt
+	grep -q '^  fast Liberty: nominal 1.08 V, 125.0 C' $(VIEW_CASES)/slow_as_fast.txt
+	grep -q '^  m_axis_tvalid clock_to_output: .* do not fall' $(VIEW_CASES)/slow_as_fast.txt
+	awk '/^ *pin\("m_axis_tlast"\) *\{/ { drop = 1 } \
+	    drop { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) drop = 0; next } { print }' \
+	    $(call view_lib,fast_1p32V_m40C) > $(VIEW_CASES)/czt_engine_fast_no_tlast.lib
+	! grep -q 'pin("m_axis_tlast")' $(VIEW_CASES)/czt_engine_fast_no_tlast.lib
+	! $(check_view) --fast $(VIEW_CASES)/czt_engine_fast_no_tlast.lib > $(VIEW_CASES)/missing_port.txt
+	grep -q '^  fast Liberty: missing ports (1): m_axis_tlast$$' $(VIEW_CASES)/missing_port.txt
+	@echo "check_views_cases: both broken copies rejected"
