@@ -52,12 +52,16 @@ set_output_delay {*}$clk_outside -min 0.0 $stream_outputs
 # ------------------------------------------------------------------------------
 # clk: scan ports
 # ------------------------------------------------------------------------------
-set scan_inputs [get_ports {scan_mode scan_en scan_in[*]}]
+# Chains 0 to 15 run on clk. Chain 16 runs on ring_clk and is timed there.
+set scan_inputs [get_ports {scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                            scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay {*}$clk_outside -max 2.7 $scan_inputs
 set_input_delay {*}$clk_outside -min 0.0 $scan_inputs
 
-set_output_delay {*}$clk_outside -max 3.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0.0 [get_ports {scan_out[*]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_output_delay {*}$clk_outside -max 3.0 $scan_outputs
+set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
 # ------------------------------------------------------------------------------
 # clk: radar reset
@@ -76,11 +80,11 @@ set_false_path -hold -from [get_ports rst_n]
 # ------------------------------------------------------------------------------
 set ring_outside [at_mean_arrival ring_clk]
 
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[16]}]
 set_input_delay {*}$ring_outside -max 18.0 $ring_inputs
 set_input_delay {*}$ring_outside -min  0.0 $ring_inputs
 
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[16]}]
 set_output_delay {*}$ring_outside -max 18.0 $ring_outputs
 set_output_delay {*}$ring_outside -min  0.0 $ring_outputs
 

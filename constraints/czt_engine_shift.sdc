@@ -45,11 +45,16 @@ source /opt/signoff/sdc.tcl
 # ------------------------------------------------------------------------------
 set clk_outside [at_mean_arrival clk]
 
-set clk_inputs [get_ports {rst_n s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast m_axis_tready scan_mode scan_en scan_in[*]}]
+# Chains 0 to 15 shift on clk, chain 16 on ring_clk.
+set clk_inputs [get_ports {rst_n s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast m_axis_tready scan_mode scan_en
+                           scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                           scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay {*}$clk_outside -max 18.0 $clk_inputs
 set_input_delay {*}$clk_outside -min  0.0 $clk_inputs
 
-set clk_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast scan_out[*]}]
+set clk_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast
+                            scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                            scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_output_delay {*}$clk_outside -max 18.0 $clk_outputs
 set_output_delay {*}$clk_outside -min  0.0 $clk_outputs
 
@@ -58,11 +63,11 @@ set_output_delay {*}$clk_outside -min  0.0 $clk_outputs
 # ------------------------------------------------------------------------------
 set ring_outside [at_mean_arrival ring_clk]
 
-set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*]}]
+set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*] scan_in[16]}]
 set_input_delay {*}$ring_outside -max 18.0 $ring_inputs
 set_input_delay {*}$ring_outside -min  0.0 $ring_inputs
 
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[16]}]
 set_output_delay {*}$ring_outside -max 18.0 $ring_outputs
 set_output_delay {*}$ring_outside -min  0.0 $ring_outputs
 

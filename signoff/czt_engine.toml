@@ -47,6 +47,37 @@ stage  = "layout"
 reason = "the scan flip-flops are swapped in after the floorplan and stitched by location after the first global placement, so the synthesized netlist has no chains and the RTL ties scan_out to zero"
 
 # ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.sync_stage1"]
+modes  = ["func"]
+reason = "the radar reset is asserted asynchronously into the radar reset synchronizer and released on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.sync_stage1", "u_ring_reset.sync_stage2"]
+modes  = ["func"]
+reason = "the ring reset clears the ring reset synchronizer asynchronously and is released on ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_crossing.request", "u_ring_node.u_crossing.ring_running",
+          "u_ring_node.u_radar_port.acknowledge", "u_ring_node.u_radar_port.radar_in_reset",
+          "u_ring_node.u_radar_port.idle_level", "u_ring_node.u_radar_port.input_open_level",
+          "u_ring_node.u_radar_port.slots_level", "u_ring_node.u_radar_port.window_toggle",
+          "u_ring_node.u_radar_port.error_toggle"]
+reason = "four-phase request and acknowledge, reset flags, status levels (one bit per slot) and event toggles, each a register into a two-stage synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_crossing.held_kind", "u_ring_node.u_crossing.held_index", "u_ring_node.u_crossing.held_data"]
+reason = "the held word is loaded before the request rises and stays until the acknowledge has fallen, and the radar side takes it only on the synchronized request"
+
+# ------------------------------------------------------------------------------
 # Decks
 # ------------------------------------------------------------------------------
 [decks]
