@@ -215,6 +215,7 @@ clean:
 # ------------------------------------------------------------------------------
 include tools/checks.mk
 include tools/reset_x.mk
+include tools/views.mk
 
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -224,7 +225,7 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 
-.PHONY: ci check_layout check_radar_resets check_script_cases
+.PHONY: ci check_layout check_layout_cases check_radar_resets check_script_cases
 
 ci:
 	bash scripts/ci.sh
@@ -240,6 +241,14 @@ check_radar_resets: synth
 	    sta -no_init -exit scripts/check_radar_resets.tcl > $(FLOW_DIR)/logs/check_radar_resets.log 2>&1 \
 	    || { tail -n 5 $(FLOW_DIR)/logs/check_radar_resets.log; exit 1; }
 	@tail -n 1 $(FLOW_DIR)/logs/check_radar_resets.log
+
+# The routed layout with reports that are clean but for global route
+# overflow must fail on the overflow alone.
+check_layout_cases: final
+	! LEFS="$(KIT_LEFS)" DEF=$(FLOW_DIR)/final.def REPORTS=tests/cases/layout_overflow_reports PENDING=/dev/null \
+	    openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_DIR)/logs/check_layout_cases.log 2>&1
+	grep -q "^FAIL: global routes over capacity on 5 gcell edges" $(FLOW_DIR)/logs/check_layout_cases.log
+	test "$$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_layout_cases.log)" -eq 1
 
 # The project's own checks, each on a bad input that it must reject.
 check_script_cases:

@@ -27,6 +27,7 @@ repair_routed_timing \
     -setup_margin $setup_margin \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $rules] \
+    -design_args  [list -cap_margin $cap_margin -slew_margin $slew_margin] \
     -route_args   [list -output_drc $flow_dir/reports/eco_drc.rpt]
 
 # ------------------------------------------------------------------------------

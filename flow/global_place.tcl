@@ -21,6 +21,23 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 # driver and one load.
 buffer_ports
 
+# Later repair removed or merged some of these buffers, which left a port
+# wired straight into logic, so each is kept as placed here. The scan ports
+# get theirs when the chains are stitched.
+set block [ord::get_db_block]
+set kept 0
+foreach bterm [$block getBTerms] {
+    if {[string match scan_* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+puts "Global place: $kept port buffers kept from repair"
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -34,7 +51,6 @@ global_placement -timing_driven -routability_driven -density $place_density
 # there. Each register and tie cell alone on an SRAM pin is moved across to
 # the pin, keeping its row in the band; ties go just past the halo. The later
 # legalization spreads those that meet.
-set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set clear [expr {round(($macro_halo + $row_height) * $dbu)}]
 set moved 0

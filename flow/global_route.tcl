@@ -1,5 +1,5 @@
 # ==============================================================================
-# global_route.tcl : global routes and repair on them
+# global_route.tcl : global routes of every net
 # ==============================================================================
 source flow/settings.tcl
 set clock_tree_built 1
@@ -9,13 +9,14 @@ open_stage cts {slow fast}
 # Routing capacity
 # ------------------------------------------------------------------------------
 # Metal2 and Metal3 carry the pin access and the short wires, so their
-# capacity is cut most; crowding Metal2 slows the detailed router. Metal3
-# keeps more than Metal2 for the wires that leave the kernel channels, and
-# Metal4 and TopMetal1 keep more for those that pass the kernel banks' ends
-# and cross over them: both overflowed with the usual 0.5 and 0.15.
+# capacity is cut most. Metal4 and TopMetal1 keep more for the wires that
+# pass the kernel banks' ends and cross over them: both overflowed with the
+# usual 0.5 and 0.15. Cuts of 0.65 and 0.35 on Metal2 and Metal3 left the
+# first routes 61 tracks over capacity, and 0.45 and 0.25 left 2, at no cost
+# in detailed routing time at this size.
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.35
+set_global_routing_layer_adjustment Metal2    0.45
+set_global_routing_layer_adjustment Metal3    0.25
 set_global_routing_layer_adjustment Metal4    0.10
 set_global_routing_layer_adjustment Metal5    0.15
 set_global_routing_layer_adjustment TopMetal1 0.10
@@ -23,18 +24,26 @@ set_global_routing_layer_adjustment TopMetal1 0.10
 # ------------------------------------------------------------------------------
 # Route
 # ------------------------------------------------------------------------------
+# No repair follows here. Buffers added on the global routes left the routes
+# over capacity around them (151 tracks after a second full route), while the
+# extracted timing after detailed routing missed by no more than the ECO
+# stage repairs.
 set report_dir $flow_dir/reports
-global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100 -verbose
+set congestion_file $report_dir/congestion.rpt
+file delete -force $congestion_file
+global_route -congestion_report_file $congestion_file -congestion_iterations 100 -verbose
 
-# ------------------------------------------------------------------------------
-# Repair on the routes
-# ------------------------------------------------------------------------------
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
+# The router writes the congestion report only for a route that overflows.
+set overflow 0
+if {[file exists $congestion_file]} {
+    set channel [open $congestion_file]
+    set overflow [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+}
+set channel [open $report_dir/global_route_overflow.rpt w]
+puts $channel "global_route_overflow_edges $overflow"
+close $channel
+puts "Global route: $overflow gcell edges over capacity"
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -97,6 +97,12 @@ set upper_y  [snap_y [expr {$lower_y + $kernel_height + $kernel_channel}]]
 set west_x   [snap_x [expr {$core_x0 + $kernel_edge_gap}]]
 set east_x   [snap_x [expr {$core_x1 - $kernel_edge_gap - $kernel_width}] floor]
 
+# The stacks' inner ends go on gcell edges. An end that cut a gcell left it
+# a few tracks beside the macro, and the wires along the end overflowed there.
+set west_end [expr {ceil(($west_x + $kernel_width) / $gcell_size - 1e-6) * $gcell_size}]
+set west_x   [snap_x [expr {$west_end - $kernel_width}] ceil]
+set east_x   [snap_x [expr {floor($east_x / $gcell_size + 1e-6) * $gcell_size}] floor]
+
 place_bank [dict get $kernel_banks 0] $west_x  $upper_y R0
 place_bank [dict get $kernel_banks 1] $west_x  $lower_y MX
 place_bank [dict get $kernel_banks 2] $east_x  $upper_y R0

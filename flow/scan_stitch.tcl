@@ -211,6 +211,11 @@ foreach chain $chains index [lsearch -all [lrepeat [llength $chains] x] x] {
     lappend lengths [llength $chain]
 }
 
+# Repair keeps the scan port buffers, as it does the other port buffers.
+foreach inst [$block getInsts] {
+    if {[string match scan_*_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # ------------------------------------------------------------------------------
 # Dangling ties and buffers
 # ------------------------------------------------------------------------------

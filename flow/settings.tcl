@@ -59,14 +59,17 @@ set scan_tie_master sg13g2_tielo
 # Macros and pins
 # ------------------------------------------------------------------------------
 set macro_halo        10.08
+# The global router's gcells, 15 Metal2 pitches square from the die origin
+set gcell_size        7.20
 set bank_gap          20.16
 # Shared by the interface registers of two kernel banks (about 200 each).
 # Their wires run along it to the end that faces the datapath, which
 # channels of 83 and 166 um could not carry at global route.
 set kernel_channel    249.48
 # Between the kernel banks and the core's west and east edges, for the wires
-# that pass the banks' outer ends
-set kernel_edge_gap   60.48
+# that pass the banks' outer ends. At 60.48 um the first global routes
+# overflowed by 21 tracks where these wires turn at the west stack's corners.
+set kernel_edge_gap   80.64
 # Depth of the band of interface registers along each bank's pin edge
 set interface_band    30.24
 set io_layer_vertical   Metal4
@@ -109,6 +112,11 @@ set clock_max_skew    0.25
 # SRAM inputs; delay cells on those pins then filled the crowded pin edges.
 set sram_clock_early  -1.30
 set setup_margin      0.05
+# Percent of each capacitance and slew limit kept in hand on routed nets.
+# Long register outputs that the router's extraction kept under 300 fF were
+# up to 9% over it at sign-off.
+set cap_margin        15
+set slew_margin       5
 # The SRAMs' hold at the fast corner leaves little room, so 0.1 ns is kept.
 set hold_margin       0.10
 

@@ -4,8 +4,8 @@
 # Usage: openroad -exit -no_init scripts/check_layout.tcl
 #   with LEFS (technology first), DEF, REPORTS and PENDING in the
 #   environment. Fails on an unrouted net, an illegal macro, an
-#   unconnected supply pin, a router or antenna violation, or negative
-#   slack, unless signoff/pending lists the item.
+#   unconnected supply pin, global route overflow, a router or antenna
+#   violation, or negative slack, unless signoff/pending lists the item.
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -118,6 +118,21 @@ foreach {name key} {final_drc.rpt czt_engine-router-drc antenna_final.rpt czt_en
   }
   if {$count > 0} {
     miss $key "$count violations in $name"
+  }
+}
+
+# Global route overflow
+set path $::env(REPORTS)/global_route_overflow.rpt
+if {![file exists $path]} {
+  lappend failures "report $path is missing"
+} else {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {![regexp {^global_route_overflow_edges (\d+)\s*$} $text -> overflow]} {
+    lappend failures "report $path has content that is not understood"
+  } elseif {$overflow > 0} {
+    miss czt_engine-overflow "global routes over capacity on $overflow gcell edges"
   }
 }
 

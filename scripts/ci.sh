@@ -50,6 +50,7 @@ step flow make -s final
 step check_floorplan make -s check_floorplan
 step stage_balance make -s stage_balance
 step check_layout make -s check_layout
+step check_layout_cases make -s check_layout_cases
 step check_radar_resets make -s check_radar_resets
 step reset_x_check make -s reset_x_check NETLIST=build/flow/final.v WORK=build/flow/reset_x
 step signoff_early signoff run signoff/czt_engine.toml --early build/flow/detailed_place.def \
