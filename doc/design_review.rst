@@ -77,9 +77,9 @@ the changed documents. The faults found are listed below.
 =====  ==========================================================  ========  ==========================================================  ===================================================
 No.    Failing case                                                Severity  Fix or reason                                               Covered by
 =====  ==========================================================  ========  ==========================================================  ===================================================
-C1     A CTRL write under way at a radar reset reaches the radar   serious   The radar domain takes no window until a chirp rate has     bench run ``radar_reset``
-       side before the resent chirp rate, so a window starts with            arrived since its reset.
-       the chirp rate cleared.
+C1     A CTRL write under way at a radar reset reaches the radar   serious   CTRL carries the committed chirp rate across with the       bench run ``radar_reset``
+       side before the resent chirp rate, so a window starts with            enable, so a CTRL that crosses ahead of the resent CHIRP
+       the chirp rate cleared.                                               brings its own chirp rate.
 C2     Either reset clears the event toggles of its domain, so     serious   The ring side reloads its toggle references while it sees   bench runs ``radar_reset`` and ``ring_reset``
        WINDOWS counts a window and FRAME_ERROR is set with no                the radar domain in reset and after a ring reset, with the  (WINDOWS and STATUS read after each reset)
        event.                                                                core-in-reset level taken from the synchronizer.
@@ -92,10 +92,10 @@ C5     A disable in the cycle of a TLAST or first beat has no      minor     A b
        stated outcome.                                                       window, and a TLAST beat ends it with no discard.
 C6     A source that abandons its window after a disable loses     minor     Stated as the source's obligation. No logic added.          not tested, the source's own behaviour
        its next window to the discard.
-C7     The ring reset synchronizer had no scan bypass, so shift    minor     ``scan_mode`` bypasses both reset synchronizers.            scan shift simulation, once chains are stitched
+C7     The ring reset synchronizer had no scan bypass, so shift    minor     ``scan_mode`` bypasses both reset synchronizers.            scan shift simulation of the routed netlist
        data would reset the ring domain.
-C8     With a synchronous radar reset the stream handshake         minor     Integration rule: ``clk`` runs during reset and the         not tested, an integration rule
-       outputs are undefined for three clk edges.                            neighbours share the radar reset.
+C8     With a synchronous radar reset the stream handshake         minor     Integration rule: ``clk`` runs during reset and the         not tested, an integration rule of the
+       outputs are undefined for three clk edges.                            neighbours share the radar reset.                           integration notes; four-state reset check
 C9     The fourth window slot can never be used.                   minor     Documents corrected: at most three slots are in use.        bench run ``stalls`` (STATUS.SLOTS)
 C10    A source with gaps stretches F1 and misses the rate.        minor     The rate assumes 64 beats within 80 cycles.                 bench run ``workload``
 C11    A firmware write meeting the resend, a KERNEL commit after  minor     Rows added to the conflict table. The node resends its      bench run ``ring``
@@ -110,3 +110,40 @@ The reviewer also worked and found sound the minimum reset lengths, the
 clock gates during a synchronous reset, the pending request at a radar
 reset, the frame rules, the lone-window latency of 452 cycles, the
 premultiplier start values, the output FIFO credits and the register map.
+
+4. Review of the reset output change and the integration notes
+==============================================================
+
+The reset of ``m_axis_tlast``, the timing of the ring scan chain on
+``ring_clk`` and the first integration notes were read by a reviewer who
+had no part in them. The faults found are listed below.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix or reason                                               Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+N1     With ``ring_clk`` stopped during a radar reset the ring     serious   Both clocks must run while either reset is low, stated in   not tested, an integration rule of the
+       side never sees the reset, resends no CHIRP or CTRL and               the specification, the interface specification and the      integration notes
+       counts the cleared toggles as events. With ``clk``                    integration notes.
+       stopped during a ring reset the radar side keeps its
+       enable.
+N2     A radar reset that falls within the pin's path delay of an  minor     The radar outputs are defined from the third edge when      four-state reset check (outputs judged from the
+       edge is first captured one edge later, so the outputs are             ``rst_n`` meets its 2.7 ns budget and from the fourth in    third edge with ``rst_n`` low from time 0)
+       defined only from the fourth edge.                                    any case, and at power-up after three edges.
+N3     ``m_axis_tlast`` holds its last value between beats, which  minor     Stated: TLAST is low from reset to the first beat, keeps    bench runs ``workload`` and ``stalls`` (TLAST
+       "low during and after the reset" did not say.                         its last value between beats and is read with TVALID.       judged on each taken beat)
+N4     The notes gave the port budgets without their minimum       minor     The minimum delays (0.0 ns) are listed as hold budgets.     sign-off timing of both modes at three corners
+       delays.
+N5     The parasitics of every corner come from one set of         minor     Stated in the notes: the chip adds its own RC corners.      not tested, the kit has one set of rules
+       nominal extraction rules.
+N6     The block's constraints call a procedure of the sign-off    minor     The hand-off carries the functional constraints resolved    ``make handoff``
+       environment, which the chip's tools do not have.                      on the routed layout; the shift constraints are given for
+                                                                             reference.
+N7     Capture was not described, and the switch of ``scan_en``    minor     Capture is described, and the layout times the ``scan_en``  layout timing of ``scan_en`` (18 ns input delay,
+       was timed against a 2.7 ns input delay only.                          switch with 18 ns of input delay over six ``clk`` cycles.   six cycles)
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+The reviewer also worked and found sound the output stream around the
+reset cycle by cycle, the radar reset synchronizer, the minimum reset
+lengths with both clocks running, the port budgets against both sets of
+constraints, the pin edges, the supply crossings of the IR check, the scan
+chains and their constraints, and the views.

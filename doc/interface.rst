@@ -92,7 +92,10 @@ within 80 cycles, because F1 follows the source's gaps.
 
 An output window is 64 beats, beat ``t`` holding bins ``4 t`` to ``4 t + 3``
 in bits 31:0 to 127:96, each complex Q1.15 with the real part in the low
-half. ``m_axis_tlast`` is high on beat 63. Windows leave in the order in
+half. ``m_axis_tlast`` is high on beat 63 and low on the other beats. It
+is low from reset until the first beat and keeps its last value between
+beats, so the sink reads it only with ``m_axis_tvalid``, as it does
+``m_axis_tdata``. Windows leave in the order in
 which they arrived. While ``m_axis_tvalid`` is high and ``m_axis_tready`` is
 low, the beat is held unchanged. The sink may hold ``m_axis_tready`` low for
 any time, and the engine then stops taking input once three windows are
@@ -252,10 +255,12 @@ both                     Both of the above. The kernel banks keep their
 
 The minimum lengths are 180 ns for ``rst_n`` and four ``ring_clk`` cycles
 (160 ns) for ``ring_rst_n``, derived in section 6 of the specification.
-Because the radar reset is taken synchronously, ``clk`` must run while
-``rst_n`` is low, and ``s_axis_tready``, ``m_axis_tvalid`` and
+Because the radar reset is taken synchronously and each domain learns of
+the other's reset through a synchronizer, both ``clk`` and ``ring_clk`` must
+run while either reset is low. ``s_axis_tready``, ``m_axis_tvalid`` and
 ``m_axis_tlast`` are defined from the third ``clk`` edge after ``rst_n``
-falls. ``m_axis_tdata`` is undefined until the first output beat. The cube DMA and the
+falls when ``rst_n`` meets its input budget, and from the fourth edge in
+any case. ``m_axis_tdata`` is undefined until the first output beat. The cube DMA and the
 detection block share the radar reset and ignore them until then. A
 window taken by the input stage when the radar reset begins is lost, and if
 the source continues that window after the reset, its remaining beats are

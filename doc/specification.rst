@@ -411,6 +411,10 @@ The minimum length of a radar reset is 180 ns. The synchronizer needs three
 ``clk`` cycles (20 ns) to enter reset, and the ring domain must then see the
 core in reset in two consecutive ``ring_clk`` edges through its own
 two-stage synchronizer, which four ``ring_clk`` cycles (160 ns) ensure.
+Both minimum lengths assume that both clocks run. The ring side learns of
+a radar reset, and the radar side of a ring reset, only through a
+synchronizer on its own clock, so both clocks must run while either reset
+is low.
 
 6.3 Ring reset
 --------------
