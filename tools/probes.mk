@@ -1,0 +1,88 @@
+# ==============================================================================
+# probes.mk : macro and clock gate activity bench on the RTL
+# ==============================================================================
+FLOW_DIR ?= build/flow
+PDK_ROOT ?= /opt/pdk
+
+PROBES_WORK    ?= $(FLOW_DIR)/probes
+PROBES_CPUS    ?= 8-9
+PROBES_THREADS ?= 2
+PROBES_TIMEOUT ?= 120
+PROBES_RUNS    ?= workload latency stalls,seed=1 stalls,seed=2 framing ring \
+                  radar_reset ring_reset resets_together
+
+PROBES_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PROBES_CELLS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+PROBES_SRAM    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+PROBES_MODELS  = $(PROBES_CELLS)/sg13g2_udp.v \
+                 $(PROBES_CELLS)/sg13g2_stdcell.v \
+                 $(PROBES_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                 $(PROBES_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                 $(PROBES_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+                 $(PROBES_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+PROBES_BENCH   = tb/czt_engine_tb.sv tb/czt_engine_probe_tb.sv
+
+probes_comma := ,
+
+# File list $(1) with the RTL files, each replaced by the file of the same
+# name in folder $(2) where that folder holds one
+probes_list = mkdir -p $(dir $(1)) && \
+              for f in $(PROBES_RTL); do \
+                  if [ -n "$(2)" ] && [ -f "$(2)/$$(basename $$f)" ]; then echo "$(2)/$$(basename $$f)"; else echo $$f; fi; \
+              done > $(1) && \
+              for f in $(PROBES_MODELS) $(PROBES_BENCH); do test -f $$f || { echo "probes FAIL: missing $$f"; exit 1; }; echo $$f; done >> $(1)
+
+# One run $(2) (test=NAME,seed=N as the sign-off names it) of file list $(1)
+# into log $(3). Paths and timing checks of the cell models are off.
+probes_cmd = taskset -c $(PROBES_CPUS) timeout $(PROBES_TIMEOUT) \
+             poppy sim -f $(1) --top czt_engine_probe_tb --seed 1 --timescale 1ns/1ps -nospecify \
+             --threads $(PROBES_THREADS) --build-threads $(PROBES_THREADS) \
+             $$(echo +$(2) | sed 's/,/ +/g') > $(3) 2>&1
+
+# A run passes on exit 0 with both PASS lines and no failure or error.
+probes_passed = grep -q '^BENCH PASS' $(1) && grep -q '^PROBES PASS' $(1) && \
+                ! grep -q -E '^(BENCH FAIL|PROBES FAIL|ERROR|FATAL)' $(1)
+
+.PHONY: bench_probes bench_probes_mutants
+
+bench_probes:
+	@$(call probes_list,$(PROBES_WORK)/files.f,)
+	@failed=0; \
+	for run in $(PROBES_RUNS); do \
+	    log=$(PROBES_WORK)/test=$$run.log; \
+	    if $(call probes_cmd,$(PROBES_WORK)/files.f,test=$$run,$$log) && $(call probes_passed,$$log); then \
+	        echo "probes PASS test=$$run: $$(grep '^PROBES PASS' $$log)"; \
+	    else \
+	        echo "probes FAIL test=$$run"; grep -E 'FAIL|^ERROR|^FATAL' $$log | head -n 5; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
+
+# ------------------------------------------------------------------------------
+# Mutants of the sign-off that only the probes see
+# ------------------------------------------------------------------------------
+# Each copies one RTL file, changes one line with sed, and must fail its run
+# with the message named. $(1) number, $(2) RTL file, $(3) sed expression,
+# $(4) run, $(5) message.
+define probes_mutant
+	@mkdir -p $(PROBES_WORK)/mutant_$(1)/rtl
+	@cp $(2) $(PROBES_WORK)/mutant_$(1)/rtl/
+	@sed -i "$(3)" $(PROBES_WORK)/mutant_$(1)/rtl/$(notdir $(2))
+	@! cmp -s $(2) $(PROBES_WORK)/mutant_$(1)/rtl/$(notdir $(2)) || { echo "probes FAIL mutant $(1): sed changed nothing"; exit 1; }
+	@$(call probes_list,$(PROBES_WORK)/mutant_$(1)/files.f,$(PROBES_WORK)/mutant_$(1)/rtl)
+	@! { $(call probes_cmd,$(PROBES_WORK)/mutant_$(1)/files.f,$(4),$(PROBES_WORK)/mutant_$(1)/run.log) && \
+	     $(call probes_passed,$(PROBES_WORK)/mutant_$(1)/run.log); } || { echo "probes FAIL mutant $(1): $(4) passed"; exit 1; }
+	@grep -q -E '^BENCH FAIL .*$(5)' $(PROBES_WORK)/mutant_$(1)/run.log || \
+	    { echo "probes FAIL mutant $(1): no '$(5)'"; grep FAIL $(PROBES_WORK)/mutant_$(1)/run.log | head -n 3; exit 1; }
+	@echo "probes mutant $(1) caught: $$(grep -m 1 -E '^BENCH FAIL .*$(5)' $(PROBES_WORK)/mutant_$(1)/run.log | cut -c 1-160)"
+
+endef
+
+bench_probes_mutants:
+	$(call probes_mutant,7,rtl/czt_ring_radar_port.sv,s/request_seen && !acknowledge/request_seen \&\& !1'b0/,test=latency,kernel bank writes)
+	$(call probes_mutant,17,rtl/czt_engine.sv,/u_datapath_gate/$(probes_comma)/gated_clk/s/\.test_enable (scan_en)/.test_enable (1'b0)/,test=ring,shift mode: 16 gated clock edges)
+	$(call probes_mutant,90,rtl/czt_bank_sched.sv,s/= pass_read_enable\[k\] | drain_read_enable\[k\]/= (pass_read_enable[k] | k == 2) | drain_read_enable[k]/,test=latency,working bank reads)
+	$(call probes_mutant,95,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 7)/,test=latency,working bank reads)
+	$(call probes_mutant,99,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 0)/,test=latency,working bank reads)
+	$(call probes_mutant,108,rtl/czt_bank_sched.sv,s/= bank_valid\[k\] &/= (bank_valid[k] | k == 4) \&/,test=latency,working bank reads)
+	@echo "probes mutants: 7, 17, 90, 95, 99 and 108 caught"
