@@ -1,0 +1,176 @@
+// ------------------------------------------------------------------
+// czt_engine_probe_tb.sv   macro and clock gate activity of the engine
+// ------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module czt_engine_probe_tb;
+
+  // five passes on all eight banks, the drain on four banks a beat
+  localparam int PORT_A_READS  = 5 * 64 * 8 + 64 * 4;
+  localparam int KERNEL_READS  = 64 * 4;
+  localparam int KERNEL_WRITES = 512;
+  localparam int GATES         = 2;
+  localparam int SHIFT_EDGES   = 16;
+
+  czt_engine_tb u_bench ();
+
+  // ================================================================
+  // Probe counts
+  // ================================================================
+
+  longint port_a_reads  = 0;
+  longint kernel_reads  = 0;
+  longint kernel_writes = 0;
+  int     gate_probes   = 0;
+  longint gate_edges    = 0;
+  bit     shift_window  = 1'b0;
+
+  int     spans_checked = 0;
+  int     loads_checked = 0;
+  bit     shift_checked = 1'b0;
+
+  // ================================================================
+  // Window spans
+  // ================================================================
+
+  longint port_a_mark;
+  longint kernel_read_mark;
+  longint window_mark;
+
+  always @(u_bench.span_opened) begin
+    port_a_mark      = port_a_reads;
+    kernel_read_mark = kernel_reads;
+    window_mark      = u_bench.out_windows;
+  end
+
+  always @(u_bench.span_closed) begin
+    longint windows;
+    windows = u_bench.out_windows - window_mark;
+    if (port_a_reads - port_a_mark != windows * PORT_A_READS)
+      u_bench.fail($sformatf("%s: %0d working bank reads for %0d windows, %0d expected",
+                             u_bench.span_name, port_a_reads - port_a_mark, windows,
+                             windows * PORT_A_READS));
+    if (kernel_reads - kernel_read_mark != windows * KERNEL_READS)
+      u_bench.fail($sformatf("%s: %0d kernel bank reads for %0d windows, %0d expected",
+                             u_bench.span_name, kernel_reads - kernel_read_mark, windows,
+                             windows * KERNEL_READS));
+    spans_checked++;
+  end
+
+  // ================================================================
+  // Kernel loads
+  // ================================================================
+
+  longint kernel_write_mark;
+
+  always @(u_bench.load_started)
+    kernel_write_mark = kernel_writes;
+
+  always @(u_bench.load_finished) begin
+    if (kernel_writes - kernel_write_mark != KERNEL_WRITES)
+      u_bench.fail($sformatf("%s: %0d kernel bank writes, %0d expected", u_bench.load_name,
+                             kernel_writes - kernel_write_mark, KERNEL_WRITES));
+    loads_checked++;
+  end
+
+  // ================================================================
+  // Shift mode
+  // ================================================================
+
+  // The ring run opens its first span right after its bring-up, with the
+  // engine idle. Shift mode is then held for the count while the run's
+  // register accesses go on, which is safe on the RTL alone: it has no
+  // scan chains, and its reset synchronizers pass the reset inputs, which
+  // are high.
+  initial begin : shift_mode
+    @(u_bench.span_opened);
+    if (u_bench.test_name == "ring") begin
+      @(negedge u_bench.clk);
+      force u_bench.scan_mode = 1'b1;
+      force u_bench.scan_en   = 1'b1;
+      repeat (2) @(negedge u_bench.clk);
+      gate_edges   = 0;
+      shift_window = 1'b1;
+      repeat (SHIFT_EDGES) @(negedge u_bench.clk);
+      shift_window = 1'b0;
+      release u_bench.scan_mode;
+      release u_bench.scan_en;
+      if (gate_probes != GATES)
+        u_bench.fail($sformatf("%0d clock gates of the engine found, %0d expected", gate_probes, GATES));
+      else if (gate_edges != GATES * SHIFT_EDGES)
+        u_bench.fail($sformatf("shift mode: %0d gated clock edges over %0d clk edges and %0d gates, %0d expected",
+                               gate_edges, SHIFT_EDGES, GATES, GATES * SHIFT_EDGES));
+      shift_checked = 1'b1;
+    end
+  end
+
+  // ================================================================
+  // Verdict
+  // ================================================================
+
+  // A run whose checks never came round fails, so that a span, load or
+  // shift step lost from the stimulus cannot pass unnoticed.
+  final begin
+    bit failed;
+    bit reset_run;
+    failed    = 1'b0;
+    reset_run = u_bench.test_name inside {"radar_reset", "ring_reset", "resets_together"};
+    if (loads_checked == 0) begin
+      $display("PROBES FAIL [%s] no kernel load judged", u_bench.test_name);
+      failed = 1'b1;
+    end
+    if (!reset_run && spans_checked == 0) begin
+      $display("PROBES FAIL [%s] no window span judged", u_bench.test_name);
+      failed = 1'b1;
+    end
+    if (u_bench.test_name == "ring" && !shift_checked) begin
+      $display("PROBES FAIL [%s] shift mode not judged", u_bench.test_name);
+      failed = 1'b1;
+    end
+    if (!failed)
+      $display("PROBES PASS [%s] window spans %0d, kernel loads %0d, shift mode %s",
+               u_bench.test_name, spans_checked, loads_checked, shift_checked ? "judged" : "not run");
+  end
+
+endmodule
+
+// ================================================================
+// Probes bound into the macros and the clock gate cell
+// ================================================================
+
+// The probes bind by module name and count into the bench above, so
+// they hold for the RTL alone: a netlist keeps the macros, but synthesis
+// may add clock gates of its own.
+module czt_work_bank_probe (
+  input wire A_CLK,
+  input wire A_MEN
+);
+  always @(posedge A_CLK)
+    if (A_MEN === 1'b1) czt_engine_probe_tb.port_a_reads++;
+endmodule
+
+module czt_kernel_bank_probe (
+  input wire A_CLK,
+  input wire A_MEN,
+  input wire A_WEN
+);
+  always @(posedge A_CLK)
+    if (A_MEN === 1'b1) begin
+      if (A_WEN === 1'b1) czt_engine_probe_tb.kernel_writes++;
+      else                czt_engine_probe_tb.kernel_reads++;
+    end
+endmodule
+
+module czt_clock_gate_probe (
+  input wire GCLK
+);
+  initial czt_engine_probe_tb.gate_probes++;
+
+  always @(posedge GCLK)
+    if (czt_engine_probe_tb.shift_window) czt_engine_probe_tb.gate_edges++;
+endmodule
+
+bind RM_IHPSG13_2P_256x32_c2_bm_bist czt_work_bank_probe   u_work_bank_probe   (.A_CLK(A_CLK), .A_MEN(A_MEN));
+bind RM_IHPSG13_1P_64x64_c2_bm_bist  czt_kernel_bank_probe u_kernel_bank_probe (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN));
+bind sg13g2_slgcp_1                  czt_clock_gate_probe  u_clock_gate_probe  (.GCLK(GCLK));
