@@ -162,6 +162,23 @@ signoff: gds
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/final.def
 
 # ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+# The views for the chip in one folder: layout, routed DEF, netlist with
+# scan, abstract, timing and parasitics by corner, the functional constraints
+# as the routed session resolved them, and the shift constraints.
+HANDOFF_DIR = $(FLOW_DIR)/handoff
+
+.PHONY: handoff
+handoff: gds views
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/views/czt_engine.lef $(FLOW_DIR)/views/czt_engine_*.lib $(FLOW_DIR)/views/czt_engine_*.spef $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/views/czt_engine_func.sdc $(HANDOFF_DIR)/
+	cp $(SHIFT_SDC) $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 check_floorplan: detailed_place
@@ -216,6 +233,7 @@ clean:
 include tools/checks.mk
 include tools/reset_x.mk
 include tools/views.mk
+include tools/probes.mk
 
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -156,9 +156,30 @@ proc read_constraints {} {
 
     # Scan enable only switches in shift mode, whose 40 ns period is six
     # functional ones, so its setup is allowed six cycles here and its hold
-    # stays on the launching edge. Sign-off holds it by case analysis.
+    # stays on the launching edge. It arrives with the 18 ns input delay of
+    # shift mode. Sign-off holds it by case analysis, so only the layout
+    # times its switch between shift and capture.
+    set_input_delay {*}[at_mean_arrival clk] -max 18.0 [get_ports scan_en]
     set_multicycle_path -setup 6 -from [get_ports scan_en]
     set_multicycle_path -hold 5 -from [get_ports scan_en]
+    # Its paths into the ring chain count against the shift period too, not
+    # against the bound of the functional crossings.
+    set_max_delay 40.0 -from [get_ports scan_en] -to [get_clocks ring_clk]
+
+    # Input hold is repaired against 0.2 ns less input delay than sign-off
+    # times. Sign-off picks each clock's reference register at one corner at a
+    # time, and its fast-corner pick arrived up to 0.11 ns later than the
+    # register that this two-corner session picks, which left scan_in[10]
+    # 0.012 ns short of hold.
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set clk_inputs [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s_axis_tlast m_axis_tready
+                                   scan_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                                   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+                                   scan_in[13] scan_in[14] scan_in[15]}]
+        set_input_delay {*}[at_mean_arrival clk] -min -0.20 $clk_inputs
+        set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[16]}]
+        set_input_delay {*}[at_mean_arrival ring_clk] -min -0.20 $ring_inputs
+    }
 }
 
 proc save_stage {stage} {

@@ -54,4 +54,7 @@ write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.l
 # ------------------------------------------------------------------------------
 if {$corner eq "slow_1p08V_125C"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+
+    # The chip reads the constraints as resolved here, with no helper procs.
+    write_sdc $view_dir/${design}_func.sdc
 }

@@ -45,6 +45,10 @@ step reset_x_cases make -s reset_x_cases
 step signoff_function signoff run signoff/czt_engine.toml -j 6 \
   --only lock,design,bench,coverage,mutants,goals --out build/signoff_ci/function
 
+# White-box counts of the RTL, and each on its mutant
+step bench_probes make -s bench_probes
+step bench_probes_mutants make -s bench_probes_mutants
+
 # Flow at full size through detailed routing
 step flow make -s final
 step check_floorplan make -s check_floorplan
