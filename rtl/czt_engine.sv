@@ -67,9 +67,9 @@ module czt_engine #(
 
   logic        core_enable;
   logic [31:0] chirp_rate;
-  logic        kernel_write;
-  logic [8:0]  kernel_index;
-  logic [31:0] kernel_data;
+  logic [3:0]        kernel_write;
+  logic [3:0][8:0]   kernel_index;
+  logic [3:0][31:0]  kernel_data;
   logic        core_idle;
   logic        input_open;
   logic [3:0]  slots;
@@ -265,10 +265,10 @@ module czt_engine #(
       .read_enable   (kernel_read_enable[q]),
       .read_address  (kernel_read_address[6*q +: 6]),
       .read_data     (kernel_read_data[q]),
-      .write_enable  (kernel_write & (kernel_index[2:1] == 2'(q))),
-      .write_address (kernel_index[8:3]),
-      .write_half    (kernel_index[0]),
-      .write_data    (kernel_data)
+      .write_enable  (kernel_write[q] & (kernel_index[q][2:1] == 2'(q))),
+      .write_address (kernel_index[q][8:3]),
+      .write_half    (kernel_index[q][0]),
+      .write_data    (kernel_data[q])
     );
   end
 

@@ -23,9 +23,9 @@ module czt_ring_radar_port (
   // radar domain
   output logic        core_enable,
   output logic [31:0] core_chirp_rate,
-  output logic        kernel_write,
-  output logic [8:0]  kernel_index,
-  output logic [31:0] kernel_data,
+  output logic [3:0]        kernel_write,
+  output logic [3:0][8:0]   kernel_index,
+  output logic [3:0][31:0]  kernel_data,
   input  logic        core_idle,
   input  logic        core_input_open,
   input  logic [3:0]  core_slots,
@@ -107,16 +107,19 @@ module czt_ring_radar_port (
     end
   end
 
+  // The kernel write registers have one copy for each kernel bank, placed
+  // beside it. A single copy fanned out across the die to the four banks
+  // and missed the clk period at the slow corner.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      kernel_write <= 1'b0;
+      kernel_write <= '0;
       kernel_index <= '0;
       kernel_data  <= '0;
     end else begin
-      kernel_write <= take_kernel;
+      kernel_write <= {4{take_kernel}};
       if (take_kernel) begin
-        kernel_index <= held_index;
-        kernel_data  <= held_data;
+        kernel_index <= {4{held_index}};
+        kernel_data  <= {4{held_data}};
       end
     end
   end

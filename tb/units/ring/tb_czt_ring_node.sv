@@ -90,9 +90,17 @@ module tb_czt_ring_node;
   logic [15:0] ring_out_data;
   logic        core_enable;
   logic [31:0] core_chirp_rate;
-  logic        kernel_write;
-  logic [8:0]  kernel_index;
-  logic [31:0] kernel_data;
+  logic [3:0]        kernel_write_copy;
+  logic [3:0][8:0]   kernel_index_copy;
+  logic [3:0][31:0]  kernel_data_copy;
+  logic              kernel_write;
+  logic [8:0]        kernel_index;
+  logic [31:0]       kernel_data;
+
+  // One copy for each kernel bank, all equal
+  assign kernel_write = kernel_write_copy[0];
+  assign kernel_index = kernel_index_copy[0];
+  assign kernel_data  = kernel_data_copy[0];
   logic        core_idle;
   logic        core_input_open;
   logic [3:0]  core_slots;
@@ -110,9 +118,9 @@ module tb_czt_ring_node;
     .core_rst_n      (core_rst_n),
     .core_enable     (core_enable),
     .core_chirp_rate (core_chirp_rate),
-    .kernel_write    (kernel_write),
-    .kernel_index    (kernel_index),
-    .kernel_data     (kernel_data),
+    .kernel_write    (kernel_write_copy),
+    .kernel_index    (kernel_index_copy),
+    .kernel_data     (kernel_data_copy),
     .core_idle       (core_idle),
     .core_input_open (core_input_open),
     .core_slots      (core_slots),
@@ -577,6 +585,10 @@ module tb_czt_ring_node;
       end
       if ($isunknown({kernel_index, kernel_data})) begin
         fail("kernel word unknown at kernel_write");
+      end
+      if (kernel_write_copy !== 4'b1111 || kernel_index_copy !== {4{kernel_index}} ||
+          kernel_data_copy !== {4{kernel_data}}) begin
+        fail("kernel write copies differ");
       end
       kernel_seen_index.push_back(kernel_index);
       kernel_seen_data.push_back(kernel_data);
