@@ -45,7 +45,7 @@ endef
 .PHONY: all synth synth_units floorplan place \
         floorplan_stage scan_swap macros pins pdn global_place scan_stitch detailed_place report_place \
         cts global_route antenna detailed_route eco fill final gds signoff \
-        check_floorplan stage_balance check_cases check_scan_cases picture clean
+        check_floorplan stage_balance check_cases check_scan_cases picture layout_picture clean
 
 all: place
 
@@ -223,6 +223,11 @@ check_scan_cases: final
 picture: detailed_place
 	PICTURE_DEF=$(FLOW_DIR)/detailed_place.def PICTURE_PNG=$(FLOW_DIR)/detailed_place.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# The README's picture of the routed layout, written into doc/
+layout_picture: final
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -24,7 +24,7 @@ foreach corner {slow fast} {
 # Each round is routed and extracted; a round that loses is taken back.
 repair_routed_timing \
     -rounds       4 \
-    -setup_margin $setup_margin \
+    -setup_margin $eco_setup_margin \
     -hold_margin  $hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -design_args  [list -cap_margin $cap_margin -slew_margin $slew_margin] \

@@ -17,9 +17,9 @@ open_stage cts {slow fast}
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment Metal2    0.45
 set_global_routing_layer_adjustment Metal3    0.25
-set_global_routing_layer_adjustment Metal4    0.10
-set_global_routing_layer_adjustment Metal5    0.15
-set_global_routing_layer_adjustment TopMetal1 0.10
+set_global_routing_layer_adjustment Metal4    0.05
+set_global_routing_layer_adjustment Metal5    0.10
+set_global_routing_layer_adjustment TopMetal1 0.05
 
 # ------------------------------------------------------------------------------
 # Route

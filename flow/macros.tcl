@@ -93,15 +93,35 @@ foreach column {0 1 2 3} {
 # the east end, each pair facing a shared channel on the core's centre line.
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 set lower_y  [snap_y [expr {$centre_y - $kernel_channel / 2 - $kernel_height}]]
-set upper_y  [snap_y [expr {$lower_y + $kernel_height + $kernel_channel}]]
+
+# The pair moves by whole rows to where its two pin edges lie closest inside
+# the macros' own gcells. An edge a gcell away left the channel's first gcell
+# row one or two tracks, which the wires along the pin edge overflowed.
+set pair_span [expr {$kernel_height + $kernel_channel}]
+set best_gap 1e9
+foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7 -8 8 -9 9 -10 10} {
+    set bottom [expr {$lower_y + $shift * $row_height}]
+    set top    [expr {$bottom + $kernel_height}]
+    set upper  [expr {$bottom + $pair_span}]
+    set gap [expr {max(ceil($top / $gcell_size - 1e-6) * $gcell_size - $top,
+                       $upper - floor($upper / $gcell_size + 1e-6) * $gcell_size)}]
+    if {$gap < $best_gap - 1e-6} {
+        set best_gap    $gap
+        set best_bottom $bottom
+    }
+}
+set lower_y $best_bottom
+set upper_y [snap_y [expr {$lower_y + $pair_span}]]
+
 set west_x   [snap_x [expr {$core_x0 + $kernel_edge_gap}]]
 set east_x   [snap_x [expr {$core_x1 - $kernel_edge_gap - $kernel_width}] floor]
 
-# The stacks' inner ends go on gcell edges. An end that cut a gcell left it
-# a few tracks beside the macro, and the wires along the end overflowed there.
+# The stacks' inner ends go just inside gcell edges. An end that cut a gcell
+# left it a few tracks beside the macro, and the wires along the end
+# overflowed there.
 set west_end [expr {ceil(($west_x + $kernel_width) / $gcell_size - 1e-6) * $gcell_size}]
-set west_x   [snap_x [expr {$west_end - $kernel_width}] ceil]
-set east_x   [snap_x [expr {floor($east_x / $gcell_size + 1e-6) * $gcell_size}] floor]
+set west_x   [snap_x [expr {$west_end - $kernel_width}] floor]
+set east_x   [snap_x [expr {floor($east_x / $gcell_size + 1e-6) * $gcell_size}] ceil]
 
 place_bank [dict get $kernel_banks 0] $west_x  $upper_y R0
 place_bank [dict get $kernel_banks 1] $west_x  $lower_y MX

@@ -64,8 +64,9 @@ set gcell_size        7.20
 set bank_gap          20.16
 # Shared by the interface registers of two kernel banks (about 200 each).
 # Their wires run along it to the end that faces the datapath, which
-# channels of 83 and 166 um could not carry at global route.
-set kernel_channel    249.48
+# channels of 83 and 166 um could not carry at global route. With the bank
+# height it spans whole rows, so that both pin edges can meet gcell edges.
+set kernel_channel    245.60
 # Between the kernel banks and the core's west and east edges, for the wires
 # that pass the banks' outer ends. At 60.48 um the first global routes
 # overflowed by 21 tracks where these wires turn at the west stack's corners.
@@ -101,6 +102,8 @@ set sram_grid_halo    2.0
 set signal_layers  Metal2-TopMetal1
 set place_density  0.72
 set diode_cell     sg13g2_antennanp
+# Via resistances of the technology LEF, in ohms a cut
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
@@ -112,6 +115,10 @@ set clock_max_skew    0.25
 # SRAM inputs; delay cells on those pins then filled the crowded pin edges.
 set sram_clock_early  -1.30
 set setup_margin      0.05
+# Setup slack that the ECO stage aims for on extracted routes. The router's
+# extraction read the long buffered nets across the die up to 0.3 ns faster
+# than sign-off, whose slow corner takes maximum RC.
+set eco_setup_margin  0.30
 # Percent of each capacitance and slew limit kept in hand on routed nets.
 # Long register outputs that the router's extraction kept under 300 fF were
 # up to 9% over it at sign-off.
@@ -123,6 +130,7 @@ set hold_margin       0.10
 # Cells that repair never picks: clock gates, the bus holder, antenna diodes
 # and fill
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
 
 # ------------------------------------------------------------------------------
 # Stage helpers
@@ -141,6 +149,13 @@ proc open_stage {stage {corners slow}} {
     read_db $::flow_dir/$stage.odb
     read_constraints
     source $::platform_dir/setRC.tcl
+
+    # The platform's RC file sets every via below TopMetal2 to a small
+    # fraction of an ohm, which extraction then takes. The cuts get the
+    # technology LEF's resistances back, in ohms a cut: with the platform's
+    # values, long buffered nets read 0.37 ns faster than at sign-off.
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} $::via_resistance { [$tech findLayer $layer] setResistance $ohms }
     set_dont_use $::dont_use_cells
 
     # Each tie cell keeps its one load. Merged ties ran long wires along the

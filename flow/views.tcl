@@ -31,6 +31,8 @@ foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
 read_db $flow_dir/fill.odb
 read_sdc constraints/czt_engine_views.sdc
 source $platform_dir/setRC.tcl
+set tech [ord::get_db_tech]
+foreach {layer ohms} $via_resistance { [$tech findLayer $layer] setResistance $ohms }
 
 set view_dir $flow_dir/views
 file mkdir $view_dir
