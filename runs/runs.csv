@@ -4,3 +4,10 @@ placed,7247094,detailed_place,0.209,0.000,-0.705,,,2976818,140199,slow corner wi
 routed,7247094,final,0.208,0.000,0.103,61,0,3059399,146576,slow setup and fast hold on extracted wires; area and cells without fill; overflow is the global router's congestion total
 signoff_01,76aa40b,signoff,0.171,0.000,0.043,,0,2059951,144610,FAIL in 7 checks on a layout routed before the input stage change; see runs/02_first_signoff.rst
 signoff_02,7247094,signoff,0.415,0.000,0.066,,0,2087309,146564,FAIL in electrical with crossings and record open; equiv rtl power and ir pass on a layout of the current RTL; IR drop 0.18% and power 86.8 mW
+routed_03,work tree before 6ac4a4e,final,0.124,0.000,0.112,151,0,,,trial with repair on the global routes and a second full route; overflow in gcell edges after the repair
+routed_04,6ac4a4e,final,0.067,0.000,0.100,0,0,,,no repair on the global routes; kernel stacks 80.64 um from the core edges
+signoff_04,6ac4a4e,signoff,0.115,0.000,-0.012,,0,2053478,143406,FAIL in slack (scan_in[10] hold at fast) and in design and gatesim (bench probes); crossings and electrical pass
+routed_05,ab0d757,final,0.196,0.000,0.103,0,0,,,input hold repaired against 0.2 ns less input delay
+signoff_05,ab0d757,signoff,-0.177,,0.047,,0,2045772,142890,FAIL in slack only: kernel_index[0] to kernel bank 1 through 13 buffers
+routed_06,59bdb59,final,0.352,0.000,0.101,1,0,,,cloned kernel write registers; LEF via resistances; pin edges on gcell edges
+signoff_06,59bdb59,signoff,0.221,0.000,0.103,,0,2067512,144830,SIGNOFF PASS; run record 03
