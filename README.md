@@ -40,7 +40,7 @@ Open:
 
 - The four-lane variant of the specification is not built; the RTL stops at elaboration for any lane count but eight.
 - The cell count, 118,060 after synthesis, is above the plan's 105,000 and within the limit of 210,000.
-- Ten mutants survive the sign-off's draw of signoff_06, which catches 26 of 30 and 14 of 20, at the bars. Five (7, 90, 95, 99, 109) only add SRAM reads or writes that no port shows. The white-box bench `make bench_probes` counts SRAM accesses and catches 7, 90, 95 and 99, as `make bench_probes_mutants` shows; 109 lies on the line of an earlier draw's 108, which it catches, and was not run itself. Two (35, 94) keep a clock gate open, and three (1, 33, 92) change nothing that a rule governs. `tb/README.rst` gives the reasons.
+- Ten mutants survive the sign-off's draw of signoff_06, which catches 26 of 30 and 14 of 20, at the bars. Five (7, 90, 95, 99, 109) only add SRAM reads or writes that no port shows. The white-box bench `make bench_probes` counts SRAM accesses and catches 7, 90, 95 and 99, as `make bench_probes_mutants` shows; 109 lies on the line of an earlier draw's 108, which it catches, and was not run itself. Two (35, 94) keep a clock gate open, and three (1, 33, 92) change nothing that a rule governs. The testbench description gives the reasons.
 - The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules = false`), as the sign-off command allows above 10,000 cells.
 - The router's extraction reads long nets up to 0.3 ns faster than sign-off, which the ECO stage covers with its setup margin, not by correlation.
 - The parasitics of the hand-off views come from nominal extraction rules at every corner.
@@ -57,14 +57,15 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make handoff` | writes the views for the chip: GDS, DEF, netlist, LEF, Liberty and SPEF by corner, and the constraints |
 | `make equiv` | proves the routed netlist equal to the RTL |
 
-The required tools are the `signoff` command and the implementation tools listed with their versions in [tools/README.rst](tools/README.rst), which also holds everything that names them. `build/` is a link to a folder outside the checkout and is not committed. Only one level exists, so flat timing across a hierarchy does not apply.
+The required tools are the `signoff` command and the implementation tools listed with their versions in `tools/`, which also holds everything that names them. `build/` is a link to a folder outside the checkout and is not committed. Only one level exists, so flat timing across a hierarchy does not apply.
 
 ## Documents
 
-- `doc/specification.rst`: architecture, arithmetic, schedule, floorplan and clocking
-- `doc/interface.rst`: ports, streams, register ring and resets as seen from outside
-- `doc/integration.rst`: outline, pins, supply, clocks, port budgets, scan and views for the chip
-- `doc/design_review.rst`: review findings and the test or run that covers each
-- `tb/README.rst`: the testbench, its runs and the mutation survivors
-- `runs/`: the run table and a record of each run that decided something
-- `signoff/pending`: every miss that stands, with its figure
+The documents are in `doc/`, with the testbench's own description in `tb/` and the run records in `runs/`:
+
+- *Pontevedra-CZT specification*: architecture, arithmetic, schedule, floorplan and clocking
+- *Pontevedra-CZT interface specification*: ports, streams, register ring and resets as seen from outside
+- *Pontevedra-CZT integration notes*: outline, pins, supply, clocks, port budgets, scan and views for the chip
+- *Pontevedra-CZT design review record*: review findings and the test or run that covers each
+- *Pontevedra-CZT top-level testbench*: the runs, the activity bench and the mutation survivors
+- run table and run records, and `signoff/pending` with every miss that stands and its figure
