@@ -57,7 +57,7 @@ The test command is `make ci`, which `.ci/run` calls on a clean checkout. It run
 | `make handoff` | writes the views for the chip: GDS, DEF, netlist, LEF, Liberty and SPEF by corner, and the constraints |
 | `make equiv` | proves the routed netlist equal to the RTL |
 
-The required tools are the `signoff` command and the implementation tools listed with their versions in `tools/`, which also holds everything that names them. `build/` is a link to a folder outside the checkout and is not committed. Only one level exists, so flat timing across a hierarchy does not apply.
+The required tools are the `signoff` command and the implementation tools listed with their versions in `tools/`, which also holds everything that names them. `build/` is a link to a folder outside the checkout and is not committed. Only one level exists, so flat timing across a hierarchy does not apply. The constraints set no clock-path slew limit, so no own check of the clock slew at each tree pin is run; the sign-off's clocks check judges clock-pin slew.
 
 ## Documents
 
