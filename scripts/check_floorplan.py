@@ -213,7 +213,7 @@ class Checker:
         if missing:
             self.fail(f"utilization: no LEF size for {', '.join(sorted(missing))}")
         utilization = area / core_area
-        self.note(f"floorplan utilization {100 * utilization:.2f}% ({area:.0f} um2 over {core_area:.0f} um2)")
+        self.note(f"starting utilization {100 * utilization:.2f}% ({area:.0f} um2 over {core_area:.0f} um2)")
         if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
             self.fail(f"utilization: {100 * utilization:.2f}% at the floorplan, the target is "
                       f"{100 * TARGET_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
