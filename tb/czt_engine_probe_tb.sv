@@ -12,6 +12,7 @@ module czt_engine_probe_tb;
   localparam int KERNEL_WRITES = 512;
   localparam int GATES         = 2;
   localparam int SHIFT_EDGES   = 16;
+  localparam int IDLE_EDGES    = 32;
 
   czt_engine_tb u_bench ();
 
@@ -25,10 +26,13 @@ module czt_engine_probe_tb;
   int     gate_probes   = 0;
   longint gate_edges    = 0;
   bit     shift_window  = 1'b0;
+  longint idle_edges    = 0;
+  bit     idle_window   = 1'b0;
 
   int     spans_checked = 0;
   int     loads_checked = 0;
   bit     shift_checked = 1'b0;
+  int     idle_checked  = 0;
 
   // ================================================================
   // Window spans
@@ -106,6 +110,29 @@ module czt_engine_probe_tb;
   end
 
   // ================================================================
+  // Idle clock gates
+  // ================================================================
+
+  // A lone window of the latency run is followed by at least 50 clk edges
+  // with no beat offered and no chirp rate change, so both gates must stay
+  // shut over the first IDLE_EDGES of them.
+  always @(u_bench.span_closed) begin
+    if (u_bench.test_name == "latency") begin
+      @(negedge u_bench.clk);
+      idle_edges  = 0;
+      idle_window = 1'b1;
+      repeat (IDLE_EDGES) @(negedge u_bench.clk);
+      idle_window = 1'b0;
+      if (gate_probes != GATES)
+        u_bench.fail($sformatf("%0d clock gates of the engine found, %0d expected", gate_probes, GATES));
+      else if (idle_edges != 0)
+        u_bench.fail($sformatf("idle after %s: %0d gated clock edges over %0d clk edges and %0d gates, none expected",
+                               u_bench.span_name, idle_edges, IDLE_EDGES, GATES));
+      idle_checked++;
+    end
+  end
+
+  // ================================================================
   // Verdict
   // ================================================================
 
@@ -128,9 +155,14 @@ module czt_engine_probe_tb;
       $display("PROBES FAIL [%s] shift mode not judged", u_bench.test_name);
       failed = 1'b1;
     end
+    if (u_bench.test_name == "latency" && idle_checked != spans_checked) begin
+      $display("PROBES FAIL [%s] %0d of %0d idle stretches judged", u_bench.test_name, idle_checked, spans_checked);
+      failed = 1'b1;
+    end
     if (!failed)
-      $display("PROBES PASS [%s] window spans %0d, kernel loads %0d, shift mode %s",
-               u_bench.test_name, spans_checked, loads_checked, shift_checked ? "judged" : "not run");
+      $display("PROBES PASS [%s] window spans %0d, kernel loads %0d, shift mode %s, idle stretches %0d",
+               u_bench.test_name, spans_checked, loads_checked, shift_checked ? "judged" : "not run",
+               idle_checked);
   end
 
 endmodule
@@ -167,8 +199,10 @@ module czt_clock_gate_probe (
 );
   initial czt_engine_probe_tb.gate_probes++;
 
-  always @(posedge GCLK)
+  always @(posedge GCLK) begin
     if (czt_engine_probe_tb.shift_window) czt_engine_probe_tb.gate_edges++;
+    if (czt_engine_probe_tb.idle_window)  czt_engine_probe_tb.idle_edges++;
+  end
 endmodule
 
 bind RM_IHPSG13_2P_256x32_c2_bm_bist czt_work_bank_probe   u_work_bank_probe   (.A_CLK(A_CLK), .A_MEN(A_MEN));
