@@ -84,5 +84,7 @@ bench_probes_mutants:
 	$(call probes_mutant,90,rtl/czt_bank_sched.sv,s/= pass_read_enable\[k\] | drain_read_enable\[k\]/= (pass_read_enable[k] | k == 2) | drain_read_enable[k]/,test=latency,working bank reads)
 	$(call probes_mutant,95,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 7)/,test=latency,working bank reads)
 	$(call probes_mutant,99,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 0)/,test=latency,working bank reads)
-	$(call probes_mutant,108,rtl/czt_bank_sched.sv,s/= bank_valid\[k\] &/= (bank_valid[k] | k == 4) \&/,test=latency,working bank reads)
-	@echo "probes mutants: 7, 17, 90, 95, 99 and 108 caught"
+	$(call probes_mutant,109,rtl/czt_bank_sched.sv,s/= bank_valid\[k\] &/= (bank_valid[k] | k == 4) \&/,test=latency,working bank reads)
+	$(call probes_mutant,35,rtl/czt_in_stage.sv,s/| (|beat_history) |/| 1'b1 |/,test=latency,idle after lone window)
+	$(call probes_mutant,94,rtl/czt_bank_sched.sv,s/datapath_busy = datapath_busy | trunk_valid\[c\];/datapath_busy = 1'b1;/,test=latency,idle after lone window)
+	@echo "probes mutants: 7, 17, 35, 90, 94, 95, 99 and 109 caught"
