@@ -120,6 +120,57 @@ pass scales by one eighth with one rounding. The hardware may split the sum
 in any way (for example a radix-2 first level followed by the two rotated
 odd terms) as long as the exact sum is the same.
 
+2.6 Register bits that are never read
+-------------------------------------
+
+Stage 2 of the butterfly holds each component of an odd output as a sum row
+and a carry row of 36 bits (``bf_s2_odd_sum``, ``bf_s2_odd_carry``), whose
+sum is ``S[k] + 2^18``. Stage 3 adds the two rows and keeps bits 35:19. The
+carry row is zero in bits 5:0 and is stored from bit 6 up. Bits 18:6 of the
+sum row are kept, because the carry row varies there and their carries can
+reach bit 19.
+
+Stage 1 of each complex multiplier holds the radix-4 Booth partial products
+of both real products, with the rounding constant ``2^14``, reduced from 17
+rows to 8 in ``mul_s1_real`` and ``mul_s1_imag`` (155 bits each). Bit 0 of
+each stored word is bit 0 of the first row. Stage 2 reduces the eight rows
+to two and adds their bits 18:0, and bits 14:0 of that sum are dropped by
+the shift by 15. Bits 1 to 14 of the first two rows both vary, so their
+carries can reach bit 15 and they are kept.
+
+The register bits that the RTL holds and the synthesized netlist lacks are
+listed below, with the reason why no logic reads them.
+
+==============  ==============================  ====  =====  ====================================
+Unit            Registers                       Bits  Count  Reason
+==============  ==============================  ====  =====  ====================================
+butterfly       ``bf_s2_odd_sum``, 8 rows       5:0   48     The carry row is zero in bits 5:0,
+                                                             so the add takes no carry from them
+                                                             and they reach only bits 5:0 of the
+                                                             total, which the shift by 19 drops.
+multipliers     ``mul_s1_real`` and             0     24     Bit 0 of the first row is the only
+                ``mul_s1_imag`` of the 8                     bit 0 that varies, so no adder takes
+                output multipliers and the 4                 a carry from it. It reaches only bit
+                premultiplier products                       0 of the low sum, which the shift by
+                                                             15 drops.
+premultiplier   ``phase_valid`` and             all   5      The product valid that they delay is
+                ``valid_delay``                              read only by the assertion that the
+                                                             product stands in for the read
+                                                             capture of F1.
+bank scheduler  ``history_*``, ``written_*``,   all   209    They follow each butterfly and drain
+                ``drained`` and                              read for the assertions on the bank
+                ``drain_pin_*``                              pins, the write-back order and read
+                                                             after write, and nothing else reads
+                                                             them.
+==============  ==============================  ====  =====  ====================================
+
+Synthesis removes these 286 bits, which were counted by comparing the
+flip-flops of the elaborated RTL (13,526 bits) with those of the
+synthesized netlist (13,240 bits). No result depends on them. The RTL keeps
+the arithmetic bits so that each stored row holds every bit that varies with
+the operands, and it keeps the check registers for its assertions, which
+take effect in simulation only.
+
 3. Transform
 ============
 
