@@ -5,7 +5,8 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_TARGETS := $(addprefix view_,$(VIEW_CORNERS))
 VIEW_DIR      = $(FLOW_DIR)/views
 VIEWS_SDC    := constraints/czt_engine_views.sdc
-VIEW_INPUTS   = $(FLOW_DIR)/fill.odb $(SETTINGS) flow/views.tcl $(VIEWS_SDC) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
+VIEW_INPUTS   = $(FLOW_DIR)/fill.odb $(FLOW_DIR)/reports/parasitics.rpt $(FLOW_DIR)/final.def $(SETTINGS) \
+                flow/views.tcl $(VIEWS_SDC) $(FUNC_SDC) $(SIGNOFF_SDC_HELPER)
 
 views_cmd = env VIEW_CORNER=$(1) laypnr -exit -no_splash -threads $(THREADS) \
             -log $(FLOW_DIR)/logs/views_$(1).log flow/views.tcl
@@ -17,9 +18,9 @@ views_cmd = env VIEW_CORNER=$(1) laypnr -exit -no_splash -threads $(THREADS) \
 # ------------------------------------------------------------------------------
 views: $(VIEW_TARGETS)
 
-# One session a corner, each with only its own libraries loaded. The slow
-# session also writes the LEF.
-$(VIEW_TARGETS): view_%: fill
+# One session a corner, each with only its own libraries and parasitics
+# loaded. The slow session also writes the LEF.
+$(VIEW_TARGETS): view_%: extract
 	$(call stage,$(VIEW_DIR)/czt_engine_$*.lib,$(VIEW_INPUTS),$(call views_cmd,$*),$(PNR_VERSION))
 
 # The sessions run in turn on the pinned CPUs.
