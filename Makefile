@@ -120,7 +120,38 @@ fill: eco
 
 final: fill
 	$(call stage,$(FLOW_DIR)/final.def,$(FLOW_DIR)/fill.odb $(SETTINGS) flow/final.tcl $(FUNC_SDC),$(call pnr_cmd,final),$(PNR_VERSION))
-	@head -n 2 $(FLOW_DIR)/reports/final_summary.rpt
+
+# ------------------------------------------------------------------------------
+# Parasitics and timing of the routed layout
+# ------------------------------------------------------------------------------
+# The kit's extractor and the timer of the open flow on the routed DEF, one
+# mode at one corner a session, as sign-off runs them. The summary lines of
+# the six sessions make up the final summary.
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null | head -n 1)
+TIMING_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TIMING_RUNS      := $(foreach mode,func shift,$(addprefix $(mode)_,$(TIMING_CORNERS)))
+TIMING_TARGETS   := $(addprefix timing_,$(TIMING_RUNS))
+TIMING_INPUTS     = $(FLOW_DIR)/reports/parasitics.rpt $(FLOW_DIR)/final.def $(SETTINGS) flow/final_timing.tcl \
+                    $(FUNC_SDC) $(SHIFT_SDC) $(SIGNOFF_SDC_HELPER)
+TIMING_THREADS   ?= 2
+
+timing_mode   = $(firstword $(subst _, ,$(1)))
+timing_corner = $(patsubst $(call timing_mode,$(1))_%,%,$(1))
+timing_cmd    = env TIMING_MODE=$(call timing_mode,$(1)) TIMING_CORNER=$(call timing_corner,$(1)) \
+                openroad -threads $(TIMING_THREADS) -exit -no_splash flow/final_timing.tcl
+
+.PHONY: extract final_timing $(TIMING_TARGETS)
+
+extract: final
+	$(call stage,$(FLOW_DIR)/reports/parasitics.rpt,$(FLOW_DIR)/final.def $(SETTINGS) flow/extract.tcl,openroad -threads $(THREADS) -exit -no_splash flow/extract.tcl,$(OPENROAD_VERSION))
+
+$(TIMING_TARGETS): timing_%: extract
+	$(call stage,$(FLOW_DIR)/reports/timing_$*.rpt,$(TIMING_INPUTS),$(call timing_cmd,$*),$(OPENROAD_VERSION))
+
+final_timing: extract
+	$(MAKE) -s -j 3 $(TIMING_TARGETS)
+	cat $(foreach run,$(TIMING_RUNS),$(FLOW_DIR)/reports/timing_$(run).rpt) > $(FLOW_DIR)/reports/final_summary.rpt
+	@cat $(FLOW_DIR)/reports/final_summary.rpt
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -152,13 +183,17 @@ gds: final
 # for example --only slack,electrical with its own --out.
 SIGNOFF_ARGS ?=
 
+# The stage balance target is judged on the paths that sign-off times for
+# the functional mode at the slow corner.
+SIGNOFF_DIR ?= build/signoff/czt_engine
+
 signoff: gds
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/final.gds
 	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v \
 	    --chains $(FLOW_DIR)/scan_chains.txt --work $(FLOW_DIR)/scan_shift_sim --threads $(THREADS)
 	$(MAKE) -s reset_x_check NETLIST=$(FLOW_DIR)/final.v WORK=$(FLOW_DIR)/reset_x
 	signoff run signoff/czt_engine.toml $(SIGNOFF_ARGS)
-	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(FLOW_DIR)/reports/final_setup_endpoints.rpt
+	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/final.def
 
 # ------------------------------------------------------------------------------
@@ -199,6 +234,9 @@ check_cases:
 	python3 scripts/stage_balance.py tests/cases/stage_balance_even.rpt
 	! python3 scripts/stage_balance.py tests/cases/stage_balance_spread.rpt
 	! python3 scripts/stage_balance.py tests/cases/stage_balance_missing.rpt
+	python3 scripts/stage_balance.py --exclude 'u_premult\.' tests/cases/stage_balance_signoff.tsv
+	! python3 scripts/stage_balance.py tests/cases/stage_balance_signoff.tsv
+	! python3 scripts/stage_balance.py tests/cases/no_such_report.tsv
 	python3 tests/cases/topmetal2_gds.py $(FLOW_DIR)/check_cases
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/topmetal1_only.gds
 	! python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/topmetal2_pin.gds
@@ -253,7 +291,7 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 ci:
 	bash scripts/ci.sh
 
-check_layout: final
+check_layout: final_timing
 	LEFS="$(KIT_LEFS)" DEF=$(FLOW_DIR)/final.def REPORTS=$(FLOW_DIR)/reports PENDING=signoff/pending \
 	    openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_DIR)/logs/check_layout.log 2>&1 \
 	    || { grep -E "FAIL|unrouted|unconnected" $(FLOW_DIR)/logs/check_layout.log; exit 1; }
@@ -267,7 +305,7 @@ check_radar_resets: synth
 
 # The routed layout with reports that are clean but for global route
 # overflow must fail on the overflow alone.
-check_layout_cases: final
+check_layout_cases: final_timing
 	! LEFS="$(KIT_LEFS)" DEF=$(FLOW_DIR)/final.def REPORTS=tests/cases/layout_overflow_reports PENDING=/dev/null \
 	    openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_DIR)/logs/check_layout_cases.log 2>&1
 	grep -q "^FAIL: global routes over capacity on 5 gcell edges" $(FLOW_DIR)/logs/check_layout_cases.log

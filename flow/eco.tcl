@@ -6,7 +6,10 @@ set clock_tree_built 1
 open_stage detailed_route {slow fast}
 
 set_routing_layers -signal $signal_layers
-set rules $platform_dir/rcx_patterns.rules
+
+# One extraction serves both corners here, so it takes the slow corner's
+# capacitance, against which setup is repaired.
+set rules [corner_rules slow]
 
 # ------------------------------------------------------------------------------
 # Before
@@ -25,7 +28,7 @@ foreach corner {slow fast} {
 repair_routed_timing \
     -rounds       4 \
     -setup_margin $eco_setup_margin \
-    -hold_margin  $hold_margin \
+    -hold_margin  $eco_hold_margin \
     -extract_args [list -ext_model_file $rules] \
     -design_args  [list -cap_margin $cap_margin -slew_margin $slew_margin] \
     -route_args   [list -output_drc $flow_dir/reports/eco_drc.rpt]

@@ -32,7 +32,19 @@ set fast_libs [list \
     $sram_dir/lib/${work_bank_master}_fast_1p32V_m55C.lib \
     $sram_dir/lib/${kernel_bank_master}_fast_1p32V_m55C.lib]
 
-set func_sdc constraints/czt_engine_func.sdc
+set typ_libs [list \
+    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/${work_bank_master}_typ_1p20V_25C.lib \
+    $sram_dir/lib/${kernel_bank_master}_typ_1p20V_25C.lib]
+
+# Sign-off's corners, each with its own libraries
+set corner_libs [dict create \
+    slow_1p08V_125C $slow_libs \
+    typ_1p20V_25C   $typ_libs \
+    fast_1p32V_m40C $fast_libs]
+
+set func_sdc  constraints/czt_engine_func.sdc
+set shift_sdc constraints/czt_engine_shift.sdc
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -106,6 +118,17 @@ set diode_cell     sg13g2_antennanp
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # ------------------------------------------------------------------------------
+# Extraction
+# ------------------------------------------------------------------------------
+# Sign-off extracts once with the kit's rules and times the slow corner at
+# 1.12 times that capacitance and the fast corner at 0.88 times (the unit
+# lines of its parasitics files), with the resistance unchanged. The flow
+# extracts each corner with a copy of the rules whose coupling and fringe
+# columns carry the same factor.
+set rc_rules       $platform_dir/rcx_patterns.rules
+set rc_capacitance {slow 1.12 typ 1 fast 0.88}
+
+# ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 set clock_fanout      8
@@ -115,10 +138,15 @@ set clock_max_skew    0.25
 # SRAM inputs; delay cells on those pins then filled the crowded pin edges.
 set sram_clock_early  -1.30
 set setup_margin      0.05
-# Setup slack that the ECO stage aims for on extracted routes. The router's
-# extraction read the long buffered nets across the die up to 0.3 ns faster
-# than sign-off, whose slow corner takes maximum RC.
-set eco_setup_margin  0.30
+# Slack that the ECO stage aims for on its own extraction at the slow
+# corner's capacitance. On the layout of run signoff_06 that extraction read
+# no setup endpoint within 1 ns of failing more than 2 ps above sign-off's
+# slack (median 53 ps below), so 0.05 ns covers it and the fill to come.
+# Hold is read there at the fast corner on the slow corner's capacitance,
+# which put endpoints within 0.15 ns of failing up to 28 ps above sign-off's
+# slack, and 0.05 ns covers that too.
+set eco_setup_margin  0.05
+set eco_hold_margin   0.05
 # Percent of each capacitance and slew limit kept in hand on routed nets.
 # Long register outputs that the router's extraction kept under 300 fF were
 # up to 9% over it at sign-off.
@@ -169,11 +197,12 @@ proc read_constraints {} {
     read_sdc $::func_sdc
     unset_case_analysis [get_ports scan_en]
 
-    # Scan enable only switches in shift mode, whose 40 ns period is six
-    # functional ones, so its setup is allowed six cycles here and its hold
-    # stays on the launching edge. It arrives with the 18 ns input delay of
-    # shift mode. Sign-off holds it by case analysis, so only the layout
-    # times its switch between shift and capture.
+    # Scan enable switches only while clk runs at the 40 ns test clock, six
+    # functional periods, so its setup is allowed six cycles here and its
+    # hold stays on the launching edge, with the 18 ns input delay of shift
+    # mode. This session holds the functional constraints alone. Sign-off's
+    # shift mode times the same paths at the test clock with the same
+    # budget, and its slack there is the proof of this multicycle.
     set_input_delay {*}[at_mean_arrival clk] -max 18.0 [get_ports scan_en]
     set_multicycle_path -setup 6 -from [get_ports scan_en]
     set_multicycle_path -hold 5 -from [get_ports scan_en]
@@ -195,6 +224,31 @@ proc read_constraints {} {
         set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[16]}]
         set_input_delay {*}[at_mean_arrival ring_clk] -min -0.20 $ring_inputs
     }
+}
+
+# Rules file of a corner (slow, typ or fast, or a full corner name), written
+# into the flow folder from the kit's rules with the corner's capacitance.
+proc corner_rules {corner} {
+    set corner [lindex [split $corner _] 0]
+    set factor [dict get $::rc_capacitance $corner]
+    set path $::flow_dir/rules/rcx_$corner.rules
+    file mkdir [file dirname $path]
+
+    set source [open $::rc_rules]
+    set target [open $path.tmp w]
+    while {[gets $source line] >= 0} {
+        set fields [regexp -inline -all {\S+} $line]
+        if {[llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+            lassign $fields distance coupling fringe resistance
+            set line [format "%s %g %g %s" $distance [expr {$coupling * $factor}] \
+                [expr {$fringe * $factor}] $resistance]
+        }
+        puts $target $line
+    }
+    close $source
+    close $target
+    file rename -force $path.tmp $path
+    return $path
 }
 
 proc save_stage {stage} {

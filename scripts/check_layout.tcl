@@ -144,20 +144,22 @@ if {![file exists $path]} {
   set channel [open $path]
   set text [read $channel]
   close $channel
-  set corners 0
+  set runs 0
   foreach line [split $text "\n"] {
-    if {[regexp {^(\w+)\s+setup_wns_ns\s+(\S+)\s+setup_tns_ns\s+(\S+)\s+hold_wns_ns\s+(\S+)} $line -> corner setup tns hold]} {
-      incr corners
+    if {[regexp {^(\w+)\s+(\w+)\s+setup_wns_ns\s+(\S+)\s+setup_tns_ns\s+(\S+)\s+hold_wns_ns\s+(\S+)} $line -> mode corner setup tns hold]} {
+      incr runs
       if {$setup < 0} {
-        miss czt_engine-setup-$corner "setup WNS $setup ns at the $corner corner"
+        miss czt_engine-setup-$mode-$corner "setup WNS $setup ns in $mode at $corner"
       }
       if {$hold < 0} {
-        miss czt_engine-hold-$corner "hold WNS $hold ns at the $corner corner"
+        miss czt_engine-hold-$mode-$corner "hold WNS $hold ns in $mode at $corner"
       }
+    } elseif {[string trim $line] ne ""} {
+      lappend failures "$path has a line that is not understood: $line"
     }
   }
-  if {$corners != 2} {
-    lappend failures "$path gives $corners corners, 2 expected"
+  if {$runs != 6} {
+    lappend failures "$path gives $runs modes and corners, 6 expected"
   }
 }
 
