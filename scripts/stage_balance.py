@@ -7,6 +7,7 @@ register, print the worst slack of each butterfly and multiplier stage, and
 fail if a stage has no endpoint or the worst slacks spread over the limit."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -23,9 +24,12 @@ STAGES = [
 # 15% of the 6.667 ns radar clock period
 SPREAD_LIMIT_NS = 1.0
 
-# One endpoint line of 'report_checks -format end', or a plain 'endpoint slack'
+# One endpoint line of 'report_checks -format end', a plain 'endpoint slack',
+# or a setup line of sign-off's timing facts (slack, max, setup, flag, slack,
+# endpoint, startpoint, separated by tabs)
 END_LINE = re.compile(r"^(\S+)\s+\(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+)")
 PLAIN_LINE = re.compile(r"^(\S+)\s+(-?[\d.]+)\s*$")
+FACT_LINE = re.compile(r"^slack\tmax\tsetup\t\d+\t(-?[\d.]+)\t(\S+)\t")
 
 # Only the data input of a register ends a stage; resets and scan pins do not.
 DATA_PINS = {"D"}
@@ -43,11 +47,15 @@ def stage_of(register):
 def read_endpoints(path):
     endpoints = {}
     for line in open(path):
+        fact = FACT_LINE.match(line)
         line = line.strip().replace("\\", "")
         match = END_LINE.match(line) or PLAIN_LINE.match(line)
-        if not match:
+        if fact:
+            endpoint, slack = fact.group(2), float(fact.group(1))
+        elif match:
+            endpoint, slack = match.group(1), float(match.group(2))
+        else:
             continue
-        endpoint, slack = match.group(1), float(match.group(2))
         register, _, pin = endpoint.rpartition("/")
         if not register:
             register, pin = endpoint, "D"
@@ -65,6 +73,11 @@ def main():
     parser.add_argument("--exclude", default=None,
                         help="regular expression of registers left out, such as a unit that reuses the stage names")
     args = parser.parse_args()
+
+    if not os.path.isfile(args.report):
+        print(f"stage_balance: FAIL report {args.report} is missing")
+        print("stage_balance: FAIL")
+        return 1
 
     exclude = re.compile(args.exclude) if args.exclude else None
     worst = {}
