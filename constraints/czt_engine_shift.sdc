@@ -20,8 +20,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Scan mode high in shift, so the resets bypass their synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
-# Scan enable high in shift, so every flip-flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
 # The radar reset is held inactive from its pin during shift.
 set_case_analysis 1 [get_ports rst_n]
 # The ring reset is held inactive from its pin during shift.
@@ -52,6 +50,13 @@ set clk_inputs [get_ports {rst_n s_axis_tdata[*] s_axis_tuser[*] s_axis_tvalid s
 set_input_delay {*}$clk_outside -max 18.0 $clk_inputs
 set_input_delay {*}$clk_outside -min  0.0 $clk_inputs
 
+# Scan enable is left free, so that the shift paths, the capture paths and
+# the switch between them are timed at the test clock. It also reaches the
+# chain on ring_clk, and is timed there with the same budget.
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 18.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min  0.0 -add_delay [get_ports scan_en]
+
 set clk_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tvalid m_axis_tlast
                             scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                             scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
@@ -61,8 +66,6 @@ set_output_delay {*}$clk_outside -min  0.0 $clk_outputs
 # ------------------------------------------------------------------------------
 # ring_clk: reset and register ring ports
 # ------------------------------------------------------------------------------
-set ring_outside [at_mean_arrival ring_clk]
-
 set ring_inputs [get_ports {ring_rst_n ring_in_valid ring_in_data[*] scan_in[16]}]
 set_input_delay {*}$ring_outside -max 18.0 $ring_inputs
 set_input_delay {*}$ring_outside -min  0.0 $ring_inputs
