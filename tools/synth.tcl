@@ -55,8 +55,9 @@ foreach sram $srams {
 # ------------------------------------------------------------------------------
 # Registers
 # ------------------------------------------------------------------------------
-# Registers stay one to one with the RTL and keep their polarity, so that the
-# sign-off RTL comparison and the equivalence check can pair them by name.
+# Registers keep their names and polarity, so that the sign-off RTL
+# comparison and the equivalence check can pair them by name. Bits that
+# nothing reads are still removed (286 at eight lanes).
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
