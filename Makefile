@@ -220,6 +220,20 @@ check_floorplan: detailed_place
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) \
 	    --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/detailed_place.def
 
+# Register bits of the RTL that synthesis removes, each in a group that the
+# specification accounts for. The list that leaves the butterfly group out
+# must fail.
+REGISTER_DIR = $(FLOW_DIR)/registers
+
+.PHONY: removed_registers
+removed_registers: synth
+	mkdir -p $(REGISTER_DIR)
+	yosys -q -l $(REGISTER_DIR)/rtl_registers.log \
+	    -p "tcl scripts/rtl_registers.tcl $(DESIGN) $(REGISTER_DIR)/rtl_registers.il" > /dev/null
+	! python3 scripts/removed_registers.py $(REGISTER_DIR)/rtl_registers.il $(FLOW_DIR)/synth.v \
+	    --expected tests/cases/removed_registers_missing_group.txt > $(REGISTER_DIR)/missing_group.txt
+	python3 scripts/removed_registers.py $(REGISTER_DIR)/rtl_registers.il $(FLOW_DIR)/synth.v
+
 # The premultiplier reuses the output multiplier, and with it the stage
 # names, outside the butterfly pipeline.
 stage_balance: report_place

@@ -52,6 +52,7 @@ step bench_probes_mutants make -s bench_probes_mutants
 # Flow at full size through detailed routing
 step flow make -s final
 step check_floorplan make -s check_floorplan
+step removed_registers make -s removed_registers
 step stage_balance make -s stage_balance
 step check_layout make -s check_layout
 step check_layout_cases make -s check_layout_cases
