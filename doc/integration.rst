@@ -118,9 +118,11 @@ clocks run at 25 MHz. ``scan_mode`` also bypasses both reset synchronizers.
 In functional mode ``scan_mode`` and ``scan_en`` must be held low. For
 capture ``scan_mode`` stays high, ``scan_en`` falls and both resets stay
 high. The crossings between the two domains are not timed for capture, so
-``clk`` and ``ring_clk`` are pulsed in turn, never together. The switch of
-``scan_en`` is timed in the layout with 18 ns of input delay and six
-``clk`` cycles of the functional tree, which covers the 40 ns shift period.
+``clk`` and ``ring_clk`` are pulsed in turn, never together. In the shift
+constraints ``scan_en`` is free, with 18 ns of input delay on both clocks,
+so that the shift paths, the capture paths and the switch between them are
+timed at the 25 MHz test clock. ``scan_en`` must therefore switch only while
+both clocks run at the test clock.
 The chain lengths are listed below.
 
 =============  ====================
@@ -152,9 +154,10 @@ File                                    View
 Each timing model is written with only its own corner loaded, so that the
 fast model carries the fast corner's delays. The models leave out the
 driving cell of the inputs and the derates of the block's constraints, which
-the chip's own timing adds. The parasitics of every corner come from the
-kit's one set of nominal extraction rules, so the chip must add its own RC
-corners to them. The shift constraints call the sign-off
+the chip's own timing adds. The parasitics are those that sign-off times.
+They are extracted once with the kit's rules, and the slow and fast files
+carry 1.12 and 0.88 times that capacitance in their unit lines, with the
+resistance unchanged. The shift constraints call the sign-off
 environment's procedure for the mean clock arrival and are given for
 reference. The block is signed off flat, and the views serve the chip's
 timing only.

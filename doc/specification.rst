@@ -516,8 +516,10 @@ reset at the ports is given in the interface specification.
 6.5 Modes
 ---------
 
-Mode ``func`` has ``scan_mode`` and ``scan_en`` at 0. Mode ``shift`` has both
-at 1. The design has full scan: every flip-flop is replaced by its scan
+Mode ``func`` has ``scan_mode`` and ``scan_en`` at 0. Mode ``shift`` has
+``scan_mode`` at 1 and both clocks at the 25 MHz test clock, and leaves
+``scan_en`` free, so that it covers the shift paths, the capture paths and
+the switch of ``scan_en`` between them. The design has full scan: every flip-flop is replaced by its scan
 twin after the floorplan, in 16 chains in the ``clk`` domain and one in the
 ``ring_clk`` domain, none of which ends on the first stage of a
 synchronizer.
