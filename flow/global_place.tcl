@@ -51,9 +51,17 @@ global_placement -timing_driven -routability_driven -density $place_density
 # there. Each register and tie cell alone on an SRAM pin is moved across to
 # the pin, keeping its row in the band; ties go just past the halo. The later
 # legalization spreads those that meet.
+#
+# Each tie also joins the group of the band that it lands in and is kept from
+# repair. Legalization keeps every cell outside a band's group out of the
+# band, and had put most kernel bank ties behind their bank, about 90 um from
+# their pins, with their wires around the bank's ends and one track over
+# capacity beside K1. The clock tree step replaces a tie more than about 20 um
+# from its load by a new one outside the group, which went the same way.
 set dbu   [$block getDbUnitsPerMicron]
 set clear [expr {round(($macro_halo + $row_height) * $dbu)}]
 set moved 0
+set joined 0
 foreach sram [$block getInsts] {
     if {![[$sram getMaster] isBlock]} continue
     set edge [$sram getBBox]
@@ -71,6 +79,14 @@ foreach sram [$block getInsts] {
             lassign [$inst getLocation] - y
             if {[string match sg13g2_tie* [$master getName]]} {
                 set y [expr {$pin_y - [$edge yMin] < [$edge yMax] - $pin_y ? [$edge yMin] - $clear : [$edge yMax] + $clear}]
+                foreach region [$block getRegions] {
+                    set band [lindex [$region getBoundaries] 0]
+                    if {$pin_x >= [$band xMin] && $pin_x < [$band xMax] && $y >= [$band yMin] && $y < [$band yMax]} {
+                        [$block findGroup [$region getName]] addInst $inst
+                        $inst setDoNotTouch 1
+                        incr joined
+                    }
+                }
             } elseif {[$inst getGroup] eq "NULL"} {
                 continue
             }
@@ -79,7 +95,7 @@ foreach sram [$block getInsts] {
         }
     }
 }
-puts "Global place: $moved bank registers and ties moved to their SRAM pins"
+puts "Global place: $moved bank registers and ties moved to their SRAM pins, $joined ties into bands"
 
 # ------------------------------------------------------------------------------
 # Slew, capacitance and fan-out

@@ -160,7 +160,7 @@ create_blockage -region [list [expr {$east_x + $kernel_width}] $stack_y0 $core_x
 # The address, write data and read capture registers of each bank are drawn
 # into a band along its pin edge, so that the pin wires stay short and the
 # macro clock can be set against them. The band is a region that the bank's
-# own registers may not leave; other cells may enter it.
+# own registers may not leave, and legalization keeps other cells out of it.
 proc bank_band {name inst box} {
     set region [odb::dbRegion_create $::block $name]
     odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $::dbu)} }]
