@@ -34,6 +34,26 @@ repair_routed_timing \
     -route_args   [list -output_drc $flow_dir/reports/eco_drc.rpt]
 
 # ------------------------------------------------------------------------------
+# Hold on the fast corner's capacitance
+# ------------------------------------------------------------------------------
+# Hold above was read on the slow corner's capacitance, which can read short
+# paths slower than sign-off does at the fast corner. It is read again on the
+# fast corner's, and repaired there if it falls under the margin.
+set fast_rules [corner_rules fast]
+extract_parasitics -ext_model_file $fast_rules -for_timing
+set fast_hold [sta::worst_slack -min -corner fast]
+puts [format "ECO hold on the fast corner's capacitance: %.3f ns" $fast_hold]
+if {$fast_hold < $eco_hold_margin} {
+    repair_routed_timing \
+        -rounds       2 \
+        -setup_margin $eco_setup_margin \
+        -hold_margin  $eco_hold_margin \
+        -extract_args [list -ext_model_file $fast_rules] \
+        -design_args  [list -cap_margin $cap_margin -slew_margin $slew_margin] \
+        -route_args   [list -output_drc $flow_dir/reports/eco_hold_drc.rpt]
+}
+
+# ------------------------------------------------------------------------------
 # After
 # ------------------------------------------------------------------------------
 extract_parasitics -ext_model_file $rules -for_timing

@@ -122,9 +122,9 @@ set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.
 # ------------------------------------------------------------------------------
 # Sign-off extracts once with the kit's rules and times the slow corner at
 # 1.12 times that capacitance and the fast corner at 0.88 times (the unit
-# lines of its parasitics files), with the resistance unchanged. The flow
-# extracts each corner with a copy of the rules whose coupling and fringe
-# columns carry the same factor.
+# lines of its parasitics files), with the resistance unchanged. The final
+# timing does the same. The ECO's own extraction takes a copy of the rules
+# whose coupling and fringe columns carry the corner's factor.
 set rc_rules       $platform_dir/rcx_patterns.rules
 set rc_capacitance {slow 1.12 typ 1 fast 0.88}
 
@@ -144,7 +144,8 @@ set setup_margin      0.05
 # slack (median 53 ps below), so 0.05 ns covers it and the fill to come.
 # Hold is read there at the fast corner on the slow corner's capacitance,
 # which put endpoints within 0.15 ns of failing up to 28 ps above sign-off's
-# slack, and 0.05 ns covers that too.
+# slack, so the stage reads it again on the fast corner's capacitance (up to
+# 11 ps above) and repairs it there if needed.
 set eco_setup_margin  0.05
 set eco_hold_margin   0.05
 # Percent of each capacitance and slew limit kept in hand on routed nets.
@@ -203,12 +204,10 @@ proc read_constraints {} {
     # mode. This session holds the functional constraints alone. Sign-off's
     # shift mode times the same paths at the test clock with the same
     # budget, and its slack there is the proof of this multicycle.
-    set_input_delay {*}[at_mean_arrival clk] -max 18.0 [get_ports scan_en]
-    set_multicycle_path -setup 6 -from [get_ports scan_en]
-    set_multicycle_path -hold 5 -from [get_ports scan_en]
-    # Its paths into the ring chain count against the shift period too, not
-    # against the bound of the functional crossings.
-    set_max_delay 40.0 -from [get_ports scan_en] -to [get_clocks ring_clk]
+    set scan_enable [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -max 18.0 $scan_enable
+    set_multicycle_path -setup 6 -from $scan_enable -to [get_clocks clk]
+    set_multicycle_path -hold 5 -from $scan_enable -to [get_clocks clk]
 
     # Input hold is repaired against 0.2 ns less input delay than sign-off
     # times. Sign-off picks each clock's reference register at one corner at a
@@ -224,6 +223,17 @@ proc read_constraints {} {
         set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[16]}]
         set_input_delay {*}[at_mean_arrival ring_clk] -min -0.20 $ring_inputs
     }
+
+    # The ring chain takes scan enable against ring_clk, with the budget of
+    # shift mode, so that its hold is repaired too. Each register is timed
+    # against its own clock, as in shift mode.
+    set ring_min [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? -0.20 : 0.0}]
+    set_input_delay {*}[at_mean_arrival ring_clk] -max 18.0 -add_delay $scan_enable
+    set_input_delay {*}[at_mean_arrival ring_clk] -min $ring_min -add_delay $scan_enable
+    # Scan enable timed against ring_clk is no path into the clk registers.
+    set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
+    # Scan enable timed against clk is no path into the ring_clk registers.
+    set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
 }
 
 # Rules file of a corner (slow, typ or fast, or a full corner name), written
@@ -234,11 +244,14 @@ proc corner_rules {corner} {
     set path $::flow_dir/rules/rcx_$corner.rules
     file mkdir [file dirname $path]
 
+    # Rows of the capacitance tables only, not of the resistance tables
     set source [open $::rc_rules]
     set target [open $path.tmp w]
+    set table ""
     while {[gets $source line] >= 0} {
+        regexp {^Metal \d+ (\w+)} $line -> table
         set fields [regexp -inline -all {\S+} $line]
-        if {[llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
+        if {$table ne "RESOVER" && [llength $fields] == 4 && [string is double -strict [lindex $fields 0]]} {
             lassign $fields distance coupling fringe resistance
             set line [format "%s %g %g %s" $distance [expr {$coupling * $factor}] \
                 [expr {$fringe * $factor}] $resistance]
