@@ -78,8 +78,8 @@ module czt_butterfly (
     return rows;
   endfunction
 
-  // Synthesis keeps every register, so stage 2 stores only the bits of the
-  // two rows that vary with the operands. They are found by running the
+  // Stage 2 stores only the bits of the two rows that vary with the
+  // operands, so that no register holds a constant. They are found by running the
   // same levels on rows that mark each bit as varying or fixed.
   typedef struct packed {
     rows_t varying;

@@ -137,8 +137,8 @@ module czt_complex_mult (
   // Fixed bits of the stage 1 rows
   // ------------------------------------------------------------------
 
-  // Registers are kept one to one with the RTL, so stage 1 stores only the
-  // row bits that vary with the operands. They are found by running the
+  // Stage 1 stores only the row bits that vary with the operands, so that
+  // no register holds a constant. They are found by running the
   // same levels on rows that mark each bit as varying or fixed.
   typedef struct packed {
     rows_t varying;
