@@ -200,8 +200,8 @@ signoff: gds
 # Hand-off
 # ------------------------------------------------------------------------------
 # The views for the chip in one folder: layout, routed DEF, netlist with
-# scan, abstract, timing and parasitics by corner, the functional constraints
-# as the routed session resolved them, and the shift constraints.
+# scan, abstract, timing and parasitics by corner, and both modes'
+# constraints as the routed layout resolved them.
 HANDOFF_DIR = $(FLOW_DIR)/handoff
 
 .PHONY: handoff
@@ -209,8 +209,7 @@ handoff: gds views
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/views/czt_engine.lef $(FLOW_DIR)/views/czt_engine_*.lib $(FLOW_DIR)/views/czt_engine_*.spef $(HANDOFF_DIR)/
-	cp $(FLOW_DIR)/views/czt_engine_func.sdc $(HANDOFF_DIR)/
-	cp $(SHIFT_SDC) $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/views/czt_engine_func.sdc $(FLOW_DIR)/views/czt_engine_shift.sdc $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
