@@ -27,6 +27,13 @@ $(VIEW_TARGETS): view_%: extract
 view_typ_1p20V_25C: view_slow_1p08V_125C
 view_fast_1p32V_m40C: view_typ_1p20V_25C
 
+# The shift constraints as the routed layout resolves them, in a session of
+# their own
+.PHONY: view_shift_sdc
+views: view_shift_sdc
+view_shift_sdc: view_fast_1p32V_m40C
+	$(call stage,$(VIEW_DIR)/czt_engine_shift.sdc,$(VIEW_INPUTS) flow/shift_constraints.tcl $(SHIFT_SDC),$(call pnr_cmd,shift_constraints),$(PNR_VERSION))
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
