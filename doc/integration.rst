@@ -117,12 +117,16 @@ The block has 16 chains on ``clk`` (bits 0 to 15 of ``scan_in`` and
 clocks run at 25 MHz. ``scan_mode`` also bypasses both reset synchronizers.
 In functional mode ``scan_mode`` and ``scan_en`` must be held low. For
 capture ``scan_mode`` stays high, ``scan_en`` falls and both resets stay
-high. The crossings between the two domains are not timed for capture, so
-``clk`` and ``ring_clk`` are pulsed in turn, never together. In the shift
-constraints ``scan_en`` is free, with 18 ns of input delay on both clocks,
-so that the shift paths, the capture paths and the switch between them are
-timed at the 25 MHz test clock. ``scan_en`` must therefore switch only while
-both clocks run at the test clock.
+high. The crossings between the two domains have no hold check in capture,
+so ``clk`` and ``ring_clk`` are pulsed in turn, never together, and a pulse
+of one clock and the next pulse of the other must be at least 40 ns apart.
+In the shift constraints ``scan_en`` is free, so that the shift paths, the
+capture paths and the switch between them are timed at the 25 MHz test
+clock. ``scan_en`` must switch only while both clocks run at the test
+clock, and must reach the block's pin between 0 and 18 ns after the mean
+clock arrival at the registers of each clock. The two test clocks must
+therefore be aligned so that these two windows overlap. The resolved shift
+constraints of the hand-off give both reference registers.
 The chain lengths are listed below.
 
 =============  ====================
@@ -148,19 +152,23 @@ File                                    View
 ``czt_engine_CORNER.lib``               timing model, one for each corner
 ``czt_engine_CORNER.spef``              parasitics, one for each corner
 ``czt_engine_func.sdc``                 functional constraints, resolved
-``czt_engine_shift.sdc``                shift constraints as written
+``czt_engine_shift.sdc``                shift constraints, resolved
 ======================================  ==============================================
 
 Each timing model is written with only its own corner loaded, so that the
-fast model carries the fast corner's delays. The models leave out the
-driving cell of the inputs and the derates of the block's constraints, which
-the chip's own timing adds. The parasitics are those that sign-off times.
-They are extracted once with the kit's rules, and the slow and fast files
-carry 1.12 and 0.88 times that capacitance in their unit lines, with the
-resistance unchanged. The shift constraints call the sign-off
-environment's procedure for the mean clock arrival and are given for
-reference. The block is signed off flat, and the views serve the chip's
-timing only.
+fast model carries the fast corner's delays. The models hold functional
+mode, in which ``scan_en`` is constant, so the chip times ``scan_en`` and
+the scan ports from the resolved shift constraints and the routed layout.
+The models leave out the driving cell of the inputs and the derates of the
+block's constraints, which the chip's own timing adds. The parasitics are
+those that sign-off times. They are extracted once with the kit's rules, and
+the slow and fast files carry 1.12 and 0.88 times that capacitance in their
+unit lines, with the resistance unchanged. The corner factor is carried by
+the unit line alone, so the chip must not scale these files again for its
+corners. Both sets of constraints are written as the routed layout resolved
+them, with the reference register of each clock named in place of the
+sign-off environment's procedure for the mean clock arrival. The block is
+signed off flat, and the views serve the chip's timing only.
 
 7. Figures
 ==========

@@ -135,8 +135,9 @@ of both real products, with the rounding constant ``2^14``, reduced from 17
 rows to 8 in ``mul_s1_real`` and ``mul_s1_imag`` (155 bits each). Bit 0 of
 each stored word is bit 0 of the first row. Stage 2 reduces the eight rows
 to two and adds their bits 18:0, and bits 14:0 of that sum are dropped by
-the shift by 15. Bits 1 to 14 of the first two rows both vary, so their
-carries can reach bit 15 and they are kept.
+the shift by 15. Bit 0 of every other row is fixed at 0, so no adder of stage 2
+takes a carry out of bit 0. Bits 1 to 14 of the first two rows both vary,
+so their carries can reach bit 15 and they are kept.
 
 The register bits that the RTL holds and the synthesized netlist lacks are
 listed below, with the reason why no logic reads them.
@@ -149,13 +150,14 @@ butterfly       ``bf_s2_odd_sum``, 8 rows       5:0   48     The carry row is ze
                                                              and they reach only bits 5:0 of the
                                                              total, which the shift by 19 drops.
 multipliers     ``mul_s1_real`` and             0     24     Bit 0 of the first row is the only
-                ``mul_s1_imag`` of the 8                     bit 0 that varies, so no adder takes
-                output multipliers and the 4                 a carry from it. It reaches only bit
-                premultiplier products                       0 of the low sum, which the shift by
-                                                             15 drops.
-premultiplier   ``phase_valid`` and             all   5      The product valid that they delay is
-                ``valid_delay``                              read only by the assertion that the
-                                                             product stands in for the read
+                ``mul_s1_imag`` of the 8                     bit 0 that varies and the others are
+                output multipliers and the 4                 0, so no adder takes a carry from
+                premultiplier products                       it. It reaches only bit 0 of the
+                                                             low sum, which the shift by 15
+                                                             drops.
+chirp           ``phase_valid`` of the chirp    all   5      The product valid that they delay is
+generator,      generator and ``valid_delay``                read only by the assertion that the
+premultiplier   of the premultiplier                         product stands in for the read
                                                              capture of F1.
 bank scheduler  ``history_*``, ``written_*``,   all   209    They follow each butterfly and drain
                 ``drained`` and                              read for the assertions on the bank
