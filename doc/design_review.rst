@@ -147,3 +147,44 @@ reset cycle by cycle, the radar reset synchronizer, the minimum reset
 lengths with both clocks running, the port budgets against both sets of
 constraints, the pin edges, the supply crossings of the IR check, the scan
 chains and their constraints, and the views.
+
+5. Review of the timing correlation, shift timing and register accounting
+=========================================================================
+
+The sign-off timing of the flow, the ECO margins, the free ``scan_en`` in
+shift mode, the removed register bits of specification section 2.6 and the
+matching parts of the integration notes were read by a reviewer who had no
+part in them. The faults found are listed below.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix or reason                                               Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+S1     The hand-off had no resolved shift constraints, and the     serious   The shift constraints are written resolved on the routed    ``make handoff``, integration notes section 5
+       timing models hold functional mode, so the chip could not             layout and handed off. The notes give the window against
+       time ``scan_en`` against its window at both clocks.                   both clocks, the alignment it needs, and the functional
+                                                                             scope of the models.
+M1     The layout did not repair the hold of ``scan_en`` into the  minor     The layout times ``scan_en`` against ``ring_clk`` too,      sign-off timing of mode ``shift``
+       ring chain, which the functional crossing exceptions cut.             each register against its own clock.
+M2     The shift crossing comments were stale, and ``scan_en``     minor     The comments give capture's turn-taking as the reason, and  sign-off exceptions check
+       timed against one clock reached the other clock's                     those launches are false paths with a reason.
+       registers as paths that do not exist.
+M3     The notes said the crossings are not timed for capture,     minor     Only hold is untimed, and the notes ask for 40 ns between   not tested, a tester rule of the integration notes
+       though their setup is bounded.                                        pulses of the two clocks.
+M4     Two RTL comments said that synthesis keeps every register.  minor     The comments are corrected, the logic is unchanged.         ``make removed_registers``
+M5     Section 2.6 put ``phase_valid`` in the premultiplier and    minor     Both stated.                                                ``make removed_registers``
+       did not state that bit 0 of the other rows is 0.
+M6     The ECO's rules copy also scaled a column of the            minor     Only the capacitance tables are scaled, and the comment     flow run of the clean sign-off
+       resistance tables, and a comment said every corner was                says which timing uses what.
+       extracted from a copy.
+M7     The ECO's hold margin rested on one layout's residual,      minor     The ECO reads hold again on the fast corner's capacitance   ECO log of each run
+       read on the slow corner's capacitance.                                and repairs it there when it falls under the margin.
+M8     The notes did not say that the corner factor lives in the   minor     Stated, with the rule that the chip must not scale the      not tested, an integration rule
+       SPEF unit line alone.                                                 files again.
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+The reviewer also worked and found sound the arithmetic of section 2.6 (the
+varying bits of both rows recomputed from the RTL, and the count of 286),
+the free ``scan_en`` of mode ``shift`` with its clock gate test enables and
+the ring chain, the layout multicycle on ``scan_en`` with functional mode
+independent of it, the final timing method against sign-off's files, and the
+ECO setup margin.
