@@ -79,7 +79,9 @@ set_output_delay {*}$ring_outside -min  0.0 $ring_outputs
 # ------------------------------------------------------------------------------
 # The chains are stitched within one clock each, so in shift only the
 # functional synchronizer paths cross, and in capture also the held words
-# behind them. Radar to ring is bounded to one shift period.
+# behind them. Scan enable, timed against both clocks, also reaches each
+# clock's registers from the other's reference and keeps these bounds there.
+# Radar to ring is bounded to one shift period.
 set_max_delay -ignore_clock_latency 40.0 -from [get_clocks clk] -to [get_clocks ring_clk]
 # Ring to radar: the same synchronizer paths in the other direction.
 set_max_delay -ignore_clock_latency 40.0 -from [get_clocks ring_clk] -to [get_clocks clk]
@@ -87,7 +89,3 @@ set_max_delay -ignore_clock_latency 40.0 -from [get_clocks ring_clk] -to [get_cl
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Capture pulses the two clocks in turn, never together, so ring to radar paths have no hold relation.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-# Scan enable timed against ring_clk is no path into the clk registers.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-# Scan enable timed against clk is no path into the ring_clk registers.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
