@@ -165,9 +165,10 @@ S1     The hand-off had no resolved shift constraints, and the     serious   The
                                                                              scope of the models.
 M1     The layout did not repair the hold of ``scan_en`` into the  minor     The layout times ``scan_en`` against ``ring_clk`` too,      sign-off timing of mode ``shift``
        ring chain, which the functional crossing exceptions cut.             each register against its own clock.
-M2     The shift crossing comments were stale, and ``scan_en``     minor     The comments give capture's turn-taking as the reason, and  sign-off exceptions check
-       timed against one clock reached the other clock's                     those launches are false paths with a reason.
-       registers as paths that do not exist.
+M2     The shift crossing comments were stale, and ``scan_en``     minor     The comments give capture's turn-taking as the reason.      sign-off constrained and exceptions checks
+       timed against one clock reached the other clock's                     False paths on those launches were taken back because
+       registers as paths that do not exist.                                 sign-off then found the crossings unbounded, so they keep
+                                                                             the 40 ns crossing bounds.
 M3     The notes said the crossings are not timed for capture,     minor     Only hold is untimed, and the notes ask for 40 ns between   not tested, a tester rule of the integration notes
        though their setup is bounded.                                        pulses of the two clocks.
 M4     Two RTL comments said that synthesis keeps every register.  minor     The comments are corrected, the logic is unchanged.         ``make removed_registers``
