@@ -11,3 +11,9 @@ routed_05,ab0d757,final,0.196,0.000,0.103,0,0,,,input hold repaired against 0.2 
 signoff_05,ab0d757,signoff,-0.177,,0.047,,0,2045772,142890,FAIL in slack only: kernel_index[0] to kernel bank 1 through 13 buffers
 routed_06,59bdb59,final,0.352,0.000,0.101,1,0,,,cloned kernel write registers; LEF via resistances; pin edges on gcell edges
 signoff_06,59bdb59,signoff,0.221,0.000,0.103,,0,2067512,144830,SIGNOFF PASS; run record 03
+routed_07,35f2f93,final,0.312,0.000,0.075,0,0,,,ties in their band groups; final timing on sign-off's extraction at three corners and both modes; ECO at the slow corner's capacitance with 0.05 ns margins
+signoff_07,35f2f93,signoff,0.312,0.000,0.075,,0,2064807,144933,SIGNOFF PASS with scan_en free in shift mode; flow final timing equal to sign-off in all twelve figures; run record 04
+routed_08,88f7646,final,0.330,0.000,0.115,0,0,,,scan_en timed against ring_clk in the layout; ECO hold read again on the fast corner's capacitance
+signoff_08,88f7646,signoff,0.330,,0.115,,0,2061700,,FAIL in constrained and exceptions only: shift-mode false paths on scan_en across the clocks matched no path and left the crossings unbounded; taken back
+routed_09,e0f39f3,final,0.330,0.000,0.115,0,0,,,final timing equal to sign-off in all twelve figures; ECO ended at 0.289 ns on its own extraction
+signoff_09,e0f39f3,signoff,0.330,0.000,0.115,,0,2061723,144657,SIGNOFF PASS with die-area and window-rate goals; stage spread 0.321 ns on sign-off timing; run record 04

@@ -1,17 +1,17 @@
 name,figure,value
 czt_engine,bench_lanes,8
 czt_engine,bench_window_cycles,388
-czt_engine,cell_area_um2,2.06751e+06
+czt_engine,cell_area_um2,2.06172e+06
 czt_engine,core_area_um2,4.57085e+06
 czt_engine,die_area_um2,4.6801e+06
-czt_engine,excepted_endpoints,866
-czt_engine,exceptions,18
-czt_engine,hold_slack_ns,0.103189
+czt_engine,excepted_endpoints,27350
+czt_engine,exceptions,17
+czt_engine,hold_slack_ns,0.114997
 czt_engine,max_delays_ns,46.667
 czt_engine,period_ns,6.667
-czt_engine,power_mw,82.5551
-czt_engine,setup_slack_ns,0.221042
+czt_engine,power_mw,82.418
+czt_engine,setup_slack_ns,0.33043
 czt_engine,synth_cells,118060
-czt_engine,timed_endpoints,55345
+czt_engine,timed_endpoints,68587
 czt_engine,window_rate,3104
-czt_engine,wire_length_um,6.82143e+06
+czt_engine,wire_length_um,6.52488e+06
