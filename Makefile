@@ -200,8 +200,9 @@ signoff: gds
 # Hand-off
 # ------------------------------------------------------------------------------
 # The views for the chip in one folder: layout, routed DEF, netlist with
-# scan, abstract, timing and parasitics by corner, and both modes'
-# constraints as the routed layout resolved them.
+# scan, abstract, timing and parasitics by corner, both modes' constraints
+# as the routed layout resolved them, and the scan chains for test
+# generation.
 HANDOFF_DIR = $(FLOW_DIR)/handoff
 
 .PHONY: handoff
@@ -210,6 +211,7 @@ handoff: gds views
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/views/czt_engine.lef $(FLOW_DIR)/views/czt_engine_*.lib $(FLOW_DIR)/views/czt_engine_*.spef $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/views/czt_engine_func.sdc $(FLOW_DIR)/views/czt_engine_shift.sdc $(HANDOFF_DIR)/
+	python3 scripts/scan_description.py $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/czt_engine_scan_chains.txt
 	ls -l $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
@@ -250,6 +252,8 @@ check_cases:
 	python3 scripts/stage_balance.py --exclude 'u_premult\.' tests/cases/stage_balance_signoff.tsv
 	! python3 scripts/stage_balance.py tests/cases/stage_balance_signoff.tsv
 	! python3 scripts/stage_balance.py tests/cases/no_such_report.tsv
+	mkdir -p $(FLOW_DIR)/check_cases
+	! python3 scripts/scan_description.py tests/cases/scan_chains_short.txt $(FLOW_DIR)/check_cases/scan_chains.txt
 	python3 tests/cases/topmetal2_gds.py $(FLOW_DIR)/check_cases
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/topmetal1_only.gds
 	! python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/topmetal2_pin.gds
