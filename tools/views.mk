@@ -61,3 +61,29 @@ check_views_cases: views final
 	! $(check_view) --fast $(VIEW_CASES)/czt_engine_fast_no_tlast.lib > $(VIEW_CASES)/missing_port.txt
 	grep -q '^  fast Liberty: missing ports (1): m_axis_tlast$$' $(VIEW_CASES)/missing_port.txt
 	@echo "check_views_cases: both broken copies rejected"
+
+# ------------------------------------------------------------------------------
+# View timing against the routed block
+# ------------------------------------------------------------------------------
+# Each view's port slacks and clock pin loads against the flat routed block at
+# its corner, both timed by OpenSTA. The sessions run one thread each on their
+# own CPUs, apart from the flow's.
+VIEW_TIMING_CPUS = 12-14
+VIEW_TIMING_DIR  = $(FLOW_DIR)/view_timing
+check_view_timing_cmd = taskset -c $(VIEW_TIMING_CPUS) python3 scripts/check_view_timing.py --jobs 3 \
+                        --view slow_1p08V_125C=$(call view_lib,slow_1p08V_125C) \
+                        --view typ_1p20V_25C=$(call view_lib,typ_1p20V_25C)
+
+.PHONY: check_view_timing check_view_timing_cases
+
+check_view_timing: views
+	$(check_view_timing_cmd) --view fast_1p32V_m40C=$(call view_lib,fast_1p32V_m40C) --work $(VIEW_TIMING_DIR)
+
+# The slow model given as the fast one must fail on the fast corner's slacks.
+check_view_timing_cases: views
+	mkdir -p $(VIEW_CASES)
+	! $(check_view_timing_cmd) --view fast_1p32V_m40C=$(call view_lib,slow_1p08V_125C) \
+	    --work $(VIEW_TIMING_DIR)_slow_as_fast > $(VIEW_CASES)/timing_slow_as_fast.txt
+	grep -q '^fast_1p32V_m40C  *stream_outputs  *setup .* FAIL$$' $(VIEW_CASES)/timing_slow_as_fast.txt
+	grep -q '^check_view_timing: FAIL' $(VIEW_CASES)/timing_slow_as_fast.txt
+	@echo "check_view_timing_cases: the slow view as the fast one rejected"
