@@ -206,7 +206,7 @@ signoff: gds
 HANDOFF_DIR = $(FLOW_DIR)/handoff
 
 .PHONY: handoff
-handoff: gds views
+handoff: gds views check_view_timing
 	mkdir -p $(HANDOFF_DIR)
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(HANDOFF_DIR)/
 	cp $(FLOW_DIR)/views/czt_engine.lef $(FLOW_DIR)/views/czt_engine_*.lib $(FLOW_DIR)/views/czt_engine_*.spef $(HANDOFF_DIR)/
