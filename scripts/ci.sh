@@ -41,16 +41,17 @@ step check_cases make -s check_cases
 step check_script_cases make -s check_script_cases
 step reset_x_cases make -s reset_x_cases
 
-# Sources, bench, coverage and mutants
-step signoff_function signoff run signoff/czt_engine.toml -j 6 \
-  --only lock,design,bench,coverage,mutants,goals --out build/signoff_ci/function
-
 # White-box counts of the RTL, and each on its mutant
 step bench_probes make -s bench_probes
 step bench_probes_mutants make -s bench_probes_mutants
 
 # Flow at full size through detailed routing
 step flow make -s final
+
+# Sources, bench, coverage and mutants, and the goals, whose die area needs
+# the placed layout
+step signoff_function signoff run signoff/czt_engine.toml -j 6 \
+  --only lock,design,bench,coverage,mutants,placement,goals --out build/signoff_ci/function
 step check_floorplan make -s check_floorplan
 step removed_registers make -s removed_registers
 step stage_balance make -s stage_balance
