@@ -29,7 +29,10 @@ integration notes, section 6, and passed its checks: the view timing check
 block's, worst difference 4.1 ps) and the scan chain description (17
 chains, 13,240 flip-flops). ``make check_views`` and
 ``make check_view_timing_cases`` passed, the latter with the slow model
-given as the fast one rejected in all 16 figures.
+given as the fast one rejected in all 16 figures. The same target on a fresh clone
+of commit c6b2799, after its CI run had built the flow, wrote the same
+thirteen views, with a routed DEF and netlist identical to those that
+``signoff_09`` read, and passed the same checks.
 
 3. Against the closure run
 ==========================

@@ -43,7 +43,7 @@ Release 1.0 is the layout of commit e0f39f3 with the documents, checks and hand-
 
 ## Status
 
-The core is 3697.92 x 1236.06 um at 66.4% final utilization. The router left no violation, global routing no overflow, and the DRC and LVS checks passed. `signoff/pending` is empty. The release run of the sign-off command on the same layout found nothing open (run record 05).
+The core is 3697.92 x 1236.06 um at 66.4% final utilization. The router left no violation, global routing no overflow, and the DRC and LVS checks passed. `signoff/pending` is empty. The release run of the sign-off command on the same layout found nothing open (run record 05). CI (`.ci/run` with an empty HOME on a clean clone of c6b2799) passed 18 steps with no failure in 19 minutes, with the flow's stages already built by the run before it, which took 27 minutes and failed only in the step that c6b2799 mended.
 
 The flow's final timing runs the kit's extractor on the final DEF and times each mode at each corner in a session of its own, as sign-off does (`make final_timing`). On the layouts of signoff_06, signoff_07 and signoff_09 its twelve setup and hold figures equal sign-off's. The ECO stage extracts with the layout tool's own extractor at the slow corner's capacitance, which read no endpoint within 1 ns of failing more than 2 ps above sign-off, and aims at 0.05 ns.
 
@@ -71,7 +71,7 @@ Open:
 
 ## Building and checking
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the project's checks on their bad inputs, the sign-off command's function checks (bench, coverage, mutants), the flow at full size through detailed routing and final timing with its layout checks, the removed-register check, the four-state reset check on the routed netlist and the equivalence proof of the routed netlist against the RTL.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the project's checks on their bad inputs, the flow at full size through detailed routing and final timing with its layout checks, the sign-off command's function checks (bench, coverage, mutants) with the placement and the goals, the removed-register check, the four-state reset check on the routed netlist and the equivalence proof of the routed netlist against the RTL.
 
 | Target | What it does |
 |---|---|
