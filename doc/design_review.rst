@@ -133,11 +133,14 @@ N3     ``m_axis_tlast`` holds its last value between beats, which  minor     Sta
        "low during and after the reset" did not say.                         its last value between beats and is read with TVALID.       judged on each taken beat)
 N4     The notes gave the port budgets without their minimum       minor     The minimum delays (0.0 ns) are listed as hold budgets.     sign-off timing of both modes at three corners
        delays.
-N5     The parasitics of every corner come from one set of         minor     Stated in the notes: the chip adds its own RC corners.      not tested, the kit has one set of rules
-       nominal extraction rules.
+N5     The parasitics of every corner come from one set of         minor     Corrected: the views carry sign-off's own corner files      ``make check_view_timing`` (views against
+       nominal extraction rules.                                             (1.12 and 0.88 times the capacitance at the slow and fast   the routed block at each corner)
+                                                                             corners), and the notes tell the chip not to scale them
+                                                                             again. The first fix, that the chip adds its own RC
+                                                                             corners, was wrong.
 N6     The block's constraints call a procedure of the sign-off    minor     The hand-off carries the functional constraints resolved    ``make handoff``
-       environment, which the chip's tools do not have.                      on the routed layout; the shift constraints are given for
-                                                                             reference.
+       environment, which the chip's tools do not have.                      on the routed layout, and the shift constraints likewise
+                                                                             since section 5 (S1).
 N7     Capture was not described, and the switch of ``scan_en``    minor     Capture is described, and the layout times the ``scan_en``  layout timing of ``scan_en`` (18 ns input delay,
        was timed against a 2.7 ns input delay only.                          switch with 18 ns of input delay over six ``clk`` cycles.   six cycles)
 =====  ==========================================================  ========  ==========================================================  ===================================================
