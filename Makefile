@@ -294,6 +294,7 @@ include tools/checks.mk
 include tools/reset_x.mk
 include tools/views.mk
 include tools/probes.mk
+include tools/power_window.mk
 
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -94,6 +94,13 @@ extra_rules = false
 # The bench runs the ring fast by default; power is judged at the ring's
 # signed-off 40 ns.
 workload = "test=workload +ring_ns=40"
+# Power is judged in sustained operation: from the first output TLAST to
+# the output TLAST two windows before the last, because the last windows
+# run their inverse passes alone with no input. The times are the rising
+# clk edges that take TLAST 1 and TLAST 18 of the 20 windows in the
+# workload run (edges 31916 and 38256), which make power_window checks.
+from_ns  = 212787.306
+to_ns    = 255056.086
 sources.VDD = [
     ["TopMetal1", 61.48, 100.0], ["TopMetal1", 137.08, 100.0], ["TopMetal1", 212.68, 100.0], ["TopMetal1", 288.28, 100.0], ["TopMetal1", 363.88, 100.0],
     ["TopMetal1", 439.48, 100.0], ["TopMetal1", 515.08, 100.0], ["TopMetal1", 590.68, 100.0], ["TopMetal1", 666.28, 100.0], ["TopMetal1", 741.88, 100.0],
