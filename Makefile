@@ -192,9 +192,25 @@ signoff: gds
 	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v \
 	    --chains $(FLOW_DIR)/scan_chains.txt --work $(FLOW_DIR)/scan_shift_sim --threads $(THREADS)
 	$(MAKE) -s reset_x_check NETLIST=$(FLOW_DIR)/final.v WORK=$(FLOW_DIR)/reset_x
+	$(MAKE) -s power_window
 	signoff run signoff/czt_engine.toml $(SIGNOFF_ARGS)
 	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/final.def
+
+# Power of the same layout over the idle and kernel-load spans of the
+# workload run, each in a folder of its own
+POWER_SPANS_DIR ?= build/signoff_spans
+
+.PHONY: power_spans
+power_spans: gds power_window
+	mkdir -p $(POWER_SPANS_DIR)
+	for span in idle kernel_load; do \
+	    python3 scripts/power_window.py signoff/czt_engine.toml $(POWER_WINDOW_LOG) --span $$span \
+	        --output $(POWER_SPANS_DIR)/czt_engine_$$span.toml --files $(FLOW_DIR) && \
+	    signoff run $(POWER_SPANS_DIR)/czt_engine_$$span.toml --only power --out $(POWER_SPANS_DIR)/$$span \
+	        > $(POWER_SPANS_DIR)/$$span.log 2>&1 || { tail -n 5 $(POWER_SPANS_DIR)/$$span.log; exit 1; }; \
+	    grep -h '^figures:' $(POWER_SPANS_DIR)/$$span.log | sed "s/^/$$span /"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -295,6 +311,7 @@ include tools/reset_x.mk
 include tools/views.mk
 include tools/probes.mk
 include tools/power_window.mk
+include tools/power.mk
 
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

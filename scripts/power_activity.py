@@ -10,8 +10,8 @@ import tomllib
 SCOPE = ["power_window_tb", "u_bench", "dut"]
 
 # Signals that tb/power_window_tb.sv reads inside the design, with the net
-# of the netlist that carries each
-MONITORED = {"core_enable": "u_ring_node.u_radar_port.core_enable"}
+# of the netlist that carries each (it reads only ports)
+MONITORED = {}
 
 TOKEN = re.compile(r"\\\S+|//[^\n]*|/\*.*?\*/|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|\S",
                    re.S)

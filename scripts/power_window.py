@@ -54,7 +54,7 @@ def read_events(path):
         match = BENCH_LAST.match(line)
         if match:
             bench_last = (int(match.group(1)), int(match.group(2)))
-    for name in ("load_started", "load_finished", "enable", "first_input", "end"):
+    for name in ("load_started", "load_finished", "first_input", "end"):
         if name not in events:
             fail(f"{path}: no {name} event")
     if len(tlasts) < 4:

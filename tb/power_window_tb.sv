@@ -11,7 +11,6 @@ module power_window_tb;
   longint edges = 0;
   int     tlasts = 0;
   bit     input_seen = 1'b0;
-  bit     enabled = 1'b0;
 
   always @(posedge u_bench.clk) begin
     if (u_bench.dut.m_axis_tvalid === 1'b1 && u_bench.dut.m_axis_tready === 1'b1 &&
@@ -23,9 +22,6 @@ module power_window_tb;
       input_seen = 1'b1;
       $display("EVENT first_input 0 %0.3f ns edge %0d", $realtime, edges);
     end
-    if (u_bench.dut.core_enable === 1'b1 && !enabled)
-      $display("EVENT enable 0 %0.3f ns edge %0d", $realtime, edges);
-    enabled = u_bench.dut.core_enable === 1'b1;
     edges++;
   end
 
