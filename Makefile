@@ -212,6 +212,28 @@ power_spans: gds power_window
 	    grep -h '^figures:' $(POWER_SPANS_DIR)/$$span.log | sed "s/^/$$span /"; \
 	done
 
+# Power of a sign-off run broken down by clock-gating domain, clock tree
+# level, unit and SRAM
+BREAKDOWN_RUN ?= $(SIGNOFF_DIR)
+BREAKDOWN_DIR ?= $(FLOW_DIR)/power_breakdown
+
+.PHONY: power_breakdown power_breakdown_cases
+power_breakdown:
+	mkdir -p $(BREAKDOWN_DIR)
+	POWER_RUN=$(BREAKDOWN_RUN) POWER_OUT=$(BREAKDOWN_DIR) taskset -c $(CPUS) openroad -threads $(THREADS) -no_splash -exit \
+	    scripts/clock_network.tcl > $(BREAKDOWN_DIR)/clock_network.log 2>&1 \
+	    || { tail -n 5 $(BREAKDOWN_DIR)/clock_network.log; exit 1; }
+	python3 scripts/power_breakdown.py $(BREAKDOWN_RUN) --network $(BREAKDOWN_DIR) --out $(BREAKDOWN_DIR)/breakdown.txt
+
+# A truncated instance table and a report without power must both fail.
+power_breakdown_cases: power_breakdown
+	! python3 scripts/power_breakdown.py $(BREAKDOWN_RUN) --network $(BREAKDOWN_DIR) \
+	    --instances tests/cases/power_instances_truncated.tsv 2> $(BREAKDOWN_DIR)/cases.txt
+	! python3 scripts/power_breakdown.py $(BREAKDOWN_RUN) --network $(BREAKDOWN_DIR) \
+	    --report tests/cases/power_report_no_power.json 2>> $(BREAKDOWN_DIR)/cases.txt
+	grep -q "line 32 has 3 fields, not 6" $(BREAKDOWN_DIR)/cases.txt
+	grep -q "has no power section with figures" $(BREAKDOWN_DIR)/cases.txt
+
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
