@@ -14,18 +14,22 @@ module czt_bank_sched (
   output logic        window_accept,
 
   // drain
+  output logic        drain_start_next,
   output logic        drain_start,
   output logic [1:0]  drain_slot,
   input  logic        drain_last_read,
+  input  logic [7:0]  drain_read_next,
   input  logic [7:0]  drain_read_enable,
   input  logic [63:0] drain_read_address,
   input  logic        drain_issue_valid,
   input  logic [1:0]  drain_issue_slot,
   input  logic [5:0]  drain_issue_beat,
 
-  // working banks
+  // working banks, with each enable also one cycle ahead
+  output logic [7:0]  bank_read_next,
   output logic [7:0]  bank_read_enable,
   output logic [63:0] bank_read_address,
+  output logic [7:0]  bank_write_next,
   output logic [7:0]  bank_write_enable,
   output logic [63:0] bank_write_address,
   input  logic [7:0]  read_pin_enable,
@@ -33,7 +37,8 @@ module czt_bank_sched (
   input  logic [7:0]  write_pin_enable,
   input  logic [63:0] write_pin_address,
 
-  // kernel banks
+  // kernel banks, with the read enable also one cycle ahead
+  output logic        kernel_read_next,
   output logic [3:0]  kernel_read_enable,
   output logic [23:0] kernel_read_address,
 
@@ -41,6 +46,7 @@ module czt_bank_sched (
   output logic [7:0]  lane_issue_valid,
   output logic [23:0] lane_issue_pass,
   output logic [47:0] lane_issue_block,
+  output logic        kernel_word_next,
   output logic [7:0]  select_product,
   output logic [23:0] read_rotation,
   output logic        inverse,
@@ -319,8 +325,9 @@ module czt_bank_sched (
     end
   end
 
-  assign drain_slot    = drain_slot_q;
-  assign slots         = slot_busy;
+  assign drain_start_next = pass_ending & (issue_pass == PASS_I3);
+  assign drain_slot       = drain_slot_q;
+  assign slots            = slot_busy;
 
   // ================================================================
   // Read side, cycles -1 and 0
@@ -360,6 +367,12 @@ module czt_bank_sched (
     for (int k = 0; k < 8; k++) begin
       pass_read_enable[k]  = bank_valid[k] & (bank_pass[k] != PASS_F1);
       pass_read_address[k] = address_of(bank_pass[k], bank_block[k], bank_slot[k], 3'(k));
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      bank_read_next[k] = (issue_valid & (issue_pass != PASS_F1)) | drain_read_next[k];
     end
   end
 
@@ -446,6 +459,11 @@ module czt_bank_sched (
     end
   end
 
+  assign kernel_read_next = trunk_valid[1] & (trunk_pass[1] == PASS_F3);
+
+  // kernel word wire stage, loaded at the end of cycle 5
+  assign kernel_word_next = trunk_valid[4] & (trunk_pass[4] == PASS_F3);
+
   // read rotation, cycle 3; the first pass enters in lane order
   always_ff @(posedge clk) begin
     for (int l = 0; l < 8; l++) begin
@@ -481,6 +499,8 @@ module czt_bank_sched (
       bank_write_address[8*k +: 8] <= address_of(trunk_pass[10], trunk_block[10], trunk_slot[10], 3'(k));
     end
   end
+
+  assign bank_write_next = {8{trunk_valid[10]}};
 
   // The crossbars, butterfly and multipliers hold nothing between
   // butterflies, so their clock runs only while one is in cycles 2 to 10.

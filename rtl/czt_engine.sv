@@ -67,6 +67,7 @@ module czt_engine #(
 
   logic        core_enable;
   logic [31:0] chirp_rate;
+  logic              kernel_write_next;
   logic [3:0]        kernel_write;
   logic [3:0][8:0]   kernel_index;
   logic [3:0][31:0]  kernel_data;
@@ -77,24 +78,25 @@ module czt_engine #(
   logic        frame_error;
 
   czt_ring_node #(.NODE_ID(NODE_ID)) u_ring_node (
-    .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_sync_rst_n),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_data   (ring_out_data),
-    .clk             (clk),
-    .core_rst_n      (core_rst_n),
-    .core_enable     (core_enable),
-    .core_chirp_rate (chirp_rate),
-    .kernel_write    (kernel_write),
-    .kernel_index    (kernel_index),
-    .kernel_data     (kernel_data),
-    .core_idle       (core_idle),
-    .core_input_open (input_open),
-    .core_slots      (slots),
-    .window_done     (window_done),
-    .frame_error     (frame_error)
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_sync_rst_n),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_data     (ring_out_data),
+    .clk               (clk),
+    .core_rst_n        (core_rst_n),
+    .core_enable       (core_enable),
+    .core_chirp_rate   (chirp_rate),
+    .kernel_write_next (kernel_write_next),
+    .kernel_write      (kernel_write),
+    .kernel_index      (kernel_index),
+    .kernel_data       (kernel_data),
+    .core_idle         (core_idle),
+    .core_input_open   (input_open),
+    .core_slots        (slots),
+    .window_done       (window_done),
+    .frame_error       (frame_error)
   );
 
   // ================================================================
@@ -161,17 +163,21 @@ module czt_engine #(
   // Scheduler
   // ================================================================
 
+  logic         drain_start_next;
   logic         drain_start;
   logic [1:0]   drain_slot;
   logic         drain_last_read;
+  logic [7:0]   drain_read_next;
   logic [7:0]   drain_read_enable;
   logic [63:0]  drain_read_address;
   logic         drain_issue_valid;
   logic [1:0]   drain_issue_slot;
   logic [5:0]   drain_issue_beat;
 
+  logic [7:0]   bank_read_next;
   logic [7:0]   bank_read_enable;
   logic [63:0]  bank_read_address;
+  logic [7:0]   bank_write_next;
   logic [7:0]   bank_write_enable;
   logic [63:0]  bank_write_address;
   logic [7:0]   read_pin_enable;
@@ -179,8 +185,10 @@ module czt_engine #(
   logic [7:0]   write_pin_enable;
   logic [63:0]  write_pin_address;
 
+  logic         kernel_read_next;
   logic [3:0]   kernel_read_enable;
   logic [23:0]  kernel_read_address;
+  logic         kernel_word_next;
 
   logic [7:0]   lane_issue_valid;
   logic [23:0]  lane_issue_pass;
@@ -199,27 +207,33 @@ module czt_engine #(
     .beat_valid          (beat_valid),
     .beat_index          (beat_index),
     .window_accept       (window_accept),
+    .drain_start_next    (drain_start_next),
     .drain_start         (drain_start),
     .drain_slot          (drain_slot),
     .drain_last_read     (drain_last_read),
+    .drain_read_next     (drain_read_next),
     .drain_read_enable   (drain_read_enable),
     .drain_read_address  (drain_read_address),
     .drain_issue_valid   (drain_issue_valid),
     .drain_issue_slot    (drain_issue_slot),
     .drain_issue_beat    (drain_issue_beat),
+    .bank_read_next      (bank_read_next),
     .bank_read_enable    (bank_read_enable),
     .bank_read_address   (bank_read_address),
+    .bank_write_next     (bank_write_next),
     .bank_write_enable   (bank_write_enable),
     .bank_write_address  (bank_write_address),
     .read_pin_enable     (read_pin_enable),
     .read_pin_address    (read_pin_address),
     .write_pin_enable    (write_pin_enable),
     .write_pin_address   (write_pin_address),
+    .kernel_read_next    (kernel_read_next),
     .kernel_read_enable  (kernel_read_enable),
     .kernel_read_address (kernel_read_address),
     .lane_issue_valid    (lane_issue_valid),
     .lane_issue_pass     (lane_issue_pass),
     .lane_issue_block    (lane_issue_block),
+    .kernel_word_next    (kernel_word_next),
     .select_product      (select_product),
     .read_rotation       (read_rotation),
     .inverse             (inverse),
@@ -239,9 +253,12 @@ module czt_engine #(
     czt_work_bank u_work_bank (
       .clk               (clk),
       .rst_n             (core_rst_n),
+      .scan_en           (scan_en),
+      .read_enable_next  (bank_read_next[k]),
       .read_enable       (bank_read_enable[k]),
       .read_address      (bank_read_address[8*k +: 8]),
       .read_data         (bank_read_data[32*k +: 32]),
+      .write_enable_next (bank_write_next[k]),
       .write_enable      (bank_write_enable[k]),
       .write_address     (bank_write_address[8*k +: 8]),
       .write_data        (bank_write_data[32*k +: 32]),
@@ -260,15 +277,18 @@ module czt_engine #(
 
   for (genvar q = 0; q < 4; q++) begin : g_kernel_bank
     czt_kernel_bank u_kernel_bank (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .read_enable   (kernel_read_enable[q]),
-      .read_address  (kernel_read_address[6*q +: 6]),
-      .read_data     (kernel_read_data[q]),
-      .write_enable  (kernel_write[q] & (kernel_index[q][2:1] == 2'(q))),
-      .write_address (kernel_index[q][8:3]),
-      .write_half    (kernel_index[q][0]),
-      .write_data    (kernel_data[q])
+      .clk               (clk),
+      .rst_n             (core_rst_n),
+      .scan_en           (scan_en),
+      .read_enable_next  (kernel_read_next),
+      .read_enable       (kernel_read_enable[q]),
+      .read_address      (kernel_read_address[6*q +: 6]),
+      .read_data         (kernel_read_data[q]),
+      .write_enable_next (kernel_write_next),
+      .write_enable      (kernel_write[q] & (kernel_index[q][2:1] == 2'(q))),
+      .write_address     (kernel_index[q][8:3]),
+      .write_half        (kernel_index[q][0]),
+      .write_data        (kernel_data[q])
     );
   end
 
@@ -304,12 +324,32 @@ module czt_engine #(
     .result  (lane_results)
   );
 
+  // The kernel words are used only in F3, so their wire stage is clocked
+  // only for F3's butterflies. The enable is registered a cycle ahead.
+  logic kernel_word_clock_enable;
+  logic kernel_word_clk;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      kernel_word_clock_enable <= 1'b0;
+    end else begin
+      kernel_word_clock_enable <= kernel_word_next;
+    end
+  end
+
+  czt_clock_gate u_kernel_word_gate (
+    .clk         (clk),
+    .enable      (kernel_word_clock_enable | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (kernel_word_clk)
+  );
+
   for (genvar l = 0; l < 8; l++) begin : g_lane
     logic [31:0] kernel_word;
     logic [31:0] coef;
 
     // kernel wire stage, cycle 6
-    always_ff @(posedge clk) begin
+    always_ff @(posedge kernel_word_clk) begin
       kernel_word <= kernel_read_data[l / 2][32 * (l % 2) +: 32];
     end
 
@@ -348,9 +388,12 @@ module czt_engine #(
   czt_out_reorder u_out_reorder (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .drain_start_next   (drain_start_next),
     .drain_start        (drain_start),
     .drain_slot         (drain_slot),
     .drain_last_read    (drain_last_read),
+    .drain_read_next    (drain_read_next),
     .drain_read_enable  (drain_read_enable),
     .drain_read_address (drain_read_address),
     .drain_issue_valid  (drain_issue_valid),

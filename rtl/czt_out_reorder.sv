@@ -5,13 +5,16 @@
 module czt_out_reorder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // scheduler
+  input  logic         drain_start_next,
   input  logic         drain_start,
   input  logic [1:0]   drain_slot,
   output logic         drain_last_read,
 
   // port A reads, one cycle ahead of the pins
+  output logic [7:0]   drain_read_next,
   output logic [7:0]   drain_read_enable,
   output logic [63:0]  drain_read_address,
   output logic         drain_issue_valid,
@@ -37,13 +40,39 @@ module czt_out_reorder (
   localparam int         STORE   = 5;
 
   // ================================================================
+  // Clock gate
+  // ================================================================
+
+  // The reorder is clocked from the cycle before a drain starts until the
+  // edge after its last beat is taken, which clears the done pulse, so a
+  // stalled sink keeps it clocked. A beat in flight holds a credit, so the
+  // credits cover every register from the issue to the stream register.
+  logic       active;
+  logic [2:0] credits;
+  logic       reorder_clock_enable;
+  logic       reorder_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reorder_clock_enable <= 1'b0;
+    end else begin
+      reorder_clock_enable <= drain_start_next | drain_start | active | (credits != CREDITS);
+    end
+  end
+
+  czt_clock_gate u_reorder_gate (
+    .clk         (clk),
+    .enable      (reorder_clock_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (reorder_clk)
+  );
+
+  // ================================================================
   // Drain issue against credits
   // ================================================================
 
-  logic       active;
   logic [5:0] next_beat;
   logic [1:0] slot;
-  logic [2:0] credits;
 
   logic       taken;
   logic       go;
@@ -57,7 +86,7 @@ module czt_out_reorder (
   assign go_beat = drain_start ? 6'd0 : next_beat;
   assign go_slot = drain_start ? drain_slot : slot;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reorder_clk) begin
     if (!rst_n) begin
       active    <= 1'b0;
       next_beat <= 6'd0;
@@ -80,7 +109,7 @@ module czt_out_reorder (
   end
 
   // issue register, one cycle before the pins
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reorder_clk) begin
     if (!rst_n) begin
       drain_issue_valid <= 1'b0;
       drain_issue_beat  <= 6'd0;
@@ -119,6 +148,22 @@ module czt_out_reorder (
     end
   end
 
+  // The banks of the next cycle's read open their port A gates whenever a
+  // read may issue. The sink's ready is left out, so that no input port
+  // lies on the path to the bank gates, and a stalled sink keeps the four
+  // banks of the waiting beat open.
+  logic [2:0] go_base;
+  logic [2:0] go_offset [8];
+
+  assign go_base = base_of(go_beat);
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      go_offset[k]       = 3'(k) - go_base;
+      drain_read_next[k] = (active | drain_start) & ~go_offset[k][2];
+    end
+  end
+
   // ================================================================
   // Read return and reorder
   // ================================================================
@@ -127,7 +172,7 @@ module czt_out_reorder (
   logic [2:0] tag_base  [0:2];
   logic       tag_last  [0:2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reorder_clk) begin
     if (!rst_n) begin
       for (int c = 0; c <= 2; c++) begin
         tag_valid[c] <= 1'b0;
@@ -140,7 +185,7 @@ module czt_out_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reorder_clk) begin
     tag_base[0] <= issue_base;
     tag_last[0] <= drain_issue_beat == 6'd63;
     for (int c = 1; c <= 2; c++) begin
@@ -160,7 +205,7 @@ module czt_out_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reorder_clk) begin
     if (!rst_n) begin
       reorder_valid <= 1'b0;
     end else begin
@@ -168,7 +213,7 @@ module czt_out_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reorder_clk) begin
     if (tag_valid[2]) begin
       reorder_last <= tag_last[2];
       for (int i = 0; i < 4; i++) begin
@@ -203,7 +248,7 @@ module czt_out_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reorder_clk) begin
     if (!rst_n) begin
       head          <= STORE'(1);
       tail          <= STORE'(1);
@@ -231,7 +276,7 @@ module czt_out_reorder (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge reorder_clk) begin
     for (int i = 0; i < STORE; i++) begin
       if (push && tail[i]) begin
         store[i] <= {reorder_last, reorder_data};
@@ -256,6 +301,8 @@ module czt_out_reorder (
       a_fifo_bound: assert (count <= 3'(STORE));
       a_credit_bound: assert (credits <= CREDITS);
       a_fifo_room: assert (!(push && !pop && count == 3'(STORE)));
+      a_reorder_clocked: assert (!(drain_start || active || credits != CREDITS || window_done)
+                                 || reorder_clock_enable);
     end
   end
 

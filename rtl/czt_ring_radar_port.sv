@@ -23,6 +23,7 @@ module czt_ring_radar_port (
   // radar domain
   output logic        core_enable,
   output logic [31:0] core_chirp_rate,
+  output logic              kernel_write_next,
   output logic [3:0]        kernel_write,
   output logic [3:0][8:0]   kernel_index,
   output logic [3:0][31:0]  kernel_data,
@@ -106,6 +107,9 @@ module czt_ring_radar_port (
       end
     end
   end
+
+  // The kernel banks' clock gates open a cycle ahead of the write.
+  assign kernel_write_next = take_kernel;
 
   // The kernel write registers have one copy for each kernel bank, placed
   // beside it. A single copy fanned out across the die to the four banks

@@ -10,9 +10,19 @@ module czt_engine_probe_tb;
   localparam int PORT_A_READS  = 5 * 64 * 8 + 64 * 4;
   localparam int KERNEL_READS  = 64 * 4;
   localparam int KERNEL_WRITES = 512;
-  localparam int GATES         = 2;
   localparam int SHIFT_EDGES   = 16;
   localparam int IDLE_EDGES    = 32;
+
+  // clock gate groups: instance name, description and count
+  localparam int    GROUPS = 7;
+  localparam string GATE_INSTANCE [GROUPS] = '{"u_datapath_gate", "u_premult_gate", "u_port_a_gate",
+                                              "u_port_b_gate", "u_interface_gate", "u_reorder_gate",
+                                              "u_kernel_word_gate"};
+  localparam string GATE_GROUP    [GROUPS] = '{"data path", "premultiplier", "working bank port A",
+                                              "working bank port B", "kernel bank interface",
+                                              "output reorder", "kernel word"};
+  localparam int    GATE_COUNT    [GROUPS] = '{1, 1, 8, 8, 4, 1, 1};
+  localparam int    GATES                  = 24;
 
   czt_engine_tb u_bench ();
 
@@ -23,16 +33,58 @@ module czt_engine_probe_tb;
   longint port_a_reads  = 0;
   longint kernel_reads  = 0;
   longint kernel_writes = 0;
-  int     gate_probes   = 0;
-  longint gate_edges    = 0;
+  int     gate_probes   [GROUPS + 1];
+  longint shift_edges   [GROUPS + 1];
   bit     shift_window  = 1'b0;
-  longint idle_edges    = 0;
+  longint idle_edges    [GROUPS + 1];
   bit     idle_window   = 1'b0;
+  longint span_edges    [GROUPS + 1];
+  longint span_clocks   = 0;
 
   int     spans_checked = 0;
   int     loads_checked = 0;
   bit     shift_checked = 1'b0;
   int     idle_checked  = 0;
+
+  initial begin
+    for (int g = 0; g <= GROUPS; g++) begin
+      gate_probes[g] = 0;
+      shift_edges[g] = 0;
+      idle_edges[g]  = 0;
+      span_edges[g]  = 0;
+    end
+  end
+
+  // ================================================================
+  // Clock gate groups
+  // ================================================================
+
+  // A gate belongs to the group whose instance name its path holds; a
+  // gate of no group counts in the extra group GROUPS and fails the count.
+  function automatic int gate_group(input string path);
+    for (int g = 0; g < GROUPS; g++) begin
+      string name;
+      name = {GATE_INSTANCE[g], "."};
+      for (int i = 0; i + name.len() <= path.len(); i++)
+        if (path.substr(i, i + name.len() - 1) == name)
+          return g;
+    end
+    return GROUPS;
+  endfunction
+
+  function automatic bit gates_found(input string when);
+    gates_found = 1'b1;
+    for (int g = 0; g < GROUPS; g++)
+      if (gate_probes[g] != GATE_COUNT[g]) begin
+        u_bench.fail($sformatf("%s: %0d %s clock gates found, %0d expected", when, gate_probes[g],
+                               GATE_GROUP[g], GATE_COUNT[g]));
+        gates_found = 1'b0;
+      end
+    if (gate_probes[GROUPS] != 0) begin
+      u_bench.fail($sformatf("%s: %0d clock gates of no group found", when, gate_probes[GROUPS]));
+      gates_found = 1'b0;
+    end
+  endfunction
 
   // ================================================================
   // Window spans
@@ -46,7 +98,13 @@ module czt_engine_probe_tb;
     port_a_mark      = port_a_reads;
     kernel_read_mark = kernel_reads;
     window_mark      = u_bench.out_windows;
+    span_clocks      = 0;
+    for (int g = 0; g <= GROUPS; g++)
+      span_edges[g] = 0;
   end
+
+  always @(posedge u_bench.clk)
+    span_clocks++;
 
   always @(u_bench.span_closed) begin
     longint windows;
@@ -59,6 +117,10 @@ module czt_engine_probe_tb;
       u_bench.fail($sformatf("%s: %0d kernel bank reads for %0d windows, %0d expected",
                              u_bench.span_name, kernel_reads - kernel_read_mark, windows,
                              windows * KERNEL_READS));
+    for (int g = 0; g < GROUPS; g++)
+      if (span_clocks > 0 && GATE_COUNT[g] > 0)
+        $display("[probes] %s: %s clock gates open %0.1f%% of %0d clk edges", u_bench.span_name,
+                 GATE_GROUP[g], 100.0 * span_edges[g] / (span_clocks * GATE_COUNT[g]), span_clocks);
     spans_checked++;
   end
 
@@ -94,17 +156,18 @@ module czt_engine_probe_tb;
       force u_bench.scan_mode = 1'b1;
       force u_bench.scan_en   = 1'b1;
       repeat (2) @(negedge u_bench.clk);
-      gate_edges   = 0;
+      for (int g = 0; g <= GROUPS; g++)
+        shift_edges[g] = 0;
       shift_window = 1'b1;
       repeat (SHIFT_EDGES) @(negedge u_bench.clk);
       shift_window = 1'b0;
       release u_bench.scan_mode;
       release u_bench.scan_en;
-      if (gate_probes != GATES)
-        u_bench.fail($sformatf("%0d clock gates of the engine found, %0d expected", gate_probes, GATES));
-      else if (gate_edges != GATES * SHIFT_EDGES)
-        u_bench.fail($sformatf("shift mode: %0d gated clock edges over %0d clk edges and %0d gates, %0d expected",
-                               gate_edges, SHIFT_EDGES, GATES, GATES * SHIFT_EDGES));
+      if (gates_found("shift mode"))
+        for (int g = 0; g < GROUPS; g++)
+          if (shift_edges[g] != GATE_COUNT[g] * SHIFT_EDGES)
+            u_bench.fail($sformatf("shift mode: %0d edges of the %s clock gates over %0d clk edges, %0d expected",
+                                   shift_edges[g], GATE_GROUP[g], SHIFT_EDGES, GATE_COUNT[g] * SHIFT_EDGES));
       shift_checked = 1'b1;
     end
   end
@@ -114,20 +177,22 @@ module czt_engine_probe_tb;
   // ================================================================
 
   // A lone window of the latency run is followed by at least 50 clk edges
-  // with no beat offered and no chirp rate change, so both gates must stay
-  // shut over the first IDLE_EDGES of them.
+  // with no beat offered, no chirp rate change and no register write, so
+  // every gate of every group must stay shut over the first IDLE_EDGES of
+  // them: no butterfly, drain, kernel read or kernel write is under way.
   always @(u_bench.span_closed) begin
     if (u_bench.test_name == "latency") begin
       @(negedge u_bench.clk);
-      idle_edges  = 0;
+      for (int g = 0; g <= GROUPS; g++)
+        idle_edges[g] = 0;
       idle_window = 1'b1;
       repeat (IDLE_EDGES) @(negedge u_bench.clk);
       idle_window = 1'b0;
-      if (gate_probes != GATES)
-        u_bench.fail($sformatf("%0d clock gates of the engine found, %0d expected", gate_probes, GATES));
-      else if (idle_edges != 0)
-        u_bench.fail($sformatf("idle after %s: %0d gated clock edges over %0d clk edges and %0d gates, none expected",
-                               u_bench.span_name, idle_edges, IDLE_EDGES, GATES));
+      if (gates_found($sformatf("idle after %s", u_bench.span_name)))
+        for (int g = 0; g < GROUPS; g++)
+          if (idle_edges[g] != 0)
+            u_bench.fail($sformatf("idle after %s: %0d edges of the %s clock gates over %0d clk edges, none expected",
+                                   u_bench.span_name, idle_edges[g], GATE_GROUP[g], IDLE_EDGES));
       idle_checked++;
     end
   end
@@ -197,11 +262,17 @@ endmodule
 module czt_clock_gate_probe (
   input wire GCLK
 );
-  initial czt_engine_probe_tb.gate_probes++;
+  int group;
+
+  initial begin
+    group = czt_engine_probe_tb.gate_group($sformatf("%m"));
+    czt_engine_probe_tb.gate_probes[group]++;
+  end
 
   always @(posedge GCLK) begin
-    if (czt_engine_probe_tb.shift_window) czt_engine_probe_tb.gate_edges++;
-    if (czt_engine_probe_tb.idle_window)  czt_engine_probe_tb.idle_edges++;
+    czt_engine_probe_tb.span_edges[group]++;
+    if (czt_engine_probe_tb.shift_window) czt_engine_probe_tb.shift_edges[group]++;
+    if (czt_engine_probe_tb.idle_window)  czt_engine_probe_tb.idle_edges[group]++;
   end
 endmodule
 
