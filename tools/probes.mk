@@ -59,11 +59,12 @@ bench_probes:
 	exit $$failed
 
 # ------------------------------------------------------------------------------
-# Mutants of the sign-off that only the probes see
+# Mutants that only the probes see
 # ------------------------------------------------------------------------------
-# Each copies one RTL file, changes one line with sed, and must fail its run
-# with the message named. $(1) number, $(2) RTL file, $(3) sed expression,
-# $(4) run, $(5) message.
+# The sign-off's survivors, by number, and the bank, reorder and kernel word
+# clock gates held open, by name. Each copies one RTL file, changes one line
+# with sed, and must fail its run with the message named. $(1) number or
+# name, $(2) RTL file, $(3) sed expression, $(4) run, $(5) message.
 define probes_mutant
 	@mkdir -p $(PROBES_WORK)/mutant_$(1)/rtl
 	@cp $(2) $(PROBES_WORK)/mutant_$(1)/rtl/
@@ -80,11 +81,19 @@ endef
 
 bench_probes_mutants:
 	$(call probes_mutant,7,rtl/czt_ring_radar_port.sv,s/request_seen && !acknowledge/request_seen \&\& !1'b0/,test=latency,kernel bank writes)
-	$(call probes_mutant,17,rtl/czt_engine.sv,/u_datapath_gate/$(probes_comma)/gated_clk/s/\.test_enable (scan_en)/.test_enable (1'b0)/,test=ring,shift mode: 16 gated clock edges)
+	$(call probes_mutant,17,rtl/czt_engine.sv,/u_datapath_gate/$(probes_comma)/gated_clk/s/\.test_enable (scan_en)/.test_enable (1'b0)/,test=ring,shift mode: 0 edges of the data path clock gates)
 	$(call probes_mutant,90,rtl/czt_bank_sched.sv,s/= pass_read_enable\[k\] | drain_read_enable\[k\]/= (pass_read_enable[k] | k == 2) | drain_read_enable[k]/,test=latency,working bank reads)
 	$(call probes_mutant,95,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 7)/,test=latency,working bank reads)
 	$(call probes_mutant,99,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 0)/,test=latency,working bank reads)
 	$(call probes_mutant,109,rtl/czt_bank_sched.sv,s/= bank_valid\[k\] &/= (bank_valid[k] | k == 4) \&/,test=latency,working bank reads)
-	$(call probes_mutant,35,rtl/czt_in_stage.sv,s/| (|beat_history) |/| 1'b1 |/,test=latency,idle after lone window)
-	$(call probes_mutant,94,rtl/czt_bank_sched.sv,s/datapath_busy = datapath_busy | trunk_valid\[c\];/datapath_busy = 1'b1;/,test=latency,idle after lone window)
-	@echo "probes mutants: 7, 17, 35, 90, 94, 95, 99 and 109 caught"
+	$(call probes_mutant,35,rtl/czt_in_stage.sv,s/| (|beat_history) |/| 1'b1 |/,test=latency,idle after lone window .*premultiplier clock gates)
+	$(call probes_mutant,94,rtl/czt_bank_sched.sv,s/datapath_busy = datapath_busy | trunk_valid\[c\];/datapath_busy = 1'b1;/,test=latency,idle after lone window .*data path clock gates)
+
+# Clock gates held open: each holds the enable of one group's gates at 1,
+# which the idle check of that group must catch.
+	$(call probes_mutant,port_a_open,rtl/czt_work_bank.sv,s/(port_a_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*working bank port A clock gates)
+	$(call probes_mutant,port_b_open,rtl/czt_work_bank.sv,s/(port_b_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*working bank port B clock gates)
+	$(call probes_mutant,interface_open,rtl/czt_kernel_bank.sv,s/(interface_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*kernel bank interface clock gates)
+	$(call probes_mutant,reorder_open,rtl/czt_out_reorder.sv,s/(reorder_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*output reorder clock gates)
+	$(call probes_mutant,kernel_word_open,rtl/czt_engine.sv,s/(kernel_word_clock_enable | ~core_rst_n)/(1'b1)/,test=latency,idle after lone window .*kernel word clock gates)
+	@echo "probes mutants: 7, 17, 35, 90, 94, 95, 99 and 109 caught and the five gate groups held open"
