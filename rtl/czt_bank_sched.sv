@@ -93,6 +93,16 @@ module czt_bank_sched (
     endcase
   endfunction
 
+  // I3 lanes 4 to 7 write locations 256 to 511, which no drain reads and
+  // the slot's next F1 overwrites, so those writes are left out.
+  function automatic logic write_used(input logic [2:0] pass,
+                                      input logic [5:0] block,
+                                      input logic [2:0] bank);
+    logic [2:0] lane;
+    lane = bank - rotation_of(block);
+    return !(pass == PASS_I3 && lane[2]);
+  endfunction
+
   // ================================================================
   // Window slots and windows in flight
   // ================================================================
@@ -484,13 +494,17 @@ module czt_bank_sched (
   end
 
   // write address and enable, cycle 11
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      bank_write_next[k] = trunk_valid[10] & write_used(trunk_pass[10], trunk_block[10], 3'(k));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_write_enable <= 8'h00;
     end else begin
-      for (int k = 0; k < 8; k++) begin
-        bank_write_enable[k] <= trunk_valid[10];
-      end
+      bank_write_enable <= bank_write_next;
     end
   end
 
@@ -499,8 +513,6 @@ module czt_bank_sched (
       bank_write_address[8*k +: 8] <= address_of(trunk_pass[10], trunk_block[10], trunk_slot[10], 3'(k));
     end
   end
-
-  assign bank_write_next = {8{trunk_valid[10]}};
 
   // The crossbars, butterfly and multipliers hold nothing between
   // butterflies, so their clock runs only while one is in cycles 2 to 10.
@@ -620,9 +632,10 @@ module czt_bank_sched (
                                && read_pin_address[8*k +: 8] == address_of(history_pass[0], history_block[0], history_slot[0], 3'(k)));
         end
 
-        a_write_latency: assert (write_pin_enable[k] == history_valid[LATENCY]);
+        a_write_latency: assert (write_pin_enable[k]
+                                 == (history_valid[LATENCY] && write_used(write_pass, write_block, 3'(k))));
 
-        if (history_valid[LATENCY]) begin
+        if (write_pin_enable[k]) begin
           a_write_pins: assert (write_pin_address[8*k +: 8] == address_of(write_pass, write_block, write_slot, 3'(k)));
         end
       end

@@ -8,6 +8,9 @@ module czt_engine_probe_tb;
 
   // five passes on all eight banks, the drain on four banks a beat
   localparam int PORT_A_READS  = 5 * 64 * 8 + 64 * 4;
+  // six passes on all eight banks but I3 on four, since I3's locations 256
+  // to 511 are never read
+  localparam int PORT_B_WRITES = 5 * 64 * 8 + 64 * 4;
   localparam int KERNEL_READS  = 64 * 4;
   localparam int KERNEL_WRITES = 512;
   localparam int SHIFT_EDGES   = 16;
@@ -31,6 +34,7 @@ module czt_engine_probe_tb;
   // ================================================================
 
   longint port_a_reads  = 0;
+  longint port_b_writes = 0;
   longint kernel_reads  = 0;
   longint kernel_writes = 0;
   int     gate_probes   [GROUPS + 1];
@@ -91,11 +95,13 @@ module czt_engine_probe_tb;
   // ================================================================
 
   longint port_a_mark;
+  longint port_b_mark;
   longint kernel_read_mark;
   longint window_mark;
 
   always @(u_bench.span_opened) begin
     port_a_mark      = port_a_reads;
+    port_b_mark      = port_b_writes;
     kernel_read_mark = kernel_reads;
     window_mark      = u_bench.out_windows;
     span_clocks      = 0;
@@ -113,6 +119,10 @@ module czt_engine_probe_tb;
       u_bench.fail($sformatf("%s: %0d working bank reads for %0d windows, %0d expected",
                              u_bench.span_name, port_a_reads - port_a_mark, windows,
                              windows * PORT_A_READS));
+    if (port_b_writes - port_b_mark != windows * PORT_B_WRITES)
+      u_bench.fail($sformatf("%s: %0d working bank writes for %0d windows, %0d expected",
+                             u_bench.span_name, port_b_writes - port_b_mark, windows,
+                             windows * PORT_B_WRITES));
     if (kernel_reads - kernel_read_mark != windows * KERNEL_READS)
       u_bench.fail($sformatf("%s: %0d kernel bank reads for %0d windows, %0d expected",
                              u_bench.span_name, kernel_reads - kernel_read_mark, windows,
@@ -241,10 +251,15 @@ endmodule
 // may add clock gates of its own.
 module czt_work_bank_probe (
   input wire A_CLK,
-  input wire A_MEN
+  input wire A_MEN,
+  input wire B_CLK,
+  input wire B_MEN
 );
   always @(posedge A_CLK)
     if (A_MEN === 1'b1) czt_engine_probe_tb.port_a_reads++;
+
+  always @(posedge B_CLK)
+    if (B_MEN === 1'b1) czt_engine_probe_tb.port_b_writes++;
 endmodule
 
 module czt_kernel_bank_probe (
@@ -276,6 +291,7 @@ module czt_clock_gate_probe (
   end
 endmodule
 
-bind RM_IHPSG13_2P_256x32_c2_bm_bist czt_work_bank_probe   u_work_bank_probe   (.A_CLK(A_CLK), .A_MEN(A_MEN));
+bind RM_IHPSG13_2P_256x32_c2_bm_bist czt_work_bank_probe   u_work_bank_probe   (.A_CLK(A_CLK), .A_MEN(A_MEN),
+                                                                                 .B_CLK(B_CLK), .B_MEN(B_MEN));
 bind RM_IHPSG13_1P_64x64_c2_bm_bist  czt_kernel_bank_probe u_kernel_bank_probe (.A_CLK(A_CLK), .A_MEN(A_MEN), .A_WEN(A_WEN));
 bind sg13g2_slgcp_1                  czt_clock_gate_probe  u_clock_gate_probe  (.GCLK(GCLK));
