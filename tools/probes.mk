@@ -96,4 +96,8 @@ bench_probes_mutants:
 	$(call probes_mutant,interface_open,rtl/czt_kernel_bank.sv,s/(interface_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*kernel bank interface clock gates)
 	$(call probes_mutant,reorder_open,rtl/czt_out_reorder.sv,s/(reorder_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*output reorder clock gates)
 	$(call probes_mutant,kernel_word_open,rtl/czt_engine.sv,s/(kernel_word_clock_enable | ~core_rst_n)/(1'b1)/,test=latency,idle after lone window .*kernel word clock gates)
-	@echo "probes mutants: 7, 17, 35, 90, 94, 95, 99 and 109 caught and the five gate groups held open"
+
+# I3's unread writes of lanes 4 to 7 enabled again, which no port shows and
+# the write count must catch.
+	$(call probes_mutant,i3_writes,rtl/czt_bank_sched.sv,s/return !(pass == PASS_I3 \&\& lane\[2\]);/return !(1'b0);/,test=latency,working bank writes)
+	@echo "probes mutants: 7, 17, 35, 90, 94, 95, 99 and 109 caught, the five gate groups held open and the I3 writes"
