@@ -167,8 +167,8 @@ bank scheduler  ``history_*``, ``written_*``,   all   209    They follow each bu
 ==============  ==============================  ====  =====  ====================================
 
 Synthesis removes these 286 bits, which were counted by comparing the
-flip-flops of the elaborated RTL (13,526 bits) with those of the
-synthesized netlist (13,240 bits). No result depends on them. The RTL keeps
+flip-flops of the elaborated RTL (13,548 bits) with those of the
+synthesized netlist (13,262 bits). No result depends on them. The RTL keeps
 the arithmetic bits so that each stored row holds every bit that varies with
 the operands, and it keeps the check registers for its assertions, which
 take effect in simulation only.
@@ -446,7 +446,8 @@ Clock          Port   Functional period       Shift period
 
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``. A gate is enabled while its domain's reset is asserted, so that
-the synchronous reset reaches every register.
+the synchronous reset reaches every register. The gated groups are given in
+section 6.6.
 
 6.2 Radar reset
 ---------------
@@ -525,6 +526,115 @@ the switch of ``scan_en`` between them. The design has full scan: every flip-flo
 twin after the floorplan, in 16 chains in the ``clk`` domain and one in the
 ``ring_clk`` domain, none of which ends on the first stage of a
 synchronizer.
+
+6.6 Clock gating
+----------------
+
+Most registers of the radar domain hold their value between accesses, so
+they are clocked through gates on ``clk``. The gated groups are listed below
+with the number of gates, the flip-flops of the synthesized netlist behind
+each gate and the edges that a gate must pass. A gate is shut while its
+group is idle.
+
+======================  =====  ===================  =====  ==========================================
+Gate                    Count  Registers            Flops  Edges passed
+======================  =====  ===================  =====  ==========================================
+``u_datapath_gate``     1      read crossbar,       5,242  while a butterfly is in cycles 2 to 10
+                               butterfly, output
+                               multipliers, write
+                               crossbar
+``u_premult_gate``      1      premultiplier        2,412  from ``h + 1`` to ``h + 6`` of each beat
+                                                           taken in cycle ``h``, and one after a
+                                                           chirp rate change
+``u_port_a_gate``       8      port A enable,       41     the edges that start cycles 0, 1 and 2
+                               address and read            of each read at the pins (load, return
+                               capture                     of the enable, read capture)
+``u_port_b_gate``       8      port B enable,       41     the edges that start cycles ``L`` and
+                               address and data            ``L + 1`` of each write (load, return of
+                                                           the enable)
+``u_interface_gate``    4      kernel bank pin      201    the edge that loads a read or write at
+                               registers and read          the pins and the two after it
+                               capture
+``u_reorder_gate``      1      output reorder, all  955    from the end of the cycle in which a
+                               registers                   drain starts to the edge after its last
+                                                           beat is taken
+``u_kernel_word_gate``  1      kernel word wire     256    the edge that starts cycle 6 of each F3
+                               stage of the eight          butterfly
+                               lanes
+======================  =====  ===================  =====  ==========================================
+
+Each bank gate is instantiated in its bank's module and placed beside the
+bank. The macros stay on ``clk`` ahead of the gates, and only their pin and
+capture registers are gated. The ring node, its synchronizers and the radar
+side of the crossings also stay on the free-running clocks, because a gate
+on the radar side would stop its request synchronizer and no write could
+then open it. These, the scheduler, the input stage, the coefficient units
+and the enable registers below make up the 2,725 flip-flops of ``clk`` that
+have no gate, beside the 212 of ``ring_clk``.
+
+The data path and premultiplier gates take their enables from logic in the
+same cycle. Each of the other gates has an enable register in its own
+module, loaded one cycle ahead of the edges that it opens, so that the gated
+clock's insertion delay does not shorten the path into the gate. Its input is
+formed from the access of the next cycle, which the scheduler, the output
+reorder and the radar side of the crossings give one cycle before the pin
+registers' own enables, and it is held by the accesses under way. The inputs
+are listed below.
+
+============================  ========================================  ====================================
+Enable register               Access of the next cycle                  Held by
+============================  ========================================  ====================================
+``port_a_clock_enable``       a read of F2 to I3 (issue register), or   the read enable at the bank and at
+                              a drain read that may issue for the       the port A pins
+                              bank (drain active or starting)
+``port_b_clock_enable``       a write (pipeline cycle 10)               the write enable at the bank
+``interface_clock_enable``    an F3 kernel read (pipeline cycle 1),     the read and write enables at the
+                              or a kernel write taken from the ring     bank and the enable at the pins
+                              crossing, which opens all four banks
+``reorder_clock_enable``      a drain starting (I3's last issue)        a drain starting or active, and a
+                                                                        beat issued but not yet taken
+``kernel_word_clock_enable``  an F3 butterfly in pipeline cycle 4       none
+============================  ========================================  ====================================
+
+A lone window, or the last window before a disable, drains with no pass
+running, so the drain reads open their banks' port A gates themselves. The
+drain's next read is taken without ``m_axis_tready``, so that no input port
+drives a gate's enable. While the sink stalls, the four banks of the waiting
+beat and the output reorder therefore stay clocked, and each beat in the
+FIFO or the stream register holds a credit until it is taken, so TLAST
+always leaves with its gate open.
+
+A register behind a closed gate keeps its value. The pin registers, read
+captures and kernel words are read only in the cycles in which their own
+access uses them, and ``m_axis_tdata`` and ``m_axis_tlast`` load only for a
+beat, so every port shows the same value in every cycle as with a
+free-running clock.
+
+Every memory access is used but one. Lanes 4 to 7 of I3 write locations 256
+to 511, which no drain reads and the slot's next F1 writes again, so their
+port B enables stay low and I3 writes four of the eight banks in each cycle.
+A window therefore makes 2,816 port B writes where it made 3,072. Port A
+reads only for a butterfly of F2 to I3 or for the four banks of a drain beat,
+the kernel banks are enabled only for F3 reads and kernel writes, and every
+enable falls in the cycle after its last access.
+
+In sustained operation the gates pass the share of ``clk`` edges below,
+measured over the workload run of the testbench. The working bank gates save
+little there, because passes and drains use port A in 384 of every 388
+cycles and port B nearly as often, and they save most while the engine is
+idle.
+
+=======================  ============
+Gate                     Edges passed
+=======================  ============
+data path                98%
+premultiplier            17%
+working bank, port A     97%
+working bank, port B     92%
+kernel bank interface    16%
+output reorder           18%
+kernel word              16%
+=======================  ============
 
 7. Floorplan
 ============
