@@ -26,7 +26,8 @@ clock_tree_synthesis \
     -sink_clustering_size $clock_fanout \
     -max_skew             $clock_max_skew \
     -latency_as_skew \
-    -apply_ndr            none
+    -apply_ndr            none \
+    -max_slew             $clock_max_slew
 
 # Port budgets now count from the mean arrival of the tree.
 set ::clock_tree_built 1

@@ -133,6 +133,13 @@ set rc_capacitance {slow 1.12 typ 1 fast 0.88}
 # ------------------------------------------------------------------------------
 set clock_fanout      8
 set clock_max_skew    0.25
+# Slew aim at the register clock pins, slow corner. The libraries' own aim
+# (84 ps) built a tree of sg13g2_buf_16 and sg13g2_inv_16 cells on the
+# release 1.0 placement; 0.16 ns cut the tree's power by 2.0 mW at the
+# typical corner and keeps the typical clock-pin slew near 115 ps, under
+# the 150 ps that sign-off allows. 0.20 ns saved 3.0 mW but would reach
+# about 140 ps.
+set clock_max_slew    0.16
 # SRAM clock pins ahead of the registers. At -1.0 ns the fast corner, whose
 # tree is quicker, kept only 0.4 ns of it and missed the hold margin at most
 # SRAM inputs; delay cells on those pins then filled the crowded pin edges.
