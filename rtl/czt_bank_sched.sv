@@ -46,6 +46,7 @@ module czt_bank_sched (
   output logic [7:0]  lane_issue_valid,
   output logic [23:0] lane_issue_pass,
   output logic [47:0] lane_issue_block,
+  output logic        chirp_issue_next,
   output logic        kernel_word_next,
   output logic [7:0]  select_product,
   output logic [23:0] read_rotation,
@@ -447,6 +448,9 @@ module czt_bank_sched (
       lane_issue_block[6*l +: 6] <= trunk_block[-1];
     end
   end
+
+  // post-chirp accumulators, loaded at the end of an I3 issue's cycle 0
+  assign chirp_issue_next = trunk_valid[-1] & (trunk_pass[-1] == PASS_I3);
 
   // premultiplier select and kernel read, cycle 2
   always_ff @(posedge clk) begin

@@ -9,9 +9,12 @@ module czt_coef_unit #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
+  input  wire         chirp_issue_next,
   input  wire         issue_valid,
   input  wire  [2:0]  issue_pass,
   input  wire  [5:0]  issue_block,
+  input  wire         chirp_write_next,
   input  wire  [31:0] chirp_rate,
   input  wire  [31:0] kernel_word,
   output logic [31:0] coef
@@ -75,6 +78,43 @@ module czt_coef_unit #(
   endfunction
 
   // ------------------------------------------------------------------
+  // Clock gates
+  // ------------------------------------------------------------------
+
+  // The chirp rate copy is clocked on the edge after each chirp rate write,
+  // and the post-chirp accumulators on the edge that ends each I3 issue.
+  // Both enables are registered a cycle ahead, from the write taken at the
+  // crossing and from the issue in the scheduler's trunk.
+  logic rate_clock_enable;
+  logic chirp_clock_enable;
+  logic rate_clk;
+  logic chirp_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rate_clock_enable  <= 1'b0;
+      chirp_clock_enable <= 1'b0;
+    end else begin
+      rate_clock_enable  <= chirp_write_next;
+      chirp_clock_enable <= chirp_issue_next;
+    end
+  end
+
+  czt_clock_gate u_rate_gate (
+    .clk         (clk),
+    .enable      (rate_clock_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  czt_clock_gate u_chirp_gate (
+    .clk         (clk),
+    .enable      (chirp_clock_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (chirp_clk)
+  );
+
+  // ------------------------------------------------------------------
   // Pass select pipeline
   // ------------------------------------------------------------------
 
@@ -120,13 +160,14 @@ module czt_coef_unit #(
     endcase
   end
 
-  // The chirp rate comes from the register node across the block. It only
-  // changes while the engine is idle, so a local copy is registered here.
+  // The chirp rate comes from the register node across the block and
+  // changes only on a write taken at the crossing, so a local copy is
+  // registered here.
   logic [31:0] rate;
   logic [31:0] start_phase;
   logic [31:0] start_step;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge rate_clk) begin
     rate <= chirp_rate;
   end
 
@@ -143,7 +184,7 @@ module czt_coef_unit #(
 
   assign chirp_issue = issue_valid && issue_pass == PASS_I3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge chirp_clk) begin
     if (chirp_issue) begin
       if (issue_block == 6'd0) begin
         chirp_phase <= start_phase;
@@ -203,6 +244,19 @@ module czt_coef_unit #(
   end
 
   assign coef = coef_word;
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+
+  // Every edge that changes the rate copy or an accumulator must pass its
+  // gate.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_rate_clocked: assert (rate == chirp_rate || rate_clock_enable);
+      a_chirp_clocked: assert (!chirp_issue || chirp_clock_enable);
+    end
+  end
 
 endmodule
 

@@ -66,6 +66,7 @@ module czt_engine #(
   // ================================================================
 
   logic        core_enable;
+  logic        chirp_write_next;
   logic [31:0] chirp_rate;
   logic              kernel_write_next;
   logic [3:0]        kernel_write;
@@ -87,6 +88,7 @@ module czt_engine #(
     .clk               (clk),
     .core_rst_n        (core_rst_n),
     .core_enable       (core_enable),
+    .chirp_write_next  (chirp_write_next),
     .core_chirp_rate   (chirp_rate),
     .kernel_write_next (kernel_write_next),
     .kernel_write      (kernel_write),
@@ -114,26 +116,28 @@ module czt_engine #(
   logic         input_busy;
 
   czt_in_stage u_in_stage (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .enable        (core_enable),
-    .window_accept (window_accept),
-    .chirp_rate    (chirp_rate),
-    .s_axis_tdata  (s_axis_tdata),
-    .s_axis_tuser  (s_axis_tuser),
-    .s_axis_tvalid (s_axis_tvalid),
-    .s_axis_tready (s_axis_tready),
-    .s_axis_tlast  (s_axis_tlast),
-    .first_offered (first_offered),
-    .beat_valid    (beat_valid),
-    .beat_first    (beat_first),
-    .beat_index    (beat_index),
-    .beat_data     (beat_data),
-    .beat_theta    (beat_theta),
-    .premult_busy  (premult_busy),
-    .input_open    (input_open),
-    .busy          (input_busy),
-    .frame_error   (frame_error)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
+    .enable           (core_enable),
+    .window_accept    (window_accept),
+    .chirp_write_next (chirp_write_next),
+    .chirp_rate       (chirp_rate),
+    .s_axis_tdata     (s_axis_tdata),
+    .s_axis_tuser     (s_axis_tuser),
+    .s_axis_tvalid    (s_axis_tvalid),
+    .s_axis_tready    (s_axis_tready),
+    .s_axis_tlast     (s_axis_tlast),
+    .first_offered    (first_offered),
+    .beat_valid       (beat_valid),
+    .beat_first       (beat_first),
+    .beat_index       (beat_index),
+    .beat_data        (beat_data),
+    .beat_theta       (beat_theta),
+    .premult_busy     (premult_busy),
+    .input_open       (input_open),
+    .busy             (input_busy),
+    .frame_error      (frame_error)
   );
 
   logic         premult_clk;
@@ -188,6 +192,7 @@ module czt_engine #(
   logic         kernel_read_next;
   logic [3:0]   kernel_read_enable;
   logic [23:0]  kernel_read_address;
+  logic         chirp_issue_next;
   logic         kernel_word_next;
 
   logic [7:0]   lane_issue_valid;
@@ -233,6 +238,7 @@ module czt_engine #(
     .lane_issue_valid    (lane_issue_valid),
     .lane_issue_pass     (lane_issue_pass),
     .lane_issue_block    (lane_issue_block),
+    .chirp_issue_next    (chirp_issue_next),
     .kernel_word_next    (kernel_word_next),
     .select_product      (select_product),
     .read_rotation       (read_rotation),
@@ -354,14 +360,17 @@ module czt_engine #(
     end
 
     czt_coef_unit #(.LANE(l)) u_coef_unit (
-      .clk         (clk),
-      .rst_n       (core_rst_n),
-      .issue_valid (lane_issue_valid[l]),
-      .issue_pass  (lane_issue_pass[3*l +: 3]),
-      .issue_block (lane_issue_block[6*l +: 6]),
-      .chirp_rate  (chirp_rate),
-      .kernel_word (kernel_word),
-      .coef        (coef)
+      .clk              (clk),
+      .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
+      .chirp_issue_next (chirp_issue_next),
+      .issue_valid      (lane_issue_valid[l]),
+      .issue_pass       (lane_issue_pass[3*l +: 3]),
+      .issue_block      (lane_issue_block[6*l +: 6]),
+      .chirp_write_next (chirp_write_next),
+      .chirp_rate       (chirp_rate),
+      .kernel_word      (kernel_word),
+      .coef             (coef)
     );
 
     czt_complex_mult u_out_mult (

@@ -5,8 +5,10 @@
 module czt_in_stage (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         enable,
   input  logic         window_accept,
+  input  logic         chirp_write_next,
   input  logic [31:0]  chirp_rate,
 
   input  logic [127:0] s_axis_tdata,
@@ -98,10 +100,37 @@ module czt_in_stage (
   end
 
   // ------------------------------------------------------------------
+  // Input register clock gate
+  // ------------------------------------------------------------------
+
+  // A beat or fill loads the input register only in a cycle in which
+  // TREADY or the fill is high, and both follow from the registers of the
+  // cycle before, so the enable is formed from those registers and no
+  // input port reaches it. A chirp rate write also opens the gate, for the
+  // rate copy of the premultiplier activity.
+  logic input_clock_enable;
+  logic input_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_clock_enable <= 1'b0;
+    end else begin
+      input_clock_enable <= open | discard | fill | s_axis_tready | window_accept | chirp_write_next;
+    end
+  end
+
+  czt_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_clock_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  // ------------------------------------------------------------------
   // Input register, cycle h + 1
   // ------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
@@ -111,7 +140,7 @@ module czt_in_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     if (fill) begin
       beat_index <= count;
       beat_data  <= '0;
@@ -142,7 +171,7 @@ module czt_in_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     chirp_seen <= chirp_rate;
   end
 
@@ -154,5 +183,18 @@ module czt_in_stage (
 
   assign input_open = open | discard;
   assign busy       = open | discard | fill;
+
+  // ------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------
+
+  // Every edge that changes the input register or the rate copy must pass
+  // the gate.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      a_input_clocked: assert (!(s_axis_tready || fill || beat_valid || chirp_seen != chirp_rate)
+                               || input_clock_enable);
+    end
+  end
 
 endmodule

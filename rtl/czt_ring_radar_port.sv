@@ -22,6 +22,7 @@ module czt_ring_radar_port (
 
   // radar domain
   output logic        core_enable,
+  output logic        chirp_write_next,
   output logic [31:0] core_chirp_rate,
   output logic              kernel_write_next,
   output logic [3:0]        kernel_write,
@@ -107,6 +108,10 @@ module czt_ring_radar_port (
       end
     end
   end
+
+  // The clock gates of the chirp rate copies open a cycle ahead of a new
+  // chirp rate.
+  assign chirp_write_next = take_chirp || (take_ctrl && chirp_lost);
 
   // The kernel banks' clock gates open a cycle ahead of the write.
   assign kernel_write_next = take_kernel;

@@ -17,15 +17,17 @@ module czt_engine_probe_tb;
   localparam int IDLE_EDGES    = 32;
 
   // clock gate groups: instance name, description and count
-  localparam int    GROUPS = 7;
+  localparam int    GROUPS = 10;
   localparam string GATE_INSTANCE [GROUPS] = '{"u_datapath_gate", "u_premult_gate", "u_port_a_gate",
                                               "u_port_b_gate", "u_interface_gate", "u_reorder_gate",
-                                              "u_kernel_word_gate"};
+                                              "u_kernel_word_gate", "u_rate_gate", "u_chirp_gate",
+                                              "u_input_gate"};
   localparam string GATE_GROUP    [GROUPS] = '{"data path", "premultiplier", "working bank port A",
                                               "working bank port B", "kernel bank interface",
-                                              "output reorder", "kernel word"};
-  localparam int    GATE_COUNT    [GROUPS] = '{1, 1, 8, 8, 4, 1, 1};
-  localparam int    GATES                  = 24;
+                                              "output reorder", "kernel word", "chirp rate copy",
+                                              "post-chirp accumulator", "input register"};
+  localparam int    GATE_COUNT    [GROUPS] = '{1, 1, 8, 8, 4, 1, 1, 8, 8, 1};
+  localparam int    GATES                  = 41;
 
   czt_engine_tb u_bench ();
 
@@ -189,7 +191,8 @@ module czt_engine_probe_tb;
   // A lone window of the latency run is followed by at least 50 clk edges
   // with no beat offered, no chirp rate change and no register write, so
   // every gate of every group must stay shut over the first IDLE_EDGES of
-  // them: no butterfly, drain, kernel read or kernel write is under way.
+  // them: no butterfly, drain, kernel read, kernel write, I3 issue or input
+  // beat is under way.
   always @(u_bench.span_closed) begin
     if (u_bench.test_name == "latency") begin
       @(negedge u_bench.clk);

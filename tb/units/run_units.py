@@ -18,7 +18,12 @@ BENCHES = {
     "chirp_gen":    ["czt_chirp_gen.sv"],
     "premult":      ["czt_quarter_wave.sv", "czt_complex_mult.sv", "czt_chirp_gen.sv",
                      "czt_premult.sv"],
-    "coef_unit":    ["czt_quarter_wave.sv", "czt_coef_unit.sv"],
+    "coef_unit":    ["czt_quarter_wave.sv", "czt_clock_gate.sv", "czt_coef_unit.sv"],
+}
+
+# bench-side models of the kit cells that a unit instantiates
+MODELS = {
+    "coef_unit":    ["clock_gate_cell.sv"],
 }
 
 SUMMARY = re.compile(r"^tb_czt_\w+: (\d+) passed, (\d+) failed$", re.M)
@@ -30,7 +35,8 @@ def run(command, cwd=None, timeout=600):
 
 
 def build(bench, build_root):
-    sources = [os.path.join(ROOT, "rtl", name) for name in BENCHES[bench]]
+    sources = [os.path.join(HERE, name) for name in MODELS.get(bench, [])] + \
+              [os.path.join(ROOT, "rtl", name) for name in BENCHES[bench]]
     testbench = os.path.join(HERE, "tb_czt_%s.sv" % bench)
     objects = os.path.join(build_root, "obj", bench)
     lint = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDSIGNAL",

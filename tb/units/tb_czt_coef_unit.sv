@@ -15,9 +15,11 @@ module tb_czt_coef_unit;
   logic [259:0] expected [DEPTH];
   logic         clk;
   logic         rst_n;
+  logic         chirp_issue_next;
   logic         issue_valid;
   logic [2:0]   issue_pass;
   logic [5:0]   issue_block;
+  logic         chirp_write_next;
   logic [31:0]  chirp_rate;
   logic [255:0] kernel_word;
   logic [255:0] coef;
@@ -31,14 +33,17 @@ module tb_czt_coef_unit;
     czt_coef_unit #(
       .LANE (l)
     ) dut (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .issue_valid (issue_valid),
-      .issue_pass  (issue_pass),
-      .issue_block (issue_block),
-      .chirp_rate  (chirp_rate),
-      .kernel_word (kernel_word[32*l +: 32]),
-      .coef        (coef[32*l +: 32])
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (1'b0),
+      .chirp_issue_next (chirp_issue_next),
+      .issue_valid      (issue_valid),
+      .issue_pass       (issue_pass),
+      .issue_block      (issue_block),
+      .chirp_write_next (chirp_write_next),
+      .chirp_rate       (chirp_rate),
+      .kernel_word      (kernel_word[32*l +: 32]),
+      .coef             (coef[32*l +: 32])
     );
   end
 
@@ -58,11 +63,23 @@ module tb_czt_coef_unit;
   end
 
   // stimulus: issue in cycle 0, kernel words in cycle 6, after a reset
+  // that ends a cycle ahead of the first issue
   always @(posedge clk) begin
-    rst_n       <= cycle >= 0;
+    rst_n       <= cycle >= -1;
     issue_valid <= 1'b0;
+    if (cycle < 0) begin
+      chirp_rate <= stimulus[1][41:10];
+    end
     if (cycle >= 0 && cycle < count) begin
       {chirp_rate, issue_valid, issue_pass, issue_block} <= stimulus[cycle+1][41:0];
+    end
+    // the chirp rate writes and I3 issues a cycle ahead, as the crossing
+    // and the scheduler give them
+    chirp_write_next <= 1'b0;
+    chirp_issue_next <= 1'b0;
+    if (cycle >= -1 && cycle + 1 < count) begin
+      chirp_write_next <= cycle >= 0 && stimulus[cycle+2][41:10] != stimulus[cycle+1][41:10];
+      chirp_issue_next <= stimulus[cycle+2][9] && stimulus[cycle+2][8:6] == 3'd5;
     end
     if (cycle >= KERNEL && cycle < count + KERNEL) begin
       kernel_word <= kernels[cycle+1-KERNEL];

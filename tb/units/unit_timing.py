@@ -41,9 +41,10 @@ UNITS = {
         "stages": ["bf_s1", "bf_s2", "bf_s3"],
     },
     "czt_coef_unit": {
-        "files": ["czt_quarter_wave.sv", "czt_coef_unit.sv"],
-        "ports": [("in", "rst_n", 1), ("in", "issue_valid", 1), ("in", "issue_pass", 3),
-                  ("in", "issue_block", 6), ("in", "chirp_rate", 32), ("in", "kernel_word", 32),
+        "files": ["czt_quarter_wave.sv", "czt_clock_gate.sv", "czt_coef_unit.sv"],
+        "ports": [("in", "rst_n", 1), ("in", "scan_en", 1), ("in", "chirp_issue_next", 1),
+                  ("in", "issue_valid", 1), ("in", "issue_pass", 3), ("in", "issue_block", 6),
+                  ("in", "chirp_write_next", 1), ("in", "chirp_rate", 32), ("in", "kernel_word", 32),
                   ("out", "coef", 32)],
         "stages": [],
         "parameters": "#(.LANE(7))",
@@ -103,11 +104,13 @@ def harness(unit, spec):
 def yosys_script(unit, spec, folder):
     files = " ".join(os.path.join(ROOT, "rtl", name) for name in spec["files"])
     return "\n".join([
+        "read_liberty -lib %s" % LIBERTY,
         "read_slang %s %s" % (files, os.path.join(folder, "harness.sv")),
         "hierarchy -top timing_harness",
         "synth -top timing_harness -flatten -run :fine",
         "techmap -map +/techmap.v -map +/choices/kogge-stone.v",
         "synth -top timing_harness -flatten -run fine:",
+        "chformal -remove",
         "dfflibmap -liberty %s" % LIBERTY,
         "abc -liberty %s -constr %s -script \"%s\"" % (LIBERTY, os.path.join(folder, "abc.constr"),
                                                          ABC_SCRIPT),
@@ -122,6 +125,7 @@ def plain_script(unit, spec, folder):
     files = " ".join(os.path.join(ROOT, "rtl", name) for name in spec["files"])
     overrides = " ".join(spec.get("overrides", []))
     return "\n".join([
+        "read_liberty -lib %s" % LIBERTY,
         "read_slang %s --top %s %s" % (overrides, unit, files),
         "synth -top %s -flatten" % unit,
         "dfflibmap -liberty %s" % LIBERTY,
