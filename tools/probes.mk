@@ -61,8 +61,8 @@ bench_probes:
 # ------------------------------------------------------------------------------
 # Mutants that only the probes see
 # ------------------------------------------------------------------------------
-# The sign-off's survivors, by number, and the bank, reorder and kernel word
-# clock gates held open, by name. Each copies one RTL file, changes one line
+# The sign-off's survivors, by number, and the clock gate groups held open,
+# by name. Each copies one RTL file, changes one line
 # with sed, and must fail its run with the message named. $(1) number or
 # name, $(2) RTL file, $(3) sed expression, $(4) run, $(5) message.
 define probes_mutant
@@ -96,8 +96,11 @@ bench_probes_mutants:
 	$(call probes_mutant,interface_open,rtl/czt_kernel_bank.sv,s/(interface_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*kernel bank interface clock gates)
 	$(call probes_mutant,reorder_open,rtl/czt_out_reorder.sv,s/(reorder_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*output reorder clock gates)
 	$(call probes_mutant,kernel_word_open,rtl/czt_engine.sv,s/(kernel_word_clock_enable | ~core_rst_n)/(1'b1)/,test=latency,idle after lone window .*kernel word clock gates)
+	$(call probes_mutant,rate_open,rtl/czt_coef_unit.sv,s/(rate_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*chirp rate copy clock gates)
+	$(call probes_mutant,chirp_open,rtl/czt_coef_unit.sv,s/(chirp_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*post-chirp accumulator clock gates)
+	$(call probes_mutant,input_open,rtl/czt_in_stage.sv,s/(input_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*input register clock gates)
 
 # I3's unread writes of lanes 4 to 7 enabled again, which no port shows and
 # the write count must catch.
 	$(call probes_mutant,i3_writes,rtl/czt_bank_sched.sv,s/return !(pass == PASS_I3 \&\& lane\[2\]);/return !(1'b0);/,test=latency,working bank writes)
-	@echo "probes mutants: 7, 17, 35, 90, 94, 95, 99 and 109 caught, the five gate groups held open and the I3 writes"
+	@echo "probes mutants: 7, 17, 35, 90, 94, 95, 99 and 109 caught, the eight gate groups held open and the I3 writes"
