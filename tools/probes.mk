@@ -88,6 +88,7 @@ bench_probes_mutants:
 	$(call probes_mutant,109,rtl/czt_bank_sched.sv,s/= bank_valid\[k\] &/= (bank_valid[k] | k == 4) \&/,test=latency,working bank reads)
 	$(call probes_mutant,35,rtl/czt_in_stage.sv,s/| (|beat_history) |/| 1'b1 |/,test=latency,idle after lone window .*premultiplier clock gates)
 	$(call probes_mutant,94,rtl/czt_bank_sched.sv,s/datapath_busy = datapath_busy | trunk_valid\[c\];/datapath_busy = 1'b1;/,test=latency,idle after lone window .*data path clock gates)
+	$(call probes_mutant,93,rtl/czt_ring_radar_port.sv,/assign chirp_write_next/s/|| /|| !/,test=latency,idle after lone window .*chirp rate copy clock gates)
 
 # Clock gates held open: each holds the enable of one group's gates at 1,
 # which the idle check of that group must catch.
@@ -103,4 +104,4 @@ bench_probes_mutants:
 # I3's unread writes of lanes 4 to 7 enabled again, which no port shows and
 # the write count must catch.
 	$(call probes_mutant,i3_writes,rtl/czt_bank_sched.sv,s/return !(pass == PASS_I3 \&\& lane\[2\]);/return !(1'b0);/,test=latency,working bank writes)
-	@echo "probes mutants: 7, 17, 35, 90, 94, 95, 99 and 109 caught, the eight gate groups held open and the I3 writes"
+	@echo "probes mutants: 7, 17, 35, 90, 93, 94, 95, 99 and 109 caught, the eight gate groups held open and the I3 writes"
