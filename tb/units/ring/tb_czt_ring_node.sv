@@ -89,7 +89,9 @@ module tb_czt_ring_node;
   logic        ring_out_valid;
   logic [15:0] ring_out_data;
   logic        core_enable;
+  logic        chirp_write_next;
   logic [31:0] core_chirp_rate;
+  logic              kernel_write_next;
   logic [3:0]        kernel_write_copy;
   logic [3:0][8:0]   kernel_index_copy;
   logic [3:0][31:0]  kernel_data_copy;
@@ -116,9 +118,11 @@ module tb_czt_ring_node;
     .ring_out_data   (ring_out_data),
     .clk             (clk),
     .core_rst_n      (core_rst_n),
-    .core_enable     (core_enable),
-    .core_chirp_rate (core_chirp_rate),
-    .kernel_write    (kernel_write_copy),
+    .core_enable       (core_enable),
+    .chirp_write_next  (chirp_write_next),
+    .core_chirp_rate   (core_chirp_rate),
+    .kernel_write_next (kernel_write_next),
+    .kernel_write      (kernel_write_copy),
     .kernel_index    (kernel_index_copy),
     .kernel_data     (kernel_data_copy),
     .core_idle       (core_idle),
@@ -520,6 +524,10 @@ module tb_czt_ring_node;
   bit      enable_previous;
   bit      kernel_previous;
   realtime clk_edge_previous;
+  bit          chirp_next_previous;
+  bit          kernel_next_previous;
+  bit          core_reset_previous;
+  logic [31:0] chirp_previous;
   realtime enable_rise_time;
   realtime ring_reset_fall_time;
   int      error_spacing;
@@ -606,6 +614,25 @@ module tb_czt_ring_node;
     kernel_previous   = kernel_write === 1'b1;
     enable_previous   = core_enable === 1'b1;
     clk_edge_previous = $realtime;
+  end
+
+  // The clock gates of the chirp rate copies and kernel banks open on the
+  // cycle-early signals, so every change of the chirp rate outside a reset
+  // and every kernel write must follow one, and a kernel write must follow
+  // each kernel signal.
+  always @(posedge clk) begin : early_monitor
+    if (started && core_rst_n === 1'b1 && !core_reset_previous) begin
+      if (core_chirp_rate !== chirp_previous && !chirp_next_previous) begin
+        fail($sformatf("chirp rate changed to 0x%08h without chirp_write_next", core_chirp_rate));
+      end
+      if ((kernel_write === 1'b1) != kernel_next_previous) begin
+        fail($sformatf("kernel_write %b after kernel_write_next %b", kernel_write, kernel_next_previous));
+      end
+    end
+    chirp_next_previous  = chirp_write_next === 1'b1;
+    kernel_next_previous = kernel_write_next === 1'b1;
+    core_reset_previous  = core_rst_n !== 1'b1;
+    chirp_previous       = core_chirp_rate;
   end
 
   // ================================================================
