@@ -167,8 +167,8 @@ bank scheduler  ``history_*``, ``written_*``,   all   209    They follow each bu
 ==============  ==============================  ====  =====  ====================================
 
 Synthesis removes these 286 bits, which were counted by comparing the
-flip-flops of the elaborated RTL (13,548 bits) with those of the
-synthesized netlist (13,262 bits). No result depends on them. The RTL keeps
+flip-flops of the elaborated RTL (13,565 bits) with those of the
+synthesized netlist (13,279 bits). No result depends on them. The RTL keeps
 the arithmetic bits so that each stored row holds every bit that varies with
 the operands, and it keeps the check registers for its assertions, which
 take effect in simulation only.
@@ -561,16 +561,36 @@ Gate                    Count  Registers            Flops  Edges passed
 ``u_kernel_word_gate``  1      kernel word wire     256    the edge that starts cycle 6 of each F3
                                stage of the eight          butterfly
                                lanes
+``u_rate_gate``         8      chirp rate copy      32     the edge after each chirp rate taken at
+                               (``rate``) of the           the crossing
+                               coefficient unit
+``u_chirp_gate``        8      post-chirp           64     the edge that starts cycle 1 of each I3
+                               accumulators                butterfly
+                               (``chirp_phase``,
+                               ``chirp_step``)
+``u_input_gate``        1      input register and   200    the edges that end a cycle with
+                               chirp rate copy             ``s_axis_tready`` or the fill high and
+                               (``chirp_seen``) of         the edge after each, and the edge after
+                               the input stage             each chirp rate taken at the crossing
 ======================  =====  ===================  =====  ==========================================
 
 Each bank gate is instantiated in its bank's module and placed beside the
-bank. The macros stay on ``clk`` ahead of the gates, and only their pin and
+bank, and the rate and chirp gates of each lane in its coefficient unit.
+The macros stay on ``clk`` ahead of the gates, and only their pin and
 capture registers are gated. The ring node, its synchronizers and the radar
 side of the crossings also stay on the free-running clocks, because a gate
 on the radar side would stop its request synchronizer and no write could
-then open it. These, the scheduler, the input stage, the coefficient units
-and the enable registers below make up the 2,725 flip-flops of ``clk`` that
-have no gate, beside the 212 of ``ring_clk``.
+then open it. These, the scheduler, the framing and activity registers of
+the input stage, the lookup pipeline of the coefficient units and the enable
+registers below make up the 1,774 flip-flops of ``clk`` that have no gate,
+beside the 212 of ``ring_clk``.
+
+The lookup pipeline of each coefficient unit (``twiddle_exponent``,
+``index_delay``, ``lookup_word``, ``coef_word`` and the pass selects, 120
+flip-flops a lane) loads for every butterfly in its cycles 0 to 7, so in
+sustained operation it works in about as many cycles as the data path, whose
+gate passes 98% of the edges. A gate there would save about 2% of its clock
+power, less than the gate and its enable register cost, so it has none.
 
 The data path and premultiplier gates take their enables from logic in the
 same cycle. Each of the other gates has an enable register in its own
@@ -594,7 +614,32 @@ Enable register               Access of the next cycle                  Held by
 ``reorder_clock_enable``      a drain starting (I3's last issue)        a drain starting or active, and a
                                                                         beat issued but not yet taken
 ``kernel_word_clock_enable``  an F3 butterfly in pipeline cycle 4       none
+``rate_clock_enable``         a chirp rate taken at the crossing        none
+``chirp_clock_enable``        an I3 butterfly in pipeline cycle -1      none
+``input_clock_enable``        a window accepted by the scheduler, or a  ``s_axis_tready``, the open window,
+                              chirp rate taken at the crossing          the discard state and the fill
 ============================  ========================================  ====================================
+
+The chirp rate at the coefficient units and the input stage changes only
+at the edge after the radar side takes a CHIRP crossing, or the first CTRL
+crossing after a radar reset, which restores the committed rate
+(section 6.4), and the radar side gives that take one cycle ahead. The
+configuration writes are refused while CTRL.ENABLE is 1 or STATUS.IDLE is 0,
+but that rule is applied in the ring domain, and the radar side can still
+take a chirp rate while ``core_enable`` is high. A CTRL request that sets
+ENABLE and was raised before a radar reset can be taken after it, with the
+committed rate, and the resent CHIRP then crosses with the engine enabled
+and writes that rate again. The rate gates are
+therefore opened by every take, not by the enable being low, and each copy
+loads at the edge at which a free-running copy would change. During a radar
+reset the gates are open and the copies follow the cleared rate.
+
+The input register loads a beat only in a cycle in which ``s_axis_tready``
+is high, and a fill word only while the fill runs. The next values of both
+follow from the open window, the discard state, the fill, TREADY itself and
+the scheduler's window accept, so the input gate's enable is formed from
+these registers and ``s_axis_tvalid`` does not reach it. A source that
+leaves TREADY high without offering a beat keeps the gate open.
 
 A lone window, or the last window before a disable, drains with no pass
 running, so the drain reads open their banks' port A gates themselves. The
@@ -606,9 +651,11 @@ always leaves with its gate open.
 
 A register behind a closed gate keeps its value. The pin registers, read
 captures and kernel words are read only in the cycles in which their own
-access uses them, and ``m_axis_tdata`` and ``m_axis_tlast`` load only for a
-beat, so every port shows the same value in every cycle as with a
-free-running clock.
+access uses them, ``m_axis_tdata`` and ``m_axis_tlast`` load only for a
+beat, the post-chirp accumulators load only on an I3 issue, the input
+register loads only in the cycles that its gate passes, and the rate copies
+hold the chirp rate from the edge after each change. Every port therefore
+shows the same value in every cycle as with a free-running clock.
 
 Every memory access is used but one. Lanes 4 to 7 of I3 write locations 256
 to 511, which no drain reads and the slot's next F1 writes again, so their
@@ -634,6 +681,9 @@ working bank, port B     92%
 kernel bank interface    16%
 output reorder           18%
 kernel word              16%
+chirp rate copy          0%
+post-chirp accumulator   16%
+input register           16%
 =======================  ============
 
 7. Floorplan
