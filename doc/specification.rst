@@ -23,10 +23,9 @@ specification (*Pontevedra-CZT interface specification*). A bit-exact Python
 reference model fixes every choice that this document leaves open.
 
 The sizing parameter ``LANES`` is the number of points that the pipeline
-reads and writes per cycle. The design is built with ``LANES = 8``, which
-sustains one window per 400 cycles or better. The four-lane variant of the
-plan (latency 13, one window per 800 cycles) is not implemented, and the
-RTL stops at elaboration for any value other than 8.
+reads and writes per cycle. It is set at 8, the planned value, which
+sustains one window per 400 cycles or better, and the deliverable holds
+that one design. The RTL stops at elaboration for any other value.
 
 The units are listed below.
 
