@@ -45,6 +45,10 @@ step reset_x_cases make -s reset_x_cases
 step bench_probes make -s bench_probes
 step bench_probes_mutants make -s bench_probes_mutants
 
+# Power window against the workload's TLAST times, and on its bad inputs
+step power_window make -s power_window
+step power_window_cases make -s power_window_cases
+
 # Flow at full size through detailed routing
 step flow make -s final
 
@@ -59,6 +63,8 @@ step check_layout make -s check_layout
 step check_layout_cases make -s check_layout_cases
 step check_radar_resets make -s check_radar_resets
 step reset_x_check make -s reset_x_check NETLIST=build/flow/final.v WORK=build/flow/reset_x
+step flow_power make -s flow_power STAGE=final
+step flow_power_cases make -s flow_power_cases
 step signoff_early signoff run signoff/czt_engine.toml --early build/flow/detailed_place.def \
   --out build/signoff_ci/early
 
