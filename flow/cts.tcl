@@ -20,7 +20,7 @@ set_clock_latency $sram_clock_early $sram_clock_pins
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
-# Every driver of the tree, the outputs of the two clock gates included,
+# Every driver of the tree, the outputs of the clock gates included,
 # stays within the kit's fanout limit of 8.
 clock_tree_synthesis \
     -sink_clustering_size $clock_fanout \
