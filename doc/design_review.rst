@@ -192,3 +192,76 @@ the free ``scan_en`` of mode ``shift`` with its clock gate test enables and
 the ring chain, the layout multicycle on ``scan_en`` with functional mode
 independent of it, the final timing method against sign-off's files, and the
 ECO setup margin.
+
+6. Review of the power plan
+===========================
+
+The plan's section on power after release 1.0 was reviewed before any work
+on it, by reading and arithmetic. The findings, as taken into the
+specification (section 6.6) and the sign-off configuration, and the test or
+run that covers each are listed below.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix or reason                                               Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+P1     A lone window, or the last one before a disable, drains     serious   Each working bank's port A and port B registers have a      bench runs ``latency`` (lone windows) and
+       through port A with no pass running, so bank interfaces               gate of their own, opened by their own accesses, drain      ``stalls`` on the RTL and, in sign-off's
+       gated with the data path lose the drain reads. A long                 reads included.                                             gatesim, on the routed netlist; the activity
+       sink stall fails the same way.                                                                                                    bench's idle check of each bank gate group
+P2     A gate on the radar side of the ring node stops its         serious   The ring node, its synchronizers and the radar side of the  bench runs ``ring``, ``radar_reset`` and
+       request synchronizer, so no crossing write completes.                 crossings stay on the free-running clocks.                  ``ring_reset`` on the RTL and the routed netlist
+P3     A gate that closes with the last access strands the         serious   A gate opens one cycle before its group's first load and    bench runs ``workload``, ``latency`` and
+       output FIFO's last beats and TLAST and drops the kernel               stays open until the last one has loaded, read captures,    ``stalls``, bit-exact, on the RTL and the routed
+       read capture two cycles after the last address.                       enables returning to 0 and beats in the FIFO included.      netlist from three random starts and all ones
+P4     A power window that ends at the last TLAST includes the     serious   The window runs from the first output TLAST to the TLAST    ``make power_window``; run records 06 and 07,
+       last windows' lone inverse passes and reads low.                      two windows before the last.                                both in the same window
+P5     An enable into a gate at the root of a subtree loses the    minor     Each enable comes from a register beside its gate, loaded   sign-off timing of the gating checks and the
+       subtree's insertion delay, and a gate far from its bank               a cycle early, and each bank gate is in its bank's module   SRAM paths at three corners; see R2 below
+       splits the bank's clock from its registers.                           and placed in the bank's band.
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+7. Review of the power recovery
+===============================
+
+The gates as built, the SRAM writes left out, the clock tree's slew aim and
+the power window were read by a reviewer who had no part in them, against
+the requirements and the plan. Cases were worked by reading and arithmetic,
+with timing read from a snapshot of the routed layout. No serious fault was
+found. The minor ones are listed below.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix or reason                                               Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+R1     The window from TLAST 1 to TLAST 18 holds 17 intervals,     minor     Kept as the plan defines it, so that the baseline and the   ``make power_window``
+       eight whole periods of 776 cycles and one short interval              recovered layout are judged in one window. The short
+       of 132, which weighs that interval about 0.2 to 0.3 mW.               interval is stated in run record 07.
+R2     Each bank gate sits in its bank's band, but the tree        minor     Not changed. The read capture and SRAM input paths keep     sign-off timing of mode ``func`` at three
+       builder splits its branch from the SRAM's one to seven                1.78 to 2.09 ns of setup at the slow corner and 0.21 to     corners; listed as an open item
+       levels above the SRAM's tap, so little of the path is                 0.29 ns of hold at the fast corner on the reviewed
+       shared.                                                               snapshot.
+R3     Each enable ORs in ``~rst_n``, so the worst path into the   minor     Not changed. The term is the output of the reset            sign-off timing of the gating checks
+       gates starts at the radar reset synchronizer across the               synchronizer and keeps 2.3 to 3.8 ns of slack at the slow
+       die, not at the enable register.                                      corner; the gating checks time it.
+R4     The gate pins' clock slew reaches 136 ps at the typical     minor     Sign-off's clocks check judges register clock pins and      sign-off ``clocks`` check; listed as an open
+       corner (registers 95 ps), close to the 150 ps that the                passes. The margin at the gate pins is stated in the        item
+       clocks check allows at register pins.                                 integration notes.
+R5     Fast-corner hold fell from 0.115 to 0.085 ns on a scan      minor     Met at every corner. Listed.                                sign-off hold of both modes at the fast corner
+       path from an enable register into its own gated group.
+R6     The post-chirp units of lanes 4 to 7 now serve no output,   minor     Not removed in this release. Their gates pass I3 issues     listed as an open item
+       since their I3 results are not written, but they keep                 only, about 0.6 mW in all.
+       their registers and open their gates.
+R7     A kernel write opens all four kernel interface gates.       minor     Not changed. It affects the kernel-load figure only.        listed as an open item
+R8     The assertions do not cover the capture edge after a       minor     Not changed. A lost capture changes bins, which the         bench runs, bit-exact
+       bank's last access, and the kernel word stage has none.               locked bench compares bit-exact in every run.
+R9     The share of edges in section 6.6 named no span, the        minor     The span is named, and the release notes and integration    documents
+       power figures of the documents were release 1.0's, and                notes give the sustained, idle and kernel-load figures
+       the plan's power review was not recorded here.                        and the tree as built (section 6 above).
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+The reviewer also worked and found sound each gate's open edges for a lone
+window, the last window before a disable, back-to-back windows, sink
+stalls longer than the FIFO's room, consecutive drain beats on one bank,
+kernel writes at a radar reset, chirp rate takes after a restoring CTRL,
+the first edges of a reset and its release, scan shift with ``scan_en`` on
+every test enable, and the I3 writes left out (locations 256 to 511 are
+read by no drain, no later pass and no model output).

@@ -664,26 +664,29 @@ reads only for a butterfly of F2 to I3 or for the four banks of a drain beat,
 the kernel banks are enabled only for F3 reads and kernel writes, and every
 enable falls in the cycle after its last access.
 
-In sustained operation the gates pass the share of ``clk`` edges below,
-measured over the workload run of the testbench. The working bank gates save
-little there, because passes and drains use port A in 384 of every 388
-cycles and port B nearly as often, and they save most while the engine is
-idle.
+The gates pass the share of ``clk`` edges below. The first column is
+measured by the activity bench over the whole workload run of the
+testbench, kernel load included, and the second by sign-off's power check
+over its power window, which is sustained operation from the first output
+TLAST to the TLAST two windows before the last. The working bank gates save
+little in sustained operation, because passes and drains use port A in 384
+of every 388 cycles and port B nearly as often, and they save most while
+the engine is idle.
 
-=======================  ============
-Gate                     Edges passed
-=======================  ============
-data path                98%
-premultiplier            17%
-working bank, port A     97%
-working bank, port B     92%
-kernel bank interface    16%
-output reorder           18%
-kernel word              16%
-chirp rate copy          0%
-post-chirp accumulator   16%
-input register           16%
-=======================  ============
+=======================  ============  ===================
+Gate                     Workload run  Sustained operation
+=======================  ============  ===================
+data path                98%           100.0%
+premultiplier            17%           18.5%
+working bank, port A     97%           99.2 to 99.5%
+working bank, port B     92%           92.8 to 93.0%
+kernel bank interface    16%           16.4%
+output reorder           18%           19.0%
+kernel word              16%           16.2%
+chirp rate copy          0%            0.0%
+post-chirp accumulator   16%           17.2%
+input register           16%           17.4%
+=======================  ============  ===================
 
 7. Floorplan
 ============
