@@ -17,3 +17,6 @@ routed_08,88f7646,final,0.330,0.000,0.115,0,0,,,scan_en timed against ring_clk i
 signoff_08,88f7646,signoff,0.330,,0.115,,0,2061700,,FAIL in constrained and exceptions only: shift-mode false paths on scan_en across the clocks matched no path and left the crossings unbounded; taken back
 routed_09,e0f39f3,final,0.330,0.000,0.115,0,0,,,final timing equal to sign-off in all twelve figures; ECO ended at 0.289 ns on its own extraction
 signoff_09,e0f39f3,signoff,0.330,0.000,0.115,,0,2061723,144657,SIGNOFF PASS with die-area and window-rate goals; stage spread 0.321 ns on sign-off timing; run record 04
+power_base,e0f39f3,signoff,,,,,,,,power and IR drop of release 1.0 in the sustained window: 259.342 mW; idle 52.219 mW; kernel load 51.279 mW; IR 0.178%; run record 06
+routed_12,5bc52ba,final,0.307,0.000,0.114,0,0,,,all gates and the I3 writes left out with release 1.0's clock tree; sign-off power 231.93 mW and flow power 208.0 mW in the sustained window
+signoff_10,4faa690,signoff,0.314,0.000,0.085,0,0,2057513,143667,SIGNOFF PASS from a clean checkout with both goals; power 231.327 mW (-10.8%); idle 18.835 mW; kernel load 19.043 mW; IR 0.147%; stage spread 0.566 ns; release run nothing open; run record 07
