@@ -45,7 +45,7 @@ Release 1.0 is commit 1f1181d, whose layout is that of commit e0f39f3, and it st
 
 ## Status
 
-The core is 3700.80 x 1236.06 um at 66.2% final utilization. The router left no violation, global routing no overflow, and the DRC and LVS checks passed. `signoff/pending` is empty. The release run of the sign-off command on the same layout found nothing open (run record 07).
+The core is 3700.80 x 1236.06 um at 66.2% final utilization. The router left no violation, global routing no overflow, and the DRC and LVS checks passed. `signoff/pending` is empty. The release run of the sign-off command on the same layout found nothing open (run record 07). CI (`.ci/run` with an empty HOME on a clean clone of 4faa690) passed 22 steps with no failure in 36 minutes, with a routed DEF identical to that of signoff_10.
 
 Of the 13,279 flip-flops, 11,293 are behind one of 41 clock gates, and 1,774 on `clk` and 212 on `ring_clk` have none; release 1.0 had 2 gates and 5,586 flip-flops without one. The gates, their enable registers and the rules they keep are in section 6.6 of the specification. In the sustained window the datapath gate is open in every cycle, so the saving comes from the bank interfaces, output reorder, kernel words, coefficient units and input register (flip-flop power 102.3 to 87.5 mW), the clock tree (28.9 to 23.0 mW) and the SRAMs (67.2 to 60.6 mW, since I3 no longer writes the 256 locations that no drain reads).
 
