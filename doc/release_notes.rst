@@ -6,7 +6,8 @@ Pontevedra-CZT release notes
 ==============
 
 Release 1.1 of ``czt_engine`` is release 1.0 with its power in sustained
-operation reduced by 10.8%, every other target kept. Its layout is the one
+operation reduced by 10.8%, every other target kept. The lane parameter is
+set at eight, the planned value, and the release holds that one design. Its layout is the one
 built from commit 4faa690 in a clean checkout, and later commits change
 documents only. The RTL gates the clocks of the working bank ports, kernel
 bank interfaces, output reorder, lane kernel words, coefficient units' chirp
@@ -98,9 +99,6 @@ resolved on the routed layout, and the scan chain description.
 
 The limitations below hold for release 1.1.
 
-- The lane parameter is set at eight, the planned value, and the
-  deliverable holds that one design. The RTL stops at elaboration for any
-  other lane count.
 - The kit's extra DRC rules were not run (sign-off leaves them out above
   10,000 cells), and the SRAMs were checked as black boxes.
 - The abstract carries no antenna values, so antenna effects across the

@@ -104,6 +104,51 @@ limit of 8. Levels 1 to 5 are single inverters and levels 15 to 17 hold
 872 cells, 83 of them sg13g2_buf_16: the tree builds the SRAMs' 1.3 ns
 early clock as latency on the registers' branches.
 
+The clock tree cells by subtree and level, with their power, are listed
+below. Level 1 is driven by the clock port or by a gate's output.
+
+======================  =====  =====  ======
+Subtree                 Level  Cells  mW
+======================  =====  =====  ======
+clk, free-running       1      1      0.018
+clk, free-running       2      1      0.023
+clk, free-running       3      1      0.023
+clk, free-running       4      1      0.025
+clk, free-running       5      1      0.059
+clk, free-running       6      2      0.071
+clk, free-running       7      4      0.273
+clk, free-running       8      16     0.301
+clk, free-running       9      7      0.090
+clk, free-running       10     7      0.158
+clk, free-running       11     10     0.198
+clk, free-running       12     11     0.204
+clk, free-running       13     13     0.184
+clk, free-running       14     14     0.476
+clk, free-running       15     45     1.800
+clk, free-running       16     312    5.685
+clk, free-running       17     515    7.067
+ring_clk                1      1      0.003
+ring_clk                2      2      0.004
+ring_clk                3      2      0.016
+ring_clk                4      8      0.043
+ring_clk                5      33     0.102
+datapath gate           1      1      0.017
+datapath gate           2      2      0.065
+datapath gate           3      3      0.069
+datapath gate           4      4      0.156
+datapath gate           5      8      0.414
+datapath gate           6      25     1.340
+datapath gate           7      98     2.935
+datapath gate           8      657    6.170
+premultiplier gate      1      1      0.002
+premultiplier gate      2      2      0.006
+premultiplier gate      3      2      0.008
+premultiplier gate      4      4      0.039
+premultiplier gate      5      10     0.098
+premultiplier gate      6      64     0.248
+premultiplier gate      7      338    0.530
+======================  =====  =====  ======
+
 Combinational logic takes 60.88 mW, of which the lane output multipliers
 30.56, the butterfly 10.64, the coefficient units 5.69 and the crossbars
 7.10. Timing repair buffers take 17.25 mW of it, 8.07 in the output

@@ -1,6 +1,6 @@
 # Pontevedra-CZT chirp-Z zoom engine
 
-`czt_engine` computes a 256-bin chirp-Z zoom spectrum of each 256-sample radar window for the Doppler stage of an automotive radar SoC. It is one flat block in IHP SG13G2 at 150 MHz, with eight butterfly lanes and twelve SRAMs, delivered to chip integration as a hard block. Release 1.1 is signed off: the whole sign-off run `signoff_10` of commit 4faa690, from a clean checkout, gave SIGNOFF PASS in both modes, `func` and `shift`, at the slow, typical and fast corners, with the die-area and window-rate goals met. It draws 10.8% less power than release 1.0 in sustained operation.
+`czt_engine` computes a 256-bin chirp-Z zoom spectrum of each 256-sample radar window for the Doppler stage of an automotive radar SoC. It is one flat block in IHP SG13G2 at 150 MHz, with eight butterfly lanes and twelve SRAMs, delivered to chip integration as a hard block. The lane parameter is set at eight, the planned value, and the deliverable holds that one design. Release 1.1 is signed off: the whole sign-off run `signoff_10` of commit 4faa690, from a clean checkout, gave SIGNOFF PASS in both modes, `func` and `shift`, at the slow, typical and fast corners, with the die-area and window-rate goals met. It draws 10.8% less power than release 1.0 in sustained operation.
 
 ![Routed layout of czt_engine](doc/layout.png)
 
@@ -67,7 +67,6 @@ Closed:
 
 Open:
 
-- The lane parameter is set at eight, the planned value, and the deliverable holds that one design.
 - Ten mutants survive the sign-off's draw, which catches 26 of 30 and 14 of 20, at the bars, so one more survivor would fail it. None changes anything at the ports or the register ring, for the reasons that the testbench description gives. The white-box bench `make bench_probes` catches seven of them (7, 90, 93, 94, 95, 99 and 104), as `make bench_probes_mutants` shows; 1, 22 and 33 change nothing that any bench sees.
 - The kit's extra DRC rules are left out of sign-off (`[decks] extra_rules = false`), as the sign-off command allows above 10,000 cells.
 - The ECO's own extraction differs from sign-off's by a few percent a net; its margins rest on the residual measured on the layout of signoff_06, and the final timing shows the true figures.
