@@ -53,7 +53,9 @@ Window rate, latency                     388 cycles, 452 and 515    388 cycles, 
 Sign-off, release bars                   PASS, nothing open         PASS, nothing open
 =======================================  =========================  =========================
 
-Release 1.0 stays buildable from its commit, 1f1181d.
+Release 1.0 stays buildable from its commit, 1f1181d: a checkout of that
+commit rebuilt, with ``make final``, a routed DEF identical to the one that
+``signoff_09`` signed off.
 
 2. Release 1.0
 ==============
