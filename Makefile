@@ -334,6 +334,8 @@ include tools/views.mk
 include tools/probes.mk
 include tools/power_window.mk
 include tools/power.mk
+include mk/area.mk
+include mk/supply.mk
 
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
