@@ -43,7 +43,7 @@ define stage
 endef
 
 .PHONY: all synth synth_units floorplan place \
-        floorplan_stage scan_swap macros pins pdn global_place scan_stitch detailed_place report_place \
+        floorplan_stage scan_swap macros pins pdn global_place scan_stitch ties detailed_place report_place \
         cts global_route antenna detailed_route eco fill final gds signoff \
         check_floorplan stage_balance check_cases check_scan_cases picture layout_picture clean
 
@@ -90,8 +90,11 @@ global_place: pdn
 scan_stitch: global_place
 	$(call stage,$(FLOW_DIR)/scan_stitch.odb,$(FLOW_DIR)/global_place.odb $(SETTINGS) flow/scan_stitch.tcl $(FUNC_SDC),$(call pnr_cmd,scan_stitch),$(PNR_VERSION))
 
-detailed_place: scan_stitch
-	$(call stage,$(FLOW_DIR)/detailed_place.odb,$(FLOW_DIR)/scan_stitch.odb $(SETTINGS) flow/detailed_place.tcl,$(call pnr_cmd,detailed_place),$(PNR_VERSION))
+ties: scan_stitch
+	$(call stage,$(FLOW_DIR)/ties.odb,$(FLOW_DIR)/scan_stitch.odb $(SETTINGS) flow/ties.tcl,$(call pnr_cmd,ties),$(PNR_VERSION))
+
+detailed_place: ties
+	$(call stage,$(FLOW_DIR)/detailed_place.odb,$(FLOW_DIR)/ties.odb $(SETTINGS) flow/detailed_place.tcl,$(call pnr_cmd,detailed_place),$(PNR_VERSION))
 
 report_place: detailed_place
 	$(call stage,$(FLOW_DIR)/reports/place_summary.rpt,$(FLOW_DIR)/detailed_place.odb $(SETTINGS) flow/report_timing.tcl $(FUNC_SDC),$(call pnr_cmd,report_timing),$(PNR_VERSION))

@@ -114,6 +114,17 @@ set sram_grid_halo    2.0
 set signal_layers  Metal2-TopMetal1
 set place_density  0.72
 set diode_cell     sg13g2_antennanp
+
+# Constant flip-flop inputs of one polarity share a tie cell. A tie has no
+# drive table and never switches, so the kit's fan-out limit of 8 (the
+# Liberty default) binds. Eight reset pins load it with 42 fF, and the wire
+# of a net within a box of 60 um adds about 50 fF at most, far under the
+# 300 fF limit less the flow's margin. The box keeps each tie net within
+# about sixteen rows, so that no long wire couples into the asynchronous
+# reset pins that these ties hold. A box of 40 um took 2,348 ties, 60 um
+# 1,842 and 80 um 1,777 on the release 1.1 placement.
+set tie_share_fanout   8
+set tie_share_distance 60.0
 # Via resistances of the technology LEF, in ohms a cut
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
