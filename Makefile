@@ -192,6 +192,7 @@ SIGNOFF_DIR ?= build/signoff/czt_engine
 
 signoff: gds
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/final.gds
+	$(MAKE) -s check_power_sources
 	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v \
 	    --chains $(FLOW_DIR)/scan_chains.txt --work $(FLOW_DIR)/scan_shift_sim --threads $(THREADS)
 	$(MAKE) -s reset_x_check NETLIST=$(FLOW_DIR)/final.v WORK=$(FLOW_DIR)/reset_x
@@ -359,8 +360,12 @@ check_layout: final_timing
 	    || { grep -E "FAIL|unrouted|unconnected" $(FLOW_DIR)/logs/check_layout.log; exit 1; }
 	@grep -E "PASS|listed" $(FLOW_DIR)/logs/check_layout.log
 
+# On the synthesized netlist, or on the routed one with
+# RESET_NETLIST=$(FLOW_DIR)/final.v, whose flip-flops share tie cells
+RESET_NETLIST ?= $(FLOW_DIR)/synth.v
+
 check_radar_resets: synth
-	LIBS="$(SLOW_LIBS)" NETLIST=$(FLOW_DIR)/synth.v TOP=czt_engine SDC=$(FUNC_SDC) \
+	LIBS="$(SLOW_LIBS)" NETLIST=$(RESET_NETLIST) TOP=czt_engine SDC=$(FUNC_SDC) \
 	    sta -no_init -exit scripts/check_radar_resets.tcl > $(FLOW_DIR)/logs/check_radar_resets.log 2>&1 \
 	    || { tail -n 5 $(FLOW_DIR)/logs/check_radar_resets.log; exit 1; }
 	@tail -n 1 $(FLOW_DIR)/logs/check_radar_resets.log

@@ -48,6 +48,7 @@ step bench_probes_mutants make -s bench_probes_mutants
 # Power window against the workload's TLAST times, and on its bad inputs
 step power_window make -s power_window
 step power_window_cases make -s power_window_cases
+step power_sources_cases make -s power_sources_cases
 
 # Flow at full size through detailed routing
 step flow make -s final
@@ -62,6 +63,8 @@ step stage_balance make -s stage_balance
 step check_layout make -s check_layout
 step check_layout_cases make -s check_layout_cases
 step check_radar_resets make -s check_radar_resets
+step check_radar_resets_routed make -s check_radar_resets RESET_NETLIST=build/flow/final.v
+step check_power_sources make -s check_power_sources
 step reset_x_check make -s reset_x_check NETLIST=build/flow/final.v WORK=build/flow/reset_x
 step flow_power make -s flow_power STAGE=final
 step flow_power_cases make -s flow_power_cases
