@@ -15,6 +15,14 @@ link_design $design
 read_sdc $func_sdc
 
 # ------------------------------------------------------------------------------
+# Synthesized buffers
+# ------------------------------------------------------------------------------
+# Placement's repair took out 6,552 of synthesis's 6,621 buffers in release
+# 1.1 and buffered the nets again for their placed loads. They go before the
+# area count, so that the outline is sized without them.
+remove_buffers
+
+# ------------------------------------------------------------------------------
 # Area with scan flip-flops in place
 # ------------------------------------------------------------------------------
 set db    [ord::get_db]
