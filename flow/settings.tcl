@@ -174,6 +174,22 @@ set slew_margin       5
 # The SRAMs' hold at the fast corner leaves little room, so 0.1 ns is kept.
 set hold_margin       0.10
 
+# Buffers that the flow adds after synthesis, each class by the step that
+# adds it, and the check that needs it. Run record 08 counts them, and
+# none is taken out.
+#   port buffers          global_place  one driver and one load at each port
+#   placement repair      global_place  fan-out limit of 8, slew and load
+#                                       limits of sign-off's electrical check
+#   scan enable tree      scan_stitch   fan-out limit and slew of scan_en,
+#                                       which the shift mode times
+#   clock trees           cts           fan-out limit and clock slew
+#   setup repair          cts           functional setup at the slow corner
+#   hold repair           cts, eco      hold at the fast corner in both modes,
+#                                       with the margins above; over half of
+#                                       it pads the scan data pins
+#   capacitance margin    cts, eco      the 15% that the router's extraction
+#                                       reads under sign-off's
+
 # Cells that repair never picks: clock gates, the bus holder, antenna diodes
 # and fill
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
