@@ -865,7 +865,7 @@ def outline_section(design, report, total):
     cell_area = 0.0
     macro_area = 0.0
     flops = 0
-    for cell in design.synth.cells.values():
+    for cell in design.tables["floorplan"].cells.values():
         if cell.cls in APART:
             macro_area += cell.area
             continue
@@ -891,7 +891,7 @@ def outline_section(design, report, total):
     srams = sum(cell.area for cell in design.final.cells.values() if cell.cls in APART)
     fill = sum(cell.area for cell in design.final.cells.values() if cell.cls in EXCLUDED)
     rows = [
-        ["synthesized standard cells, flip-flops at scan twin area", f"{cell_area:,.0f} um2",
+        ["standard cells at the floorplan, flip-flops at scan twin area", f"{cell_area:,.0f} um2",
          f"{flops:,} flip-flops counted as their scan twins"],
         ["SRAMs", f"{macro_area:,.0f} um2", ""],
         ["starting utilization", f"{utilization:.2f}", "flow settings"],
@@ -910,8 +910,9 @@ def outline_section(design, report, total):
         ["final utilization, standard cells alone", share(total, built_core),
          f"{total / (built_core - srams) * 100:.1f} % of the core outside the SRAMs"],
     ]
-    report.table("The floorplan step sizes the core from the synthesized cell area, each flip-flop at the area of its "
-                 "scan twin, and the SRAM area at the starting utilization and aspect, on whole rows and sites.",
+    report.table("The floorplan step sizes the core from the area of the cells that it holds once the synthesized "
+                 "buffers are removed, each flip-flop at the area of its scan twin, and the SRAM area at the starting "
+                 "utilization and aspect, on whole rows and sites.",
                  ["figure", "value", "note"], rows)
     match = abs(core[2] - core[0] - core_width) < 0.01 and abs(core[3] - core[1] - core_height) < 0.01
     report.text("The derived core is the core of the final layout." if match else
