@@ -166,8 +166,8 @@ bank scheduler  ``history_*``, ``written_*``,   all   209    They follow each bu
 ==============  ==============================  ====  =====  ====================================
 
 Synthesis removes these 286 bits, which were counted by comparing the
-flip-flops of the elaborated RTL (13,565 bits) with those of the
-synthesized netlist (13,279 bits). No result depends on them. The RTL keeps
+flip-flops of the elaborated RTL (13,165 bits) with those of the
+synthesized netlist (12,879 bits). No result depends on them. The RTL keeps
 the arithmetic bits so that each stored row holds every bit that varies with
 the operands, and it keeps the check registers for its assertions, which
 take effect in simulation only.
@@ -210,7 +210,8 @@ F2     ``E(tf(8 l (b mod 8)))``
 F3     kernel word ``8 b + l``
 I1     ``E(ti(8 (b mod 8) l))``
 I2     ``E(ti((b div 8) (8 l + (b mod 8))))``
-I3     ``E(C (64 l + b)^2)``, the post-chirp
+I3     ``E(C (64 l + b)^2)``, the post-chirp, in lanes 0 to 3,
+       and ``E(0)`` in lanes 4 to 7
 =====  =====================================================
 
 The twiddle phases are ``tf(t) = -t 2^23`` and ``ti(t) = t 2^23``, modulo
@@ -221,8 +222,9 @@ decimation in frequency and leaves the spectrum in digit-reversed order
 kernel word of the same location is applied. The inverse transform is
 decimation in time on that order, with the twiddles moved to the outputs of
 the pass before, and it leaves the result in natural order. Bin ``k`` of the
-window (0 to 255) is location ``k`` after I3. Locations 256 to 511 are
-computed and discarded.
+window (0 to 255) is location ``k`` after I3. Locations 256 to 511, which
+lanes 4 to 7 compute in I3, are never written (section 6.6), so those lanes
+have no post-chirp and take the coefficient of the twiddle exponent 0.
 
 3.3 Premultiplier and first pass
 --------------------------------
@@ -334,8 +336,8 @@ The coefficient of each lane is registered in a select register that
 launches in cycle 7, beside ``bf_s3``, and enters ``mul_s1`` with the
 butterfly result. The kernel banks are read with their address at the pins
 in cycle 3, captured at ``A_DOUT`` in cycle 5 and carried by a wire stage in
-cycle 6. Twiddle and post-chirp phases are formed ahead of the data and
-looked up in the quarter-wave table by cycle 6.
+cycle 6. Twiddle phases, and the post-chirp phases of lanes 0 to 3, are
+formed ahead of the data and looked up in the quarter-wave table by cycle 6.
 
 5.3 Premultiplier
 -----------------
@@ -560,13 +562,15 @@ Gate                    Count  Registers            Flops  Edges passed
 ``u_kernel_word_gate``  1      kernel word wire     256    the edge that starts cycle 6 of each F3
                                stage of the eight          butterfly
                                lanes
-``u_rate_gate``         8      chirp rate copy      32     the edge after each chirp rate taken at
+``u_rate_gate``         4      chirp rate copy      32     the edge after each chirp rate taken at
                                (``rate``) of the           the crossing
-                               coefficient unit
-``u_chirp_gate``        8      post-chirp           64     the edge that starts cycle 1 of each I3
+                               coefficient units
+                               of lanes 0 to 3
+``u_chirp_gate``        4      post-chirp           64     the edge that starts cycle 1 of each I3
                                accumulators                butterfly
                                (``chirp_phase``,
-                               ``chirp_step``)
+                               ``chirp_step``) of
+                               lanes 0 to 3
 ``u_input_gate``        1      input register and   200    the edges that end a cycle with
                                chirp rate copy             ``s_axis_tready`` or the fill high and
                                (``chirp_seen``) of         the edge after each, and the edge after
@@ -574,21 +578,23 @@ Gate                    Count  Registers            Flops  Edges passed
 ======================  =====  ===================  =====  ==========================================
 
 Each bank gate is instantiated in its bank's module and placed beside the
-bank, and the rate and chirp gates of each lane in its coefficient unit.
+bank, and the rate and chirp gates of each of lanes 0 to 3 in its
+coefficient unit.
 The macros stay on ``clk`` ahead of the gates, and only their pin and
 capture registers are gated. The ring node, its synchronizers and the radar
 side of the crossings also stay on the free-running clocks, because a gate
 on the radar side would stop its request synchronizer and no write could
 then open it. These, the scheduler, the framing and activity registers of
 the input stage, the lookup pipeline of the coefficient units and the enable
-registers below make up the 1,774 flip-flops of ``clk`` that have no gate,
+registers below make up the 1,758 flip-flops of ``clk`` that have no gate,
 beside the 212 of ``ring_clk``.
 
 The lookup pipeline of each coefficient unit (``twiddle_exponent``,
 ``index_delay``, ``lookup_word``, ``coef_word`` and the pass selects, 120
-flip-flops a lane) loads for every butterfly in its cycles 0 to 7, so in
-sustained operation it works in about as many cycles as the data path, whose
-gate passes 98% of the edges. A gate there would save about 2% of its clock
+flip-flops in each of lanes 0 to 3 and 119 in each of lanes 4 to 7, which
+have no post-chirp select) loads for every butterfly in its cycles 0 to 7,
+so in sustained operation it works in about as many cycles as the data
+path, whose gate passes 98% of the edges. A gate there would save about 2% of its clock
 power, less than the gate and its enable register cost, so it has none.
 
 The data path and premultiplier gates take their enables from logic in the
@@ -659,10 +665,11 @@ shows the same value in every cycle as with a free-running clock.
 Every memory access is used but one. Lanes 4 to 7 of I3 write locations 256
 to 511, which no drain reads and the slot's next F1 writes again, so their
 port B enables stay low and I3 writes four of the eight banks in each cycle.
-A window therefore makes 2,816 port B writes where it made 3,072. Port A
-reads only for a butterfly of F2 to I3 or for the four banks of a drain beat,
-the kernel banks are enabled only for F3 reads and kernel writes, and every
-enable falls in the cycle after its last access.
+A window therefore makes 2,816 port B writes where it made 3,072, and
+lanes 4 to 7 have no post-chirp units. Port A reads only for a butterfly of
+F2 to I3 or for the four banks of a drain beat, the kernel banks are enabled
+only for F3 reads and kernel writes, and every enable falls in the cycle
+after its last access.
 
 The gates pass the share of ``clk`` edges below. The first column is
 measured by the activity bench over the whole workload run of the

@@ -43,7 +43,7 @@ module czt_bank_sched (
   output logic [23:0] kernel_read_address,
 
   // data path control
-  output logic [7:0]  lane_issue_valid,
+  output logic [3:0]  lane_issue_valid,
   output logic [23:0] lane_issue_pass,
   output logic [47:0] lane_issue_block,
   output logic        chirp_issue_next,
@@ -431,12 +431,13 @@ module czt_bank_sched (
   // Data path control
   // ================================================================
 
-  // coefficient issue, cycle 0, per lane
+  // coefficient issue, cycle 0, per lane; only the post-chirp of lanes 0
+  // to 3 reads the issue valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_issue_valid <= 8'h00;
+      lane_issue_valid <= 4'h0;
     end else begin
-      for (int l = 0; l < 8; l++) begin
+      for (int l = 0; l < 4; l++) begin
         lane_issue_valid[l] <= trunk_valid[-1];
       end
     end

@@ -27,9 +27,11 @@ module czt_coef_unit #(
   localparam logic [2:0] PASS_I2 = 3'd4;
   localparam logic [2:0] PASS_I3 = 3'd5;
 
-  localparam logic [8:0]  LANE_VALUE  = 9'(LANE);
-  localparam logic [31:0] START_SCALE = 32'(4096 * LANE * LANE);
-  localparam logic [31:0] STEP_SCALE  = 32'(128 * LANE + 1);
+  localparam logic [8:0] LANE_VALUE = 9'(LANE);
+
+  // Lanes 4 to 7 hold locations 256 to 511 in I3, whose writes are left
+  // out, so only lanes 0 to 3 apply the post-chirp.
+  localparam bit POST_CHIRP = LANE < 4;
 
   // ------------------------------------------------------------------
   // Constant products
@@ -70,65 +72,22 @@ module czt_coef_unit #(
     return shifts;
   endfunction
 
-  localparam shifts_t START_SHIFTS = set_bits(START_SCALE);
-  localparam shifts_t STEP_SHIFTS  = set_bits(STEP_SCALE);
-
   function automatic logic [31:0] shifted(input logic [31:0] value, input int shift);
     return shift < 0 ? 32'd0 : value << shift;
   endfunction
 
   // ------------------------------------------------------------------
-  // Clock gates
-  // ------------------------------------------------------------------
-
-  // The chirp rate copy is clocked on the edge after each chirp rate write,
-  // and the post-chirp accumulators on the edge that ends each I3 issue.
-  // Both enables are registered a cycle ahead, from the write taken at the
-  // crossing and from the issue in the scheduler's trunk.
-  logic rate_clock_enable;
-  logic chirp_clock_enable;
-  logic rate_clk;
-  logic chirp_clk;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rate_clock_enable  <= 1'b0;
-      chirp_clock_enable <= 1'b0;
-    end else begin
-      rate_clock_enable  <= chirp_write_next;
-      chirp_clock_enable <= chirp_issue_next;
-    end
-  end
-
-  czt_clock_gate u_rate_gate (
-    .clk         (clk),
-    .enable      (rate_clock_enable | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (rate_clk)
-  );
-
-  czt_clock_gate u_chirp_gate (
-    .clk         (clk),
-    .enable      (chirp_clock_enable | ~rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (chirp_clk)
-  );
-
-  // ------------------------------------------------------------------
   // Pass select pipeline
   // ------------------------------------------------------------------
 
-  logic use_chirp;
   logic use_kernel [1:6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      use_chirp <= 1'b0;
       for (int c = 1; c <= 6; c++) begin
         use_kernel[c] <= 1'b0;
       end
     end else begin
-      use_chirp     <= issue_pass == PASS_I3;
       use_kernel[1] <= issue_pass == PASS_F3;
       for (int c = 2; c <= 6; c++) begin
         use_kernel[c] <= use_kernel[c-1];
@@ -137,7 +96,7 @@ module czt_coef_unit #(
   end
 
   // ------------------------------------------------------------------
-  // Cycle 1: twiddle exponent and post-chirp accumulation
+  // Cycle 1: twiddle exponent
   // ------------------------------------------------------------------
 
   // twiddle exponents modulo 512
@@ -160,46 +119,118 @@ module czt_coef_unit #(
     endcase
   end
 
-  // The chirp rate comes from the register node across the block and
-  // changes only on a write taken at the crossing, so a local copy is
-  // registered here.
-  logic [31:0] rate;
-  logic [31:0] start_phase;
-  logic [31:0] start_step;
-
-  always_ff @(posedge rate_clk) begin
-    rate <= chirp_rate;
-  end
-
-  // start values of b = 0
-  assign start_phase = sum_four(shifted(rate, START_SHIFTS[0]), shifted(rate, START_SHIFTS[1]),
-                                shifted(rate, START_SHIFTS[2]), shifted(rate, START_SHIFTS[3]));
-  assign start_step  = sum_four(shifted(rate, STEP_SHIFTS[0]), shifted(rate, STEP_SHIFTS[1]),
-                                shifted(rate, STEP_SHIFTS[2]), shifted(rate, STEP_SHIFTS[3]));
-
-  // post-chirp accumulation over I3
-  logic        chirp_issue;
-  logic [31:0] chirp_phase;
-  logic [31:0] chirp_step;
-
-  assign chirp_issue = issue_valid && issue_pass == PASS_I3;
-
-  always_ff @(posedge chirp_clk) begin
-    if (chirp_issue) begin
-      if (issue_block == 6'd0) begin
-        chirp_phase <= start_phase;
-        chirp_step  <= start_step;
-      end else begin
-        chirp_phase <= chirp_phase + chirp_step;
-        chirp_step  <= chirp_step + (rate << 1);
-      end
-    end
-  end
-
   logic [8:0] twiddle_exponent;
 
   always_ff @(posedge clk) begin
     twiddle_exponent <= exponent;
+  end
+
+  // ------------------------------------------------------------------
+  // Cycle 1: post-chirp accumulation, lanes 0 to 3
+  // ------------------------------------------------------------------
+
+  logic [9:0] lookup_index;
+
+  if (POST_CHIRP) begin : g_post_chirp
+    localparam logic [31:0] START_SCALE  = 32'(4096 * LANE * LANE);
+    localparam logic [31:0] STEP_SCALE   = 32'(128 * LANE + 1);
+    localparam shifts_t     START_SHIFTS = set_bits(START_SCALE);
+    localparam shifts_t     STEP_SHIFTS  = set_bits(STEP_SCALE);
+
+    // The chirp rate copy is clocked on the edge after each chirp rate
+    // write, and the post-chirp accumulators on the edge that ends each I3
+    // issue. Both enables are registered a cycle ahead, from the write taken
+    // at the crossing and from the issue in the scheduler's trunk.
+    logic rate_clock_enable;
+    logic chirp_clock_enable;
+    logic rate_clk;
+    logic chirp_clk;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rate_clock_enable  <= 1'b0;
+        chirp_clock_enable <= 1'b0;
+      end else begin
+        rate_clock_enable  <= chirp_write_next;
+        chirp_clock_enable <= chirp_issue_next;
+      end
+    end
+
+    czt_clock_gate u_rate_gate (
+      .clk         (clk),
+      .enable      (rate_clock_enable | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (rate_clk)
+    );
+
+    czt_clock_gate u_chirp_gate (
+      .clk         (clk),
+      .enable      (chirp_clock_enable | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (chirp_clk)
+    );
+
+    // pass select
+    logic use_chirp;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        use_chirp <= 1'b0;
+      end else begin
+        use_chirp <= issue_pass == PASS_I3;
+      end
+    end
+
+    // The chirp rate comes from the register node across the block and
+    // changes only on a write taken at the crossing, so a local copy is
+    // registered here.
+    logic [31:0] rate;
+    logic [31:0] start_phase;
+    logic [31:0] start_step;
+
+    always_ff @(posedge rate_clk) begin
+      rate <= chirp_rate;
+    end
+
+    // start values of b = 0
+    assign start_phase = sum_four(shifted(rate, START_SHIFTS[0]), shifted(rate, START_SHIFTS[1]),
+                                  shifted(rate, START_SHIFTS[2]), shifted(rate, START_SHIFTS[3]));
+    assign start_step  = sum_four(shifted(rate, STEP_SHIFTS[0]), shifted(rate, STEP_SHIFTS[1]),
+                                  shifted(rate, STEP_SHIFTS[2]), shifted(rate, STEP_SHIFTS[3]));
+
+    // post-chirp accumulation over I3
+    logic        chirp_issue;
+    logic [31:0] chirp_phase;
+    logic [31:0] chirp_step;
+
+    assign chirp_issue = issue_valid && issue_pass == PASS_I3;
+
+    always_ff @(posedge chirp_clk) begin
+      if (chirp_issue) begin
+        if (issue_block == 6'd0) begin
+          chirp_phase <= start_phase;
+          chirp_step  <= start_step;
+        end else begin
+          chirp_phase <= chirp_phase + chirp_step;
+          chirp_step  <= chirp_step + (rate << 1);
+        end
+      end
+    end
+
+    assign lookup_index = use_chirp ? chirp_phase[31:22] : {twiddle_exponent, 1'b0};
+
+    // Every edge that changes the rate copy or an accumulator must pass
+    // its gate.
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        a_rate_clocked: assert (rate == chirp_rate || rate_clock_enable);
+        a_chirp_clocked: assert (!chirp_issue || chirp_clock_enable);
+      end
+    end
+  end else begin : g_twiddle_only
+    // The twiddle exponent is 0 in I3, so these lanes take E(0) there,
+    // which reaches no write.
+    assign lookup_index = {twiddle_exponent, 1'b0};
   end
 
   // ------------------------------------------------------------------
@@ -209,7 +240,7 @@ module czt_coef_unit #(
   logic [9:0] index_delay [2:5];
 
   always_ff @(posedge clk) begin
-    index_delay[2] <= use_chirp ? chirp_phase[31:22] : {twiddle_exponent, 1'b0};
+    index_delay[2] <= lookup_index;
     for (int c = 3; c <= 5; c++) begin
       index_delay[c] <= index_delay[c-1];
     end
@@ -244,19 +275,6 @@ module czt_coef_unit #(
   end
 
   assign coef = coef_word;
-
-  // ------------------------------------------------------------------
-  // Checks
-  // ------------------------------------------------------------------
-
-  // Every edge that changes the rate copy or an accumulator must pass its
-  // gate.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      a_rate_clocked: assert (rate == chirp_rate || rate_clock_enable);
-      a_chirp_clocked: assert (!chirp_issue || chirp_clock_enable);
-    end
-  end
 
 endmodule
 

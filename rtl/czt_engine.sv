@@ -235,7 +235,7 @@ module czt_engine #(
     .kernel_read_next    (kernel_read_next),
     .kernel_read_enable  (kernel_read_enable),
     .kernel_read_address (kernel_read_address),
-    .lane_issue_valid    (lane_issue_valid),
+    .lane_issue_valid    (lane_issue_valid[3:0]),
     .lane_issue_pass     (lane_issue_pass),
     .lane_issue_block    (lane_issue_block),
     .chirp_issue_next    (chirp_issue_next),
@@ -349,6 +349,9 @@ module czt_engine #(
     .test_enable (scan_en),
     .gated_clk   (kernel_word_clk)
   );
+
+  // Lanes 4 to 7 have no post-chirp, which alone reads the issue valid.
+  assign lane_issue_valid[7:4] = 4'h0;
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
     logic [31:0] kernel_word;

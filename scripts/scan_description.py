@@ -11,7 +11,7 @@ import re
 import sys
 
 CHAINS = 17
-FLIP_FLOPS = 13279
+FLIP_FLOPS = 12879
 RING_CHAIN = 16
 
 # Port values while the chains shift

@@ -26,8 +26,8 @@ module czt_engine_probe_tb;
                                               "working bank port B", "kernel bank interface",
                                               "output reorder", "kernel word", "chirp rate copy",
                                               "post-chirp accumulator", "input register"};
-  localparam int    GATE_COUNT    [GROUPS] = '{1, 1, 8, 8, 4, 1, 1, 8, 8, 1};
-  localparam int    GATES                  = 41;
+  localparam int    GATE_COUNT    [GROUPS] = '{1, 1, 8, 8, 4, 1, 1, 4, 4, 1};
+  localparam int    GATES                  = 33;
 
   czt_engine_tb u_bench ();
 

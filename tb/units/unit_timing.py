@@ -47,8 +47,8 @@ UNITS = {
                   ("in", "chirp_write_next", 1), ("in", "chirp_rate", 32), ("in", "kernel_word", 32),
                   ("out", "coef", 32)],
         "stages": [],
-        "parameters": "#(.LANE(7))",
-        "overrides": ["-G", "LANE=7"],
+        "parameters": "#(.LANE(3))",
+        "overrides": ["-G", "LANE=3"],
     },
     "czt_chirp_gen": {
         "files": ["czt_chirp_gen.sv"],

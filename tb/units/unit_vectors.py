@@ -183,6 +183,14 @@ def premult(rng, count):
 # ----------------------------------------------------------------------
 
 
+# Lanes 4 to 7 have no post-chirp, since their I3 results are never
+# written, and take the twiddle exponent of I3, 0, in its place.
+def unit_coefficient(pass_name, b, lane, chirp, kernel):
+    if pass_name == "I3" and lane >= 4:
+        return model.coefficient(0)
+    return model.lane_coefficient(pass_name, b, lane, chirp, kernel)
+
+
 def coef_unit(rng, count):
     """Issue cycles {chirp, valid, pass, block}, kernel words and coefficients.
 
@@ -205,7 +213,7 @@ def coef_unit(rng, count):
                 while pass_name in ("F1", "I3") and sequence % 3 and rng.random() < 0.25:
                     issues.append((chirp, 0, rng.randint(0, 5), rng.randint(0, 63), None))
                 issues.append((chirp, 1, PASS_CODES[pass_name], b,
-                               [model.lane_coefficient(pass_name, b, lane, chirp, kernel)
+                               [unit_coefficient(pass_name, b, lane, chirp, kernel)
                                 for lane in range(8)]))
             for _ in range(rng.randint(0, 2)):
                 issues.append((chirp, 0, rng.randint(0, 5), rng.randint(0, 63), None))
