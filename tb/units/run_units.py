@@ -39,6 +39,7 @@ def build(bench, build_root):
               [os.path.join(ROOT, "rtl", name) for name in BENCHES[bench]]
     testbench = os.path.join(HERE, "tb_czt_%s.sv" % bench)
     objects = os.path.join(build_root, "obj", bench)
+    os.makedirs(objects, exist_ok=True)
     lint = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDSIGNAL",
                 "--top-module", "czt_%s" % bench] + sources)
     if lint.returncode != 0:
@@ -77,6 +78,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scale", type=int, default=1)
     args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
     total_passed = 0
     total_failed = 0
     for bench in args.benches:
