@@ -62,9 +62,11 @@ bench_probes:
 # Mutants that only the probes see
 # ------------------------------------------------------------------------------
 # The sign-off's survivors, by number, and the clock gate groups held open,
-# by name. Each copies one RTL file, changes one line
-# with sed, and must fail its run with the message named. $(1) number or
-# name, $(2) RTL file, $(3) sed expression, $(4) run, $(5) message.
+# by name. Mutants 17, 35 and 109 keep the numbers of the earlier draws that
+# found them, which name other mutants in the present draw. Each copies one
+# RTL file, changes one line with sed, and must fail its run with the
+# message named. $(1) number or name, $(2) RTL file, $(3) sed expression,
+# $(4) run, $(5) message.
 define probes_mutant
 	@mkdir -p $(PROBES_WORK)/mutant_$(1)/rtl
 	@cp $(2) $(PROBES_WORK)/mutant_$(1)/rtl/
@@ -83,12 +85,14 @@ bench_probes_mutants:
 	$(call probes_mutant,7,rtl/czt_ring_radar_port.sv,s/request_seen && !acknowledge/request_seen \&\& !1'b0/,test=latency,kernel bank writes)
 	$(call probes_mutant,17,rtl/czt_engine.sv,/u_datapath_gate/$(probes_comma)/gated_clk/s/\.test_enable (scan_en)/.test_enable (1'b0)/,test=ring,shift mode: 0 edges of the data path clock gates)
 	$(call probes_mutant,90,rtl/czt_bank_sched.sv,s/= pass_read_enable\[k\] | drain_read_enable\[k\]/= (pass_read_enable[k] | k == 2) | drain_read_enable[k]/,test=latency,working bank reads)
-	$(call probes_mutant,95,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 7)/,test=latency,working bank reads)
-	$(call probes_mutant,99,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 0)/,test=latency,working bank reads)
+	$(call probes_mutant,96,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 7)/,test=latency,working bank reads)
+	$(call probes_mutant,100,rtl/czt_bank_sched.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 0)/,test=latency,working bank reads)
 	$(call probes_mutant,109,rtl/czt_bank_sched.sv,s/= bank_valid\[k\] &/= (bank_valid[k] | k == 4) \&/,test=latency,working bank reads)
 	$(call probes_mutant,35,rtl/czt_in_stage.sv,s/| (|beat_history) |/| 1'b1 |/,test=latency,idle after lone window .*premultiplier clock gates)
 	$(call probes_mutant,94,rtl/czt_bank_sched.sv,s/datapath_busy = datapath_busy | trunk_valid\[c\];/datapath_busy = 1'b1;/,test=latency,idle after lone window .*data path clock gates)
-	$(call probes_mutant,93,rtl/czt_ring_radar_port.sv,/assign chirp_write_next/s/|| /|| !/,test=latency,idle after lone window .*chirp rate copy clock gates)
+	$(call probes_mutant,92,rtl/czt_ring_radar_port.sv,/assign chirp_write_next/s/|| /|| !/,test=latency,idle after lone window .*chirp rate copy clock gates)
+	$(call probes_mutant,104,rtl/czt_coef_unit.sv,s/(rate_clock_enable | ~rst_n)/(rate_clock_enable | ~rst_n | LANE == 0)/,test=latency,idle after lone window .*chirp rate copy clock gates)
+	$(call probes_mutant,107,rtl/czt_coef_unit.sv,s/(chirp_clock_enable | ~rst_n)/(chirp_clock_enable | ~rst_n | LANE == 2)/,test=latency,idle after lone window .*post-chirp accumulator clock gates)
 
 # Clock gates held open: each holds the enable of one group's gates at 1,
 # which the idle check of that group must catch.
@@ -101,7 +105,7 @@ bench_probes_mutants:
 	$(call probes_mutant,chirp_open,rtl/czt_coef_unit.sv,s/(chirp_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*post-chirp accumulator clock gates)
 	$(call probes_mutant,input_open,rtl/czt_in_stage.sv,s/(input_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*input register clock gates)
 
-# I3's unread writes of lanes 4 to 7 enabled again, which no port shows and
-# the write count must catch.
+# I3's unread writes of lanes 4 to 7 enabled again (survivor 105), which no
+# port shows and the write count must catch.
 	$(call probes_mutant,i3_writes,rtl/czt_bank_sched.sv,s/return !(pass == PASS_I3 \&\& lane\[2\]);/return !(1'b0);/,test=latency,working bank writes)
-	@echo "probes mutants: 7, 17, 35, 90, 93, 94, 95, 99 and 109 caught, the eight gate groups held open and the I3 writes"
+	@echo "probes mutants: 7, 17, 35, 90, 92, 94, 96, 100, 104, 107 and 109 caught, the eight gate groups held open and the I3 writes"
