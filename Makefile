@@ -156,6 +156,22 @@ final_timing: extract
 	cat $(foreach run,$(TIMING_RUNS),$(FLOW_DIR)/reports/timing_$(run).rpt) > $(FLOW_DIR)/reports/final_summary.rpt
 	@cat $(FLOW_DIR)/reports/final_summary.rpt
 
+# Clock insertion delays of the routed block at each corner, for the
+# integration notes. The flow folder is only read.
+ARRIVALS_DIR ?= $(FLOW_DIR)/arrivals
+
+.PHONY: clock_arrivals
+clock_arrivals:
+	@mkdir -p $(ARRIVALS_DIR)
+	@rm -f $(ARRIVALS_DIR)/arrivals.txt
+	for corner in $(TIMING_CORNERS); do \
+	    env TIMING_CORNER=$$corner ARRIVALS_OUT=$(ARRIVALS_DIR)/$$corner.txt taskset -c $(CPUS) \
+	        openroad -threads $(THREADS) -exit -no_splash scripts/clock_arrivals.tcl \
+	        > $(ARRIVALS_DIR)/$$corner.log 2>&1 || { tail -n 5 $(ARRIVALS_DIR)/$$corner.log; exit 1; }; \
+	    grep -v '^#' $(ARRIVALS_DIR)/$$corner.txt >> $(ARRIVALS_DIR)/arrivals.txt; \
+	done
+	@cat $(ARRIVALS_DIR)/arrivals.txt
+
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
