@@ -1,6 +1,6 @@
-=====================================
+========================================
 06 Power baseline in sustained operation
-=====================================
+========================================
 
 1. Window
 =========
