@@ -9,8 +9,8 @@ set_routing_layers -signal $signal_layers
 # ------------------------------------------------------------------------------
 # Tie cells
 # ------------------------------------------------------------------------------
-# Each constant input first gets a tie cell of its own, placed with its load;
-# the electrical repair after placement merges neighbours that can share one.
+# Each constant input first gets a tie cell of its own, placed with its load.
+# The ties stage after the scan stitch shares those of the flip-flops.
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 

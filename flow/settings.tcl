@@ -221,8 +221,9 @@ proc open_stage {stage {corners slow}} {
     foreach {layer ohms} $::via_resistance { [$tech findLayer $layer] setResistance $ohms }
     set_dont_use $::dont_use_cells
 
-    # Each tie cell keeps its one load. Merged ties ran long wires along the
-    # SRAM pin edges, into the channels that are already the most crowded.
+    # Repair keeps the ties as they stand. The ties stage shares those of the
+    # flip-flops, and each SRAM pin keeps its own, because merged ties ran
+    # long wires along the SRAM pin edges, into the most crowded channels.
     set_opt_config -keep_tie_cells 1
 }
 
