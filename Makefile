@@ -370,8 +370,10 @@ SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C
 ci:
 	bash scripts/ci.sh
 
+TIE_DISTANCE := $(shell awk '$$1 == "set" && $$2 == "tie_share_distance" { print $$3 }' $(SETTINGS))
+
 check_layout: final_timing
-	LEFS="$(KIT_LEFS)" DEF=$(FLOW_DIR)/final.def REPORTS=$(FLOW_DIR)/reports PENDING=signoff/pending \
+	LEFS="$(KIT_LEFS)" DEF=$(FLOW_DIR)/final.def REPORTS=$(FLOW_DIR)/reports PENDING=signoff/pending TIE_DISTANCE=$(TIE_DISTANCE) \
 	    openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_DIR)/logs/check_layout.log 2>&1 \
 	    || { grep -E "FAIL|unrouted|unconnected" $(FLOW_DIR)/logs/check_layout.log; exit 1; }
 	@grep -E "PASS|listed" $(FLOW_DIR)/logs/check_layout.log
@@ -387,12 +389,17 @@ check_radar_resets: synth
 	@tail -n 1 $(FLOW_DIR)/logs/check_radar_resets.log
 
 # The routed layout with reports that are clean but for global route
-# overflow must fail on the overflow alone.
+# overflow must fail on the overflow alone, and with a tie distance of 5 um
+# on the far ties alone.
 check_layout_cases: final_timing
 	! LEFS="$(KIT_LEFS)" DEF=$(FLOW_DIR)/final.def REPORTS=tests/cases/layout_overflow_reports PENDING=/dev/null \
-	    openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_DIR)/logs/check_layout_cases.log 2>&1
+	    TIE_DISTANCE=$(TIE_DISTANCE) openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_DIR)/logs/check_layout_cases.log 2>&1
 	grep -q "^FAIL: global routes over capacity on 5 gcell edges" $(FLOW_DIR)/logs/check_layout_cases.log
 	test "$$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_layout_cases.log)" -eq 1
+	! LEFS="$(KIT_LEFS)" DEF=$(FLOW_DIR)/final.def REPORTS=$(FLOW_DIR)/reports PENDING=/dev/null \
+	    TIE_DISTANCE=5.0 openroad -exit -no_init scripts/check_layout.tcl > $(FLOW_DIR)/logs/check_layout_ties.log 2>&1
+	grep -q "^FAIL: [0-9]* flip-flop tie loads lie farther than 5.0 um from their tie" $(FLOW_DIR)/logs/check_layout_ties.log
+	test "$$(grep -c '^FAIL' $(FLOW_DIR)/logs/check_layout_ties.log)" -eq 1
 
 # The project's own checks, each on a bad input that it must reject.
 check_script_cases:

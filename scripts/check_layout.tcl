@@ -2,10 +2,11 @@
 # check_layout.tcl   routed-layout checks run in CI
 # ------------------------------------------------------------------
 # Usage: openroad -exit -no_init scripts/check_layout.tcl
-#   with LEFS (technology first), DEF, REPORTS and PENDING in the
+#   with LEFS (technology first), DEF, REPORTS, PENDING and TIE_DISTANCE in the
 #   environment. Fails on an unrouted net, an illegal macro, an
-#   unconnected supply pin, global route overflow, a router or antenna
-#   violation, or negative slack, unless signoff/pending lists the item.
+#   unconnected supply pin, a flip-flop tie load beyond TIE_DISTANCE,
+#   global route overflow, a router or antenna violation, or negative
+#   slack, unless signoff/pending lists the item.
 
 foreach lef $::env(LEFS) {
   read_lef $lef
@@ -99,6 +100,59 @@ foreach inst [$block getInsts] {
 }
 if {$floating > 0} {
   miss czt_engine-supply "$floating supply pins are not connected"
+}
+
+# Flip-flop tie distance
+# Each load of a tie that holds flip-flop pins must lie within the share
+# distance of the flow's settings, measured pin to pin.
+if {![info exists ::env(TIE_DISTANCE)] || ![string is double -strict $::env(TIE_DISTANCE)]} {
+  lappend failures "TIE_DISTANCE is not given"
+} else {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(TIE_DISTANCE) * $dbu}]
+  set far 0
+  set tie_loads 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set loads {}
+      set sram 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set sram 1
+        }
+        lappend loads $load
+      }
+      if {$sram} {
+        continue
+      }
+      set tie_box [$iterm getBBox]
+      foreach load $loads {
+        set box [$load getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax] - [$tie_box xMin] - [$tie_box xMax]) / 2.0) \
+                            + abs(([$box yMin] + [$box yMax] - [$tie_box yMin] - [$tie_box yMax]) / 2.0)}]
+        incr tie_loads
+        if {$distance > $limit} {
+          incr far
+          if {$far <= 10} {
+            puts [format "far tie load: %s of %s, %.1f um" [$load getName] [$inst getName] [expr {$distance / $dbu}]]
+          }
+        }
+      }
+    }
+  }
+  puts "flip-flop tie loads: $tie_loads"
+  if {$far > 0} {
+    miss czt_engine-tie-distance "$far flip-flop tie loads lie farther than $::env(TIE_DISTANCE) um from their tie"
+  }
 }
 
 # Router and antenna reports
