@@ -222,9 +222,10 @@ decimation in frequency and leaves the spectrum in digit-reversed order
 kernel word of the same location is applied. The inverse transform is
 decimation in time on that order, with the twiddles moved to the outputs of
 the pass before, and it leaves the result in natural order. Bin ``k`` of the
-window (0 to 255) is location ``k`` after I3. Locations 256 to 511, which
-lanes 4 to 7 compute in I3, are never written (section 6.6), so those lanes
-have no post-chirp and take the coefficient of the twiddle exponent 0.
+window (0 to 255) is location ``k`` after I3. I3 leaves out its writes of
+locations 256 to 511, which lanes 4 to 7 compute (section 6.6), so those
+lanes have no post-chirp and take the coefficient of the twiddle exponent 0
+in I3.
 
 3.3 Premultiplier and first pass
 --------------------------------
@@ -665,11 +666,10 @@ shows the same value in every cycle as with a free-running clock.
 Every memory access is used but one. Lanes 4 to 7 of I3 write locations 256
 to 511, which no drain reads and the slot's next F1 writes again, so their
 port B enables stay low and I3 writes four of the eight banks in each cycle.
-A window therefore makes 2,816 port B writes where it made 3,072, and
-lanes 4 to 7 have no post-chirp units. Port A reads only for a butterfly of
-F2 to I3 or for the four banks of a drain beat, the kernel banks are enabled
-only for F3 reads and kernel writes, and every enable falls in the cycle
-after its last access.
+A window therefore makes 2,816 port B writes where it made 3,072. Port A
+reads only for a butterfly of F2 to I3 or for the four banks of a drain
+beat, the kernel banks are enabled only for F3 reads and kernel writes, and
+every enable falls in the cycle after its last access.
 
 The gates pass the share of ``clk`` edges below. The first column is
 measured by the activity bench over the whole workload run of the
@@ -705,8 +705,9 @@ The outline is a 3:1 rectangle, wide east to west, between the cube memory
 on the north and the detection and angle block on the south. Its size
 follows the starting utilization of 62%, counted as the area of the cells
 with scan flip-flops in place plus the macro area, over the core area. The
-macros take 8 x 0.0963 + 4 x 0.0505 = 0.972 mm2. The cell area is taken
-from synthesis, and the floorplan script derives the core from it.
+macros take 8 x 0.0963 + 4 x 0.0505 = 0.972 mm2. The cell area is that of
+the synthesized netlist without its buffers, which placement's repair
+replaces, and the floorplan script derives the core from it.
 
 7.2 Placement
 -------------
