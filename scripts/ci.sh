@@ -62,6 +62,7 @@ step removed_registers make -s removed_registers
 step stage_balance make -s stage_balance
 step check_layout make -s check_layout
 step check_layout_cases make -s check_layout_cases
+step area_breakdown_cases make -s area_breakdown_cases
 step check_radar_resets make -s check_radar_resets
 step check_radar_resets_routed make -s check_radar_resets RESET_NETLIST=build/flow/final.v
 step check_power_sources make -s check_power_sources
