@@ -34,7 +34,7 @@ set_propagated_clock [all_clocks]
 # Arrivals at the clock pins
 # ------------------------------------------------------------------------------
 set channel [open $::env(ARRIVALS_OUT) w]
-puts $channel "# corner clock kind pins min mean max (ns, rising arrival)"
+puts $channel "# corner clock kind pins min mean max (ns, rising arrival); corner slew kind pins worst (ns) pin"
 foreach clock {clk ring_clk} {
     foreach kind {register sram} {
         set arrivals {}
@@ -54,5 +54,25 @@ foreach clock {clk ring_clk} {
         puts $channel [format "%s %s %s %d %.3f %.3f %.3f" $corner $clock $kind [llength $arrivals] \
             [lindex $sorted 0] [expr {$sum / [llength $arrivals]}] [lindex $sorted end]]
     }
+}
+
+# ------------------------------------------------------------------------------
+# Clock slew at the register and clock gate pins
+# ------------------------------------------------------------------------------
+foreach {kind pins} [list register [all_registers -clock_pins] \
+                          gate [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] -filter "lib_pin_name == CLK"]] {
+    if {![llength $pins]} {
+        error "clock_arrivals.tcl: no $kind clock pin"
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    puts $channel [format "%s slew %s %d %.3f %s" $corner $kind [llength $pins] $worst $worst_pin]
 }
 close $channel
