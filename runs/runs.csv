@@ -20,3 +20,8 @@ signoff_09,e0f39f3,signoff,0.330,0.000,0.115,,0,2061723,144657,SIGNOFF PASS with
 power_base,e0f39f3,signoff,,,,,,,,power and IR drop of release 1.0 in the sustained window: 259.342 mW; idle 52.219 mW; kernel load 51.279 mW; IR 0.178%; run record 06
 routed_12,5bc52ba,final,0.307,0.000,0.114,0,0,,,all gates and the I3 writes left out with release 1.0's clock tree; sign-off power 231.93 mW and flow power 208.0 mW in the sustained window
 signoff_10,4faa690,signoff,0.314,0.000,0.085,0,0,2057513,143667,SIGNOFF PASS from a clean checkout with both goals; power 231.327 mW (-10.8%); idle 18.835 mW; kernel load 19.043 mW; IR 0.147%; stage spread 0.566 ns; release run nothing open; run record 07
+ties_11,aeddfde,final,,,,0,,1979862,,shared flip-flop ties on release 1.1's netlist: 4434 ties against 15735; run record 08
+buffers_11,8811b00,final,0.352,0.000,0.104,0,,1973458,,and the synthesized buffers removed before the floorplan counts the area: core 3667.20 x 1220.94 um; run record 08
+routed_13,e8c6146,final,0.084,0.000,0.111,0,0,1911033,127525,and the post-chirp units of lanes 4 to 7 removed: 7.1% less standard-cell area; one reset tie net of 368.8 um; sign-off of that folder with the configuration of c3558f2 failed in mutants (control 12 of 20) and record alone; run record 08
+routed_14,6ec27e9,final,0.264,0.000,0.080,0,0,1909202,127458,and a far tie moved back after legalization: 7.2% less standard-cell area than release 1.1; longest tie net 118.8 um; run record 08
+signoff_11,b331956,signoff,0.264,0.000,0.080,0,0,1909202,127458,SIGNOFF OPEN from a clean checkout with both goals: mutants in control logic 12 of 20 (tool row); power 225.12 mW; idle 19.786 mW; kernel load 19.996 mW; IR 0.148%; stage spread 0.474 ns; release run failed on that item alone; run record 08
