@@ -247,11 +247,11 @@ R4     The gate pins' clock slew reaches 136 ps at the typical     minor     Sig
        clocks check allows at register pins.                                 integration notes.
 R5     Fast-corner hold fell from 0.115 to 0.085 ns on a scan      minor     Met at every corner. Listed.                                sign-off hold of both modes at the fast corner
        path from an enable register into its own gated group.
-R6     The post-chirp units of lanes 4 to 7 now serve no output,   minor     Not removed in this release. Their gates pass I3 issues     listed as an open item
-       since their I3 results are not written, but they keep                 only, about 0.6 mW in all.
-       their registers and open their gates.
+R6     The post-chirp units of lanes 4 to 7 now serve no output,   minor     Not removed in release 1.1. Their gates pass I3 issues      RTL of release 1.2, which no longer has them
+       since their I3 results are not written, but they keep                 only, about 0.6 mW in all. Removed in release 1.2 (section  (section 8)
+       their registers and open their gates.                                 8).
 R7     A kernel write opens all four kernel interface gates.       minor     Not changed. It affects the kernel-load figure only.        listed as an open item
-R8     The assertions do not cover the capture edge after a       minor     Not changed. A lost capture changes bins, which the         bench runs, bit-exact
+R8     The assertions do not cover the capture edge after a        minor     Not changed. A lost capture changes bins, which the         bench runs, bit-exact
        bank's last access, and the kernel word stage has none.               locked bench compares bit-exact in every run.
 R9     The share of edges in section 6.6 named no span, the        minor     The span is named, and the release notes and integration    documents
        power figures of the documents were release 1.0's, and                notes give the sustained, idle and kernel-load figures
@@ -265,3 +265,107 @@ kernel writes at a radar reset, chirp rate takes after a restoring CTRL,
 the first edges of a reset and its release, scan shift with ``scan_en`` on
 every test enable, and the I3 writes left out (locations 256 to 511 are
 read by no drain, no later pass and no model output).
+
+8. Review of the area plan
+==========================
+
+The plan's section on area after release 1.1 was reviewed before any work
+on it by reading and arithmetic, with the routed netlist and DEF of
+release 1.1 read but nothing run. The findings, as taken into the flow, the
+specification and the sign-off configuration, and the test or run that
+covers each are listed below. Finding numbers are those of the plan's
+review.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+17     2,592 ties hold SRAM pins. The placement step moves a tie   serious   Only flip-flop ties are shared. Each SRAM pin keeps its     global route of run routed_13 with no overflow;
+       into its bank's band only when its net has at most three              own tie, which the detailed placement stage fixes in the    2,592 SRAM ties at 17.8 and 18.5 um from their pins
+       pins, so a tie shared over eight SRAM pins stays outside              bank's band.                                                on average, 31.1 um at most (run record 08, section
+       the band, and the kernel bank ties end about 90 um from                                                                           3.1)
+       their pins with the overflow at K1 of run record 04.
+18     The shrunk core drops the easternmost VDD strap at x =      serious   The feed points are generated from the straps of the power  make power_sources_cases (a point off the grid
+       3,690.28 um, while the sign-off configuration typed in                grid as built (make power_sources), and make signoff first  fails); sign-off's IR drop on the shrunk layout in
+       feed points on it, so the IR-drop check cannot run.                   checks that each lies on a TopMetal1 strap of its net in    run signoff_11
+                                                                             the routed layout.
+19     A rule that keeps a buffer only where a functional check    serious   A class is kept where sign-off needs it in either mode at   sign-off of both modes at three corners in run
+       needs it removes the scan enable tree and the scan data               any corner, or where the flow's margins need it. The        signoff_11; the classes with counts in run record
+       buffers, which mode shift needs, and the cells of the                 settings list the classes, and none is taken out.           08, section 4
+       flow's capacitance and hold margins.
+20     The post-chirp estimate counted flip-flops only, and the    minor     The estimates rest on the area breakdown of release 1.1     make area_breakdown on release 1.1 and on routed_13
+       standard-cell area was misread as 2,035,000 um2.                      (2,057,513 um2), and the aim is 6% of it, about 123,000     (run record 08, sections 1 and 5): 146,480 um2 less
+                                                                             um2.
+21     The removal takes out flip-flops and eight clock gates,     minor     The counts change with the RTL in one change: 12,879 flip-  scan shift simulation through the 17 chains of the
+       while the scan description, the specification and the                 flops and 33 gates, four rate and four chirp gates.         routed netlist and make handoff's scan description
+       activity bench held fixed counts of 13,279 flip-flops and                                                                         in run signoff_11; make bench_probes with the 33
+       eight rate and chirp gates.                                                                                                       gates
+22     The 13,130 flip-flops with tied reset pins reset            minor     They are named as flip-flops without an asynchronous        make check_radar_resets on the synthesized and the
+       synchronously, and the radar reset check requires their               reset, and sharing their ties is the only saving there.     routed netlist of routed_13
+       asynchronous reset pins to be held by a tie-high cell.
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+The reviewer also worked and found sound that every output bin is
+unchanged by the removal, because lane ``l`` covers bins ``64 l`` to
+``64 l + 63`` and the I3 writes of lanes 4 to 7 are already left out, that
+lanes 4 to 7 then take a known twiddle exponent of 0, that the select
+stage, the latency of 12 and the six balanced stages are unchanged, that
+the scan pins' tie goes at the scan stitch, and that the bank row and the
+kernel stack fit the shrunk core.
+
+9. Review of the area recovery
+==============================
+
+The RTL change, the shared ties, the floorplan count, the feed points and
+run record 08 of release 1.2 were read by a reviewer who had no part in
+them, against the requirements, the plan and the review of section 8.
+Cases were worked by reading and arithmetic on the routed layout of
+``routed_13``. The faults found are listed below.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix or reason                                               Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+A1     The removal moves the mutant draw. Two control mutants of   serious   Neither the design nor the draw is changed. Both mutants    make bench_probes_mutants (104 and 107 caught); run
+       release 1.1 in the post-chirp units of lanes 6 and 7,                 change no output, and the proofs that should replace them   signoff_11, mutants open; run record 08, section 6
+       which sign-off had set aside, go with those units, and the            end with no answer at the command's 20 s limit, so the
+       redraw takes in 104 and 107, a rate gate and a chirp gate             item stands in the pending list with a tool reason. The
+       of one lane held open. The port-level bench then catches              activity bench catches both. The run record gives the
+       12 of 20 in control logic against a bar of 14, and the run            sign-off of the recovered layout.
+       record gave no sign-off of the recovered layout.
+A2     One reset tie net of routed_13 is 368.8 um, six times the   minor     The detailed placement stage moves a tie whose load has     make check_layout_cases (fails at a distance of 5
+       share distance, because legalization moved the tie of a               left the share distance back to the centre of its loads     um); the check found the load of routed_13 at 367.8
+       single load 174 um and its flip-flop 178 um after the ties            and legalizes again. The routed-layout check fails on any   um; routed_14 has its farthest load at 56.8 um
+       stage had grouped them. Nothing in the flow or sign-off               flip-flop tie load beyond the share distance.
+       caught it.
+A3     Run record 08 put the floorplan's count of the recovered    minor     Corrected, with the figures of each run and the rows        run record 08 and the run table
+       layout to the buffer measure, left table gaps unmarked,               added.
+       left the ties out of the count of added cells and had no
+       rows in the run table.
+A4     The specification said that locations 256 to 511 are never  minor     Both passages corrected.                                    specification sections 3.2 and 7.1
+       written, when only I3 leaves out its writes, and that the
+       outline takes the synthesized cell area, which the
+       floorplan now counts without the synthesized buffers.
+A5     The integration notes and the README gave release 1.1's     minor     Counts and comments corrected.                              integration notes, README, flow settings
+       counts (13,279 flip-flops, 41 gates) as current, and two
+       flow comments still said that each tie keeps one load or
+       that repair merges ties.
+A6     In lanes 4 to 7 bit 0 of the lookup index is always 0, yet  minor     Not changed. Removing them is a further RTL change for      listed as an open item
+       its four delay registers stay, each held by a tie: 16                 0.05% of the area.
+       flip-flops and about 1,000 um2.
+A7     The feed point generator and its check share the chip       minor     Not changed. The die's origin is 0, and the rows are those  listed as an open item
+       strap rows, measured from y = 0, so a wrong chip pitch or             of the integration notes, section 2.
+       a die with another origin would pass both.
+A8     The antenna step of routed_13 warned that a net left its    minor     Not changed. The warning does not appear in routed_14, and  sign-off antenna check of signoff_11
+       guides, so that its check missed the net's wires, and                 sign-off's antenna check passed on both layouts.
+       reported no violation.
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+The reviewer also worked and found sound that the drain reads only the
+locations of lanes 0 to 3 after I3, so that the coefficient of lanes 4 to
+7 reaches no write, that the exponent of those lanes is 0 in I3 and their
+coefficient is known after reset, that the select register, the depth of
+the lookup and the butterfly latency are unchanged, that the narrowed issue
+valid has no other reader, the flip-flop counts of the specification, the
+tie limits from the cells' Liberty defaults (fanout 8 and 0.3 pF, eight
+reset pins 38 to 46 fF), that equivalence, scan and the radar reset check
+are unaffected by shared ties, the 576 feed points of each net on the
+shrunk grid, and the arithmetic of the run record's tables.
