@@ -6,7 +6,7 @@ Pontevedra-CZT release notes
 ==============
 
 Release 1.2 of ``czt_engine`` is release 1.1 with 7.2% less standard-cell
-area and every timing, power and function target kept. Its layout is the
+area and every timing, power, latency and rate target kept. Its layout is the
 one built from commit b331956 in a clean checkout. The RTL no longer has the
 post-chirp units of lanes 4 to 7, which served no output since I3 leaves
 out its writes of locations 256 to 511 (design review record, R6 and

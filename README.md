@@ -1,6 +1,6 @@
 # Pontevedra-CZT chirp-Z zoom engine
 
-`czt_engine` computes a 256-bin chirp-Z zoom spectrum of each 256-sample radar window for the Doppler stage of an automotive radar SoC. It is one flat block in IHP SG13G2 at 150 MHz, with eight butterfly lanes and twelve SRAMs, delivered to chip integration as a hard block. Release 1.2 recovers 7.2% of the standard-cell area of release 1.1 with every timing, power and function target kept. It is not signed off: the whole sign-off run `signoff_11` of commit b331956, from a clean checkout, gave SIGNOFF OPEN, with every check passed in both modes at the slow, typical and fast corners but one item of the mutants check, which stands in `signoff/pending` with a tool reason (see Open below).
+`czt_engine` computes a 256-bin chirp-Z zoom spectrum of each 256-sample radar window for the Doppler stage of an automotive radar SoC. It is one flat block in IHP SG13G2 at 150 MHz, with eight butterfly lanes and twelve SRAMs, delivered to chip integration as a hard block. Release 1.2 recovers 7.2% of the standard-cell area of release 1.1 and keeps every timing, power, latency and rate target. It is not signed off: the whole sign-off run `signoff_11` of commit b331956, from a clean checkout, gave SIGNOFF OPEN, with every check passed in both modes at the slow, typical and fast corners but one item of the mutants check, which stands in `signoff/pending` with a tool reason (see Open below).
 
 ![Routed layout of czt_engine](doc/layout.png)
 
