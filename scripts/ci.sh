@@ -41,6 +41,10 @@ step check_cases make -s check_cases
 step check_script_cases make -s check_script_cases
 step reset_x_cases make -s reset_x_cases
 
+# Unit benches of the data path and the ring node
+step unit_benches python3 tb/units/run_units.py --build build/units
+step ring_benches bash tb/units/ring/run.sh
+
 # White-box counts of the RTL, and each on its mutant
 step bench_probes make -s bench_probes
 step bench_probes_mutants make -s bench_probes_mutants
