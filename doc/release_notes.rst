@@ -231,7 +231,6 @@ with a tool reason (section 1). The other open items are minor:
   and the final timing shows the true figures.
 - The layout's six-cycle multicycle from ``scan_en`` has sign-off's
   shift-mode timing as its proof, not a testbench assertion.
-- The unit benches of ``tb/units`` are not run by CI.
 
 7. Closed items
 ===============
@@ -242,6 +241,7 @@ The items below are closed, in release 1.2 or before it.
   specification, the scan description and the activity bench (1.2)
 - shared flip-flop ties, SRAM pin ties fixed in their bands, and a layout
   check that fails on a tie load beyond the share distance (1.2)
+- the unit benches of the data path and the ring node run by CI (1.2)
 - the outline sized without the synthesized buffers, the feed points
   generated from the power grid as built and checked on the routed layout,
   and the area breakdown by class, unit and flow step (1.2)

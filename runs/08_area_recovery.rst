@@ -334,5 +334,4 @@ chains of 12,879 flip-flops.
 
 The scan enable tree was not rebuilt to the fan-out limit, and the 16
 flip-flops that hold bit 0 of the lookup index of lanes 4 to 7 were not
-removed. No check judges noise on the shared tie nets. The unit benches
-ran on the RTL of e8c6146 but are not part of CI.
+removed. No check judges noise on the shared tie nets.

@@ -52,7 +52,7 @@ Release 1.0 is commit 1f1181d (layout of e0f39f3) and release 1.1 is commit 0b54
 
 ## Building and checking
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the project's checks on their bad inputs, the flow at full size through detailed routing and final timing with its layout checks and the area breakdown, the sign-off command's function checks with the placement and the goals, the removed-register and radar reset checks, the four-state reset check on the routed netlist, the power window, the flow's power figure and the equivalence proof of the routed netlist against the RTL.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the unit benches, the project's checks on their bad inputs, the flow at full size through detailed routing and final timing with its layout checks and the area breakdown, the sign-off command's function checks with the placement and the goals, the removed-register and radar reset checks, the four-state reset check on the routed netlist, the power window, the flow's power figure and the equivalence proof of the routed netlist against the RTL.
 
 | Target | What it does |
 |---|---|
