@@ -43,7 +43,7 @@ define stage
 endef
 
 .PHONY: all synth synth_units floorplan place \
-        floorplan_stage scan_swap macros pins pdn global_place scan_stitch ties detailed_place report_place \
+        floorplan_stage scan_swap macros pins pdn spares global_place scan_stitch ties detailed_place report_place \
         cts global_route antenna detailed_route eco fill final gds signoff \
         check_floorplan stage_balance check_cases check_scan_cases picture layout_picture clean
 
@@ -84,8 +84,12 @@ pdn: pins
 # ------------------------------------------------------------------------------
 place: report_place
 
-global_place: pdn
-	$(call stage,$(FLOW_DIR)/global_place.odb,$(FLOW_DIR)/pdn.odb $(SETTINGS) flow/global_place.tcl $(FUNC_SDC),$(call pnr_cmd,global_place),$(PNR_VERSION))
+# Spare-cell clusters, fixed before placement flows round them
+spares: pdn
+	$(call stage,$(FLOW_DIR)/spares.odb,$(FLOW_DIR)/pdn.odb $(SETTINGS) flow/spares.tcl,$(call pnr_cmd,spares),$(PNR_VERSION))
+
+global_place: spares
+	$(call stage,$(FLOW_DIR)/global_place.odb,$(FLOW_DIR)/spares.odb $(SETTINGS) flow/global_place.tcl $(FUNC_SDC),$(call pnr_cmd,global_place),$(PNR_VERSION))
 
 scan_stitch: global_place
 	$(call stage,$(FLOW_DIR)/scan_stitch.odb,$(FLOW_DIR)/global_place.odb $(SETTINGS) flow/scan_stitch.tcl $(FUNC_SDC),$(call pnr_cmd,scan_stitch),$(PNR_VERSION))
@@ -215,7 +219,8 @@ signoff: gds
 	$(MAKE) -s power_window
 	signoff run signoff/czt_engine.toml $(SIGNOFF_ARGS)
 	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
-	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/final.def
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/final.def
+	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/final.def
 
 # Power of the same layout over the idle and kernel-load spans of the
 # workload run, each in a folder of its own
@@ -275,9 +280,14 @@ handoff: gds views check_view_timing
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+# The floorplan is the spares stage's, which holds the clusters. Without the
+# clusters of the SRAM bands the distance to a spare cell must fail.
 check_floorplan: detailed_place
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) \
-	    --floorplan $(FLOW_DIR)/pdn.def --placed $(FLOW_DIR)/detailed_place.def
+	    --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/detailed_place.def
+	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/detailed_place.def
+	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) --drop-in-bands \
+	    $(FLOW_DIR)/detailed_place.def > $(FLOW_DIR)/reports/spare_distance_no_bands.txt
 
 # Register bits of the RTL that synthesis removes, each in a group that the
 # specification accounts for. The list that leaves the butterfly group out
@@ -299,6 +309,9 @@ stage_balance: report_place
 	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(FLOW_DIR)/reports/place_setup_endpoints.rpt
 
 # Each check on its own cases: the good input passes and every bad one fails.
+# The spare cases are written at run time from the flow settings.
+check_cases check_script_cases: SPARE_CASES = $(FLOW_DIR)/check_cases/spares
+
 check_cases:
 	python3 scripts/check_floorplan.py --placed tests/cases/floorplan_banks.def
 	! python3 scripts/check_floorplan.py --placed tests/cases/floorplan_flipped_bank.def
@@ -316,6 +329,49 @@ check_cases:
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/topmetal1_only.gds
 	! python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/topmetal2_pin.gds
 	! python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/missing.gds
+	python3 tests/cases/spare_cases.py $(SPARE_CASES)
+	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(SPARE_CASES)/spare_distance_bands.def
+	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) --drop-in-bands \
+	    $(SPARE_CASES)/spare_distance_bands.def > $(SPARE_CASES)/distance_bad.txt
+	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(SPARE_CASES)/spare_distance_no_bands.def \
+	    >> $(SPARE_CASES)/distance_bad.txt
+	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(SPARE_CASES)/spare_distance_no_spares.def \
+	    >> $(SPARE_CASES)/distance_bad.txt
+	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(SPARE_CASES)/spare_distance_in_halo.def \
+	    >> $(SPARE_CASES)/distance_bad.txt
+	test "$$(grep -c 'FAIL 4 logic cells lie over 100 um' $(SPARE_CASES)/distance_bad.txt)" -eq 2
+	grep -q "FAIL no spare cluster with prefix" $(SPARE_CASES)/distance_bad.txt
+	grep -q "FAIL 14 spare cells lie in an SRAM halo" $(SPARE_CASES)/distance_bad.txt
+	python3 scripts/check_floorplan.py --placed $(SPARE_CASES)/floorplan_spare_bands.def
+	! python3 scripts/check_floorplan.py --placed $(SPARE_CASES)/floorplan_spare_stray.def > $(SPARE_CASES)/floorplan_bad.txt
+	! python3 scripts/check_floorplan.py --placed $(SPARE_CASES)/floorplan_spare_outside.def >> $(SPARE_CASES)/floorplan_bad.txt
+	grep -q "FAIL spares: spare_001_flop lies in region kernel_band_1 but is no member" $(SPARE_CASES)/floorplan_bad.txt
+	grep -q "FAIL spares: spare_002_flop of group kernel_band_0 lies outside region" $(SPARE_CASES)/floorplan_bad.txt
+	python3 scripts/scan_description.py $(SPARE_CASES)/scan_chains_spare_free.txt $(SPARE_CASES)/scan_chains.txt
+	! python3 scripts/scan_description.py $(SPARE_CASES)/scan_chains_spare_on_chain.txt $(SPARE_CASES)/scan_chains.txt \
+	    > $(SPARE_CASES)/scan_bad.txt
+	test "$$(grep -c FAIL $(SPARE_CASES)/scan_bad.txt)" -eq 1
+	grep -q "FAIL spare flip-flop spare_005_flop on chain 3" $(SPARE_CASES)/scan_bad.txt
+	python3 scripts/area_breakdown.py $(SPARE_CASES)/area_spares --settings $(SETTINGS) --out $(SPARE_CASES)/area.txt
+	grep -q "^  spare ties  *0  *0  *[1-9]" $(SPARE_CASES)/area.txt
+	! python3 scripts/area_breakdown.py $(SPARE_CASES)/area_spares_removed --settings $(SETTINGS) 2> $(SPARE_CASES)/area_removed.txt
+	grep -q "spare cell spare_000_nand2 of detailed_place is missing at cts" $(SPARE_CASES)/area_removed.txt
+	python3 scripts/power_breakdown.py $(SPARE_CASES)/power_spares/run --network $(SPARE_CASES)/power_spares/network \
+	    --out $(SPARE_CASES)/power.txt
+	grep -q "^  spare cells (7) " $(SPARE_CASES)/power.txt
+	! python3 scripts/power_breakdown.py $(SPARE_CASES)/power_spares_clocked/run \
+	    --network $(SPARE_CASES)/power_spares_clocked/network 2> $(SPARE_CASES)/power_bad.txt
+	! python3 scripts/power_breakdown.py $(SPARE_CASES)/power_spares_switching/run \
+	    --network $(SPARE_CASES)/power_spares_switching/network 2>> $(SPARE_CASES)/power_bad.txt
+	grep -q "spare cell spare_000_flop is on the clock network" $(SPARE_CASES)/power_bad.txt
+	grep -q "1 spare cells draw internal or switching power, such as spare_000_nand2" $(SPARE_CASES)/power_bad.txt
+	python3 scripts/removed_registers.py $(SPARE_CASES)/removed_registers_spare.il $(SPARE_CASES)/removed_registers_spare.v \
+	    --expected $(SPARE_CASES)/removed_registers_spare_expected.txt > $(SPARE_CASES)/removed_registers.txt
+	grep -q "^1 spare flip-flops and latches of the netlist left out" $(SPARE_CASES)/removed_registers.txt
+	! python3 scripts/removed_registers.py $(SPARE_CASES)/removed_registers_spare.il \
+	    $(SPARE_CASES)/removed_registers_spare_lost.v --expected $(SPARE_CASES)/removed_registers_spare_expected.txt \
+	    > $(SPARE_CASES)/removed_registers_lost.txt
+	grep -q "FAIL 1 removed bits are in no expected group, first u_core.flag" $(SPARE_CASES)/removed_registers_lost.txt
 
 # Scan shift of the routed netlist with two chains' outputs swapped in a
 # copy of its chain list: every chain of the swapped pair must fail.
@@ -407,3 +463,21 @@ check_script_cases:
 	    PENDING=/dev/null openroad -exit -no_init scripts/check_layout.tcl > /dev/null 2>&1
 	! LIBS="$(SLOW_LIBS)" NETLIST=tests/cases/radar_async_reset.v TOP=czt_engine SDC=tests/cases/radar_async_reset.sdc \
 	    sta -no_init -exit scripts/check_radar_resets.tcl > /dev/null 2>&1
+	python3 tests/cases/spare_cases.py $(SPARE_CASES)
+	! LEFS="$(KIT_LEFS)" DEF=$(SPARE_CASES)/layout_spare_ties.def REPORTS=tests/cases/layout_overflow_reports \
+	    PENDING=/dev/null TIE_DISTANCE=8.0 openroad -exit -no_init scripts/check_layout.tcl > $(SPARE_CASES)/layout_ties.log 2>&1
+	grep -q "^spare tie loads left out: [1-9]" $(SPARE_CASES)/layout_ties.log
+	! grep -q "tie loads lie farther\|mix spare and design" $(SPARE_CASES)/layout_ties.log
+	! LEFS="$(KIT_LEFS)" DEF=$(SPARE_CASES)/layout_spare_tie_shared.def REPORTS=tests/cases/layout_overflow_reports \
+	    PENDING=/dev/null TIE_DISTANCE=8.0 openroad -exit -no_init scripts/check_layout.tcl > $(SPARE_CASES)/layout_shared.log 2>&1
+	grep -q "^FAIL: 1 tie loads mix spare and design cells, such as u_core.other_reg/RESET_B" $(SPARE_CASES)/layout_shared.log
+	LIBS="$(SLOW_LIBS)" NETLIST=$(SPARE_CASES)/radar_spare_flop.v TOP=czt_engine SDC=tests/cases/radar_async_reset.sdc \
+	    sta -no_init -exit scripts/check_radar_resets.tcl > $(SPARE_CASES)/radar_spare.log 2>&1
+	grep -q "^spare flip-flops left out: 1" $(SPARE_CASES)/radar_spare.log
+	! LIBS="$(SLOW_LIBS)" NETLIST=$(SPARE_CASES)/radar_spare_clocked.v TOP=czt_engine SDC=tests/cases/radar_async_reset.sdc \
+	    sta -no_init -exit scripts/check_radar_resets.tcl > $(SPARE_CASES)/radar_clocked.log 2>&1
+	grep -q "^FAIL: 1 spare flip-flops are clocked by clk" $(SPARE_CASES)/radar_clocked.log
+	$(call reset_x_cmd,$(SPARE_CASES)/reset_x_spare.v,$(SPARE_CASES)/reset_x_spare) > $(SPARE_CASES)/reset_x_spare.out
+	! $(call reset_x_cmd,$(SPARE_CASES)/reset_x_spare_unreset.v,$(SPARE_CASES)/reset_x_unreset) \
+	    > $(SPARE_CASES)/reset_x_unreset.out
+	grep -q '^RESET X FAIL: m_axis_tvalid unknown' $(SPARE_CASES)/reset_x_unreset.out

@@ -185,10 +185,11 @@ ord::clear
 # ------------------------------------------------------------------------------
 # Each database is read into a cleared session, since the tool loads one
 # design a session. Clearing drops the libraries too. The tie sharing stage
-# came after release 1.1, whose flow folder has no database of it.
-foreach stage {floorplan scan_swap macros pins pdn global_place scan_stitch ties detailed_place
+# came after release 1.1 and the spares stage after release 1.2, whose flow
+# folders have no database of them.
+foreach stage {floorplan scan_swap macros pins pdn spares global_place scan_stitch ties detailed_place
                cts global_route antenna detailed_route eco fill} {
-    if {$stage eq "ties" && ![file exists $flow_dir/ties.odb]} continue
+    if {$stage in {ties spares} && ![file exists $flow_dir/$stage.odb]} continue
     foreach lib $slow_libs { read_liberty $lib }
     read_db $flow_dir/$stage.odb
     dump_stage $stage

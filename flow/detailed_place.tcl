@@ -24,6 +24,7 @@ proc pin_centre {iterm} {
 
 proc flip_flop_tie_loads {inst} {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]] || ![$inst isDoNotTouch]} { return {} }
+    if {[string match $::spare_prefix* [$inst getName]]} { return {} }
     set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
     if {[$output getNet] eq "NULL"} { return {} }
     set loads {}

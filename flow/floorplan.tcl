@@ -32,9 +32,11 @@ set dbu   [$block getDbUnitsPerMicron]
 set cell_area  0.0
 set macro_area 0.0
 set flop_count 0
+set macro_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
+        incr macro_count
         set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
         continue
     }
@@ -46,15 +48,34 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Spare clusters
+# ------------------------------------------------------------------------------
+# The grid holds one cluster for each pitch_x by pitch_y of the core, since
+# its points on macros move to their edges or give way to the clusters added
+# beside them, and each band holds one more. The count follows the core that
+# it helps to size.
+set cluster_area 0.0
+foreach {role master} [concat $spare_flop_row $spare_gate_row] {
+    set master [$db findMaster $master]
+    set cluster_area [expr {$cluster_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+for {set round 0} {$round < 20} {incr round} {
+    set clusters [expr {round($core_area / ($spare_pitch_x * $spare_pitch_y)) + $macro_count}]
+    set spare_area [expr {$clusters * $cluster_area}]
+    set core_area [expr {($cell_area + $spare_area + $macro_area) / $target_utilization}]
+}
+puts [format "Floorplan: about %d spare clusters of %.1f um2, %.0f um2" $clusters $cluster_area $spare_area]
+
+# ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
 set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
 puts [format "Floorplan: cells %.0f um2 (%d scan flip-flops), macros %.0f um2" $cell_area $flop_count $macro_area]
 puts [format "Floorplan: core %.2f x %.2f um, %.3f mm2, utilization %.1f%%" $core_width $core_height \
-    [expr {$core_width * $core_height / 1e6}] [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+    [expr {$core_width * $core_height / 1e6}] [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_width / $core_height}]]
 
 # Both bank rows and the middle band must fit, or the outline is wrong for
 # the plan and the flow stops here.

@@ -2,7 +2,7 @@
 # global_place.tcl : port buffers, global placement and electrical repair
 # ==============================================================================
 source flow/settings.tcl
-open_stage pdn
+open_stage spares
 
 set_routing_layers -signal $signal_layers
 

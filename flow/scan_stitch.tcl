@@ -28,6 +28,7 @@ proc clock_sinks {port} {
             set inst   [$iterm getInst]
             set master [[$inst getMaster] getName]
             if {$master in $::scan_masters} {
+                if {[string match $::spare_prefix* [$inst getName]]} continue
                 if {[[$iterm getMTerm] getName] eq "CLK"} { lappend found $inst }
             } elseif {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} $master]} {
                 foreach out [$inst getITerms] {
@@ -40,8 +41,10 @@ proc clock_sinks {port} {
 }
 
 set domains [dict create clk [clock_sinks clk] ring_clk [clock_sinks ring_clk]]
+# Spare flip-flops have their clock tied low and stay out of the count.
 set flop_count 0
 foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} continue
     if {[[$inst getMaster] getName] in $scan_masters} { incr flop_count }
 }
 set reached [expr {[llength [dict get $domains clk]] + [llength [dict get $domains ring_clk]]}]
@@ -227,6 +230,7 @@ while {$again} {
     set again 0
     foreach inst [$block getInsts] {
         if {![regexp {^sg13g2_(tielo|tiehi|buf_\d+)$} [[$inst getMaster] getName]]} continue
+        if {[string match $spare_prefix* [$inst getName]]} continue
         set used 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
@@ -261,6 +265,39 @@ foreach chain $chains index [lsearch -all [lrepeat [llength $chains] x] x] {
     puts $channel "scan_in\[$index\] scan_out\[$index\] [llength $chain] [lmap inst $chain { $inst getName }]"
 }
 close $channel
+
+# ------------------------------------------------------------------------------
+# Spare flip-flops
+# ------------------------------------------------------------------------------
+# Each must stay off the chains, with every input on a spare tie-low net and
+# its output open, so that it is held in reset with its clock low.
+set on_chain {}
+foreach chain $chains {
+    foreach inst $chain { dict set on_chain [$inst getName] 1 }
+}
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]] || [[$inst getMaster] getName] ni $scan_masters} continue
+    incr spare_flops
+    if {[dict exists $on_chain [$inst getName]]} { error "Scan stitch: spare flip-flop [$inst getName] is on a chain" }
+    foreach pin {D SCD SCE CLK RESET_B} {
+        set net [[$inst findITerm $pin] getNet]
+        set tied 0
+        if {$net ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                set driver [$iterm getInst]
+                if {[$iterm isOutputSignal] && [string match $spare_prefix* [$driver getName]] &&
+                    [[$driver getMaster] getName] eq $spare_tie_master} { set tied 1 }
+            }
+        }
+        if {!$tied} { error "Scan stitch: $pin of spare flip-flop [$inst getName] is not tied low by a spare tie" }
+    }
+    set output [[$inst findITerm Q] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] > 1} {
+        error "Scan stitch: the output of spare flip-flop [$inst getName] drives a load"
+    }
+}
+puts "Scan stitch: $spare_flops spare flip-flops off the chains, held in reset with the clock low"
 
 # ------------------------------------------------------------------------------
 # Scan enable tree and long scan wires

@@ -68,6 +68,45 @@ set scan_twins {
 set scan_tie_master sg13g2_tielo
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Clusters of kit cells for metal-only ECOs, each cell named with the prefix
+# by which the flow and the checks find it. Every input is tied low, so the
+# flip-flop is held in reset with its clock low, and outputs stay open.
+set spare_prefix     spare_
+set spare_tie_master sg13g2_tielo
+set spare_flop_row {
+    flop   sg13g2_sdfrbpq_1
+    delay  sg13g2_dlygate4sd3_1
+    diode  sg13g2_antennanp
+    tie0   sg13g2_tielo
+}
+set spare_gate_row {
+    mux2   sg13g2_mux2_1
+    buf4   sg13g2_buf_4
+    a21oi  sg13g2_a21oi_1
+    o21ai  sg13g2_o21ai_1
+    nand2  sg13g2_nand2_1
+    nor2   sg13g2_nor2_1
+    inv_a  sg13g2_inv_1
+    inv_b  sg13g2_inv_1
+    tie1   sg13g2_tielo
+    tie2   sg13g2_tielo
+}
+# A staggered grid reaches every point within spare_pitch_y, counted along
+# x and y, which leaves 5 um of the 100 um limit for the squares on which
+# the route distance is measured.
+set spare_pitch_x        190.0
+set spare_pitch_y        95.0
+set spare_spacing        2.40
+set spare_distance_limit 100.0
+# Clusters are added where the route round a macro is longer, measured on
+# squares of 4 um, to within 4 um of the limit.
+set spare_fill_step      4.0
+set spare_fill_margin    4.0
+set spare_fill_most      80
+
+# ------------------------------------------------------------------------------
 # Macros and pins
 # ------------------------------------------------------------------------------
 set macro_halo        10.08

@@ -9,11 +9,12 @@ import os
 import re
 import sys
 
-STAGES = ["synth", "floorplan", "scan_swap", "macros", "pins", "pdn", "global_place", "scan_stitch", "ties",
-          "detailed_place", "cts", "global_route", "antenna", "detailed_route", "eco", "fill", "final"]
+STAGES = ["synth", "floorplan", "scan_swap", "macros", "pins", "pdn", "spares", "global_place", "scan_stitch",
+          "ties", "detailed_place", "cts", "global_route", "antenna", "detailed_route", "eco", "fill", "final"]
 
-# The tie sharing stage came after release 1.1, whose flow folder lacks it.
-OPTIONAL_STAGES = ("ties",)
+# The tie sharing stage came after release 1.1 and the spares stage after
+# release 1.2, whose flow folders lack them.
+OPTIONAL_STAGES = ("spares", "ties")
 
 COLUMNS = ["instance", "master", "area_um2", "x_um", "y_um", "net", "loads", "kinds", "hpwl_um", "input", "source"]
 
@@ -36,7 +37,15 @@ CLASSES = [
     ("SRAMs",            r"^RM_IHPSG13_[12]P_\w+$"),
 ]
 CLASS_PATTERNS = [(label, re.compile(pattern)) for label, pattern in CLASSES]
+
+# Spare cells are told apart by name and keep their master's class as their
+# kind, so that their tables keep the load fields of that class.
+SPARE_CELLS = "spare cells"
+SPARE_TIES = "spare ties"
+SPARES = (SPARE_CELLS, SPARE_TIES)
 CLASS_ORDER = list(dict.fromkeys(label for label, _ in CLASSES))
+SPARE_POSITION = CLASS_ORDER.index("antenna diodes") + 1
+CLASS_ORDER[SPARE_POSITION:SPARE_POSITION] = SPARES
 EXCLUDED = ("fill", "decap")
 APART = ("SRAMs",)
 BUFFERING = ("buffers", "inverters", "delay cells")
@@ -115,13 +124,14 @@ def parse_kinds(text):
 # Inputs
 # ------------------------------------------------------------------------------
 class Cell:
-    __slots__ = ("name", "master", "cls", "area", "x", "y", "net", "loads", "kinds", "hpwl", "input", "source")
+    __slots__ = ("name", "master", "kind", "cls", "area", "x", "y", "net", "loads", "kinds", "hpwl", "input", "source")
 
 
 class Table:
-    def __init__(self, stage, path, master_areas):
+    def __init__(self, stage, path, master_areas, spare_prefix):
         self.stage = stage
         self.path = path
+        self.spare_prefix = spare_prefix
         self.cells = {}
         self.boxes = {}
         if not os.path.isfile(path):
@@ -169,9 +179,12 @@ class Table:
         cell.name, cell.master, area, x, y, cell.net, loads, kinds, hpwl, cell.input, cell.source = fields
         if not cell.name or cell.name in self.cells:
             fail(f"{where}: instance name {cell.name!r} is empty or repeated")
-        cell.cls = class_of(cell.master)
-        if cell.cls is None:
+        cell.kind = class_of(cell.master)
+        if cell.kind is None:
             fail(f"{where}: unknown master {cell.master} of {cell.name}")
+        cell.cls = cell.kind
+        if cell.name.startswith(self.spare_prefix):
+            cell.cls = SPARE_TIES if cell.kind == "tie cells" else SPARE_CELLS
         try:
             cell.area = float(area)
         except ValueError:
@@ -192,7 +205,7 @@ class Table:
 
         cell.loads = 0
         cell.kinds = collections.Counter()
-        if cell.cls in DRIVING:
+        if cell.kind in DRIVING:
             if not loads.isdigit():
                 fail(f"{where}: load count {loads!r} of {cell.name} is not a number")
             cell.loads = int(loads)
@@ -251,6 +264,21 @@ def read_settings(path):
     if not words or len(words) % 2:
         fail(f"{path}: scan_twins does not parse")
     settings["scan_twins"] = dict(zip(words[0::2], words[1::2]))
+
+    # Spare clusters, which release 1.2's settings lack
+    match = re.search(r"^set\s+spare_prefix\s+(\S+)\s*$", text, re.M)
+    settings["spare_prefix"] = match.group(1) if match else "spare_"
+    for key in ("spare_pitch_x", "spare_pitch_y"):
+        match = re.search(rf"^set\s+{key}\s+([-\d.]+)\s*$", text, re.M)
+        settings[key] = float(match.group(1)) if match else None
+    masters = []
+    for key in ("spare_flop_row", "spare_gate_row"):
+        match = re.search(rf"^set\s+{key}\s+\{{([^}}]*)\}}", text, re.M)
+        words = match.group(1).split() if match else []
+        if len(words) % 2:
+            fail(f"{path}: {key} does not parse")
+        masters += words[1::2]
+    settings["spare_masters"] = masters
     return settings
 
 
@@ -265,6 +293,7 @@ class Design:
             if stage not in STAGES or not path:
                 fail(f"--table {entry}: give STAGE=FILE with one of {' '.join(STAGES)}")
             overrides[stage] = path
+        self.settings = read_settings(args.settings)
         self.master_areas = {}
         self.tables = {}
         self.stages = []
@@ -272,12 +301,12 @@ class Design:
             path = overrides.get(stage, os.path.join(args.tables, f"{stage}.tsv"))
             if stage in OPTIONAL_STAGES and not os.path.exists(path):
                 continue
-            self.tables[stage] = Table(stage, path, self.master_areas)
+            self.tables[stage] = Table(stage, path, self.master_areas, self.settings["spare_prefix"])
             self.stages.append(stage)
         self.nets = read_nets(os.path.join(args.tables, "synth_nets.tsv"))
-        self.settings = read_settings(args.settings)
         self.synth = self.tables["synth"]
         self.final = self.tables["final"]
+        self.check_spares()
 
         self.units = self.attribute_units()
         self.functions = {}
@@ -290,6 +319,24 @@ class Design:
                 if name not in self.tables[before].cells:
                     self.entries.setdefault(name, []).append(stage)
         self.added_at = {name: entries[-1] for name, entries in self.entries.items()}
+
+    # Spare cells come from the spares stage, fixed and untouchable, so each
+    # one stays with its master from the stage that adds it to the end.
+    def check_spares(self):
+        synthesized = [cell.name for cell in self.synth.cells.values() if cell.cls in SPARES]
+        if synthesized:
+            fail(f"{self.synth.path}: {len(synthesized)} synthesized cells carry the spare prefix "
+                 f"{self.settings['spare_prefix']}, such as {synthesized[0]}")
+        for before, stage in zip(self.stages, self.stages[1:]):
+            old, new = self.tables[before].cells, self.tables[stage].cells
+            for name, cell in old.items():
+                if cell.cls not in SPARES:
+                    continue
+                if name not in new:
+                    fail(f"{self.tables[stage].path}: spare cell {name} of {before} is missing at {stage}")
+                if new[name].master != cell.master:
+                    fail(f"{self.tables[stage].path}: spare cell {name} is {new[name].master} at {stage}, "
+                         f"{cell.master} at {before}")
 
     def entered(self, name, stage):
         position = self.stages.index(stage)
@@ -575,6 +622,8 @@ def step_label(design, stage, cell):
     suffix = f", {function}" if function else ""
     if cell.cls in EXCLUDED:
         return "fill (excluded)"
+    if cell.cls in SPARES:
+        return "spare clusters"
     if stage == "scan_swap" and cell.cls == "tie cells":
         return "tie holding the scan pins until the chains are stitched"
     if stage == "global_place":
@@ -782,6 +831,12 @@ def tie_section(design, report):
         report.table(f"The ties farthest from their load, of {len(far)} over {FAR_TIE_UM:.0f} um.",
                      ["tie", "master", "holds", "um", "added at"], rows)
 
+    spare_ties = [cell for cell in final.cells.values() if cell.cls == SPARE_TIES]
+    if spare_ties:
+        report.text(f"The {len(spare_ties):,} ties of the spare clusters, holding "
+                    f"{sum(cell.loads for cell in spare_ties):,} spare cell pins, are left out here and counted in "
+                    f"section 1 as spare ties.")
+        report.text()
     synth_ties = [cell for cell in design.synth.cells.values() if cell.cls == "tie cells"]
     report.text(f"The synthesized netlist has {len(synth_ties)} tie cells, holding "
                 + ", ".join(f"{cell.loads:,} pins ({cell.master})" for cell in synth_ties) + ".")
@@ -879,6 +934,29 @@ def outline_section(design, report, total):
             cell_area += cell.area
     utilization = settings["target_utilization"]
     core_area = (cell_area + macro_area) / utilization
+
+    # The floorplan step counts the spare clusters to come, one for each
+    # pitch of the grid outside the SRAMs and one for each SRAM's band, and
+    # sizes the core for them too. Tcl rounds halves away from zero.
+    spare_rows = []
+    if any(cell.cls in SPARES for cell in design.final.cells.values()) and settings["spare_pitch_x"] \
+            and settings["spare_pitch_y"] and settings["spare_masters"]:
+        unknown = [master for master in settings["spare_masters"] if master not in design.master_areas]
+        if unknown:
+            fail(f"spare master {unknown[0]} of the flow settings is in no stage table, so its area is not known")
+        cluster_area = sum(design.master_areas[master][0] for master in settings["spare_masters"])
+        macros = sum(1 for cell in design.tables["floorplan"].cells.values() if cell.cls in APART)
+        clusters = 0
+        for _ in range(20):
+            clusters = math.floor((core_area - macro_area) / (settings["spare_pitch_x"] * settings["spare_pitch_y"])
+                                  + 0.5) + macros
+            core_area = (cell_area + clusters * cluster_area + macro_area) / utilization
+        cluster = re.compile(rf"^{re.escape(settings['spare_prefix'])}(\d+)_")
+        placed = len({match.group(1) for match in (cluster.match(cell.name) for cell in design.final.cells.values()
+                                                   if cell.cls in SPARES) if match})
+        spare_rows.append(["spare clusters foreseen by the floorplan", f"{clusters * cluster_area:,.0f} um2",
+                           f"{clusters} clusters of {cluster_area:.1f} um2, {placed} placed"])
+
     row, site = settings["row_height"], settings["site_width"]
     core_height = round(math.sqrt(core_area / settings["core_aspect"]) / row) * row
     core_width = round(core_area / core_height / site) * site
@@ -894,6 +972,7 @@ def outline_section(design, report, total):
         ["standard cells at the floorplan, flip-flops at scan twin area", f"{cell_area:,.0f} um2",
          f"{flops:,} flip-flops counted as their scan twins"],
         ["SRAMs", f"{macro_area:,.0f} um2", ""],
+    ] + spare_rows + [
         ["starting utilization", f"{utilization:.2f}", "flow settings"],
         ["core aspect", f"{settings['core_aspect']:.1f}", "width over height"],
         ["core", f"{core_width:.2f} x {core_height:.2f} um", f"{core_width * core_height / 1e6:.3f} mm2"],
@@ -912,7 +991,8 @@ def outline_section(design, report, total):
     ]
     report.table("The floorplan step sizes the core from the area of the cells that it holds once the synthesized "
                  "buffers are removed, each flip-flop at the area of its scan twin, and the SRAM area at the starting "
-                 "utilization and aspect, on whole rows and sites.",
+                 "utilization and aspect, on whole rows and sites."
+                 + (" The spare clusters that it foresees are added to the cells." if spare_rows else ""),
                  ["figure", "value", "note"], rows)
     match = abs(core[2] - core[0] - core_width) < 0.01 and abs(core[3] - core[1] - core_height) < 0.01
     report.text("The derived core is the core of the final layout." if match else

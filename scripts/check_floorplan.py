@@ -6,6 +6,7 @@
 floorplan targets of czt_engine, and exit non-zero with a message per miss."""
 
 import argparse
+import collections
 import fnmatch
 import math
 import os
@@ -68,6 +69,8 @@ class Def:
         self.components = self._components()
         self.pins = self._pins()
         self.blockages = self._blockages()
+        self.regions = self._regions()
+        self.groups = self._groups()
 
     def section(self, name):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", self.text, re.M | re.S)
@@ -107,6 +110,33 @@ class Def:
                 "x": int(place.group(1)) / self.units if place else None,
                 "y": int(place.group(2)) / self.units if place else None,
             })
+        return found
+
+    def _regions(self):
+        found = {}
+        for entry in self.section("REGIONS").split(";"):
+            match = re.search(r"-\s+(\S+)", entry)
+            boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+            if match and boxes:
+                found[match.group(1)] = [[int(value) / self.units for value in box] for box in boxes]
+        return found
+
+    def _groups(self):
+        """Members and region of each group."""
+        found = {}
+        for entry in self.section("GROUPS").split(";"):
+            words = entry.split()
+            if len(words) < 2 or words[0] != "-":
+                continue
+            members = []
+            region = None
+            for position, word in enumerate(words[2:], start=2):
+                if word.startswith("+"):
+                    if word == "+" and position + 2 < len(words) and words[position + 1] == "REGION":
+                        region = words[position + 2]
+                    break
+                members.append(word.replace("\\", ""))
+            found[words[1]] = {"members": members, "region": region}
         return found
 
     def _blockages(self):
@@ -165,6 +195,10 @@ class Checker:
         margin_y = float(settings["core_margin_y"])
         die = placed.die
         self.core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
+        self.spare_prefix = settings.get("spare_prefix", "spare_")
+
+    def spare(self, component):
+        return component["name"].startswith(self.spare_prefix)
 
     def fail(self, message):
         self.failures.append(message)
@@ -203,6 +237,8 @@ class Checker:
         core = self.core
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         area = 0.0
+        spare_area = 0.0
+        spares = 0
         missing = set()
         for component in self.floorplan.components:
             if component["master"] not in self.sizes:
@@ -210,10 +246,14 @@ class Checker:
                 continue
             width, height = self.sizes[component["master"]]
             area += width * height
+            if self.spare(component):
+                spare_area += width * height
+                spares += 1
         if missing:
             self.fail(f"utilization: no LEF size for {', '.join(sorted(missing))}")
         utilization = area / core_area
-        self.note(f"starting utilization {100 * utilization:.2f}% ({area:.0f} um2 over {core_area:.0f} um2)")
+        among = f", {spares} spare cells with {spare_area:.0f} um2 among them" if spares else ""
+        self.note(f"starting utilization {100 * utilization:.2f}% ({area:.0f} um2 over {core_area:.0f} um2{among})")
         if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
             self.fail(f"utilization: {100 * utilization:.2f}% at the floorplan, the target is "
                       f"{100 * TARGET_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
@@ -351,6 +391,8 @@ class Checker:
                 for cell in self.placed.components:
                     if cell is component or not cell["name"].startswith(prefix) or cell["x"] is None:
                         continue
+                    if self.spare(cell):
+                        continue
                     if not SCAN_FLOPS.match(cell["master"]) and not PLAIN_FLOPS.match(cell["master"]):
                         continue
                     count += 1
@@ -370,6 +412,54 @@ class Checker:
                 self.fail(f"interface registers: {far} of {count} at the {label} "
                           f"{'stands' if far == 1 else 'stand'} over {reach:.1f} um from their bank's pin edge, "
                           f"such as {worst[1]} {worst[0]:.1f} um")
+
+    def spare_bands(self):
+        """Spare cells in a band only as members of its group, and members only in their band."""
+        spares = [component for component in self.placed.components if self.spare(component)]
+        if not spares:
+            return
+        regions = self.placed.regions
+        groups = self.placed.groups
+        if not regions:
+            self.note(f"band membership of {len(spares)} spare cells not checked: the placed DEF has no regions")
+            return
+        member_of = {}
+        for group, entry in groups.items():
+            for name in entry["members"]:
+                member_of[name] = group
+        group_of_region = {entry["region"]: group for group, entry in groups.items() if entry["region"]}
+
+        outside = []
+        strays = []
+        unplaced = []
+        banded = collections.Counter()
+        for component in spares:
+            if component["x"] is None or component["master"] not in self.sizes:
+                unplaced.append(component["name"])
+                continue
+            box = placed_box(component, self.sizes)
+            group = member_of.get(component["name"])
+            if group:
+                region = groups[group]["region"]
+                if not any(contains(area, box) for area in regions.get(region, [])):
+                    outside.append(f"{component['name']} of group {group} lies outside region {region}")
+                    continue
+                banded[group] += 1
+            for region, areas in regions.items():
+                if group and group_of_region.get(region) == group:
+                    continue
+                if any(overlaps(area, box) for area in areas):
+                    strays.append(f"{component['name']} lies in region {region} but is no member of "
+                                  f"{group_of_region.get(region, 'its group')}")
+                    break
+        self.note(f"{len(spares)} spare cells, {sum(banded.values())} of them members of band groups "
+                  f"({len(banded)} groups)")
+        if unplaced:
+            self.fail(f"spares: {len(unplaced)} spare cells are not placed, such as {unplaced[0]}")
+        for message in (outside + strays)[:10]:
+            self.fail(f"spares: {message}")
+        if len(outside + strays) > 10:
+            self.fail(f"spares: {len(outside + strays) - 10} more spare cells misplaced against the bands")
 
     def pins(self):
         die = self.placed.die
@@ -427,9 +517,13 @@ class Checker:
             self.note(f"{len(full)} {self.supply_layer} straps over the whole core height")
 
     def scan(self):
-        plain = [component["name"] for component in self.placed.components if PLAIN_FLOPS.match(component["master"])]
-        scan = sum(1 for component in self.placed.components if SCAN_FLOPS.match(component["master"]))
-        self.note(f"{scan} scan flip-flops")
+        own = [component for component in self.placed.components if not self.spare(component)]
+        plain = [component["name"] for component in own if PLAIN_FLOPS.match(component["master"])]
+        scan = sum(1 for component in own if SCAN_FLOPS.match(component["master"]))
+        spares = sum(1 for component in self.placed.components
+                     if self.spare(component) and (SCAN_FLOPS.match(component["master"])
+                                                   or PLAIN_FLOPS.match(component["master"])))
+        self.note(f"{scan} scan flip-flops" + (f", and {spares} spare flip-flops left out" if spares else ""))
         if plain:
             self.fail(f"scan: {len(plain)} flip-flops have no scan twin, such as {plain[0]}")
 
@@ -441,6 +535,7 @@ class Checker:
         self.macros(banks)
         self.keepouts(banks)
         self.interface_registers(banks)
+        self.spare_bands()
         self.pins()
         self.layers()
         self.scan()

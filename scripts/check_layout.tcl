@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 # Usage: openroad -exit -no_init scripts/check_layout.tcl
 #   with LEFS (technology first), DEF, REPORTS, PENDING and TIE_DISTANCE in the
-#   environment. Fails on an unrouted net, an illegal macro, an
-#   unconnected supply pin, a flip-flop tie load beyond TIE_DISTANCE,
+#   environment, and SPARE_PREFIX where it is not spare_. Fails on an
+#   unrouted net, an illegal macro, an unconnected supply pin, a flip-flop
+#   tie load beyond TIE_DISTANCE, a tie shared by spare and design cells,
 #   global route overflow, a router or antenna violation, or negative
 #   slack, unless signoff/pending lists the item.
 
@@ -104,7 +105,11 @@ if {$floating > 0} {
 
 # Flip-flop tie distance
 # Each load of a tie that holds flip-flop pins must lie within the share
-# distance of the flow's settings, measured pin to pin.
+# distance of the flow's settings, measured pin to pin. The pins of spare
+# cells are left out by their name prefix (SPARE_PREFIX, spare_ unless
+# given), since their ties come with their cluster, but a tie that holds
+# pins of both spare and design cells fails.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
 if {![info exists ::env(TIE_DISTANCE)] || ![string is double -strict $::env(TIE_DISTANCE)]} {
   lappend failures "TIE_DISTANCE is not given"
 } else {
@@ -112,10 +117,13 @@ if {![info exists ::env(TIE_DISTANCE)] || ![string is double -strict $::env(TIE_
   set limit [expr {$::env(TIE_DISTANCE) * $dbu}]
   set far 0
   set tie_loads 0
+  set spare_loads 0
+  set crossed {}
   foreach inst [$block getInsts] {
     if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
       continue
     }
+    set spare_tie [string match $spare_prefix* [$inst getName]]
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
@@ -136,6 +144,14 @@ if {![info exists ::env(TIE_DISTANCE)] || ![string is double -strict $::env(TIE_
       }
       set tie_box [$iterm getBBox]
       foreach load $loads {
+        set spare_load [string match $spare_prefix* [[$load getInst] getName]]
+        if {$spare_load != $spare_tie} {
+          lappend crossed "[[$load getInst] getName]/[[$load getMTerm] getName] on [$inst getName]"
+        }
+        if {$spare_load} {
+          incr spare_loads
+          continue
+        }
         set box [$load getBBox]
         set distance [expr {abs(([$box xMin] + [$box xMax] - [$tie_box xMin] - [$tie_box xMax]) / 2.0) \
                             + abs(([$box yMin] + [$box yMax] - [$tie_box yMin] - [$tie_box yMax]) / 2.0)}]
@@ -150,6 +166,10 @@ if {![info exists ::env(TIE_DISTANCE)] || ![string is double -strict $::env(TIE_
     }
   }
   puts "flip-flop tie loads: $tie_loads"
+  puts "spare tie loads left out: $spare_loads"
+  if {[llength $crossed] > 0} {
+    lappend failures "[llength $crossed] tie loads mix spare and design cells, such as [lindex $crossed 0]"
+  }
   if {$far > 0} {
     miss czt_engine-tie-distance "$far flip-flop tie loads lie farther than $::env(TIE_DISTANCE) um from their tie"
   }

@@ -9,6 +9,9 @@
 # random time. A register clocked by clk whose asynchronous clear or preset
 # is driven by anything but a tie-high cell fails the check. The reset
 # synchronizer itself has no reset and passes.
+#
+# Spare flip-flops, named with SPARE_PREFIX (spare_ unless given), hold
+# their clock and reset low and are left out. One that clk reaches fails.
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -17,7 +20,23 @@ read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_sdc $::env(SDC)
 
-set registers [all_registers -clock clk -edge_triggered]
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+set spares {}
+foreach register [all_registers -edge_triggered] {
+  if {[string match $spare_prefix* [get_full_name $register]]} {
+    lappend spares [get_full_name $register]
+  }
+}
+
+set registers {}
+set clocked_spares {}
+foreach register [all_registers -clock clk -edge_triggered] {
+  if {[string match $spare_prefix* [get_full_name $register]]} {
+    lappend clocked_spares [get_full_name $register]
+  } else {
+    lappend registers $register
+  }
+}
 if {[llength $registers] == 0} {
   puts "FAIL: no register is clocked by clk"
   exit 1
@@ -49,11 +68,22 @@ foreach register $registers {
 }
 
 puts "radar-domain registers: [llength $registers], reset pins checked: $checked"
+puts "spare flip-flops left out: [llength $spares]"
+foreach spare [lrange $clocked_spares 0 9] {
+  puts "spare flip-flop on clk: $spare"
+}
 if {[llength $failures] > 0} {
   foreach failure [lrange $failures 0 19] {
     puts "asynchronous reset in the radar domain: $failure"
   }
+}
+if {[llength $clocked_spares] > 0} {
+  puts "FAIL: [llength $clocked_spares] spare flip-flops are clocked by clk"
+}
+if {[llength $failures] > 0} {
   puts "FAIL: [llength $failures] radar-domain reset pins are not tied inactive"
+}
+if {[llength $failures] + [llength $clocked_spares] > 0} {
   exit 1
 }
 puts "PASS: every radar-domain register is reset synchronously"

@@ -42,6 +42,10 @@ CLASS_PATTERNS = [
 PHYSICAL_KINDS = ["filler", "tap", "antenna", "tie"]
 ENDPOINT_KINDS = ("register", "macro", "clock_gate")
 
+# Spare cells hang on tie nets with their outputs open, so anything above
+# this much internal or switching power in one of them means it is wired in.
+SPARE_DYNAMIC_W = 1e-9
+
 ACTIVITY_LINE = re.compile(r'^set\s+"::so::activity\((.+)\)"\s+\{(\S+)\s+(\S+)\}\s*$')
 
 
@@ -231,6 +235,7 @@ def read_activity(path, wanted):
 # ------------------------------------------------------------------------------
 class Design:
     def __init__(self, args):
+        self.spare_prefix = args.spare_prefix
         self.figures, self.status, self.run_text = read_figures(args.report)
         self.instances = read_instances(args.instances)
         masters, names, cells, nets, odb, self.voltage = read_netlist(os.path.join(args.network, "netlist.tsv"))
@@ -286,6 +291,8 @@ class Design:
         for name in list(self.tree_cells) + list(self.gates) + [record["instance"] for record in self.sinks]:
             if name not in self.instances:
                 fail(f"clock network trace names {name}, which is not in the instance table")
+            if name.startswith(self.spare_prefix):
+                fail(f"spare cell {name} is on the clock network, its clock pin should be tied low")
         for record in self.clock_nets:
             driver = record["driver"]
             if not driver.startswith("@") and driver not in self.tree_cells and driver not in self.gates:
@@ -322,8 +329,13 @@ class Design:
             return "-"
         return f"{gated[0] / clock * 100:.1f} %"
 
-    def of_kind(self, *kinds):
-        return [name for name, kind in self.kind.items() if kind in kinds]
+    def of_kind(self, *kinds, spares=False):
+        """Instances of the kinds, without the spare cells unless asked."""
+        return [name for name, kind in self.kind.items()
+                if kind in kinds and (spares or not name.startswith(self.spare_prefix))]
+
+    def spares(self):
+        return [name for name in self.kind if name.startswith(self.spare_prefix)]
 
 
 # ------------------------------------------------------------------------------
@@ -428,8 +440,8 @@ def vote(endpoints, endpoint_unit):
 def totals_section(design, report):
     total = design.power(design.instances)
     clock = design.power(list(design.tree_cells) + list(design.gates))
-    registers = design.power(design.of_kind("register"))
-    macros = design.power(design.of_kind("macro"))
+    registers = design.power(design.of_kind("register", spares=True))
+    macros = design.power(design.of_kind("macro", spares=True))
     own = {
         "power":         total[3],
         "internal":      total[0],
@@ -685,8 +697,33 @@ def physical_section(design, report):
     return physical_power
 
 
+def spare_section(design, report):
+    report.title("7 Spare cells")
+    spares = design.spares()
+    by_master = collections.defaultdict(list)
+    for name in spares:
+        by_master[design.instances[name][0]].append(name)
+    rows = []
+    for master, names in sorted(by_master.items()):
+        power = design.power(names)
+        rows.append([master, len(names)] + [f"{value * 1e9:.3f}" for value in power])
+    power = design.power(spares)
+    rows.append(["all", len(spares)] + [f"{value * 1e9:.3f}" for value in power])
+    report.table(f"The spare cells and their ties (instance names {design.spare_prefix}*) are held by tie-low "
+                 f"cells with their outputs open, so they should draw leakage alone. Power is in nW.",
+                 ["cell", "cells", "internal nW", "switching nW", "leakage nW", "total nW"], rows)
+
+    active = sorted((name for name in spares if abs(design.instances[name][1]) + abs(design.instances[name][2])
+                     > SPARE_DYNAMIC_W), key=lambda name: -design.total(name))
+    if active:
+        name = active[0]
+        fail(f"{len(active)} spare cells draw internal or switching power, such as {name} with "
+             f"{(design.instances[name][1] + design.instances[name][2]) * 1e6:.3f} uW")
+    return power[3]
+
+
 def closure_section(design, report, table_power, parts, unclocked):
-    report.title("7 Closure")
+    report.title("8 Closure")
     accounted = sum(value for _, value in parts)
     power_mw = design.figures["power"]
     rows = [[label, mw(value), f"{value / table_power * 100:.2f} %"] for label, value in parts]
@@ -718,12 +755,14 @@ def breakdown(args):
     combinational_power = combinational_section(design, report)
     sram_power = sram_section(design, report)
     physical_power = physical_section(design, report)
+    spare_power = spare_section(design, report)
     parts = [
         ("flip-flops by domain (2)",          sum(domain_power.values())),
         ("clock tree and gates (3)",          tree_power),
         ("combinational logic (4)",           combinational_power),
         ("SRAM macros (5)",                   sram_power),
         ("fillers, taps, antennas, ties (6)", physical_power),
+        ("spare cells (7)",                   spare_power),
     ]
     closure_section(design, report, table_power, parts, unclocked)
     return "\n".join(report.lines)
@@ -737,6 +776,8 @@ def main():
     parser.add_argument("--report", help="sign-off report (default RUN/report.json)")
     parser.add_argument("--activity", help="pin activity (default RUN/activity/activity.tcl)")
     parser.add_argument("--out", help="report file (default standard output)")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="instance name prefix of the spare cells (default spare_)")
     args = parser.parse_args()
     args.instances = args.instances or os.path.join(args.run, "power", "instances.tsv")
     args.report = args.report or os.path.join(args.run, "report.json")

@@ -162,8 +162,9 @@ def name_rtl_bits(wires, cells, netlist):
 # Netlist flip-flops
 # ------------------------------------------------------------------
 
-def read_netlist(path):
+def read_netlist(path, spare_prefix):
     names = set()
+    spares = 0
     modules = 0
     ends = 0
     for line in open(path):
@@ -175,12 +176,15 @@ def read_netlist(path):
         if not match:
             continue
         name = match.group(2).lstrip("\\").split("$")[0]
+        if name.startswith(spare_prefix):
+            spares += 1
+            continue
         names.add(re.sub(r"\[m(\d+)\]", r"[-\1]", name))
     if modules != 1 or ends != 1:
         raise Failure(f"{path} holds {modules} modules and {ends} ends, one flat module was expected")
     if not names:
         raise Failure(f"{path} holds no flip-flop")
-    return names
+    return names, spares
 
 
 # ------------------------------------------------------------------
@@ -269,7 +273,7 @@ def read_expected(path):
 
 def compare(args):
     wires, cells = read_rtl_cells(args.rtl_registers)
-    netlist = read_netlist(args.netlist)
+    netlist, spares = read_netlist(args.netlist, args.spare_prefix)
     rtl = name_rtl_bits(wires, cells, netlist)
     expected = read_expected(args.expected) if args.expected else EXPECTED
 
@@ -286,6 +290,8 @@ def compare(args):
         print(f"{register:<58} {words:>5} {count:>5}")
     print(f"removed {len(removed)} of {len(rtl)} RTL register bits, "
           f"{len(rtl) - len(removed)} kept in the netlist")
+    if spares:
+        print(f"{spares} spare flip-flops and latches of the netlist left out")
 
     matchers = [(pattern, count, compile_pattern(pattern)) for pattern, count in expected]
     found = collections.Counter()
@@ -312,6 +318,9 @@ def main():
     parser.add_argument("netlist", help="synthesized Verilog netlist")
     parser.add_argument("--expected", default=None,
                         help="file of expected groups, one 'pattern count' a line, in place of the built-in list")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="instance name prefix of the spare cells, whose flip-flops are not RTL registers "
+                             "(default spare_)")
     args = parser.parse_args()
 
     try:

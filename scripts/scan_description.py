@@ -4,7 +4,8 @@
 # ==============================================================================
 """Write the scan chains of the routed czt_engine for test generation, from the
 chain list of the stitching stage, and fail on a chain list that does not
-hold the expected chains and flip-flop count."""
+hold the expected chains and flip-flop count or that holds a spare
+flip-flop."""
 
 import argparse
 import re
@@ -45,6 +46,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chains", help="chain list of the stitching stage")
     parser.add_argument("output", help="description to write")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="instance name prefix of the spare cells (default spare_)")
     args = parser.parse_args()
 
     try:
@@ -53,7 +56,17 @@ def main():
         print(f"scan_description: FAIL {error}")
         return 1
 
+    # Spare flip-flops hold their clock low and never shift, so none may
+    # stand on a chain. They are left out of the count and the description.
     failures = []
+    spares = [(index, name) for index, _, _, names in chains for name in names if name.startswith(args.spare_prefix)]
+    for index, name in spares[:10]:
+        failures.append(f"spare flip-flop {name} on chain {index}")
+    if len(spares) > 10:
+        failures.append(f"{len(spares) - 10} more spare flip-flops on the chains")
+    chains = [(index, scan_in, scan_out, [name for name in names if not name.startswith(args.spare_prefix)])
+              for index, scan_in, scan_out, names in chains]
+
     indices = sorted(index for index, _, _, _ in chains)
     if indices != list(range(CHAINS)):
         failures.append(f"chains {indices}, expected 0 to {CHAINS - 1}")
