@@ -160,21 +160,28 @@ final_timing: extract
 	cat $(foreach run,$(TIMING_RUNS),$(FLOW_DIR)/reports/timing_$(run).rpt) > $(FLOW_DIR)/reports/final_summary.rpt
 	@cat $(FLOW_DIR)/reports/final_summary.rpt
 
-# Clock insertion delays of the routed block at each corner, for the
-# integration notes. The flow folder is only read.
+# Clock insertion delays and clock slews of the routed block at each corner,
+# for the integration notes. The flow folder is only read. Every corner is
+# reported before the target fails on one, such as a clock gate pin over
+# its slew limit.
 ARRIVALS_DIR ?= $(FLOW_DIR)/arrivals
 
 .PHONY: clock_arrivals
 clock_arrivals:
 	@mkdir -p $(ARRIVALS_DIR)
 	@rm -f $(ARRIVALS_DIR)/arrivals.txt
+	@status=0; \
 	for corner in $(TIMING_CORNERS); do \
+	    rm -f $(ARRIVALS_DIR)/$$corner.txt; \
 	    env TIMING_CORNER=$$corner ARRIVALS_OUT=$(ARRIVALS_DIR)/$$corner.txt taskset -c $(CPUS) \
 	        openroad -threads $(THREADS) -exit -no_splash scripts/clock_arrivals.tcl \
-	        > $(ARRIVALS_DIR)/$$corner.log 2>&1 || { tail -n 5 $(ARRIVALS_DIR)/$$corner.log; exit 1; }; \
-	    grep -v '^#' $(ARRIVALS_DIR)/$$corner.txt >> $(ARRIVALS_DIR)/arrivals.txt; \
-	done
-	@cat $(ARRIVALS_DIR)/arrivals.txt
+	        > $(ARRIVALS_DIR)/$$corner.log 2>&1 || { tail -n 5 $(ARRIVALS_DIR)/$$corner.log; status=1; }; \
+	    if [ -f $(ARRIVALS_DIR)/$$corner.txt ]; then \
+	        grep -v '^#' $(ARRIVALS_DIR)/$$corner.txt >> $(ARRIVALS_DIR)/arrivals.txt; \
+	    fi; \
+	done; \
+	cat $(ARRIVALS_DIR)/arrivals.txt; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -221,6 +228,7 @@ signoff: gds
 	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/final.def
 	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/final.def
+	$(MAKE) -s clock_arrivals
 
 # Power of the same layout over the idle and kernel-load spans of the
 # workload run, each in a folder of its own

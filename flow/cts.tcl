@@ -34,6 +34,61 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 
+# ------------------------------------------------------------------------------
+# Clock gates off the trunk
+# ------------------------------------------------------------------------------
+# The builder taps a clock gate into the trunk at the level whose arrival
+# suits the gate's own branch, however far that trunk net runs from the gate.
+# Each gate whose CLK net also drives tree buffers, or whose CLK slew misses
+# the aim, gets a buffer of its own beside it, so that it hangs on a leaf.
+estimate_parasitics -placement
+set trunk_gates {}
+foreach gate [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] {
+    set gate_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    set on_trunk [expr {[get_property $gate_pin slew_max] > $clock_max_slew}]
+    foreach load [get_pins -of_objects [get_nets -of_objects $gate_pin] -filter "direction == input"] {
+        set master [get_lib_cells -of_objects [get_cells -of_objects $load]]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            set on_trunk 1
+        }
+    }
+    if {$on_trunk} {
+        lappend trunk_gates $gate
+    }
+}
+
+# Where the trunk tap lies far off, more buffers stand evenly along the way
+# back to it, so that no stretch of the branch is longer than the span.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set gate_buffers {}
+foreach gate $trunk_gates {
+    set gate_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+    lassign [[sta::sta_to_db_inst $gate] getLocation] gate_x gate_y
+    set tap [sta::sta_to_db_pin [get_pins -of_objects [get_nets -of_objects $gate_pin] -filter "direction == output"]]
+    set box [$tap getBBox]
+    set tap_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set tap_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set span [expr {abs($tap_x - $gate_x) + abs($tap_y - $gate_y)}]
+    set count [expr {max(1, int(ceil(double($span) / ($clock_gate_span * $dbu))))}]
+
+    set load $gate_pin
+    for {set index 0} {$index < $count} {incr index} {
+        set x [expr {$gate_x + ($tap_x - $gate_x) * $index / $count}]
+        set y [expr {$gate_y + ($tap_y - $gate_y) * $index / $count}]
+        set buffer [insert_buffer -buffer_cell $clock_gate_buffer -load_pins $load \
+            -buffer_name clkbuf_gate -net_name clknet_gate \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        lappend gate_buffers $buffer
+        set load [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+}
+detailed_placement
+# Repair sizes and removes cells put in by hand unless they are kept.
+if {[llength $gate_buffers]} {
+    set_dont_touch $gate_buffers
+}
+puts "Clock gates given a leaf buffer: [llength $gate_buffers]"
+
 report_clock_skew
 report_clock_latency -include_internal_latency
 

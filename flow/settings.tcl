@@ -194,6 +194,15 @@ set clock_max_slew    0.16
 # tree is quicker, kept only 0.4 ns of it and missed the hold margin at most
 # SRAM inputs; delay cells on those pins then filled the crowded pin edges.
 set sram_clock_early  -1.30
+# Clock gates that the tree leaves on a trunk net get a leaf buffer of this
+# cell beside them.
+set clock_gate_buffer sg13g2_buf_4
+# Longest stretch of such a gate's branch from its trunk tap, along x and y
+set clock_gate_span   400.0
+# Clock slew limit at the clock gate pins, typical corner. Sign-off allows
+# 150 ps at register clock pins and does not check the gate pins, which the
+# tree can tap into a long trunk net. make clock_arrivals fails above it.
+set gate_clock_slew_limit 0.150
 set setup_margin      0.05
 # Slack that the ECO stage aims for on its own extraction at the slow
 # corner's capacitance. On the layout of run signoff_06 that extraction read

@@ -33,8 +33,10 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # Arrivals at the clock pins
 # ------------------------------------------------------------------------------
-set channel [open $::env(ARRIVALS_OUT) w]
-puts $channel "# corner clock kind pins min mean max (ns, rising arrival); corner slew kind pins worst (ns) pin"
+# Written under a temporary name, so that a run that stops leaves no report
+set report $::env(ARRIVALS_OUT)
+set channel [open $report.tmp w]
+puts $channel "# corner clock kind pins min mean max (ns, rising arrival); corner slew kind pins worst (ns) pin (kinds register, gate, tree); corner slew gate_pin slew (ns) pin"
 foreach clock {clk ring_clk} {
     foreach kind {register sram} {
         set arrivals {}
@@ -59,20 +61,39 @@ foreach clock {clk ring_clk} {
 # ------------------------------------------------------------------------------
 # Clock slew at the register and clock gate pins
 # ------------------------------------------------------------------------------
-foreach {kind pins} [list register [all_registers -clock_pins] \
-                          gate [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] -filter "lib_pin_name == CLK"]] {
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] -filter "lib_pin_name == CLK"]
+# Inputs of the tree's buffers and inverters, which the builder names clkbuf
+# and clkload, the gates' own buffers included
+set tree_pins [get_pins -of_objects [get_cells {clkbuf_* clkload*}] -filter "direction == input"]
+foreach {kind pins} [list register [all_registers -clock_pins] gate $gate_pins tree $tree_pins] {
     if {![llength $pins]} {
         error "clock_arrivals.tcl: no $kind clock pin"
     }
-    set worst 0.0
-    set worst_pin ""
+    set worst($kind) 0.0
+    set worst_pin($kind) ""
     foreach pin $pins {
         set slew [get_property $pin slew_max]
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $pin]
+        if {![string is double -strict $slew]} {
+            error "clock_arrivals.tcl: no clock slew at [get_full_name $pin]"
+        }
+        if {$kind eq "gate"} {
+            puts $channel [format "%s slew gate_pin %.3f %s" $corner $slew [get_full_name $pin]]
+        }
+        if {$slew > $worst($kind)} {
+            set worst($kind) $slew
+            set worst_pin($kind) [get_full_name $pin]
         }
     }
-    puts $channel [format "%s slew %s %d %.3f %s" $corner $kind [llength $pins] $worst $worst_pin]
+    puts $channel [format "%s slew %s %d %.3f %s" $corner $kind [llength $pins] $worst($kind) $worst_pin($kind)]
 }
 close $channel
+file rename -force $report.tmp $report
+
+# ------------------------------------------------------------------------------
+# Gate pin limit
+# ------------------------------------------------------------------------------
+# Checked at the typical corner alone, where sign-off's register limit holds
+if {[string match typ_* $corner] && $worst(gate) > $gate_clock_slew_limit} {
+    error [format "clock_arrivals.tcl: clock slew %.3f ns at %s, over the limit of %.3f ns at %s" \
+        $worst(gate) $worst_pin(gate) $gate_clock_slew_limit $corner]
+}
