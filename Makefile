@@ -381,6 +381,19 @@ check_cases:
 	    > $(SPARE_CASES)/removed_registers_lost.txt
 	grep -q "FAIL 1 removed bits are in no expected group, first u_core.flag" $(SPARE_CASES)/removed_registers_lost.txt
 
+# The scan stitch on a copy of the global placement whose first spare
+# flip-flop is clocked from clk must stop on it.
+STITCH_CASE = $(FLOW_DIR)/check_cases/spare_flop_clocked
+
+.PHONY: check_stitch_cases
+check_stitch_cases: global_place
+	rm -rf $(STITCH_CASE)
+	CASE_DIR=$(STITCH_CASE) SOURCE_DIR=$(FLOW_DIR) taskset -c $(CPUS) laypnr -exit -no_splash -threads $(THREADS) \
+	    tests/cases/spare_flop_clocked.tcl > $(FLOW_DIR)/logs/stitch_case_write.log 2>&1
+	! FLOW_DIR=$(STITCH_CASE) taskset -c $(CPUS) laypnr -exit -no_splash -threads $(THREADS) \
+	    flow/scan_stitch.tcl > $(FLOW_DIR)/logs/stitch_case.log 2>&1
+	grep -q "CLK of spare flip-flop spare_000_flop is not tied low by a spare tie" $(FLOW_DIR)/logs/stitch_case.log
+
 # Scan shift of the routed netlist with two chains' outputs swapped in a
 # copy of its chain list: every chain of the swapped pair must fail.
 check_scan_cases: final
