@@ -429,6 +429,7 @@ include tools/checks.mk
 include tools/reset_x.mk
 include tools/views.mk
 include tools/probes.mk
+include tools/eco.mk
 include tools/power_window.mk
 include tools/power.mk
 include mk/area.mk
@@ -502,3 +503,56 @@ check_script_cases:
 	! $(call reset_x_cmd,$(SPARE_CASES)/reset_x_spare_unreset.v,$(SPARE_CASES)/reset_x_unreset) \
 	    > $(SPARE_CASES)/reset_x_unreset.out
 	grep -q '^RESET X FAIL: m_axis_tvalid unknown' $(SPARE_CASES)/reset_x_unreset.out
+
+# ------------------------------------------------------------------------------
+# ECO of finding R7
+# ------------------------------------------------------------------------------
+# The patched RTL and benches, the reference synthesis of them and the logic
+# difference between the base's routed netlist and that reference. Every
+# stage of the ECO keeps its logs in ECO_DIR, and the base is only read.
+ECO_TARGETS = eco_rtl eco_synth eco_difference eco_difference_cases eco_apply eco_equiv eco_ring_bench eco_probes
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCES = rtl tb/czt_engine_tb.sv tb/czt_engine_probe_tb.sv tb/units/ring
+ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+PATCH_VERSION := $(shell patch --version 2>/dev/null | head -n 1)
+
+$(ECO_TARGETS): override FLOW_DIR := $(ECO_DIR)
+
+.PHONY: $(ECO_TARGETS)
+
+ECO_INPUTS  = $(DESIGN) $(shell find $(ECO_SOURCES) -type f -not -path '*/obj_*' | sort) $(ECO_PATCHES) scripts/eco_design.py
+ECO_RTL_CMD = python3 scripts/eco_design.py --design $(DESIGN) --patches $(ECO_PATCHES) \
+              --copy $(ECO_DIR)/rtl --output $(ECO_DIR)/design.json $(ECO_SOURCES)
+
+eco_rtl:
+	$(call stage,$(ECO_DIR)/design.json,$(ECO_INPUTS),$(ECO_RTL_CMD),$(PATCH_VERSION))
+
+eco_difference_cmd = python3 scripts/eco_difference.py --base $(ECO_BASE) --reference $(1) \
+                     --liberty $(ECO_LIBERTY) --output $(2)
+
+eco_difference: eco_synth
+	$(call stage,$(ECO_DIR)/difference.json,$(ECO_BASE) $(ECO_DIR)/synth.v scripts/eco_difference.py $(ECO_LIBERTY),$(call eco_difference_cmd,$(ECO_DIR)/synth.v,$(ECO_DIR)/difference.json),)
+	@sed -n '/^points compared/,$$p' $(ECO_DIR)/logs/difference.out
+
+# The reference with one gate outside the R7 logic changed, a NAND2 turned
+# into a NOR2: the script must report that point as an unexpected difference
+# and fail.
+eco_difference_cases: eco_synth
+	mkdir -p $(ECO_DIR)/cases
+	python3 scripts/eco_difference.py --mutate $(ECO_DIR)/synth.v $(ECO_DIR)/cases/mutant.v \
+	    --liberty $(ECO_LIBERTY) > $(ECO_DIR)/cases/mutate.txt
+	! $(call eco_difference_cmd,$(ECO_DIR)/cases/mutant.v,$(ECO_DIR)/cases/difference.json) > $(ECO_DIR)/cases/mutant.txt 2>&1
+	grep -q '^FAIL unexpected difference at ' $(ECO_DIR)/cases/mutant.txt
+	@grep '^FAIL' $(ECO_DIR)/cases/mutant.txt | head -n 3
+
+# The base netlist with the difference applied as text, for the proof
+# against the patched RTL
+ECO_APPLY_CMD = python3 scripts/eco_difference.py --apply $(ECO_DIR)/difference.json $(ECO_BASE) $(ECO_DIR)/applied.v \
+                --liberty $(ECO_LIBERTY)
+
+eco_apply: eco_difference
+	$(call stage,$(ECO_DIR)/applied.v,$(ECO_BASE) $(ECO_DIR)/difference.json scripts/eco_difference.py,$(ECO_APPLY_CMD),)
+
+# The ring node's unit benches on the patched copy
+eco_ring_bench: eco_rtl
+	bash $(ECO_DIR)/rtl/tb/units/ring/run.sh
