@@ -217,7 +217,12 @@ SIGNOFF_ARGS ?=
 # the functional mode at the slow corner.
 SIGNOFF_DIR ?= build/signoff/czt_engine
 
-signoff: gds
+# The base and its metal-only ECO, each with its own configuration and
+# output folder
+.PHONY: signoff_base signoff_eco
+signoff: signoff_base signoff_eco
+
+signoff_base: gds
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/final.gds
 	$(MAKE) -s check_power_sources
 	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v \
@@ -230,16 +235,38 @@ signoff: gds
 	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/final.def
 	$(MAKE) -s clock_arrivals
 
+# The ECO's own checks come first: its masks, the scan shift and four-state
+# reset of its netlist, the patched activity bench and the proof of its
+# netlist against the patched RTL. Its cells and clock tree are the base's,
+# so the floorplan check and the clock slews are judged again on its layout.
+ECO_SIGNOFF_DIR ?= build/signoff/czt_engine_eco
+
+signoff_eco: signoff_base eco_gds eco_timing eco_layers
+	python3 scripts/check_no_topmetal2.py $(ECO_DIR)/final.gds
+	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(ECO_DIR)/final.v \
+	    --chains $(FLOW_DIR)/scan_chains.txt --work $(ECO_DIR)/scan_shift_sim --threads $(THREADS)
+	$(MAKE) -s reset_x_check NETLIST=$(ECO_DIR)/final.v WORK=$(ECO_DIR)/reset_x
+	$(MAKE) -s eco_probes eco_ring_bench
+	$(MAKE) -s eco_equiv_routed
+	signoff run signoff/czt_engine_eco.toml $(SIGNOFF_ARGS)
+	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(ECO_SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(ECO_DIR)/final.def
+	$(MAKE) -s clock_arrivals FLOW_DIR=$(ECO_DIR)
+
 # Power of the same layout over the idle and kernel-load spans of the
-# workload run, each in a folder of its own
-POWER_SPANS_DIR ?= build/signoff_spans
+# workload run, each in a folder of its own. The ECO'd layout takes its own
+# configuration and folder (POWER_SPANS_CONFIG=signoff/czt_engine_eco.toml
+# POWER_SPANS_FILES=build/eco).
+POWER_SPANS_DIR    ?= build/signoff_spans
+POWER_SPANS_CONFIG ?= signoff/czt_engine.toml
+POWER_SPANS_FILES  ?= $(FLOW_DIR)
 
 .PHONY: power_spans
 power_spans: gds power_window
 	mkdir -p $(POWER_SPANS_DIR)
 	for span in idle kernel_load; do \
-	    python3 scripts/power_window.py signoff/czt_engine.toml $(POWER_WINDOW_LOG) --span $$span \
-	        --output $(POWER_SPANS_DIR)/czt_engine_$$span.toml --files $(FLOW_DIR) && \
+	    python3 scripts/power_window.py $(POWER_SPANS_CONFIG) $(POWER_WINDOW_LOG) --span $$span \
+	        --output $(POWER_SPANS_DIR)/czt_engine_$$span.toml --files $(POWER_SPANS_FILES) && \
 	    signoff run $(POWER_SPANS_DIR)/czt_engine_$$span.toml --only power --out $(POWER_SPANS_DIR)/$$span \
 	        > $(POWER_SPANS_DIR)/$$span.log 2>&1 || { tail -n 5 $(POWER_SPANS_DIR)/$$span.log; exit 1; }; \
 	    grep -h '^figures:' $(POWER_SPANS_DIR)/$$span.log | sed "s/^/$$span /"; \
@@ -274,14 +301,17 @@ power_breakdown_cases: power_breakdown
 # scan, abstract, timing and parasitics by corner, both modes' constraints
 # as the routed layout resolved them, and the scan chains for test
 # generation.
-HANDOFF_DIR = $(FLOW_DIR)/handoff
+# The released layout is the ECO'd one. Its folder serves as the flow folder
+# of the view sessions, whose extraction the ECO has made already.
+HANDOFF_DIR = $(ECO_DIR)/handoff
 
 .PHONY: handoff
-handoff: gds views check_view_timing
+handoff: eco_gds eco_extract
+	$(MAKE) -s -o extract views check_view_timing FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(HANDOFF_DIR)/
-	cp $(FLOW_DIR)/views/czt_engine.lef $(FLOW_DIR)/views/czt_engine_*.lib $(FLOW_DIR)/views/czt_engine_*.spef $(HANDOFF_DIR)/
-	cp $(FLOW_DIR)/views/czt_engine_func.sdc $(FLOW_DIR)/views/czt_engine_shift.sdc $(HANDOFF_DIR)/
+	cp $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(HANDOFF_DIR)/
+	cp $(ECO_DIR)/views/czt_engine.lef $(ECO_DIR)/views/czt_engine_*.lib $(ECO_DIR)/views/czt_engine_*.spef $(HANDOFF_DIR)/
+	cp $(ECO_DIR)/views/czt_engine_func.sdc $(ECO_DIR)/views/czt_engine_shift.sdc $(HANDOFF_DIR)/
 	python3 scripts/scan_description.py $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/czt_engine_scan_chains.txt
 	ls -l $(HANDOFF_DIR)
 
@@ -556,3 +586,70 @@ eco_apply: eco_difference
 # The ring node's unit benches on the patched copy
 eco_ring_bench: eco_rtl
 	bash $(ECO_DIR)/rtl/tb/units/ring/run.sh
+
+# ------------------------------------------------------------------------------
+# Metal-only ECO
+# ------------------------------------------------------------------------------
+# The logic difference wired into the spare cells of the routed base, on the
+# metal and via layers alone. ECO_DIR then serves as a flow folder for the
+# GDS, the parasitics and the timing of the result; the base is only read.
+ECO_DIR        ?= $(FLOW_DIR)/../eco
+ECO_DIR        := $(ECO_DIR)
+ECO_DIFFERENCE ?= $(ECO_DIR)/difference.json
+ECO_BASE_DIR   := $(FLOW_DIR)
+
+ECO_TIMING_TARGETS = $(addprefix eco_timing_,$(TIMING_RUNS))
+METAL_ECO_TARGETS  = metal_eco eco_gds eco_extract eco_timing eco_layers layer_difference_cases $(ECO_TIMING_TARGETS)
+
+$(METAL_ECO_TARGETS): override FLOW_DIR := $(ECO_DIR)
+
+.PHONY: $(METAL_ECO_TARGETS)
+
+METAL_ECO_INPUTS = $(ECO_BASE_DIR)/fill.odb $(ECO_DIFFERENCE) $(SETTINGS) flow/metal_eco.tcl $(FUNC_SDC)
+METAL_ECO_CMD    = env FLOW_DIR=$(ECO_DIR) ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_DIFFERENCE=$(ECO_DIFFERENCE) $(call pnr_cmd,metal_eco)
+
+metal_eco: $(ECO_DIFFERENCE)
+	$(call stage,$(ECO_DIR)/metal_eco.odb,$(METAL_ECO_INPUTS),$(METAL_ECO_CMD),$(PNR_VERSION))
+	@cat $(ECO_DIR)/reports/metal_eco_summary.rpt
+
+eco_gds: metal_eco
+	sed 's|<lef-files></lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(ECO_DIR)/klayout.lyt
+	$(call stage,$(ECO_DIR)/final.gds,$(ECO_DIR)/final.def $(ECO_DIR)/klayout.lyt $(GDS_CELLS),env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=czt_engine -rd in_def=$(ECO_DIR)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(ECO_DIR)/final.gds -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
+
+eco_extract: metal_eco
+	$(call stage,$(ECO_DIR)/reports/parasitics.rpt,$(ECO_DIR)/final.def $(SETTINGS) flow/extract.tcl,env FLOW_DIR=$(ECO_DIR) openroad -threads $(THREADS) -exit -no_splash flow/extract.tcl,$(OPENROAD_VERSION))
+
+$(ECO_TIMING_TARGETS): eco_timing_%: eco_extract
+	$(call stage,$(ECO_DIR)/reports/timing_$*.rpt,$(TIMING_INPUTS),env FLOW_DIR=$(ECO_DIR) $(call timing_cmd,$*),$(OPENROAD_VERSION))
+
+# The base folder and ECO_DIR go to the inner make by name, because this
+# target's FLOW_DIR is ECO_DIR.
+eco_timing: eco_extract
+	$(MAKE) -s -j 3 FLOW_DIR=$(ECO_BASE_DIR) ECO_DIR=$(ECO_DIR) ECO_DIFFERENCE=$(ECO_DIFFERENCE) $(ECO_TIMING_TARGETS)
+	cat $(foreach run,$(TIMING_RUNS),$(ECO_DIR)/reports/timing_$(run).rpt) > $(ECO_DIR)/reports/final_summary.rpt
+	@cat $(ECO_DIR)/reports/final_summary.rpt
+
+# Masks of the ECO'd GDS that differ from the base's; any layer other than
+# metal and via fails.
+eco_layers: eco_gds
+	taskset -c $(CPUS) python3 scripts/layer_difference.py $(ECO_BASE_DIR)/final.gds $(ECO_DIR)/final.gds > $(ECO_DIR)/reports/layer_difference.rpt \
+	    || { cat $(ECO_DIR)/reports/layer_difference.rpt; exit 1; }
+	@cat $(ECO_DIR)/reports/layer_difference.rpt
+
+# The layer check on its own cases: a moved wire passes, and a moved
+# diffusion shape, a moved cell, a broken file and a missing one fail.
+LAYER_CASES = $(ECO_DIR)/layer_cases
+
+layer_difference_cases:
+	python3 tests/cases/layer_gds.py $(LAYER_CASES)
+	python3 scripts/layer_difference.py $(LAYER_CASES)/layer_base.gds $(LAYER_CASES)/layer_wire_moved.gds > $(LAYER_CASES)/wire_moved.txt
+	grep -q '^masks that differ: Metal2$$' $(LAYER_CASES)/wire_moved.txt
+	! python3 scripts/layer_difference.py $(LAYER_CASES)/layer_base.gds $(LAYER_CASES)/layer_activ_moved.gds > $(LAYER_CASES)/activ_moved.txt
+	grep -q '^FAIL layers other than metal and via differ: Activ.drawing (1/0)$$' $(LAYER_CASES)/activ_moved.txt
+	! python3 scripts/layer_difference.py $(LAYER_CASES)/layer_base.gds $(LAYER_CASES)/layer_cell_moved.gds > $(LAYER_CASES)/cell_moved.txt
+	grep -q '^FAIL layers other than metal and via differ: .*GatPoly' $(LAYER_CASES)/cell_moved.txt
+	! python3 scripts/layer_difference.py $(LAYER_CASES)/layer_base.gds $(LAYER_CASES)/layer_broken.gds > $(LAYER_CASES)/broken.txt
+	grep -q 'layer_broken.gds: unreadable' $(LAYER_CASES)/broken.txt
+	! python3 scripts/layer_difference.py $(LAYER_CASES)/layer_base.gds $(LAYER_CASES)/no_such.gds > $(LAYER_CASES)/missing.txt
+	grep -q 'no_such.gds: no such file' $(LAYER_CASES)/missing.txt

@@ -56,6 +56,10 @@ step power_sources_cases make -s power_sources_cases
 
 # Flow at full size through detailed routing
 step flow make -s final
+step check_stitch_cases make -s check_stitch_cases
+step gds make -s gds
+step extract make -s extract
+step clock_arrivals make -s clock_arrivals
 
 # Sources, bench, coverage and mutants, and the goals, whose die area needs
 # the placed layout
@@ -78,6 +82,19 @@ step signoff_early signoff run signoff/czt_engine.toml --early build/flow/detail
 
 # Equivalence of the last netlist with the RTL
 step equivalence make -s equiv
+
+# The R7 ECO on the base just built: patched benches, the derived difference
+# and its bad case, the metal-only stage, its masks, and the proof of the
+# ECO'd netlist against the patched RTL
+step eco_benches make -s eco_ring_bench eco_probes
+step eco_difference make -s eco_difference
+step eco_difference_cases make -s eco_difference_cases
+step metal_eco make -s metal_eco
+step eco_layers make -s eco_layers
+step signoff_eco signoff run signoff/czt_engine_eco.toml -j 6 --only lock,design,bench,frozen \
+  --out build/signoff_ci/eco
+step layer_difference_cases make -s layer_difference_cases
+step eco_equivalence make -s eco_equiv_routed
 
 echo
 echo "listed misses: $listed"
