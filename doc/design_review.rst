@@ -369,3 +369,64 @@ tie limits from the cells' Liberty defaults (fanout 8 and 0.3 pF, eight
 reset pins 38 to 46 fF), that equivalence, scan and the radar reset check
 are unaffected by shared ties, the 576 feed points of each net on the
 shrunk grid, and the arithmetic of the run record's tables.
+
+10. Review of the spare-cell and ECO plan
+=========================================
+
+The plan's section on spare cells and a metal-only ECO after release 1.2
+was reviewed before any work on it by reading and arithmetic, against the
+requirements, the whole plan, the release 1.2 design, its flow scripts and
+the kit's cell library. Nothing was run. The findings, as taken into the
+flow, the specification and the sign-off configurations, and the test or
+run that covers each are listed below. Finding numbers are those of the
+plan's review.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+23     The kernel load costs only 0.21 mW above idle in release    serious   The ECO is chosen as a listed, local and low-risk change    kernel-load and idle power of the base and of the
+       1.2, 0.159 mW of it SRAM write power. The change saves                that proves the metal-only path, and is judged as the       ECO'd layout from the same analysis (run record 09)
+       three edges of 201 interface flip-flops for each kernel               change of kernel-load less idle power, about 0.07 mW.
+       word, about 0.07 mW, not the 1 to 2 mW planned.
+24     The named cells sum to 134 um2 a cluster and 20 input pins  serious   The cells and areas are listed (specification section       make area_breakdown with spare cells and spare ties
+       need three ties, while the ties stage shares only                     7.4). The spares stage gives each cluster three ties of     as classes of their own (run record 09)
+       flip-flop ties, so the spare gates would take one tie a               its own, and the floorplan counts the clusters.
+       pin.
+25     The scan stitch counts every scan flip-flop of the kit and  serious   Spare cells carry the prefix ``spare_``. The stitch leaves  a clean rebuild of the base through the scan stitch;
+       stops when the clock networks reach fewer, so the base                spare flip-flops out of its count and chains, and fails on  make check_stitch_cases (a spare flip-flop clocked
+       could not be rebuilt through the scan stitch.                         one that is clocked, on a chain or not tied.                from clk stops the stitch)
+26     The kernel interface registers stand in bands that hold     serious   One cluster stands in each SRAM band, as a member of its    the spare-distance check on the base layout, worst
+       only the bank's own cells, so a cell near a band's outer              group. The distance is measured as a route that crosses no  96.0 um; the check fails without the band clusters
+       end lies far from any grid cluster, exactly where the R7              macro. The kernel bands need more than one cluster (see     (make check_floorplan)
+       ECO must wire.                                                        finding B1).
+27     Each bank's new enable depends on the take and two bits of  minor     At least six two-input cells, held by the kernel band       the ECO's cell list (run record 09)
+       the held kernel index, since the registered index decodes             clusters.
+       a cycle too late, so the change takes six two-input cells.
+28     A spare flip-flop whose inputs are tied high keeps its      minor     Every spare flip-flop has its reset tied active.            four-state reset check and sign-off's structure check
+       power-up state, since its reset is inactive and its clock                                                                         on the base netlist
+       low.
+29     The worst fast hold ends at the kernel interface gate's     minor     Each cluster holds a delay cell and a diode. Antenna rules  sign-off hold at the fast corner and the antenna
+       enable register, which the ECO rewires, and the flow's                are met by layer changes first.                             check of the ECO'd layout, with the frozen check
+       hold and antenna repair add cells.
+30     The flow already has a stage and target ``eco``, which      minor     The metal-only ECO has its own stage and target,            the frozen check of the ECO's sign-off
+       adds and resizes cells.                                               ``metal_eco``.                                              configuration
+31     The pending list is keyed by configuration, so the ECO's    minor     The ECO's configuration has pending rows of its own.        the ECO's sign-off verdict
+       own configuration would fail on the mutants draw that the
+       base lists.
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+Two changes to the plan were made while the base was laid out:
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+B1     A kernel band fills the channel between its pair of kernel  serious   Grid points that fall in a band stand there as members of   the spare-distance check on the base layout, worst
+       banks, 784 um long, so one cluster at its centre leaves               its group, and a cluster is added wherever the route round  96.0 um, 99th percentile 96.0 um; 261 clusters
+       the band's ends about 450 um away. Round the work banks               a macro is still longer than 96 um. The base holds 261
+       and at the core's corners the grid's points fall on                   clusters (47,829 um2, 2.4% of the standard-cell area)
+       macros, and the first layout had 1,652 cells over 100 um              against the plan's 190.
+       from a cluster, the worst 176 um.
+B2     17 of the 33 clock gates hung on trunk nets, the bank 3     serious   Each such gate gets a leaf buffer, with more along the way  make clock_arrivals on the base layout
+       port B gate 1,045 um from its tap with 323 ps of clock                where its tap lies over 400 um off (specification section
+       slew at the typical corner.                                           7.5).
+=====  ==========================================================  ========  ==========================================================  ===================================================

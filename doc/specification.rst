@@ -731,3 +731,118 @@ The grid has Metal1 rails and TopMetal1 straps running north to south over
 the core and the SRAMs, with Metal5 straps in a macro grid picking up each
 SRAM's Metal4 supply pins. The block's supply pins are on TopMetal1.
 Signals route on Metal2 to TopMetal1. TopMetal2 is left to the chip.
+
+7.4 Spare cells
+---------------
+
+The layout is the base for metal-only changes after tape-out, so it holds
+clusters of spare kit cells that an ECO can wire without a new base mask.
+The cells of a cluster and their areas (um2) are listed below. Every input
+is tied low by the cluster's own tie cells, at most eight pins a tie, so
+the flip-flop is held in reset with its clock low and every output is
+constant. The outputs are left open. The cells carry the instance prefix
+``spare_``, by which the flow and the project's checks find them, and the
+flip-flop stays off the scan chains and the clock tree.
+
+=========  ========================  ======  =====================================
+Cell       Master                    um2     Use in an ECO
+=========  ========================  ======  =====================================
+inv_a, b   ``sg13g2_inv_1``          5.44    inversion
+nand2      ``sg13g2_nand2_1``        7.26    two-input logic
+nor2       ``sg13g2_nor2_1``         7.26    two-input logic
+a21oi      ``sg13g2_a21oi_1``        9.07    AND-OR-invert
+o21ai      ``sg13g2_o21ai_1``        9.07    OR-AND-invert
+mux2       ``sg13g2_mux2_1``         18.14   select
+buf4       ``sg13g2_buf_4``          14.52   a local net
+delay      ``sg13g2_dlygate4sd3_1``  16.33   hold
+diode      ``sg13g2_antennanp``      5.44    antenna
+flop       ``sg13g2_sdfrbpq_1``      63.50   a register with asynchronous reset
+tie0 to 2  ``sg13g2_tielo``          21.77   ties of the 23 inputs
+=========  ========================  ======  =====================================
+
+A cluster takes 183.3 um2 in two abutting rows 24.5 um long. The spares
+stage places the clusters before global placement, fixed, so that
+placement flows round them:
+
+1. One cluster stands at the centre of each SRAM's interface band, as a
+   member of the band's group, beside the bank's clock gates. Only a
+   bank's own cells may stand in its band.
+2. A staggered grid covers the core. Its rows are 95 um apart with points
+   190 um apart along a row, and every other row is shifted by half of
+   that, so that every point of the core lies within 95 um of a grid
+   point, counted along x and y. A point on a macro or a blockage moves to
+   the nearest free place within 95 um, in a band as a member of the
+   band's group or outside every band. It is dropped where no place is
+   left or another cluster stands within 47.5 um.
+3. The route from a cell to a cluster cannot cross an SRAM. The stage
+   measures it on squares of 4 um from every cluster round the macros and
+   their halos, and adds a cluster at the farthest row place while any lies
+   over 96 um away.
+
+The kernel bands fill the channel between each pair of kernel banks, so
+no cluster outside a band can serve them. Their grid points stand in the
+bands, and the plan's single cluster for each band would leave the band
+ends about 450 um from a cluster. The floorplan counts one cluster for
+each grid pitch of the core and one for each band, and sizes the outline
+with them at the starting utilization of 62%. The project's
+spare-distance check measures the same route from every logic cell of the
+placed layout to its nearest cluster and fails above 100 um.
+
+7.5 Clock gates in the tree
+---------------------------
+
+The tree builder taps each clock gate into the trunk at the level whose
+arrival suits the gate's own branch, however far that trunk net runs from
+the gate. After the tree, every gate whose clock net also drives tree
+buffers gets a leaf buffer of its own beside it, and more buffers stand
+along the way to its trunk tap where that lies over 400 um off. No gate
+then hangs on a trunk net. ``make clock_arrivals`` reports each gate
+pin's clock slew at each corner and fails above 150 ps at the typical
+corner, the figure that sign-off allows at register clock pins.
+
+8. Metal-only ECOs
+==================
+
+8.1 Procedure
+-------------
+
+A change after tape-out is carried out on the routed base without new base
+masks. The base's RTL and scripts stay as they are, so that make rebuilds
+the base database. The change is written as a patch in ``eco/`` against
+the committed RTL, with any bench change as a patch beside it, and make
+applies the patches to a copy and synthesizes the patched RTL afresh. That
+netlist is the reference. The ECO stage ``metal_eco`` then works on the
+routed base:
+
+1. The logic difference is derived from the base's routed netlist and the
+   reference. State points are paired by name, those whose next state
+   differs are found by simulation and proved, each differing cone is cut
+   at nets that the base already has, and the rest is mapped onto the
+   cluster cell types.
+2. Each new cell takes an unused spare of its master, nearest to the
+   register that it serves first, and only the spare's pins and the
+   changed base pins are reconnected.
+3. The changed nets are routed incrementally on the metal and via layers.
+   No cell is added, moved, resized or removed, fill cells included. Hold
+   is met with the clusters' delay cells, and an antenna fault by a layer
+   change first and then a cluster's diode.
+
+The ECO has a sign-off configuration of its own with the same limits, a
+``[frozen]`` table that compares its layout with the rebuilt base (base
+layers, clock tree, pins, pin order and outline), and pending rows of its
+own. Its netlist is proved equal to the reference.
+
+8.2 Kernel interface gates (finding R7)
+---------------------------------------
+
+The first ECO is finding R7 of the power review: a kernel write opens all
+four kernel interface gates. The ring node's radar port drives one
+next-cycle write enable to every kernel bank, so each bank's interface
+clock enable rises for every kernel word, while only the bank that
+``held_index[2:1]`` selects is written. The patch gives each bank its own
+next-cycle enable, the take of a kernel word decoded with the two index
+bits. The registered index decodes a cycle too late to open the gate, so
+the enables are formed from the held index. Nothing at the ports changes,
+and the gate of a bank that is not written stays shut, which saves the
+three interface gate edges of 201 flip-flops in three banks for each
+kernel word.
