@@ -14,7 +14,7 @@ ECO_RTL_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 ECO_SYNTH_CMD  = gatesyn tools/synth.tcl $(ECO_DESIGN) $(FUNC_SDC) $(ECO_DIR)/synth.v $(ECO_DIR)/reports $(THREADS)
 ECO_PROBE_BENCH = $(firstword $(wildcard $(ECO_DIR)/rtl/tb/czt_engine_probe_tb.sv) tb/czt_engine_probe_tb.sv)
 
-.PHONY: eco_synth eco_probes eco_equiv
+.PHONY: eco_synth eco_probes eco_equiv eco_equiv_routed
 
 # Reference netlist of the patched RTL, with the base's script and SDC
 eco_synth: eco_rtl
@@ -30,4 +30,9 @@ eco_probes: eco_rtl
 # RTL; scan_en is held at 0 and scan_out left off both sides.
 eco_equiv: eco_apply
 	python3 tools/equiv.py --netlist $(ECO_DIR)/applied.v --work $(EQUIV_DIR)/eco_applied --stages $(ECO_DIR)/reports/stages \
+	    --rtl-root $(EQUIV_RTL) --design $(ECO_DESIGN) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) --scan
+
+# The ECO'd routed netlist, proved against the patched RTL in the same way
+eco_equiv_routed: metal_eco
+	python3 tools/equiv.py --netlist $(ECO_DIR)/final.v --work $(EQUIV_DIR)/eco_routed --stages $(ECO_DIR)/reports/stages \
 	    --rtl-root $(EQUIV_RTL) --design $(ECO_DESIGN) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) --scan
