@@ -241,14 +241,14 @@ signoff_base: gds
 # so the floorplan check and the clock slews are judged again on its layout.
 ECO_SIGNOFF_DIR ?= build/signoff/czt_engine_eco
 
-signoff_eco: signoff_base eco_gds eco_timing eco_layers
+signoff_eco: gds eco_gds eco_timing eco_layers
 	python3 scripts/check_no_topmetal2.py $(ECO_DIR)/final.gds
 	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(ECO_DIR)/final.v \
 	    --chains $(FLOW_DIR)/scan_chains.txt --work $(ECO_DIR)/scan_shift_sim --threads $(THREADS)
 	$(MAKE) -s reset_x_check NETLIST=$(ECO_DIR)/final.v WORK=$(ECO_DIR)/reset_x
 	$(MAKE) -s eco_probes eco_ring_bench
 	$(MAKE) -s eco_equiv_routed
-	signoff run signoff/czt_engine_eco.toml $(SIGNOFF_ARGS)
+	signoff run signoff/czt_engine_eco.toml -D eco=$(ECO_DIR) -D base=$(FLOW_DIR) $(SIGNOFF_ARGS)
 	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(ECO_SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(ECO_DIR)/final.def
 	$(MAKE) -s clock_arrivals FLOW_DIR=$(ECO_DIR)
@@ -326,6 +326,15 @@ check_floorplan: detailed_place
 	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/detailed_place.def
 	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) --drop-in-bands \
 	    $(FLOW_DIR)/detailed_place.def > $(FLOW_DIR)/reports/spare_distance_no_bands.txt
+
+# Map of the spare clusters and the cells that an ECO has taken, from the
+# ECO'd layout as it lies. SPARE_MAP_DEF names another layout.
+SPARE_MAP_DEF ?= $(ECO_DIR)/final.def
+SPARE_MAP_CSV ?= doc/spare_cells.csv
+
+.PHONY: spare_map
+spare_map:
+	python3 scripts/spare_map.py --settings $(SETTINGS) --output $(SPARE_MAP_CSV) $(SPARE_MAP_DEF)
 
 # Register bits of the RTL that synthesis removes, each in a group that the
 # specification accounts for. The list that leaves the butterfly group out
@@ -410,6 +419,9 @@ check_cases:
 	    $(SPARE_CASES)/removed_registers_spare_lost.v --expected $(SPARE_CASES)/removed_registers_spare_expected.txt \
 	    > $(SPARE_CASES)/removed_registers_lost.txt
 	grep -q "FAIL 1 removed bits are in no expected group, first u_core.flag" $(SPARE_CASES)/removed_registers_lost.txt
+	python3 tests/cases/spare_map_cases.py $(SPARE_CASES) && { python3 scripts/spare_map.py --settings $(SETTINGS) \
+	    --output $(SPARE_CASES)/spare_map.csv $(SPARE_CASES)/spare_map_wrong_master.def > $(SPARE_CASES)/spare_map.txt; \
+	    test $$? -eq 1; } && grep -q "FAIL spare_002_nor2 is sg13g2_nor2_2, not sg13g2_nor2_1" $(SPARE_CASES)/spare_map.txt
 
 # The scan stitch on a copy of the global placement whose first spare
 # flip-flop is clocked from clk must stop on it.
@@ -608,7 +620,11 @@ $(METAL_ECO_TARGETS): override FLOW_DIR := $(ECO_DIR)
 METAL_ECO_INPUTS = $(ECO_BASE_DIR)/fill.odb $(ECO_DIFFERENCE) $(SETTINGS) flow/metal_eco.tcl $(FUNC_SDC)
 METAL_ECO_CMD    = env FLOW_DIR=$(ECO_DIR) ECO_BASE_DIR=$(ECO_BASE_DIR) ECO_DIFFERENCE=$(ECO_DIFFERENCE) $(call pnr_cmd,metal_eco)
 
-metal_eco: $(ECO_DIFFERENCE)
+# The difference is derived first where it is the one that eco_difference
+# writes. A difference given by path is taken as it stands.
+METAL_ECO_DIFFERENCE = $(if $(filter $(abspath $(ECO_DIR)/difference.json),$(abspath $(ECO_DIFFERENCE))),eco_difference,$(ECO_DIFFERENCE))
+
+metal_eco: $(METAL_ECO_DIFFERENCE)
 	$(call stage,$(ECO_DIR)/metal_eco.odb,$(METAL_ECO_INPUTS),$(METAL_ECO_CMD),$(PNR_VERSION))
 	@cat $(ECO_DIR)/reports/metal_eco_summary.rpt
 

@@ -617,6 +617,8 @@ Enable register               Access of the next cycle                  Held by
 ``interface_clock_enable``    an F3 kernel read (pipeline cycle 1),     the read and write enables at the
                               or a kernel write taken from the ring     bank and the enable at the pins
                               crossing, which opens all four banks
+                              (in the ECO'd layout of section 8.2
+                              only the bank that it writes)
 ``reorder_clock_enable``      a drain starting (I3's last issue)        a drain starting or active, and a
                                                                         beat issued but not yet taken
 ``kernel_word_clock_enable``  an F3 butterfly in pipeline cycle 4       none

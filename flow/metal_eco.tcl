@@ -4,6 +4,21 @@
 source flow/settings.tcl
 set clock_tree_built 1
 
+# ------------------------------------------------------------------------------
+# Reach
+# ------------------------------------------------------------------------------
+# Kept here rather than in the flow settings, which every stage of the base
+# reads, so that an ECO setting never lays out the base again.
+# Every cluster holds one cell of each kind, so the cover of one kernel bank
+# (up to seven cells, three of them nor2) spreads over several clusters.
+# spare_distance_limit is the grid's target and too short a reach for that.
+# The spares are searched within 250 um of the cell that a new gate serves,
+# which takes in the kernel band's own clusters.
+set eco_spare_reach 250.0
+# A new input farther than this from every pin of its net, copies through
+# buffers included, is driven by a spare buf4 beside the net's driver.
+set eco_wire_reach  300.0
+
 # The session's FLOW_DIR is the ECO folder. The routed base is read from
 # ECO_BASE_DIR and never written.
 set eco_dir    $flow_dir
@@ -11,6 +26,7 @@ set base_dir   $::env(ECO_BASE_DIR)
 set difference $::env(ECO_DIFFERENCE)
 set report_dir $eco_dir/reports
 file mkdir $report_dir
+file delete -force $eco_dir/fill.odb
 
 set flow_dir $base_dir
 open_stage fill {slow fast}
@@ -20,7 +36,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
-# Helpers
+# Name lookup
 # ------------------------------------------------------------------------------
 # The difference gives plain hierarchical names; the database keeps the
 # escaped form of bus brackets.
@@ -102,12 +118,16 @@ proc fail {message} {
 # ------------------------------------------------------------------------------
 # Records of the difference. Its base netlist must be the one written from
 # the database read here, since names such as those of repair buffers are
-# not kept from one build of the base to the next.
+# not kept from one build of the base to the next. The two are compared by
+# content, so that a copy of the base serves as well as the original.
 set records [exec python3 -c {
-import filecmp, json, os, sys
+import hashlib, json, os, sys
+def digest(path):
+    with open(path, "rb") as netlist:
+        return hashlib.sha256(netlist.read()).hexdigest()
 difference = json.load(open(sys.argv[1]))
 base = difference["base"]
-status = "missing" if not os.path.isfile(base) else "same" if filecmp.cmp(base, sys.argv[2], shallow=False) else "differs"
+status = "missing" if not os.path.isfile(base) else "same" if digest(base) == digest(sys.argv[2]) else "differs"
 print("\t".join(["base", status, base]))
 for cell in difference["cells"]:
     print("\t".join(["cell", cell["name"], cell["master"], cell.get("near", "")]))
@@ -169,13 +189,13 @@ foreach inst [$block getInsts] {
 }
 puts "Metal ECO: [dict size $spares] unused spare cells"
 
-set limit [expr {round($spare_distance_limit * $dbu)}]
+set reach [expr {round($eco_spare_reach * $dbu)}]
 set used [dict create]
 
 # Spares in the band of the bank that the cell serves come first, where the
 # band holds the master.
 proc nearest_spare {master place band {reach ""}} {
-    if {$reach eq ""} { set reach $::limit }
+    if {$reach eq ""} { set reach $::reach }
     set best {}
     foreach preferred [list 1 0] {
         set best_distance [expr {$reach + 1}]
@@ -196,7 +216,7 @@ proc nearest_spare {master place band {reach ""}} {
 # Nearest spare of a role
 proc nearest_role {role place} {
     set best {}
-    set best_distance [expr {$::limit + 1}]
+    set best_distance [expr {$::reach + 1}]
     dict for {name spare} $::spares {
         if {[dict exists $::used $name] || [dict get $spare role] ne $role} continue
         set length [distance $place [dict get $spare place]]
@@ -229,12 +249,123 @@ foreach cell $cells {
         set nearest [nearest_spare $master [centre $anchor] "" 1e12]
         set beyond [expr {$nearest eq "" ? "no spare of that master is left anywhere" : [format "the nearest is %s at %.1f um" $nearest \
             [microns [distance [centre $anchor] [dict get $spares $nearest place]]]]}]
-        fail "no unused $master spare within $spare_distance_limit um of $near for $cell; $beyond"
+        fail "no unused $master spare within $eco_spare_reach um of $near for $cell; $beyond"
     }
     dict set used $spare $cell
     dict set assignment $cell $spare
     puts [format "Metal ECO: %-24s %-16s -> %-18s %7.1f um from %s" $cell $master $spare \
         [microns [distance [centre $anchor] [dict get $spares $spare place]]] $near]
+}
+
+# ------------------------------------------------------------------------------
+# Input nets
+# ------------------------------------------------------------------------------
+# Each base net that a new input takes is joined through buffers to copies
+# of it, and the input takes the copy with a pin nearest its spare. A copy
+# through buffers carries the same logic, so the proof of the ECO'd netlist
+# against the patched RTL still holds.
+proc buffer_copies {net} {
+    set copies [dict create [$net getName] $net]
+    if {[$net getSigType] eq "CLOCK"} { return [dict values $copies] }
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            foreach other [$inst getITerms] {
+                if {![$other isInputSignal] && ![$other isOutputSignal]} continue
+                set copy [$other getNet]
+                if {$copy eq "NULL" || [$copy getSigType] eq "CLOCK" || [dict exists $copies [$copy getName]]} continue
+                dict set copies [$copy getName] $copy
+                lappend queue $copy
+            }
+        }
+    }
+    return [dict values $copies]
+}
+
+proc pin_distance {net place} {
+    set best 1e18
+    foreach iterm [$net getITerms] {
+        set best [expr {min($best, [distance $place [centre [$iterm getInst]]])}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        set port [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set best [expr {min($best, [distance $place $port])}]
+    }
+    return $best
+}
+
+proc driver_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [centre [$iterm getInst]] }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return {}
+}
+
+# A longer reach from the environment leaves the long nets unbuffered, to
+# show the setup verdict on a test run.
+if {[info exists ::env(METAL_ECO_WIRE_REACH)]} { set eco_wire_reach $::env(METAL_ECO_WIRE_REACH) }
+set wire_reach [expr {round($eco_wire_reach * $dbu)}]
+set far [dict create]
+set copies_taken 0
+foreach cell $cells {
+    set inst [$block findInst [dict get $assignment $cell]]
+    set place [centre $inst]
+    set pins [dict get $cell_pins $cell]
+    foreach {pin name} $pins {
+        set net [find_net $name]
+        set mterm [[$inst getMaster] findMTerm $pin]
+        if {$net eq "NULL" || $mterm eq "NULL" || [$mterm getIoType] ne "INPUT"} continue
+        set best $net
+        set best_distance [pin_distance $net $place]
+        set own_distance $best_distance
+        set copies [buffer_copies $net]
+        foreach copy $copies {
+            set length [pin_distance $copy $place]
+            if {$length < $best_distance} {
+                set best $copy
+                set best_distance $length
+            }
+        }
+        set taken [plain_name $best]
+        if {$taken ne $name} { incr copies_taken }
+        puts [format "Metal ECO: %-16s %-3s on %-40s %7.1f um (%s, %d nets in its set, own net %.1f um)" $cell $pin $taken \
+            [microns $best_distance] [expr {$taken eq $name ? "own net" : "copy of $name"}] [llength $copies] [microns $own_distance]]
+        dict set pins $pin $taken
+        if {$best_distance > $wire_reach} { dict lappend far $taken [list $cell $pin [microns $best_distance]] }
+    }
+    dict set cell_pins $cell $pins
+}
+
+# A net that would still run long takes the buf4 of the cluster nearest its
+# driver, and the far inputs move to the buffer's output. Small base drivers
+# such as a nand3_1 cannot carry the 0.4 pF of wire to the far kernel banks.
+set drives {}
+dict for {name loads} $far {
+    set net [find_net $name]
+    set place [driver_place $net]
+    set buffer [expr {[llength $place] ? [nearest_role buf4 $place] : ""}]
+    if {$buffer eq ""} {
+        fail "net $name runs [lindex $loads 0 2] um to [join [lmap load $loads { join [lrange $load 0 1] / }] {, }] and has no spare buf4 within $eco_spare_reach um of its driver"
+    }
+    set output eco_drive_[expr {[llength $drives] / 3 + 1}]
+    dict set used $buffer "drive of $name"
+    lappend drives $buffer $name $output
+    foreach load $loads {
+        lassign $load cell pin
+        set pins [dict get $cell_pins $cell]
+        dict set pins $pin $output
+        dict set cell_pins $cell $pins
+    }
+    puts [format "Metal ECO: %s drives %s from %s, %.1f um from its driver, for %s" $buffer $output $name \
+        [microns [distance $place [dict get $spares $buffer place]]] [join [lmap load $loads { join [lrange $load 0 1] / }] {, }]]
 }
 
 # ------------------------------------------------------------------------------
@@ -268,9 +399,27 @@ proc endpoints_under {delay corner margin} {
     set ends [dict create]
     foreach end [find_timing_paths -path_delay $delay -corner $corner -slack_max $margin \
             -group_path_count 100000 -endpoint_path_count 1] {
-        dict set ends [get_full_name [get_property $end endpoint]] [get_property $end slack]
+        set pin [get_full_name [get_property $end endpoint]]
+        dict set ends $pin [get_property $end slack]
+        if {$delay eq "max" && [dict size $::eco_nets]} { dict set ::path_nets $pin [eco_nets_on $end] }
     }
     return $ends
+}
+
+# Nets of the edit on the worst path to an endpoint
+set eco_nets [dict create]
+set path_nets [dict create]
+proc eco_nets_on {end} {
+    set names {}
+    if {[catch {
+        foreach point [get_property $end points] {
+            set net [get_nets -quiet -of_objects [get_property $point pin]]
+            if {$net eq ""} continue
+            set name [string map {\\[ [ \\] ]} [get_full_name $net]]
+            if {[dict exists $::eco_nets $name]} { lappend names $name }
+        }
+    } message]} { return [list "(path not read: $message)"] }
+    return [lsort -unique $names]
 }
 
 proc new_failures {key margin} {
@@ -400,6 +549,9 @@ global_route -start_incremental
 foreach cell $cells {
     wire_spare [dict get $assignment $cell] [dict get $cell_pins $cell]
 }
+foreach {buffer name output} $drives {
+    wire_spare $buffer [list A $name X $output]
+}
 
 foreach connection $connections {
     lassign $connection instance pin name
@@ -412,6 +564,7 @@ foreach connection $connections {
 }
 
 route_edits edit
+foreach name [concat $created_nets [lmap net [dict values $all_touched] { plain_name $net }]] { dict set eco_nets $name 1 }
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -438,7 +591,7 @@ if {[llength $violating]} {
             if {[$iterm isInputSignal]} { set place [centre [$iterm getInst]]; break }
         }
         set diode [nearest_role diode $place]
-        if {$diode eq ""} { fail "no spare diode within $spare_distance_limit um of net $name" }
+        if {$diode eq ""} { fail "no spare diode within $eco_spare_reach um of net $name" }
         dict set used $diode "antenna of $name"
         lappend diodes $diode
         wire_spare $diode [list A [plain_name $net]]
@@ -469,7 +622,7 @@ for {set round 1} {1} {incr round} {
         set sink [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
         set net [$sink getNet]
         set delay [nearest_role delay [centre [$sink getInst]]]
-        if {$delay eq ""} { fail "no spare delay cell within $spare_distance_limit um of $pin" }
+        if {$delay eq ""} { fail "no spare delay cell within $eco_spare_reach um of $pin" }
         dict set used $delay "hold of $pin"
         lappend delays $delay
         set output eco_hold_[llength $delays]
@@ -481,9 +634,12 @@ for {set round 1} {1} {incr round} {
 }
 
 set new_setup {}
+set setup_nets {}
 foreach {pin slack} [lsort -stride 2 -index 1 -real [new_failures setup_ends $eco_setup_margin]] {
     lappend new_setup [format "%s %.3f" $pin $slack]
+    if {[dict exists $path_nets $pin]} { lappend setup_nets {*}[dict get $path_nets $pin] }
 }
+set setup_nets [lsort -unique $setup_nets]
 
 # ------------------------------------------------------------------------------
 # Spares closed again
@@ -563,6 +719,9 @@ say $summary [format "  %-22s %d" "antenna violations" $antennas]
 say $summary [format "  %-22s %d  %s" "delay cells for hold" [llength $delays] \
     "[join $delays {, }] (hold margin $hold_limit ns)"]
 say $summary [format "  %-22s %d  %s" "diodes for antennas" [llength $diodes] [join $diodes {, }]]
+say $summary [format "  %-22s %d" "inputs on copies" $copies_taken]
+say $summary [format "  %-22s %d  %s" "buf4 drives" [expr {[llength $drives] / 3}] \
+    [join [lmap {buffer name output} $drives { format "%s for %s" $buffer $name }] {, }]]
 say $summary [format "  %-22s %d" "cells changed" [llength $changed_cells]]
 say $summary [format "  %-22s %s" "placement check" [expr {$placement_faults ? "faults, see $placement_report" : "clean"}]]
 say $summary [format "  %-22s %8.3f ns before, %8.3f ns after (slow corner, slow capacitance)" "worst setup" \
@@ -570,6 +729,7 @@ say $summary [format "  %-22s %8.3f ns before, %8.3f ns after (slow corner, slow
 say $summary [format "  %-22s %8.3f ns before, %8.3f ns after (fast corner, fast capacitance)" "worst hold" \
     [dict get $base_timing hold] [dict get $timing hold]]
 say $summary [format "  %-22s %d  %s" "new setup endpoints" [llength $new_setup] [join [lrange $new_setup 0 9] {, }]]
+say $summary [format "  %-22s %d  %s" "nets on their paths" [llength $setup_nets] [join $setup_nets {, }]]
 close $summary
 
 # ------------------------------------------------------------------------------
@@ -582,6 +742,9 @@ if {$placement_faults} { fail "placement faults, see $placement_report" }
 if {$drc_count} { fail "$drc_count router DRC violations, see $report_dir/final_drc.rpt" }
 if {$antennas} { fail "$antennas antenna violations, see $report_dir/antenna_final.rpt" }
 if {[llength $new_setup]} {
-    fail "setup under $eco_setup_margin ns at [llength $new_setup] endpoints, worst first in $report_dir/metal_eco_summary.rpt"
+    fail "setup under $eco_setup_margin ns at [llength $new_setup] endpoints through nets [join $setup_nets {, }], worst first in $report_dir/metal_eco_summary.rpt"
 }
+
+# The hand-off views read fill.odb of their flow folder.
+file copy -force $eco_dir/metal_eco.odb $eco_dir/fill.odb
 puts "Metal ECO: PASS"
