@@ -14,7 +14,7 @@ ECO_RTL_FILES  = $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 ECO_SYNTH_CMD  = gatesyn tools/synth.tcl $(ECO_DESIGN) $(FUNC_SDC) $(ECO_DIR)/synth.v $(ECO_DIR)/reports $(THREADS)
 ECO_PROBE_BENCH = $(firstword $(wildcard $(ECO_DIR)/rtl/tb/czt_engine_probe_tb.sv) tb/czt_engine_probe_tb.sv)
 
-.PHONY: eco_synth eco_probes eco_equiv eco_equiv_routed
+.PHONY: eco_synth eco_probes eco_equiv eco_equiv_routed eco_equiv_routed_cases
 
 # Reference netlist of the patched RTL, with the base's script and SDC
 eco_synth: eco_rtl
@@ -36,3 +36,10 @@ eco_equiv: eco_apply
 eco_equiv_routed: metal_eco
 	python3 tools/equiv.py --netlist $(ECO_DIR)/final.v --work $(EQUIV_DIR)/eco_routed --stages $(ECO_DIR)/reports/stages \
 	    --rtl-root $(EQUIV_RTL) --design $(ECO_DESIGN) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) --scan
+
+# The ECO'd netlist with the last gate of bank 0's new enable turned from an
+# AND-OR-invert into an OR-AND-invert: the proof must find the difference.
+eco_equiv_routed_cases: metal_eco
+	python3 tools/equiv.py --netlist $(ECO_DIR)/final.v --work $(EQUIV_DIR)/eco_routed_mutant --stages $(ECO_DIR)/reports/stages \
+	    --rtl-root $(EQUIV_RTL) --design $(ECO_DESIGN) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET) --scan \
+	    --mutate-driver r7_bank0_d; test $$? -eq 1
