@@ -222,7 +222,7 @@ SIGNOFF_DIR ?= build/signoff/czt_engine
 .PHONY: signoff_base signoff_eco
 signoff: signoff_base signoff_eco
 
-signoff_base: gds
+signoff_base: gds extract
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/final.gds
 	$(MAKE) -s check_power_sources
 	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v \

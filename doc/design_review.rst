@@ -426,7 +426,53 @@ B1     A kernel band fills the channel between its pair of kernel  serious   Gri
        and at the core's corners the grid's points fall on                   clusters (47,829 um2, 2.4% of the standard-cell area)
        macros, and the first layout had 1,652 cells over 100 um              against the plan's 190.
        from a cluster, the worst 176 um.
-B2     17 of the 33 clock gates hung on trunk nets, the bank 3     serious   Each such gate gets a leaf buffer, with more along the way  make clock_arrivals on the base layout
-       port B gate 1,045 um from its tap with 323 ps of clock                where its tap lies over 400 um off (specification section
-       slew at the typical corner.                                           7.5).
+B2     In release 1.2's tree 17 of the 33 clock gates hung on      serious   Each such gate gets a leaf buffer, with more along the way  make clock_arrivals on the base layout
+       trunk nets, the bank 3 port B gate 1,045 um from its tap              where its tap lies over 400 um off (specification section   (gate pins 45 ps at most, typical corner)
+       with 323 ps of clock slew at the typical corner. The                  7.5). The base's tree put 8 gates on trunk nets, which
+       base's own tree put 8 gates on trunk nets.                            took 11 buffers.
 =====  ==========================================================  ========  ==========================================================  ===================================================
+
+11. Review of the spare-cell base and the R7 ECO
+================================================
+
+The spares stage, the clock gates' leaf buffers, the ECO stage, the patches,
+the difference script, the checks and both sign-off configurations were
+read by a reviewer who had no part in them, against the requirements, the
+plan and the review of section 10, together with the base as built and a
+trial ECO on it. Cases were worked by reading, arithmetic and read-only
+timing sessions. The faults found are listed below.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix or reason                                               Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+C1     80 of the 261 clusters stand in band groups, and the fill   serious   Not changed. The group fixes where cells stand, not where   specification section 7.4; listed as an open item
+       and the distance check count them for every cell. Counted             their wires run, so a band spare can serve logic outside
+       against clusters outside the bands alone, 2,321 of the                the band. The specification says so, and the cost, a wire
+       122,153 cells outside the bands lie over 100 um from a                through the band's pin edge.
+       cluster, the worst 172 um.
+C2     The check measures from a cluster's centre on 4 um          minor     The error is stated in the specification. Not changed.      specification section 7.4
+       squares, so a spare cell may lie 12 um farther and the
+       squares add up to 8 um, while the worst reads 96.0 um.
+C3     The ECO drives ten inputs through spare buf4 cells over     minor     The copy and buf4 rules are stated in the specification,    ECO sign-off, electrical and slack checks
+       2.2 to 3.3 mm of new wire (23,122 um added), which the                section 8.1. Slew and load are within the library's
+       specification's ECO procedure did not describe.                       limits at every pin.
+C4     The ECO stage's summary gives hold and setup before the     minor     The summary lines name the stage's own extraction and       run record 09
+       change from its own extraction, which differs from the                corner; the final timing of both layouts is compared in
+       base's final timing (0.062 against 0.105 ns fast hold).               the run record.
+C5     The proof of the ECO'd netlist was seen to fail only with   minor     A case turns the last gate of bank 0's new enable from an   make eco_equiv_routed_cases
+       no answer, on the unpatched base netlist.                             AND-OR-invert into an OR-AND-invert, and the proof must
+                                                                             find the difference.
+C6     Finding B2 gave 17 gates on trunk nets, release 1.2's       minor     Both figures are given, with their layouts.                 finding B2 above
+       figure, against 11 buffers in the base's log.
+C7     The ECO's reach settings stood in the flow settings, which  minor     They stand in the ECO stage's script.                       a clean rebuild of the base: the routed DEF equals
+       every base stage hashes, so a change to them would lay out                                                                        the working one
+       the base again.
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+The reviewer also worked and found sound the staggered grid's cover, the
+ties within the fan-out limit, the cluster area and the starting
+utilization, that no clock gate hangs on a trunk net of the base, that the
+ECO'd layout has the base's 270,912 components with the same masters,
+places and status, fill included, that every R7 cell stands in its own
+bank's band, that the patched index is the one that ``kernel_index`` loads
+at the take, and that the frozen table keeps what the requirements fix.

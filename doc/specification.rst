@@ -788,7 +788,13 @@ ends about 450 um from a cluster. The floorplan counts one cluster for
 each grid pitch of the core and one for each band, and sizes the outline
 with them at the starting utilization of 62%. The project's
 spare-distance check measures the same route from every logic cell of the
-placed layout to its nearest cluster and fails above 100 um.
+placed layout to its nearest cluster and fails above 100 um. It measures
+from the centre of a cluster on the same squares, so a given spare cell of
+the cluster may lie up to 12 um farther, and the squares add up to 8 um at
+the two ends. A cluster in a band is counted for every cell near it. The
+band's group fixes where cells may stand, not where their wires run, so a
+band spare can serve logic outside the band, at the cost of a wire through
+the band's crowded pin edge.
 
 7.5 Clock gates in the tree
 ---------------------------
@@ -821,9 +827,13 @@ routed base:
    differs are found by simulation and proved, each differing cone is cut
    at nets that the base already has, and the rest is mapped onto the
    cluster cell types.
-2. Each new cell takes an unused spare of its master, nearest to the
-   register that it serves first, and only the spare's pins and the
-   changed base pins are reconnected.
+2. Each new cell takes an unused spare of its master within 250 um of the
+   register that it serves, from that register's band first and nearest
+   first. Each input takes the copy of its base net, through buffers,
+   whose pins lie nearest the spare, which changes no function. An input
+   that still lies over 300 um from every pin of its net is driven by the
+   ``buf4`` of the cluster nearest the net's driver. Only the spares' pins
+   and the changed base pins are reconnected.
 3. The changed nets are routed incrementally on the metal and via layers.
    No cell is added, moved, resized or removed, fill cells included. Hold
    is met with the clusters' delay cells, and an antenna fault by a layer

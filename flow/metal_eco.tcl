@@ -724,9 +724,9 @@ say $summary [format "  %-22s %d  %s" "buf4 drives" [expr {[llength $drives] / 3
     [join [lmap {buffer name output} $drives { format "%s for %s" $buffer $name }] {, }]]
 say $summary [format "  %-22s %d" "cells changed" [llength $changed_cells]]
 say $summary [format "  %-22s %s" "placement check" [expr {$placement_faults ? "faults, see $placement_report" : "clean"}]]
-say $summary [format "  %-22s %8.3f ns before, %8.3f ns after (slow corner, slow capacitance)" "worst setup" \
+say $summary [format "  %-22s %8.3f ns before, %8.3f ns after (own extraction, slow corner, slow capacitance)" "worst setup" \
     [dict get $base_timing setup] [dict get $timing setup]]
-say $summary [format "  %-22s %8.3f ns before, %8.3f ns after (fast corner, fast capacitance)" "worst hold" \
+say $summary [format "  %-22s %8.3f ns before, %8.3f ns after (own extraction, fast corner, fast capacitance)" "worst hold" \
     [dict get $base_timing hold] [dict get $timing hold]]
 say $summary [format "  %-22s %d  %s" "new setup endpoints" [llength $new_setup] [join [lrange $new_setup 0 9] {, }]]
 say $summary [format "  %-22s %d  %s" "nets on their paths" [llength $setup_nets] [join $setup_nets {, }]]

@@ -1,17 +1,17 @@
 name,figure,value
 czt_engine,bench_lanes,8
 czt_engine,bench_window_cycles,388
-czt_engine,cell_area_um2,1.9092e+06
-czt_engine,core_area_um2,4.37895e+06
-czt_engine,die_area_um2,4.48589e+06
+czt_engine,cell_area_um2,1.96848e+06
+czt_engine,core_area_um2,4.45539e+06
+czt_engine,die_area_um2,4.5634e+06
 czt_engine,excepted_endpoints,26726
 czt_engine,exceptions,17
-czt_engine,hold_slack_ns,0.080303
+czt_engine,hold_slack_ns,0.105012
 czt_engine,max_delays_ns,46.667
 czt_engine,period_ns,6.667
-czt_engine,power_mw,225.12
-czt_engine,setup_slack_ns,0.264171
+czt_engine,power_mw,225.439
+czt_engine,setup_slack_ns,0.15975
 czt_engine,synth_cells,113569
 czt_engine,timed_endpoints,66867
 czt_engine,window_rate,3104
-czt_engine,wire_length_um,6.38661e+06
+czt_engine,wire_length_um,6.46929e+06
