@@ -95,6 +95,7 @@ step signoff_eco signoff run signoff/czt_engine_eco.toml -j 6 --only lock,design
   --out build/signoff_ci/eco
 step layer_difference_cases make -s layer_difference_cases
 step eco_equivalence make -s eco_equiv_routed
+step eco_equivalence_cases make -s eco_equiv_routed_cases
 
 echo
 echo "listed misses: $listed"
