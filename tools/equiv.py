@@ -35,7 +35,7 @@ def arguments():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--scan", action="store_true", help="hold scan_en at 0 and drop scan_out")
     parser.add_argument("--mutate", action="store_true", help="turn one nand2 into a nor2 first")
-    parser.add_argument("--mutate-driver", metavar="NET", help="turn the a21oi or o21ai driving NET into the other first")
+    parser.add_argument("--mutate-driver", metavar="NET", help="turn the inverter driving NET into a buffer first")
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--budget", type=int, default=1200)
     return parser.parse_args()
@@ -76,15 +76,15 @@ def mutate(text):
     return text
 
 
-# The AND-OR-invert that drives a net becomes an OR-AND-invert, or the
-# other way round; both have pins A1, A2, B1 and Y.
+# The inverter that drives a net becomes a buffer, so that the net reads
+# the other value in every state.
 def mutate_driver(text, net):
-    swap = {"sg13g2_a21oi_1": "sg13g2_o21ai_1", "sg13g2_o21ai_1": "sg13g2_a21oi_1"}
-    cell = re.compile(r"^(\s*)(sg13g2_a21oi_1|sg13g2_o21ai_1)(\s+\S+\s*\([^;]*\.Y\(%s\)[^;]*;)" % re.escape(net), re.M)
+    cell = re.compile(r"^(\s*)sg13g2_inv_1(\s+\S+\s*\([^;]*)\.Y\((%s)\)([^;]*;)" % re.escape(net), re.M)
     match = cell.search(text)
     if not match:
-        sys.exit("equiv.py: no a21oi or o21ai drives %s" % net)
-    return text[:match.start()] + match.group(1) + swap[match.group(2)] + match.group(3) + text[match.end():]
+        sys.exit("equiv.py: no sg13g2_inv_1 drives %s" % net)
+    return (text[:match.start()] + match.group(1) + "sg13g2_buf_1" + match.group(2) + ".X(" + match.group(3) + ")"
+            + match.group(4) + text[match.end():])
 
 
 def candidate(options, inputs):
