@@ -456,9 +456,10 @@ picture: detailed_place
 	PICTURE_DEF=$(FLOW_DIR)/detailed_place.def PICTURE_PNG=$(FLOW_DIR)/detailed_place.png \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
 
-# The README's picture of the routed layout, written into doc/
-layout_picture: final
-	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1200 \
+# The README's picture of the delivered layout, the ECO'd one, written into
+# doc/
+layout_picture: metal_eco
+	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
 
 clean:

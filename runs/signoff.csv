@@ -15,3 +15,19 @@ czt_engine,synth_cells,113569
 czt_engine,timed_endpoints,66867
 czt_engine,window_rate,3104
 czt_engine,wire_length_um,6.46929e+06
+czt_engine_eco,bench_lanes,8
+czt_engine_eco,bench_window_cycles,388
+czt_engine_eco,cell_area_um2,1.96848e+06
+czt_engine_eco,core_area_um2,4.45539e+06
+czt_engine_eco,die_area_um2,4.5634e+06
+czt_engine_eco,excepted_endpoints,26726
+czt_engine_eco,exceptions,17
+czt_engine_eco,hold_slack_ns,0.105249
+czt_engine_eco,max_delays_ns,46.667
+czt_engine_eco,period_ns,6.667
+czt_engine_eco,power_mw,225.464
+czt_engine_eco,setup_slack_ns,0.158796
+czt_engine_eco,synth_cells,113609
+czt_engine_eco,timed_endpoints,66867
+czt_engine_eco,window_rate,3104
+czt_engine_eco,wire_length_um,6.4924e+06
