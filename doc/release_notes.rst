@@ -2,7 +2,107 @@
 Pontevedra-CZT release notes
 ==============================================
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 of ``czt_engine`` is release 1.2 laid out again with 261
+clusters of spare cells, and then changed by one metal-only ECO, finding R7
+of the design review record (a kernel write opened all four kernel
+interface gates). The base is the layout of commit 2c8fee5 in a clean
+checkout, signed off as a whole run (``signoff_12``). The ECO is carried out
+on that routed base by the stage ``metal_eco`` from the patches in ``eco/``
+and signed off by its own configuration (``signoff_13``), with the base
+layers, clock tree, pins, pin order and outline frozen. The ECO'd layout is
+the one delivered. The RTL and scripts of the base are those of release 1.2
+but for the spares stage, the floorplan's count of the clusters, the
+spare-cell parts of the scan stitch and the checks, and the clock gates'
+leaf buffers (specification, sections 7.4, 7.5 and 8). The figures come
+from those two runs and run record 09, and those of release 1.2 from
+``signoff_11`` and run record 08.
+
+Neither layout is signed off. Both runs gave SIGNOFF OPEN, because the
+mutants check catches 12 of 20 control mutants against a bar of 14, as in
+release 1.2. The patched RTL keeps the base's draw and survivors, and each
+configuration lists the item in ``signoff/pending`` with its tool reason.
+
+The table below sets release 1.2 against the base and the ECO'd layout of
+release 1.3. Power is at the typical corner in release 1.1's window of
+sustained operation (212,787 to 255,056 ns), and the idle and kernel-load
+figures come from sign-off's power check over those spans of the workload
+run (``make power_spans``). Standard-cell area leaves out fill and the
+SRAMs.
+
+=======================================  =========================  =========================  =========================
+Item                                     Release 1.2                1.3 base                   1.3 ECO'd
+=======================================  =========================  =========================  =========================
+Spare clusters, cells                    none                       261, 3,654                 261, 3,654 (32 taken)
+Spare cells and their ties               none                       42,147 + 5,683 um2         the same
+Worst distance to a cluster              none                       96.0 um (99th percentile   the same
+                                                                    96.0 um, limit 100)
+Standard-cell area                       1,909,202 um2              1,968,482 um2              the same
+  flip-flops                             818,302 um2                818,398 um2
+  clock gates                            1,018 um2                  1,018 um2
+  logic                                  881,260 um2                881,475 um2
+  buffers                                89,720 um2                 94,556 um2
+  inverters                              82,015 um2                 78,975 um2
+  delay cells                            5,059 um2                  14,446 um2
+  tie cells                              31,759 um2                 31,730 um2
+  antenna diodes                         71 um2                     54 um2
+Cells after synthesis, placed            113,569, 127,458           113,569, 131,990           113,569, 131,990
+Tie cells, spare ties                    4,376, none                4,372, 783                 the same
+Buffers, inverters, delay cells placed   23,403                     24,322                     the same
+Die                                      3640.32 x 1232.28 um       3680.64 x 1239.84 um       the same
+                                         (4,485,894 um2)            (4,563,405 um2)
+Core                                     3620.16 x 1209.60 um       3660.48 x 1217.16 um       the same
+Starting, final utilization              62.0%, 65.8%               62.01%, 66.0%              the same
+Clock gate pin slew, slow / typ / fast   392 / 323 / 278 ps         71 / 45 / 29 ps            the same
+Tree buffer input slew, worst            not measured               283 / 222 / 188 ps         the same
+Power, sustained operation               225.1 mW                   225.4 mW                   225.5 mW
+  clock tree                             22.9 mW                    22.7 mW                    22.7 mW
+  flip-flops                             84.9 mW                    84.7 mW                    84.7 mW
+  combinational logic                    56.8 mW                    57.5 mW                    57.5 mW
+  SRAMs                                  60.6 mW                    60.6 mW                    60.6 mW
+  internal, switching, leakage           160.7, 64.4, 0.03 mW       160.8, 64.7, 0.03 mW       160.8, 64.7, 0.03 mW
+Power, enabled and idle                  19.786 mW                  19.257 mW                  19.261 mW
+Power, kernel load                       19.996 mW                  19.468 mW                  19.236 mW
+Kernel load less idle                    0.210 mW                   0.211 mW                   -0.025 mW
+Static IR drop at sustained power        0.148% (1.78 mV)           0.159% (1.91 mV)           0.159% (1.91 mV)
+Setup slack, func, slow / typ / fast     +0.264 / +1.610 / +2.347   +0.160 / +1.505 / +2.254   +0.159 / +1.504 / +2.254 ns
+Hold slack, func, slow / typ / fast      +0.318 / +0.201 / +0.080   +0.286 / +0.191 / +0.105   +0.283 / +0.191 / +0.105 ns
+Setup slack, shift, slow / typ / fast    +14.652 / +17.594 /        +14.306 / +17.350 /        +14.305 / +17.350 /
+                                         +19.238 ns                 +19.049 ns                 +19.048 ns
+Hold slack, shift, slow / typ / fast     +0.318 / +0.200 / +0.080   +0.286 / +0.191 / +0.105   +0.283 / +0.191 / +0.105 ns
+Stage slacks bf_s1 to mul_s3             0.643 0.671 0.843          0.585 0.874 1.035          0.584 0.870 1.033
+                                         0.794 1.118 1.001 ns       0.561 1.046 1.167 ns       0.559 1.046 1.167 ns
+Stage spread                             0.474 ns                   0.606 ns                   0.609 ns
+Window rate, latency                     388 cycles, 452 and 515    388 cycles, 452 and 515    the same
+Mutants caught, all and control          27 of 30, 12 of 20         27 of 30, 12 of 20         27 of 30, 12 of 20
+Sign-off                                 OPEN, mutants in control   OPEN, mutants in control   OPEN, mutants in control
+=======================================  =========================  =========================  =========================
+
+TNS is 0 in both modes at every corner of every layout. The ECO changes
+the timing of the base by at most 3 ps. The idle span has the engine
+enabled with no input, and the kernel load the engine disabled with the
+ring writing the kernel, so the ECO'd layout's kernel load draws less than
+its idle span. The ECO returns 0.232 mW in the kernel-load span, 512
+kernel words in 205.6 us, so about 93 pJ for each word: the three
+interface gate edges of 201 flip-flops in each of the three banks that the
+word does not write. The plan's estimate of about 0.07 mW counted one
+bank's edges. The base's idle and kernel-load power fell by about 0.5 mW
+against release 1.2, which was not broken down.
+
+The ECO's frozen check against the rebuilt base found no cell added,
+removed, resized or moved, fill included, and 99 nets rerouted. It took 32
+spare cells in 19 clusters (22 gates and 10 ``buf4`` drivers) and added
+23,115 um of wire. The masks that differ from the base are Metal2 to
+Metal5, TopMetal1 and Via1 to Via4 and TopVia1. Metal1 and every layer
+below it are unchanged. The ECO'd netlist was proved equal to the patched
+RTL by the equivalence tool.
+
+Release 1.2 stays buildable from its commit, b331956, as do releases 1.0
+and 1.1 from theirs.
+
+2. Release 1.2
 ==============
 
 Release 1.2 of ``czt_engine`` is release 1.1 with 7.2% less standard-cell
@@ -89,7 +189,7 @@ rebuilt with ``make final`` routed layouts of 2,061,723 um2 in 144,657
 cells and of 2,057,513 um2 in 143,667 cells, the figures of ``signoff_09``
 and ``signoff_10``, with no router violation.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 of ``czt_engine`` is release 1.0 with its power in sustained
@@ -144,7 +244,7 @@ Release 1.0 stays buildable from its commit, 1f1181d: a checkout of that
 commit rebuilt, with ``make final``, a routed DEF identical to the one that
 ``signoff_09`` signed off.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 of ``czt_engine`` is the eight-lane chirp-Z zoom engine in IHP
@@ -171,22 +271,23 @@ Power                                  82.4 mW on the workload
 Router violations, DRC, LVS            0, 0, pass
 =====================================  =====================================
 
-4. Views
+5. Views
 ========
 
-``make handoff`` builds every view from a clean checkout into the folder
-``handoff`` of the flow folder. They are listed, with what each contains and
-which check covers it, in the *Pontevedra-CZT integration notes*, section 6.
+``make handoff`` builds every view of the ECO'd layout from a clean
+checkout into the folder ``handoff`` of the ECO folder. They are listed,
+with what each contains and which check covers it, in the *Pontevedra-CZT
+integration notes*, section 8.
 Nothing generated is committed. The views are the GDS, the routed DEF, the
 scan-inserted routed netlist, the abstract LEF, a Liberty model and a SPEF
 for each of the slow, typical and fast corners (at the capacitance that
 sign-off times at that corner), the functional and shift constraints
 resolved on the routed layout, and the scan chain description.
 
-5. Known limitations
+6. Known limitations
 ====================
 
-The limitations below hold for release 1.2.
+The limitations below hold for release 1.3.
 
 - The kit's extra DRC rules were not run (sign-off leaves them out above
   10,000 cells), and the SRAMs were checked as black boxes.
@@ -198,24 +299,44 @@ The limitations below hold for release 1.2.
   caught and 12 of 20 in control logic, under that bar. None changes the
   ports. The activity bench catches the survivors in control logic.
 - The four-state reset check runs with idle ports and without delays.
-- The port B gate of working bank 3 sees 323 ps of clock slew at the
-  typical corner, because the tree hangs it on a trunk net, and the other
-  gates up to 148 ps. Register clock pins see at most 90 ps, against the
-  150 ps that sign-off allows there.
+- The inputs of the clock tree's buffers see up to 222 ps of clock slew at
+  the typical corner (283 ps at the slow corner), at the first buffer
+  behind a gate's output. No limit binds them. The gate pins see at most
+  45 ps and the register clock pins 100 ps.
+- The spare-distance check measures from a cluster's centre on 4 um
+  squares, so a given spare cell may lie up to 20 um farther than its
+  figure, and it counts the 80 clusters in the SRAM bands for cells outside
+  them. Counted against the clusters outside the bands alone, 2,321 cells
+  outside the bands lie over 100 um from a cluster, the worst 172 um
+  (design review record, C1 and C2).
+- The equivalence tool proves the ECO'd netlist equal to the patched RTL,
+  but on netlists that differ from it it ends with no answer, 300 to
+  1,200 s on, and was never seen to find a counterexample on this design.
+  Such an end counts as a failure.
 - No check judges noise on the shared tie nets, which hold asynchronous
   reset pins over up to 118.8 um.
 
-6. Open items
+7. Open items
 =============
 
-``signoff/pending`` lists one item, the control draw of the mutants check,
-with a tool reason (section 1). The other open items are minor:
+``signoff/pending`` lists the control draw of the mutants check for each
+configuration, the base's and the ECO's, with a tool reason (section 1).
+The other open items are minor:
 
-- Findings R2 to R5, R7 and R8 of the design review record, section 7: the
+- Findings R2 to R5 and R8 of the design review record, section 7: the
   bank gates share little of their SRAM's clock branch, the gate enables
-  keep the reset term, the gate pins' clock slew (now 323 ps at one gate),
-  fast hold (now 0.080 ns), a kernel write opening all four kernel
-  interface gates, and no assertion on the last read capture.
+  keep the reset term, the gate pins' clock slew (now 45 ps at most), fast
+  hold (now 0.105 ns), and no assertion on the last read capture. R7 is
+  carried out by the ECO in the delivered layout, and the base keeps it.
+- The R7 difference takes 22 gates where about five a bank would do,
+  because the script cuts the cones greedily. It also drives ten inputs
+  over 2.2 to 3.3 mm of new wire from spare ``buf4`` cells, since the base
+  has few buffered copies near the east banks.
+- The difference script allows R7's points alone to differ unless
+  ``--expect`` names others, and a later ECO derives and wires R7 again
+  with its own change, with no check against the released R7 metal.
+- The leaf buffers of the clock gates made the gated branches later and
+  raised the hold delay cells from 5,059 to 14,446 um2.
 - Findings A6 to A8 of the design review record, section 9: 16 flip-flops
   of the lookup index of lanes 4 to 7 that always hold 0 (about 1,000 um2),
   the feed point rows measured from a die origin of 0, and an antenna step
@@ -232,10 +353,19 @@ with a tool reason (section 1). The other open items are minor:
 - The layout's six-cycle multicycle from ``scan_en`` has sign-off's
   shift-mode timing as its proof, not a testbench assertion.
 
-7. Closed items
+8. Closed items
 ===============
 
-The items below are closed, in release 1.2 or before it.
+The items below are closed, in release 1.3 or before it.
+
+- 261 spare-cell clusters fixed before placement on a staggered grid, at
+  the SRAM bands' centres and where the route round a macro is longer,
+  with their own ties, counted by the floorplan and every check (1.3)
+- no clock gate on a trunk net, and every gate pin's clock slew reported
+  and limited at the typical corner (1.3)
+- finding R7 carried out as a metal-only ECO on the routed base, derived
+  from a fresh synthesis of the patched RTL, with its own sign-off
+  configuration, frozen check, layer comparison and proof (1.3)
 
 - the post-chirp units of lanes 4 to 7 removed, with the counts of the
   specification, the scan description and the activity bench (1.2)

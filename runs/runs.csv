@@ -25,3 +25,8 @@ buffers_11,8811b00,final,0.352,0.000,0.104,0,,1973458,,and the synthesized buffe
 routed_13,e8c6146,final,0.084,0.000,0.111,0,0,1911033,127525,and the post-chirp units of lanes 4 to 7 removed: 7.1% less standard-cell area; one reset tie net of 368.8 um; sign-off of that folder with the configuration of c3558f2 failed in mutants (control 12 of 20) and record alone; run record 08
 routed_14,6ec27e9,final,0.264,0.000,0.080,0,0,1909202,127458,and a far tie moved back after legalization: 7.2% less standard-cell area than release 1.1; longest tie net 118.8 um; run record 08
 signoff_11,b331956,signoff,0.264,0.000,0.080,0,0,1909202,127458,SIGNOFF OPEN from a clean checkout with both goals: mutants in control logic 12 of 20 (tool row); power 225.12 mW; idle 19.786 mW; kernel load 19.996 mW; IR 0.148%; stage spread 0.474 ns; release run failed on that item alone; run record 08
+routed_15a,5aab583 working tree,final,0.182,0.000,0.085,0,0,1950456,131271,first layout with 208 spare clusters: spare-distance check failed with 1652 cells over 100 um (worst 176 um); sign-off failed in record alone with mutants open; run record 09
+routed_15,8e5e30f,final,0.160,0.000,0.105,0,0,1968482,131990,261 spare clusters with band members and added clusters (worst distance 96.0 um) and leaf buffers at 8 clock gates (gate pin slew 45 ps typical); run record 09
+signoff_12,2c8fee5,signoff,0.160,0.000,0.105,0,0,1968482,131990,base: SIGNOFF OPEN from a clean checkout: mutants in control logic 12 of 20 (tool row); power 225.44 mW; idle 19.257 mW; kernel load 19.468 mW; IR 0.159%; stage spread 0.606 ns; same DEF as routed_15; run record 09
+eco_01,b691d85,metal_eco,0.159,0.000,0.105,0,0,1968482,131990,R7 metal-only ECO on routed_15: 32 spares (22 gates and 10 buf4 drivers); 99 nets rerouted; frozen check 0 cells changed; only metal and via masks differ; run record 09
+signoff_13,57fc076,signoff,0.159,0.000,0.105,0,0,1968482,131990,ECO'd layout: SIGNOFF OPEN from a clean checkout with the frozen check passed: mutants in control logic 12 of 20 (tool row); power 225.46 mW; idle 19.261 mW; kernel load 19.236 mW; IR 0.159%; stage spread 0.609 ns; proof against the patched RTL EQUIVALENT; run record 09
