@@ -99,8 +99,10 @@ Metal5, TopMetal1 and Via1 to Via4 and TopVia1. Metal1 and every layer
 below it are unchanged. The ECO'd netlist was proved equal to the patched
 RTL by the equivalence tool.
 
-Release 1.2 stays buildable from its commit, b331956, as do releases 1.0
-and 1.1 from theirs.
+Release 1.2 stays buildable from its commit: a checkout of b331956
+rebuilt with ``make final`` gave the routed DEF of ``signoff_11`` byte for
+byte. The hand-off of the ECO'd layout passed the view timing check within
+4.8 ps of the routed block at each corner.
 
 2. Release 1.2
 ==============

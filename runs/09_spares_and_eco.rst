@@ -201,7 +201,34 @@ netlist with bank 0's last AND-OR-invert turned into an OR-AND-invert after
 inverter of bank 2's new enable into a buffer and must not pass within
 300 s. The tool was not seen to find a counterexample.
 
-5. Runs
+5. Release runs and hand-off
+============================
+
+The release runs of the sign-off command on the same clean checkout gave
+the lines below. Each fails on the mutants item alone, which its pending
+row lists and which a release run may not leave open. The record check
+passed on both, against the figures that ``signoff_12`` and ``signoff_13``
+recorded.
+
+.. code-block:: text
+
+   SIGNOFF FAIL czt_engine (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF FAIL czt_engine_eco (not signed off): 30 passed; failed: mutants; not applicable: rebuilt, levels, faults
+
+The first release run of the ECO's configuration, started beside the
+base's release run, a CI run and the hand-off, was ended by the kernel's
+out-of-memory killer after 841 s (a 12.6 GB process) with no verdict, and
+was run again alone.
+
+``make handoff`` wrote the 13 views of the ECO'd layout. The view timing
+check passed with 16 figures at each of the three corners within 4.8 ps of
+the routed block, and ``make check_views`` passed on the abstract and the
+three timing models.
+
+A checkout of release 1.2's commit b331956 rebuilt with ``make final``
+gave the routed DEF of ``signoff_11`` byte for byte (MD5 18f5c615).
+
+6. Runs
 =======
 
 The table gives the runs of this record with their figures. WNS and hold
@@ -225,7 +252,7 @@ those of the sign-off run ``so_base1`` of that folder, which failed only on
 the recorded figures and the mutants item. ``eco_01`` is the working trial of the ECO
 on ``routed_15``, whose routed DEF equals that of ``signoff_13``.
 
-6. Not run or left open
+7. Not run or left open
 =======================
 
 - The mutants item of both configurations stays open with its tool
