@@ -339,6 +339,10 @@ The other open items are minor:
   with its own change, with no check against the released R7 metal.
 - The leaf buffers of the clock gates made the gated branches later and
   raised the hold delay cells from 5,059 to 14,446 um2.
+- The ECO stage's diode repair and its second routing pass after a
+  pin-access stop never ran, and its hold repair ran only on a test
+  difference, since R7 needed none of them. The router also rerouted 18
+  nets that the ECO did not touch.
 - Findings A6 to A8 of the design review record, section 9: 16 flip-flops
   of the lookup index of lanes 4 to 7 that always hold 0 (about 1,000 um2),
   the feed point rows measured from a die origin of 0, and an antenna step

@@ -269,3 +269,8 @@ on ``routed_15``, whose routed DEF equals that of ``signoff_13``.
   gated branches. Neither was broken down.
 - The tree buffer inputs behind the gate outputs see up to 222 ps at the
   typical corner, under no limit.
+- The ECO stage's hold repair with a cluster's delay cell ran only on a
+  test difference with a raised margin, and its diode repair and its second
+  routing pass after a pin-access stop never ran, since R7 needed none.
+- The router rerouted 18 nets that the ECO did not touch (99 against 81),
+  a clock net among them in a trial.
