@@ -670,3 +670,30 @@ layer_difference_cases:
 	grep -q 'layer_broken.gds: unreadable' $(LAYER_CASES)/broken.txt
 	! python3 scripts/layer_difference.py $(LAYER_CASES)/layer_base.gds $(LAYER_CASES)/no_such.gds > $(LAYER_CASES)/missing.txt
 	grep -q 'no_such.gds: no such file' $(LAYER_CASES)/missing.txt
+
+# ------------------------------------------------------------------------------
+# Release 1.3 as taped out
+# ------------------------------------------------------------------------------
+# The eight-lane base is the tape-out database and the R7 ECO is made on it,
+# so both routed DEFs must rebuild byte for byte (run record 09).
+RELEASE_BASE_MD5 := 86ca5519573aab0de12c8dcdda74986b
+RELEASE_ECO_MD5  := 10c0d8437b5c927fe4368cfebc25b4a8
+
+.PHONY: release_defs release_defs_cases
+
+release_defs: final metal_eco
+	python3 scripts/check_release_defs.py base=$(FLOW_DIR)/final.def=$(RELEASE_BASE_MD5) \
+	    eco=$(ECO_DIR)/final.def=$(RELEASE_ECO_MD5)
+
+# One changed coordinate in a copy of the base DEF, and a missing file, must fail.
+RELEASE_CASES = $(FLOW_DIR)/release_cases
+
+release_defs_cases: final
+	mkdir -p $(RELEASE_CASES)
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(FLOW_DIR)/final.def > $(RELEASE_CASES)/changed.def
+	! cmp -s $(FLOW_DIR)/final.def $(RELEASE_CASES)/changed.def
+	! python3 scripts/check_release_defs.py base=$(RELEASE_CASES)/changed.def=$(RELEASE_BASE_MD5) > $(RELEASE_CASES)/changed.txt
+	grep -q '^FAIL base: .* has MD5 .*, release $(RELEASE_BASE_MD5)$$' $(RELEASE_CASES)/changed.txt
+	! python3 scripts/check_release_defs.py eco=$(RELEASE_CASES)/no_such.def=$(RELEASE_ECO_MD5) > $(RELEASE_CASES)/missing.txt
+	grep -q '^FAIL eco: no such file' $(RELEASE_CASES)/missing.txt
+	@head -n 1 $(RELEASE_CASES)/changed.txt

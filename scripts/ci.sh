@@ -90,6 +90,8 @@ step eco_benches make -s eco_ring_bench eco_probes
 step eco_difference make -s eco_difference
 step eco_difference_cases make -s eco_difference_cases
 step metal_eco make -s metal_eco
+step release_defs make -s release_defs
+step release_defs_cases make -s release_defs_cases
 step eco_layers make -s eco_layers
 step signoff_eco signoff run signoff/czt_engine_eco.toml -j 6 --only lock,design,bench,frozen \
   --out build/signoff_ci/eco
