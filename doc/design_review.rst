@@ -476,3 +476,61 @@ ECO'd layout has the base's 270,912 components with the same masters,
 places and status, fill included, that every R7 cell stands in its own
 bank's band, that the patched index is the one that ``kernel_index`` loads
 at the take, and that the frozen table keeps what the requirements fix.
+
+12. Review of the four-lane derivative plan
+===========================================
+
+The plan's section on the four-lane derivative after release 1.3 was
+reviewed before any work on it by reading and arithmetic, against the
+requirements, the whole plan, the earlier findings and the release 1.3
+design (RTL, bench, flow settings, floorplan, ECO scripts and run records).
+Nothing was run. The findings, as taken into the plan, and the test or run
+that must cover each are listed below. Finding numbers are those of the
+plan's review.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+32     The input stage holds s_axis_tready high from a window's    serious   At four lanes the input stage takes a beat in every second  the workload, latency and framing runs at four
+       first beat to TLAST and the zero fill issues a beat every             cycle of a window, with TREADY registered and high in       lanes with the source always valid, every bin
+       cycle, while a four-lane first pass takes a butterfly                 alternate cycles. The zero fill is paced the same way and   checked and beats taken exactly two cycles apart;
+       every second cycle, so with the source always valid beats             discards stay at full rate. The interface specification     an RTL assertion that no first-pass half arrives
+       would collide with second halves or be lost.                          states the pacing for each level, and the bench takes the   while a second half issues
+                                                                             beat spacing as a level constant.
+33     A butterfly that holds its first half of raw points for a   serious   The halves are the even and the odd positions. Each half's  the stage-balance script on the derivative's placed
+       cycle puts a register with no logic ahead of it among the             four-point terms are computed and registered as it          and signed-off timing, listing all six stages and
+       butterfly stages (about 5.6 ns of slack against 0.8 to 1.1            arrives, the later stage joins them and L = 13. The         failing on a butterfly or multiplier register
+       ns), and halves of positions 0 to 3 and 4 to 7 allow                  stage-balance rule names its six stages by register for     outside a named stage
+       nothing to be computed before the second half arrives.                both levels.
+34     Editing the sources that the eight-lane base is built from  serious   The eight-lane engine stays as released. Its routed DEFs    make release_defs in CI (base and ECO'd DEF against
+       would lay out the taped-out base again, stop the ECO's                rebuild byte for byte and the patches apply with no fuzz.   the MD5 of release 1.3) and its case; the patches
+       patches, which apply with no fuzz, and put a later                    A shared file changes only where that holds, and the        applied by make eco_rtl; the ECO's frozen check
+       metal-only ECO on a base that was never made.                         four-lane logic, R7's fix included, stands in files of its
+                                                                             own.
+35     Halving only the output multipliers and the coefficient     serious   The premultiplier takes two multipliers at half rate and a  the derivative's first synthesis with cells and
+       units leaves about 80% of release 1.3's logic, about                  butterfly half shares one set of four-point sums. The size  area by unit, set against 60,000 and the estimate
+       91,000 cells, and the requirements' 60,000 at four lanes              is estimated by unit and corrected at the first synthesis,  (run record 10)
+       is missed by about half.                                              neither padded nor cut in function. The 120,000 ceiling
+                                                                             stands.
+36     A bank row with the 216.96 um pin channel of the stream     serious   The derivative keeps the 3:1 aspect, with its outline from  the floorplan stage and make check_floorplan on the
+       pins is 3,068.6 um wide, so a 3.0 x 1.1 mm outline stops              its first synthesis at 62% and a least core width of 3,069  derivative: aspect within 1%, 62% within one point,
+       the floorplan stage and a 2.7:1 aspect fails the floorplan            um.                                                         all twelve SRAMs legal
+       check.
+37     The derivative's top has no lane parameter for a bench to   minor     Each level's bench top gives the body its lane count and    the latency run at each level
+       read, and reading one inside the design breaks the bench              beat spacing as constants, and the cycle-exact latency
+       rules, so FIGURE lanes could not be printed honestly.                 check ties them to the top.
+38     Kernel word 8b + p lies in bank p / 2 and each multiplier   minor     The kernel banks are placed from the output order. With     global-route overflow at the kernel banks and the
+       takes two output positions, so the stated reason to move              even and odd halves, bank q feeds output multiplier q       kernel-word path slack of the first routed run
+       the kernel banks towards the multipliers was wrong, and               alone.
+       there they would stand across the crossbar runs.
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+The reviewer also worked and found sound: 768 of 800 cycles for a window,
+about 776 with the eight-lane overhead doubled; the drain's 64 reads within
+a 128-cycle first pass on port A; one write a bank per cycle within and
+across passes, each location written 13 cycles after its read; either half
+falling in four distinct banks, so that the crossbars stay rotations; the
+butterfly arithmetic, the multipliers, the kernel order and the post-chirp
+carrying over bit-exact; the reset lengths; the 120,000 ceiling; and the
+bench's 40 s at about 15 to 20 s a run at four lanes. CI time, IR drop,
+scan chain balance and the spare grid on the smaller die were not worked.
