@@ -5,9 +5,14 @@ Pontevedra-CZT interface specification
 1. Ports
 ========
 
-The block ``czt_engine`` has the ports listed below. Stream ports are
-sampled and driven on the rising edge of ``clk``, ring ports on the rising
-edge of ``ring_clk``. Every output is driven by a register.
+The engine is delivered at two levels, ``czt_engine`` with eight lanes and
+``czt_engine_l4`` with four. Both have the ports listed below, with the same
+names, widths and order, the same formats and the same register map, so
+one firmware and one set of test vectors serve both. They differ at the
+ports only in the input pacing, the window rate and the latency (section
+5). Stream ports are sampled and driven on the rising edge of ``clk``, ring
+ports on the rising edge of ``ring_clk``. Every output is driven by a
+register.
 
 ====================  =====  =====  ========  ================================
 Port                  Dir    Bits   Clock     Function
@@ -74,18 +79,21 @@ Enable cleared with a beat  A beat taken in a cycle in which the radar domain
                             closed as above.
 ==========================  ===================================================
 
-``s_axis_tready`` is high while a window is being taken and while beats are
-discarded. Between windows it rises for a first beat only when a new window
-can start four cycles later (section 5.5 of the specification), so a first
-beat taken in cycle ``c`` claims the issue cycles from ``c + 4``. The source
+While a window is taken, ``s_axis_tready`` follows the pacing of the level
+(section 5). It is high in every cycle while beats are discarded. Between
+windows it rises for a first beat only when a new window can start four
+cycles later (section 5.5 of the specification), so a first beat taken in
+cycle ``c`` claims the issue cycles from ``c + 4``. The source
 must start each window with its first beat. After a disable it must either
 finish the open window through its TLAST, or be reset with the engine,
 because the discard otherwise runs into its next window. STATUS shows an
 input window as open while it is taken or discarded.
 
-The engine takes a window without gaps of its own. The sustained rate of
-section 5.5 of the specification assumes that each window's 64 beats arrive
-within 80 cycles, because F1 follows the source's gaps.
+The engine adds no gaps of its own to a window beyond its pacing. F1
+follows the source's gaps, and every cycle by which a window's beats come
+late adds a cycle to that window's share of the schedule. The sustained
+rates of section 5 therefore assume that each window's 64 beats are taken
+within 76 cycles at eight lanes and within 155 cycles at four lanes.
 
 2.2 Output stream
 -----------------
@@ -265,3 +273,35 @@ detection block share the radar reset and ignore them until then. A
 window taken by the input stage when the radar reset begins is lost, and if
 the source continues that window after the reset, its remaining beats are
 taken as a new window once the engine is enabled again.
+
+5. Levels
+=========
+
+The pacing of ``s_axis_tready`` while a window is taken is listed below for
+each level. The zero fill after an early TLAST or a disable runs inside the
+engine at the same pace, and discarded beats are taken in every cycle at
+both levels.
+
+=================  ============================================================
+Level              ``s_axis_tready`` within a window
+=================  ============================================================
+``czt_engine``     high in every cycle from the window's first beat to its
+                   TLAST, one beat a cycle
+``czt_engine_l4``  high in alternate cycles only, so that with the source
+                   always valid the beats are taken exactly two cycles apart
+=================  ============================================================
+
+The window rate and the latency of a lone window (engine enabled and idle,
+source always valid, sink always ready) are listed below, in rising edges
+of ``clk`` after the edge that takes the first beat. They are given in
+sections 5.5, 5.7, 9.6 and 9.7 of the specification.
+
+=====================================  ==============  =================
+Figure                                 ``czt_engine``  ``czt_engine_l4``
+=====================================  ==============  =================
+cycles between beats of a window       1               2
+sustained cycles a window              388             772
+budget, cycles a window                400             800
+first ``m_axis_tvalid``                452             841
+``m_axis_tlast``                       515             904
+=====================================  ==============  =================

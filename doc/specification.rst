@@ -23,9 +23,10 @@ specification (*Pontevedra-CZT interface specification*). A bit-exact Python
 reference model fixes every choice that this document leaves open.
 
 The sizing parameter ``LANES`` is the number of points that the pipeline
-reads and writes per cycle. It is set at 8, the planned value, which
-sustains one window per 400 cycles or better, and the deliverable holds
-that one design. The RTL stops at elaboration for any other value.
+reads and writes per cycle. It is set at 8 in ``czt_engine``, the planned
+value, which sustains one window per 400 cycles or better, and the RTL of
+that level stops at elaboration for any other value. The derivative
+``czt_engine_l4`` of section 9 has four lanes.
 
 The units are listed below.
 
@@ -858,3 +859,298 @@ the enables are formed from the held index. Nothing at the ports changes,
 and the gate of a bank that is not written stays shut, which saves the
 three interface gate edges of 201 flip-flops in three banks for each
 kernel word.
+
+9. Four-lane derivative
+=======================
+
+9.1 Level
+---------
+
+The level ``czt_engine_l4`` is the engine at ``LANES = 4`` for radar SoCs
+that need one window per 800 cycles. Its top module ``czt_engine_l4`` has
+the ports of ``czt_engine`` with the same names, widths and order, and the
+parameter ``NODE_ID`` alone, because the lane count is fixed inside it. The
+number formats, the transform, the bank maps, the kernel load order, the
+register map, the clocks, resets and modes and the 17 scan chains are those
+of sections 2 to 4 and 6, and every bin equals the eight-lane engine's bin
+for the same window. The pipeline, the schedule, the input pacing and the
+outline differ, as given in this section.
+
+The eight-lane level is built from its own files as released, so that its
+base and its metal-only ECO rebuild exactly. The derivative reuses the units
+whose function does not change and holds the others in files of its own,
+named with the suffix ``_l4``. The modules of both levels are listed below.
+
+=============================  =======================  ==========================
+Unit                           Eight lanes              Four lanes
+=============================  =======================  ==========================
+top                            ``czt_engine``           ``czt_engine_l4``
+input stage                    ``czt_in_stage``         ``czt_in_stage_l4``
+premultiplier                  ``czt_premult``          ``czt_premult_l4``
+read crossbar                  ``czt_read_xbar``        ``czt_read_xbar_l4``
+butterfly                      ``czt_butterfly``        ``czt_butterfly_l4``
+lane coefficient unit          ``czt_coef_unit``        ``czt_coef_unit_l4``
+write crossbar                 ``czt_write_xbar``       ``czt_write_xbar_l4``
+bank scheduler                 ``czt_bank_sched``       ``czt_bank_sched_l4``
+ring node                      ``czt_ring_node``        ``czt_ring_node_l4``
+radar port of the ring node    ``czt_ring_radar_port``  ``czt_ring_radar_port_l4``
+=============================  =======================  ==========================
+
+The chirp generator, the complex multipliers, the quarter-wave tables, the
+bank wrappers, the output reorder, the crossings, the clock gates and the
+synchronizers are shared by both levels.
+
+The instances keep the names of ``czt_engine`` where the unit is the same
+(``u_premult``, ``u_butterfly``, ``u_ring_node.u_radar_port`` and so on),
+because the crossing, scan and flow settings name them. The design list of
+the level is ``designs/czt_engine_l4.json``, and its sign-off configuration
+and locked limits are ``signoff/czt_engine_l4.toml`` and
+``signoff/czt_engine_l4.limits.toml``.
+
+9.2 Butterfly halves
+--------------------
+
+A butterfly is issued in two consecutive cycles. Half 0 reads the points of
+the even lanes 0, 2, 4 and 6, and half 1 those of the odd lanes 1, 3, 5 and
+7 in the next cycle. Lane ``l`` lies in bank ``(l + r) mod 8`` as in section
+4.1, so half ``h`` reads banks ``r + h``, ``r + h + 2``, ``r + h + 4`` and
+``r + h + 6`` (modulo 8), four distinct banks. The crossbars keep their eight
+bank ports, with four lane ports, and remain rotations. Lane port ``q``
+carries lane ``2 q + h``.
+
+Let ``E4[k]`` be the four-point transform of the even points ``x[0]``,
+``x[2]``, ``x[4]``, ``x[6]`` and ``O4[k]`` that of the odd points, both with
+the weights ``(-j)^(i k)`` (``(+j)^(i k)`` in the inverse direction) at a
+scale of 1. Because ``w(2 i k mod 8) = 65536 (-j)^(i k)`` and
+``w((2 i + 1) k mod 8) = w(k) (-j)^(i k)`` hold exactly in integers, the
+sum of section 2.5 is
+
+``S[k] = 65536 E4[k mod 4] + w(k) O4[k mod 4]``
+
+for ``k`` = 0 to 7, with no rounding. One set of four-point sums serves both
+halves. Each half's sums are formed and registered as the half arrives, the
+even sums are held for a cycle, and the next stage joins them into all
+eight ``S[k]``. Each output is then rounded and saturated once, as in section
+2.5, so every output equals the eight-lane butterfly's.
+
+The even outputs ``Y[0]``, ``Y[2]``, ``Y[4]`` and ``Y[6]`` leave in the first
+output cycle and the odd outputs ``Y[1]``, ``Y[3]``, ``Y[5]`` and ``Y[7]`` in
+the second. Output multiplier ``q`` and lane coefficient unit ``q`` take
+output lane ``2 q`` and then ``2 q + 1``. Every output is written to the
+location from which the same lane was read.
+
+9.3 Pipeline
+------------
+
+The butterfly latency ``L`` is 13 cycles for each half in every pass. A half
+whose read address is at the port A pins in cycle ``c`` has its write
+address and data at the port B pins in cycle ``c + 13``, so each location is
+written exactly 13 cycles after its read and can be read again from cycle
+``c + 14``. Assertions in the RTL check the write-back at 13 cycles for
+every half, that no bank port takes two accesses in a cycle, and that no
+first-pass product half arrives while a butterfly's second half issues.
+
+The registers of the data path are listed below by the cycle in which each
+launches for half 0. Those of half 1 launch one cycle later, except the
+join of stage 2, which serves both halves.
+
+======  ============================================================
+Cycle   Register and the logic ahead of it
+======  ============================================================
+0       read address and enable at the bank
+2       read capture at ``A_DOUT`` (premultiplier product in F1)
+3       bank-to-centre wire stage, with the premultiplier select
+4       read crossbar rotation to four lane ports
+5       butterfly stage 1 (``bf_s1``), the four-point sums of the half
+        (the even sums are held through cycle 6)
+7       butterfly stage 2 (``bf_s2``), join of the eight sums, held
+        through cycle 8
+8       butterfly stage 3 (``bf_s3``), rounded and saturated outputs
+9       multiplier stage 1 (``mul_s1``)
+10      multiplier stage 2 (``mul_s2``)
+11      multiplier stage 3 (``mul_s3``), rounded and saturated product
+12      write crossbar rotation to eight bank ports
+13      write address, data and enable at the bank
+======  ============================================================
+
+Every register of the butterfly has logic ahead of it, and none merely
+delays raw points. The odd sums may begin the products by ``K`` of
+``w(1)`` and ``w(3)`` in stage 1 in carry-save form.
+
+The stage-balance target of section 5.1 applies at both levels to the six
+stages named by register, those whose registers are named ``bf_s1`` to
+``mul_s3``. Their launch cycles are listed below.
+
+==========  ===========  ==================================
+Stage       Eight lanes  Four lanes (even, odd outputs)
+==========  ===========  ==================================
+``bf_s1``   5            5 (even sums), 6 (odd sums)
+``bf_s2``   6            7
+``bf_s3``   7            8, 9
+``mul_s1``  8            9, 10
+``mul_s2``  9            10, 11
+``mul_s3``  10           11, 12
+==========  ===========  ==================================
+
+A butterfly or multiplier register outside these six names fails the
+stage-balance check.
+
+9.4 Coefficients and kernel reads
+---------------------------------
+
+Coefficient unit ``q`` forms the coefficient of output lane ``2 q`` and then
+of ``2 q + 1`` by the table of section 3.2, each in its select register one
+cycle ahead of ``mul_s1`` of that output (cycle 8 for the even output,
+cycle 9 for the odd one). Units 0 and 1 hold the post-chirp accumulators of
+lanes 0 to 3. Units 2 and 3 take ``E(0)`` in I3, as lanes 4 to 7 do at
+eight lanes, and I3 writes lanes 0 and 2 in its even half and lanes 1 and 3
+in its odd half.
+
+In F3 each kernel bank is read once per butterfly, for row ``b``. The
+address is at the kernel bank pins in cycle 4, the data are captured at
+``A_DOUT`` in cycle 6, and the kernel word stage launches in cycle 7 and
+holds the row through cycle 8. The select register of unit ``q`` takes the
+low word (word ``8 b + 2 q``) for the even output and the high word (word
+``8 b + 2 q + 1``) for the odd output, so kernel bank ``q`` feeds output
+multiplier ``q`` alone. The reads of one bank are two cycles apart.
+
+9.5 Input pacing and first pass
+-------------------------------
+
+The input stage takes a beat in every second cycle of a window.
+``s_axis_tready`` is registered and, within a window, high in alternate
+cycles only, so with the source always valid beat ``j`` of a window whose
+first beat is taken in cycle ``h`` is taken in cycle ``h + 2 j``. A first
+beat is taken only in a cycle in which rule 3 of section 5.5 can choose a
+new window, as at eight lanes.
+
+The premultiplier has two complex multipliers. Samples ``j`` and
+``j + 128`` of beat ``j`` (lanes 0 and 2) are multiplied in one cycle and
+samples ``j + 64`` and ``j + 192`` (lanes 1 and 3) in the next, and the
+products stand in for the read captures of the even and odd half of F1
+butterfly ``j``. For beat ``j`` taken in cycle ``h + 2 j``, F1 butterfly
+``j`` therefore issues its even half in ``h + 2 j + 4`` and its odd half in
+``h + 2 j + 5``, and F1 issues without a gap from ``h + 4`` to ``h + 131``. The chirp generator and the phases of section
+5.3 are unchanged.
+
+The zero fill is paced the same way. After an early TLAST on a beat taken
+in cycle ``c``, the fill beats follow in ``c + 2``, ``c + 4`` and so on, so
+that every beat index keeps the cycle that it has in a full window. After a
+disable seen in cycle ``c``, the first fill beat follows in ``c + 1``, or in
+``c + 2`` if a first beat was taken in cycle ``c``, and the others every
+second cycle. Beats that are discarded (after beat 63 without
+TLAST, or after a disable) are taken at full rate, with ``s_axis_tready``
+high in every cycle.
+
+9.6 Passes, drain and rate
+--------------------------
+
+Passes F2 to I3 issue the halves of ``b`` = 0 to 63 in order, one half a
+cycle, so a pass takes 128 cycles. A pass of a window begins no earlier than
+``L + 1 = 14`` cycles after the last issue (the odd half of butterfly 63) of
+that window's previous pass. The window rules of section 5.5 are unchanged.
+
+The drain reads the 256 bins in natural order, bins ``4 t`` to ``4 t + 3`` in
+beat ``t``, from four banks on port A, one beat a cycle from the cycle after
+the last issue of I3. Port A is free during a first pass, and in a stream
+the 64 reads of a drain run beside the next window's F1. Bin ``64 l + b``
+is written by half ``l mod 2`` of I3 butterfly ``b`` and can be read 14
+cycles after that half issues. Every bin is therefore readable at least
+three cycles before the drain reads it, the closest being bin 63 in drain
+beat 15.
+
+Six passes of 128 cycles take 768 cycles of each window's share, and each
+switch to a new F1 costs four cycles. The reference model's schedule of 36
+windows (source always valid, sink always ready) sustains 772 cycles a
+window, within the 800-cycle budget. Output windows
+leave in pairs 260 and 1,284 cycles apart, and a rate is measured over an
+even number of TLAST intervals.
+
+9.7 Window latency
+------------------
+
+For a lone window (engine enabled and idle, 64 beats offered back to back,
+sink ready) whose first beat is taken in cycle ``h``, the
+passes issue in the cycles listed below.
+
+=====  ===========  ===========
+Pass   First issue  Last issue
+=====  ===========  ===========
+F1     ``h + 4``    ``h + 131``
+F2     ``h + 145``  ``h + 272``
+F3     ``h + 286``  ``h + 413``
+I1     ``h + 427``  ``h + 554``
+I2     ``h + 568``  ``h + 695``
+I3     ``h + 709``  ``h + 836``
+=====  ===========  ===========
+
+The drain reads in cycles ``h + 837`` to ``h + 900``. The first output beat
+is valid in cycle ``h + 841`` and the last, with TLAST, in cycle ``h + 904``.
+Counted in rising edges of ``clk``, ``m_axis_tvalid`` is first sampled high
+at the 841st edge after the edge that takes the first beat, and
+``m_axis_tlast`` at the 904th. The testbench checks these cycles exactly.
+
+9.8 Kernel write gates
+----------------------
+
+The derivative carries the change of section 8.2 in its own RTL. Its ring
+node and radar port (``czt_ring_node_l4`` and ``czt_ring_radar_port_l4``)
+are those of the eight-lane engine with a four-bit ``kernel_write_next``,
+whose bit ``q`` is the take of a kernel word with ``held_index[2:1]`` equal
+to ``q``. The top drives ``write_enable_next`` of kernel bank ``q`` from bit
+``q``, so a kernel write opens only its own bank's interface gate. The
+instance names ``u_ring_node``, ``u_radar_port`` and ``u_crossing`` are
+those of ``czt_engine``.
+
+9.9 Planned size
+----------------
+
+The requirements give about 60,000 cells at four lanes. The derivative keeps
+the twelve SRAMs with their twelve bank interfaces, the scheduler, the
+output reorder and the ring node of the eight-lane engine. It halves the
+output multipliers, the lane coefficient units and the lane side of the
+crossbars, takes two multipliers in the premultiplier and shares one set of
+four-point sums between the halves of a butterfly. That leaves about
+80,000 cells, so 60,000 cannot be reached with the same SRAMs and this
+structure. The size is not padded and no function is cut to approach a
+figure, and the ceiling of 120,000 cells stands.
+
+The cells and area of each unit are entered in the table below from the
+first synthesis of the derivative.
+
+=============================  ==========  ==========
+Unit                           Cells       Area (um2)
+=============================  ==========  ==========
+input stage                    -           -
+premultiplier                  -           -
+read crossbar                  -           -
+butterfly                      -           -
+lane coefficient units         -           -
+output multipliers             -           -
+write crossbar                 -           -
+bank scheduler                 -           -
+bank interfaces (12)           -           -
+output reorder                 -           -
+ring node                      -           -
+total                          -           -
+=============================  ==========  ==========
+
+9.10 Outline
+------------
+
+The outline follows the rules of section 7.1 from the derivative's own
+synthesis. It is a 3:1 rectangle whose core gives a starting utilization
+of 62% with the spare clusters of section 7.4 counted. A bank row holds four
+working banks of 702.83 um, two bank gaps of 20.16 um and the 216.96 um pin
+channel of the stream pins, 3,068.60 um in all, so the core is at least
+3,069 um wide and 3.14 mm2 in area. At 62% this needs at least about
+0.97 mm2 of cells and spare clusters beside the 0.972 mm2 of macros, and
+with less the floorplan stage stops because a bank row does not fit. The
+estimated 1.25 mm2 of cells gives a core of about 3.28 x 1.09 mm.
+
+The pins keep the sides of ``czt_engine``: the input stream enters on the
+north over the premultiplier, the output stream leaves on the south under
+the output reorder, and the ring and scan ports are on the west. The macros
+are placed by data flow. The kernel banks are placed from the output order
+of section 9.2, since kernel bank ``q`` feeds output multiplier ``q`` alone.
+The spare cell grid and the band clusters are those of the eight-lane base.

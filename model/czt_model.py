@@ -22,11 +22,40 @@ K               = 46341
 UNITY           = 65536
 FIFO_ROUND_TRIP = 4
 
+LANES_L4        = 4
+LATENCY_L4      = 13
+
 PASSES          = ("F1", "F2", "F3", "I1", "I2", "I3")
 PORT_A_PASSES   = ("F2", "F3", "I1", "I2", "I3")
 
 PHASE_MASK      = 0xFFFFFFFF
 WORD_MASK       = 0xFFFF
+
+# ----------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------
+
+# Lanes of each issue cycle of a butterfly: all eight at once, or the even
+# half and then the odd half.
+ISSUE_LANES = {
+    8: (tuple(range(8)),),
+    4: ((0, 2, 4, 6), (1, 3, 5, 7)),
+}
+
+# Butterfly latency, cycles between input beats, and the butterfly cycle
+# in which the kernel read is at the kernel bank pins.
+LEVELS = {
+    8: {"latency": LATENCY,    "beat_spacing": 1, "kernel_read": 3},
+    4: {"latency": LATENCY_L4, "beat_spacing": 2, "kernel_read": 4},
+}
+
+
+def level_latency(lanes, latency=None):
+    return LEVELS[lanes]["latency"] if latency is None else latency
+
+
+def issues_per_butterfly(lanes):
+    return len(ISSUE_LANES[lanes])
 
 # ----------------------------------------------------------------------
 # Rounding and saturation
@@ -251,6 +280,138 @@ def window_bins(samples, theta, chirp, kernel):
 
 
 # ----------------------------------------------------------------------
+# Four-lane butterfly in halves
+# ----------------------------------------------------------------------
+
+
+def quarter_turn(point, turns):
+    """Point times (-j)^turns, exact."""
+    a, b = point
+    return ((a, b), (b, -a), (-a, -b), (-b, a))[turns % 4]
+
+
+def four_point_sums(points, inverse=False):
+    """Exact four-point DFT of the even or odd points of a butterfly.
+
+    The weights are powers of -j, or of +j for the inverse direction, at a
+    scale of 1.
+    """
+    sign = -1 if inverse else 1
+    sums = []
+    for k in range(4):
+        real = 0
+        imag = 0
+        for i, point in enumerate(points):
+            a, b = quarter_turn(point, sign * i * k)
+            real += a
+            imag += b
+        sums.append((real, imag))
+    return sums
+
+
+def join_halves(even_sums, odd_sums, k, inverse=False):
+    """S[k] = 65536 E4[k mod 4] + w(k) O4[k mod 4], exact."""
+    weights = INVERSE_WEIGHTS if inverse else FORWARD_WEIGHTS
+    c, d = weights[k]
+    even_real, even_imag = even_sums[k % 4]
+    odd_real, odd_imag = odd_sums[k % 4]
+    return (UNITY * even_real + odd_real * c - odd_imag * d,
+            UNITY * even_imag + odd_real * d + odd_imag * c)
+
+
+def butterfly_halves(even_points, odd_points, inverse=False):
+    """Outputs of the even output lanes and then of the odd output lanes."""
+    even_sums = four_point_sums(even_points, inverse)
+    odd_sums = four_point_sums(odd_points, inverse)
+    outputs = []
+    for lanes in ISSUE_LANES[LANES_L4]:
+        half = []
+        for k in lanes:
+            sum_real, sum_imag = join_halves(even_sums, odd_sums, k, inverse)
+            half.append((sat(rnd(sum_real, 19)), sat(rnd(sum_imag, 19))))
+        outputs.append(half)
+    return outputs
+
+
+# ----------------------------------------------------------------------
+# Four-lane passes
+# ----------------------------------------------------------------------
+
+
+def premultiplier_cycles(samples, chirp, theta):
+    """Sample numbers and products of the two multipliers, cycle by cycle.
+
+    Beat j takes two cycles: samples j and j + 128 (lanes 0 and 2) and then
+    j + 64 and j + 192 (lanes 1 and 3), which are the non-zero points of the
+    even and the odd half of F1 butterfly j.
+    """
+    cycles = []
+    for beat, phases in enumerate(chirp_phases(chirp, theta)):
+        for lanes in ((0, 2), (1, 3)):
+            pair = []
+            for lane in lanes:
+                n = beat + 64 * lane
+                pair.append((n, complex_product(samples[n], coefficient(phases[lane]))))
+            cycles.append(pair)
+    return cycles
+
+
+def first_pass_halves(pairs, b):
+    """Even and odd half of F1 butterfly b, zero in lanes 4 to 7."""
+    return [[product for _, product in pairs[2 * b + half]] + [(0, 0)] * 2
+            for half in range(2)]
+
+
+def kernel_rows(kernel):
+    """Rows of the four kernel banks, each as its low and high word."""
+    rows = [[[None, None] for _ in range(BUTTERFLIES)] for _ in range(4)]
+    for word in range(POINTS):
+        bank, row, half = kernel_bank_map(word)
+        rows[bank][row][half] = kernel[word]
+    return rows
+
+
+def run_pass_l4(memory, pass_name, chirp, kernel, pairs=None):
+    """One pass with butterflies in halves and four output multipliers.
+
+    Multiplier q takes output lane 2q and then 2q + 1, and in F3 the held
+    row b of kernel bank q gives its low word and then its high word.
+    """
+    inverse = pass_name.startswith("I")
+    rows = kernel_rows(kernel) if pass_name == "F3" else None
+    for b in range(BUTTERFLIES):
+        if pass_name == "F1":
+            halves = first_pass_halves(pairs, b)
+        else:
+            halves = [[memory[lane_location(pass_name, b, lane)] for lane in lanes]
+                      for lanes in ISSUE_LANES[LANES_L4]]
+        outputs = butterfly_halves(halves[0], halves[1], inverse)
+        for half, lanes in enumerate(ISSUE_LANES[LANES_L4]):
+            for q, lane in enumerate(lanes):
+                if rows is not None:
+                    weight = rows[q][b][half]
+                else:
+                    weight = lane_coefficient(pass_name, b, lane, chirp, kernel)
+                location = lane_location(pass_name, b, lane)
+                memory[location] = complex_product(outputs[half][q], weight)
+    return memory
+
+
+def transform_window_l4(samples, theta, chirp, kernel, memory=None):
+    if memory is None:
+        memory = [(0, 0)] * POINTS
+    memory = list(memory)
+    pairs = premultiplier_cycles(samples, chirp, theta)
+    for pass_name in PASSES:
+        run_pass_l4(memory, pass_name, chirp, kernel, pairs)
+    return memory
+
+
+def window_bins_l4(samples, theta, chirp, kernel):
+    return transform_window_l4(samples, theta, chirp, kernel)[:BINS]
+
+
+# ----------------------------------------------------------------------
 # Stream beats
 # ----------------------------------------------------------------------
 
@@ -355,22 +516,62 @@ def reference_bins(samples, theta, chirp, gain):
 
 
 # ----------------------------------------------------------------------
+# Input pacing
+# ----------------------------------------------------------------------
+
+
+def input_cycles(first_cycle, last_beat=BEATS - 1, lanes=LANES):
+    """Cycle in which each of the 64 beats is taken or filled.
+
+    The fill after an early TLAST keeps the beat spacing, so every beat
+    index has the cycle that it would have in a full window.
+    """
+    spacing = LEVELS[lanes]["beat_spacing"]
+    return [(first_cycle + spacing * j, "beat" if j <= last_beat else "fill")
+            for j in range(BEATS)]
+
+
+def fill_cycles(close_cycle, last_take, next_index, lanes=LANES):
+    """Fill cycles of beats next_index to 63 after a window closes early.
+
+    A window closes on an early TLAST (close_cycle is the cycle of that
+    beat) or on a disable. The first fill follows the close and keeps the
+    beat spacing from the last beat taken.
+    """
+    spacing = LEVELS[lanes]["beat_spacing"]
+    start = max(close_cycle + 1, last_take + spacing)
+    return [start + spacing * (j - next_index) for j in range(next_index, BEATS)]
+
+
+def f1_issue_cycles(beat_cycle, lanes=LANES):
+    """Issue cycles of the F1 butterfly of a beat, one for each half."""
+    return [beat_cycle + 4 + half for half in range(issues_per_butterfly(lanes))]
+
+
+# ----------------------------------------------------------------------
 # Lone window timing
 # ----------------------------------------------------------------------
 
 
-def lone_window_cycles(latency=LATENCY):
-    """Cycles of a lone window counted from the cycle h of its first beat."""
-    pass_starts = []
-    start = 4
-    for _ in PASSES:
-        pass_starts.append(start)
-        start += BUTTERFLIES - 1 + latency + 1
-    i3_end = pass_starts[-1] + BUTTERFLIES - 1
-    drain_start = i3_end + 1
+def lone_window_cycles(latency=None, lanes=LANES):
+    """Cycles of a lone window counted from the cycle h of its first beat.
+
+    A cycle offset is also the number of rising clk edges after the edge
+    that takes the first beat.
+    """
+    latency = level_latency(lanes, latency)
+    pass_cycles = BUTTERFLIES * issues_per_butterfly(lanes)
+    f1_end = f1_issue_cycles(LEVELS[lanes]["beat_spacing"] * (BEATS - 1), lanes)[-1]
+    pass_starts = [4]
+    pass_ends = [f1_end]
+    for _ in PASSES[1:]:
+        pass_starts.append(pass_ends[-1] + latency + 1)
+        pass_ends.append(pass_starts[-1] + pass_cycles - 1)
+    drain_start = pass_ends[-1] + 1
     return {
         "pass_starts": pass_starts,
-        "i3_end": i3_end,
+        "pass_ends": pass_ends,
+        "i3_end": pass_ends[-1],
         "drain_start": drain_start,
         "first_output": drain_start + FIFO_ROUND_TRIP,
         "last_output": drain_start + BEATS - 1 + FIFO_ROUND_TRIP,
@@ -382,11 +583,18 @@ def lone_window_cycles(latency=LATENCY):
 # ----------------------------------------------------------------------
 
 
-def drain_hazards(i3_issue_cycles, drain_read_cycles, latency=LATENCY):
-    """Bins read by the drain before their I3 write can be read back."""
+def drain_hazards(i3_issue_cycles, drain_read_cycles, latency=None, lanes=LANES):
+    """Bins read by the drain before their I3 write can be read back.
+
+    i3_issue_cycles holds one cycle for each issue of I3 in order, one a
+    butterfly at eight lanes and two (even half, odd half) at four.
+    """
+    latency = level_latency(lanes, latency)
+    groups = ISSUE_LANES[lanes]
     readable = {}
-    for b, cycle in enumerate(i3_issue_cycles):
-        for lane in range(LANES):
+    for index, cycle in enumerate(i3_issue_cycles):
+        b, half = divmod(index, len(groups))
+        for lane in groups[half]:
             readable[lane_location("I3", b, lane)] = cycle + latency + 1
     hazards = []
     for t, cycle in enumerate(drain_read_cycles):
@@ -401,13 +609,18 @@ def drain_hazards(i3_issue_cycles, drain_read_cycles, latency=LATENCY):
 # ----------------------------------------------------------------------
 
 
-def schedule_windows(count, latency=LATENCY, limit=1000000):
+def schedule_windows(count, latency=None, limit=1000000, lanes=LANES):
     """Cycle-level schedule of a stream of windows.
 
     The source is always valid and the sink always ready. The first beat of
     a window is taken in the cycle in which the scheduler chooses the new
-    window, and its F1 issues four cycles later.
+    window, and its F1 issues four cycles later. At four lanes a beat is
+    taken every second cycle and every butterfly issues in two consecutive
+    cycles, so the issue lists hold the even and odd half of each in turn.
     """
+    latency = level_latency(lanes, latency)
+    spacing = LEVELS[lanes]["beat_spacing"]
+    pass_issues = BUTTERFLIES * issues_per_butterfly(lanes)
     windows = []
     in_flight = []
     free_slots = list(range(SLOTS))
@@ -439,7 +652,7 @@ def schedule_windows(count, latency=LATENCY, limit=1000000):
             elif len(in_flight) < 2 and free_slots and offered:
                 window = {"index": len(windows), "slot": min(free_slots),
                           "passes_done": 0, "last_issue": None,
-                          "first_beat": cycle, "f1_issues": [],
+                          "first_beat": cycle, "beats": [], "f1_issues": [],
                           "issues": {}, "reads": 0, "drain_start": None}
                 free_slots.remove(window["slot"])
                 windows.append(window)
@@ -456,13 +669,15 @@ def schedule_windows(count, latency=LATENCY, limit=1000000):
 
         # input beats and F1 issue
         if input_window is not None:
-            input_window["f1_issues"].append(cycle + 4)
-            if len(input_window["f1_issues"]) == BEATS:
-                input_window = None
+            if cycle == input_window["first_beat"] + spacing * len(input_window["beats"]):
+                input_window["beats"].append(cycle)
+                input_window["f1_issues"].extend(f1_issue_cycles(cycle, lanes))
+                if len(input_window["beats"]) == BEATS:
+                    input_window = None
         for window in in_flight:
             if window["passes_done"] == 0 and cycle in window["f1_issues"]:
                 issues.append((cycle, window["index"], "F1"))
-                if cycle == window["f1_issues"][-1]:
+                if cycle == window["f1_issues"][-1] and len(window["beats"]) == BEATS:
                     window["issues"]["F1"] = window["f1_issues"]
                     window["passes_done"] = 1
                     window["last_issue"] = cycle
@@ -472,7 +687,7 @@ def schedule_windows(count, latency=LATENCY, limit=1000000):
             window, pass_name = issuing
             window["issues"][pass_name].append(cycle)
             issues.append((cycle, window["index"], pass_name))
-            if len(window["issues"][pass_name]) == BUTTERFLIES:
+            if len(window["issues"][pass_name]) == pass_issues:
                 window["passes_done"] += 1
                 window["last_issue"] = cycle
                 issuing = None
@@ -498,15 +713,97 @@ def schedule_windows(count, latency=LATENCY, limit=1000000):
             "tlast_cycles": tlast_cycles}
 
 
-def mean_window_cycles(count=36, skip=4):
+def mean_window_cycles(count=36, skip=4, lanes=LANES):
     """Mean cycles between output TLASTs over an even number of intervals.
 
     The windows run in pairs, so the intervals alternate between short and
     long and only an even number of them gives the window rate.
     """
-    tlast_cycles = schedule_windows(count)["tlast_cycles"]
+    tlast_cycles = schedule_windows(count, lanes=lanes)["tlast_cycles"]
     intervals = count - 1 - skip
     intervals -= intervals % 2
     first = tlast_cycles[skip]
     last = tlast_cycles[skip + intervals]
     return (last - first) / intervals
+
+
+# ----------------------------------------------------------------------
+# Bank port use
+# ----------------------------------------------------------------------
+
+
+def issue_reads(pass_name, b, half, slot, lanes=LANES):
+    """Lane, location, bank and word address of each point that an issue reads."""
+    reads = []
+    for lane in ISSUE_LANES[lanes][half]:
+        location = lane_location(pass_name, b, lane)
+        bank, address = bank_map(location, slot)
+        reads.append((lane, location, bank, address))
+    return reads
+
+
+def drain_beat_reads(t, slot):
+    """Bin, bank and word address of the four reads of drain beat t."""
+    return [(k,) + bank_map(k, slot) for k in range(4 * t, 4 * t + 4)]
+
+
+def port_accesses(run, latency=None, lanes=LANES):
+    """Bank port accesses of a schedule.
+
+    Each access is (cycle, port, bank, address, window, pass, location),
+    with port "A" for working bank reads, "B" for working bank writes and
+    "K" for kernel bank reads, whose address is the row. F1 reads no bank,
+    because the premultiplier's products stand in for its reads.
+    """
+    latency = level_latency(lanes, latency)
+    halves = issues_per_butterfly(lanes)
+    kernel_read = LEVELS[lanes]["kernel_read"]
+    accesses = []
+    for window in run["windows"]:
+        slot = window["slot"]
+        for pass_name, cycles in window["issues"].items():
+            for index, cycle in enumerate(cycles):
+                b, half = divmod(index, halves)
+                for lane, location, bank, address in issue_reads(pass_name, b, half, slot, lanes):
+                    if pass_name != "F1":
+                        accesses.append((cycle, "A", bank, address, window["index"],
+                                         pass_name, location))
+                    if pass_name != "I3" or lane < 4:
+                        accesses.append((cycle + latency, "B", bank, address, window["index"],
+                                         pass_name, location))
+                if pass_name == "F3" and half == 0:
+                    for bank in range(4):
+                        accesses.append((cycle + kernel_read, "K", bank, b, window["index"],
+                                         pass_name, None))
+    for cycle, index, t in run["drain_reads"]:
+        slot = run["windows"][index]["slot"]
+        for k, bank, address in drain_beat_reads(t, slot):
+            accesses.append((cycle, "A", bank, address, index, "drain", k))
+    return sorted(accesses, key=lambda access: access[:4])
+
+
+def port_collisions(accesses):
+    """Bank ports that take more than one access in a cycle."""
+    seen = {}
+    for access in accesses:
+        seen.setdefault(access[:3], []).append(access)
+    return [group for group in seen.values() if len(group) > 1]
+
+
+def write_back_errors(accesses, latency=None, lanes=LANES):
+    """Locations of F2 to I3 whose write does not follow their read by L cycles."""
+    latency = level_latency(lanes, latency)
+    reads = {}
+    writes = {}
+    for cycle, port, _, _, window, pass_name, location in accesses:
+        if pass_name in PORT_A_PASSES:
+            table = reads if port == "A" else writes
+            table.setdefault((window, pass_name, location), []).append(cycle)
+    errors = []
+    for key, read_cycles in reads.items():
+        write_cycles = writes.get(key, [])
+        if key[1] == "I3" and key[2] >= BINS and not write_cycles:
+            continue
+        if len(read_cycles) != 1 or write_cycles != [read_cycles[0] + latency]:
+            errors.append((key, read_cycles, write_cycles))
+    return errors

@@ -361,6 +361,288 @@ class ScheduleTest(unittest.TestCase):
 
 
 # ----------------------------------------------------------------------
+# Four-lane arithmetic
+# ----------------------------------------------------------------------
+
+
+def read_hex(path):
+    return [int(line, 16) for line in path.read_text().split()]
+
+
+def case_windows(name):
+    """Chirp, kernel and windows (samples, theta, expected beats) of a case."""
+    info = read_hex(CASES_DIR / (name + "_info.hex"))
+    kernel = [model.unpack_word(word) for word in read_hex(CASES_DIR / (name + "_kernel.hex"))]
+    lines = read_hex(CASES_DIR / (name + "_in.hex"))
+    expected = read_hex(CASES_DIR / (name + "_out.hex"))
+    windows = []
+    for w in range(info[0]):
+        header = lines[65 * w]
+        beats = lines[65 * w + 1:65 * w + 65]
+        samples = model.window_samples(beats, header >> 32 & 0xFF)
+        windows.append((samples, header & model.PHASE_MASK,
+                        expected[64 * w:64 * w + 64]))
+    return info[1], kernel, windows
+
+
+class FourLaneArithmeticTest(unittest.TestCase):
+
+    def test_halves_equal_butterfly(self):
+        rng = random.Random(23)
+        extremes = (-32768, 32767, 0, 1, -1)
+        cases = [[(rng.choice(extremes), rng.choice(extremes)) for _ in range(8)]
+                 for _ in range(300)]
+        cases += [[(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                   for _ in range(8)] for _ in range(700)]
+        for points in cases:
+            for inverse in (False, True):
+                whole = model.butterfly(points, inverse)
+                even, odd = model.butterfly_halves(points[0::2], points[1::2], inverse)
+                self.assertEqual(even, whole[0::2])
+                self.assertEqual(odd, whole[1::2])
+
+    def test_join_sums_are_exact(self):
+        rng = random.Random(29)
+        for _ in range(200):
+            points = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                      for _ in range(8)]
+            for inverse, weights in ((False, model.FORWARD_WEIGHTS),
+                                     (True, model.INVERSE_WEIGHTS)):
+                even = model.four_point_sums(points[0::2], inverse)
+                odd = model.four_point_sums(points[1::2], inverse)
+                for k in range(8):
+                    exact = [0, 0]
+                    for n, (a, b) in enumerate(points):
+                        c, d = weights[(n * k) % 8]
+                        exact[0] += a * c - b * d
+                        exact[1] += a * d + b * c
+                    self.assertEqual(model.join_halves(even, odd, k, inverse), tuple(exact))
+
+    def test_join_with_wrong_weight_differs(self):
+        rng = random.Random(41)
+        points = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                  for _ in range(8)]
+        even = model.four_point_sums(points[0::2])
+        odd = model.four_point_sums(points[1::2])
+        whole = model.butterfly(points)
+        swapped = model.butterfly_halves(points[1::2], points[0::2])
+        self.assertNotEqual(swapped[1], whole[1::2])
+        self.assertNotEqual(model.join_halves(even, odd, 1), model.join_halves(even, odd, 5))
+
+    def test_kernel_rows_give_lane_words(self):
+        rng = random.Random(31)
+        kernel = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                  for _ in range(model.POINTS)]
+        rows = model.kernel_rows(kernel)
+        for b in range(model.BUTTERFLIES):
+            for q in range(4):
+                low, high = rows[q][b]
+                self.assertEqual(low, kernel[8 * b + 2 * q])
+                self.assertEqual(high, kernel[8 * b + 2 * q + 1])
+
+    def test_case_bins_equal_eight_lanes(self):
+        names = sorted(path.name[:-len("_info.hex")] for path in CASES_DIR.glob("*_info.hex"))
+        self.assertEqual(names, ["early_tlast", "fullscale", "random", "tone", "zero"])
+        windows = 0
+        for name in names:
+            chirp, kernel, cases = case_windows(name)
+            for samples, theta, expected in cases:
+                bins = model.window_bins_l4(samples, theta, chirp, kernel)
+                self.assertEqual(bins, model.window_bins(samples, theta, chirp, kernel), name)
+                self.assertEqual(model.output_beats(bins), expected, name)
+                windows += 1
+        self.assertEqual(windows, 34)
+
+    def test_whole_memory_equal_eight_lanes(self):
+        rng = random.Random(37)
+        samples = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                   for _ in range(model.BINS)]
+        kernel = [(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+                  for _ in range(model.POINTS)]
+        chirp = rng.getrandbits(32)
+        theta = rng.getrandbits(32)
+        products = model.premultiply(samples, chirp, theta)
+        pairs = model.premultiplier_cycles(samples, chirp, theta)
+        self.assertEqual(len(pairs), 2 * model.BEATS)
+        for j in range(model.BEATS):
+            self.assertEqual([n for n, _ in pairs[2 * j]], [j, j + 128])
+            self.assertEqual([n for n, _ in pairs[2 * j + 1]], [j + 64, j + 192])
+        for pair in pairs:
+            for n, product in pair:
+                self.assertEqual(product, products[n])
+        self.assertEqual(model.transform_window_l4(samples, theta, chirp, kernel),
+                         model.transform_window(samples, theta, chirp, kernel))
+
+
+# ----------------------------------------------------------------------
+# Four-lane schedule
+# ----------------------------------------------------------------------
+
+
+def issue_order_errors(run, lanes):
+    """Issue cycles that carry two issues, halves out of order, F1 off its beat."""
+    errors = []
+    cycles = [cycle for cycle, _, _ in run["issues"]]
+    errors += sorted({cycle for cycle in cycles if cycles.count(cycle) > 1})
+    halves = model.issues_per_butterfly(lanes)
+    for window in run["windows"]:
+        for pass_name, issued in window["issues"].items():
+            if len(issued) != model.BUTTERFLIES * halves:
+                errors.append((window["index"], pass_name, "count"))
+            for b in range(model.BUTTERFLIES):
+                first = issued[halves * b]
+                if issued[halves * b:halves * b + halves] != list(range(first, first + halves)):
+                    errors.append((window["index"], pass_name, b))
+        for j, beat in enumerate(window["beats"]):
+            if window["issues"]["F1"][halves * j] != beat + 4:
+                errors.append((window["index"], "F1", j))
+    return errors
+
+
+class FourLaneScheduleTest(unittest.TestCase):
+
+    LANES = model.LANES_L4
+
+    @classmethod
+    def setUpClass(cls):
+        cls.schedule = model.schedule_windows(12, lanes=cls.LANES)
+        cls.accesses = model.port_accesses(cls.schedule, lanes=cls.LANES)
+
+    def test_halves_read_four_banks(self):
+        for pass_name in model.PORT_A_PASSES:
+            for b in range(model.BUTTERFLIES):
+                rotation = model.bank_rotation(b)
+                locations = set()
+                for half in range(2):
+                    reads = model.issue_reads(pass_name, b, half, 1, self.LANES)
+                    self.assertEqual([lane for lane, _, _, _ in reads],
+                                     [half, half + 2, half + 4, half + 6])
+                    self.assertEqual([bank for _, _, bank, _ in reads],
+                                     [(rotation + half + 2 * q) % 8 for q in range(4)])
+                    locations.update(location for _, location, _, _ in reads)
+                self.assertEqual(locations, {model.lane_location(pass_name, b, lane)
+                                             for lane in range(8)})
+
+    def test_input_pacing(self):
+        cycles = model.input_cycles(10, lanes=self.LANES)
+        self.assertEqual([cycle for cycle, _ in cycles], list(range(10, 138, 2)))
+        early = model.input_cycles(10, 17, lanes=self.LANES)
+        self.assertEqual([cycle for cycle, _ in early], [cycle for cycle, _ in cycles])
+        self.assertEqual([kind for _, kind in early], ["beat"] * 18 + ["fill"] * 46)
+        self.assertEqual(model.f1_issue_cycles(10, self.LANES), [14, 15])
+        self.assertEqual(model.f1_issue_cycles(10), [14])
+
+    def test_fill_pacing(self):
+        self.assertEqual(model.fill_cycles(44, 44, 18, self.LANES)[:3], [46, 48, 50])
+        self.assertEqual(model.fill_cycles(45, 44, 18, self.LANES)[:3], [46, 48, 50])
+        self.assertEqual(model.fill_cycles(50, 44, 18, self.LANES)[:3], [51, 53, 55])
+        self.assertEqual(len(model.fill_cycles(44, 44, 18, self.LANES)), 46)
+        self.assertEqual(model.fill_cycles(44, 44, 18)[:3], [45, 46, 47])
+        self.assertEqual(model.fill_cycles(50, 44, 18)[:3], [51, 52, 53])
+
+    def test_lone_window_latency(self):
+        cycles = model.lone_window_cycles(lanes=self.LANES)
+        self.assertEqual(cycles["pass_starts"], [4, 145, 286, 427, 568, 709])
+        self.assertEqual(cycles["pass_ends"], [131, 272, 413, 554, 695, 836])
+        self.assertEqual(cycles["drain_start"], 837)
+        self.assertEqual(cycles["first_output"], 841)
+        self.assertEqual(cycles["last_output"], 904)
+        run = model.schedule_windows(1, lanes=self.LANES)
+        window = run["windows"][0]
+        self.assertEqual(window["beats"], list(range(0, 128, 2)))
+        self.assertEqual([(window["issues"][name][0], window["issues"][name][-1])
+                          for name in model.PASSES],
+                         list(zip(cycles["pass_starts"], cycles["pass_ends"])))
+        self.assertEqual(window["drain_start"], 837)
+        self.assertEqual([cycle for cycle, _, _ in run["drain_reads"]], list(range(837, 901)))
+        self.assertEqual(run["tlast_cycles"], [904])
+
+    def test_no_port_used_twice(self):
+        self.assertEqual(model.port_collisions(self.accesses), [])
+        run = model.schedule_windows(1, lanes=self.LANES)
+        issued = run["windows"][0]["issues"]["F2"]
+        issued[4] = issued[0]
+        self.assertNotEqual(model.port_collisions(model.port_accesses(run, lanes=self.LANES)), [])
+
+    def test_write_back_after_thirteen(self):
+        self.assertEqual(model.level_latency(self.LANES), 13)
+        self.assertEqual(model.write_back_errors(self.accesses, lanes=self.LANES), [])
+        late = model.port_accesses(self.schedule, latency=14, lanes=self.LANES)
+        self.assertNotEqual(model.write_back_errors(late, lanes=self.LANES), [])
+
+    def test_drain_follows_writes(self):
+        for window in self.schedule["windows"]:
+            reads = [cycle for cycle, index, _ in self.schedule["drain_reads"]
+                     if index == window["index"]]
+            self.assertEqual(reads, list(range(window["drain_start"], window["drain_start"] + 64)))
+            self.assertEqual(model.drain_hazards(window["issues"]["I3"], reads,
+                                                 lanes=self.LANES), [])
+        cycles = model.lone_window_cycles(lanes=self.LANES)
+        i3 = [cycles["pass_starts"][-1] + n for n in range(128)]
+        early = [cycles["pass_starts"][-1] + 100 + t for t in range(model.BEATS)]
+        self.assertNotEqual(model.drain_hazards(i3, early, lanes=self.LANES), [])
+
+    def test_drain_order(self):
+        drained = [access for access in self.accesses if access[5] == "drain"]
+        for window in self.schedule["windows"]:
+            start = window["drain_start"]
+            beats = [set() for _ in range(model.BEATS)]
+            for cycle, _, _, _, index, _, k in drained:
+                if index == window["index"]:
+                    beats[cycle - start].add(k)
+            self.assertEqual(beats, [set(range(4 * t, 4 * t + 4)) for t in range(model.BEATS)])
+        for t in range(model.BEATS):
+            self.assertEqual(len({bank for _, bank, _ in model.drain_beat_reads(t, 2)}), 4)
+
+    def test_no_first_pass_half_on_second_half(self):
+        self.assertEqual(issue_order_errors(self.schedule, self.LANES), [])
+        run = model.schedule_windows(2, lanes=self.LANES)
+        second = run["windows"][1]["issues"]["F1"][0]
+        run["issues"].append((second + 1, 0, "F2"))
+        self.assertNotEqual(issue_order_errors(run, self.LANES), [])
+
+    def test_kernel_reads_hold_row(self):
+        run = model.schedule_windows(1, lanes=self.LANES)
+        start = run["windows"][0]["issues"]["F3"][0]
+        reads = [access for access in model.port_accesses(run, lanes=self.LANES)
+                 if access[1] == "K"]
+        for q in range(4):
+            own = [(cycle, row) for cycle, _, bank, row, _, _, _ in reads if bank == q]
+            self.assertEqual(own, [(start + 2 * b + 4, b) for b in range(model.BUTTERFLIES)])
+
+    def test_stream_rules(self):
+        run = self.schedule
+        port_a = {cycle for cycle, _, name in run["issues"] if name in model.PORT_A_PASSES}
+        self.assertFalse(port_a & {cycle for cycle, _, _ in run["drain_reads"]})
+        self.assertEqual([index for _, index, read in run["drain_reads"] if read == 63],
+                         list(range(12)))
+        for window in run["windows"]:
+            for before, after in zip(model.PASSES, model.PASSES[1:]):
+                self.assertGreaterEqual(window["issues"][after][0],
+                                        window["issues"][before][-1] + 14)
+            self.assertEqual(window["beats"], list(range(window["first_beat"],
+                                                         window["first_beat"] + 128, 2)))
+        spans = [(w["issues"]["F1"][0], w["issues"]["I3"][-1]) for w in run["windows"]]
+        for cycle in range(0, max(end for _, end in spans), 7):
+            self.assertLessEqual(sum(start <= cycle <= end for start, end in spans), 2)
+
+    def test_window_rate(self):
+        mean = model.mean_window_cycles(lanes=self.LANES)
+        self.assertEqual(mean, 772)
+        self.assertLessEqual(mean, 800)
+        tlast = model.schedule_windows(16, lanes=self.LANES)["tlast_cycles"]
+        intervals = [after - before for before, after in zip(tlast[4:15], tlast[5:15])]
+        self.assertEqual(intervals, [260, 1284] * 5)
+
+    def test_eight_lane_ports(self):
+        run = model.schedule_windows(6)
+        accesses = model.port_accesses(run)
+        self.assertEqual(model.port_collisions(accesses), [])
+        self.assertEqual(model.write_back_errors(accesses), [])
+        self.assertEqual(issue_order_errors(run, model.LANES), [])
+
+
+# ----------------------------------------------------------------------
 # Vector generator
 # ----------------------------------------------------------------------
 
