@@ -19,11 +19,18 @@ BENCHES = {
     "premult":      ["czt_quarter_wave.sv", "czt_complex_mult.sv", "czt_chirp_gen.sv",
                      "czt_premult.sv"],
     "coef_unit":    ["czt_quarter_wave.sv", "czt_clock_gate.sv", "czt_coef_unit.sv"],
+    "butterfly_l4": ["czt_butterfly_l4.sv"],
+    "premult_l4":   ["czt_quarter_wave.sv", "czt_complex_mult.sv", "czt_chirp_gen.sv",
+                     "czt_premult_l4.sv"],
+    "read_xbar_l4": ["czt_read_xbar_l4.sv"],
+    "write_xbar_l4": ["czt_write_xbar_l4.sv"],
+    "coef_unit_l4": ["czt_quarter_wave.sv", "czt_clock_gate.sv", "czt_coef_unit_l4.sv"],
 }
 
 # bench-side models of the kit cells that a unit instantiates
 MODELS = {
     "coef_unit":    ["clock_gate_cell.sv"],
+    "coef_unit_l4": ["clock_gate_cell.sv"],
 }
 
 SUMMARY = re.compile(r"^tb_czt_\w+: (\d+) passed, (\d+) failed$", re.M)
