@@ -52,7 +52,9 @@
     "files": [
       "tb/czt_engine_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

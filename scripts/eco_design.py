@@ -15,8 +15,9 @@ import shutil
 import subprocess
 import sys
 
-# The top-level and reset benches are locked and are never patched.
-LOCKED = ("tb/czt_engine_tb.sv", "tb/reset_x_tb.sv")
+# The top-level bench, its body and the reset bench are locked and are never
+# patched.
+LOCKED = ("tb/czt_engine_tb.sv", "tb/czt_engine_bench.svh", "tb/reset_x_tb.sv")
 
 
 def fail(message):

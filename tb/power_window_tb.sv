@@ -4,9 +4,14 @@
 
 `timescale 1ns/1ps
 
+// The level's bench top, which make passes from the design list
+`ifndef BENCH_TOP
+`define BENCH_TOP czt_engine_tb
+`endif
+
 module power_window_tb;
 
-  czt_engine_tb u_bench ();
+  `BENCH_TOP u_bench ();
 
   longint edges = 0;
   int     tlasts = 0;
