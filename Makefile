@@ -2,10 +2,30 @@
 # Makefile : czt_engine implementation flow
 # ==============================================================================
 
-DESIGN   ?= design.json
-FLOW_DIR ?= build/flow
 THREADS  ?= 8
 CPUS     ?= 0-7
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+# czt_engine is the eight-lane engine of release 1.3 and czt_engine_l4 the
+# four-lane derivative. Each level has its own design list, flow folder and
+# sign-off configuration. The ports are the same, so both levels share the
+# constraints, the flow scripts and their settings.
+LEVEL ?= czt_engine
+
+ifeq ($(LEVEL),czt_engine)
+DESIGN   ?= design.json
+FLOW_DIR ?= build/flow
+else ifeq ($(LEVEL),czt_engine_l4)
+DESIGN   ?= designs/czt_engine_l4.json
+FLOW_DIR ?= build/flow_l4
+else
+$(error LEVEL is czt_engine or czt_engine_l4, not $(LEVEL))
+endif
+
+LEVEL_CONFIG := signoff/$(LEVEL).toml
+LEVEL_LIMITS := signoff/$(LEVEL).limits.toml
 
 FUNC_SDC  := constraints/czt_engine_func.sdc
 SHIFT_SDC := constraints/czt_engine_shift.sdc
@@ -16,7 +36,7 @@ SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 
-export FLOW_DIR FLOW_HOME PDK_ROOT
+export LEVEL FLOW_DIR FLOW_HOME PDK_ROOT
 
 include tools/flow.mk
 
@@ -55,9 +75,10 @@ all: place
 synth:
 	$(call stage,$(FLOW_DIR)/synth.v,$(DESIGN) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SIGNOFF_SDC_HELPER),$(SYNTH_CMD),$(SYNTH_VERSION))
 
-# Cell count by unit, from a second synthesis that keeps the hierarchy
+# Cells and area by unit, from a second synthesis that keeps the hierarchy
 synth_units:
 	$(call stage,$(FLOW_DIR)/units/synth.v,$(DESIGN) $(RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SIGNOFF_SDC_HELPER),$(SYNTH_UNITS_CMD),$(SYNTH_VERSION))
+	python3 scripts/unit_cells.py $(FLOW_DIR)/units/synth.v --top $(LEVEL) --out $(FLOW_DIR)/units/unit_cells.txt
 
 # ------------------------------------------------------------------------------
 # Floorplan: outline, scan flip-flops, macros, pins and power grid
@@ -204,7 +225,7 @@ GDS_ALLOW_EMPTY = RM_IHPSG13_[12]P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_
 gds: final
 	sed 's|<lef-files></lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	    $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt > $(FLOW_DIR)/klayout.lyt
-	$(call stage,$(FLOW_DIR)/final.gds,$(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt $(GDS_CELLS),env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=czt_engine -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
+	$(call stage,$(FLOW_DIR)/final.gds,$(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt $(GDS_CELLS),env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(LEVEL) -rd in_def=$(FLOW_DIR)/final.def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py,$(shell klayout -v))
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -216,6 +237,14 @@ SIGNOFF_ARGS ?=
 # The stage balance target is judged on the paths that sign-off times for
 # the functional mode at the slow corner.
 SIGNOFF_DIR ?= build/signoff/czt_engine
+
+# Constraints and taps of the placed layout before routing, in every mode
+# and corner, for either level
+EARLY_DIR ?= build/signoff/$(LEVEL).early
+
+.PHONY: signoff_early
+signoff_early: detailed_place
+	signoff run $(LEVEL_CONFIG) --early $(FLOW_DIR)/detailed_place.def --out $(EARLY_DIR)
 
 # The base and its metal-only ECO, each with its own configuration and
 # output folder
@@ -230,7 +259,7 @@ signoff_base: gds extract
 	$(MAKE) -s reset_x_check NETLIST=$(FLOW_DIR)/final.v WORK=$(FLOW_DIR)/reset_x
 	$(MAKE) -s power_window
 	signoff run signoff/czt_engine.toml $(SIGNOFF_ARGS)
-	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
+	python3 scripts/stage_balance.py $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/final.def
 	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/final.def
 	$(MAKE) -s clock_arrivals
@@ -249,7 +278,7 @@ signoff_eco: gds eco_gds eco_timing eco_layers
 	$(MAKE) -s eco_probes eco_ring_bench
 	$(MAKE) -s eco_equiv_routed
 	signoff run signoff/czt_engine_eco.toml -D eco=$(ECO_DIR) -D base=$(FLOW_DIR) $(SIGNOFF_ARGS)
-	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(ECO_SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
+	python3 scripts/stage_balance.py $(ECO_SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(ECO_DIR)/final.def
 	$(MAKE) -s clock_arrivals FLOW_DIR=$(ECO_DIR)
 
@@ -319,13 +348,19 @@ handoff: eco_gds eco_extract
 # Checks
 # ------------------------------------------------------------------------------
 # The floorplan is the spares stage's, which holds the clusters. Without the
-# clusters of the SRAM bands the distance to a spare cell must fail.
+# clusters of the SRAM bands the distance to a spare cell must fail, and so
+# must the floorplan with kernel banks K1 and K2 in each other's place.
 check_floorplan: detailed_place
-	python3 scripts/check_floorplan.py --settings $(SETTINGS) \
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
 	    --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/detailed_place.def
 	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/detailed_place.def
 	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) --drop-in-bands \
 	    $(FLOW_DIR)/detailed_place.def > $(FLOW_DIR)/reports/spare_distance_no_bands.txt
+	python3 tests/cases/floorplan_swapped_kernels.py $(FLOW_DIR)/detailed_place.def \
+	    $(FLOW_DIR)/reports/floorplan_swapped_kernels.def
+	! python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
+	    --placed $(FLOW_DIR)/reports/floorplan_swapped_kernels.def > $(FLOW_DIR)/reports/floorplan_swapped_kernels.txt
+	grep -q 'FAIL macros: kernel bank K1 is at the east end' $(FLOW_DIR)/reports/floorplan_swapped_kernels.txt
 
 # Map of the spare clusters and the cells that an ECO has taken, from the
 # ECO'd layout as it lies. SPARE_MAP_DEF names another layout.
@@ -350,10 +385,8 @@ removed_registers: synth
 	    --expected tests/cases/removed_registers_missing_group.txt > $(REGISTER_DIR)/missing_group.txt
 	python3 scripts/removed_registers.py $(REGISTER_DIR)/rtl_registers.il $(FLOW_DIR)/synth.v
 
-# The premultiplier reuses the output multiplier, and with it the stage
-# names, outside the butterfly pipeline.
 stage_balance: report_place
-	python3 scripts/stage_balance.py --exclude 'u_premult\.' $(FLOW_DIR)/reports/place_setup_endpoints.rpt
+	python3 scripts/stage_balance.py --level $(LEVEL) $(FLOW_DIR)/reports/place_setup_endpoints.rpt
 
 # Each check on its own cases: the good input passes and every bad one fails.
 # The spare cases are written at run time from the flow settings.
@@ -367,10 +400,14 @@ check_cases:
 	python3 scripts/stage_balance.py tests/cases/stage_balance_even.rpt
 	! python3 scripts/stage_balance.py tests/cases/stage_balance_spread.rpt
 	! python3 scripts/stage_balance.py tests/cases/stage_balance_missing.rpt
-	python3 scripts/stage_balance.py --exclude 'u_premult\.' tests/cases/stage_balance_signoff.tsv
-	! python3 scripts/stage_balance.py tests/cases/stage_balance_signoff.tsv
+	python3 scripts/stage_balance.py tests/cases/stage_balance_signoff.tsv
 	! python3 scripts/stage_balance.py tests/cases/no_such_report.tsv
 	mkdir -p $(FLOW_DIR)/check_cases
+	python3 scripts/stage_balance.py --level czt_engine_l4 tests/cases/stage_balance_l4.rpt
+	! python3 scripts/stage_balance.py --level czt_engine_l4 tests/cases/stage_balance_l4_outside.rpt \
+	    > $(FLOW_DIR)/check_cases/stage_balance_outside.txt
+	grep -q 'FAIL 1 butterfly and output multiplier registers end no named stage, such as u_butterfly.odd_points_real' \
+	    $(FLOW_DIR)/check_cases/stage_balance_outside.txt
 	! python3 scripts/scan_description.py tests/cases/scan_chains_short.txt $(FLOW_DIR)/check_cases/scan_chains.txt
 	python3 tests/cases/topmetal2_gds.py $(FLOW_DIR)/check_cases
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/check_cases/topmetal1_only.gds
@@ -504,7 +541,7 @@ check_layout: final_timing
 RESET_NETLIST ?= $(FLOW_DIR)/synth.v
 
 check_radar_resets: synth
-	LIBS="$(SLOW_LIBS)" NETLIST=$(RESET_NETLIST) TOP=czt_engine SDC=$(FUNC_SDC) \
+	LIBS="$(SLOW_LIBS)" NETLIST=$(RESET_NETLIST) TOP=$(LEVEL) SDC=$(FUNC_SDC) \
 	    sta -no_init -exit scripts/check_radar_resets.tcl > $(FLOW_DIR)/logs/check_radar_resets.log 2>&1 \
 	    || { tail -n 5 $(FLOW_DIR)/logs/check_radar_resets.log; exit 1; }
 	@tail -n 1 $(FLOW_DIR)/logs/check_radar_resets.log
@@ -555,7 +592,7 @@ check_script_cases:
 # stage of the ECO keeps its logs in ECO_DIR, and the base is only read.
 ECO_TARGETS = eco_rtl eco_synth eco_difference eco_difference_cases eco_apply eco_equiv eco_ring_bench eco_probes
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCES = rtl tb/czt_engine_tb.sv tb/czt_engine_probe_tb.sv tb/units/ring
+ECO_SOURCES = rtl tb/czt_engine_tb.sv tb/czt_engine_bench.svh tb/czt_engine_probe_tb.sv tb/units/ring
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 PATCH_VERSION := $(shell patch --version 2>/dev/null | head -n 1)
 
@@ -697,3 +734,46 @@ release_defs_cases: final
 	! python3 scripts/check_release_defs.py eco=$(RELEASE_CASES)/no_such.def=$(RELEASE_ECO_MD5) > $(RELEASE_CASES)/missing.txt
 	grep -q '^FAIL eco: no such file' $(RELEASE_CASES)/missing.txt
 	@head -n 1 $(RELEASE_CASES)/changed.txt
+
+# ------------------------------------------------------------------------------
+# R7 in the four-lane level
+# ------------------------------------------------------------------------------
+# The derivative carries R7 in its own copies of the ring node and its radar
+# port. Each copy must equal the eight-lane file with the R7 patch applied
+# and the module renamed, and the ring node's unit bench with its R7 patch
+# runs on the copies.
+R7_RENAME = --rename czt_ring_node=czt_ring_node_l4 --rename czt_ring_radar_port=czt_ring_radar_port_l4
+R7_COPIES = rtl/czt_ring_node.sv=rtl/czt_ring_node_l4.sv rtl/czt_ring_radar_port.sv=rtl/czt_ring_radar_port_l4.sv
+RING_L4_DIR = build/ring_l4
+
+.PHONY: level_copies level_copies_cases ring_bench_l4 ring_bench_l4_cases
+
+level_copies:
+	python3 scripts/level_copies.py --patch eco/r7_kernel_write_gate.patch $(R7_RENAME) $(R7_COPIES)
+
+# A copy with one changed line must fail.
+level_copies_cases:
+	mkdir -p $(RING_L4_DIR)/cases
+	sed 's/held_index\[2:1\] == 2.(q)/held_index[2:1] != 2'"'"'(q)/' rtl/czt_ring_radar_port_l4.sv > $(RING_L4_DIR)/cases/czt_ring_radar_port_l4.sv
+	! cmp -s rtl/czt_ring_radar_port_l4.sv $(RING_L4_DIR)/cases/czt_ring_radar_port_l4.sv
+	! python3 scripts/level_copies.py --patch eco/r7_kernel_write_gate.patch $(R7_RENAME) \
+	    rtl/czt_ring_radar_port.sv=$(RING_L4_DIR)/cases/czt_ring_radar_port_l4.sv > $(RING_L4_DIR)/cases/changed.txt
+	grep -q '^FAIL $(RING_L4_DIR)/cases/czt_ring_radar_port_l4.sv differs' $(RING_L4_DIR)/cases/changed.txt
+
+ring_bench_l4: level_copies
+	python3 scripts/level_copies.py --patch eco/r7_ring_unit_bench.patch $(R7_RENAME) \
+	    --write $(RING_L4_DIR)/bench tb/units/ring/tb_czt_ring_node.sv
+	sed -e 's|^rtl/czt_ring_radar_port.sv$$|rtl/czt_ring_radar_port_l4.sv|' -e 's|^rtl/czt_ring_node.sv$$|rtl/czt_ring_node_l4.sv|' \
+	    -e 's|^tb/units/ring/tb_czt_ring_node.sv$$|$(RING_L4_DIR)/bench/tb_czt_ring_node.sv|' tb/units/ring/ring.f > $(RING_L4_DIR)/ring.f
+	RING_LIST=$(RING_L4_DIR)/ring.f RING_BUILD=$(RING_L4_DIR) bash tb/units/ring/run.sh
+
+# The bench must fail on a radar port whose kernel write opens all four gates.
+ring_bench_l4_cases: ring_bench_l4
+	mkdir -p $(RING_L4_DIR)/cases
+	sed 's/assign kernel_write_next\[q\] = take_kernel .*;/assign kernel_write_next[q] = take_kernel;/' \
+	    rtl/czt_ring_radar_port_l4.sv > $(RING_L4_DIR)/cases/all_gates_radar_port.sv
+	! cmp -s rtl/czt_ring_radar_port_l4.sv $(RING_L4_DIR)/cases/all_gates_radar_port.sv
+	sed 's|^rtl/czt_ring_radar_port_l4.sv$$|$(RING_L4_DIR)/cases/all_gates_radar_port.sv|' $(RING_L4_DIR)/ring.f > $(RING_L4_DIR)/cases/ring.f
+	! RING_LIST=$(RING_L4_DIR)/cases/ring.f RING_BUILD=$(RING_L4_DIR)/cases bash tb/units/ring/run.sh > $(RING_L4_DIR)/cases/all_gates.txt
+	grep -q '^fail' $(RING_L4_DIR)/cases/all_gates.txt
+	@grep -m 2 '^fail' $(RING_L4_DIR)/cases/all_gates.txt

@@ -146,6 +146,21 @@ set channel_x1 $inner_east
 create_blockage -region [list $channel_x0 [expr {$north_y - $macro_halo}] $channel_x1 $core_y1]
 create_blockage -region [list $channel_x0 $core_y0 $channel_x1 [expr {$south_y + $work_height + $macro_halo}]]
 
+# A narrow pocket between the core's end and the outer banks of each row is
+# a dead end for logic, which spreads along it, so it stays free of cells.
+set south_top    [expr {$south_y + $work_height + $macro_halo}]
+set north_bottom [expr {$north_y - $macro_halo}]
+set row_x1       [expr {[lindex $row_x 3] + $work_width}]
+foreach {x0 x1 width} [list \
+    $core_x0 [expr {[lindex $row_x 0] - $macro_halo}] [expr {[lindex $row_x 0] - $core_x0}] \
+    [expr {$row_x1 + $macro_halo}] $core_x1 [expr {$core_x1 - $row_x1}]] {
+    if {$width < $pocket_min_width} {
+        create_blockage -region [list $x0 $core_y0 $x1 $south_top]
+        create_blockage -region [list $x0 $north_bottom $x1 $core_y1]
+        puts [format "Macros: pockets of %.2f um from x %.2f to %.2f kept free of cells" $width $x0 $x1]
+    }
+}
+
 # The gaps beside the outer ends of the kernel stacks carry wires past them,
 # chiefly between the west pins and the south of the middle band, and stay
 # free of cells.

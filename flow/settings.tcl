@@ -14,6 +14,9 @@ set flow_dir     $::env(FLOW_DIR)
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
+# The top module is the level that make runs, czt_engine or czt_engine_l4.
+if {[info exists ::env(LEVEL)]} { set design $::env(LEVEL) }
+
 set work_bank_master   RM_IHPSG13_2P_256x32_c2_bm_bist
 set kernel_bank_master RM_IHPSG13_1P_64x64_c2_bm_bist
 
@@ -124,6 +127,12 @@ set kernel_channel    245.60
 set kernel_edge_gap   80.64
 # Depth of the band of interface registers along each bank's pin edge
 set interface_band    30.24
+# Pockets between the core's ends and the outer banks of the rows stay free
+# of cells where narrower than this, because logic drawn into such a dead
+# end spreads along it. In the four-lane core's pockets of 94 um a lane
+# coefficient unit's table lookup was placed at -0.56 ns of slack, and at
+# 0.47 ns with them kept free. The eight-lane pockets are 295 um wide.
+set pocket_min_width  150.0
 set io_layer_vertical   Metal4
 set io_layer_horizontal Metal3
 set io_pin_tracks     2

@@ -1,7 +1,7 @@
 # ==============================================================================
 # supply.mk : sign-off feed points from the power grid as built
 # ==============================================================================
-POWER_SOURCES_CONFIG ?= signoff/czt_engine.toml
+POWER_SOURCES_CONFIG ?= $(LEVEL_CONFIG)
 POWER_SOURCES_WORK   ?= $(FLOW_DIR)/power_sources
 
 SOURCES_SCRIPT = python3 scripts/power_sources.py

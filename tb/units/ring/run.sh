@@ -4,12 +4,12 @@
 # ------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/../../.."
-build=build/ring
+build=${RING_BUILD:-build/ring}
 mkdir -p "$build"
 status=0
 
 # bench name, top module, file list
-for bench in "node tb_czt_ring_node tb/units/ring/ring.f" "sync tb_czt_sync tb/units/ring/sync.f"; do
+for bench in "node tb_czt_ring_node ${RING_LIST:-tb/units/ring/ring.f}" "sync tb_czt_sync tb/units/ring/sync.f"; do
   set -- $bench
   if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-ZERODLY -Wno-SYNCASYNCNET \
        --top-module "$2" -f "$3" --Mdir "$build/obj_$1" -o "tb_$1" > "$build/build_$1.log" 2>&1; then
