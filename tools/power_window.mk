@@ -1,6 +1,8 @@
 # ==============================================================================
 # power_window.mk : event times of the workload run on the RTL
 # ==============================================================================
+LEVEL    ?= czt_engine
+DESIGN   ?= design.json
 FLOW_DIR ?= build/flow
 PDK_ROOT ?= /opt/pdk
 
@@ -8,9 +10,12 @@ POWER_WINDOW_WORK    ?= $(FLOW_DIR)/power_window
 POWER_WINDOW_CPUS    ?= 10-11
 POWER_WINDOW_THREADS ?= 2
 POWER_WINDOW_TIMEOUT ?= 300
-POWER_WINDOW_CONFIG  ?= signoff/czt_engine.toml
+POWER_WINDOW_CONFIG  ?= signoff/$(LEVEL).toml
 
-POWER_WINDOW_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The level's RTL and its bench top with the files that hold it
+POWER_WINDOW_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+POWER_WINDOW_BENCH  := $(shell python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
+                           print(bench["top"], " ".join(bench["files"]))' $(DESIGN))
 POWER_WINDOW_CELLS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 POWER_WINDOW_SRAM    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 POWER_WINDOW_FILES   = $(POWER_WINDOW_RTL) \
@@ -20,7 +25,7 @@ POWER_WINDOW_FILES   = $(POWER_WINDOW_RTL) \
                        $(POWER_WINDOW_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                        $(POWER_WINDOW_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                        $(POWER_WINDOW_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-                       tb/czt_engine_tb.sv tb/power_window_tb.sv
+                       $(wordlist 2,$(words $(POWER_WINDOW_BENCH)),$(POWER_WINDOW_BENCH)) tb/power_window_tb.sv
 
 # The workload as the sign-off's power check runs it, with the ring at its
 # signed-off 40 ns
@@ -34,6 +39,7 @@ power_window_run:
 	    > $(POWER_WINDOW_WORK)/files.f
 	taskset -c $(POWER_WINDOW_CPUS) timeout $(POWER_WINDOW_TIMEOUT) \
 	    poppy sim -f $(POWER_WINDOW_WORK)/files.f --top power_window_tb --seed 1 --timescale 1ns/1ps -nospecify \
+	    +define+BENCH_TOP=$(firstword $(POWER_WINDOW_BENCH)) \
 	    --threads $(POWER_WINDOW_THREADS) --build-threads $(POWER_WINDOW_THREADS) \
 	    +test=workload +ring_ns=40 +period_ns=6.667 > $(POWER_WINDOW_LOG) 2>&1
 

@@ -21,6 +21,7 @@ PROBES_MODELS  = $(PROBES_CELLS)/sg13g2_udp.v \
                  $(PROBES_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
                  $(PROBES_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 PROBES_BENCH   = tb/czt_engine_tb.sv tb/czt_engine_probe_tb.sv
+PROBES_TOP    ?= czt_engine_probe_tb
 
 probes_comma := ,
 
@@ -35,7 +36,7 @@ probes_list = mkdir -p $(dir $(1)) && \
 # One run $(2) (test=NAME,seed=N as the sign-off names it) of file list $(1)
 # into log $(3). Paths and timing checks of the cell models are off.
 probes_cmd = taskset -c $(PROBES_CPUS) timeout $(PROBES_TIMEOUT) \
-             poppy sim -f $(1) --top czt_engine_probe_tb --seed 1 --timescale 1ns/1ps -nospecify \
+             poppy sim -f $(1) --top $(PROBES_TOP) --seed 1 --timescale 1ns/1ps -nospecify \
              --threads $(PROBES_THREADS) --build-threads $(PROBES_THREADS) \
              $$(echo +$(2) | sed 's/,/ +/g') > $(3) 2>&1
 
@@ -109,3 +110,45 @@ bench_probes_mutants:
 # port shows and the write count must catch.
 	$(call probes_mutant,i3_writes,rtl/czt_bank_sched.sv,s/return !(pass == PASS_I3 \&\& lane\[2\]);/return !(1'b0);/,test=latency,working bank writes)
 	@echo "probes mutants: 7, 17, 35, 90, 92, 94, 96, 100, 104, 107 and 109 caught, the eight gate groups held open and the I3 writes"
+
+# ------------------------------------------------------------------------------
+# Four-lane level
+# ------------------------------------------------------------------------------
+# The same nine runs through the four-lane top, on the level's RTL, with the
+# level's counts and the kernel interface gates checked bank by bank.
+PROBES_L4_DESIGN ?= designs/czt_engine_l4.json
+PROBES_L4_WORK   ?= $(FLOW_DIR)/probes_l4
+PROBES_L4_RTL     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROBES_L4_DESIGN))
+PROBES_L4_ARGS    = PROBES_WORK=$(PROBES_L4_WORK) PROBES_RTL="$(PROBES_L4_RTL)" PROBES_TOP=czt_engine_l4_probe_tb \
+                    PROBES_BENCH="tb/czt_engine_l4_tb.sv tb/czt_engine_l4_probe_tb.sv"
+
+.PHONY: bench_probes_l4
+
+bench_probes_l4:
+	$(MAKE) -s bench_probes $(PROBES_L4_ARGS)
+
+# Mutants of the four-lane RTL that only the probes see: R7 undone, so that a
+# kernel write opens every kernel bank's interface gate, the gated groups held
+# open and I3's unread writes enabled again. Each must fail its run with the
+# message named.
+bench_probes_l4_mutants: PROBES_WORK  = $(PROBES_L4_WORK)
+bench_probes_l4_mutants: PROBES_RTL   = $(PROBES_L4_RTL)
+bench_probes_l4_mutants: PROBES_TOP   = czt_engine_l4_probe_tb
+bench_probes_l4_mutants: PROBES_BENCH = tb/czt_engine_l4_tb.sv tb/czt_engine_l4_probe_tb.sv
+
+.PHONY: bench_probes_l4_mutants
+
+bench_probes_l4_mutants:
+	$(call probes_mutant,r7_all_banks,rtl/czt_ring_radar_port_l4.sv,s/take_kernel \&\& held_index\[2:1\] == 2'(q)/take_kernel/,test=latency,edges of the kernel bank 0 interface clock gate for 128 writes)
+	$(call probes_mutant,premult_busy,rtl/czt_in_stage_l4.sv,s/| (|beat_history) |/| 1'b1 |/,test=latency,idle after lone window .*premultiplier clock gates)
+	$(call probes_mutant,datapath_busy,rtl/czt_bank_sched_l4.sv,s/datapath_busy = datapath_busy | trunk_valid\[c\];/datapath_busy = 1'b1;/,test=latency,idle after lone window .*data path clock gates)
+	$(call probes_mutant,port_a_open,rtl/czt_work_bank.sv,s/(port_a_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*working bank port A clock gates)
+	$(call probes_mutant,port_b_open,rtl/czt_work_bank.sv,s/(port_b_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*working bank port B clock gates)
+	$(call probes_mutant,interface_open,rtl/czt_kernel_bank.sv,s/(interface_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*kernel bank interface clock gates)
+	$(call probes_mutant,reorder_open,rtl/czt_out_reorder.sv,s/(reorder_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*output reorder clock gates)
+	$(call probes_mutant,kernel_word_open,rtl/czt_engine_l4.sv,s/(kernel_word_clock_enable | ~core_rst_n)/(1'b1)/,test=latency,idle after lone window .*kernel word clock gates)
+	$(call probes_mutant,rate_open,rtl/czt_coef_unit_l4.sv,s/(rate_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*chirp rate copy clock gates)
+	$(call probes_mutant,chirp_open,rtl/czt_coef_unit_l4.sv,s/(chirp_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*post-chirp accumulator clock gates)
+	$(call probes_mutant,input_open,rtl/czt_in_stage_l4.sv,s/(input_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*input register clock gates)
+	$(call probes_mutant,i3_writes,rtl/czt_bank_sched_l4.sv,s/return !(pass == PASS_I3 \&\& lane\[2\]);/return !(1'b0);/,test=latency,working bank writes)
+	@echo "probes mutants at four lanes: R7 undone, the premultiplier and data path kept busy, the eight gate groups held open and the I3 writes"
