@@ -417,7 +417,7 @@ module czt_butterfly_l4 (
         tree = compress_rows(odd_rows(base, first, second, bf_s1_inverse ? BACKWARD : FORWARD));
       end
 
-      // held for both output cycles
+      // loaded at the join only
       logic [SUM_STORED-1:0]   bf_s2_odd_sum;
       logic [CARRY_STORED-1:0] bf_s2_odd_carry;
 
@@ -447,9 +447,19 @@ module czt_butterfly_l4 (
           odd_sum[b]   = TREE.sum.varying[b] ? bf_s2_odd_sum[SUM_INDEX[b]] : TREE.sum.value[b];
           odd_carry[b] = TREE.carry.varying[b] ? bf_s2_odd_carry[CARRY_INDEX[b]] : TREE.carry.value[b];
         end
-        odd_total   = odd_sum + odd_carry;
-        odd_part[c] = saturate(odd_total[WIDTH-1:ROUND+1]);
+        odd_total = odd_sum + odd_carry;
       end
+
+      // The odd outputs are added while the even outputs leave, and are
+      // saturated in their own cycle. No enable is needed, because the
+      // stage 2 rows are held and the second load repeats the first.
+      logic [16:0] bf_s3_odd_total;
+
+      always_ff @(posedge clk) begin
+        bf_s3_odd_total <= odd_total[WIDTH-1:ROUND+1];
+      end
+
+      assign odd_part[c] = saturate(bf_s3_odd_total);
     end
 
     assign odd_word[m] = {odd_part[1], odd_part[0]};
