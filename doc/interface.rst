@@ -89,11 +89,21 @@ finish the open window through its TLAST, or be reset with the engine,
 because the discard otherwise runs into its next window. STATUS shows an
 input window as open while it is taken or discarded.
 
+At four lanes ``s_axis_tready`` is high only in every second cycle from the
+cycle that takes the first beat, on a fixed phase that a missed beat does
+not shift. A beat that is not offered in such a cycle is therefore taken
+two cycles later, not one.
+
 The engine adds no gaps of its own to a window beyond its pacing. F1
 follows the source's gaps, and every cycle by which a window's beats come
 late adds a cycle to that window's share of the schedule. The sustained
 rates of section 5 therefore assume that each window's 64 beats are taken
-within 76 cycles at eight lanes and within 155 cycles at four lanes.
+within 76 cycles at eight lanes and within 155 cycles at four lanes. The
+count starts with the cycle in which ``s_axis_tready`` first rises for the
+window's first beat, which is cycle 1. At eight lanes this allows 12 cycles
+of late beats, the difference between the sustained 388 cycles and the
+budget of 400. At four lanes it allows 28 cycles, or 14 missed beats of two
+cycles each, between 772 and 800.
 
 2.2 Output stream
 -----------------
@@ -305,3 +315,29 @@ budget, cycles a window                400             800
 first ``m_axis_tvalid``                452             841
 ``m_axis_tlast``                       515             904
 =====================================  ==============  =================
+
+In a stream with the source always valid and the sink always ready, the
+windows are taken in pairs. The first beats of a pair are taken a short
+interval apart, and after the second window's last beat ``s_axis_tready``
+stays low for a first beat until the next pair can start. A window's
+latency then includes the passes of the other window of its pair. When the
+first beats are offered at the budget rate instead (every 400 cycles at
+eight lanes, every 800 at four), a first beat can also wait for
+``s_axis_tready``. The figures below come from the reference model's window
+schedule and are counted in rising edges of ``clk`` as above. The rows
+marked "budget rate" are for first beats offered at that rate, the others
+for a source that is always valid.
+
+======================================================  ==============  =================
+Figure                                                  ``czt_engine``  ``czt_engine_l4``
+======================================================  ==============  =================
+first beats of a pair, cycles apart                     132             260
+``s_axis_tready`` low after a pair's last beat          580             1,157
+first beat of one pair to that of the next              776             1,544
+first beat to ``m_axis_tlast``, at most                 843             1,611
+budget rate, wait of a first beat, at most              48              114
+budget rate, first beat to ``m_axis_tlast``, at most    855             1,639
+======================================================  ==============  =================
+
+The first window of a stream is faster, 779 cycles from its first beat to
+``m_axis_tlast`` at eight lanes and 1,483 at four.

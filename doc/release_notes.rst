@@ -401,3 +401,17 @@ The items below are closed, in release 1.3 or before it.
   specification and checked by ``make removed_registers`` (1.0)
 - hand-off views with sign-off's corner parasitics and both modes'
   constraints resolved, and the integration notes (1.0)
+
+9. Corrections
+==============
+
+The corrections below apply to the documents of release 1.3. Its RTL and
+layouts do not change.
+
+- The interface specification, section 2.1, stated that the sustained rate
+  assumes each window's 64 beats within 80 cycles. That allows 16 cycles of
+  late beats, and 388 + 16 = 404 cycles a window exceeds the budget of 400.
+  The rule is 76 cycles, counted from the cycle in which ``s_axis_tready``
+  first rises for the window's first beat, which leaves the 12 cycles
+  between 388 and 400. Finding C10 of the design review record keeps the
+  figure of 80 as it was recorded, and this entry corrects it.

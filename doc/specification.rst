@@ -870,11 +870,12 @@ The level ``czt_engine_l4`` is the engine at ``LANES = 4`` for radar SoCs
 that need one window per 800 cycles. Its top module ``czt_engine_l4`` has
 the ports of ``czt_engine`` with the same names, widths and order, and the
 parameter ``NODE_ID`` alone, because the lane count is fixed inside it. The
-number formats, the transform, the bank maps, the kernel load order, the
-register map, the clocks, resets and modes and the 17 scan chains are those
-of sections 2 to 4 and 6, and every bin equals the eight-lane engine's bin
-for the same window. The pipeline, the schedule, the input pacing and the
-outline differ, as given in this section.
+number formats and the arithmetic, the transform, the bank maps, the kernel
+load order, the register map, the clocks, resets and modes and the 17 scan
+chains are those of sections 2.1 to 2.5, 3, 4 and 6.1 to 6.5, and every bin
+equals the eight-lane engine's bin for the same window. The pipeline, the
+schedule, the input pacing, the outline, the clock gates and the register
+bits that are never read differ, as given in this section.
 
 The eight-lane level is built from its own files as released, so that its
 base and its metal-only ECO rebuild exactly. The derivative reuses the units
@@ -938,6 +939,14 @@ output cycle and the odd outputs ``Y[1]``, ``Y[3]``, ``Y[5]`` and ``Y[7]`` in
 the second. Output multiplier ``q`` and lane coefficient unit ``q`` take
 output lane ``2 q`` and then ``2 q + 1``. Every output is written to the
 location from which the same lane was read.
+
+The write crossbar has no half input. Bank port ``k`` takes lane port
+``((k - r) mod 8) div 2`` in both halves, which carries its own lane in the
+half that writes the bank. In the other half the four banks that are not
+written take a word of a neighbouring bank into their write data registers.
+No write enable is raised with these words, so no memory changes, but they
+toggle the crossbar and the port B data registers. Their cost is part of
+the power measured in sustained operation.
 
 9.3 Pipeline
 ------------
@@ -1110,30 +1119,40 @@ the twelve SRAMs with their twelve bank interfaces, the scheduler, the
 output reorder and the ring node of the eight-lane engine. It halves the
 output multipliers, the lane coefficient units and the lane side of the
 crossbars, takes two multipliers in the premultiplier and shares one set of
-four-point sums between the halves of a butterfly. That leaves about
-80,000 cells, so 60,000 cannot be reached with the same SRAMs and this
+four-point sums between the halves of a butterfly. The plan estimated about
+80,000 cells for this structure.
+
+The first synthesis of the derivative (RTL of commit d081dd9, run record
+10) gave 73,517 standard cells and 1,084,943 um2 in the flat netlist that
+the flow takes, against 113,569 cells for the eight lanes of release 1.3.
+That is 23% over the 60,000 cells of the requirements and 8% under the
+plan's 80,000, so 60,000 cannot be reached with the same SRAMs and this
 structure. The size is not padded and no function is cut to approach a
 figure, and the ceiling of 120,000 cells stands.
 
-The cells and area of each unit are entered in the table below from the
-first synthesis of the derivative.
+The cells and area of each unit are listed below, largest area first. They
+come from a synthesis of the same RTL that keeps the hierarchy. Logic is
+not optimized across unit boundaries there, so it counts 75,517 cells,
+2,000 more than the flat netlist.
 
-=============================  ==========  ==========
+=============================  ==========  ===============
 Unit                           Cells       Area (um2)
-=============================  ==========  ==========
-input stage                    -           -
-premultiplier                  -           -
-read crossbar                  -           -
-butterfly                      -           -
-lane coefficient units         -           -
-output multipliers             -           -
-write crossbar                 -           -
-bank scheduler                 -           -
-bank interfaces (12)           -           -
-output reorder                 -           -
-ring node                      -           -
-total                          -           -
-=============================  ==========  ==========
+=============================  ==========  ===============
+output multipliers (4)             19,580          265,289
+premultiplier                      17,697          230,396
+butterfly                          12,657          164,738
+lane coefficient units (4)         10,477          128,314
+output reorder                      4,997           83,499
+bank interfaces (12)                2,057           77,378
+bank scheduler                      1,387           33,483
+read crossbar                       1,838           32,877
+ring node                           1,674           31,224
+write crossbar                      1,251           22,089
+input stage                           925           16,867
+kernel words and top glue             977     about 18,250
+total, by unit                     75,517  about 1,104,400
+flat netlist                       73,517        1,084,943
+=============================  ==========  ===============
 
 9.10 Outline
 ------------
@@ -1143,10 +1162,33 @@ synthesis. It is a 3:1 rectangle whose core gives a starting utilization
 of 62% with the spare clusters of section 7.4 counted. A bank row holds four
 working banks of 702.83 um, two bank gaps of 20.16 um and the 216.96 um pin
 channel of the stream pins, 3,068.60 um in all, so the core is at least
-3,069 um wide and 3.14 mm2 in area. At 62% this needs at least about
-0.97 mm2 of cells and spare clusters beside the 0.972 mm2 of macros, and
-with less the floorplan stage stops because a bank row does not fit. The
-estimated 1.25 mm2 of cells gives a core of about 3.28 x 1.09 mm.
+3,069 um wide and, at 3:1, 3.14 mm2 in area. At 62% such a core holds
+0.974 mm2 of cells and spare clusters beside the 0.972 mm2 of macros.
+
+The first floorplan of the derivative (run record 10) was sized from the
+first synthesis. Its figures are listed below. The cell area has the scan
+flip-flops in place and leaves out the synthesized buffers, as in section
+7.1. The floorplan stage sized the core with an estimate of 208 spare
+clusters, and the spares stage then placed 210.
+
+===============================  ===============================
+Item                             Value
+===============================  ===============================
+cells (9,569 scan flip-flops)    1,188,581 um2
+spare clusters                   210, 2,940 cells, 38,483 um2
+macros                           972,090 um2
+core                             3257.76 x 1088.64 um, 3.547 mm2
+die                              3277.92 x 1111.32 um, 3.643 mm2
+aspect of the core               2.99
+starting utilization             62.01%
+===============================  ===============================
+
+The core is 189 um wider than the least width, and its cells and spare
+clusters take 1.227 mm2. With less than 0.974 mm2, 62% and 3:1 cannot both
+hold at the least width. The least width and 62% then hold, and the core
+is made lower, so that its aspect goes above 3:1. The floorplan stage does
+not apply this rule. It stops with an error where a bank row does not fit
+the core.
 
 The pins keep the sides of ``czt_engine``: the input stream enters on the
 north over the premultiplier, the output stream leaves on the south under
@@ -1154,3 +1196,104 @@ the output reorder, and the ring and scan ports are on the west. The macros
 are placed by data flow. The kernel banks are placed from the output order
 of section 9.2, since kernel bank ``q`` feeds output multiplier ``q`` alone.
 The spare cell grid and the band clusters are those of the eight-lane base.
+
+9.11 Clock gating
+-----------------
+
+The derivative gates the groups of section 6.6 with enables formed the same
+way, but the gate counts and the edges passed follow the four-lane
+pipeline. The gates are listed below with the flip-flops behind each gate in
+the first synthesis (run record 10) and the edges that a gate must pass.
+
+======================  =====  ===================  =====  ==========================================
+Gate                    Count  Registers            Flops  Edges passed
+======================  =====  ===================  =====  ==========================================
+``u_datapath_gate``     1      read crossbar,       3,355  while a half is in cycles 2 to 11
+                               butterfly, output
+                               multipliers, write
+                               crossbar
+``u_premult_gate``      1      premultiplier        1,474  from ``h + 1`` to ``h + 7`` of each beat
+                                                           taken in cycle ``h``, and one after a
+                                                           chirp rate change
+``u_port_a_gate``       8      port A enable,       41     the edges that start cycles 0, 1 and 2
+                               address and read            of each read at the pins
+                               capture
+``u_port_b_gate``       8      port B enable,       41     the edges that start cycles 13 and 14 of
+                               address and data            each half's write
+``u_interface_gate``    4      kernel bank pin      201    the edge that loads a read or write at
+                               registers and read          the pins and the two after it, for a
+                               capture                     kernel write in its own bank only
+``u_reorder_gate``      1      output reorder, all  955    from the end of the cycle in which a
+                               registers                   drain starts to the edge after its last
+                                                           beat is taken
+``u_kernel_word_gate``  1      kernel word wire     256    the edge that starts cycle 7 of each F3
+                               stage of the four           butterfly, once for both halves
+                               lanes
+``u_rate_gate``         2      chirp rate copy      32     the edge after each chirp rate taken at
+                               (``rate``) of               the crossing
+                               coefficient units 0
+                               and 1
+``u_chirp_gate``        2      post-chirp           128    the edge that starts cycle 1 of each I3
+                               accumulators of             half
+                               lanes 0 to 3, two
+                               in each of units 0
+                               and 1
+``u_input_gate``        1      input register and   200    the edges that end a cycle with
+                               chirp rate copy             ``s_axis_tready`` or the fill high and
+                               (``chirp_seen``) of         the edge after each, and the edge after
+                               the input stage             each chirp rate taken at the crossing
+======================  =====  ===================  =====  ==========================================
+
+The 29 gates leave 1,337 flip-flops of ``clk`` ungated, beside the 212 of
+``ring_clk``, of 9,569 in all. Each enable register takes the access of the
+next cycle as in section 6.6. Where the access follows a butterfly, it is
+taken from the pipeline cycle below:
+
+- port B: a half's write in cycle 11,
+- kernel bank interface: the even half of an F3 butterfly in cycle 2,
+- kernel word: the even half of an F3 butterfly in cycle 5,
+- post-chirp accumulator: every I3 half in cycle -1.
+
+The activity bench of the derivative counts the gates of each group and
+checks that a kernel write opens only its own bank's interface gate.
+
+9.12 Register bits that are never read
+--------------------------------------
+
+The register bits that the RTL of the derivative holds and its first
+synthesis (run record 10) lacks are listed below, with the reason why no
+logic reads them.
+
+==============  ==============================  ====  =====  ====================================
+Unit            Registers                       Bits  Count  Reason
+==============  ==============================  ====  =====  ====================================
+butterfly       ``bf_s2_odd_sum`` of the 8      1:0   16     The carry row is zero in bits 1:0,
+                odd output words                             so the add takes no carry from them
+                (``g_odd[*].g_part[*]``)                     and they reach only bits 1:0 of the
+                                                             total, which the shift by 19 drops.
+multipliers     ``mul_s1_real`` and             0     12     As in section 2.6.
+                ``mul_s1_imag`` of the 4
+                output multipliers and the 2
+                premultiplier products
+premultiplier   ``valid_delay`` and             all   8      They delay the product valid and
+                ``half_delay``, stages 3 to 6                half, which only the assertions on
+                                                             the products read.
+bank scheduler  ``history_*``, ``written_*``,   all   239    They follow each half and drain
+                ``drained`` and                              read for the assertions on the bank
+                ``drain_pin_*``                              pins, the write-back order and read
+                                                             after write, and nothing else reads
+                                                             them.
+bank scheduler  ``select_half``                 all   1      Only the assertion that a product
+                                                             half matches the issued half reads
+                                                             it.
+bank scheduler  ``write_rotation`` of bank      0     4      An odd bank port ``k`` takes lane
+                ports 1, 3, 5 and 7                          port ``((k - r) mod 8) div 2``,
+                                                             which does not depend on bit 0 of
+                                                             ``r``.
+==============  ==============================  ====  =====  ====================================
+
+Synthesis removes these 280 bits, counted by comparing the flip-flops of
+the elaborated RTL (9,849 bits) with those of the synthesized netlist
+(9,569 bits). The ``phase_valid`` register of the chirp generator, which
+synthesis removes at eight lanes, is kept, because it times the lookups of
+lanes 1 and 3.
