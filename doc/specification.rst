@@ -972,9 +972,11 @@ Cycle   Register and the logic ahead of it
 4       read crossbar rotation to four lane ports
 5       butterfly stage 1 (``bf_s1``), the four-point sums of the half
         (the even sums are held through cycle 6)
-7       butterfly stage 2 (``bf_s2``), join of the eight sums, held
-        through cycle 8
-8       butterfly stage 3 (``bf_s3``), rounded and saturated outputs
+7       butterfly stage 2 (``bf_s2``): the even outputs joined, rounded
+        and saturated, and each odd output as a sum row and a carry row
+        with the products by ``K``, held through cycle 8
+8       butterfly stage 3 (``bf_s3``): the even outputs, and the odd
+        outputs' carry-propagate sum (``bf_s3_odd_total``)
 9       multiplier stage 1 (``mul_s1``)
 10      multiplier stage 2 (``mul_s2``)
 11      multiplier stage 3 (``mul_s3``), rounded and saturated product
@@ -982,20 +984,26 @@ Cycle   Register and the logic ahead of it
 13      write address, data and enable at the bank
 ======  ============================================================
 
-Every register of the butterfly has logic ahead of it, and none merely
-delays raw points. The odd sums may begin the products by ``K`` of
-``w(1)`` and ``w(3)`` in stage 1 in carry-save form.
+The odd outputs leave one cycle after the even ones, and their stage 3
+uses that cycle. Their sum and carry rows are added into
+``bf_s3_odd_total`` in cycle 7, which keeps the bits above the rounding
+point, and the total is saturated on its way into ``bf_s3_result`` in
+cycle 8, which launches them in cycle 9. Every register
+of the butterfly has logic ahead of it, and none merely delays raw points.
 
 The stage-balance target of section 5.1 applies at both levels to the six
-stages named by register, those whose registers are named ``bf_s1`` to
-``mul_s3``. Their launch cycles are listed below.
+stages named by register, those of the butterfly (``u_butterfly``) and the
+output multipliers (``g_lane[*].u_out_mult``) whose registers are named
+``bf_s1`` to ``mul_s3``. The premultiplier's multiplier stages carry the
+same names but are outside the set. The launch cycles are listed below.
 
 ==========  ===========  ==================================
 Stage       Eight lanes  Four lanes (even, odd outputs)
 ==========  ===========  ==================================
 ``bf_s1``   5            5 (even sums), 6 (odd sums)
 ``bf_s2``   6            7
-``bf_s3``   7            8, 9
+``bf_s3``   7            8 (even outputs, odd totals), 9 (odd
+                         outputs)
 ``mul_s1``  8            9, 10
 ``mul_s2``  9            10, 11
 ``mul_s3``  10           11, 12
