@@ -534,3 +534,62 @@ butterfly arithmetic, the multipliers, the kernel order and the post-chirp
 carrying over bit-exact; the reset lengths; the 120,000 ceiling; and the
 bench's 40 s at about 15 to 20 s a run at four lanes. CI time, IR drop,
 scan chain balance and the spare grid on the smaller die were not worked.
+
+13. Review of the derivative's specification and RTL
+====================================================
+
+The derivative's specification (section 9), the interface specification's
+levels and the four-lane RTL were read against the plan and its review of
+section 12 by a reviewer who had no part in them. Cases were worked by
+reading, arithmetic and runs of the model's own functions. No RTL was
+simulated or synthesized for the review. The faults found and their fixes
+are listed below.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+D1     Section 9 kept sections 2.6 and 6.6 for the derivative,     minor     Section 9 has its own clock-gating table (section 9.11, 29  the four-lane activity bench (make bench_probes_l4,
+       but its never-read bits and its clock gates differ: the               gates) and its own list of never-read bits (section 9.12),  9 runs, and its 12 mutants); make removed_registers
+       data path gate passes cycles 2 to 11, the premultiplier               and the removed-register check takes the level's list.      LEVEL=czt_engine_l4
+       gate h + 1 to h + 7, the kernel word gate the edge of
+       cycle 7 once per F3 butterfly, there are two rate and two
+       chirp gates, and a kernel write opens only its own bank's
+       gate.
+D2     The write crossbar has no half input, so in each half the   minor     Stated in section 9.2. No write enable passes the words,    the workload run with every bin checked; sustained
+       four banks that are not written take the other half's                 and the cost is part of the power in sustained operation.   power of the first full pass (run record 10)
+       words into their data registers, which costs toggles and
+       was not stated.
+D3     The interface specification's source rule went from 80 to   serious   The 76 and 155 cycles are counted from TREADY's first rise  the model's schedule at both levels; interface
+       76 cycles at eight lanes without a record of the                      for the first beat. The interface specification gives the   specification sections 2.1 and 5
+       correction to release 1.3, the count had no start, and at             cost of a missed beat at four lanes, and the release notes
+       four lanes a beat not offered in a high TREADY cycle costs            record the correction with its reason (388 + 16 = 404 >
+       two cycles, not one.                                                  400). Finding C10 keeps its figure as recorded.
+D4     Section 9.3 described the butterfly stages as planned, not  minor     Section 9.3 gives the stages as built, after the odd        make stage_balance LEVEL=czt_engine_l4 at placement
+       as built, and did not say that the premultiplier's                    outputs' add moved into a register of its own in bf_s3,     and on the sign-off timing of the first full pass
+       multiplier stages are outside the set.                                and names the butterfly and the output multipliers as the
+                                                                             set.
+D5     The interface specification gave only the lone-window       minor     Interface specification section 5 gives both for each       the model's schedule_windows at both levels
+       latency, not the latency in a stream (1,611 cycles from               level, from the model.
+       first beat to TLAST at four lanes) or the acceptance
+       pattern of first beats.
+D6     Nothing tested the derivative's copies of the ring node     minor     make level_copies compares each copy with the eight-lane    make level_copies_cases and ring_bench_l4_cases in
+       and radar port, which carry R7, and nothing kept them                 file patched and renamed, and make ring_bench_l4 runs the   CI (a changed copy and a radar port that opens all
+       equal to the released files with the R7 patch applied.                ring node's unit bench with its R7 patch on the copies.     four gates fail)
+D7     At the reviewed commit the derivative's bench, sign-off     serious   The bench tops, the configuration, the level's flow and     CI's four-lane steps and the whole sign-off run of
+       configuration and make targets were not in the repository,            its CI steps are committed.                                 the derivative (run record 10)
+       so its claims could not be reproduced.
+D8     Section 9.10 had no rule for a synthesis so small that 62%  minor     Stated: the least width and 62% hold and the aspect goes    the floorplan check on the derivative's first
+       and 3:1 cannot both hold with the least core width.                   above 3:1. The floorplan stage does not apply it and stops  floorplan
+                                                                             instead, which section 9.10 says. The derivative's core is
+                                                                             189 um wider than the least width.
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+The reviewer also worked and found sound: the kernel bank address at the
+pins in cycle 4, which lets the row be held for the odd half; the products
+by ``K`` in bf_s2, bit-exact with the eight-lane butterfly on 20,000 point
+sets in both directions; the rate of 772 cycles, since the switch to a new
+F1 does not double at four lanes; the zero fill after a disable; ``L = 13``
+in every pass with write-back at 13 and 14 for the two halves; no bank port
+used twice and the drain's read after write over the model's 36 windows;
+the instance names; and the outline figures. Timing, size, power, scan and
+gate-level simulation were not checked.
