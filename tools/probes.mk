@@ -128,9 +128,11 @@ bench_probes_l4:
 	$(MAKE) -s bench_probes $(PROBES_L4_ARGS)
 
 # Mutants of the four-lane RTL that only the probes see: R7 undone, so that a
-# kernel write opens every kernel bank's interface gate, the gated groups held
-# open and I3's unread writes enabled again. Each must fail its run with the
-# message named.
+# kernel write opens every kernel bank's interface gate, the sign-off's
+# survivors by number, the gated groups held open and I3's unread writes
+# enabled again. premult_busy, datapath_busy and i3_writes are also survivors
+# 30, 96 and 109 of the present draw. Each must fail its run with the message
+# named.
 bench_probes_l4_mutants: PROBES_WORK  = $(PROBES_L4_WORK)
 bench_probes_l4_mutants: PROBES_RTL   = $(PROBES_L4_RTL)
 bench_probes_l4_mutants: PROBES_TOP   = czt_engine_l4_probe_tb
@@ -140,6 +142,12 @@ bench_probes_l4_mutants: PROBES_BENCH = tb/czt_engine_l4_tb.sv tb/czt_engine_l4_
 
 bench_probes_l4_mutants:
 	$(call probes_mutant,r7_all_banks,rtl/czt_ring_radar_port_l4.sv,s/take_kernel \&\& held_index\[2:1\] == 2'(q)/take_kernel/,test=latency,edges of the kernel bank 0 interface clock gate for 128 writes)
+	$(call probes_mutant,8,rtl/czt_ring_radar_port_l4.sv,s/request_seen && !acknowledge/request_seen \&\& !1'b0/,test=latency,kernel bank writes)
+	$(call probes_mutant,90,rtl/czt_bank_sched_l4.sv,s/= pass_read_enable\[k\] | drain_read_enable\[k\]/= (pass_read_enable[k] | k == 2) | drain_read_enable[k]/,test=latency,working bank reads)
+	$(call probes_mutant,95,rtl/czt_ring_radar_port_l4.sv,/assign chirp_write_next/s/|| /|| !/,test=latency,idle after lone window .*chirp rate copy clock gates)
+	$(call probes_mutant,102,rtl/czt_coef_unit_l4.sv,s/(rate_clock_enable | ~rst_n)/(rate_clock_enable | ~rst_n | UNIT == 0)/,test=latency,idle after lone window .*chirp rate copy clock gates)
+	$(call probes_mutant,105,rtl/czt_bank_sched_l4.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 7)/,test=latency,working bank reads)
+	$(call probes_mutant,107,rtl/czt_bank_sched_l4.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 0)/,test=latency,working bank reads)
 	$(call probes_mutant,premult_busy,rtl/czt_in_stage_l4.sv,s/| (|beat_history) |/| 1'b1 |/,test=latency,idle after lone window .*premultiplier clock gates)
 	$(call probes_mutant,datapath_busy,rtl/czt_bank_sched_l4.sv,s/datapath_busy = datapath_busy | trunk_valid\[c\];/datapath_busy = 1'b1;/,test=latency,idle after lone window .*data path clock gates)
 	$(call probes_mutant,port_a_open,rtl/czt_work_bank.sv,s/(port_a_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*working bank port A clock gates)
@@ -151,4 +159,4 @@ bench_probes_l4_mutants:
 	$(call probes_mutant,chirp_open,rtl/czt_coef_unit_l4.sv,s/(chirp_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*post-chirp accumulator clock gates)
 	$(call probes_mutant,input_open,rtl/czt_in_stage_l4.sv,s/(input_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*input register clock gates)
 	$(call probes_mutant,i3_writes,rtl/czt_bank_sched_l4.sv,s/return !(pass == PASS_I3 \&\& lane\[2\]);/return !(1'b0);/,test=latency,working bank writes)
-	@echo "probes mutants at four lanes: R7 undone, the premultiplier and data path kept busy, the eight gate groups held open and the I3 writes"
+	@echo "probes mutants at four lanes: R7 undone, 8, 90, 95, 102, 105 and 107 caught, the premultiplier and data path kept busy, the eight gate groups held open and the I3 writes"
