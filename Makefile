@@ -282,6 +282,37 @@ signoff_eco: gds eco_gds eco_timing eco_layers
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(ECO_DIR)/final.def
 	$(MAKE) -s clock_arrivals FLOW_DIR=$(ECO_DIR)
 
+# The four-lane level's own checks on its routed layout, then its whole
+# sign-off run, which make signoff leaves out. Besides the base's checks it
+# runs the radar reset check on both netlists, the removed registers and the
+# proof of the routed netlist. Called at another level, the target runs
+# itself at czt_engine_l4. L4_SIGNOFF_DIR moves the run's output.
+L4_SIGNOFF_DIR ?= build/signoff/czt_engine_l4
+
+.PHONY: signoff_l4
+ifeq ($(LEVEL),czt_engine_l4)
+signoff_l4: gds extract
+	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/final.gds
+	$(MAKE) -s check_power_sources
+	taskset -c $(CPUS) python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v \
+	    --chains $(FLOW_DIR)/scan_chains.txt --work $(FLOW_DIR)/scan_shift_sim --threads $(THREADS) --top $(LEVEL)
+	$(MAKE) -s reset_x_check NETLIST=$(FLOW_DIR)/final.v WORK=$(FLOW_DIR)/reset_x
+	$(MAKE) -s -o synth check_radar_resets
+	$(MAKE) -s -o synth check_radar_resets RESET_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) -s -o synth removed_registers
+	$(MAKE) -s power_window
+	$(MAKE) -s equiv_now
+	signoff run $(LEVEL_CONFIG) --out $(L4_SIGNOFF_DIR) $(SIGNOFF_ARGS)
+	python3 scripts/stage_balance.py --level $(LEVEL) $(L4_SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
+	    --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/final.def
+	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/final.def
+	$(MAKE) -s clock_arrivals
+else
+signoff_l4:
+	$(MAKE) signoff_l4 LEVEL=czt_engine_l4 FLOW_DIR=build/flow_l4
+endif
+
 # Power of the same layout over the idle and kernel-load spans of the
 # workload run, each in a folder of its own. The ECO'd layout takes its own
 # configuration and folder (POWER_SPANS_CONFIG=signoff/czt_engine_eco.toml
@@ -373,17 +404,28 @@ spare_map:
 
 # Register bits of the RTL that synthesis removes, each in a group that the
 # specification accounts for. The list that leaves the butterfly group out
-# must fail.
+# must fail. The four-lane level has its own list, and its butterfly group
+# is dropped from a copy of it.
 REGISTER_DIR = $(FLOW_DIR)/registers
+L4_REMOVED   = designs/czt_engine_l4_removed_registers.txt
 
 .PHONY: removed_registers
 removed_registers: synth
 	mkdir -p $(REGISTER_DIR)
 	yosys -q -l $(REGISTER_DIR)/rtl_registers.log \
 	    -p "tcl scripts/rtl_registers.tcl $(DESIGN) $(REGISTER_DIR)/rtl_registers.il" > /dev/null
+ifeq ($(LEVEL),czt_engine_l4)
+	grep -v bf_s2_odd_sum $(L4_REMOVED) > $(REGISTER_DIR)/missing_group_expected.txt
+	! python3 scripts/removed_registers.py $(REGISTER_DIR)/rtl_registers.il $(FLOW_DIR)/synth.v \
+	    --expected $(REGISTER_DIR)/missing_group_expected.txt > $(REGISTER_DIR)/missing_group.txt
+	grep -q '^removed_registers: FAIL [0-9]* removed bits are in no expected group, first u_butterfly.g_odd' \
+	    $(REGISTER_DIR)/missing_group.txt
+	python3 scripts/removed_registers.py $(REGISTER_DIR)/rtl_registers.il $(FLOW_DIR)/synth.v --expected $(L4_REMOVED)
+else
 	! python3 scripts/removed_registers.py $(REGISTER_DIR)/rtl_registers.il $(FLOW_DIR)/synth.v \
 	    --expected tests/cases/removed_registers_missing_group.txt > $(REGISTER_DIR)/missing_group.txt
 	python3 scripts/removed_registers.py $(REGISTER_DIR)/rtl_registers.il $(FLOW_DIR)/synth.v
+endif
 
 stage_balance: report_place
 	python3 scripts/stage_balance.py --level $(LEVEL) $(FLOW_DIR)/reports/place_setup_endpoints.rpt
@@ -473,6 +515,9 @@ check_stitch_cases: global_place
 	    flow/scan_stitch.tcl > $(FLOW_DIR)/logs/stitch_case.log 2>&1
 	grep -q "CLK of spare flip-flop spare_000_flop is not tied low by a spare tie" $(FLOW_DIR)/logs/stitch_case.log
 
+# The scan shift takes czt_engine as the top unless told another.
+SCAN_TOP = $(if $(filter-out czt_engine,$(LEVEL)), --top $(LEVEL))
+
 # Scan shift of the routed netlist with two chains' outputs swapped in a
 # copy of its chain list: every chain of the swapped pair must fail.
 check_scan_cases: final
@@ -482,7 +527,7 @@ check_scan_cases: final
 	          for (n = 1; n <= NR; n++) print line[n] }' \
 	    $(FLOW_DIR)/scan_chains.txt > $(FLOW_DIR)/scan_swapped/scan_chains.txt
 	! python3 scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/scan_swapped/scan_chains.txt \
-	    --work $(FLOW_DIR)/scan_swapped --threads $(THREADS) > $(FLOW_DIR)/scan_swapped/result.txt
+	    --work $(FLOW_DIR)/scan_swapped --threads $(THREADS)$(SCAN_TOP) > $(FLOW_DIR)/scan_swapped/result.txt
 	grep -q '^scan_in\[0\] -> scan_out\[2\]: .* bits wrong' $(FLOW_DIR)/scan_swapped/result.txt
 	grep -q '^scan_in\[2\] -> scan_out\[0\]: .* bits wrong' $(FLOW_DIR)/scan_swapped/result.txt
 

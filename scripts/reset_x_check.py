@@ -4,6 +4,7 @@
 # ==============================================================================
 import argparse
 import os
+import re
 import signal
 import subprocess
 import sys
@@ -25,6 +26,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist of czt_engine")
     parser.add_argument("--work", required=True, help="folder for the file list and the log")
     parser.add_argument("--testbench", default="tb/reset_x_tb.sv")
+    parser.add_argument("--top", help="module of the netlist to put in place of the testbench's dut module")
     parser.add_argument("--models", nargs="*", default=[], help="cell and memory models")
     parser.add_argument("--timeout", type=float, default=180.0, help="wall time limit in seconds")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command")
@@ -41,6 +43,23 @@ def main():
         fail("missing input " + ", ".join(missing))
 
     os.makedirs(args.work, exist_ok=True)
+
+    # The testbench instantiates czt_engine, so another level's top runs in
+    # a copy of it whose dut names that top.
+    if args.top:
+        with open(args.testbench) as source:
+            text = source.read()
+        instance = re.compile(r"^(\s*)(\w+)(\s+dut\s*\()", re.M)
+        found = instance.findall(text)
+        if len(found) != 1:
+            fail(f"{args.testbench} holds {len(found)} dut instances, one expected")
+        if found[0][1] != args.top:
+            copy = os.path.join(args.work, os.path.basename(args.testbench))
+            with open(copy, "w") as target:
+                target.write(instance.sub(lambda match: match.group(1) + args.top + match.group(3), text))
+            sources[-1] = copy
+        print(f"dut module {args.top}, testbench {sources[-1]}")
+
     with open(os.path.join(args.work, "files.f"), "w") as listing:
         for path in sources:
             listing.write(os.path.abspath(path) + "\n")

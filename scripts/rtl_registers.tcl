@@ -17,7 +17,9 @@ close $channel
 
 if {![regexp {"top"\s*:\s*"([^"]+)"} $design_text -> top]} { error "$design_json names no top" }
 if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $design_text -> body]} { error "$design_json lists no RTL files" }
-set root [file dirname [file normalize $design_json]]
+# The listed files count from the project root, where make runs, since a
+# level's design list may lie in designs/.
+set root [pwd]
 set rtl_files [lmap {all name} [regexp -all -inline {"([^"]*)"} $body] { file join $root $name }]
 
 # ------------------------------------------------------------------

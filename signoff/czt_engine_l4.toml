@@ -214,41 +214,42 @@ sources.VSS = [
     ["TopMetal1", 1913.68, 50.0], ["TopMetal1", 1989.28, 50.0], ["TopMetal1", 2064.88, 50.0], ["TopMetal1", 2140.48, 50.0], ["TopMetal1", 2216.08, 50.0],
     ["TopMetal1", 2291.68, 50.0], ["TopMetal1", 2367.28, 50.0], ["TopMetal1", 2442.88, 50.0], ["TopMetal1", 2518.48, 50.0], ["TopMetal1", 2594.08, 50.0],
     ["TopMetal1", 2669.68, 50.0], ["TopMetal1", 2745.28, 50.0], ["TopMetal1", 2820.88, 50.0], ["TopMetal1", 2896.48, 50.0], ["TopMetal1", 2972.08, 50.0],
-    ["TopMetal1", 3047.68, 50.0], ["TopMetal1", 3123.28, 50.0], ["TopMetal1", 3198.88, 50.0], ["TopMetal1", 23.68, 150.0], ["TopMetal1", 99.28, 150.0],
-    ["TopMetal1", 174.88, 150.0], ["TopMetal1", 250.48, 150.0], ["TopMetal1", 326.08, 150.0], ["TopMetal1", 401.68, 150.0], ["TopMetal1", 477.28, 150.0],
-    ["TopMetal1", 552.88, 150.0], ["TopMetal1", 628.48, 150.0], ["TopMetal1", 704.08, 150.0], ["TopMetal1", 779.68, 150.0], ["TopMetal1", 855.28, 150.0],
-    ["TopMetal1", 930.88, 150.0], ["TopMetal1", 1006.48, 150.0], ["TopMetal1", 1082.08, 150.0], ["TopMetal1", 1157.68, 150.0], ["TopMetal1", 1233.28, 150.0],
-    ["TopMetal1", 1308.88, 150.0], ["TopMetal1", 1384.48, 150.0], ["TopMetal1", 1460.08, 150.0], ["TopMetal1", 1535.68, 150.0], ["TopMetal1", 1611.28, 150.0],
-    ["TopMetal1", 1686.88, 150.0], ["TopMetal1", 1762.48, 150.0], ["TopMetal1", 1838.08, 150.0], ["TopMetal1", 1913.68, 150.0], ["TopMetal1", 1989.28, 150.0],
-    ["TopMetal1", 2064.88, 150.0], ["TopMetal1", 2140.48, 150.0], ["TopMetal1", 2216.08, 150.0], ["TopMetal1", 2291.68, 150.0], ["TopMetal1", 2367.28, 150.0],
-    ["TopMetal1", 2442.88, 150.0], ["TopMetal1", 2518.48, 150.0], ["TopMetal1", 2594.08, 150.0], ["TopMetal1", 2669.68, 150.0], ["TopMetal1", 2745.28, 150.0],
-    ["TopMetal1", 2820.88, 150.0], ["TopMetal1", 2896.48, 150.0], ["TopMetal1", 2972.08, 150.0], ["TopMetal1", 3047.68, 150.0], ["TopMetal1", 3123.28, 150.0],
-    ["TopMetal1", 3198.88, 150.0], ["TopMetal1", 23.68, 250.0], ["TopMetal1", 99.28, 250.0], ["TopMetal1", 174.88, 250.0], ["TopMetal1", 250.48, 250.0],
-    ["TopMetal1", 326.08, 250.0], ["TopMetal1", 401.68, 250.0], ["TopMetal1", 477.28, 250.0], ["TopMetal1", 552.88, 250.0], ["TopMetal1", 628.48, 250.0],
-    ["TopMetal1", 704.08, 250.0], ["TopMetal1", 779.68, 250.0], ["TopMetal1", 855.28, 250.0], ["TopMetal1", 930.88, 250.0], ["TopMetal1", 1006.48, 250.0],
-    ["TopMetal1", 1082.08, 250.0], ["TopMetal1", 1157.68, 250.0], ["TopMetal1", 1233.28, 250.0], ["TopMetal1", 1308.88, 250.0], ["TopMetal1", 1384.48, 250.0],
-    ["TopMetal1", 1460.08, 250.0], ["TopMetal1", 1535.68, 250.0], ["TopMetal1", 1611.28, 250.0], ["TopMetal1", 1686.88, 250.0], ["TopMetal1", 1762.48, 250.0],
-    ["TopMetal1", 1838.08, 250.0], ["TopMetal1", 1913.68, 250.0], ["TopMetal1", 1989.28, 250.0], ["TopMetal1", 2064.88, 250.0], ["TopMetal1", 2140.48, 250.0],
-    ["TopMetal1", 2216.08, 250.0], ["TopMetal1", 2291.68, 250.0], ["TopMetal1", 2367.28, 250.0], ["TopMetal1", 2442.88, 250.0], ["TopMetal1", 2518.48, 250.0],
-    ["TopMetal1", 2594.08, 250.0], ["TopMetal1", 2669.68, 250.0], ["TopMetal1", 2745.28, 250.0], ["TopMetal1", 2820.88, 250.0], ["TopMetal1", 2896.48, 250.0],
-    ["TopMetal1", 2972.08, 250.0], ["TopMetal1", 3047.68, 250.0], ["TopMetal1", 3123.28, 250.0], ["TopMetal1", 3198.88, 250.0], ["TopMetal1", 23.68, 350.0],
-    ["TopMetal1", 99.28, 350.0], ["TopMetal1", 174.88, 350.0], ["TopMetal1", 250.48, 350.0], ["TopMetal1", 326.08, 350.0], ["TopMetal1", 401.68, 350.0],
-    ["TopMetal1", 477.28, 350.0], ["TopMetal1", 552.88, 350.0], ["TopMetal1", 628.48, 350.0], ["TopMetal1", 704.08, 350.0], ["TopMetal1", 779.68, 350.0],
-    ["TopMetal1", 855.28, 350.0], ["TopMetal1", 930.88, 350.0], ["TopMetal1", 1006.48, 350.0], ["TopMetal1", 1082.08, 350.0], ["TopMetal1", 1157.68, 350.0],
-    ["TopMetal1", 1233.28, 350.0], ["TopMetal1", 1308.88, 350.0], ["TopMetal1", 1384.48, 350.0], ["TopMetal1", 1460.08, 350.0], ["TopMetal1", 1535.68, 350.0],
-    ["TopMetal1", 1611.28, 350.0], ["TopMetal1", 1686.88, 350.0], ["TopMetal1", 1762.48, 350.0], ["TopMetal1", 1838.08, 350.0], ["TopMetal1", 1913.68, 350.0],
-    ["TopMetal1", 1989.28, 350.0], ["TopMetal1", 2064.88, 350.0], ["TopMetal1", 2140.48, 350.0], ["TopMetal1", 2216.08, 350.0], ["TopMetal1", 2291.68, 350.0],
-    ["TopMetal1", 2367.28, 350.0], ["TopMetal1", 2442.88, 350.0], ["TopMetal1", 2518.48, 350.0], ["TopMetal1", 2594.08, 350.0], ["TopMetal1", 2669.68, 350.0],
-    ["TopMetal1", 2745.28, 350.0], ["TopMetal1", 2820.88, 350.0], ["TopMetal1", 2896.48, 350.0], ["TopMetal1", 2972.08, 350.0], ["TopMetal1", 3047.68, 350.0],
-    ["TopMetal1", 3123.28, 350.0], ["TopMetal1", 3198.88, 350.0], ["TopMetal1", 23.68, 450.0], ["TopMetal1", 99.28, 450.0], ["TopMetal1", 174.88, 450.0],
-    ["TopMetal1", 250.48, 450.0], ["TopMetal1", 326.08, 450.0], ["TopMetal1", 401.68, 450.0], ["TopMetal1", 477.28, 450.0], ["TopMetal1", 552.88, 450.0],
-    ["TopMetal1", 628.48, 450.0], ["TopMetal1", 704.08, 450.0], ["TopMetal1", 779.68, 450.0], ["TopMetal1", 855.28, 450.0], ["TopMetal1", 930.88, 450.0],
-    ["TopMetal1", 1006.48, 450.0], ["TopMetal1", 1082.08, 450.0], ["TopMetal1", 1157.68, 450.0], ["TopMetal1", 1233.28, 450.0], ["TopMetal1", 1308.88, 450.0],
-    ["TopMetal1", 1384.48, 450.0], ["TopMetal1", 1460.08, 450.0], ["TopMetal1", 1535.68, 450.0], ["TopMetal1", 1611.28, 450.0], ["TopMetal1", 1686.88, 450.0],
-    ["TopMetal1", 1762.48, 450.0], ["TopMetal1", 1838.08, 450.0], ["TopMetal1", 1913.68, 450.0], ["TopMetal1", 1989.28, 450.0], ["TopMetal1", 2064.88, 450.0],
-    ["TopMetal1", 2140.48, 450.0], ["TopMetal1", 2216.08, 450.0], ["TopMetal1", 2291.68, 450.0], ["TopMetal1", 2367.28, 450.0], ["TopMetal1", 2442.88, 450.0],
-    ["TopMetal1", 2518.48, 450.0], ["TopMetal1", 2594.08, 450.0], ["TopMetal1", 2669.68, 450.0], ["TopMetal1", 2745.28, 450.0], ["TopMetal1", 2820.88, 450.0],
-    ["TopMetal1", 2896.48, 450.0], ["TopMetal1", 2972.08, 450.0], ["TopMetal1", 3047.68, 450.0], ["TopMetal1", 3123.28, 450.0], ["TopMetal1", 3198.88, 450.0],
+    ["TopMetal1", 3047.68, 50.0], ["TopMetal1", 3123.28, 50.0], ["TopMetal1", 3198.88, 50.0], ["TopMetal1", 3274.48, 50.0], ["TopMetal1", 23.68, 150.0],
+    ["TopMetal1", 99.28, 150.0], ["TopMetal1", 174.88, 150.0], ["TopMetal1", 250.48, 150.0], ["TopMetal1", 326.08, 150.0], ["TopMetal1", 401.68, 150.0],
+    ["TopMetal1", 477.28, 150.0], ["TopMetal1", 552.88, 150.0], ["TopMetal1", 628.48, 150.0], ["TopMetal1", 704.08, 150.0], ["TopMetal1", 779.68, 150.0],
+    ["TopMetal1", 855.28, 150.0], ["TopMetal1", 930.88, 150.0], ["TopMetal1", 1006.48, 150.0], ["TopMetal1", 1082.08, 150.0], ["TopMetal1", 1157.68, 150.0],
+    ["TopMetal1", 1233.28, 150.0], ["TopMetal1", 1308.88, 150.0], ["TopMetal1", 1384.48, 150.0], ["TopMetal1", 1460.08, 150.0], ["TopMetal1", 1535.68, 150.0],
+    ["TopMetal1", 1611.28, 150.0], ["TopMetal1", 1686.88, 150.0], ["TopMetal1", 1762.48, 150.0], ["TopMetal1", 1838.08, 150.0], ["TopMetal1", 1913.68, 150.0],
+    ["TopMetal1", 1989.28, 150.0], ["TopMetal1", 2064.88, 150.0], ["TopMetal1", 2140.48, 150.0], ["TopMetal1", 2216.08, 150.0], ["TopMetal1", 2291.68, 150.0],
+    ["TopMetal1", 2367.28, 150.0], ["TopMetal1", 2442.88, 150.0], ["TopMetal1", 2518.48, 150.0], ["TopMetal1", 2594.08, 150.0], ["TopMetal1", 2669.68, 150.0],
+    ["TopMetal1", 2745.28, 150.0], ["TopMetal1", 2820.88, 150.0], ["TopMetal1", 2896.48, 150.0], ["TopMetal1", 2972.08, 150.0], ["TopMetal1", 3047.68, 150.0],
+    ["TopMetal1", 3123.28, 150.0], ["TopMetal1", 3198.88, 150.0], ["TopMetal1", 3274.48, 150.0], ["TopMetal1", 23.68, 250.0], ["TopMetal1", 99.28, 250.0],
+    ["TopMetal1", 174.88, 250.0], ["TopMetal1", 250.48, 250.0], ["TopMetal1", 326.08, 250.0], ["TopMetal1", 401.68, 250.0], ["TopMetal1", 477.28, 250.0],
+    ["TopMetal1", 552.88, 250.0], ["TopMetal1", 628.48, 250.0], ["TopMetal1", 704.08, 250.0], ["TopMetal1", 779.68, 250.0], ["TopMetal1", 855.28, 250.0],
+    ["TopMetal1", 930.88, 250.0], ["TopMetal1", 1006.48, 250.0], ["TopMetal1", 1082.08, 250.0], ["TopMetal1", 1157.68, 250.0], ["TopMetal1", 1233.28, 250.0],
+    ["TopMetal1", 1308.88, 250.0], ["TopMetal1", 1384.48, 250.0], ["TopMetal1", 1460.08, 250.0], ["TopMetal1", 1535.68, 250.0], ["TopMetal1", 1611.28, 250.0],
+    ["TopMetal1", 1686.88, 250.0], ["TopMetal1", 1762.48, 250.0], ["TopMetal1", 1838.08, 250.0], ["TopMetal1", 1913.68, 250.0], ["TopMetal1", 1989.28, 250.0],
+    ["TopMetal1", 2064.88, 250.0], ["TopMetal1", 2140.48, 250.0], ["TopMetal1", 2216.08, 250.0], ["TopMetal1", 2291.68, 250.0], ["TopMetal1", 2367.28, 250.0],
+    ["TopMetal1", 2442.88, 250.0], ["TopMetal1", 2518.48, 250.0], ["TopMetal1", 2594.08, 250.0], ["TopMetal1", 2669.68, 250.0], ["TopMetal1", 2745.28, 250.0],
+    ["TopMetal1", 2820.88, 250.0], ["TopMetal1", 2896.48, 250.0], ["TopMetal1", 2972.08, 250.0], ["TopMetal1", 3047.68, 250.0], ["TopMetal1", 3123.28, 250.0],
+    ["TopMetal1", 3198.88, 250.0], ["TopMetal1", 3274.48, 250.0], ["TopMetal1", 23.68, 350.0], ["TopMetal1", 99.28, 350.0], ["TopMetal1", 174.88, 350.0],
+    ["TopMetal1", 250.48, 350.0], ["TopMetal1", 326.08, 350.0], ["TopMetal1", 401.68, 350.0], ["TopMetal1", 477.28, 350.0], ["TopMetal1", 552.88, 350.0],
+    ["TopMetal1", 628.48, 350.0], ["TopMetal1", 704.08, 350.0], ["TopMetal1", 779.68, 350.0], ["TopMetal1", 855.28, 350.0], ["TopMetal1", 930.88, 350.0],
+    ["TopMetal1", 1006.48, 350.0], ["TopMetal1", 1082.08, 350.0], ["TopMetal1", 1157.68, 350.0], ["TopMetal1", 1233.28, 350.0], ["TopMetal1", 1308.88, 350.0],
+    ["TopMetal1", 1384.48, 350.0], ["TopMetal1", 1460.08, 350.0], ["TopMetal1", 1535.68, 350.0], ["TopMetal1", 1611.28, 350.0], ["TopMetal1", 1686.88, 350.0],
+    ["TopMetal1", 1762.48, 350.0], ["TopMetal1", 1838.08, 350.0], ["TopMetal1", 1913.68, 350.0], ["TopMetal1", 1989.28, 350.0], ["TopMetal1", 2064.88, 350.0],
+    ["TopMetal1", 2140.48, 350.0], ["TopMetal1", 2216.08, 350.0], ["TopMetal1", 2291.68, 350.0], ["TopMetal1", 2367.28, 350.0], ["TopMetal1", 2442.88, 350.0],
+    ["TopMetal1", 2518.48, 350.0], ["TopMetal1", 2594.08, 350.0], ["TopMetal1", 2669.68, 350.0], ["TopMetal1", 2745.28, 350.0], ["TopMetal1", 2820.88, 350.0],
+    ["TopMetal1", 2896.48, 350.0], ["TopMetal1", 2972.08, 350.0], ["TopMetal1", 3047.68, 350.0], ["TopMetal1", 3123.28, 350.0], ["TopMetal1", 3198.88, 350.0],
+    ["TopMetal1", 3274.48, 350.0], ["TopMetal1", 23.68, 450.0], ["TopMetal1", 99.28, 450.0], ["TopMetal1", 174.88, 450.0], ["TopMetal1", 250.48, 450.0],
+    ["TopMetal1", 326.08, 450.0], ["TopMetal1", 401.68, 450.0], ["TopMetal1", 477.28, 450.0], ["TopMetal1", 552.88, 450.0], ["TopMetal1", 628.48, 450.0],
+    ["TopMetal1", 704.08, 450.0], ["TopMetal1", 779.68, 450.0], ["TopMetal1", 855.28, 450.0], ["TopMetal1", 930.88, 450.0], ["TopMetal1", 1006.48, 450.0],
+    ["TopMetal1", 1082.08, 450.0], ["TopMetal1", 1157.68, 450.0], ["TopMetal1", 1233.28, 450.0], ["TopMetal1", 1308.88, 450.0], ["TopMetal1", 1384.48, 450.0],
+    ["TopMetal1", 1460.08, 450.0], ["TopMetal1", 1535.68, 450.0], ["TopMetal1", 1611.28, 450.0], ["TopMetal1", 1686.88, 450.0], ["TopMetal1", 1762.48, 450.0],
+    ["TopMetal1", 1838.08, 450.0], ["TopMetal1", 1913.68, 450.0], ["TopMetal1", 1989.28, 450.0], ["TopMetal1", 2064.88, 450.0], ["TopMetal1", 2140.48, 450.0],
+    ["TopMetal1", 2216.08, 450.0], ["TopMetal1", 2291.68, 450.0], ["TopMetal1", 2367.28, 450.0], ["TopMetal1", 2442.88, 450.0], ["TopMetal1", 2518.48, 450.0],
+    ["TopMetal1", 2594.08, 450.0], ["TopMetal1", 2669.68, 450.0], ["TopMetal1", 2745.28, 450.0], ["TopMetal1", 2820.88, 450.0], ["TopMetal1", 2896.48, 450.0],
+    ["TopMetal1", 2972.08, 450.0], ["TopMetal1", 3047.68, 450.0], ["TopMetal1", 3123.28, 450.0], ["TopMetal1", 3198.88, 450.0], ["TopMetal1", 3274.48, 450.0],
     ["TopMetal1", 23.68, 550.0], ["TopMetal1", 99.28, 550.0], ["TopMetal1", 174.88, 550.0], ["TopMetal1", 250.48, 550.0], ["TopMetal1", 326.08, 550.0],
     ["TopMetal1", 401.68, 550.0], ["TopMetal1", 477.28, 550.0], ["TopMetal1", 552.88, 550.0], ["TopMetal1", 628.48, 550.0], ["TopMetal1", 704.08, 550.0],
     ["TopMetal1", 779.68, 550.0], ["TopMetal1", 855.28, 550.0], ["TopMetal1", 930.88, 550.0], ["TopMetal1", 1006.48, 550.0], ["TopMetal1", 1082.08, 550.0],
@@ -257,41 +258,42 @@ sources.VSS = [
     ["TopMetal1", 1913.68, 550.0], ["TopMetal1", 1989.28, 550.0], ["TopMetal1", 2064.88, 550.0], ["TopMetal1", 2140.48, 550.0], ["TopMetal1", 2216.08, 550.0],
     ["TopMetal1", 2291.68, 550.0], ["TopMetal1", 2367.28, 550.0], ["TopMetal1", 2442.88, 550.0], ["TopMetal1", 2518.48, 550.0], ["TopMetal1", 2594.08, 550.0],
     ["TopMetal1", 2669.68, 550.0], ["TopMetal1", 2745.28, 550.0], ["TopMetal1", 2820.88, 550.0], ["TopMetal1", 2896.48, 550.0], ["TopMetal1", 2972.08, 550.0],
-    ["TopMetal1", 3047.68, 550.0], ["TopMetal1", 3123.28, 550.0], ["TopMetal1", 3198.88, 550.0], ["TopMetal1", 23.68, 650.0], ["TopMetal1", 99.28, 650.0],
-    ["TopMetal1", 174.88, 650.0], ["TopMetal1", 250.48, 650.0], ["TopMetal1", 326.08, 650.0], ["TopMetal1", 401.68, 650.0], ["TopMetal1", 477.28, 650.0],
-    ["TopMetal1", 552.88, 650.0], ["TopMetal1", 628.48, 650.0], ["TopMetal1", 704.08, 650.0], ["TopMetal1", 779.68, 650.0], ["TopMetal1", 855.28, 650.0],
-    ["TopMetal1", 930.88, 650.0], ["TopMetal1", 1006.48, 650.0], ["TopMetal1", 1082.08, 650.0], ["TopMetal1", 1157.68, 650.0], ["TopMetal1", 1233.28, 650.0],
-    ["TopMetal1", 1308.88, 650.0], ["TopMetal1", 1384.48, 650.0], ["TopMetal1", 1460.08, 650.0], ["TopMetal1", 1535.68, 650.0], ["TopMetal1", 1611.28, 650.0],
-    ["TopMetal1", 1686.88, 650.0], ["TopMetal1", 1762.48, 650.0], ["TopMetal1", 1838.08, 650.0], ["TopMetal1", 1913.68, 650.0], ["TopMetal1", 1989.28, 650.0],
-    ["TopMetal1", 2064.88, 650.0], ["TopMetal1", 2140.48, 650.0], ["TopMetal1", 2216.08, 650.0], ["TopMetal1", 2291.68, 650.0], ["TopMetal1", 2367.28, 650.0],
-    ["TopMetal1", 2442.88, 650.0], ["TopMetal1", 2518.48, 650.0], ["TopMetal1", 2594.08, 650.0], ["TopMetal1", 2669.68, 650.0], ["TopMetal1", 2745.28, 650.0],
-    ["TopMetal1", 2820.88, 650.0], ["TopMetal1", 2896.48, 650.0], ["TopMetal1", 2972.08, 650.0], ["TopMetal1", 3047.68, 650.0], ["TopMetal1", 3123.28, 650.0],
-    ["TopMetal1", 3198.88, 650.0], ["TopMetal1", 23.68, 750.0], ["TopMetal1", 99.28, 750.0], ["TopMetal1", 174.88, 750.0], ["TopMetal1", 250.48, 750.0],
-    ["TopMetal1", 326.08, 750.0], ["TopMetal1", 401.68, 750.0], ["TopMetal1", 477.28, 750.0], ["TopMetal1", 552.88, 750.0], ["TopMetal1", 628.48, 750.0],
-    ["TopMetal1", 704.08, 750.0], ["TopMetal1", 779.68, 750.0], ["TopMetal1", 855.28, 750.0], ["TopMetal1", 930.88, 750.0], ["TopMetal1", 1006.48, 750.0],
-    ["TopMetal1", 1082.08, 750.0], ["TopMetal1", 1157.68, 750.0], ["TopMetal1", 1233.28, 750.0], ["TopMetal1", 1308.88, 750.0], ["TopMetal1", 1384.48, 750.0],
-    ["TopMetal1", 1460.08, 750.0], ["TopMetal1", 1535.68, 750.0], ["TopMetal1", 1611.28, 750.0], ["TopMetal1", 1686.88, 750.0], ["TopMetal1", 1762.48, 750.0],
-    ["TopMetal1", 1838.08, 750.0], ["TopMetal1", 1913.68, 750.0], ["TopMetal1", 1989.28, 750.0], ["TopMetal1", 2064.88, 750.0], ["TopMetal1", 2140.48, 750.0],
-    ["TopMetal1", 2216.08, 750.0], ["TopMetal1", 2291.68, 750.0], ["TopMetal1", 2367.28, 750.0], ["TopMetal1", 2442.88, 750.0], ["TopMetal1", 2518.48, 750.0],
-    ["TopMetal1", 2594.08, 750.0], ["TopMetal1", 2669.68, 750.0], ["TopMetal1", 2745.28, 750.0], ["TopMetal1", 2820.88, 750.0], ["TopMetal1", 2896.48, 750.0],
-    ["TopMetal1", 2972.08, 750.0], ["TopMetal1", 3047.68, 750.0], ["TopMetal1", 3123.28, 750.0], ["TopMetal1", 3198.88, 750.0], ["TopMetal1", 23.68, 850.0],
-    ["TopMetal1", 99.28, 850.0], ["TopMetal1", 174.88, 850.0], ["TopMetal1", 250.48, 850.0], ["TopMetal1", 326.08, 850.0], ["TopMetal1", 401.68, 850.0],
-    ["TopMetal1", 477.28, 850.0], ["TopMetal1", 552.88, 850.0], ["TopMetal1", 628.48, 850.0], ["TopMetal1", 704.08, 850.0], ["TopMetal1", 779.68, 850.0],
-    ["TopMetal1", 855.28, 850.0], ["TopMetal1", 930.88, 850.0], ["TopMetal1", 1006.48, 850.0], ["TopMetal1", 1082.08, 850.0], ["TopMetal1", 1157.68, 850.0],
-    ["TopMetal1", 1233.28, 850.0], ["TopMetal1", 1308.88, 850.0], ["TopMetal1", 1384.48, 850.0], ["TopMetal1", 1460.08, 850.0], ["TopMetal1", 1535.68, 850.0],
-    ["TopMetal1", 1611.28, 850.0], ["TopMetal1", 1686.88, 850.0], ["TopMetal1", 1762.48, 850.0], ["TopMetal1", 1838.08, 850.0], ["TopMetal1", 1913.68, 850.0],
-    ["TopMetal1", 1989.28, 850.0], ["TopMetal1", 2064.88, 850.0], ["TopMetal1", 2140.48, 850.0], ["TopMetal1", 2216.08, 850.0], ["TopMetal1", 2291.68, 850.0],
-    ["TopMetal1", 2367.28, 850.0], ["TopMetal1", 2442.88, 850.0], ["TopMetal1", 2518.48, 850.0], ["TopMetal1", 2594.08, 850.0], ["TopMetal1", 2669.68, 850.0],
-    ["TopMetal1", 2745.28, 850.0], ["TopMetal1", 2820.88, 850.0], ["TopMetal1", 2896.48, 850.0], ["TopMetal1", 2972.08, 850.0], ["TopMetal1", 3047.68, 850.0],
-    ["TopMetal1", 3123.28, 850.0], ["TopMetal1", 3198.88, 850.0], ["TopMetal1", 23.68, 950.0], ["TopMetal1", 99.28, 950.0], ["TopMetal1", 174.88, 950.0],
-    ["TopMetal1", 250.48, 950.0], ["TopMetal1", 326.08, 950.0], ["TopMetal1", 401.68, 950.0], ["TopMetal1", 477.28, 950.0], ["TopMetal1", 552.88, 950.0],
-    ["TopMetal1", 628.48, 950.0], ["TopMetal1", 704.08, 950.0], ["TopMetal1", 779.68, 950.0], ["TopMetal1", 855.28, 950.0], ["TopMetal1", 930.88, 950.0],
-    ["TopMetal1", 1006.48, 950.0], ["TopMetal1", 1082.08, 950.0], ["TopMetal1", 1157.68, 950.0], ["TopMetal1", 1233.28, 950.0], ["TopMetal1", 1308.88, 950.0],
-    ["TopMetal1", 1384.48, 950.0], ["TopMetal1", 1460.08, 950.0], ["TopMetal1", 1535.68, 950.0], ["TopMetal1", 1611.28, 950.0], ["TopMetal1", 1686.88, 950.0],
-    ["TopMetal1", 1762.48, 950.0], ["TopMetal1", 1838.08, 950.0], ["TopMetal1", 1913.68, 950.0], ["TopMetal1", 1989.28, 950.0], ["TopMetal1", 2064.88, 950.0],
-    ["TopMetal1", 2140.48, 950.0], ["TopMetal1", 2216.08, 950.0], ["TopMetal1", 2291.68, 950.0], ["TopMetal1", 2367.28, 950.0], ["TopMetal1", 2442.88, 950.0],
-    ["TopMetal1", 2518.48, 950.0], ["TopMetal1", 2594.08, 950.0], ["TopMetal1", 2669.68, 950.0], ["TopMetal1", 2745.28, 950.0], ["TopMetal1", 2820.88, 950.0],
-    ["TopMetal1", 2896.48, 950.0], ["TopMetal1", 2972.08, 950.0], ["TopMetal1", 3047.68, 950.0], ["TopMetal1", 3123.28, 950.0], ["TopMetal1", 3198.88, 950.0],
+    ["TopMetal1", 3047.68, 550.0], ["TopMetal1", 3123.28, 550.0], ["TopMetal1", 3198.88, 550.0], ["TopMetal1", 3274.48, 550.0], ["TopMetal1", 23.68, 650.0],
+    ["TopMetal1", 99.28, 650.0], ["TopMetal1", 174.88, 650.0], ["TopMetal1", 250.48, 650.0], ["TopMetal1", 326.08, 650.0], ["TopMetal1", 401.68, 650.0],
+    ["TopMetal1", 477.28, 650.0], ["TopMetal1", 552.88, 650.0], ["TopMetal1", 628.48, 650.0], ["TopMetal1", 704.08, 650.0], ["TopMetal1", 779.68, 650.0],
+    ["TopMetal1", 855.28, 650.0], ["TopMetal1", 930.88, 650.0], ["TopMetal1", 1006.48, 650.0], ["TopMetal1", 1082.08, 650.0], ["TopMetal1", 1157.68, 650.0],
+    ["TopMetal1", 1233.28, 650.0], ["TopMetal1", 1308.88, 650.0], ["TopMetal1", 1384.48, 650.0], ["TopMetal1", 1460.08, 650.0], ["TopMetal1", 1535.68, 650.0],
+    ["TopMetal1", 1611.28, 650.0], ["TopMetal1", 1686.88, 650.0], ["TopMetal1", 1762.48, 650.0], ["TopMetal1", 1838.08, 650.0], ["TopMetal1", 1913.68, 650.0],
+    ["TopMetal1", 1989.28, 650.0], ["TopMetal1", 2064.88, 650.0], ["TopMetal1", 2140.48, 650.0], ["TopMetal1", 2216.08, 650.0], ["TopMetal1", 2291.68, 650.0],
+    ["TopMetal1", 2367.28, 650.0], ["TopMetal1", 2442.88, 650.0], ["TopMetal1", 2518.48, 650.0], ["TopMetal1", 2594.08, 650.0], ["TopMetal1", 2669.68, 650.0],
+    ["TopMetal1", 2745.28, 650.0], ["TopMetal1", 2820.88, 650.0], ["TopMetal1", 2896.48, 650.0], ["TopMetal1", 2972.08, 650.0], ["TopMetal1", 3047.68, 650.0],
+    ["TopMetal1", 3123.28, 650.0], ["TopMetal1", 3198.88, 650.0], ["TopMetal1", 3274.48, 650.0], ["TopMetal1", 23.68, 750.0], ["TopMetal1", 99.28, 750.0],
+    ["TopMetal1", 174.88, 750.0], ["TopMetal1", 250.48, 750.0], ["TopMetal1", 326.08, 750.0], ["TopMetal1", 401.68, 750.0], ["TopMetal1", 477.28, 750.0],
+    ["TopMetal1", 552.88, 750.0], ["TopMetal1", 628.48, 750.0], ["TopMetal1", 704.08, 750.0], ["TopMetal1", 779.68, 750.0], ["TopMetal1", 855.28, 750.0],
+    ["TopMetal1", 930.88, 750.0], ["TopMetal1", 1006.48, 750.0], ["TopMetal1", 1082.08, 750.0], ["TopMetal1", 1157.68, 750.0], ["TopMetal1", 1233.28, 750.0],
+    ["TopMetal1", 1308.88, 750.0], ["TopMetal1", 1384.48, 750.0], ["TopMetal1", 1460.08, 750.0], ["TopMetal1", 1535.68, 750.0], ["TopMetal1", 1611.28, 750.0],
+    ["TopMetal1", 1686.88, 750.0], ["TopMetal1", 1762.48, 750.0], ["TopMetal1", 1838.08, 750.0], ["TopMetal1", 1913.68, 750.0], ["TopMetal1", 1989.28, 750.0],
+    ["TopMetal1", 2064.88, 750.0], ["TopMetal1", 2140.48, 750.0], ["TopMetal1", 2216.08, 750.0], ["TopMetal1", 2291.68, 750.0], ["TopMetal1", 2367.28, 750.0],
+    ["TopMetal1", 2442.88, 750.0], ["TopMetal1", 2518.48, 750.0], ["TopMetal1", 2594.08, 750.0], ["TopMetal1", 2669.68, 750.0], ["TopMetal1", 2745.28, 750.0],
+    ["TopMetal1", 2820.88, 750.0], ["TopMetal1", 2896.48, 750.0], ["TopMetal1", 2972.08, 750.0], ["TopMetal1", 3047.68, 750.0], ["TopMetal1", 3123.28, 750.0],
+    ["TopMetal1", 3198.88, 750.0], ["TopMetal1", 3274.48, 750.0], ["TopMetal1", 23.68, 850.0], ["TopMetal1", 99.28, 850.0], ["TopMetal1", 174.88, 850.0],
+    ["TopMetal1", 250.48, 850.0], ["TopMetal1", 326.08, 850.0], ["TopMetal1", 401.68, 850.0], ["TopMetal1", 477.28, 850.0], ["TopMetal1", 552.88, 850.0],
+    ["TopMetal1", 628.48, 850.0], ["TopMetal1", 704.08, 850.0], ["TopMetal1", 779.68, 850.0], ["TopMetal1", 855.28, 850.0], ["TopMetal1", 930.88, 850.0],
+    ["TopMetal1", 1006.48, 850.0], ["TopMetal1", 1082.08, 850.0], ["TopMetal1", 1157.68, 850.0], ["TopMetal1", 1233.28, 850.0], ["TopMetal1", 1308.88, 850.0],
+    ["TopMetal1", 1384.48, 850.0], ["TopMetal1", 1460.08, 850.0], ["TopMetal1", 1535.68, 850.0], ["TopMetal1", 1611.28, 850.0], ["TopMetal1", 1686.88, 850.0],
+    ["TopMetal1", 1762.48, 850.0], ["TopMetal1", 1838.08, 850.0], ["TopMetal1", 1913.68, 850.0], ["TopMetal1", 1989.28, 850.0], ["TopMetal1", 2064.88, 850.0],
+    ["TopMetal1", 2140.48, 850.0], ["TopMetal1", 2216.08, 850.0], ["TopMetal1", 2291.68, 850.0], ["TopMetal1", 2367.28, 850.0], ["TopMetal1", 2442.88, 850.0],
+    ["TopMetal1", 2518.48, 850.0], ["TopMetal1", 2594.08, 850.0], ["TopMetal1", 2669.68, 850.0], ["TopMetal1", 2745.28, 850.0], ["TopMetal1", 2820.88, 850.0],
+    ["TopMetal1", 2896.48, 850.0], ["TopMetal1", 2972.08, 850.0], ["TopMetal1", 3047.68, 850.0], ["TopMetal1", 3123.28, 850.0], ["TopMetal1", 3198.88, 850.0],
+    ["TopMetal1", 3274.48, 850.0], ["TopMetal1", 23.68, 950.0], ["TopMetal1", 99.28, 950.0], ["TopMetal1", 174.88, 950.0], ["TopMetal1", 250.48, 950.0],
+    ["TopMetal1", 326.08, 950.0], ["TopMetal1", 401.68, 950.0], ["TopMetal1", 477.28, 950.0], ["TopMetal1", 552.88, 950.0], ["TopMetal1", 628.48, 950.0],
+    ["TopMetal1", 704.08, 950.0], ["TopMetal1", 779.68, 950.0], ["TopMetal1", 855.28, 950.0], ["TopMetal1", 930.88, 950.0], ["TopMetal1", 1006.48, 950.0],
+    ["TopMetal1", 1082.08, 950.0], ["TopMetal1", 1157.68, 950.0], ["TopMetal1", 1233.28, 950.0], ["TopMetal1", 1308.88, 950.0], ["TopMetal1", 1384.48, 950.0],
+    ["TopMetal1", 1460.08, 950.0], ["TopMetal1", 1535.68, 950.0], ["TopMetal1", 1611.28, 950.0], ["TopMetal1", 1686.88, 950.0], ["TopMetal1", 1762.48, 950.0],
+    ["TopMetal1", 1838.08, 950.0], ["TopMetal1", 1913.68, 950.0], ["TopMetal1", 1989.28, 950.0], ["TopMetal1", 2064.88, 950.0], ["TopMetal1", 2140.48, 950.0],
+    ["TopMetal1", 2216.08, 950.0], ["TopMetal1", 2291.68, 950.0], ["TopMetal1", 2367.28, 950.0], ["TopMetal1", 2442.88, 950.0], ["TopMetal1", 2518.48, 950.0],
+    ["TopMetal1", 2594.08, 950.0], ["TopMetal1", 2669.68, 950.0], ["TopMetal1", 2745.28, 950.0], ["TopMetal1", 2820.88, 950.0], ["TopMetal1", 2896.48, 950.0],
+    ["TopMetal1", 2972.08, 950.0], ["TopMetal1", 3047.68, 950.0], ["TopMetal1", 3123.28, 950.0], ["TopMetal1", 3198.88, 950.0], ["TopMetal1", 3274.48, 950.0],
     ["TopMetal1", 23.68, 1050.0], ["TopMetal1", 99.28, 1050.0], ["TopMetal1", 174.88, 1050.0], ["TopMetal1", 250.48, 1050.0], ["TopMetal1", 326.08, 1050.0],
     ["TopMetal1", 401.68, 1050.0], ["TopMetal1", 477.28, 1050.0], ["TopMetal1", 552.88, 1050.0], ["TopMetal1", 628.48, 1050.0], ["TopMetal1", 704.08, 1050.0],
     ["TopMetal1", 779.68, 1050.0], ["TopMetal1", 855.28, 1050.0], ["TopMetal1", 930.88, 1050.0], ["TopMetal1", 1006.48, 1050.0], ["TopMetal1", 1082.08, 1050.0],
@@ -300,6 +302,6 @@ sources.VSS = [
     ["TopMetal1", 1913.68, 1050.0], ["TopMetal1", 1989.28, 1050.0], ["TopMetal1", 2064.88, 1050.0], ["TopMetal1", 2140.48, 1050.0], ["TopMetal1", 2216.08, 1050.0],
     ["TopMetal1", 2291.68, 1050.0], ["TopMetal1", 2367.28, 1050.0], ["TopMetal1", 2442.88, 1050.0], ["TopMetal1", 2518.48, 1050.0], ["TopMetal1", 2594.08, 1050.0],
     ["TopMetal1", 2669.68, 1050.0], ["TopMetal1", 2745.28, 1050.0], ["TopMetal1", 2820.88, 1050.0], ["TopMetal1", 2896.48, 1050.0], ["TopMetal1", 2972.08, 1050.0],
-    ["TopMetal1", 3047.68, 1050.0], ["TopMetal1", 3123.28, 1050.0], ["TopMetal1", 3198.88, 1050.0],
+    ["TopMetal1", 3047.68, 1050.0], ["TopMetal1", 3123.28, 1050.0], ["TopMetal1", 3198.88, 1050.0], ["TopMetal1", 3274.48, 1050.0],
 ]
 # End of the part generated by scripts/power_sources.py.
