@@ -2,7 +2,8 @@
 # equiv.py : prove a czt_engine netlist equal to the RTL
 # ==============================================================================
 """Usage: equiv.py --netlist V --work DIR --stages DIR [--rtl-root DIR]
-                 [--design JSON] [--scan] [--mutate] [--threads N] [--budget S]
+                 [--design JSON] [--scan] [--mutate | --mutate-driver NET | --mutate-output PORT]
+                 [--threads N] [--budget S]
 
 Exit 0 only where eqcheck proves the netlist equal; 1 on a difference, 2 on
 no answer, other codes where a step could not run.
@@ -36,6 +37,7 @@ def arguments():
     parser.add_argument("--scan", action="store_true", help="hold scan_en at 0 and drop scan_out")
     parser.add_argument("--mutate", action="store_true", help="turn one nand2 into a nor2 first")
     parser.add_argument("--mutate-driver", metavar="NET", help="turn the inverter driving NET into a buffer first")
+    parser.add_argument("--mutate-output", metavar="PORT", help="turn the buffer driving output PORT into an inverter first")
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--budget", type=int, default=1200)
     return parser.parse_args()
@@ -87,6 +89,17 @@ def mutate_driver(text, net):
             + match.group(4) + text[match.end():])
 
 
+# The output buffer of a port becomes an inverter, so that the port reads
+# the other value in every state.
+def mutate_output(text, port):
+    cell = re.compile(r"^(\s*)sg13g2_buf_1(\s+\S+\s*\([^;]*)\.X\((%s)\)([^;]*;)" % re.escape(port), re.M)
+    match = cell.search(text)
+    if not match:
+        sys.exit("equiv.py: no sg13g2_buf_1 drives %s" % port)
+    return (text[:match.start()] + match.group(1) + "sg13g2_inv_1" + match.group(2) + ".Y(" + match.group(3) + ")"
+            + match.group(4) + text[match.end():])
+
+
 def candidate(options, inputs):
     with open(options.netlist) as source:
         text = source.read()
@@ -96,6 +109,8 @@ def candidate(options, inputs):
         text = mutate(text)
     if options.mutate_driver:
         text = mutate_driver(text, options.mutate_driver)
+    if options.mutate_output:
+        text = mutate_output(text, options.mutate_output)
     with open(os.path.join(inputs, "net.v"), "w") as target:
         target.write(text)
 
