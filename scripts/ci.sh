@@ -99,6 +99,35 @@ step layer_difference_cases make -s layer_difference_cases
 step eco_equivalence make -s eco_equiv_routed
 step eco_equivalence_cases make -s eco_equiv_routed_cases
 
+# The four-lane level: R7 in its own copies, its activity bench, its flow
+# through detailed routing with the checks, the sign-off command's function
+# checks with its coverage and mutants, and the proof of its routed netlist
+L4="LEVEL=czt_engine_l4"
+step l4_level_copies make -s level_copies
+step l4_level_copies_cases make -s level_copies_cases
+step l4_ring_bench make -s ring_bench_l4_cases
+step l4_bench_probes make -s bench_probes_l4
+step l4_bench_probes_mutants make -s bench_probes_l4_mutants
+step l4_power_window make -s power_window $L4
+step l4_flow make -s final $L4
+step l4_gds make -s gds $L4
+step l4_extract make -s extract $L4
+step l4_clock_arrivals make -s clock_arrivals $L4
+step l4_signoff_function signoff run signoff/czt_engine_l4.toml -j 6 \
+  --only lock,design,bench,coverage,mutants,placement,goals --out build/signoff_ci/l4_function
+step l4_check_floorplan make -s check_floorplan $L4
+step l4_stage_balance make -s stage_balance $L4
+step l4_check_layout make -s check_layout $L4
+step l4_reset_x_check make -s reset_x_check $L4 NETLIST=build/flow_l4/final.v WORK=build/flow_l4/reset_x
+step l4_reset_x_top_cases make -s reset_x_top_cases
+step l4_removed_registers make -s removed_registers $L4
+step l4_check_radar_resets_routed make -s check_radar_resets $L4 RESET_NETLIST=build/flow_l4/final.v
+step l4_check_power_sources make -s check_power_sources $L4
+step l4_signoff_early signoff run signoff/czt_engine_l4.toml --early build/flow_l4/detailed_place.def \
+  --out build/signoff_ci/l4_early
+step l4_equivalence make -s equiv $L4
+step l4_equivalence_cases make -s equiv_check_cases $L4
+
 echo
 echo "listed misses: $listed"
 echo "$passed passed, $failed failed"
