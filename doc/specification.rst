@@ -1211,12 +1211,13 @@ The spare cell grid and the band clusters are those of the eight-lane base.
 The derivative gates the groups of section 6.6 with enables formed the same
 way, but the gate counts and the edges passed follow the four-lane
 pipeline. The gates are listed below with the flip-flops behind each gate in
-the first synthesis (run record 10) and the edges that a gate must pass.
+the synthesis of the frozen RTL (section 9.13) and the edges that a gate
+must pass.
 
 ======================  =====  ===================  =====  ==========================================
 Gate                    Count  Registers            Flops  Edges passed
 ======================  =====  ===================  =====  ==========================================
-``u_datapath_gate``     1      read crossbar,       3,355  while a half is in cycles 2 to 11
+``u_datapath_gate``     1      read crossbar,       3,491  while a half is in cycles 2 to 11
                                butterfly, output
                                multipliers, write
                                crossbar
@@ -1253,7 +1254,7 @@ Gate                    Count  Registers            Flops  Edges passed
 ======================  =====  ===================  =====  ==========================================
 
 The 29 gates leave 1,337 flip-flops of ``clk`` ungated, beside the 212 of
-``ring_clk``, of 9,569 in all. Each enable register takes the access of the
+``ring_clk``, of 9,705 in all. Each enable register takes the access of the
 next cycle as in section 6.6. Where the access follows a butterfly, it is
 taken from the pipeline cycle below:
 
@@ -1301,7 +1302,30 @@ bank scheduler  ``write_rotation`` of bank      0     4      An odd bank port ``
 ==============  ==============================  ====  =====  ====================================
 
 Synthesis removes these 280 bits, counted by comparing the flip-flops of
-the elaborated RTL (9,849 bits) with those of the synthesized netlist
-(9,569 bits). The ``phase_valid`` register of the chirp generator, which
+the elaborated RTL (9,985 bits) with those of the synthesized netlist
+(9,705 bits) of the frozen RTL (section 9.13). The ``phase_valid`` register of the chirp generator, which
 synthesis removes at eight lanes, is kept, because it times the lookups of
 lanes 1 and 3.
+
+9.13 RTL freeze
+---------------
+
+The RTL of the derivative is frozen at commit 31d9873, after the first full
+pass (run record 10) called for one change, the odd outputs' add in a
+register of its own (section 9.3). The frozen RTL is the shared units of
+section 9.1 with the files ``rtl/*_l4.sv``. Its floorplan, sized as in
+section 9.10 from its own synthesis, gives the outline that the closure of
+the derivative keeps. Its figures are listed below.
+
+===============================  ===============================
+Item                             Value
+===============================  ===============================
+cells after synthesis            73,640
+cells (9,705 scan flip-flops)    1,196,430 um2
+spare clusters                   209, 2,926 cells, 38,300 um2
+macros                           972,090 um2
+core                             3269.76 x 1088.64 um, 3.560 mm2
+die                              3289.92 x 1111.32 um, 3.656 mm2
+aspect of the core               3.00
+starting utilization             62.00%
+===============================  ===============================
