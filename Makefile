@@ -20,6 +20,11 @@ FLOW_DIR ?= build/flow
 else ifeq ($(LEVEL),czt_engine_l4)
 DESIGN   ?= designs/czt_engine_l4.json
 FLOW_DIR ?= build/flow_l4
+# A make of the eight-lane level exports its FLOW_DIR, which a nested make
+# of this level would otherwise take.
+ifeq ($(FLOW_DIR),build/flow)
+$(error LEVEL=czt_engine_l4 must not use the eight-lane flow folder build/flow: pass FLOW_DIR=build/flow_l4)
+endif
 else
 $(error LEVEL is czt_engine or czt_engine_l4, not $(LEVEL))
 endif
@@ -65,7 +70,7 @@ endef
 .PHONY: all synth synth_units floorplan place \
         floorplan_stage scan_swap macros pins pdn spares global_place scan_stitch ties detailed_place report_place \
         cts global_route antenna detailed_route eco fill final gds signoff \
-        check_floorplan stage_balance check_cases check_scan_cases picture layout_picture clean
+        check_floorplan stage_balance check_cases check_scan_cases picture layout_picture layout_picture_l4 clean
 
 all: place
 
@@ -543,6 +548,12 @@ picture: detailed_place
 layout_picture: metal_eco
 	PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=1200 \
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(FLOW_DIR)/logs/layout_picture.log 2>&1
+
+# The derivative's routed layout at its RTL freeze, written into doc/
+layout_picture_l4:
+	$(MAKE) -s final LEVEL=czt_engine_l4 FLOW_DIR=build/flow_l4
+	PICTURE_DEF=build/flow_l4/final.def PICTURE_PNG=doc/layout_l4.png PICTURE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > build/flow_l4/logs/layout_picture.log 2>&1
 
 clean:
 	rm -rf $(FLOW_DIR)
