@@ -102,7 +102,8 @@ step eco_equivalence_cases make -s eco_equiv_routed_cases
 # The four-lane level: R7 in its own copies, its activity bench, its flow
 # through detailed routing with the checks, the sign-off command's function
 # checks with its coverage and mutants, and the proof of its routed netlist
-L4="LEVEL=czt_engine_l4"
+# make ci exports the eight-lane FLOW_DIR, so the level names its own folder
+L4="LEVEL=czt_engine_l4 FLOW_DIR=build/flow_l4"
 step l4_level_copies make -s level_copies
 step l4_level_copies_cases make -s level_copies_cases
 step l4_ring_bench make -s ring_bench_l4_cases
