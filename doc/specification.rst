@@ -1157,8 +1157,8 @@ read crossbar                       1,838           32,877
 ring node                           1,674           31,224
 write crossbar                      1,251           22,089
 input stage                           925           16,867
-kernel words and top glue             977     about 18,250
-total, by unit                     75,517  about 1,104,400
+kernel words and top glue             977           18,219
+total, by unit                     75,517        1,104,373
 flat netlist                       73,517        1,084,943
 =============================  ==========  ===============
 

@@ -30,3 +30,9 @@ routed_15,8e5e30f,final,0.160,0.000,0.105,0,0,1968482,131990,261 spare clusters 
 signoff_12,2c8fee5,signoff,0.160,0.000,0.105,0,0,1968482,131990,base: SIGNOFF OPEN from a clean checkout: mutants in control logic 12 of 20 (tool row); power 225.44 mW; idle 19.257 mW; kernel load 19.468 mW; IR 0.159%; stage spread 0.606 ns; same DEF as routed_15; run record 09
 eco_01,b691d85,metal_eco,0.159,0.000,0.105,0,0,1968482,131990,R7 metal-only ECO on routed_15: 32 spares (22 gates and 10 buf4 drivers); 99 nets rerouted; frozen check 0 cells changed; only metal and via masks differ; run record 09
 signoff_13,57fc076,signoff,0.159,0.000,0.105,0,0,1968482,131990,ECO'd layout: SIGNOFF OPEN from a clean checkout with the frozen check passed: mutants in control logic 12 of 20 (tool row); power 225.46 mW; idle 19.261 mW; kernel load 19.236 mW; IR 0.159%; stage spread 0.609 ns; proof against the patched RTL EQUIVALENT; run record 09
+l4_placed_01,d081dd9,detailed_place,-0.558,-6.496,-0.699,,,,,czt_engine_l4 first placement: lane 1's coefficient lookup spread into a 94 um pocket beside an outer bank; run record 10
+l4_placed_02,d081dd9 with pocket rule,detailed_place,0.052,0.000,-0.698,,,,,czt_engine_l4 with narrow pockets kept free: stage balance failed at placement by 18 ps (bf_s3 0.052 against mul_s3 1.070); run record 10
+l4_routed_01,d081dd9 with pocket rule,final,0.107,0.000,0.051,0,0,1359466,88186,czt_engine_l4 first full pass (DEF f845370b): whole sign-off FAIL on mutants (control 11 of 20) and record alone; power 121.2 mW; stage spread 0.792 ns; run record 10
+l4_placed_03,31d9873,detailed_place,0.141,0.000,-0.699,,,,,czt_engine_l4 RTL freeze: odd outputs' add in bf_s3_odd_total; stage spread 0.845 ns at placement; run record 10
+l4_routed_02,31d9873,final,0.241,0.000,0.095,0,0,1366036,88259,czt_engine_l4 frozen RTL's full pass (DEF d44b5bdf): die 3289.92 x 1111.32 um; 62.00% starting and 65.7% final utilization; run record 10
+l4_signoff_01,58b9d33,signoff,0.241,0.000,0.095,0,0,1366036,88259,czt_engine_l4 frozen RTL from a clean checkout: SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 123.14 mW; IR 0.146%; stage spread 0.855 ns; same DEF as l4_routed_02; run record 10
