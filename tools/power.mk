@@ -99,3 +99,50 @@ flow_power_cases:
 	    > $(FLOW_DIR)/power/annotation_low.out
 	grep -q '^FAIL: 90.00% of the pins annotated' $(FLOW_DIR)/power/annotation_low.rpt
 	@echo "flow power cases: the window after the run and the report at 90% annotation fail"
+
+# ------------------------------------------------------------------
+# Write data toggles of the four-lane level
+# ------------------------------------------------------------------
+# The workload run on the RTL counts the toggles of the write crossbar's
+# bank registers and the port B data registers in sign-off's power window,
+# by words that a bank writes and words that it does not. The sign-off
+# run's activity and instance power convert them to power. The clock
+# network of that run is written into the work folder first.
+WRITE_TOGGLES_WORK    ?= $(FLOW_DIR)/write_toggles
+WRITE_TOGGLES_RUN     ?= build/signoff/czt_engine_l4
+WRITE_TOGGLES_CPUS    ?= $(POWER_WINDOW_CPUS)
+WRITE_TOGGLES_THREADS ?= $(POWER_WINDOW_THREADS)
+WRITE_TOGGLES_TIMEOUT ?= 1200
+WRITE_TOGGLES_FILES    = $(filter-out tb/power_window_tb.sv,$(POWER_WINDOW_FILES)) scripts/write_toggles_tb.sv
+
+.PHONY: write_toggles_run write_toggles write_toggles_cases
+
+write_toggles_run:
+	@test "$(LEVEL)" = czt_engine_l4 || { echo "write_toggles FAIL: the toggle bench is of czt_engine_l4, not $(LEVEL)"; exit 1; }
+	@mkdir -p $(WRITE_TOGGLES_WORK)
+	@for f in $(WRITE_TOGGLES_FILES); do test -f $$f || { echo "write_toggles FAIL: missing $$f"; exit 1; }; echo $$f; done \
+	    > $(WRITE_TOGGLES_WORK)/files.f
+	taskset -c $(WRITE_TOGGLES_CPUS) timeout $(WRITE_TOGGLES_TIMEOUT) \
+	    poppy sim -f $(WRITE_TOGGLES_WORK)/files.f --top write_toggles_tb --seed 1 --timescale 1ns/1ps -nospecify \
+	    --threads $(WRITE_TOGGLES_THREADS) --build-threads $(WRITE_TOGGLES_THREADS) \
+	    +test=workload +ring_ns=40 +period_ns=$(POWER_PERIOD_NS) > $(WRITE_TOGGLES_WORK)/workload.log 2>&1
+
+write_toggles: write_toggles_run
+	$(MAKE) -s power_breakdown BREAKDOWN_RUN=$(WRITE_TOGGLES_RUN) BREAKDOWN_DIR=$(WRITE_TOGGLES_WORK)/network
+	python3 scripts/write_toggles.py $(WRITE_TOGGLES_WORK)/workload.log --run $(WRITE_TOGGLES_RUN) \
+	    --network $(WRITE_TOGGLES_WORK)/network --out $(WRITE_TOGGLES_WORK)/write_toggles.txt
+	@cat $(WRITE_TOGGLES_WORK)/write_toggles.txt
+
+# A log without bank 5's counts and one whose counts are doubled, so that
+# they no longer agree with the run's activity, must both fail.
+write_toggles_cases: write_toggles
+	grep -v '^TOGGLES bank 5 ' $(WRITE_TOGGLES_WORK)/workload.log > $(WRITE_TOGGLES_WORK)/bank_lost.log
+	! python3 scripts/write_toggles.py $(WRITE_TOGGLES_WORK)/bank_lost.log --run $(WRITE_TOGGLES_RUN) \
+	    --network $(WRITE_TOGGLES_WORK)/network 2> $(WRITE_TOGGLES_WORK)/cases.txt
+	awk '/^TOGGLES bank / { for (i = 1; i <= NF; i++) if ($$(i + 1) == "toggles") $$i = 2 * $$i } { print }' \
+	    $(WRITE_TOGGLES_WORK)/workload.log > $(WRITE_TOGGLES_WORK)/doubled.log
+	! python3 scripts/write_toggles.py $(WRITE_TOGGLES_WORK)/doubled.log --run $(WRITE_TOGGLES_RUN) \
+	    --network $(WRITE_TOGGLES_WORK)/network 2>> $(WRITE_TOGGLES_WORK)/cases.txt
+	grep -q "has no counts for bank 5" $(WRITE_TOGGLES_WORK)/cases.txt
+	grep -q "bank 0 crossbar: the bench counts .* toggles, the run's activity" $(WRITE_TOGGLES_WORK)/cases.txt
+	@echo "write toggles cases: the log without a bank and the doubled counts fail"

@@ -10,6 +10,8 @@ VIEW_INPUTS   = $(FLOW_DIR)/fill.odb $(FLOW_DIR)/reports/parasitics.rpt $(FLOW_D
 
 views_cmd = env VIEW_CORNER=$(1) laypnr -exit -no_splash -threads $(THREADS) \
             -log $(FLOW_DIR)/logs/views_$(1).log flow/views.tcl
+shift_view_cmd = laypnr -exit -no_splash -threads $(THREADS) -log $(FLOW_DIR)/logs/views_shift.log \
+                 flow/shift_constraints.tcl
 
 .PHONY: views $(VIEW_TARGETS) check_views check_views_cases
 
@@ -18,10 +20,15 @@ views_cmd = env VIEW_CORNER=$(1) laypnr -exit -no_splash -threads $(THREADS) \
 # ------------------------------------------------------------------------------
 views: $(VIEW_TARGETS)
 
+# The views are named for the level. The stage logs of their sessions are
+# named views_*, apart from those of the layout stages in a flow folder that
+# the hand-off only reads.
+view_stage = $(subst /logs/$(basename $(notdir $(1))).out,/logs/views_$(basename $(notdir $(1))).out,$(call stage,$(1),$(2),$(3),$(4)))
+
 # One session a corner, each with only its own libraries and parasitics
 # loaded. The slow session also writes the LEF.
 $(VIEW_TARGETS): view_%: extract
-	$(call stage,$(VIEW_DIR)/czt_engine_$*.lib,$(VIEW_INPUTS),$(call views_cmd,$*),$(PNR_VERSION))
+	$(call view_stage,$(VIEW_DIR)/$(LEVEL)_$*.lib,$(VIEW_INPUTS),$(call views_cmd,$*),$(PNR_VERSION))
 
 # The sessions run in turn on the pinned CPUs.
 view_typ_1p20V_25C: view_slow_1p08V_125C
@@ -32,13 +39,13 @@ view_fast_1p32V_m40C: view_typ_1p20V_25C
 .PHONY: view_shift_sdc
 views: view_shift_sdc
 view_shift_sdc: view_fast_1p32V_m40C
-	$(call stage,$(VIEW_DIR)/czt_engine_shift.sdc,$(VIEW_INPUTS) flow/shift_constraints.tcl $(SHIFT_SDC),$(call pnr_cmd,shift_constraints),$(PNR_VERSION))
+	$(call view_stage,$(VIEW_DIR)/$(LEVEL)_shift.sdc,$(VIEW_INPUTS) flow/shift_constraints.tcl $(SHIFT_SDC),$(shift_view_cmd),$(PNR_VERSION))
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-view_lib   = $(VIEW_DIR)/czt_engine_$(1).lib
-check_view = python3 scripts/check_views.py --def $(FLOW_DIR)/final.def --lef $(VIEW_DIR)/czt_engine.lef \
+view_lib   = $(VIEW_DIR)/$(LEVEL)_$(1).lib
+check_view = python3 scripts/check_views.py --def $(FLOW_DIR)/final.def --lef $(VIEW_DIR)/$(LEVEL).lef \
              --slow $(call view_lib,slow_1p08V_125C) --typ $(call view_lib,typ_1p20V_25C)
 
 check_views: views final
@@ -56,9 +63,9 @@ check_views_cases: views final
 	grep -q '^  m_axis_tvalid clock_to_output: .* do not fall' $(VIEW_CASES)/slow_as_fast.txt
 	awk '/^ *pin\("m_axis_tlast"\) *\{/ { drop = 1 } \
 	    drop { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) drop = 0; next } { print }' \
-	    $(call view_lib,fast_1p32V_m40C) > $(VIEW_CASES)/czt_engine_fast_no_tlast.lib
-	! grep -q 'pin("m_axis_tlast")' $(VIEW_CASES)/czt_engine_fast_no_tlast.lib
-	! $(check_view) --fast $(VIEW_CASES)/czt_engine_fast_no_tlast.lib > $(VIEW_CASES)/missing_port.txt
+	    $(call view_lib,fast_1p32V_m40C) > $(VIEW_CASES)/$(LEVEL)_fast_no_tlast.lib
+	! grep -q 'pin("m_axis_tlast")' $(VIEW_CASES)/$(LEVEL)_fast_no_tlast.lib
+	! $(check_view) --fast $(VIEW_CASES)/$(LEVEL)_fast_no_tlast.lib > $(VIEW_CASES)/missing_port.txt
 	grep -q '^  fast Liberty: missing ports (1): m_axis_tlast$$' $(VIEW_CASES)/missing_port.txt
 	@echo "check_views_cases: both broken copies rejected"
 
