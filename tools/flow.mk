@@ -18,6 +18,8 @@ SYNTH_UNITS_CMD = gatesyn tools/synth.tcl $(DESIGN) $(FUNC_SDC) $(FLOW_DIR)/unit
 # One session a stage, from the stage's script under flow/.
 PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -n 1)
 pnr_cmd      = laypnr -exit -no_splash -threads $(THREADS) -log $(FLOW_DIR)/logs/$(1).log flow/$(1).tcl
+# A layout script of a check, outside the stages
+PNR_SCRIPT   = laypnr -exit -no_splash -threads $(THREADS)
 
 # The layout tool's database is read back by the same tool only; the open
 # tools and the checks take the DEF that each stage writes.
