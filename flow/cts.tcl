@@ -93,10 +93,66 @@ report_clock_skew
 report_clock_latency -include_internal_latency
 
 # ------------------------------------------------------------------------------
+# Leaf buffers away from their loads
+# ------------------------------------------------------------------------------
+# Legalization once put a leaf buffer 400 um from its one load, across a
+# kernel stack, where its input net reached 504 ps of slew at the slow
+# corner. A leaf buffer further than the limit from the box of its loads goes
+# back into the box, and the cells are legalized again.
+proc leaf_offsets {} {
+    set result {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^(clkbuf_|clkload)} [$inst getName]]} continue
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+        }
+        if {$output eq ""} continue
+        set xs {}
+        set ys {}
+        set leaf 1
+        foreach iterm [[$output getNet] getITerms] {
+            if {$iterm eq $output} continue
+            if {[regexp {^(clkbuf_|clkload)} [[$iterm getInst] getName]]} { set leaf 0 }
+            set box [$iterm getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {!$leaf || ![llength $xs]} continue
+        lassign [$inst getLocation] x y
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        set offset [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+        lappend result [list $inst $offset [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    }
+    return $result
+}
+
+set block [ord::get_db_block]
+if {$clock_leaf_offset > 0} {
+    set worst 0
+    set moved 0
+    foreach item [leaf_offsets] {
+        lassign $item inst offset x y
+        set worst [expr {max($worst, $offset)}]
+        if {$offset <= $clock_leaf_offset * $dbu} continue
+        $inst setLocation $x $y
+        incr moved
+    }
+    if {$moved} { detailed_placement }
+    set after 0
+    foreach item [leaf_offsets] { set after [expr {max($after, [lindex $item 1])}] }
+    puts [format "Clock tree: %d leaf buffers moved back to their loads, farthest %.0f um before, %.0f um after" \
+        $moved [expr {double($worst) / $dbu}] [expr {double($after) / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
 # Repair at both corners
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+electrical_repair
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

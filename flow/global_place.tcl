@@ -101,7 +101,7 @@ puts "Global place: $moved bank registers and ties moved to their SRAM pins, $jo
 # Slew, capacitance and fan-out
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+electrical_repair
 
 report_design_area
 report_cell_usage

@@ -80,6 +80,23 @@ proc chain_units {insts} {
     return $units
 }
 
+# A second stage that placement drew towards its loads, away from its first
+# stage, left two long scan hops a pair and a long wire inside the pair.
+proc gather_pairs {units} {
+    set moved 0
+    if {$::sync_pair_distance <= 0} { return 0 }
+    foreach unit $units {
+        if {[llength $unit] != 2} continue
+        lassign $unit first second
+        lassign [$first getLocation] x y
+        lassign [$second getLocation] second_x second_y
+        if {abs($second_x - $x) + abs($second_y - $y) <= $::sync_pair_distance * $::dbu} continue
+        $second setLocation [expr {$x + [[$first getMaster] getWidth]}] $y
+        incr moved
+    }
+    return $moved
+}
+
 proc unit_location {unit} {
     lassign [[lindex $unit 0] getLocation] x y
     list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
@@ -123,15 +140,42 @@ proc bands {units count} {
     return $result
 }
 
-proc chain_order {units} {
+proc split_half {units} {
     set sorted [lmap pair [sort_by $units 1] { lindex $pair 0 }]
     set half [expr {[llength $sorted] / 2}]
-    set lower [lrange $sorted 0 [expr {$half - 1}]]
-    set upper [lrange $sorted $half end]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+# With a column width, each column of the band is halved at its own height.
+# A band halved at one height for its whole length left half bands that ran
+# along a macro's edge with no flip-flop for up to 900 um, and the chain
+# jumped along them.
+proc chain_order {units} {
+    if {$::scan_column_width <= 0} {
+        lassign [split_half $units] lower upper
+        set order [concat [along $upper east] [along $lower west]]
+    } else {
+        set columns {}
+        foreach unit $units {
+            dict lappend columns [expr {int(floor([lindex [unit_location $unit] 0] / $::scan_column_width))}] $unit
+        }
+        set east {}
+        set west {}
+        foreach column [lsort -integer [dict keys $columns]] {
+            lassign [split_half [dict get $columns $column]] lower upper
+            lappend east {*}[along $upper east]
+            set west [concat [along $lower west] $west]
+        }
+        set order [concat $east $west]
+    }
     set flops {}
-    foreach unit [concat [along $upper east] [along $lower west]] { lappend flops {*}$unit }
+    foreach unit $order { lappend flops {*}$unit }
     return $flops
 }
+
+set gathered 0
+foreach clock {clk ring_clk} { incr gathered [gather_pairs [chain_units [dict get $domains $clock]]] }
+puts "Scan stitch: $gathered synchronizer second stages placed beside their first"
 
 set chains {}
 foreach band [bands [chain_units [dict get $domains clk]] 16] {
@@ -191,6 +235,32 @@ set scan_enable [$block findNet scan_en_buffered]
 # ------------------------------------------------------------------------------
 # Stitch
 # ------------------------------------------------------------------------------
+# A hop longer than the limit is driven by a buffer of its own beside the
+# launching flip-flop, so that its wire does not load the flip-flop's own
+# paths. A hop of 865 um once put 0.16 pF on a butterfly register.
+set hop_master [$db findMaster $scan_hop_buffer]
+set long_hop   [expr {$scan_hop_limit > 0 ? $scan_hop_limit * $dbu : 1e18}]
+set hop_buffers 0
+
+proc hop_length {from to} {
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
+
+proc hop_buffer {flop net} {
+    set name scan_hop_buffer_$::hop_buffers
+    incr ::hop_buffers
+    set inst [odb::dbInst_create $::block $::hop_master $name]
+    lassign [$flop getLocation] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    set output [odb::dbNet_create $::block ${name}_net]
+    [$inst findITerm X] connect $output
+    return $output
+}
+
 set lengths {}
 foreach chain $chains index [lsearch -all [lrepeat [llength $chains] x] x] {
     set buffer [port_buffer scan_in_buffer_$index scan_in\[$index\]]
@@ -198,11 +268,16 @@ foreach chain $chains index [lsearch -all [lrepeat [llength $chains] x] x] {
     set data [net_named scan_in_buffered_$index]
     [$buffer findITerm X] connect $data
 
+    set previous ""
     foreach inst $chain {
         foreach pin {SCE SCD} { [$inst findITerm $pin] disconnect }
         [$inst findITerm SCE] connect $scan_enable
+        if {$previous ne "" && [hop_length $previous $inst] > $long_hop} {
+            set data [hop_buffer $previous $data]
+        }
         [$inst findITerm SCD] connect $data
         set data [output_net $inst Q]
+        set previous $inst
     }
 
     # The tie buffer that held the output low goes; the new buffer drives it.
@@ -303,8 +378,8 @@ puts "Scan stitch: $spare_flops spare flip-flops off the chains, held in reset w
 # Scan enable tree and long scan wires
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+electrical_repair
 
-puts "Scan stitch: chain lengths $lengths, $removed tie and buffer cells removed"
+puts "Scan stitch: chain lengths $lengths, $removed tie and buffer cells removed, $hop_buffers long hops buffered"
 report_design_area
 save_stage scan_stitch

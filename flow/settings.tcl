@@ -69,6 +69,19 @@ set scan_twins {
     sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
 }
 set scan_tie_master sg13g2_tielo
+# Scan chains are halved by height in columns of this width (0: over the
+# whole band, as in release 1.3)
+set scan_column_width 0
+if {$design eq "czt_engine_l4"} { set scan_column_width 120.0 }
+# A scan hop longer than this gets a buffer of its own beside the launching
+# flip-flop (0: never)
+set scan_hop_limit  0
+if {$design eq "czt_engine_l4"} { set scan_hop_limit 150.0 }
+set scan_hop_buffer sg13g2_buf_2
+# A second synchronizer stage further than this from its first stage is
+# placed beside it before the chains are stitched (0: never)
+set sync_pair_distance 0
+if {$design eq "czt_engine_l4"} { set sync_pair_distance 20.0 }
 
 # ------------------------------------------------------------------------------
 # Spare cells
@@ -208,10 +221,18 @@ set sram_clock_early  -1.30
 set clock_gate_buffer sg13g2_buf_4
 # Longest stretch of such a gate's branch from its trunk tap, along x and y
 set clock_gate_span   400.0
+# A leaf buffer of the tree further than this from the box of its loads goes
+# back into it (0: never)
+set clock_leaf_offset 0
+if {$design eq "czt_engine_l4"} { set clock_leaf_offset 150.0 }
 # Clock slew limit at the clock gate pins, typical corner. Sign-off allows
 # 150 ps at register clock pins and does not check the gate pins, which the
 # tree can tap into a long trunk net. make clock_arrivals fails above it.
 set gate_clock_slew_limit 0.150
+# Clock slew limit at the inputs of the tree's own buffers and inverters,
+# slow corner. Neither sign-off nor the libraries limit these pins, and a
+# leaf buffer legalized across a kernel stack once read 504 ps there.
+set tree_clock_slew_limit 0.350
 set setup_margin      0.05
 # Slack that the ECO stage aims for on its own extraction at the slow
 # corner's capacitance. On the layout of run signoff_06 that extraction read
@@ -222,6 +243,10 @@ set setup_margin      0.05
 # slack, so the stage reads it again on the fast corner's capacitance (up to
 # 11 ps above) and repairs it there if needed.
 set eco_setup_margin  0.05
+# The derivative's stages are balanced by raising the weakest, whose paths
+# run through long select nets of the multipliers that only the extracted
+# routes show, so its ECO stage aims at the stage balance's floor.
+if {$design eq "czt_engine_l4"} { set eco_setup_margin 0.45 }
 set eco_hold_margin   0.05
 # Percent of each capacitance and slew limit kept in hand on routed nets.
 # Long register outputs that the router's extraction kept under 300 fF were
@@ -251,6 +276,19 @@ set hold_margin       0.10
 # and fill
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
+
+# Slew margin of the electrical repairs, in percent of the cells' 2.51 ns
+# limit at the slow corner
+set repair_slew_margin 0
+if {$design eq "czt_engine_l4"} { set repair_slew_margin 60 }
+
+proc electrical_repair {} {
+    if {$::repair_slew_margin > 0} {
+        repair_design -slew_margin $::repair_slew_margin
+    } else {
+        repair_design
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Stage helpers

@@ -90,10 +90,24 @@ close $channel
 file rename -force $report.tmp $report
 
 # ------------------------------------------------------------------------------
-# Gate pin limit
+# Limits
 # ------------------------------------------------------------------------------
-# Checked at the typical corner alone, where sign-off's register limit holds
-if {[string match typ_* $corner] && $worst(gate) > $gate_clock_slew_limit} {
-    error [format "clock_arrivals.tcl: clock slew %.3f ns at %s, over the limit of %.3f ns at %s" \
-        $worst(gate) $worst_pin(gate) $gate_clock_slew_limit $corner]
+# Register and gate pins at the typical corner, where sign-off's register
+# limit holds, and the tree's inputs at the slow corner
+set limits {}
+if {[string match typ_* $corner]} {
+    lappend limits register $gate_clock_slew_limit gate $gate_clock_slew_limit
+}
+if {[string match slow_* $corner]} {
+    lappend limits tree $tree_clock_slew_limit
+}
+set failures {}
+foreach {kind limit} $limits {
+    if {$worst($kind) > $limit} {
+        lappend failures [format "%s clock slew %.3f ns at %s, over the limit of %.3f ns at %s" \
+            $kind $worst($kind) $worst_pin($kind) $limit $corner]
+    }
+}
+if {[llength $failures]} {
+    error "clock_arrivals.tcl: [join $failures {; }]"
 }
