@@ -68,17 +68,8 @@ for {set round 0} {$round < 20} {incr round} {
 puts [format "Floorplan: about %d spare clusters of %.1f um2, %.0f um2" $clusters $cluster_area $spare_area]
 
 # ------------------------------------------------------------------------------
-# Outline
+# Least outline
 # ------------------------------------------------------------------------------
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-puts [format "Floorplan: cells %.0f um2 (%d scan flip-flops), macros %.0f um2" $cell_area $flop_count $macro_area]
-puts [format "Floorplan: core %.2f x %.2f um, %.3f mm2, utilization %.1f%%" $core_width $core_height \
-    [expr {$core_width * $core_height / 1e6}] [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_width / $core_height}]]
-
-# Both bank rows and the middle band must fit, or the outline is wrong for
-# the plan and the flow stops here.
 set work_master   [$db findMaster $work_bank_master]
 set kernel_master [$db findMaster $kernel_bank_master]
 set work_width    [expr {double([$work_master getWidth]) / $dbu}]
@@ -86,13 +77,68 @@ set work_height   [expr {double([$work_master getHeight]) / $dbu}]
 set kernel_width  [expr {double([$kernel_master getWidth]) / $dbu}]
 set kernel_height [expr {double([$kernel_master getHeight]) / $dbu}]
 
-set row_span    [expr {4 * $work_width + 2 * $bank_gap + [io_channel_width]}]
 set kernel_span [expr {2 * $kernel_width + 2 * $macro_halo}]
-set band_height [expr {$core_height - 2 * ($work_height + $macro_halo)}]
 set stack       [expr {2 * $kernel_height + $kernel_channel + 2 * $macro_halo}]
-if {$row_span > $core_width || $kernel_span > $core_width || $stack > $band_height} {
+
+# The macros stage puts every bank on the site grid, out from the centred
+# pin channel, so the least core width takes each bank's width in whole
+# sites. A core of the bank row rounded up as a whole (3,068.64 um for
+# these banks) left the west bank 0.48 um outside the core there.
+set bank_sites  [expr {ceil($work_width / $site_width - 1e-6) * $site_width}]
+set least_width [expr {ceil((4 * $bank_sites + 2 * $bank_gap + [io_channel_width]) / $site_width - 1e-6) * $site_width}]
+
+# The pins stage gives each west pin io_pin_tracks tracks of the horizontal
+# pin layer, between the upper west kernel bank and the north row and clear
+# of the halo and channel margin on both sides. The macros stage lays the
+# north row under the core's top edge in whole rows and the kernel pair
+# about the centre line, rounds both banks of the pair to rows and may move
+# the pair by up to ten rows onto gcell edges. With the pair at its highest
+# the west pins fit every core of the least height or higher.
+set track_pitch  0.42
+set west_span    [expr {[llength [get_ports $west_ports]] * $io_pin_tracks * $track_pitch}]
+set north_row    [expr {ceil($work_height / $row_height - 1e-6) * $row_height}]
+set pair_reach   [expr {$kernel_channel / 2 + $kernel_height + 11 * $row_height}]
+set least_height [expr {2 * ($north_row + 2 * ($macro_halo + $io_channel_margin) + $west_span + $pair_reach)}]
+set least_height [expr {ceil($least_height / $row_height - 1e-6) * $row_height}]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+# A synthesis too small for the target utilization at 3:1 with a bank row
+# across takes the least width at that utilization, and the core is made
+# lower, so that its aspect goes above 3:1. Below the least height the core
+# keeps that height, and the utilization falls under its target.
+set outline_rule "3:1 at the target utilization"
+if {$core_width < $least_width} {
+    puts [format "Floorplan: %.0f um2 at 3:1 is %.2f um wide, under the least width of %.2f um, which the core takes" \
+        $core_area $core_width $least_width]
+    set outline_rule "least width at the target utilization"
+    set core_width  $least_width
+    set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+}
+if {$core_height < $least_height} {
+    set clusters   [expr {round($core_width * $least_height / ($spare_pitch_x * $spare_pitch_y)) + $macro_count}]
+    set spare_area [expr {$clusters * $cluster_area}]
+    puts [format "Floorplan: a core %.2f um high is under the least height of %.2f um for %.2f um of west pins, which the core takes with about %d spare clusters" \
+        $core_height $least_height $west_span $clusters]
+    set outline_rule "least width and least height"
+    set core_height $least_height
+}
+puts "Floorplan: outline rule $outline_rule"
+
+puts [format "Floorplan: cells %.0f um2 (%d scan flip-flops), macros %.0f um2" $cell_area $flop_count $macro_area]
+puts [format "Floorplan: core %.2f x %.2f um, %.3f mm2, utilization %.1f%%" $core_width $core_height \
+    [expr {$core_width * $core_height / 1e6}] [expr {100 * ($cell_area + $spare_area + $macro_area) / $core_width / $core_height}]]
+
+# Both bank rows and the middle band must fit, or the outline is wrong for
+# the plan and the flow stops here.
+set band_height [expr {$core_height - 2 * ($work_height + $macro_halo)}]
+if {$least_width > $core_width || $kernel_span > $core_width || $stack > $band_height} {
     error [format "Floorplan: the macros do not fit a %.0f x %.0f um core (bank row %.0f um, kernel stack %.0f um high in a band of %.0f um)" \
-        $core_width $core_height $row_span $stack $band_height]
+        $core_width $core_height $least_width $stack $band_height]
 }
 
 initialize_floorplan \
@@ -106,8 +152,9 @@ initialize_floorplan \
 # Lower metals on the site width across and the row pitch divided by nine
 # along, so that every track meets the cell pins.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch $track_pitch
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 
 save_stage floorplan
+write_def $flow_dir/floorplan.def

@@ -154,7 +154,8 @@ set row_x1       [expr {[lindex $row_x 3] + $work_width}]
 foreach {x0 x1 width} [list \
     $core_x0 [expr {[lindex $row_x 0] - $macro_halo}] [expr {[lindex $row_x 0] - $core_x0}] \
     [expr {$row_x1 + $macro_halo}] $core_x1 [expr {$core_x1 - $row_x1}]] {
-    if {$width < $pocket_min_width} {
+    # A pocket within the bank's halo has no room of its own to block.
+    if {$width < $pocket_min_width && $x1 > $x0} {
         create_blockage -region [list $x0 $core_y0 $x1 $south_top]
         create_blockage -region [list $x0 $north_bottom $x1 $core_y1]
         puts [format "Macros: pockets of %.2f um from x %.2f to %.2f kept free of cells" $width $x0 $x1]

@@ -228,9 +228,17 @@ foreach {name box} $bands {
 # that the edges are reached too. A point moves to the nearest free place within pitch_y, in a
 # band as a member of its group or outside every band, and is dropped where
 # none is left or another cluster stands within half of pitch_y.
+# The eight-lane base keeps the clusters of release 1.3, placed while a
+# band's clusters counted for every cell near them. In the derivative a
+# route enters a band only from the band's own cells, so a point takes a
+# place outside the bands where one is within reach: a cluster there serves
+# the cells on both sides of a band's open edge.
+set own_band_routes [expr {$design eq "czt_engine_l4"}]
+
 proc grid_place {x y {low -1e12} {high 1e12}} {
     set best [nearest_place $x $y "" $::pitch_y $low $high]
     set best_band ""
+    if {$::own_band_routes && [llength $best]} { return [list {*}[lrange $best 0 1] ""] }
     foreach {name box} $::bands {
         if {[$box xMin] - $x > $::pitch_y || $x - [$box xMax] > $::pitch_y ||
             [$box yMin] - $y > $::pitch_y || $y - [$box yMax] > $::pitch_y} continue
@@ -288,20 +296,56 @@ set columns [expr {([$core xMax] - $x0 + $step - 1) / $step}]
 set lines   [expr {([$core yMax] - $y0 + $step - 1) / $step}]
 set squares [expr {$columns * $lines}]
 
+# Squares whose centres lie in a box
+proc squares_in {box} {
+    lassign $box bx0 by0 bx1 by1
+    set found {}
+    for {set j [expr {max(0, ($by0 - $::y0) / $::step)}]} {$j < min($::lines, ($by1 - $::y0) / $::step + 1)} {incr j} {
+        set cy [expr {$::y0 + $j * $::step + $::step / 2}]
+        if {$cy < $by0 || $cy >= $by1} continue
+        for {set i [expr {max(0, ($bx0 - $::x0) / $::step)}]} {$i < min($::columns, ($bx1 - $::x0) / $::step + 1)} {incr i} {
+            set cx [expr {$::x0 + $i * $::step + $::step / 2}]
+            if {$cx >= $bx0 && $cx < $bx1} { lappend found [expr {$j * $::columns + $i}] }
+        }
+    }
+    return $found
+}
+
 set blocked [lrepeat $squares 0]
 foreach box $macro_boxes {
-    lassign $box bx0 by0 bx1 by1
-    for {set j [expr {max(0, ($by0 - $y0) / $step)}]} {$j < min($lines, ($by1 - $y0) / $step + 1)} {incr j} {
-        set cy [expr {$y0 + $j * $step + $step / 2}]
-        if {$cy < $by0 || $cy >= $by1} continue
-        for {set i [expr {max(0, ($bx0 - $x0) / $step)}]} {$i < min($columns, ($bx1 - $x0) / $step + 1)} {incr i} {
-            set cx [expr {$x0 + $i * $step + $step / 2}]
-            if {$cx >= $bx0 && $cx < $bx1} { lset blocked [expr {$j * $columns + $i}] 1 }
+    foreach index [squares_in $box] { lset blocked $index 1 }
+}
+
+# Band of each square, numbered from 1 in the order of the regions, 0
+# outside the bands. Each band has a distance of its own, over its squares
+# and those outside the bands. Without own band routes every square counts
+# as outside.
+set square_band [lrepeat $squares 0]
+set band_numbers [dict create]
+set fields 0
+if {$own_band_routes} {
+    foreach {name box} $bands {
+        incr fields
+        dict set band_numbers $name $fields
+        foreach index [squares_in [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]] {
+            if {![lindex $blocked $index]} { lset square_band $index $fields }
         }
     }
 }
 
-# Row places, from the rows as cut by the macros and the blockages
+# Band of a point, 0 outside the bands or without own band routes
+proc point_band {x y} {
+    if {!$::own_band_routes} { return 0 }
+    dict for {name number} $::band_numbers {
+        set box [lindex $::bands [expr {2 * $number - 1}]]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return $number }
+    }
+    return 0
+}
+
+# Row places, from the rows as cut by the macros and the blockages, each
+# square with its band. A square whose centre lies outside the bands takes
+# the band of its row place, which at a band's end can lie inside it.
 set wanted {}
 dict for {row_y intervals} $free {
     set j [expr {($row_y + $row_h / 2 - $y0) / $step}]
@@ -309,18 +353,27 @@ dict for {row_y intervals} $free {
         lassign $interval a b
         for {set i [expr {max(0, ($a - $x0) / $step)}]} {$i < min($columns, ($b - $x0) / $step + 1)} {incr i} {
             set index [expr {$j * $columns + $i}]
-            if {![lindex $blocked $index]} { dict set wanted $index 1 }
+            if {[lindex $blocked $index]} continue
+            set band [lindex $square_band $index]
+            if {!$band} {
+                set place_x [expr {min(max($x0 + $i * $step + $step / 2, $a), $b - 1)}]
+                set band [point_band $place_x [expr {$row_y + $row_h / 2}]]
+            }
+            if {![dict exists $wanted $index] || !$band} { dict set wanted $index $band }
         }
     }
 }
-set wanted [dict keys $wanted]
 
-set distance [lrepeat $squares 1000000000]
-proc spread {sources} {
+for {set field 0} {$field <= $fields} {incr field} {
+    set distance$field [lrepeat $squares 1000000000]
+}
+
+proc spread {field sources} {
+    upvar #0 distance$field distance
     set queue {}
     foreach {index value} $sources {
-        if {$value < [lindex $::distance $index]} {
-            lset ::distance $index $value
+        if {$value < [lindex $distance $index]} {
+            lset distance $index $value
             lappend queue $index
         }
     }
@@ -328,7 +381,7 @@ proc spread {sources} {
     while {$head < [llength $queue]} {
         set index [lindex $queue $head]
         incr head
-        set next [expr {[lindex $::distance $index] + $::step}]
+        set next [expr {[lindex $distance $index] + $::step}]
         set i [expr {$index % $::columns}]
         set neighbours {}
         if {$i > 0} { lappend neighbours [expr {$index - 1}] }
@@ -336,8 +389,10 @@ proc spread {sources} {
         if {$index >= $::columns} { lappend neighbours [expr {$index - $::columns}] }
         if {$index + $::columns < $::squares} { lappend neighbours [expr {$index + $::columns}] }
         foreach other $neighbours {
-            if {[lindex $::blocked $other] || $next >= [lindex $::distance $other]} continue
-            lset ::distance $other $next
+            if {[lindex $::blocked $other] || $next >= [lindex $distance $other]} continue
+            set band [lindex $::square_band $other]
+            if {$band && $band != $field} continue
+            lset distance $other $next
             lappend queue $other
         }
     }
@@ -349,18 +404,29 @@ proc square_of {x y} {
     expr {$j * $::columns + $i}
 }
 
-set sources {}
-foreach cluster $placed {
-    lappend sources [square_of {*}[lrange $cluster 0 1]] 0
+# Fields that a cluster serves: its own band's, or every one from outside
+proc cluster_fields {cluster} {
+    set band [lindex $cluster 2]
+    if {$::own_band_routes && $band ne ""} { return [dict get $::band_numbers $band] }
+    set all {}
+    for {set field 0} {$field <= $::fields} {incr field} { lappend all $field }
+    return $all
 }
-spread $sources
+
+set sources [dict create]
+foreach cluster $placed {
+    foreach field [cluster_fields $cluster] {
+        dict lappend sources $field [square_of {*}[lrange $cluster 0 1]] 0
+    }
+}
+dict for {field field_sources} $sources { spread $field $field_sources }
 
 set fill_clusters 0
 while {1} {
     set worst -1
     set worst_index -1
-    foreach index $wanted {
-        set value [lindex $distance $index]
+    dict for {index band} $wanted {
+        set value [lindex [set distance$band] $index]
         if {$value > $worst} {
             set worst $value
             set worst_index $index
@@ -372,11 +438,21 @@ while {1} {
     }
     set x [expr {$x0 + ($worst_index % $columns) * $step + $step / 2}]
     set y [expr {$y0 + ($worst_index / $columns) * $step + $step / 2}]
-    set place [grid_place $x $y]
+    set band [dict get $wanted $worst_index]
+    if {$band} {
+        set name [lindex $bands [expr {2 * $band - 2}]]
+        set place [nearest_place $x $y $name $pitch_y]
+        if {[llength $place]} { set place [list {*}[lrange $place 0 1] $name] }
+    } else {
+        set place [grid_place $x $y]
+    }
     if {![llength $place]} { error "Spares: no free place near [expr {$x / $dbu}] [expr {$y / $dbu}] um" }
     make_cluster {*}$place
     incr fill_clusters
-    spread [list [square_of {*}[lrange [lindex $placed end] 0 1]] 0]
+    set cluster [lindex $placed end]
+    foreach field [cluster_fields $cluster] {
+        spread $field [list [square_of {*}[lrange $cluster 0 1]] 0]
+    }
 }
 
 global_connect

@@ -72,6 +72,11 @@ class Def:
         self.regions = self._regions()
         self.groups = self._groups()
 
+    def track_step(self, layer, direction):
+        """Pitch of a layer's tracks along x or y, or None where the DEF has none."""
+        match = re.search(rf"^TRACKS {direction} -?\d+ DO \d+ STEP (\d+) LAYER {re.escape(layer)} ;", self.text, re.M)
+        return int(match.group(1)) / self.units if match else None
+
     def section(self, name):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", self.text, re.M | re.S)
         return match.group(1) if match else ""
@@ -170,6 +175,41 @@ def contains(outer, inner, slack=0.01):
             and outer[2] >= inner[2] - slack and outer[3] >= inner[3] - slack)
 
 
+def whole(length, step):
+    return math.ceil(length / step - 1e-6) * step
+
+
+def least_outline(settings, sizes, design):
+    """Least core width and height that the bank rows and the west pins allow,
+    as the floorplan stage derives them, or a reason why they cannot be."""
+    value = lambda name: float(settings[name])
+    site, row = value("site_width"), value("row_height")
+    halo, margin = value("macro_halo"), value("io_channel_margin")
+    if WORK_MASTER not in sizes or KERNEL_MASTER not in sizes:
+        return None, "no LEF size for the banks"
+    work_width, work_height = sizes[WORK_MASTER]
+    kernel_height = sizes[KERNEL_MASTER][1]
+    names = [pin["name"] for pin in design.pins]
+    count = lambda side: sum(1 for name in names if port_regex(settings[side]).match(name))
+
+    # Bank row: four banks in whole sites, two gaps and the stream pin channel
+    stream = max(count("north_ports"), count("south_ports"))
+    channel = whole(stream * value("io_pin_tracks") * value("io_track_pitch") + 2 * (halo + margin), site)
+    width = whole(4 * whole(work_width, site) + 2 * value("bank_gap") + channel, site)
+
+    # Half the core: the north row in whole rows, the west pins with the halo
+    # and margin on both sides, the upper kernel bank and half the kernel
+    # channel. The kernel pair may stand half a row higher for each of its
+    # two roundings and ten rows higher for its move onto gcell edges.
+    pitch = design.track_step(settings["io_layer_horizontal"], "Y")
+    if pitch is None:
+        return None, f"no {settings['io_layer_horizontal']} tracks in {design.path}"
+    west = count("west_ports") * value("io_pin_tracks") * pitch
+    reach = value("kernel_channel") / 2 + kernel_height + 11 * row
+    height = whole(2 * (whole(work_height, row) + 2 * (halo + margin) + west + reach), row)
+    return (width, height), None
+
+
 def port_regex(patterns):
     """Tcl port patterns as one regular expression: a[*] takes the bits of bus a."""
     parts = []
@@ -196,6 +236,21 @@ class Checker:
         die = placed.die
         self.core = [die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y]
         self.spare_prefix = settings.get("spare_prefix", "spare_")
+        self.least = None
+
+    def least_core(self):
+        """The least outline, or None with a miss where it cannot be derived."""
+        if self.least is None:
+            self.least, reason = least_outline(self.settings, self.sizes, self.placed)
+            if reason:
+                self.fail(f"outline: the least outline cannot be derived, {reason}")
+                self.least = False
+        return self.least or None
+
+    def at_least(self, index):
+        width, height = self.core[2] - self.core[0], self.core[3] - self.core[1]
+        least = self.least_core()
+        return least is not None and abs((width, height)[index] - least[index]) < 0.001
 
     def spare(self, component):
         return component["name"].startswith(self.spare_prefix)
@@ -227,8 +282,14 @@ class Checker:
         width, height = core[2] - core[0], core[3] - core[1]
         aspect = width / height
         self.note(f"core {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
-        if abs(aspect - CORE_ASPECT) > ASPECT_TOLERANCE * CORE_ASPECT:
-            self.fail(f"outline: core aspect {aspect:.3f}, the target is {CORE_ASPECT}:1")
+        if abs(aspect - CORE_ASPECT) <= ASPECT_TOLERANCE * CORE_ASPECT:
+            return
+        # A synthesis too small for 3:1 keeps the least width, and the core
+        # is made lower.
+        if aspect > CORE_ASPECT and self.at_least(0):
+            self.note(f"aspect above {CORE_ASPECT:.0f}:1 at the least width of {self.least[0]:.2f} um")
+            return
+        self.fail(f"outline: core aspect {aspect:.3f}, the target is {CORE_ASPECT}:1")
 
     def utilization(self):
         if self.floorplan is None:
@@ -254,7 +315,14 @@ class Checker:
         utilization = area / core_area
         among = f", {spares} spare cells with {spare_area:.0f} um2 among them" if spares else ""
         self.note(f"starting utilization {100 * utilization:.2f}% ({area:.0f} um2 over {core_area:.0f} um2{among})")
-        if abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+        if abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE:
+            return
+        # Below the least height the core keeps it, and the utilization
+        # falls under the target.
+        if utilization < TARGET_UTILIZATION and self.at_least(0) and self.at_least(1):
+            self.note(f"utilization under {100 * TARGET_UTILIZATION:.0f}% at the least outline of "
+                      f"{self.least[0]:.2f} x {self.least[1]:.2f} um")
+        else:
             self.fail(f"utilization: {100 * utilization:.2f}% at the floorplan, the target is "
                       f"{100 * TARGET_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
 

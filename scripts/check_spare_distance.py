@@ -3,12 +3,12 @@
 # check_spare_distance.py : route distance from logic cells to spare clusters
 # ==============================================================================
 """Measure, for every logic cell of a placed DEF, the route distance to its
-nearest spare-cell cluster around the SRAMs and their halos, and fail when
-the worst exceeds the limit or no cluster is found."""
+nearest reachable spare-cell cluster, and fail when the worst exceeds the
+limit or a cell reaches no cluster. Routes run round the SRAMs and their
+halos, and only a band's own cells enter the band."""
 
 import argparse
 import collections
-import fnmatch
 import math
 import os
 import re
@@ -56,9 +56,16 @@ def read_lefs(paths):
     return masters
 
 
-def section(text, name):
-    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}\b", text, re.M | re.S)
-    return match.group(1) if match else None
+def section(text, name, path):
+    """Entries of a DEF section, or None where the section is missing. An
+    entry count that differs from the section's header fails."""
+    match = re.search(rf"^{name} (\d+) ;(.*?)^END {name}\b", text, re.M | re.S)
+    if not match:
+        return None
+    entries = [entry for entry in match.group(2).split(";") if entry.strip()]
+    if len(entries) != int(match.group(1)):
+        raise CheckError(f"{path}: {name} holds {len(entries)} entries, its header {match.group(1)}")
+    return entries
 
 
 def unescape(name):
@@ -82,14 +89,14 @@ class Layout:
                      for x, y, count, step in re.findall(
                          r"^ROW \S+ \S+ (-?\d+) (-?\d+) \w+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
 
-        body = section(text, "COMPONENTS")
-        if body is None:
+        entries = section(text, "COMPONENTS", path)
+        if entries is None:
             raise CheckError(f"{path}: no COMPONENTS section")
         self.components = []
-        for entry in body.split(";"):
-            match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        for entry in entries:
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", entry)
             if not match:
-                continue
+                raise CheckError(f"{path}: unparsed component {' '.join(entry.split())[:80]}")
             place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry)
             halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", entry)
             self.components.append({
@@ -102,26 +109,15 @@ class Layout:
             })
 
         self.regions = {}
-        for entry in (section(text, "REGIONS") or "").split(";"):
-            match = re.search(r"-\s+(\S+)", entry)
-            boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
-            if match and boxes:
-                self.regions[match.group(1)] = [[int(value) / self.units for value in box] for box in boxes]
-
-        self.groups = {}
-        for entry in (section(text, "GROUPS") or "").split(";"):
-            words = entry.split()
-            if len(words) < 2 or words[0] != "-":
-                continue
-            members = []
-            for word in words[2:]:
-                if word.startswith("+"):
-                    break
-                members.append(unescape(word))
-            self.groups[words[1]] = members
+        for entry in section(text, "REGIONS", path) or []:
+            match = re.match(r"\s*-\s+(\S+)((?:\s+\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)(\s+\+ TYPE \w+)?\s*$", entry)
+            if not match:
+                raise CheckError(f"{path}: unparsed region {' '.join(entry.split())[:80]}")
+            boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2))
+            self.regions[match.group(1)] = [[int(value) / self.units for value in box] for box in boxes]
 
         self.blockages = []
-        for entry in (section(text, "BLOCKAGES") or "").split(";"):
+        for entry in section(text, "BLOCKAGES", path) or []:
             if "PLACEMENT" not in entry or "SOFT" in entry or "PARTIAL" in entry:
                 continue
             for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry):
@@ -156,32 +152,50 @@ def overlaps(a, b, slack=0.001):
 
 
 class Grid:
-    """Square grid over the core, each node free or under an SRAM and its halo."""
+    """Square grid over the core, each square free or under an SRAM and its halo,
+    and outside every band or in one."""
 
-    def __init__(self, core, step, obstacles):
+    def __init__(self, core, step, obstacles, bands):
         self.x0, self.y0 = core[0], core[1]
         self.step = step
         self.columns = max(1, math.ceil((core[2] - core[0]) / step))
         self.rows = max(1, math.ceil((core[3] - core[1]) / step))
         self.free = bytearray([1]) * (self.columns * self.rows)
         for box in obstacles:
-            first_column = max(0, math.ceil((box[0] - self.x0) / step - 0.5))
-            last_column = min(self.columns - 1, math.floor((box[2] - self.x0) / step - 0.5))
-            first_row = max(0, math.ceil((box[1] - self.y0) / step - 0.5))
-            last_row = min(self.rows - 1, math.floor((box[3] - self.y0) / step - 0.5))
-            for row in range(first_row, last_row + 1):
-                start = row * self.columns
-                for column in range(first_column, last_column + 1):
-                    self.free[start + column] = 0
+            for node in self.squares(box):
+                self.free[node] = 0
+
+        # Band number of each free square, 0 outside every band
+        self.band = bytearray(len(self.free))
+        for number, boxes in enumerate(bands, 1):
+            for box in boxes:
+                for node in self.squares(box):
+                    if self.free[node]:
+                        self.band[node] = number
+
+    def squares(self, box):
+        """Squares whose centres lie in the box."""
+        step = self.step
+        first_column = max(0, math.ceil((box[0] - self.x0) / step - 0.5))
+        last_column = min(self.columns - 1, math.floor((box[2] - self.x0) / step - 0.5))
+        first_row = max(0, math.ceil((box[1] - self.y0) / step - 0.5))
+        last_row = min(self.rows - 1, math.floor((box[3] - self.y0) / step - 0.5))
+        for row in range(first_row, last_row + 1):
+            start = row * self.columns
+            yield from range(start + first_column, start + last_column + 1)
+
+    def open_to(self, number):
+        """Squares that a route from band number (0 for none) may use."""
+        return bytearray(free and (band == 0 or band == number) for free, band in zip(self.free, self.band))
 
     def node(self, x, y):
         column = min(self.columns - 1, max(0, int((x - self.x0) / self.step)))
         row = min(self.rows - 1, max(0, int((y - self.y0) / self.step)))
         return row * self.columns + column
 
-    def nearest_free(self, node, reach=3):
-        """The free nodes nearest to a node under an obstacle, with their offsets in steps."""
-        if self.free[node]:
+    def nearest_open(self, node, open_squares, reach=3):
+        """The open squares nearest to a square, with their offsets in steps."""
+        if open_squares[node]:
             return [(node, 0)]
         row, column = divmod(node, self.columns)
         found = []
@@ -192,22 +206,22 @@ class Grid:
                     other_row = row + row_offset
                     if 0 <= other_row < self.rows and 0 <= other_column < self.columns:
                         other = other_row * self.columns + other_column
-                        if self.free[other]:
+                        if open_squares[other]:
                             found.append((other, radius))
             if found:
                 return found
         return []
 
-    def spread(self, sources):
-        """Steps from the nearest source to every free node, -1 where none reaches."""
-        distance = [-1] * len(self.free)
+    def spread(self, sources, open_squares):
+        """Steps from the nearest source to every open square, -1 where none reaches."""
+        distance = [-1] * len(open_squares)
         frontier = []
         for node in sources:
             if distance[node] < 0:
                 distance[node] = 0
                 frontier.append(node)
-        columns, free = self.columns, self.free
-        last = len(free)
+        columns = self.columns
+        last = len(open_squares)
         steps = 0
         while frontier:
             steps += 1
@@ -216,11 +230,19 @@ class Grid:
                 column = node % columns
                 for other in (node - columns, node + columns,
                               node - 1 if column > 0 else -1, node + 1 if column < columns - 1 else -1):
-                    if 0 <= other < last and free[other] and distance[other] < 0:
+                    if 0 <= other < last and open_squares[other] and distance[other] < 0:
                         distance[other] = steps
                         following.append(other)
             frontier = following
         return distance
+
+
+def band_at(bands, x, y):
+    """Number of the band holding the point, 0 for none."""
+    for number, boxes in enumerate(bands, 1):
+        if any(box[0] <= x < box[2] and box[1] <= y < box[3] for box in boxes):
+            return number
+    return 0
 
 
 # ------------------------------------------------------------------------------
@@ -262,16 +284,13 @@ def check(args):
         halo = component["halo"] or [halo_default] * 4
         obstacles.append([box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3]])
 
+    # Bands, from the regions of the groups
+    band_names = sorted(layout.regions)
+    bands = [layout.regions[name] for name in band_names]
+
     # Clusters
-    members = {}
-    for group, names in layout.groups.items():
-        for name in names:
-            members.setdefault(name, group)
-    patterns = [(pattern, group) for group, names in layout.groups.items() for pattern in names
-                if any(character in pattern for character in "*?")]
     cluster_pattern = re.compile(rf"^{re.escape(prefix)}(\d+)_")
     clusters = collections.defaultdict(list)
-    banded = collections.defaultdict(set)
     unnamed = []
     unplaced_spares = []
     for component in layout.components:
@@ -285,10 +304,6 @@ def check(args):
             unplaced_spares.append(component["name"])
             continue
         clusters[match.group(1)].append(component)
-        group = members.get(component["name"]) or next(
-            (group for pattern, group in patterns if fnmatch.fnmatchcase(component["name"], pattern)), None)
-        if group:
-            banded[match.group(1)].add(group)
     if unnamed:
         failures.append(f"{len(unnamed)} spare cells name no cluster, such as {unnamed[0]}")
     if unplaced_spares:
@@ -308,11 +323,16 @@ def check(args):
     for label, names in inside.items():
         failures.append(f"{len(names)} spare cells lie in {label}, such as {names[0]}")
 
-    dropped = sorted(index for index in clusters if index in banded) if args.drop_in_bands else []
+    centres = {}
+    for index, cells in clusters.items():
+        x = sum(centre(box_of(cell, masters))[0] for cell in cells) / len(cells)
+        y = sum(centre(box_of(cell, masters))[1] for cell in cells) / len(cells)
+        centres[index] = (x, y, band_at(bands, x, y))
+    dropped = sorted(index for index in clusters if centres[index][2]) if args.drop_in_bands else []
     for index in dropped:
         del clusters[index]
-    in_bands = sum(1 for index in clusters if index in banded)
-    notes.append(f"{len(clusters)} clusters with prefix {prefix}, {in_bands} of them in band groups"
+    in_bands = sum(1 for index in clusters if centres[index][2])
+    notes.append(f"{len(clusters)} clusters with prefix {prefix}, {in_bands} of them in {len(bands)} bands"
                  + (f", {len(dropped)} band clusters left out" if args.drop_in_bands else ""))
     if not clusters:
         failures.append(f"no spare cluster with prefix {prefix} in {args.placed}")
@@ -342,51 +362,64 @@ def check(args):
         return notes, failures
 
     # Distances
+    # A cell outside the bands is measured on the squares outside them, to the
+    # clusters outside them. A cell in a band may also use its own band's
+    # squares and clusters, and leave the band across its open edges.
     core = layout.core()
-    grid = Grid(core, args.grid, obstacles)
-    sources = []
-    for index, cells in clusters.items():
-        x = sum(centre(box_of(cell, masters))[0] for cell in cells) / len(cells)
-        y = sum(centre(box_of(cell, masters))[1] for cell in cells) / len(cells)
-        near = grid.nearest_free(grid.node(x, y))
-        if not near:
+    grid = Grid(core, args.grid, obstacles, bands)
+    cell_bands = [band_at(bands, *centre(box_of(component, masters))) for component in logic]
+    masks = {number: grid.open_to(number) for number in {band for _, _, band in centres.values()} | set(cell_bands)}
+    buried = []
+    for index, (x, y, band) in centres.items():
+        if index in clusters and not grid.nearest_open(grid.node(x, y), masks[band]):
+            buried.append(index)
             failures.append(f"cluster {prefix}{index} at ({x:.1f}, {y:.1f}) lies under an SRAM or its halo")
-            continue
-        sources.extend(node for node, _ in near)
-    steps = grid.spread(sources)
+    fields = {}
+    for number in sorted(set(cell_bands)):
+        open_squares = masks[number]
+        sources = []
+        for index in clusters:
+            x, y, band = centres[index]
+            if band in (0, number) and index not in buried:
+                sources.extend(node for node, _ in grid.nearest_open(grid.node(x, y), open_squares))
+        fields[number] = (open_squares, grid.spread(sources, open_squares))
 
     distances = []
     unreached = []
-    for component in logic:
+    for component, number in zip(logic, cell_bands):
+        open_squares, steps = fields[number]
         best = None
-        for node, offset in grid.nearest_free(grid.node(*centre(box_of(component, masters)))):
+        for node, offset in grid.nearest_open(grid.node(*centre(box_of(component, masters))), open_squares):
             if steps[node] >= 0 and (best is None or steps[node] + offset < best):
                 best = steps[node] + offset
         if best is None:
             unreached.append(component["name"])
         else:
-            distances.append((best * grid.step, component))
-    notes.append(f"{len(logic):,} logic cells, grid {grid.step:g} um over a core of "
-                 f"{core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, {len(macros)} SRAMs with their halos "
-                 f"kept out")
+            distances.append((best * grid.step, component, number))
+    in_band_cells = sum(1 for number in cell_bands if number)
+    notes.append(f"{len(logic):,} logic cells, {in_band_cells:,} of them in bands, grid {grid.step:g} um over a "
+                 f"core of {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, {len(macros)} SRAMs with their "
+                 f"halos kept out")
     if unreached:
         failures.append(f"{len(unreached)} logic cells are reached from no cluster, such as {unreached[0]}")
     if not distances:
         return notes, failures
 
     distances.sort(key=lambda item: item[0])
-    worst, cell = distances[-1]
+    worst, cell, _ = distances[-1]
     percentile = distances[max(0, math.ceil(0.99 * len(distances)) - 1)][0]
     x, y = centre(box_of(cell, masters))
     notes.append(f"worst {worst:.1f} um at {cell['name']} ({x:.1f}, {y:.1f}), 99th percentile {percentile:.1f} um, "
                  f"limit {limit:g} um")
-    for distance, component in distances[::-1][:args.list]:
+    for distance, component, number in distances[::-1][:args.list]:
         x, y = centre(box_of(component, masters))
-        notes.append(f"{distance:7.1f} um  {component['name']} ({x:.1f}, {y:.1f})")
+        where = band_names[number - 1] if number else "outside the bands"
+        notes.append(f"{distance:7.1f} um  {component['name']} ({x:.1f}, {y:.1f}) {where}")
     if worst > limit:
-        over = sum(1 for distance, _ in distances if distance > limit)
-        failures.append(f"{over:,} logic cells lie over {limit:g} um from their nearest cluster, the worst "
-                        f"{worst:.1f} um at {cell['name']}")
+        over = [number for distance, _, number in distances if distance > limit]
+        outside = sum(1 for number in over if not number)
+        failures.append(f"{len(over):,} logic cells lie over {limit:g} um from their nearest cluster "
+                        f"({outside:,} outside the bands), the worst {worst:.1f} um at {cell['name']}")
     return notes, failures
 
 
@@ -399,8 +432,7 @@ def main():
     parser.add_argument("--limit", type=float, help="largest route distance in um allowed")
     parser.add_argument("--grid", type=float, default=4.0, help="grid step in um (default 4)")
     parser.add_argument("--list", type=int, default=0, metavar="N", help="list the N farthest logic cells")
-    parser.add_argument("--drop-in-bands", action="store_true",
-                        help="leave out the clusters whose cells are members of a group")
+    parser.add_argument("--drop-in-bands", action="store_true", help="leave out the clusters in the bands")
     args = parser.parse_args()
     if args.grid <= 0:
         parser.error("--grid must be positive")
