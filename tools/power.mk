@@ -113,7 +113,7 @@ WRITE_TOGGLES_RUN     ?= build/signoff/czt_engine_l4
 WRITE_TOGGLES_CPUS    ?= $(POWER_WINDOW_CPUS)
 WRITE_TOGGLES_THREADS ?= $(POWER_WINDOW_THREADS)
 WRITE_TOGGLES_TIMEOUT ?= 1200
-WRITE_TOGGLES_FILES    = $(filter-out tb/power_window_tb.sv,$(POWER_WINDOW_FILES)) scripts/write_toggles_tb.sv
+WRITE_TOGGLES_FILES    = $(filter-out tb/power_window_tb.sv,$(POWER_WINDOW_FILES)) tb/write_toggles_tb.sv
 
 .PHONY: write_toggles_run write_toggles write_toggles_cases
 
