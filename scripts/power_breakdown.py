@@ -40,6 +40,25 @@ CLASS_PATTERNS = [
 ]
 
 PHYSICAL_KINDS = ["filler", "tap", "antenna", "tie"]
+
+# Units of both levels by instance name, first match taken. The clock gates
+# and the reset synchronizers of the top go with the kernel words and glue.
+UNITS = [
+    ("output multipliers",     ("g_lane[*].u_out_mult",)),
+    ("lane coefficient units", ("g_lane[*].u_coef_unit",)),
+    ("premultiplier",          ("u_premult",)),
+    ("butterfly",              ("u_butterfly",)),
+    ("read crossbar",          ("u_read_xbar",)),
+    ("write crossbar",         ("u_write_xbar",)),
+    ("working banks",          ("g_work_bank[*]",)),
+    ("kernel banks",           ("g_kernel_bank[*]",)),
+    ("bank scheduler",         ("u_bank_sched",)),
+    ("output reorder",         ("u_out_reorder",)),
+    ("input stage",            ("u_in_stage",)),
+    ("ring node",              ("u_ring_node",)),
+]
+OTHER_UNIT = "kernel words and top glue"
+UNIT_CLASSES = ["registers", "logic", "SRAM"]
 ENDPOINT_KINDS = ("register", "macro", "clock_gate")
 
 # Spare cells hang on tie nets with their outputs open, so anything above
@@ -65,6 +84,13 @@ def unit_of(name):
     collapsed = re.sub(r"\[\d+\]", "[*]", name)
     head, dot, _ = collapsed.rpartition(".")
     return head if dot else "(top)"
+
+
+def top_unit(unit):
+    for label, prefixes in UNITS:
+        if any(unit == prefix or unit.startswith(prefix + ".") for prefix in prefixes):
+            return label
+    return OTHER_UNIT
 
 
 def class_of(name):
@@ -668,7 +694,7 @@ def combinational_section(design, report):
     report.text("Cells attributed by " + ", ".join(f"{key}: {count}" for key, count in basis.items())
                 + (f". {loops} loop edges were cut." if loops else "."))
     report.text()
-    return combinational_power
+    return combinational_power, {unit: sum(power.values()) for unit, power in unit_power.items()}
 
 
 def sram_section(design, report):
@@ -752,7 +778,7 @@ def breakdown(args):
     table_power = totals_section(design, report)
     domain_power, unclocked = domain_section(design, report)
     tree_power = clock_tree_section(design, report, domain_power)
-    combinational_power = combinational_section(design, report)
+    combinational_power, logic_units = combinational_section(design, report)
     sram_power = sram_section(design, report)
     physical_power = physical_section(design, report)
     spare_power = spare_section(design, report)
@@ -765,7 +791,29 @@ def breakdown(args):
         ("spare cells (7)",                   spare_power),
     ]
     closure_section(design, report, table_power, parts, unclocked)
-    return "\n".join(report.lines)
+    units = unit_section(design, report, logic_units, tree_power)
+    return "\n".join(report.lines), units
+
+
+def unit_section(design, report, logic_units, tree_power):
+    report.title("9 Units")
+    power = collections.OrderedDict((label, collections.Counter()) for label, _ in UNITS + [(OTHER_UNIT, ())])
+    for name in design.of_kind("register"):
+        power[top_unit(unit_of(name))]["registers"] += design.total(name)
+    for unit, value in logic_units.items():
+        power[top_unit(unit)]["logic"] += value
+    for name in design.of_kind("macro"):
+        power[top_unit(unit_of(name))]["SRAM"] += design.total(name)
+    rows = []
+    for label, classes in power.items():
+        rows.append([label] + [mw(classes[name]) for name in UNIT_CLASSES] + [mw(sum(classes.values()))])
+    every = sum((classes for classes in power.values()), collections.Counter())
+    rows.append(["clock tree and gates", "", "", "", mw(tree_power)])
+    rows.append(["all"] + [mw(every[name]) for name in UNIT_CLASSES] + [mw(sum(every.values()) + tree_power)])
+    report.table("The flip-flops, combinational cells and SRAMs of section 2, 4 and 5 are added up by unit. "
+                 "The clock tree is shared by the units and stands on a line of its own.",
+                 ["unit"] + [f"{name} mW" for name in UNIT_CLASSES] + ["total mW"], rows)
+    return power, tree_power
 
 
 def main():
@@ -776,6 +824,7 @@ def main():
     parser.add_argument("--report", help="sign-off report (default RUN/report.json)")
     parser.add_argument("--activity", help="pin activity (default RUN/activity/activity.tcl)")
     parser.add_argument("--out", help="report file (default standard output)")
+    parser.add_argument("--units", help="table of power by unit and class to write")
     parser.add_argument("--spare-prefix", default="spare_",
                         help="instance name prefix of the spare cells (default spare_)")
     args = parser.parse_args()
@@ -784,10 +833,16 @@ def main():
     args.activity = args.activity or os.path.join(args.run, "activity", "activity.tcl")
 
     try:
-        text = breakdown(args)
+        text, (units, tree_power) = breakdown(args)
     except BreakdownError as error:
         print(f"power_breakdown: FAIL {error}", file=sys.stderr)
         return 1
+    if args.units:
+        with open(args.units, "w") as handle:
+            handle.write("unit\t" + "\t".join(f"{name}_w" for name in UNIT_CLASSES) + "\tclock_tree_w\n")
+            for label, classes in units.items():
+                handle.write(label + "".join(f"\t{classes[name]:.9g}" for name in UNIT_CLASSES) + "\t0\n")
+            handle.write(f"clock tree\t0\t0\t0\t{tree_power:.9g}\n")
     if args.out:
         with open(args.out, "w") as handle:
             handle.write(text + "\n")

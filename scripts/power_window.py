@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--span", choices=["idle", "kernel_load", "sustained"])
     parser.add_argument("--output", help="configuration to write with --span")
     parser.add_argument("--files", help="folder holding synth.v, final.def and final.gds, with --span")
+    parser.add_argument("--name", default="czt_engine",
+                        help="name of the written configuration where it has none, with --span")
     args = parser.parse_args()
 
     try:
@@ -119,7 +121,7 @@ def main():
         if not any(line.startswith("from_ns") for line in lines):
             fail(f"{args.config}: no power window to replace")
         if not re.search(r"^name\s*=", text.split("\n[")[0], re.M):
-            lines.insert(0, 'name = "czt_engine"')
+            lines.insert(0, f'name = "{args.name}"')
         open(args.output, "w").write("\n".join(lines) + "\n")
         print(f"power_window: {args.span} span {start:.3f} to {end:.3f} ns written to {args.output}")
         return
