@@ -33,7 +33,7 @@ read_sdc constraints/czt_engine_views.sdc
 # ------------------------------------------------------------------------------
 # Timing model
 # ------------------------------------------------------------------------------
-report_checks -path_delay min_max -digits 3 > $flow_dir/reports/views_${corner}_paths.rpt
+report_checks -path_delay min_max -digits 3 > $view_dir/paths_$corner.rpt
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
 
 # ------------------------------------------------------------------------------

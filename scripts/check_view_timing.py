@@ -13,6 +13,9 @@ from check_views import ViewError, read_liberty
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 SESSION_TIMEOUT = 600
 
+# The top module of the level that make runs
+DESIGN = os.environ.get("LEVEL", "czt_engine")
+
 # Figures that each session must give, as written by view_timing.tcl. The
 # resets have no hold figure because their hold is a false path.
 EXPECTED = [
@@ -101,9 +104,9 @@ def block_session(corner, work_dir):
 # ------------------------------------------------------------------------------
 def wrapper_verilog(liberty_path, verilog_path):
     library = read_liberty(liberty_path)
-    cells = [cell for cell in library.children("cell") if cell.name() == "czt_engine"]
+    cells = [cell for cell in library.children("cell") if cell.name() == DESIGN]
     if len(cells) != 1:
-        raise CheckError(f"{liberty_path}: {len(cells)} cells named czt_engine")
+        raise CheckError(f"{liberty_path}: {len(cells)} cells named {DESIGN}")
     types = {group.name(): group for group in library.children("type")}
 
     ports = []
@@ -122,9 +125,9 @@ def wrapper_verilog(liberty_path, verilog_path):
         if direction not in ("input", "output"):
             raise CheckError(f"{liberty_path}: pin {name} has direction {direction}")
 
-    lines = [f"module czt_engine_wrapper ({', '.join(name for name, _, _ in ports)});"]
+    lines = [f"module {DESIGN}_wrapper ({', '.join(name for name, _, _ in ports)});"]
     lines += [f"  {direction} {width}{name};" for name, direction, width in ports]
-    lines.append(f"  czt_engine u_block ({', '.join(f'.{name}({name})' for name, _, _ in ports)});")
+    lines.append(f"  {DESIGN} u_block ({', '.join(f'.{name}({name})' for name, _, _ in ports)});")
     lines.append("endmodule")
     with open(verilog_path, "w") as channel:
         channel.write("\n".join(lines) + "\n")
@@ -172,7 +175,7 @@ def model_session(corner, liberty_path, work_dir, references):
 
     # The wrapper needs no layout, so it is timed in OpenSTA's own shell,
     # which links a Liberty-only netlist.
-    environment = {"VIEW_SESSION": "model", "VIEW_CORNER": corner, "VIEW_OUT": work_dir,
+    environment = {"VIEW_SESSION": "model", "VIEW_CORNER": corner, "VIEW_OUT": work_dir, "VIEW_DESIGN": DESIGN,
                    "VIEW_LIB": liberty_path, "VIEW_VERILOG": verilog_path, "VIEW_SDC": sdc_path}
     log_path = os.path.join(work_dir, "model.log")
     run_session(["sta", "-no_splash", "-exit", "-threads", "1", "scripts/view_timing.tcl"], environment, log_path)

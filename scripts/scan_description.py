@@ -12,8 +12,10 @@ import re
 import sys
 
 CHAINS = 17
-FLIP_FLOPS = 12879
 RING_CHAIN = 16
+
+# Scan flip-flops of each level's routed netlist, spares left out
+FLIP_FLOPS = {"czt_engine": 12879, "czt_engine_l4": 9705}
 
 # Port values while the chains shift
 SHIFT_VALUES = [
@@ -46,6 +48,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chains", help="chain list of the stitching stage")
     parser.add_argument("output", help="description to write")
+    parser.add_argument("--level", choices=sorted(FLIP_FLOPS), default="czt_engine",
+                        help="level whose chains these are (default czt_engine)")
     parser.add_argument("--spare-prefix", default="spare_",
                         help="instance name prefix of the spare cells (default spare_)")
     args = parser.parse_args()
@@ -71,15 +75,15 @@ def main():
     if indices != list(range(CHAINS)):
         failures.append(f"chains {indices}, expected 0 to {CHAINS - 1}")
     total = sum(len(names) for _, _, _, names in chains)
-    if total != FLIP_FLOPS:
-        failures.append(f"{total} flip-flops, expected {FLIP_FLOPS}")
+    if total != FLIP_FLOPS[args.level]:
+        failures.append(f"{total} flip-flops, expected {FLIP_FLOPS[args.level]} for {args.level}")
     if failures:
         for failure in failures:
             print(f"scan_description: FAIL {failure}")
         return 1
 
     with open(args.output, "w") as out:
-        out.write("# czt_engine scan chains, written by scripts/scan_description.py\n")
+        out.write(f"# {args.level} scan chains, written by scripts/scan_description.py\n")
         out.write("# Every flip-flop is a rising-edge mux-D scan flip-flop with a non-inverting\n")
         out.write("# scan path; cells are listed from scan_in to scan_out.\n\n")
         out.write("shift_values\n")

@@ -26,8 +26,9 @@ if {$session eq "block"} {
     write_sdc -no_timestamp -digits 6 $out_dir/block_resolved.sdc
 } elseif {$session eq "model"} {
     read_liberty $::env(VIEW_LIB)
+    set design $::env(VIEW_DESIGN)
     read_verilog $::env(VIEW_VERILOG)
-    link_design czt_engine_wrapper
+    link_design ${design}_wrapper
     read_sdc $::env(VIEW_SDC)
 } else {
     error "view_timing.tcl: VIEW_SESSION is $session, not block or model"
@@ -77,7 +78,7 @@ foreach clock_port {clk ring_clk} {
             lappend figures [format "load %s pin %.6f" $clock_port $load]
         }
     } else {
-        set lib_pin [get_lib_pins -quiet */czt_engine/$clock_port]
+        set lib_pin [get_lib_pins -quiet */$design/$clock_port]
         if {[llength $lib_pin] == 1} {
             lappend figures [format "load %s pin %.6f" $clock_port [get_property $lib_pin capacitance]]
         }
