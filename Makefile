@@ -209,6 +209,23 @@ clock_arrivals:
 	cat $(ARRIVALS_DIR)/arrivals.txt; \
 	exit $$status
 
+# The routed layout with one trunk buffer of the tree given the kit's
+# smallest buffer, on the same parasitics, must fail on the tree limit.
+CLOCK_CASES = $(FLOW_DIR)/clock_arrivals_cases
+
+.PHONY: clock_arrivals_cases
+clock_arrivals_cases:
+	rm -rf $(CLOCK_CASES)
+	mkdir -p $(CLOCK_CASES)/parasitics
+	ln -s $(abspath $(FLOW_DIR))/parasitics/slow.spef $(CLOCK_CASES)/parasitics/slow.spef
+	sed -E '0,/^( *- clkbuf_[^ ]+) sg13g2_buf_16 /s//\1 sg13g2_buf_1 /' $(FLOW_DIR)/final.def > $(CLOCK_CASES)/final.def
+	! cmp -s $(FLOW_DIR)/final.def $(CLOCK_CASES)/final.def
+	! env TIMING_CORNER=slow_1p08V_125C ARRIVALS_OUT=$(CLOCK_CASES)/slow.txt FLOW_DIR=$(CLOCK_CASES) \
+	    taskset -c $(CPUS) openroad -threads $(THREADS) -exit -no_splash scripts/clock_arrivals.tcl \
+	    > $(CLOCK_CASES)/slow.log 2>&1
+	grep -q 'tree clock slew .* over the limit of 0.350 ns at slow_1p08V_125C' $(CLOCK_CASES)/slow.log
+	@echo "clock_arrivals_cases: a weak trunk buffer rejected"
+
 # ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
@@ -252,9 +269,9 @@ signoff_early: detailed_place
 	signoff run $(LEVEL_CONFIG) --early $(FLOW_DIR)/detailed_place.def --out $(EARLY_DIR)
 
 # The base and its metal-only ECO, each with its own configuration and
-# output folder
+# output folder, and the four-lane level after them
 .PHONY: signoff_base signoff_eco
-signoff: signoff_base signoff_eco
+signoff: signoff_base signoff_eco signoff_l4
 
 signoff_base: gds extract
 	python3 scripts/check_no_topmetal2.py $(FLOW_DIR)/final.gds
@@ -266,7 +283,7 @@ signoff_base: gds extract
 	signoff run signoff/czt_engine.toml $(SIGNOFF_ARGS)
 	python3 scripts/stage_balance.py $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/final.def
-	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/final.def
+	$(call spare_distance_miss,$(FLOW_DIR)/final.def,$(FLOW_DIR)/reports/spare_distance.txt,$(SPARE_MISS_ROUTED))
 	$(MAKE) -s clock_arrivals
 
 # The ECO's own checks come first: its masks, the scan shift and four-state
@@ -321,9 +338,10 @@ endif
 # Power of the same layout over the idle and kernel-load spans of the
 # workload run, each in a folder of its own. The ECO'd layout takes its own
 # configuration and folder (POWER_SPANS_CONFIG=signoff/czt_engine_eco.toml
-# POWER_SPANS_FILES=build/eco).
-POWER_SPANS_DIR    ?= build/signoff_spans
-POWER_SPANS_CONFIG ?= signoff/czt_engine.toml
+# POWER_SPANS_FILES=build/eco). The four-lane level takes its own
+# configuration, workload run and folder.
+POWER_SPANS_DIR    ?= $(if $(filter czt_engine,$(LEVEL)),build/signoff_spans,build/signoff_spans_l4)
+POWER_SPANS_CONFIG ?= $(LEVEL_CONFIG)
 POWER_SPANS_FILES  ?= $(FLOW_DIR)
 
 .PHONY: power_spans
@@ -331,8 +349,8 @@ power_spans: gds power_window
 	mkdir -p $(POWER_SPANS_DIR)
 	for span in idle kernel_load; do \
 	    python3 scripts/power_window.py $(POWER_SPANS_CONFIG) $(POWER_WINDOW_LOG) --span $$span \
-	        --output $(POWER_SPANS_DIR)/czt_engine_$$span.toml --files $(POWER_SPANS_FILES) && \
-	    signoff run $(POWER_SPANS_DIR)/czt_engine_$$span.toml --only power --out $(POWER_SPANS_DIR)/$$span \
+	        --output $(POWER_SPANS_DIR)/$(LEVEL)_$$span.toml --files $(POWER_SPANS_FILES) --name $(LEVEL) && \
+	    signoff run $(POWER_SPANS_DIR)/$(LEVEL)_$$span.toml --only power --out $(POWER_SPANS_DIR)/$$span \
 	        > $(POWER_SPANS_DIR)/$$span.log 2>&1 || { tail -n 5 $(POWER_SPANS_DIR)/$$span.log; exit 1; }; \
 	    grep -h '^figures:' $(POWER_SPANS_DIR)/$$span.log | sed "s/^/$$span /"; \
 	done
@@ -348,7 +366,8 @@ power_breakdown:
 	POWER_RUN=$(BREAKDOWN_RUN) POWER_OUT=$(BREAKDOWN_DIR) taskset -c $(CPUS) openroad -threads $(THREADS) -no_splash -exit \
 	    scripts/clock_network.tcl > $(BREAKDOWN_DIR)/clock_network.log 2>&1 \
 	    || { tail -n 5 $(BREAKDOWN_DIR)/clock_network.log; exit 1; }
-	python3 scripts/power_breakdown.py $(BREAKDOWN_RUN) --network $(BREAKDOWN_DIR) --out $(BREAKDOWN_DIR)/breakdown.txt
+	python3 scripts/power_breakdown.py $(BREAKDOWN_RUN) --network $(BREAKDOWN_DIR) --out $(BREAKDOWN_DIR)/breakdown.txt \
+	    --units $(BREAKDOWN_DIR)/units.tsv
 
 # A truncated instance table and a report without power must both fail.
 power_breakdown_cases: power_breakdown
@@ -359,6 +378,27 @@ power_breakdown_cases: power_breakdown
 	grep -q "line 32 has 3 fields, not 6" $(BREAKDOWN_DIR)/cases.txt
 	grep -q "has no power section with figures" $(BREAKDOWN_DIR)/cases.txt
 
+# Energy of a window by class and unit, the four-lane run against the
+# eight-lane base, each from its own breakdown
+POWER_LEVELS_DIR  ?= build/power_levels
+POWER_LEVELS_BASE ?= build/signoff/czt_engine
+POWER_LEVELS_RUN  ?= build/signoff/czt_engine_l4
+
+.PHONY: power_levels power_levels_cases
+power_levels:
+	$(MAKE) -s power_breakdown BREAKDOWN_RUN=$(POWER_LEVELS_BASE) BREAKDOWN_DIR=$(POWER_LEVELS_DIR)/base
+	$(MAKE) -s power_breakdown BREAKDOWN_RUN=$(POWER_LEVELS_RUN) BREAKDOWN_DIR=$(POWER_LEVELS_DIR)/level
+	python3 scripts/power_levels.py --base $(POWER_LEVELS_BASE) $(POWER_LEVELS_DIR)/base/units.tsv \
+	    --level $(POWER_LEVELS_RUN) $(POWER_LEVELS_DIR)/level/units.tsv --out $(POWER_LEVELS_DIR)/levels.txt
+	@cat $(POWER_LEVELS_DIR)/levels.txt
+
+# A unit table without its last unit must fail against the run's power.
+power_levels_cases: power_levels
+	grep -v '^kernel words and top glue' $(POWER_LEVELS_DIR)/level/units.tsv > $(POWER_LEVELS_DIR)/unit_lost.tsv
+	! python3 scripts/power_levels.py --base $(POWER_LEVELS_BASE) $(POWER_LEVELS_DIR)/base/units.tsv \
+	    --level $(POWER_LEVELS_RUN) $(POWER_LEVELS_DIR)/unit_lost.tsv 2> $(POWER_LEVELS_DIR)/cases.txt
+	grep -q "unit_lost.tsv adds up to .* mW, the run gives" $(POWER_LEVELS_DIR)/cases.txt
+
 # ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
@@ -366,30 +406,55 @@ power_breakdown_cases: power_breakdown
 # scan, abstract, timing and parasitics by corner, both modes' constraints
 # as the routed layout resolved them, and the scan chains for test
 # generation.
-# The released layout is the ECO'd one. Its folder serves as the flow folder
-# of the view sessions, whose extraction the ECO has made already.
-HANDOFF_DIR = $(ECO_DIR)/handoff
+# The released eight-lane layout is the ECO'd one. Its folder serves as the
+# flow folder of the view sessions, whose extraction the ECO has made
+# already. The four-lane level has no ECO, so its own flow folder is handed
+# off. The files carry the level's name.
+ifeq ($(LEVEL),czt_engine_l4)
+HANDOFF_FROM   = $(FLOW_DIR)
+HANDOFF_LAYOUT = gds extract
+else
+HANDOFF_FROM   = $(ECO_DIR)
+HANDOFF_LAYOUT = eco_gds eco_extract
+endif
+HANDOFF_DIR = $(HANDOFF_FROM)/handoff
 
 .PHONY: handoff
-handoff: eco_gds eco_extract
-	$(MAKE) -s -o extract views check_view_timing FLOW_DIR=$(ECO_DIR) ECO_DIR=$(ECO_DIR)
+handoff: $(HANDOFF_LAYOUT)
+	$(MAKE) -s -o extract views check_view_timing FLOW_DIR=$(HANDOFF_FROM) ECO_DIR=$(HANDOFF_FROM)
 	mkdir -p $(HANDOFF_DIR)
-	cp $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(HANDOFF_DIR)/
-	cp $(ECO_DIR)/views/czt_engine.lef $(ECO_DIR)/views/czt_engine_*.lib $(ECO_DIR)/views/czt_engine_*.spef $(HANDOFF_DIR)/
-	cp $(ECO_DIR)/views/czt_engine_func.sdc $(ECO_DIR)/views/czt_engine_shift.sdc $(HANDOFF_DIR)/
-	python3 scripts/scan_description.py $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/czt_engine_scan_chains.txt
+	cp $(HANDOFF_FROM)/final.gds $(HANDOFF_FROM)/final.def $(HANDOFF_FROM)/final.v $(HANDOFF_DIR)/
+	cp $(HANDOFF_FROM)/views/$(LEVEL).lef $(HANDOFF_FROM)/views/$(LEVEL)_*.lib $(HANDOFF_FROM)/views/$(LEVEL)_*.spef $(HANDOFF_DIR)/
+	cp $(HANDOFF_FROM)/views/$(LEVEL)_func.sdc $(HANDOFF_FROM)/views/$(LEVEL)_shift.sdc $(HANDOFF_DIR)/
+	python3 scripts/scan_description.py --level $(LEVEL) $(FLOW_DIR)/scan_chains.txt $(HANDOFF_DIR)/$(LEVEL)_scan_chains.txt
 	ls -l $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
+# The eight-lane clusters of release 1.3 were placed while a band's clusters
+# counted for every cell near them, and the frozen layout misses the
+# spare-distance limit under the corrected measure. That miss is listed in
+# the release notes with its figures: at this level the check must fail with
+# exactly those figures, which any change of the layout would move. The
+# four-lane level must pass.
+SPARE_MISS_PLACED = FAIL 2,114 logic cells lie over 100 um from their nearest cluster (2,103 outside the bands), the worst 172.0 um at output41341
+SPARE_MISS_ROUTED = FAIL 2,332 logic cells lie over 100 um from their nearest cluster (2,321 outside the bands), the worst 172.0 um at output41341
+spare_distance_miss = ! python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(1) > $(2); \
+    grep -E ': (worst|FAIL)' $(2); grep -qF ': $(3)' $(2) && test "$$(grep -c ': FAIL' $(2))" -eq 2 && \
+    echo "check_spare_distance: listed miss of release 1.3, figures unchanged"
+
 # The floorplan is the spares stage's, which holds the clusters. Without the
 # clusters of the SRAM bands the distance to a spare cell must fail, and so
 # must the floorplan with kernel banks K1 and K2 in each other's place.
-check_floorplan: detailed_place
+check_floorplan: detailed_place spare_distance_cases
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
 	    --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/detailed_place.def
+ifeq ($(LEVEL),czt_engine)
+	$(call spare_distance_miss,$(FLOW_DIR)/detailed_place.def,$(FLOW_DIR)/reports/spare_distance_placed.txt,$(SPARE_MISS_PLACED))
+else
 	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/detailed_place.def
+endif
 	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) --drop-in-bands \
 	    $(FLOW_DIR)/detailed_place.def > $(FLOW_DIR)/reports/spare_distance_no_bands.txt
 	python3 tests/cases/floorplan_swapped_kernels.py $(FLOW_DIR)/detailed_place.def \
@@ -398,10 +463,95 @@ check_floorplan: detailed_place
 	    --placed $(FLOW_DIR)/reports/floorplan_swapped_kernels.def > $(FLOW_DIR)/reports/floorplan_swapped_kernels.txt
 	grep -q 'FAIL macros: kernel bank K1 is at the east end' $(FLOW_DIR)/reports/floorplan_swapped_kernels.txt
 
+# A cell outside the bands and a register of K1's band, each beside a
+# cluster of K0's band alone, must fail the spare distance, and pass with
+# clusters of their own. A cut region line, a miscounted section and a
+# missing layout must fail too.
+REACH_CASES = $(FLOW_DIR)/check_cases/spare_reach
+
+.PHONY: spare_distance_cases
+spare_distance_cases:
+	python3 tests/cases/spare_reach_cases.py $(REACH_CASES)
+	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(REACH_CASES)/spare_reach_own.def
+	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(REACH_CASES)/spare_reach_band_only.def \
+	    > $(REACH_CASES)/band_only.txt
+	grep -q 'FAIL 2 logic cells lie over 100 um from their nearest cluster (1 outside the bands)' $(REACH_CASES)/band_only.txt
+	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(REACH_CASES)/spare_reach_cut_region.def \
+	    > $(REACH_CASES)/unparsed.txt
+	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(REACH_CASES)/spare_reach_miscount.def \
+	    >> $(REACH_CASES)/unparsed.txt
+	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(REACH_CASES)/missing.def \
+	    >> $(REACH_CASES)/unparsed.txt
+	grep -q 'FAIL .*: unparsed region - kernel_band_0' $(REACH_CASES)/unparsed.txt
+	grep -q 'FAIL .*COMPONENTS holds [0-9]* entries, its header' $(REACH_CASES)/unparsed.txt
+	grep -q 'FAIL DEF .*missing.def is missing' $(REACH_CASES)/unparsed.txt
+	@echo "spare distance cases: the band-only clusters, the cut region, the miscount and the missing layout fail"
+
+# The level's netlist thinned to three standard cells in four and to one in
+# two (one in two and one in four at eight lanes) is too small for 62% at
+# 3:1 with a bank row across. The first core must take the least width at
+# 62%, with its aspect above 3:1, and the second the least width and the
+# least height that the west pins need, with its utilization under 62%.
+# Both run through the power grid stage. The case's check must fail the full
+# netlist's outline and the second core one row lower, and the floorplan
+# check must fail a core one site wider than the least width and one at the
+# least width but a row higher than the least height. The spares stage is
+# not run, so the floorplan check counts the utilization of the second core
+# alone, which lies far under 62%.
+SMALL_FLOOR_DIR = $(FLOW_DIR)/floorplan_small
+LEAST_FLOOR_DIR = $(FLOW_DIR)/floorplan_least
+ifeq ($(LEVEL),czt_engine_l4)
+SMALL_FLOOR_KEEP = 3/4
+LEAST_FLOOR_KEEP = 1/2
+else
+SMALL_FLOOR_KEEP = 1/2
+LEAST_FLOOR_KEEP = 1/4
+endif
+
+.PHONY: floorplan_small_case
+floorplan_small_case: floorplan_stage
+	mkdir -p $(SMALL_FLOOR_DIR) $(LEAST_FLOOR_DIR)
+	python3 tests/cases/floorplan_small_netlist.py $(FLOW_DIR)/synth.v $(SMALL_FLOOR_DIR)/synth.v --keep $(SMALL_FLOOR_KEEP)
+	python3 tests/cases/floorplan_small_netlist.py $(FLOW_DIR)/synth.v $(LEAST_FLOOR_DIR)/synth.v --keep $(LEAST_FLOOR_KEEP)
+	$(MAKE) -s -o synth pdn FLOW_DIR=$(SMALL_FLOOR_DIR)
+	$(MAKE) -s -o synth pdn FLOW_DIR=$(LEAST_FLOOR_DIR)
+	grep -q 'Floorplan: outline rule least width at the target utilization' $(SMALL_FLOOR_DIR)/logs/floorplan.out
+	grep -q 'Floorplan: outline rule least width and least height' $(LEAST_FLOOR_DIR)/logs/floorplan.out
+	for dir in $(SMALL_FLOOR_DIR) $(LEAST_FLOOR_DIR); do \
+	    python3 tests/cases/floorplan_small_check.py --settings $(SETTINGS) $$dir/floorplan.def --pdn $$dir/pdn.def || exit 1; \
+	done
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) --placed $(SMALL_FLOOR_DIR)/pdn.def
+	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
+	    --floorplan $(LEAST_FLOOR_DIR)/pdn.def --placed $(LEAST_FLOOR_DIR)/pdn.def
+	! python3 tests/cases/floorplan_small_check.py --settings $(SETTINGS) $(FLOW_DIR)/floorplan.def \
+	    > $(SMALL_FLOOR_DIR)/full_synthesis.txt
+	grep -q 'FAIL width' $(SMALL_FLOOR_DIR)/full_synthesis.txt
+	python3 tests/cases/floorplan_small_outline.py --settings $(SETTINGS) --rows -1 \
+	    $(LEAST_FLOOR_DIR)/floorplan.def $(LEAST_FLOOR_DIR)/lower.def
+	! python3 tests/cases/floorplan_small_check.py --settings $(SETTINGS) $(LEAST_FLOOR_DIR)/lower.def \
+	    > $(LEAST_FLOOR_DIR)/lower.txt
+	grep -q 'FAIL height: core .* the least height is' $(LEAST_FLOOR_DIR)/lower.txt
+	python3 tests/cases/floorplan_small_outline.py --settings $(SETTINGS) --sites 1 \
+	    $(SMALL_FLOOR_DIR)/pdn.def $(SMALL_FLOOR_DIR)/wider.def
+	! python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
+	    --placed $(SMALL_FLOOR_DIR)/wider.def > $(SMALL_FLOOR_DIR)/wider.txt
+	grep -q 'FAIL outline: core aspect' $(SMALL_FLOOR_DIR)/wider.txt
+	python3 tests/cases/floorplan_small_outline.py --settings $(SETTINGS) --rows 1 \
+	    $(LEAST_FLOOR_DIR)/pdn.def $(LEAST_FLOOR_DIR)/higher.def
+	! python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
+	    --floorplan $(LEAST_FLOOR_DIR)/pdn.def --placed $(LEAST_FLOOR_DIR)/higher.def > $(LEAST_FLOOR_DIR)/higher.txt
+	grep -q 'FAIL utilization' $(LEAST_FLOOR_DIR)/higher.txt
+
 # Map of the spare clusters and the cells that an ECO has taken, from the
-# ECO'd layout as it lies. SPARE_MAP_DEF names another layout.
+# delivered layout as it lies: the ECO'd one at eight lanes, the routed one
+# at four. SPARE_MAP_DEF names another layout.
+ifeq ($(LEVEL),czt_engine_l4)
+SPARE_MAP_DEF ?= $(FLOW_DIR)/final.def
+SPARE_MAP_CSV ?= doc/spare_cells_l4.csv
+else
 SPARE_MAP_DEF ?= $(ECO_DIR)/final.def
 SPARE_MAP_CSV ?= doc/spare_cells.csv
+endif
 
 .PHONY: spare_map
 spare_map:
@@ -514,9 +664,9 @@ STITCH_CASE = $(FLOW_DIR)/check_cases/spare_flop_clocked
 .PHONY: check_stitch_cases
 check_stitch_cases: global_place
 	rm -rf $(STITCH_CASE)
-	CASE_DIR=$(STITCH_CASE) SOURCE_DIR=$(FLOW_DIR) taskset -c $(CPUS) laypnr -exit -no_splash -threads $(THREADS) \
+	CASE_DIR=$(STITCH_CASE) SOURCE_DIR=$(FLOW_DIR) taskset -c $(CPUS) $(PNR_SCRIPT) \
 	    tests/cases/spare_flop_clocked.tcl > $(FLOW_DIR)/logs/stitch_case_write.log 2>&1
-	! FLOW_DIR=$(STITCH_CASE) taskset -c $(CPUS) laypnr -exit -no_splash -threads $(THREADS) \
+	! FLOW_DIR=$(STITCH_CASE) taskset -c $(CPUS) $(PNR_SCRIPT) \
 	    flow/scan_stitch.tcl > $(FLOW_DIR)/logs/stitch_case.log 2>&1
 	grep -q "CLK of spare flip-flop spare_000_flop is not tied low by a spare tie" $(FLOW_DIR)/logs/stitch_case.log
 

@@ -114,9 +114,11 @@ step l4_flow make -s final $L4
 step l4_gds make -s gds $L4
 step l4_extract make -s extract $L4
 step l4_clock_arrivals make -s clock_arrivals $L4
+step l4_clock_arrivals_cases make -s clock_arrivals_cases $L4
 step l4_signoff_function signoff run signoff/czt_engine_l4.toml -j 6 \
   --only lock,design,bench,coverage,mutants,placement,goals --out build/signoff_ci/l4_function
 step l4_check_floorplan make -s check_floorplan $L4
+step l4_floorplan_small_case make -s floorplan_small_case $L4
 step l4_stage_balance make -s stage_balance $L4
 step l4_check_layout make -s check_layout $L4
 step l4_reset_x_check make -s reset_x_check $L4 NETLIST=build/flow_l4/final.v WORK=build/flow_l4/reset_x
@@ -128,6 +130,10 @@ step l4_signoff_early signoff run signoff/czt_engine_l4.toml --early build/flow_
   --out build/signoff_ci/l4_early
 step l4_equivalence make -s equiv $L4
 step l4_equivalence_cases make -s equiv_check_cases $L4
+
+# Hand-off views of the four-lane level against its routed block
+step l4_handoff make -s handoff $L4
+step l4_check_views_cases make -s check_views_cases check_view_timing_cases $L4
 
 echo
 echo "listed misses: $listed"
