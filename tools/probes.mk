@@ -132,7 +132,9 @@ bench_probes_l4:
 # survivors by number, the gated groups held open and I3's unread writes
 # enabled again. premult_busy, datapath_busy and i3_writes are also survivors
 # 30, 96 and 109 of the present draw. Each must fail its run with the message
-# named.
+# named. Mutant 92 inverts the enable of the pass code step alone and leaves
+# the gap reset beside it on end_pass, because the netlist gives the two
+# separate enables. Its sed closes the end_pass branch early for that reason.
 bench_probes_l4_mutants: PROBES_WORK  = $(PROBES_L4_WORK)
 bench_probes_l4_mutants: PROBES_RTL   = $(PROBES_L4_RTL)
 bench_probes_l4_mutants: PROBES_TOP   = czt_engine_l4_probe_tb
@@ -144,6 +146,7 @@ bench_probes_l4_mutants:
 	$(call probes_mutant,r7_all_banks,rtl/czt_ring_radar_port_l4.sv,s/take_kernel \&\& held_index\[2:1\] == 2'(q)/take_kernel/,test=latency,edges of the kernel bank 0 interface clock gate for 128 writes)
 	$(call probes_mutant,8,rtl/czt_ring_radar_port_l4.sv,s/request_seen && !acknowledge/request_seen \&\& !1'b0/,test=latency,kernel bank writes)
 	$(call probes_mutant,90,rtl/czt_bank_sched_l4.sv,s/= pass_read_enable\[k\] | drain_read_enable\[k\]/= (pass_read_enable[k] | k == 2) | drain_read_enable[k]/,test=latency,working bank reads)
+	$(call probes_mutant,92,rtl/czt_bank_sched_l4.sv,s/slot_pass\[issue_slot\] <= issue_pass + 3'd1;/end if (!end_pass) begin slot_pass[issue_slot] <= issue_pass + 3'd1; end if (end_pass) begin/,test=latency,pass code of slot .* with no end of pass)
 	$(call probes_mutant,95,rtl/czt_ring_radar_port_l4.sv,/assign chirp_write_next/s/|| /|| !/,test=latency,idle after lone window .*chirp rate copy clock gates)
 	$(call probes_mutant,102,rtl/czt_coef_unit_l4.sv,s/(rate_clock_enable | ~rst_n)/(rate_clock_enable | ~rst_n | UNIT == 0)/,test=latency,idle after lone window .*chirp rate copy clock gates)
 	$(call probes_mutant,105,rtl/czt_bank_sched_l4.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 7)/,test=latency,working bank reads)
@@ -159,4 +162,4 @@ bench_probes_l4_mutants:
 	$(call probes_mutant,chirp_open,rtl/czt_coef_unit_l4.sv,s/(chirp_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*post-chirp accumulator clock gates)
 	$(call probes_mutant,input_open,rtl/czt_in_stage_l4.sv,s/(input_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*input register clock gates)
 	$(call probes_mutant,i3_writes,rtl/czt_bank_sched_l4.sv,s/return !(pass == PASS_I3 \&\& lane\[2\]);/return !(1'b0);/,test=latency,working bank writes)
-	@echo "probes mutants at four lanes: R7 undone, 8, 90, 95, 102, 105 and 107 caught, the premultiplier and data path kept busy, the eight gate groups held open and the I3 writes"
+	@echo "probes mutants at four lanes: R7 undone, 8, 90, 92, 95, 102, 105 and 107 caught, the premultiplier and data path kept busy, the eight gate groups held open and the I3 writes"
