@@ -254,6 +254,85 @@ module czt_engine_l4_probe_tb;
   end
 
   // ================================================================
+  // Pass codes of the window slots
+  // ================================================================
+
+  // A slot's code may change only at the edge after an end of pass of its
+  // window (to the following pass), at the edge that commits a new window
+  // to it (to F1) and at a reset edge (to F1), and each of these edges must
+  // leave that value. The scheduler's registers and its choice are read on
+  // the falling edge, where they have settled, and judged at the next one.
+  localparam int         SLOTS   = 4;
+  localparam logic [2:0] CODE_F1 = 3'd0;
+
+  longint     code_ends    = 0;
+  longint     code_windows = 0;
+  longint     code_resets  = 0;
+  bit         code_armed   = 1'b0;
+  logic [2:0] code_before  [SLOTS];
+  bit         reset_edge;
+  bit         end_edge;
+  logic [1:0] end_slot;
+  logic [2:0] end_pass_code;
+  bit         commit_edge;
+  logic [1:0] commit_slot;
+
+  always @(negedge u_bench.clk) begin
+    logic [2:0] code [SLOTS];
+    logic [2:0] expected;
+    string      cause;
+
+    for (int s = 0; s < SLOTS; s++)
+      code[s] = u_bench.dut.u_bank_sched.slot_pass[s];
+
+    if (code_armed || reset_edge)
+      for (int s = 0; s < SLOTS; s++) begin
+        cause = "";
+        if (reset_edge) begin
+          expected = CODE_F1;
+          cause    = "a reset";
+        end else if (commit_edge && commit_slot == s) begin
+          expected = CODE_F1;
+          cause    = "a new window";
+        end else if (end_edge && end_slot == s) begin
+          // codes run F1 to I3 and then the drain
+          expected = end_pass_code + 3'd1;
+          cause    = $sformatf("the end of pass %0d", end_pass_code);
+        end
+
+        if (cause == "" && code[s] !== code_before[s])
+          u_bench.fail($sformatf("pass code of slot %0d changed from %0d to %0d with no end of pass, new window or reset",
+                                 s, code_before[s], code[s]));
+        else if (cause != "" && code[s] !== expected)
+          u_bench.fail($sformatf("pass code of slot %0d is %0d after %s, %0d expected", s, code[s], cause,
+                                 expected));
+        else if (code[s] !== code_before[s]) begin
+          if (reset_edge)
+            code_resets++;
+          else if (cause == "a new window")
+            code_windows++;
+          else
+            code_ends++;
+        end
+      end
+
+    reset_edge    = u_bench.dut.u_bank_sched.rst_n === 1'b0;
+    // even half of butterfly 63 in the issue register
+    end_edge      = u_bench.dut.u_bank_sched.issue_valid === 1'b1 && u_bench.dut.u_bank_sched.issue_half === 1'b0
+                    && u_bench.dut.u_bank_sched.issue_block === 6'd63;
+    end_slot      = u_bench.dut.u_bank_sched.issue_slot;
+    end_pass_code = u_bench.dut.u_bank_sched.issue_pass;
+    commit_edge   = u_bench.dut.u_bank_sched.commit === 1'b1;
+    commit_slot   = u_bench.dut.u_bank_sched.free_slot;
+    code_armed    = u_bench.dut.u_bank_sched.rst_n === 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      code_before[s] = code[s];
+      if ($isunknown(code[s]))
+        code_armed = 1'b0;
+    end
+  end
+
+  // ================================================================
   // Verdict
   // ================================================================
 
@@ -280,10 +359,17 @@ module czt_engine_l4_probe_tb;
       $display("PROBES FAIL [%s] %0d of %0d idle stretches judged", u_bench.test_name, idle_checked, spans_checked);
       failed = 1'b1;
     end
+    if (code_ends == 0 || code_windows == 0) begin
+      $display("PROBES FAIL [%s] pass codes judged at %0d ends of passes and %0d new windows", u_bench.test_name,
+               code_ends, code_windows);
+      failed = 1'b1;
+    end
+    $display("[probes] pass code changes: %0d at ends of passes, %0d at new windows, %0d at resets",
+             code_ends, code_windows, code_resets);
     if (!failed)
-      $display("PROBES PASS [%s] window spans %0d, kernel loads %0d, shift mode %s, idle stretches %0d",
+      $display("PROBES PASS [%s] window spans %0d, kernel loads %0d, shift mode %s, idle stretches %0d, pass code changes %0d",
                u_bench.test_name, spans_checked, loads_checked, shift_checked ? "judged" : "not run",
-               idle_checked);
+               idle_checked, code_ends + code_windows + code_resets);
   end
 
 endmodule
