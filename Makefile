@@ -283,7 +283,7 @@ signoff_base: gds extract
 	signoff run signoff/czt_engine.toml $(SIGNOFF_ARGS)
 	python3 scripts/stage_balance.py $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/final.def
-	$(call spare_distance_miss,$(FLOW_DIR)/final.def,$(FLOW_DIR)/reports/spare_distance.txt,$(SPARE_MISS_ROUTED))
+	$(call spare_distance_miss,$(FLOW_DIR)/final.def,$(FLOW_DIR)/reports/spare_distance.txt,$(SPARE_MISS_ROUTED),czt_engine)
 	$(MAKE) -s clock_arrivals
 
 # The ECO's own checks come first: its masks, the scan shift and four-state
@@ -302,6 +302,7 @@ signoff_eco: gds eco_gds eco_timing eco_layers
 	signoff run signoff/czt_engine_eco.toml -D eco=$(ECO_DIR) -D base=$(FLOW_DIR) $(SIGNOFF_ARGS)
 	python3 scripts/stage_balance.py $(ECO_SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --floorplan $(FLOW_DIR)/spares.def --placed $(ECO_DIR)/final.def
+	$(call spare_distance_miss,$(ECO_DIR)/final.def,$(ECO_DIR)/spare_distance.txt,$(SPARE_MISS_ROUTED),czt_engine_eco)
 	$(MAKE) -s clock_arrivals FLOW_DIR=$(ECO_DIR)
 
 # The four-lane level's own checks on its routed layout, then its whole
@@ -442,7 +443,8 @@ SPARE_MISS_PLACED = FAIL 2,114 logic cells lie over 100 um from their nearest cl
 SPARE_MISS_ROUTED = FAIL 2,332 logic cells lie over 100 um from their nearest cluster (2,321 outside the bands), the worst 172.0 um at output41341
 spare_distance_miss = ! python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(1) > $(2); \
     grep -E ': (worst|FAIL)' $(2); grep -qF ': $(3)' $(2) && test "$$(grep -c ': FAIL' $(2))" -eq 2 && \
-    echo "check_spare_distance: listed miss of release 1.3, figures unchanged"
+    grep -q '^$(4)-spare_distance ' signoff/pending && \
+    echo "check_spare_distance: listed miss of release 1.3 ($(4)-spare_distance in signoff/pending), figures unchanged"
 
 # The floorplan is the spares stage's, which holds the clusters. Without the
 # clusters of the SRAM bands the distance to a spare cell must fail, and so
@@ -451,7 +453,7 @@ check_floorplan: detailed_place spare_distance_cases
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
 	    --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/detailed_place.def
 ifeq ($(LEVEL),czt_engine)
-	$(call spare_distance_miss,$(FLOW_DIR)/detailed_place.def,$(FLOW_DIR)/reports/spare_distance_placed.txt,$(SPARE_MISS_PLACED))
+	$(call spare_distance_miss,$(FLOW_DIR)/detailed_place.def,$(FLOW_DIR)/reports/spare_distance_placed.txt,$(SPARE_MISS_PLACED),czt_engine)
 else
 	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/detailed_place.def
 endif
