@@ -593,3 +593,59 @@ in every pass with write-back at 13 and 14 for the two halves; no bank port
 used twice and the drain's read after write over the model's 36 windows;
 the instance names; and the outline figures. Timing, size, power, scan and
 gate-level simulation were not checked.
+
+14. Review of the derivative's closure
+======================================
+
+The changes of the specification for the derivative's closure (sections
+7.4, 7.5, 9.10, 9.13, 9.14 and 9.15) were read against the requirements,
+the plan and this record, with the scripts that carry each rule, by a
+reviewer who had no part in them. One command was run, the spare-distance
+check on the ECO'd layout. The findings and what was done are listed below.
+
+=====  ==========================================================  ========  ==========================================================
+No.    Finding                                                     Severity  Disposition
+=====  ==========================================================  ========  ==========================================================
+E1     The closure tables named the sign-off run of the closure    major     The tables take their figures from the whole sign-off runs
+       before it had run, with figures from the flow's reports.              of run record 11.
+E2     The eight-lane spare-distance miss under the corrected      major     The miss stands in ``signoff/pending`` for the base and
+       measure was pinned in the Makefile but not listed, and the            the ECO'd layout with its figures, the checks of both
+       ECO'd layout was not checked.                                         require the row and exactly those figures, and section 7.4
+                                                                             gives the placed and routed figures.
+E3     Survivor 92 changes the toggles of the slot codes, so the   major     The derivative's activity bench checks that each slot code
+       activity differs, and section 9.15 now states when a code             changes only at a window's commit, after its ``end_pass``
+       steps, which a test can check.                                        or under reset, and catches the survivor.
+E4     A row of the closure's spare table broke in two.            minor     Fixed.
+E5     The scan hop counts came from different layouts, and hops   minor     Section 9.14 says that hops are judged at stitching, and
+       are judged on the global placement, so legalization can               gives the five unbuffered hops of up to 225 um in the
+       leave a long hop without a buffer.                                    closure layout. No check counts them on the final layout.
+E6     The synchronizer pair rule gave no distance and did not     minor     Section 9.14 gives the 20 um and the pairs. Sign-off's
+       say which pairs it moves.                                             crossings and timing checks judge the moved pairs (run
+                                                                             record 11).
+E7     The tree's pins are found by the names the builder gives,   minor     Section 7.5 says so. ``make clock_arrivals`` is the guard
+       and the leaf buffer move is not checked after the second              for the move.
+       legalization.
+E8     The floorplan check's tolerances were not stated, and D8    minor     Section 9.10 gives the tolerances and calls the least
+       of section 13 no longer holds.                                        height a worst case. This entry supersedes D8's fix: the
+                                                                             stage applies the rule.
+E9     Section 8.1 lets a register outside the bands take a band   minor     Open. The ECO stage keeps its rule, since the R7 ECO of
+       spare, which the measure of section 7.4 no longer counts.             release 1.3 must rebuild as released. The derivative's
+                                                                             integration notes ask that an ECO take a band's spares for
+                                                                             the band's own registers.
+E10    The floorplan counts 209 clusters where the derivative's    minor     Section 9.13 states it. The count rule was not changed.
+       spares stage places 242, and a recorded cell area changed             The release notes correct the area with its source.
+       without a source.
+E11    The multiplier figures named no run, and the cost of the    minor     Run record 11 names the runs and gives the cells, area and
+       level-wide repair margins was not given.                              power that the closure adds.
+E12    Section 9.15 said that the choice acts only while no pass   note      Reworded.
+       issues, which misses the odd half of butterfly 63.
+E13    The tree input limit of 350 ps is set between two figures   note      Section 7.5 says so.
+       rather than derived.
+E14    The least height takes the kernel pair at its highest       note      Section 9.10 says so.
+       place, so it is a worst case.
+=====  ==========================================================  ========  ==========================================================
+
+The reviewer worked through the argument of section 9.15 against the RTL
+and found it sound for the outputs, the other registers and the
+assertions, and found the outline figures of section 9.10 consistent with
+the floorplan stage and its check.

@@ -787,15 +787,30 @@ no cluster outside a band can serve them. Their grid points stand in the
 bands, and the plan's single cluster for each band would leave the band
 ends about 450 um from a cluster. The floorplan counts one cluster for
 each grid pitch of the core and one for each band, and sizes the outline
-with them at the starting utilization of 62%. The project's
-spare-distance check measures the same route from every logic cell of the
-placed layout to its nearest cluster and fails above 100 um. It measures
-from the centre of a cluster on the same squares, so a given spare cell of
-the cluster may lie up to 12 um farther, and the squares add up to 8 um at
-the two ends. A cluster in a band is counted for every cell near it. The
-band's group fixes where cells may stand, not where their wires run, so a
-band spare can serve logic outside the band, at the cost of a wire through
-the band's crowded pin edge.
+with them at the starting utilization of 62%.
+
+The project's spare-distance check measures the route from every logic
+cell of the placed layout to its nearest reachable cluster. It fails above
+100 um, where a cell reaches no cluster, and on a layout that it cannot
+read whole. A route runs round every SRAM and its halo, and only the cells
+that stand in a band may enter the band. A band holds its bank's interface
+registers, whose wires cross the halo to the SRAM's pin edge, and a wire
+from outside would have to compete with them there. A cell in a band
+therefore reaches the clusters of its own band inside it and the clusters
+outside the bands across an open edge, and a cell outside the bands is
+measured to the clusters outside the bands alone. The two kernel bands of a
+channel count as two bands. A cell or cluster belongs to the band in which
+its centre lies. The check measures from the centre of a cluster on
+squares of 4 um, so a given spare cell of the cluster may lie up to 12 um
+farther, and the squares add up to 8 um at the two ends.
+
+The clusters of the eight-lane base are those of release 1.3, which were
+placed while a cluster in a band counted for every cell near it. That
+layout stays as released and misses the limit under this measure: 2,332
+logic cells of the routed base and of the ECO'd layout lie over 100 um
+from a reachable cluster (2,114 at placement), the worst 172.0 um. The
+miss stands in ``signoff/pending`` and in the release notes, and the
+checks of both layouts require exactly those figures.
 
 7.5 Clock gates in the tree
 ---------------------------
@@ -808,6 +823,27 @@ along the way to its trunk tap where that lies over 400 um off. No gate
 then hangs on a trunk net. ``make clock_arrivals`` reports each gate
 pin's clock slew at each corner and fails above 150 ps at the typical
 corner, the figure that sign-off allows at register clock pins.
+
+Every clock pin of either level has a slew limit, listed below.
+``make clock_arrivals`` reports the gate pins, the register and SRAM clock
+pins and the inputs of the tree's own buffers and inverters at every
+corner, and fails on any of them over its limit. Neither sign-off nor the libraries limit the tree's
+inputs, whose slew sets the edge that the next level passes on. Their limit
+of 350 ps at the slow corner lies above the eight-lane trunk's 283 ps and
+below the 504 ps of a leaf buffer that legalization once moved across a
+kernel stack from its one load (section 9.14). The limit was set between
+those two figures, not derived from the register pins' limit. The check
+finds the tree's cells by the names that the tree builder gives them
+(``clkbuf_*`` and ``clkload*``).
+
+=============================  ==============  ========  =======================
+Clock pins                     Corner          Limit     Checked by
+=============================  ==============  ========  =======================
+registers and SRAMs            typical         150 ps    sign-off and
+                                                         ``make clock_arrivals``
+clock gates                    typical         150 ps    ``make clock_arrivals``
+tree buffers and inverters     slow            350 ps    ``make clock_arrivals``
+=============================  ==============  ========  =======================
 
 8. Metal-only ECOs
 ==================
@@ -1169,9 +1205,10 @@ The outline follows the rules of section 7.1 from the derivative's own
 synthesis. It is a 3:1 rectangle whose core gives a starting utilization
 of 62% with the spare clusters of section 7.4 counted. A bank row holds four
 working banks of 702.83 um, two bank gaps of 20.16 um and the 216.96 um pin
-channel of the stream pins, 3,068.60 um in all, so the core is at least
-3,069 um wide and, at 3:1, 3.14 mm2 in area. At 62% such a core holds
-0.974 mm2 of cells and spare clusters beside the 0.972 mm2 of macros.
+channel of the stream pins, 3,068.60 um in all. The banks are placed on the
+site grid, each in 703.20 um, so the core is at least 3,070.08 um wide and,
+at 3:1, 3.14 mm2 in area. At 62% such a core holds 0.976 mm2 of cells and
+spare clusters beside the 0.972 mm2 of macros.
 
 The first floorplan of the derivative (run record 10) was sized from the
 first synthesis. Its figures are listed below. The cell area has the scan
@@ -1191,19 +1228,87 @@ aspect of the core               2.99
 starting utilization             62.01%
 ===============================  ===============================
 
-The core is 189 um wider than the least width, and its cells and spare
-clusters take 1.227 mm2. With less than 0.974 mm2, 62% and 3:1 cannot both
-hold at the least width. The least width and 62% then hold, and the core
-is made lower, so that its aspect goes above 3:1. The floorplan stage does
-not apply this rule. It stops with an error where a bank row does not fit
-the core.
+The core is 188 um wider than the least width, and its cells and spare
+clusters take 1.227 mm2. With less than 0.976 mm2, 62% and 3:1 cannot both
+hold at the least width. The core then keeps the least width at 62% and is
+made lower, so that its aspect goes above 3:1.
+
+The core is never made lower than the west pins need. The pin stage places
+the 74 west pins on every second Metal3 track (0.42 um), 62.16 um in all,
+between the upper west kernel bank and the north row, with the halo and the
+20.16 um channel margin kept clear on both sides. The north row takes 37
+whole rows under the top edge of the core. The kernel pair stands about the
+centre line, and its rounding to rows and its move onto gcell edges can
+raise it by 11 rows (41.58 um) at most. Half the core therefore needs the
+heights listed below.
+
+=====================================  ==========
+Part of the upper half                 Height
+=====================================  ==========
+north row, 37 rows                     139.86 um
+halos and channel margins              60.48 um
+west pins                              62.16 um
+upper kernel bank                      64.36 um
+half the kernel channel                122.80 um
+rounding and gcell move of the pair    41.58 um
+total                                  491.24 um
+=====================================  ==========
+
+The least height is twice that in whole rows, 982.80 um (260 rows). With
+less than 0.899 mm2 of cells and spare clusters, the core keeps the least
+width and the least height (3.017 mm2), and its starting utilization falls
+under 62%. The floorplan stage applies both rules and logs which one sized
+the core. It takes the height at 62% in whole rows, so the utilization can
+differ from 62% by half a row's share, and it still stops with an error
+wherever the macros do not fit the core. The floorplan check accepts an
+aspect over 3:1 only at the least width, and a utilization under 62% only
+at the least height, beyond its tolerances of 1% on the aspect and one
+point on the utilization. The least height is a worst case, since it takes
+the kernel pair at the highest place that its rounding and gcell move can
+give, and it sets the utilization under 62% only in that case.
+
+The rules are run by ``make floorplan_small_case`` on the netlist of the
+RTL freeze (section 9.13), thinned to every macro and an even share of the
+standard cells, through the power grid stage. Three cells in four (55,230
+of 73,640) take the least width at 62%, and one cell in two (36,820) the
+least width and the least height. Their figures are listed below.
+
+===============================  ====================  ====================
+Item                             Three cells in four   One cell in two
+===============================  ====================  ====================
+cells                            897,279 um2           597,803 um2
+scan flip-flops                  7,278                 4,852
+spare clusters, estimated        182, 33,352 um2       179, 32,803 um2
+width of the core at 3:1         3029.28 um            2783.52 um
+height at 62%, least width       997.92 um             839.16 um
+core                             3070.08 x 997.92 um   3070.08 x 982.80 um
+die                              3090.24 x 1020.60 um  3090.24 x 1005.48 um
+aspect of the core               3.08                  3.12
+starting utilization             62.11%                53.12%
+stretch of the 74 west pins      132.20 um             117.08 um
+===============================  ====================  ====================
+
+In both cases the power grid stage found every supply shape connected, and
+the floorplan check passed the outline, macros, keep-outs and pins. The
+case fails the outline of the full netlist and a core one row under the
+least height, and the floorplan check fails a core one site wider than the
+least width and a core at the least width one row higher than the least
+height. Without the least height, one cell in two took a core 839.16 um
+high, and the pin stage stopped with 74 pins for 54 places. The spares
+stage, placement and routing are not run on these cases.
 
 The pins keep the sides of ``czt_engine``: the input stream enters on the
 north over the premultiplier, the output stream leaves on the south under
 the output reorder, and the ring and scan ports are on the west. The macros
 are placed by data flow. The kernel banks are placed from the output order
 of section 9.2, since kernel bank ``q`` feeds output multiplier ``q`` alone.
-The spare cell grid and the band clusters are those of the eight-lane base.
+The spare cell grid and the band clusters are those of the eight-lane
+base. For the measure of section 7.4 the spares stage of the derivative
+moves a grid point that falls into a band to the nearest free place outside
+the bands within 95 um, and into the band only where none is left. It then
+measures each row place over its own band's squares and those outside the
+bands, and adds a cluster in that band or outside the bands while any place
+lies over 96 um away.
 
 9.11 Clock gating
 -----------------
@@ -1321,7 +1426,7 @@ the derivative keeps. Its figures are listed below.
 Item                             Value
 ===============================  ===============================
 cells after synthesis            73,640
-cells (9,705 scan flip-flops)    1,196,430 um2
+cells (9,705 scan flip-flops)    1,196,423 um2
 spare clusters                   209, 2,926 cells, 38,300 um2
 macros                           972,090 um2
 core                             3269.76 x 1088.64 um, 3.560 mm2
@@ -1329,3 +1434,116 @@ die                              3289.92 x 1111.32 um, 3.656 mm2
 aspect of the core               3.00
 starting utilization             62.00%
 ===============================  ===============================
+
+The closure keeps this outline and the frozen RTL. Its spares stage places
+the clusters for the measure of section 7.4, 33 more than the floorplan
+counts, so the starting utilization rises to 62.17%. The spare figures of
+the freeze and the closure (run ``l4_signoff_02``) are listed below.
+
+==============================  ======================  ======================
+Item                            Freeze                  Closure
+==============================  ======================  ======================
+spare clusters                  209, 77 in bands        242, 78 in bands
+spare cells                     2,926, 38,300 um2       3,388, 44,348 um2
+starting utilization            62.00%                  62.17%
+worst distance, routed          164 um, 1,641 cells     96.0 um, none over
+                                over 100 um             100 um
+==============================  ======================  ======================
+
+9.14 Closure
+------------
+
+The first full pass left four weak points in the layout of the frozen RTL,
+each of which the closure removes at its cause. The derivative's flow
+settings below apply to the four-lane level alone, and the eight-lane base
+and ECO'd layout rebuild as released.
+
+The output multipliers lie in strips 160 um high
+between the kernel stacks and the working bank rows, since the derivative's
+core is 129 um lower than the eight-lane core while the kernel channel
+keeps its 245.6 um. A lane's multiplier therefore spreads over 350 to
+600 um along its strip. Its coefficient unit stands at the strip's end by
+its kernel bank, which its 64-bit kernel row draws it to, against the
+32-bit coefficient that it sends to the multiplier. The Booth select nets
+of each coefficient bit then run along the whole multiplier, driven by the
+kit's single-size XNOR and NAND cells through up to 0.117 pF, with slews of
+1.0 to 1.5 ns. Placement and global routing estimated these paths 0.7 to
+0.9 ns from failing, so no repair touched them, and sign-off's extraction
+found them at 0.286 ns. The derivative's electrical repairs keep 60% of the
+cells' 2.51 ns slew limit in hand, which buffers such nets, and its routed
+ECO stage repairs setup on its own extraction up to 0.45 ns of slack, so
+that the weakest stage is raised towards the others. Keeping the kernel
+bands to the depth of an interface band, so that the multipliers could use
+the middle of the kernel channel, was tried at global route and rejected:
+it raised mul_s1 but took bf_s2 to 0.25 ns.
+
+The scan chains are bands of equal count, each running east in its upper
+half and back west in its lower half. A band that crosses a kernel stack or
+the kernel channel holds few flip-flops there, and its halves, halved at
+one height, ran along macro edges with none for up to 900 um. In the
+derivative each band is halved at its own height in columns of 120 um, a
+synchronizer's second stage is placed beside its first before the chains
+are stitched, and a hop still longer than 150 um is driven by a buffer of
+its own beside the launching flip-flop. The pair rule moves a second stage
+that stands more than 20 um from its first, for every synchronizer pair of
+either clock, reset synchronizers included. Hops and pairs are measured on
+the global placement at stitching, so legalization can still lengthen a
+hop without a buffer beyond 150 um (five of them, up to 225 um, in the
+closure layout).
+
+Legalization once moved a leaf buffer of the clock tree from its one load
+across the west kernel stack, 400 um away, where its input saw 504 ps of
+slew. After the tree, a leaf buffer further than 150 um from the box of its
+loads goes back into it and the cells are legalized again. Section 7.5
+gives the slew limits of every clock pin.
+
+The figures before and after are listed below, at the slow corner. The
+slacks come from the whole sign-off runs of the frozen layout and of the
+closure, and the scan and clock figures from their routed layouts (run
+record 11).
+
+==================================  ======================  ======================
+Item                                ``l4_signoff_01``       ``l4_signoff_02``
+==================================  ======================  ======================
+mul_s1 stage slack                  0.286 ns                1.045 ns
+stage spread                        0.855 ns                0.502 ns
+setup slack, func                   +0.241 ns               +0.556 ns
+longest scan hop                    908 um                  659 um, buffered
+scan hops over 300 um, 150 um       32, 70                  15, 54 (49 buffered)
+scan wire, flip-flop to flip-flop   203.2 mm                199.4 mm
+worst tree input clock slew         504 ps                  213 ps
+==================================  ======================  ======================
+
+9.15 Pass codes of the window slots
+-----------------------------------
+
+The scheduler holds a three-bit pass code for each of its four window slots
+(``slot_pass``), the pass that the slot's window runs next. A new window
+sets its slot's code to F1, and in the cycle in which the even half of
+butterfly 63 of a pass stands in the issue register (``end_pass``) the
+slot's code is set to the following pass. Only the choice of section 5.5
+reads the code, in the ready test of the two windows in flight and as the
+pass that a chosen window starts. It acts only where no F1 is under way
+and no pass goes on to another butterfly, which leaves the cycle of the
+odd half of butterfly 63 and the cycles after it.
+
+Control mutant 92 of the sign-off draw (run ``l4_signoff_01``) inverts the
+enable of that step, so
+the code of the slot in the issue register takes the following pass in
+every cycle but the ``end_pass`` cycle. Its code then differs from the
+RTL's in three cases: from a pass's second issue cycle to its ``end_pass``,
+in the slot that a new window takes until its first F1 issue, and in slot
+0 after a reset until its first F1 issue. In the first two a pass or an F1
+is under way, so the choice does not act, and in the third slot 0 holds no
+window in flight until its window is chosen. From the cycle after each
+``end_pass`` both write the same value, so the choice reads the same code
+whenever it acts. Every other register, the outputs, the macro pins, the
+clock gate enables and every assertion are therefore the same in every
+cycle, and only the 12 ungated code bits toggle at other times. The
+activity bench of the derivative checks that each code changes only as
+this section gives, which catches the survivor. The argument holds because the input stage offers no beat
+while a pass or the odd half of an F1 butterfly issues, which the
+scheduler's assertion ``a_beat_apart`` checks in every run, so every F1
+ends with butterfly 63 and its ``end_pass``. Sign-off's mutants check
+still counts survivor 92 among the control survivors of
+``signoff/pending``.
