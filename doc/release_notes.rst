@@ -2,7 +2,139 @@
 Pontevedra-CZT release notes
 ==============================================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 holds both levels. The eight-lane ``czt_engine`` is the base
+and the ECO'd layout of release 1.3, rebuilt from a clean checkout byte for
+byte (routed DEF MD5 86ca5519 and 10c0d843) and signed off again
+(``signoff_14`` and ``signoff_15``). The four-lane derivative
+``czt_engine_l4`` is its RTL freeze of commit 31d9873 taken to closure and
+signed off (``l4_signoff_02``). The three runs are one ``make signoff`` of
+a clean checkout of commit b37f489 (run record 11), which gave the verdicts
+below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN czt_engine (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN czt_engine_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN czt_engine_l4 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The derivative's closure removed the weak points of its first full pass at
+their causes (specification, section 9.14). Its spares stage places the
+clusters for the corrected spare-distance measure, its electrical repairs
+and routed ECO stage reach the multipliers' long select nets, its scan
+chains avoid and buffer long hops, and a leaf buffer of the clock tree
+that legalization moves away from its loads goes back to them. The RTL did
+not change, and the outline is that of the freeze. The figures of the
+frozen layout and of the closure are set against the eight-lane ECO'd
+layout below.
+
+=======================================  =========================  =========================  =========================
+Item                                     czt_engine_l4 frozen       czt_engine_l4 1.4          czt_engine 1.4 ECO'd
+                                         (``l4_signoff_01``)        (``l4_signoff_02``)        (``signoff_15``)
+=======================================  =========================  =========================  =========================
+Die                                      3289.92 x 1111.32 um       the same                   3680.64 x 1239.84 um
+                                         (3,656,154 um2)                                       (4,563,405 um2)
+Spare clusters, cells                    209, 2,926                 242, 3,388                 261, 3,654 (32 taken)
+Worst spare distance, section 7.4        164 um, 1,641 cells        96.0 um                    172.0 um, 2,332 cells
+                                         over 100 um                                           over 100 um (listed)
+Starting, final utilization              62.00%, 65.7%              62.17%, 66.4%              62.01%, 66.0%
+Cells after synthesis, placed            73,640, 88,259             73,640, 89,396             113,569, 131,990
+Standard-cell area                       1,366,036 um2              1,391,186 um2              1,968,482 um2
+Setup, func, slow / typ / fast           +0.241 / +1.569 /          +0.556 / +1.757 /          +0.159 / +1.504 /
+                                         +2.323 ns                  +2.430 ns                  +2.254 ns
+Hold, func, slow / typ / fast            +0.267 / +0.171 /          +0.262 / +0.140 /          +0.283 / +0.191 /
+                                         +0.095 ns                  +0.061 ns                  +0.105 ns
+Setup, shift, slow / typ / fast          +15.771 / +18.164 /        +16.199 / +18.452 /        +14.305 / +17.350 /
+                                         +19.437 ns                 +19.718 ns                 +19.048 ns
+Hold, shift, slow / typ / fast           +0.267 / +0.171 /          +0.262 / +0.139 /          +0.283 / +0.191 /
+                                         +0.095 ns                  +0.061 ns                  +0.105 ns
+Stage slacks bf_s1 to mul_s3             0.665 0.432 0.719          0.885 0.780 0.962          0.584 0.870 1.033
+                                         0.286 0.890 1.141 ns       1.045 0.656 1.158 ns       0.559 1.046 1.167 ns
+Stage spread                             0.855 ns                   0.502 ns                   0.609 ns
+Worst tree input clock slew, slow        504 ps                     213 ps                     283 ps
+Longest scan hop                         908 um                     659 um, buffered           not measured
+Power, sustained operation               123.1 mW                   124.0 mW                   225.5 mW
+Energy of a window                       0.631 uJ                   0.636 uJ                   0.583 uJ
+Power, idle and kernel load              not measured               16.19, 16.15 mW            19.26, 19.24 mW
+Static IR drop                           0.146%                     0.129%                     0.159%
+Coverage, lines and branches             99.58%, 98.79%             99.58%, 98.79%             99.56%, 98.73%
+Mutants caught, all and control          28 of 30, 12 of 20         28 of 30, 12 of 20         27 of 30, 12 of 20
+Sign-off                                 OPEN, mutants in control   OPEN, mutants in control   OPEN, mutants in control
+=======================================  =========================  =========================  =========================
+
+TNS is 0 in both modes at every corner of every layout. Against the frozen
+layout, the closure's repairs and clusters add 1,137 placed cells and
+25,150 um2 of standard cells, 6,048 um2 of them in the added spare
+clusters, and 0.9 mW of sustained power.
+
+The project's checks changed with the release, and the eight-lane layouts
+were judged again under them without change. The spare-distance check now
+measures a cell only to the clusters that its route reaches, entering a
+band only from inside it (specification, section 7.4). The eight-lane
+layout misses that measure (section 8), the derivative passes it at
+96.0 um. ``make clock_arrivals`` limits the inputs of the clock tree's
+buffers to 350 ps at the slow corner (section 7.5). The floorplan stage
+applies the small-synthesis rule of section 9.10.
+
+Power of the derivative
+-----------------------
+
+The derivative draws 124.0 mW in sustained operation, 55.0% of the
+eight-lane engine's, but its window takes 769 cycles against 388, so a
+window costs 0.636 uJ against 0.583 uJ. The breakdown of the two runs by
+class (``make power_levels``) is listed below as energy a window.
+
+=============================  ==========  =============  ==========  =====
+Class                          czt_engine  czt_engine_l4  Difference  Ratio
+=============================  ==========  =============  ==========  =====
+clock tree and gates           58.7 nJ     88.9 nJ        +30.3 nJ    1.52
+flip-flops                     219.1 nJ    282.8 nJ       +63.7 nJ    1.29
+combinational logic            148.8 nJ    180.1 nJ       +31.4 nJ    1.21
+SRAMs, as the power check      156.7 nJ    84.1 nJ        -72.6 nJ    0.54
+gives them
+all                            583.2 nJ    635.9 nJ       +52.7 nJ    1.09
+=============================  ==========  =============  ==========  =====
+
+Whatever is clocked in every cycle costs about twice as much a window,
+because the window is twice as long. The data path gate passes every
+clock edge at both levels, although each register of a butterfly half
+loads only in every other cycle at four lanes, and the bank scheduler, the
+lookup pipeline of the coefficient units and the ring node are not gated.
+The arithmetic of the output multipliers and the read crossbar costs about
+the same a window at both levels. By unit, the butterfly grows most, by 41.2 nJ a window (1.68 times), since its halves hold the even sums and the odd rows in registers of their own. The bank scheduler (1.74 times), the input stage (1.71) and the ring node (2.00) follow, being clocked in every cycle, while the output multipliers (1.02) and the read crossbar (1.09) hardly change. The working banks' 59.4 nJ less is the SRAM figure of the power check, discussed below.
+
+The write crossbar loads the data registers of the banks that it does not
+write (design review record, D2). Measured by the toggle bench over the
+power window and priced from the sign-off run's activity
+(``make write_toggles LEVEL=czt_engine_l4``), the crossbar's bank registers load 2,794 written and 3,358 unwritten words a window, with 44,739 and 53,121 toggles, and the port B data registers 2,794 and 1,572, with 44,783 and 25,114. The unwritten words cost 1.61 mW in the crossbar registers and 0.76 mW at the data registers, 2.37 mW in all, 12.1 nJ a window or 1.9% of the power.
+
+The idle and kernel-load power of the derivative are 16.19 and 16.15 mW
+(``make power_spans LEVEL=czt_engine_l4``). The kernel load draws less than
+the idle span, because R7 opens only the written bank's interface gate.
+R7's saving in the derivative was not measured, since no layout without it
+was built. Scaled from the eight-lane ECO's 0.232 mW by the derivative's
+own energy of an interface gate edge, it is about 0.22 mW.
+
+The figures point to the clocks as the next step of power recovery: a
+gate for each butterfly half, or enables on the half registers that load
+once a butterfly, then gates on the scheduler and the coefficient units'
+lookup pipelines, and the write crossbar's unwritten data registers. No
+power recovery is part of this release.
+
+Sign-off's power check takes the probability of an SRAM clock condition
+such as ``A_MEN & A_REN`` as the product of its pins' probabilities, while
+one net drives both pins of a working bank, so it counts each access at
+its duty squared. Counted with one probability for each enable net, from
+the runs' activity and the SRAM Liberty, the working banks' access energy
+is equal a window at both levels, as it must be, and the sustained power
+is about 18 mW higher at four lanes and 6 mW higher at eight. That
+estimate is not a sign-off figure. It puts the eight-lane engine near its
+bound of 231.3 mW, which release 1.1's figure set under the same method
+(section 8).
+
+2. Release 1.3
 ==============
 
 Release 1.3 of ``czt_engine`` is release 1.2 laid out again with 261
@@ -104,7 +236,7 @@ rebuilt with ``make final`` gave the routed DEF of ``signoff_11`` byte for
 byte. The hand-off of the ECO'd layout passed the view timing check within
 4.8 ps of the routed block at each corner.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 of ``czt_engine`` is release 1.1 with 7.2% less standard-cell
@@ -191,7 +323,7 @@ rebuilt with ``make final`` routed layouts of 2,061,723 um2 in 144,657
 cells and of 2,057,513 um2 in 143,667 cells, the figures of ``signoff_09``
 and ``signoff_10``, with no router violation.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 of ``czt_engine`` is release 1.0 with its power in sustained
@@ -246,7 +378,7 @@ Release 1.0 stays buildable from its commit, 1f1181d: a checkout of that
 commit rebuilt, with ``make final``, a routed DEF identical to the one that
 ``signoff_09`` signed off.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 of ``czt_engine`` is the eight-lane chirp-Z zoom engine in IHP
@@ -273,23 +405,26 @@ Power                                  82.4 mW on the workload
 Router violations, DRC, LVS            0, 0, pass
 =====================================  =====================================
 
-5. Views
+6. Views
 ========
 
 ``make handoff`` builds every view of the ECO'd layout from a clean
-checkout into the folder ``handoff`` of the ECO folder. They are listed,
-with what each contains and which check covers it, in the *Pontevedra-CZT
-integration notes*, section 8.
+checkout into the folder ``handoff`` of the ECO folder, and ``make handoff
+LEVEL=czt_engine_l4`` those of the derivative into the folder ``handoff``
+of its flow folder, named for the level. They are listed, with what each
+contains and which check covers it, in the *Pontevedra-CZT integration
+notes*, sections 8 and 11.9.
 Nothing generated is committed. The views are the GDS, the routed DEF, the
 scan-inserted routed netlist, the abstract LEF, a Liberty model and a SPEF
 for each of the slow, typical and fast corners (at the capacitance that
 sign-off times at that corner), the functional and shift constraints
 resolved on the routed layout, and the scan chain description.
 
-6. Known limitations
+7. Known limitations
 ====================
 
-The limitations below hold for release 1.3.
+The limitations below hold for release 1.4, at both levels unless an item
+names one.
 
 - The kit's extra DRC rules were not run (sign-off leaves them out above
   10,000 cells), and the SRAMs were checked as black boxes.
@@ -301,16 +436,17 @@ The limitations below hold for release 1.3.
   caught and 12 of 20 in control logic, under that bar. None changes the
   ports. The activity bench catches the survivors in control logic.
 - The four-state reset check runs with idle ports and without delays.
-- The inputs of the clock tree's buffers see up to 222 ps of clock slew at
-  the typical corner (283 ps at the slow corner), at the first buffer
-  behind a gate's output. No limit binds them. The gate pins see at most
-  45 ps and the register clock pins 100 ps.
 - The spare-distance check measures from a cluster's centre on 4 um
   squares, so a given spare cell may lie up to 20 um farther than its
-  figure, and it counts the 80 clusters in the SRAM bands for cells outside
-  them. Counted against the clusters outside the bands alone, 2,321 cells
-  outside the bands lie over 100 um from a cluster, the worst 172 um
-  (design review record, C1 and C2).
+  figure. It counts spares that an ECO has taken.
+- ``make clock_arrivals`` finds the clock tree's cells by the names that
+  the tree builder gives them.
+- In the four-lane scan chains, hops are judged on the global placement at
+  stitching, and five hops of the closure layout between 150 and 225 um
+  have no buffer of their own. No check counts them on the final layout.
+- Sign-off's power check counts each working bank access at its duty
+  squared (section 1), so its SRAM power is low by an estimated 18 mW at
+  four lanes and 6 mW at eight.
 - The equivalence tool proves the ECO'd netlist equal to the patched RTL,
   but on netlists that differ from it it ends with no answer, 300 to
   1,200 s on, and was never seen to find a counterexample on this design.
@@ -318,12 +454,37 @@ The limitations below hold for release 1.3.
 - No check judges noise on the shared tie nets, which hold asynchronous
   reset pins over up to 118.8 um.
 
-7. Open items
+8. Open items
 =============
 
 ``signoff/pending`` lists the control draw of the mutants check for each
-configuration, the base's and the ECO's, with a tool reason (section 1).
-The other open items are minor:
+of the three configurations, with a tool reason, and the eight-lane spare
+distance under the corrected measure for the base and the ECO'd layout.
+The control survivors change no output, and the activity benches of both
+levels catch every one of them. The eight-lane spare distance is the figure
+of release 1.3's clusters, placed while a cluster in a band counted for
+every cell near it: 2,332 logic cells of the routed base and of the ECO'd
+layout lie over 100 um from a reachable cluster, the worst 172.0 um. Of
+them about 1,864 lie along the open edges of the eight working bank bands,
+172 at the bank bands' ends, 285 at the open ends of the kernel channels,
+and 11 are interface registers at the near ends of bank bands 1 and 5 that
+relied on the clusters of bands 0 and 4 across the bank gap. The layout
+stays as released. The other open items are minor:
+
+- The four-lane activity bench rebuilds control survivors 105 and 107 by
+  an edit of the RTL that stands in for the draw's netlist change, not the
+  same change. Its pass code check reads the scheduler's own commit and
+  slot, so a mutant that moved the commit would move the check with it.
+- The ECO stage lets a register outside the bands take a band's spare,
+  which the corrected measure no longer counts (design review record, E9).
+  It keeps the rule so that R7 rebuilds as released.
+- The floorplan counts 209 clusters for the derivative, where its spares
+  stage places 242 for the corrected measure, so its starting utilization
+  is 62.17%.
+- The closure's repair margins apply to the whole four-lane level. Their
+  cost is given in run record 11.
+- No layout of the derivative without R7 was built, so R7's saving there
+  is an estimate, and no ECO target was run on the derivative.
 
 - Findings R2 to R5 and R8 of the design review record, section 7: the
   bank gates share little of their SRAM's clock branch, the gate enables
@@ -359,10 +520,27 @@ The other open items are minor:
 - The layout's six-cycle multicycle from ``scan_en`` has sign-off's
   shift-mode timing as its proof, not a testbench assertion.
 
-8. Closed items
+9. Closed items
 ===============
 
-The items below are closed, in release 1.3 or before it.
+The items below are closed, in release 1.4 or before it.
+
+- the four-lane derivative signed off from a clean checkout within its
+  die-area goal, with its closure at the causes of its weak points: the
+  multipliers' select nets, the scan hops, a leaf buffer legalized away from
+  its loads, and the spare clusters for the corrected measure (1.4)
+- the spare-distance check measures a cell only to clusters that its route
+  reaches, and fails on a layout it cannot read whole (1.4)
+- every clock pin has a slew limit, the tree's inputs included, checked by
+  ``make clock_arrivals`` at both levels (1.4)
+- the floorplan stage applies the least width and the least height for a
+  small synthesis (1.4)
+- control survivor 92 of the derivative caught by its activity bench (1.4)
+- the derivative's idle, kernel-load and per-class power, the write
+  crossbar's unwritten toggles measured, and its hand-off views with the
+  view timing check (1.4)
+- ``make signoff`` signs off the base, the ECO'd layout and the derivative
+  (1.4)
 
 - 261 spare-cell clusters fixed before placement on a staggered grid, at
   the SRAM bands' centres and where the route round a macro is longer,
@@ -402,11 +580,22 @@ The items below are closed, in release 1.3 or before it.
 - hand-off views with sign-off's corner parasitics and both modes'
   constraints resolved, and the integration notes (1.0)
 
-9. Corrections
-==============
+10. Corrections
+===============
 
-The corrections below apply to the documents of release 1.3. Its RTL and
-layouts do not change.
+The corrections below apply to the documents of release 1.3 and to the
+derivative's specification at its RTL freeze. No RTL or layout of release
+1.3 changes.
+
+- Section 2 of these notes explained R7's 93 pJ a kernel word as the
+  interface gate edges of 201 flip-flops in each of the three banks that
+  the word does not write. The activity shows one gate edge for each
+  unwritten bank, three extra edges a word in all (768 edges a gate in the
+  base's kernel-load span against 384 after the ECO). The rest of the
+  93 pJ is the toggles of those banks' pin registers and SRAM data pins.
+- Specification section 9.13 gave 1,196,430 um2 of cells at the freeze.
+  The floorplan stage's log of that netlist gives 1,196,423 um2, and the
+  table now shows it.
 
 - The interface specification, section 2.1, stated that the sustained rate
   assumes each window's 64 beats within 80 cycles. That allows 16 cycles of

@@ -36,3 +36,15 @@ l4_routed_01,d081dd9 with pocket rule,final,0.107,0.000,0.051,0,0,1359466,88186,
 l4_placed_03,31d9873,detailed_place,0.141,0.000,-0.699,,,,,czt_engine_l4 RTL freeze: odd outputs' add in bf_s3_odd_total; stage spread 0.845 ns at placement; run record 10
 l4_routed_02,31d9873,final,0.241,0.000,0.095,0,0,1366036,88259,czt_engine_l4 frozen RTL's full pass (DEF d44b5bdf): die 3289.92 x 1111.32 um; 62.00% starting and 65.7% final utilization; run record 10
 l4_signoff_01,58b9d33,signoff,0.241,0.000,0.095,0,0,1366036,88259,czt_engine_l4 frozen RTL from a clean checkout: SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 123.14 mW; IR 0.146%; stage spread 0.855 ns; same DEF as l4_routed_02; run record 10
+l4_x1,a93cdc2,final,0.016,0.000,0.088,0,0,,,czt_engine_l4 closure trial in a worktree: kernel bands an interface band deep so that the multipliers may use the kernel channel; mul_s1 0.670 but mul_s2 0.374 ns; dropped; run record 11
+l4_x3,a93cdc2,final,0.181,0.000,0.096,0,0,,,czt_engine_l4 closure trial: l4_x1 with scan columns and the repair slew margin; bf_s2 0.253 ns and spread 1.090 ns; dropped; run record 11
+l4_x4,a93cdc2,final,0.224,0.000,0.070,0,0,,,czt_engine_l4 closure trial: scan columns of 120 um and 60% slew margin at the electrical repairs; mul_s1 0.589 ns; spread 0.658 ns; run record 11
+l4_x5,a93cdc2,final,0.182,0.000,0.101,0,0,,,czt_engine_l4 closure trial: l4_x4 with the synchronizer pair rule and the leaf buffer move at 50 um (101 moved); mul_s1 0.352 ns; run record 11
+l4_x6,a93cdc2,final,0.495,0.000,0.101,0,0,,,czt_engine_l4 closure trial: leaf move at 150 um and ECO setup margin 0.45 ns; stage spread 0.569 ns; run record 11
+l4_x7,a93cdc2,detailed_place,,,,,,,,czt_engine_l4 closure trial: two-opt pass over the scan chains; longest hop 769 um and 198.2 mm; under 5% gained; dropped; run record 11
+l4_x8,a93cdc2,final,0.600,0.000,0.097,0,0,,,czt_engine_l4 closure trial: l4_x6 with scan hop buffers over 150 um (50); stage spread 0.565 ns; run record 11
+l4_routed_03,f282e67,final,0.556,0.000,0.061,0,0,,,czt_engine_l4 closure with the spares of specification section 7.4 (242 clusters); stage spread 0.502 ns; flow's own extraction; run record 11
+l4_spans_02,f282e67,signoff power,,,,,,,,czt_engine_l4 closure layout: make power_spans LEVEL=czt_engine_l4 gave idle 16.193 mW and kernel load 16.146 mW; run record 11
+signoff_14,b37f489,signoff,0.160,0.000,0.105,0,0,1968482,131990,czt_engine base of release 1.3 rebuilt byte for byte (DEF 86ca5519) and judged again: SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 225.44 mW; spare distance 172.0 um under the corrected measure (listed); run record 11
+signoff_15,b37f489,signoff,0.159,0.000,0.105,0,0,1968482,131990,czt_engine ECO'd layout of release 1.3 rebuilt byte for byte (DEF 10c0d843): SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 225.46 mW; run record 11
+l4_signoff_02,b37f489,signoff,0.556,0.000,0.061,0,0,1391186,89396,czt_engine_l4 closure (DEF ccc98ef0): SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 124.03 mW; IR 0.129%; stage spread 0.502 ns; die 3656154 um2 within the goal; run record 11
