@@ -171,7 +171,8 @@ if {![info exists ::env(TIE_DISTANCE)] || ![string is double -strict $::env(TIE_
     lappend failures "[llength $crossed] tie loads mix spare and design cells, such as [lindex $crossed 0]"
   }
   if {$far > 0} {
-    miss czt_engine-tie-distance "$far flip-flop tie loads lie farther than $::env(TIE_DISTANCE) um from their tie"
+    set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "czt_engine"}]
+    miss $level-tie-distance "$far flip-flop tie loads lie farther than $::env(TIE_DISTANCE) um from their tie"
   }
 }
 
