@@ -471,6 +471,13 @@ and 11 are interface registers at the near ends of bank bands 1 and 5 that
 relied on the clusters of bands 0 and 4 across the bank gap. The layout
 stays as released. The other open items are minor:
 
+- Three flip-flop tie loads of the derivative lie 60.7, 63.7 and 64.1 um
+  from their shared tie, over the 60 um share distance, listed in
+  ``signoff/pending``. The detailed placement stage moves a far tie back to
+  its loads once and legalizes once more. Further rounds with the moved
+  ties held fixed left two over (trial ``l4_x9``), because the loads of such
+  a share have spread apart since the ties stage grouped them. Splitting
+  such a share with a tie of its own is the next step.
 - The four-lane activity bench rebuilds control survivors 105 and 107 by
   an edit of the RTL that stands in for the draw's netlist change, not the
   same change. Its pass code check reads the scheduler's own commit and

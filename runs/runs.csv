@@ -48,3 +48,4 @@ l4_spans_02,f282e67,signoff power,,,,,,,,czt_engine_l4 closure layout: make powe
 signoff_14,b37f489,signoff,0.160,0.000,0.105,0,0,1968482,131990,czt_engine base of release 1.3 rebuilt byte for byte (DEF 86ca5519) and judged again: SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 225.44 mW; spare distance 172.0 um under the corrected measure (listed); run record 11
 signoff_15,b37f489,signoff,0.159,0.000,0.105,0,0,1968482,131990,czt_engine ECO'd layout of release 1.3 rebuilt byte for byte (DEF 10c0d843): SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 225.46 mW; run record 11
 l4_signoff_02,b37f489,signoff,0.556,0.000,0.061,0,0,1391186,89396,czt_engine_l4 closure (DEF ccc98ef0): SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 124.03 mW; IR 0.129%; stage spread 0.502 ns; die 3656154 um2 within the goal; run record 11
+l4_x9,fc32420,final,0.547,0.000,0.054,0,0,,,czt_engine_l4 trial: three rounds of the far-tie move with moved ties held fixed; two flip-flop tie loads still over 60 um (60.7 um); not kept; run record 11
