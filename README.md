@@ -1,12 +1,20 @@
 # Pontevedra-CZT chirp-Z zoom engine
 
-`czt_engine` computes a 256-bin chirp-Z zoom spectrum of each 256-sample radar window for the Doppler stage of an automotive radar SoC. It is one flat block in IHP SG13G2 at 150 MHz, with eight butterfly lanes and twelve SRAMs, delivered to chip integration as a hard block. Release 1.3 is the tape-out base with 261 clusters of spare cells designed in, and on it one metal-only ECO, finding R7 of the design review record, which opens only the written bank's kernel interface gate on a kernel write. The base and the ECO'd layout are each signed off as a whole run from a clean checkout, `signoff_12` and `signoff_13`. Both gave SIGNOFF OPEN, with every check passed in both modes at the slow, typical and fast corners but one item of the mutants check, which stands in `signoff/pending` with a tool reason (see Open below). Release 1.3 is the current release.
+`czt_engine` computes a 256-bin chirp-Z zoom spectrum of each 256-sample radar window for the Doppler stage of an automotive radar SoC. It is one flat block in IHP SG13G2 at 150 MHz, with eight butterfly lanes and twelve SRAMs, delivered to chip integration as a hard block. A four-lane derivative, the level `czt_engine_l4`, serves a second SoC at one window per 800 cycles with the same ports, SRAMs, register map and test vectors.
 
-A four-lane derivative, the level `czt_engine_l4`, serves a second SoC at one window per 800 cycles with the same ports, SRAMs, register map and test vectors. It has reached its RTL freeze and a first full pass (see Four-lane derivative below); its closure and sign-off follow.
+Release 1.4 is the current release and holds both levels. The eight-lane engine is the tape-out base of release 1.3 with 261 clusters of spare cells, and on it one metal-only ECO, finding R7 of the design review record, which opens only the written bank's kernel interface gate on a kernel write; both layouts rebuild byte for byte. The derivative is its RTL freeze taken to closure. `make signoff` in a clean checkout of commit b37f489 judged all three configurations with the sign-off command and the project's own checks (run record 11 in `runs/`):
+
+```
+SIGNOFF OPEN czt_engine (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF OPEN czt_engine_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+SIGNOFF OPEN czt_engine_l4 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+```
+
+None of them is SIGNOFF PASS. Each is SIGNOFF OPEN on the control mutants alone, which stand in `signoff/pending` with a tool reason (see Open below).
 
 ![Routed layout of czt_engine](doc/layout.png)
 
-The targets and the measured results of release 1.3 are listed below, for the ECO'd layout that is delivered and, where they differ, for the base. The figures come from `signoff_13` (ECO'd layout, commit 57fc076) and `signoff_12` (base, commit 2c8fee5), run in one clean checkout (run record 09 in `runs/`), unless the source says otherwise. The base's layout does not change between the two commits. The layout picture is of the ECO'd layout.
+The targets and the measured results of the eight-lane engine are listed below, for the ECO'd layout that is delivered and, where they differ, for the base. The figures come from `signoff_13` (ECO'd layout, commit 57fc076) and `signoff_12` (base, commit 2c8fee5) of release 1.3 (run record 09 in `runs/`), unless the source says otherwise. The layouts do not change in release 1.4, and its runs `signoff_14` and `signoff_15` gave the same figures (run record 11). The layout picture is of the ECO'd layout.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -14,13 +22,13 @@ The targets and the measured results of release 1.3 are listed below, for the EC
 | Window latency | fixed | 452 cycles to the first bin, TLAST at 515 | bench run `latency` |
 | Die area | <= 4,700,000 um2 | 3680.64 x 1239.84 um (4,563,405 um2) | signoff_13 |
 | Starting utilization | 62% | 62.01% (2,762,850 um2 with 47,829 um2 of spare cells, over a core of 4,455,390 um2) | `make signoff` |
-| Spare cells | clusters within about 100 um of every logic cell | 261 clusters, 3,654 cells, 47,829 um2 (2.4%); worst 96.0 um | `make signoff`, run record 09 |
+| Spare cells | clusters within about 100 um of every logic cell | 261 clusters, 3,654 cells, 47,829 um2 (2.4%); worst 172.0 um and 2,332 cells over 100 um under the corrected measure of release 1.4 (96.0 um under release 1.3's), listed in `signoff/pending` | `make signoff`, run record 11 |
 | Setup, func, 150 MHz | >= 0 ns | +0.159 slow, +1.504 typical, +2.254 fast; TNS 0 (base +0.160, +1.505, +2.254) | signoff_13, signoff_12 |
 | Hold, func | >= 0 ns | +0.105 fast, +0.191 typical, +0.283 slow (base +0.286 slow) | signoff_13, signoff_12 |
 | Hold, shift | >= 0 ns | +0.105 fast, +0.191 typical, +0.283 slow | signoff_13 |
 | Setup, shift, 25 MHz | >= 0 ns | +14.305 slow, +17.350 typical, +19.048 fast; TNS 0 | signoff_13 |
 | Stage balance | spread <= 1.0 ns | 0.609 ns (base 0.606 ns) on sign-off's func slow timing | `make signoff` |
-| Clock gate pin slew | <= 150 ps at the typical corner | 45 ps (71 ps slow); no gate on a trunk net | `make signoff` (`clock_arrivals`) |
+| Clock slew | gate and register pins <= 150 ps at the typical corner, tree inputs <= 350 ps at the slow corner | gate pins 45 ps (71 ps slow), register pins 100 ps, tree inputs 283 ps slow; no gate on a trunk net | `make signoff` (`clock_arrivals`) |
 | Power in sustained operation | no more than release 1.1 (231.3 mW) | 225.5 mW (base 225.4 mW, release 1.2 225.1 mW) | signoff_13, signoff_12 |
 | Power, engine enabled and idle | reported | 19.26 mW (base 19.26 mW) | `make power_spans`, run record 09 |
 | Power, kernel load | reported | 19.24 mW (base 19.47 mW: the ECO returns 0.23 mW) | `make power_spans`, run record 09 |
@@ -37,27 +45,30 @@ Power is judged in sustained operation, in the window of release 1.1, from the f
 
 ## Status
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- spare cells: 261 clusters of 14 cells with their own ties, fixed before placement on a staggered grid, at each SRAM band's centre and where the route round a macro is longer, counted by the floorplan, left out of the scan chains and taken by prefix in every check, with a spare-distance check and a spare-cell map (`doc/spare_cells.csv`)
-- no clock gate on a trunk net: the bank 3 port B gate's 323 ps of release 1.2 is now 45 ps at most over all gates, and `make clock_arrivals` limits it
-- finding R7 as a metal-only ECO: the patch in `eco/`, a fresh synthesis, a derived logic difference, the `metal_eco` stage on the routed base, its own sign-off configuration with the frozen base, the mask comparison and the proof of the ECO'd netlist, all run by `make signoff` and, but for the sign-off runs, by CI
+- the four-lane derivative's closure, each weak point of its first full pass fixed at its cause (specification section 9.14): the multipliers' long select nets by the level's repair slew margin and its routed ECO stage's margin, the scan hops by column-wise halving, synchronizer pairs placed together and hop buffers, a leaf buffer legalized away from its loads moved back, and its spare clusters placed for the corrected measure
+- the spare-distance check measures a cell only to clusters that its route reaches, entering a band only from inside it (specification section 7.4), and fails on a layout it cannot read whole
+- every clock pin has a slew limit, the tree's own inputs included, which `make clock_arrivals` checks at both levels and is seen to fail on a weak trunk buffer (`make clock_arrivals_cases`)
+- the floorplan stage applies the least width and the least height for a synthesis too small for 62% at 3:1 (`make floorplan_small_case`)
+- control survivor 92 of the derivative is caught by its activity bench, which checks every change of a window slot's pass code
+- the derivative's idle, kernel-load and per-class power, the write crossbar's unwritten toggles, and its hand-off views with the view timing check (`make handoff LEVEL=czt_engine_l4`)
+- `make signoff` signs off the base, the ECO'd layout and the derivative from one clean checkout, each with the project's own checks
 
-Closed since release 1.3, for the four-lane derivative up to its RTL freeze:
-
-- the eight-lane engine rebuilds as released: `make release_defs` compares the rebuilt base's and ECO'd layout's routed DEFs with release 1.3's MD5 digests (86ca5519, 10c0d843) in CI, and the patches in `eco/` apply with no fuzz
-- the derivative's specification (section 9), the model's four-lane schedule with bins equal to the eight-lane engine's, its RTL with R7 in its own copies of the ring node, unit benches of its new units, one testbench body with a top for each level, its floorplan, flow, constraints and configuration by level, its first full pass and a whole sign-off run, and CI building the base, the ECO and the derivative through routing with their checks
+Closed in release 1.3 and before, for the eight-lane engine: the spare clusters, no clock gate on a trunk net, and R7 as a metal-only ECO with its own sign-off configuration; the earlier items are listed in the release notes.
 
 Open:
 
-- The derivative's whole sign-off run fails on its control mutants alone (12 of 20, bar 14), listed in `signoff/pending`. Its closure, its die-area goal and release 1.4 follow in their own step.
-- The mutants check catches 12 of 20 control mutants against a bar of 14 on both layouts, with the draw and survivors of release 1.2. The survivors 104 and 107 hold one lane's rate gate and chirp gate open, which changes no output, and the proofs that should replace them stop at the command's 20 s limit. The row stands in `signoff/pending` for each configuration with a tool reason, and `make bench_probes_mutants` catches the survivors. The release runs of the sign-off command therefore fail on that item alone.
-- The spare-distance check counts the 80 clusters in SRAM bands for cells outside the bands; without them 2,321 such cells lie over 100 um from a cluster. The equivalence tool was never seen to find a counterexample on a bad ECO netlist; it ends with no answer, which counts as a failure.
-- The other open items and known limitations, with the closed items of earlier releases, are listed in the release notes.
+- No configuration is signed off. The mutants check catches 12 of 20 control mutants against a bar of 14 in each configuration, with the draws of releases 1.2 and 1.4. Every survivor changes no output and the activity benches of both levels catch them all, while the proofs that should set the survivors aside stop at the command's 20 s limit. The row stands in `signoff/pending` for each configuration with a tool reason, so each release run of the sign-off command is OPEN on that item alone.
+- The eight-lane base and ECO'd layout miss the corrected spare-distance measure: 2,332 logic cells lie over 100 um from a reachable cluster, the worst 172.0 um, since their clusters were placed under release 1.3's measure and the layouts stay as released. The miss stands in `signoff/pending` with those figures, which the checks require.
+- Sign-off's power check counts each working bank access at its duty squared, because one net drives both the memory enable and the read or write enable. From the activity and the SRAM Liberty, the sustained power is about 18 mW higher at four lanes and 6 mW higher at eight; this estimate is not a sign-off figure.
+- Three flip-flop tie loads of the derivative lie up to 64.1 um from their shared tie, over the 60 um share distance; the row stands in `signoff/pending`, and splitting such a share with a tie of its own is the next step.
+- The equivalence tool was never seen to find a counterexample on a bad ECO netlist; it ends with no answer, which counts as a failure.
+- The other open items and known limitations are listed in the release notes.
 
 ## Four-lane derivative
 
-`czt_engine_l4` has the ports of `czt_engine`, its own RTL in the files `rtl/*_l4.sv` beside the shared units, its own design list (`designs/czt_engine_l4.json`), flow folder, sign-off configuration and locked limits, and R7's fix in its own copies of the ring node. Its RTL is frozen at commit 31d9873 (specification section 9.13). The figures below are those of the frozen RTL's full pass and its whole sign-off run `l4_signoff_01`, made from a clean checkout of commit 58b9d33 (run record 10). The later commits change documents, CI steps and make targets only.
+`czt_engine_l4` has the ports of `czt_engine`, its own RTL in the files `rtl/*_l4.sv` beside the shared units, its own design list (`designs/czt_engine_l4.json`), flow folder, sign-off configuration and locked limits, and R7's fix in its own copies of the ring node. Its RTL is frozen at commit 31d9873 (specification section 9.13), and the closure kept the freeze's outline. The figures below come from its whole sign-off run `l4_signoff_02` of release 1.4, in the clean checkout of commit b37f489 (run record 11), unless the source says otherwise.
 
 ![Routed layout of czt_engine_l4](doc/layout_l4.png)
 
@@ -67,40 +78,49 @@ Open:
 | Window latency | fixed | 841 cycles to the first bin, TLAST at 904 | bench run `latency` |
 | Input pacing | a beat every second cycle | beats taken exactly two cycles apart, TREADY high in alternate cycles | bench runs `workload`, `framing` |
 | Bins | equal to the eight-lane engine's | bit-exact in every run, model bins equal for every case | bench, model tests |
-| Cells | <= 120,000 (requirements estimate 60,000) | 73,640 after synthesis (first synthesis 73,517), 88,259 placed | l4_signoff_01, run record 10 |
-| Die | goal set at closure | 3289.92 x 1111.32 um (3,656,193 um2), core 3269.76 x 1088.64 um | l4_signoff_01 |
-| Starting utilization | 62% | 62.00% with 209 spare clusters; final 65.7% | `make signoff_l4` |
-| Setup, func, 150 MHz | >= 0 ns | +0.241 slow, +1.569 typical, +2.323 fast; TNS 0 | l4_signoff_01 |
-| Hold, func and shift | >= 0 ns | +0.095 fast, +0.171 typical, +0.267 slow | l4_signoff_01 |
-| Setup, shift, 25 MHz | >= 0 ns | +15.771 slow, +18.164 typical, +19.437 fast | l4_signoff_01 |
-| Stage balance | spread <= 1.0 ns | 0.855 ns | `make signoff_l4` |
-| Power in sustained operation | reported beside the eight-lane engine | 123.1 mW (54.6% of 225.4 mW); 0.631 uJ a window against 0.583 uJ | l4_signoff_01 |
-| Static IR drop | <= 3% | 0.146% | l4_signoff_01 |
-| Coverage | 90% of lines and branches | 99.58% and 98.79% | l4_signoff_01 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 12 of 20 in control (listed) | l4_signoff_01 |
-| Sign-off | SIGNOFF PASS at closure | SIGNOFF OPEN, mutants in control logic alone | l4_signoff_01 |
+| Cells | <= 120,000 (requirements estimate 60,000) | 73,640 after synthesis, 89,396 placed | l4_signoff_02 |
+| Die area | <= 3,700,000 um2 (goal) | 3289.92 x 1111.32 um (3,656,154 um2), core 3269.76 x 1088.64 um; outline of the RTL freeze | l4_signoff_02 (goals) |
+| Starting utilization | 62% | 62.17% with 242 spare clusters (3,388 cells, 44,348 um2); final 66.4% | `make signoff_l4` |
+| Spare cells | clusters within about 100 um of every logic cell | worst 96.0 um under the corrected measure | `make signoff_l4` |
+| Setup, func, 150 MHz | >= 0 ns | +0.556 slow, +1.757 typical, +2.430 fast; TNS 0 | l4_signoff_02 |
+| Hold, func and shift | >= 0 ns | +0.061 fast, +0.140 typical (shift +0.139), +0.262 slow | l4_signoff_02 |
+| Setup, shift, 25 MHz | >= 0 ns | +16.199 slow, +18.452 typical, +19.718 fast | l4_signoff_02 |
+| Stage balance | spread <= 1.0 ns | 0.502 ns (bf_s1 to mul_s3: 0.885 0.780 0.962 1.045 0.656 1.158) | `make signoff_l4` |
+| Clock slew | gate and register pins <= 150 ps at the typical corner, tree inputs <= 350 ps at the slow corner | gate pins 46 ps, register pins 91 ps, tree inputs 213 ps slow | `make signoff_l4` (`clock_arrivals`) |
+| Scan | chains shift through | 17 chains, 9,705 flip-flops; longest hop 659 um, every hop over 150 um at stitching buffered | `make signoff_l4`, run record 11 |
+| Power in sustained operation | reported beside the eight-lane engine | 124.0 mW (55.0% of 225.4 mW); 0.636 uJ a window against 0.583 uJ | l4_signoff_02 |
+| Power, engine enabled and idle; kernel load | reported | 16.19 mW; 16.15 mW | `make power_spans LEVEL=czt_engine_l4`, run record 11 |
+| Static IR drop | <= 3% | 0.129% (1.55 mV) | l4_signoff_02 |
+| Coverage | 90% of lines and branches | 99.58% and 98.79% | l4_signoff_02 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 12 of 20 in control (listed); the activity bench catches every control survivor | l4_signoff_02, `make bench_probes_l4_mutants` |
+| Hand-off views | pass the view timing check | within 7.3 ps of the routed block at every corner | `make handoff LEVEL=czt_engine_l4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, mutants in control logic alone | l4_signoff_02 |
+
+Power is judged as for the eight-lane engine, in sustained operation from the first output TLAST of the workload run to the TLAST two windows before the last, at the typical corner.
 
 ## Releases
 
-Release 1.0 is commit 1f1181d (layout of e0f39f3), release 1.1 commit 0b54e70 (layout of 4faa690) and release 1.2 the layout of commit b331956; each stays buildable from its commit. Release 1.3 is the base and the ECO'd layout of commit 57fc076. The release notes in `doc/` set each release against the one before.
+Release 1.0 is commit 1f1181d (layout of e0f39f3), release 1.1 commit 0b54e70 (layout of 4faa690), release 1.2 the layout of commit b331956 and release 1.3 the base and the ECO'd layout of commit 57fc076; each stays buildable from its commit. Release 1.4 is commit b37f489: the base and ECO'd layout of release 1.3, byte for byte, and the derivative's closure. The release notes in `doc/` set each release against the one before.
 
 ## Building and checking
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the unit benches, the project's checks on their bad inputs, the flow at full size through detailed routing and final timing with its layout checks, the clock slews and the area breakdown, the sign-off command's function checks with the placement and the goals, the removed-register and radar reset checks, the four-state reset check on the routed netlist, the power window, the flow's power figure and the equivalence proof of the routed netlist against the RTL. It then carries out the R7 ECO on the base that it built, checks its masks and its frozen base, proves the ECO'd netlist equal to the patched RTL and compares both routed DEFs with release 1.3's. Last it builds the four-lane derivative through detailed routing with its own checks, runs the sign-off command's function checks with its coverage and mutants, and proves its routed netlist equal to its RTL. On a clean clone of commit 9a2a11c with an empty build folder it passed 65 steps in 63 minutes (run record 10).
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the unit benches, the project's checks on their bad inputs, the flow at full size through detailed routing and final timing with its layout checks, the clock slews and the area breakdown, the sign-off command's function checks with the placement and the goals, the removed-register and radar reset checks, the four-state reset check on the routed netlist, the power window, the flow's power figure and the equivalence proof of the routed netlist against the RTL. It then carries out the R7 ECO on the base that it built, checks its masks and its frozen base, proves the ECO'd netlist equal to the patched RTL and compares both routed DEFs with release 1.3's. Last it builds the four-lane derivative through detailed routing with its own checks, runs the sign-off command's function checks with its coverage and mutants, proves its routed netlist equal to its RTL, and writes its hand-off views with their checks. On a clean clone of commit 7e09b06 with an empty build folder it passed 69 steps in 60 minutes (run record 11).
 
 | Target | What it does |
 |---|---|
 | `make final` | synthesis, floorplan, scan, spare cells, placement, tie sharing, clock trees, routing, repair and fill, one script a stage under `flow/`, each redone only when its inputs change |
 | `make final_timing` | the kit's extraction of the final DEF and the timing of each mode at each corner, as sign-off runs them |
 | `make metal_eco` | the metal-only ECO of the patches in `eco/` on the routed base, after the patched RTL's reference synthesis and the derived logic difference |
-| `make signoff` | rebuilds the base to GDS and signs it off (`signoff_base`), then carries out the ECO and signs it off with its own configuration (`signoff_eco`), each with the project's own checks |
-| `make handoff` | writes the views of the ECO'd layout for the chip after the view timing check |
+| `make signoff` | rebuilds the base to GDS and signs it off (`signoff_base`), carries out the ECO and signs it off with its own configuration (`signoff_eco`), then rebuilds and signs off the derivative (`signoff_l4`), each with the project's own checks |
+| `make handoff` | writes the views of the ECO'd layout for the chip after the view timing check; with `LEVEL=czt_engine_l4`, those of the derivative |
 | `make area_breakdown` | standard-cell area of a flow folder by class, unit and flow step |
 | `make equiv`, `make eco_equiv_routed` | prove the routed netlist equal to the RTL, and the ECO'd one to the patched RTL |
 | `make release_defs` | compares the rebuilt base's and ECO'd layout's routed DEFs with release 1.3's |
 | `make <target> LEVEL=czt_engine_l4` | any flow or check target for the four-lane derivative, in `build/flow_l4` |
 | `make signoff_l4` | rebuilds the derivative to GDS and signs it off with the project's own checks |
 | `make level_copies`, `make ring_bench_l4` | compare the derivative's R7 copies with the patched eight-lane files, and run the ring node's R7 bench on them |
+| `make power_spans`, `make power_levels`, `make write_toggles` | idle and kernel-load power of a level, energy of a window by class and unit of both levels, and the derivative's write crossbar toggles by written and unwritten words |
+| `make clock_arrivals`, `make spare_map` | clock insertion delays and slews of a level against their limits, and the map of its spare clusters |
 
 The required tools are the installed `signoff` command and the implementation tools listed with their versions in `tools/`, which also holds everything that names them. `build/` is a link to a folder outside the checkout and is not committed.
 
