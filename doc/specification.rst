@@ -1547,3 +1547,131 @@ scheduler's assertion ``a_beat_apart`` checks in every run, so every F1
 ends with butterfly 63 and its ``end_pass``. Sign-off's mutants check
 still counts survivor 92 among the control survivors of
 ``signoff/pending``.
+
+9.16 Power recovery gates
+-------------------------
+
+At four lanes a window lasts 772 cycles in sustained operation, twice as
+long as at eight, and the data path gate of section 9.11 passes every edge
+of it. Many registers behind that gate, and the free-running coefficient
+lookups and pass codes, load only once a butterfly or not at all in some
+passes, so release 1.4 spent 30 nJ a window more in the clock tree, 64 nJ
+more in the flip-flops and 31 nJ more in the logic than the eight-lane
+engine (sign-off's power check, run ``l4_signoff_02``). The groups below
+get gates of their own. Each saving is estimated from that run's power
+analysis before the change, with 5.2 uW for a flip-flop clocked in every
+cycle with steady data (the internal power of the pass code copies, whose
+data never change in the power window) and 3.1 uW for the tree's share of
+each clock pin (run record 06). The sum, 8.3 uW or 54 fJ an edge, lies
+below the measured 90 fJ an edge of a kernel interface gate with its pin
+data (18.00 pJ for 201 flip-flops, run record 11), so the estimates are
+low where a group's data also stop toggling.
+
+The table gives for each gate its registers, its flip-flops in the
+synthesis of the second freeze (section 9.17), the edges that its group
+needs in a window of sustained operation and the estimated saving at the
+typical corner. The centre and bank gates stand in ``g_parity[p]`` of the
+top, the product gates in ``g_lane[q].g_held`` and the lookup gates in
+each coefficient unit.
+
+========================  ==================================  =======  ============  ===========
+Gate                      Registers                           Flops    Edges of 772  Saving (mW)
+========================  ==================================  =======  ============  ===========
+``u_even_gate``           ``bf_s1_even_real``,                145      384           0.60
+                          ``bf_s1_even_imag``,
+                          ``bf_s1_inverse``
+``u_odd_gate``            ``bf_s1_odd_real``,                 144      384           0.97
+                          ``bf_s1_odd_imag``
+``u_join_gate``           ``bf_s2_even``,                     672      384           3.13
+                          ``bf_s2_odd_sum``,
+                          ``bf_s2_odd_carry``
+``u_total_gate``          ``bf_s3_odd_total``                 136      384           0.57
+``u_centre_gate`` (2)     ``centre`` of the read crossbar     2 x 128  384 each      1.07
+                          at positions of parity ``p``
+``u_bank_gate`` (2)       ``bank_data`` of the write          2 x 128  384 each      3.44
+                          crossbar for banks of parity ``p``
+``u_product_gate`` (2)    output multipliers 2 and 3          2 x 406  642 each      3.02
+``u_lookup_gate`` (4)     ``twiddle_exponent``,               4 x 91   646 (units    0.74
+                          ``index_delay``, ``lookup_word``             0 and 1),
+                          of each coefficient unit                     518 (2, 3)
+``u_pass_gate``           ``trunk_pass``, ``trunk_slot``,     118      about 80      0.87
+                          ``bank_pass``, ``bank_slot``,
+                          ``lane_issue_pass``, ``inverse``
+                          of the scheduler
+========================  ==================================  =======  ============  ===========
+
+The savings are the stopped edges at 8.3 uW a flip-flop, and in addition:
+the odd terms and the even words of stage 2, which loaded a word of no use
+in every other cycle (0.37 and 0.33 mW of their data power); the
+unwritten words of the write crossbar and of the port B data registers
+(2.37 mW, measured in run record 11); and the whole power of multipliers 2
+and 3 in I3 (15.44 mW for both, over 130 of 772 cycles, 2.60 mW). The
+lookups' inputs hold in F3 and I3 already, since the exponent is 0 there,
+so only their clock is counted. The 15 gates cost 15 gate cells, 15
+enable registers and the four bits of the pass wave count, about 0.22 mW
+with their tree branches. The net estimate is 14.2 mW, 73 nJ a window at
+772 cycles (5.147 us), against the aim of 55 nJ (10.7 mW), which would
+bring the sign-off figure of 124.03 mW to about 109.8 mW against the aim
+of 113.3 mW.
+
+Two levers of the plan are not built. The input register's gate already
+passes only the edges of an open window, fill or discard (17% of them in
+sustained operation), and passing only the edges of the beats themselves
+would save about 0.13 mW; its enable would then need the framing state of
+the next cycle, which ``s_axis_tvalid`` decides, and section 6.6 keeps
+every input port off the gate enables. The scheduler's slot records
+(``slot_pass``, ``slot_gap``, the flight, drain and last slots, 40
+flip-flops) load at ends of passes, window accepts and drain ends, each on
+an enable of its own, and would save about 0.3 mW for a gate and enable
+each.
+
+Each gate follows the rules of section 6.6. Its enable register is loaded
+a cycle ahead from the scheduler's trunk, or from the scheduler's own
+issue register for the pass gate, and stands beside the gate: in the top
+next to ``u_datapath_gate`` for the butterfly, crossbar and multiplier
+gates, so that the stage registers of section 9.3 are still the only
+registers of ``u_butterfly`` and the multipliers, and in its own unit for
+the lookup and pass gates. Every gate is open in reset and while
+``scan_en`` is high. The inputs of the enable registers are listed below,
+with the cycle of section 9.3 of the half that each takes.
+
+==========================  ==================================================
+Enable register             Load of the next cycle
+==========================  ==================================================
+``half_clock_enable[0]``    an even half in cycle 4 (at the butterfly's input)
+``half_clock_enable[1]``    an odd half in cycle 4
+``half_clock_enable[2]``    an odd half in cycle 5 (the join)
+``half_clock_enable[3]``    an odd half in cycle 6 (the odd totals)
+``centre_clock_enable[p]``  a half in cycle 2 whose banks have parity ``p``
+``bank_clock_enable[p]``    a half in cycle 11 whose banks have parity ``p``
+``product_clock_enable``    a half of a pass other than I3 in cycles 8 to 10
+``lookup_clock_enable``     a half of a pass other than F3 (units 0 and 1),
+                            or other than F3 and I3 (units 2 and 3), in
+                            cycles 0 to 6
+``pass_clock_enable``       the 13 edges after the issue register's pass or
+                            slot code changes, and the 13 after reset
+==========================  ==================================================
+
+A half reads and writes banks of one parity, ``(r + h) mod 2`` for
+rotation ``r`` and half ``h``, so each parity of the centre stage and of
+the write crossbar loads once a butterfly. The first pass enters the
+centre stage at rotation 0, so its half ``h`` loads the positions of
+parity ``h``, its two product words and its two words of zero padding, and
+every F1 butterfly takes all eight of its points. In the half that does
+not write a bank its crossbar register keeps the word just written, so
+the port B data register reloads that word on the edge after the write
+and does not toggle. The half registers load on every edge that their
+gate passes, so the data enables of ``bf_s1_even`` and ``bf_s2_odd_*``
+are removed, and an edge passed in error changes a bin. The multiplier
+gates stop multipliers 2 and 3 only while all that they hold is I3's and
+open again for the first half of the next pass to reach them, so the
+stages hold stale I3 words that no write takes. The pass codes and slots
+in the bank copies, the trunk and the lane issue registers equal the code
+ahead of them whenever the pass gate is shut, because the gate passes
+every edge until a change has reached the last trunk stage, and the
+scheduler's assertion ``a_pass_held`` checks it in every cycle.
+
+Every change is in the derivative's own files (``rtl/*_l4.sv``), because
+every shared unit is compiled into the eight-lane engine. The bins, the
+window rate, the latency of 841 cycles to the first bin and 904 to TLAST,
+and L = 13 do not change.
