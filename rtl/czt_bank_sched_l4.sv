@@ -5,6 +5,7 @@
 module czt_bank_sched_l4 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
 
   // input stage
@@ -58,6 +59,13 @@ module czt_bank_sched_l4 (
   output logic        inverse,
   output logic [23:0] write_rotation,
   output logic        datapath_busy,
+
+  // half, lookup, product and crossbar gates, each one cycle ahead
+  output logic [3:0]  half_load_next,
+  output logic [1:0]  lookup_next,
+  output logic        product_next,
+  output logic [1:0]  centre_load_next,
+  output logic [1:0]  bank_load_next,
 
   // status
   output logic [3:0]  slots
@@ -292,6 +300,55 @@ module czt_bank_sched_l4 (
   end
 
   // ================================================================
+  // Pass code clock gate
+  // ================================================================
+
+  // The pass and slot codes of the issue register move down the bank
+  // copies and the trunk in the 13 edges after they change and hold
+  // otherwise, so their copies are clocked only for those edges. The gate
+  // also stays open for 13 edges after reset, which flushes the copies
+  // with the reset code.
+  localparam logic [3:0] PASS_EDGES = 4'd13;
+
+  logic [2:0] issue_pass_next;
+  logic [1:0] issue_slot_next;
+  logic       pass_change;
+  logic [3:0] pass_wave;
+  logic       pass_clock_enable;
+  logic       pass_clk;
+
+  always_comb begin
+    issue_pass_next = issue_pass;
+    issue_slot_next = issue_slot;
+    if (start_pass) begin
+      issue_pass_next = start_pass_code;
+      issue_slot_next = start_slot;
+    end else if (!pass_continues && !f1_second && f1_issue) begin
+      issue_pass_next = PASS_F1;
+      issue_slot_next = f1_slot;
+    end
+  end
+
+  assign pass_change = (issue_pass_next != issue_pass) | (issue_slot_next != issue_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pass_wave         <= PASS_EDGES;
+      pass_clock_enable <= 1'b1;
+    end else begin
+      pass_wave         <= pass_change ? PASS_EDGES : pass_wave - 4'(pass_wave != 4'd0);
+      pass_clock_enable <= pass_change | (pass_wave > 4'd1);
+    end
+  end
+
+  czt_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_clock_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  // ================================================================
   // Slot bookkeeping
   // ================================================================
 
@@ -393,10 +450,15 @@ module czt_bank_sched_l4 (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 8; k++) begin
-      bank_pass[k]  <= issue_pass;
       bank_block[k] <= issue_block;
       bank_half[k]  <= issue_half;
-      bank_slot[k]  <= issue_slot;
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      bank_pass[k] <= issue_pass;
+      bank_slot[k] <= issue_slot;
     end
   end
 
@@ -449,15 +511,20 @@ module czt_bank_sched_l4 (
   end
 
   always_ff @(posedge clk) begin
-    trunk_pass[-1]  <= issue_pass;
     trunk_block[-1] <= issue_block;
     trunk_half[-1]  <= issue_half;
-    trunk_slot[-1]  <= issue_slot;
     for (int c = 0; c <= 11; c++) begin
-      trunk_pass[c]  <= trunk_pass[c-1];
       trunk_block[c] <= trunk_block[c-1];
       trunk_half[c]  <= trunk_half[c-1];
-      trunk_slot[c]  <= trunk_slot[c-1];
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    trunk_pass[-1] <= issue_pass;
+    trunk_slot[-1] <= issue_slot;
+    for (int c = 0; c <= 11; c++) begin
+      trunk_pass[c] <= trunk_pass[c-1];
+      trunk_slot[c] <= trunk_slot[c-1];
     end
   end
 
@@ -479,9 +546,14 @@ module czt_bank_sched_l4 (
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 4; q++) begin
-      lane_issue_half[q]          <= trunk_half[-1];
-      lane_issue_pass[3*q +: 3]   <= trunk_pass[-1];
-      lane_issue_block[6*q +: 6]  <= trunk_block[-1];
+      lane_issue_half[q]         <= trunk_half[-1];
+      lane_issue_block[6*q +: 6] <= trunk_block[-1];
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    for (int q = 0; q < 4; q++) begin
+      lane_issue_pass[3*q +: 3] <= trunk_pass[-1];
     end
   end
 
@@ -545,7 +617,10 @@ module czt_bank_sched_l4 (
 
   always_ff @(posedge clk) begin
     butterfly_half <= trunk_half[3];
-    inverse        <= trunk_pass[3] >= PASS_I1;
+  end
+
+  always_ff @(posedge pass_clk) begin
+    inverse <= trunk_pass[3] >= PASS_I1;
   end
 
   // write rotation, cycle 11
@@ -584,6 +659,48 @@ module czt_bank_sched_l4 (
     datapath_busy = 1'b0;
     for (int c = 2; c <= 11; c++) begin
       datapath_busy = datapath_busy | trunk_valid[c];
+    end
+  end
+
+  // Each half register of the butterfly loads once a butterfly: the even
+  // terms in the even half's cycle 4, the odd terms in the odd half's
+  // cycle 4, the join in its cycle 5 and the odd totals in its cycle 6.
+  assign half_load_next[0] = trunk_valid[3] & ~trunk_half[3];
+  assign half_load_next[1] = trunk_valid[3] & trunk_half[3];
+  assign half_load_next[2] = trunk_valid[4] & trunk_half[4];
+  assign half_load_next[3] = trunk_valid[5] & trunk_half[5];
+
+  // A coefficient lookup runs in cycles 0 to 6 of a half. F3 takes the
+  // kernel instead, and in I3 the units of lanes 4 to 7 feed no write.
+  always_comb begin
+    lookup_next = 2'b00;
+    for (int c = -1; c <= 5; c++) begin
+      lookup_next[0] = lookup_next[0] | (trunk_valid[c] & (trunk_pass[c] != PASS_F3));
+      lookup_next[1] = lookup_next[1] | (trunk_valid[c] & (trunk_pass[c] != PASS_F3) & (trunk_pass[c] != PASS_I3));
+    end
+  end
+
+  // The multipliers of lanes 4 to 7 load in cycles 8 to 10 of a half, and
+  // their products are written in every pass but I3.
+  always_comb begin
+    product_next = 1'b0;
+    for (int c = 7; c <= 9; c++) begin
+      product_next = product_next | (trunk_valid[c] & (trunk_pass[c] != PASS_I3));
+    end
+  end
+
+  // A half reads and writes the banks of one parity, that of its half plus
+  // the rotation (the first pass enters at rotation 0). The centre stage
+  // loads in cycle 2 and the write crossbar in cycle 11.
+  function automatic logic parity_of(input logic [5:0] block, input logic half);
+    return block[3] ^ block[0] ^ half;
+  endfunction
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      centre_load_next[p] = trunk_valid[1] & (((trunk_pass[1] == PASS_F1) ? trunk_half[1]
+                                                : parity_of(trunk_block[1], trunk_half[1])) == 1'(p));
+      bank_load_next[p]   = trunk_valid[10] & (parity_of(trunk_block[10], trunk_half[10]) == 1'(p));
     end
   end
 
@@ -704,8 +821,27 @@ module czt_bank_sched_l4 (
     end
   end
 
+  // A closed pass gate stops only copies that equal the code ahead of them.
+  logic pass_copies_equal;
+
+  always_comb begin
+    pass_copies_equal = (trunk_pass[-1] == issue_pass) && (trunk_slot[-1] == issue_slot)
+                        && (inverse == (trunk_pass[3] >= PASS_I1));
+    for (int c = 0; c <= 11; c++) begin
+      pass_copies_equal = pass_copies_equal && (trunk_pass[c] == trunk_pass[c-1])
+                          && (trunk_slot[c] == trunk_slot[c-1]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      pass_copies_equal = pass_copies_equal && (bank_pass[k] == issue_pass) && (bank_slot[k] == issue_slot);
+    end
+    for (int q = 0; q < 4; q++) begin
+      pass_copies_equal = pass_copies_equal && (lane_issue_pass[3*q +: 3] == trunk_pass[-1]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
+      a_pass_held: assert (pass_clock_enable || pass_copies_equal);
       // one beat per F1 butterfly, never into the cycle in which its odd
       // half or a pass issues
       a_beat_apart: assert (!(beat_valid && (f1_second || run_active)));

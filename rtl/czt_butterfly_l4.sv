@@ -6,6 +6,10 @@
 
 module czt_butterfly_l4 (
   input  wire          clk,
+  input  wire          even_clk,
+  input  wire          odd_clk,
+  input  wire          join_clk,
+  input  wire          total_clk,
   input  wire          valid,
   input  wire          half,
   input  wire          inverse,
@@ -282,9 +286,9 @@ module czt_butterfly_l4 (
     dft_imag[3] = four_sum(point_imag[0], point_real[1], point_imag[2], point_real[3], 1'b1);
   end
 
-  // The even terms load with half 0 and are held while half 1 arrives.
-  // The odd terms are read only in the cycle after half 1, so they load in
-  // every cycle.
+  // Each half register has a clock of its own that passes only its load:
+  // the even terms with half 0, the odd terms with half 1, the join and the
+  // odd totals in the two cycles after it.
   operand_t bf_s1_even_real [4];
   operand_t bf_s1_even_imag [4];
   logic     bf_s1_inverse;
@@ -292,18 +296,19 @@ module czt_butterfly_l4 (
   operand_t bf_s1_odd_imag  [4];
   logic     bf_s1_join;
 
-  always_ff @(posedge clk) begin
-    if (valid && !half) begin
-      bf_s1_even_real <= dft_real;
-      bf_s1_even_imag <= dft_imag;
-      bf_s1_inverse   <= inverse;
-    end
+  always_ff @(posedge even_clk) begin
+    bf_s1_even_real <= dft_real;
+    bf_s1_even_imag <= dft_imag;
+    bf_s1_inverse   <= inverse;
+  end
+
+  always_ff @(posedge odd_clk) begin
+    bf_s1_odd_real <= dft_real;
+    bf_s1_odd_imag <= dft_imag;
   end
 
   always_ff @(posedge clk) begin
-    bf_s1_odd_real <= dft_real;
-    bf_s1_odd_imag <= dft_imag;
-    bf_s1_join     <= valid && half;
+    bf_s1_join <= valid && half;
   end
 
   // ------------------------------------------------------------------
@@ -335,8 +340,11 @@ module czt_butterfly_l4 (
   logic [31:0] bf_s2_even [4];
   logic        bf_s2_first;
 
+  always_ff @(posedge join_clk) begin
+    bf_s2_even <= even_word;
+  end
+
   always_ff @(posedge clk) begin
-    bf_s2_even  <= even_word;
     bf_s2_first <= bf_s1_join;
   end
 
@@ -421,15 +429,13 @@ module czt_butterfly_l4 (
       logic [SUM_STORED-1:0]   bf_s2_odd_sum;
       logic [CARRY_STORED-1:0] bf_s2_odd_carry;
 
-      always_ff @(posedge clk) begin
-        if (bf_s1_join) begin
-          for (int b = 0; b < WIDTH; b++) begin
-            if (TREE.sum.varying[b]) begin
-              bf_s2_odd_sum[SUM_INDEX[b]] <= tree.sum[b];
-            end
-            if (TREE.carry.varying[b]) begin
-              bf_s2_odd_carry[CARRY_INDEX[b]] <= tree.carry[b];
-            end
+      always_ff @(posedge join_clk) begin
+        for (int b = 0; b < WIDTH; b++) begin
+          if (TREE.sum.varying[b]) begin
+            bf_s2_odd_sum[SUM_INDEX[b]] <= tree.sum[b];
+          end
+          if (TREE.carry.varying[b]) begin
+            bf_s2_odd_carry[CARRY_INDEX[b]] <= tree.carry[b];
           end
         end
       end
@@ -451,11 +457,10 @@ module czt_butterfly_l4 (
       end
 
       // The odd outputs are added while the even outputs leave, and are
-      // saturated in their own cycle. No enable is needed, because the
-      // stage 2 rows are held and the second load repeats the first.
+      // saturated in their own cycle.
       logic [16:0] bf_s3_odd_total;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge total_clk) begin
         bf_s3_odd_total <= odd_total[WIDTH-1:ROUND+1];
       end
 

@@ -10,6 +10,7 @@ module czt_coef_unit_l4 #(
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
+  input  wire         lookup_next,
   input  wire         chirp_issue_next,
   input  wire         issue_valid,
   input  wire         issue_half,
@@ -106,6 +107,30 @@ module czt_coef_unit_l4 #(
   end
 
   // ------------------------------------------------------------------
+  // Lookup clock gate
+  // ------------------------------------------------------------------
+
+  // The exponent, index and lookup registers work only while a half that
+  // uses the lookup is in cycles 0 to 6.
+  logic lookup_clock_enable;
+  logic lookup_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_clock_enable <= 1'b0;
+    end else begin
+      lookup_clock_enable <= lookup_next;
+    end
+  end
+
+  czt_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (lookup_clock_enable | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lookup_clk)
+  );
+
+  // ------------------------------------------------------------------
   // Cycle 1: twiddle exponent
   // ------------------------------------------------------------------
 
@@ -133,7 +158,7 @@ module czt_coef_unit_l4 #(
 
   logic [8:0] twiddle_exponent;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clk) begin
     twiddle_exponent <= exponent;
   end
 
@@ -253,7 +278,7 @@ module czt_coef_unit_l4 #(
 
   logic [9:0] index_delay [2:6];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clk) begin
     index_delay[2] <= lookup_index;
     for (int c = 3; c <= 6; c++) begin
       index_delay[c] <= index_delay[c-1];
@@ -274,7 +299,7 @@ module czt_coef_unit_l4 #(
     .sine   (sine)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lookup_clk) begin
     lookup_word <= {sine, cosine};
   end
 

@@ -207,10 +207,16 @@ module czt_engine_l4 #(
   logic         inverse;
   logic [23:0]  write_rotation;
   logic         datapath_busy;
+  logic [3:0]   half_load_next;
+  logic [1:0]   lookup_next;
+  logic         product_next;
+  logic [1:0]   centre_load_next;
+  logic [1:0]   bank_load_next;
 
   czt_bank_sched_l4 u_bank_sched (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .enable              (core_enable),
     .first_offered       (first_offered),
     .beat_valid          (beat_valid),
@@ -254,6 +260,11 @@ module czt_engine_l4 #(
     .inverse             (inverse),
     .write_rotation      (write_rotation),
     .datapath_busy       (datapath_busy),
+    .half_load_next      (half_load_next),
+    .lookup_next         (lookup_next),
+    .product_next        (product_next),
+    .centre_load_next    (centre_load_next),
+    .bank_load_next      (bank_load_next),
     .slots               (slots)
   );
 
@@ -323,8 +334,78 @@ module czt_engine_l4 #(
     .gated_clk   (datapath_clk)
   );
 
+  // Half and parity gates
+  //
+  // The butterfly's half registers, the centre stage and the write crossbar
+  // load once a butterfly or in one half of it, so each group has a gate of
+  // its own beside the data path gate. Each enable is registered a cycle
+  // ahead from the scheduler's trunk.
+  logic [3:0] half_clock_enable;
+  logic [3:0] half_clk;
+  logic [1:0] centre_clock_enable;
+  logic [1:0] centre_clk;
+  logic [1:0] bank_clock_enable;
+  logic [1:0] bank_clk;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      half_clock_enable   <= 4'h0;
+      centre_clock_enable <= 2'b00;
+      bank_clock_enable   <= 2'b00;
+    end else begin
+      half_clock_enable   <= half_load_next;
+      centre_clock_enable <= centre_load_next;
+      bank_clock_enable   <= bank_load_next;
+    end
+  end
+
+  czt_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (half_clock_enable[0] | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk[0])
+  );
+
+  czt_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (half_clock_enable[1] | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk[1])
+  );
+
+  czt_clock_gate u_join_gate (
+    .clk         (clk),
+    .enable      (half_clock_enable[2] | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk[2])
+  );
+
+  czt_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (half_clock_enable[3] | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (half_clk[3])
+  );
+
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    czt_clock_gate u_centre_gate (
+      .clk         (clk),
+      .enable      (centre_clock_enable[p] | ~core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (centre_clk[p])
+    );
+
+    czt_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_clock_enable[p] | ~core_rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk[p])
+    );
+  end
+
   czt_read_xbar_l4 u_read_xbar (
     .clk            (datapath_clk),
+    .centre_clk     (centre_clk),
     .bank_data      (bank_read_data),
     .product_data   (product_data),
     .select_product (select_product),
@@ -334,12 +415,16 @@ module czt_engine_l4 #(
   );
 
   czt_butterfly_l4 u_butterfly (
-    .clk     (datapath_clk),
-    .valid   (butterfly_valid),
-    .half    (butterfly_half),
-    .inverse (inverse),
-    .points  (lane_points),
-    .result  (lane_results)
+    .clk       (datapath_clk),
+    .even_clk  (half_clk[0]),
+    .odd_clk   (half_clk[1]),
+    .join_clk  (half_clk[2]),
+    .total_clk (half_clk[3]),
+    .valid     (butterfly_valid),
+    .half      (butterfly_half),
+    .inverse   (inverse),
+    .points    (lane_points),
+    .result    (lane_results)
   );
 
   // The kernel rows are used only in F3, so their wire stage is clocked
@@ -379,6 +464,7 @@ module czt_engine_l4 #(
       .clk              (clk),
       .rst_n            (core_rst_n),
       .scan_en          (scan_en),
+      .lookup_next      (lookup_next[q / 2]),
       .chirp_issue_next (chirp_issue_next),
       .issue_valid      (lane_issue_valid[q]),
       .issue_half       (lane_issue_half[q]),
@@ -390,8 +476,33 @@ module czt_engine_l4 #(
       .coef             (coef)
     );
 
+    // The products of lanes 4 to 7 are never written in I3, so their
+    // multipliers have a gate that holds them there.
+    logic product_clk;
+
+    if (q < 2) begin : g_written
+      assign product_clk = datapath_clk;
+    end else begin : g_held
+      logic product_clock_enable;
+
+      always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+          product_clock_enable <= 1'b0;
+        end else begin
+          product_clock_enable <= product_next;
+        end
+      end
+
+      czt_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (product_clock_enable | ~core_rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+      );
+    end
+
     czt_complex_mult u_out_mult (
-      .clk     (datapath_clk),
+      .clk     (product_clk),
       .data_in (lane_results[32*q +: 32]),
       .coef_in (coef),
       .product (lane_products[32*q +: 32])
@@ -399,7 +510,7 @@ module czt_engine_l4 #(
   end
 
   czt_write_xbar_l4 u_write_xbar (
-    .clk       (datapath_clk),
+    .bank_clk  (bank_clk),
     .lane_data (lane_products),
     .rotation  (write_rotation),
     .bank_data (bank_write_data)
@@ -456,6 +567,8 @@ module czt_engine_l4 #(
     if (core_rst_n) begin
       a_premult_aligned: assert (product_valid == select_product[0]);
       a_premult_half: assert (!product_valid || product_half == select_half);
+      a_even_clocked: assert (half_clock_enable[0] == (butterfly_valid && !butterfly_half));
+      a_odd_clocked: assert (half_clock_enable[1] == (butterfly_valid && butterfly_half));
     end
   end
 

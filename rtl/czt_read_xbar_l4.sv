@@ -4,6 +4,7 @@
 
 module czt_read_xbar_l4 (
   input  logic         clk,
+  input  logic [1:0]   centre_clk,
   input  logic [255:0] bank_data,
   input  logic [63:0]  product_data,
   input  logic [7:0]   select_product,
@@ -18,11 +19,12 @@ module czt_read_xbar_l4 (
 
   // The premultiplier gives lanes h and 2 + h of the first pass, whose
   // rotation is taken as 0, so product word k / 2 enters position k.
-  // Positions 4 to 7 are the zero padding.
+  // Positions 4 to 7 are the zero padding. A half uses the positions of
+  // one parity only, so each parity has a clock of its own.
   logic [31:0] centre [8];
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
+  for (genvar k = 0; k < 8; k++) begin : g_centre
+    always_ff @(posedge centre_clk[k % 2]) begin
       if (!select_product[k]) begin
         centre[k] <= bank_data[32*k +: 32];
       end else if (k < 4) begin

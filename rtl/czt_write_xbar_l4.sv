@@ -3,7 +3,7 @@
 // ------------------------------------------------------------------
 
 module czt_write_xbar_l4 (
-  input  logic         clk,
+  input  logic [1:0]   bank_clk,
   input  logic [127:0] lane_data,
   input  logic [23:0]  rotation,
   output logic [255:0] bank_data
@@ -11,7 +11,8 @@ module czt_write_xbar_l4 (
 
   // Bank k takes lane (k - r) mod 8, which lies on lane port
   // ((k - r) mod 8) / 2 in the half that writes the bank. In the other
-  // half the bank takes a word that no write enable passes.
+  // half the bank keeps its word, because each parity of banks has a
+  // clock of its own that passes only the half that writes it.
   logic [2:0] source [8];
 
   always_comb begin
@@ -20,8 +21,8 @@ module czt_write_xbar_l4 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
+  for (genvar k = 0; k < 8; k++) begin : g_bank
+    always_ff @(posedge bank_clk[k % 2]) begin
       bank_data[32*k +: 32] <= lane_data[32*source[k][2:1] +: 32];
     end
   end
