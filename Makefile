@@ -379,26 +379,84 @@ power_breakdown_cases: power_breakdown
 	grep -q "line 32 has 3 fields, not 6" $(BREAKDOWN_DIR)/cases.txt
 	grep -q "has no power section with figures" $(BREAKDOWN_DIR)/cases.txt
 
-# Energy of a window by class and unit, the four-lane run against the
-# eight-lane base, each from its own breakdown
-POWER_LEVELS_DIR  ?= build/power_levels
-POWER_LEVELS_BASE ?= build/signoff/czt_engine
-POWER_LEVELS_RUN  ?= build/signoff/czt_engine_l4
+# Energy of a window by class and unit of two sign-off runs, each from its
+# own breakdown and priced at the cycles of a window in its power window,
+# which the TLAST events of its level's workload log give (make power_window
+# writes them). By default the four-lane run is set against the eight-lane
+# base. Two runs of one level need POWER_LEVELS_NAMES, two column names.
+POWER_LEVELS_DIR         ?= build/power_levels
+POWER_LEVELS_BASE        ?= build/signoff/czt_engine
+POWER_LEVELS_RUN         ?= build/signoff/czt_engine_l4
+POWER_LEVELS_BASE_EVENTS ?= build/flow/power_window/workload.log
+POWER_LEVELS_EVENTS      ?= build/flow_l4/power_window/workload.log
+POWER_LEVELS_NAMES       ?=
+POWER_LEVELS_WINDOWS      = --base-events $(POWER_LEVELS_BASE_EVENTS) --level-events $(POWER_LEVELS_EVENTS) \
+                            $(if $(POWER_LEVELS_NAMES),--names $(POWER_LEVELS_NAMES))
 
 .PHONY: power_levels power_levels_cases
 power_levels:
 	$(MAKE) -s power_breakdown BREAKDOWN_RUN=$(POWER_LEVELS_BASE) BREAKDOWN_DIR=$(POWER_LEVELS_DIR)/base
 	$(MAKE) -s power_breakdown BREAKDOWN_RUN=$(POWER_LEVELS_RUN) BREAKDOWN_DIR=$(POWER_LEVELS_DIR)/level
 	python3 scripts/power_levels.py --base $(POWER_LEVELS_BASE) $(POWER_LEVELS_DIR)/base/units.tsv \
-	    --level $(POWER_LEVELS_RUN) $(POWER_LEVELS_DIR)/level/units.tsv --out $(POWER_LEVELS_DIR)/levels.txt
+	    --level $(POWER_LEVELS_RUN) $(POWER_LEVELS_DIR)/level/units.tsv $(POWER_LEVELS_WINDOWS) \
+	    --out $(POWER_LEVELS_DIR)/levels.txt
 	@cat $(POWER_LEVELS_DIR)/levels.txt
 
-# A unit table without its last unit must fail against the run's power.
+# A unit table without its last unit must fail against the run's power, and
+# so must a workload log whose pairs of TLAST intervals differ in the power
+# window and the base's log set against the other run.
 power_levels_cases: power_levels
 	grep -v '^kernel words and top glue' $(POWER_LEVELS_DIR)/level/units.tsv > $(POWER_LEVELS_DIR)/unit_lost.tsv
 	! python3 scripts/power_levels.py --base $(POWER_LEVELS_BASE) $(POWER_LEVELS_DIR)/base/units.tsv \
-	    --level $(POWER_LEVELS_RUN) $(POWER_LEVELS_DIR)/unit_lost.tsv 2> $(POWER_LEVELS_DIR)/cases.txt
+	    --level $(POWER_LEVELS_RUN) $(POWER_LEVELS_DIR)/unit_lost.tsv $(POWER_LEVELS_WINDOWS) \
+	    2> $(POWER_LEVELS_DIR)/cases.txt
+	! python3 scripts/power_levels.py --base $(POWER_LEVELS_BASE) $(POWER_LEVELS_DIR)/base/units.tsv \
+	    --level $(POWER_LEVELS_RUN) $(POWER_LEVELS_DIR)/level/units.tsv $(POWER_LEVELS_WINDOWS) \
+	    --level-events tests/cases/power_levels_unsteady.log 2>> $(POWER_LEVELS_DIR)/cases.txt
+	! python3 scripts/power_levels.py --base $(POWER_LEVELS_BASE) $(POWER_LEVELS_DIR)/base/units.tsv \
+	    --level $(POWER_LEVELS_RUN) $(POWER_LEVELS_DIR)/level/units.tsv $(POWER_LEVELS_WINDOWS) \
+	    --level-events $(POWER_LEVELS_BASE_EVENTS) 2>> $(POWER_LEVELS_DIR)/cases.txt
 	grep -q "unit_lost.tsv adds up to .* mW, the run gives" $(POWER_LEVELS_DIR)/cases.txt
+	grep -q "is not steady: pairs of TLAST intervals in tests/cases/power_levels_unsteady.log span 1543, 1544, 1545 cycles" \
+	    $(POWER_LEVELS_DIR)/cases.txt
+	grep -q "starts at 217480.874 ns, where $(POWER_LEVELS_BASE_EVENTS) has no TLAST" $(POWER_LEVELS_DIR)/cases.txt
+	@echo "power levels cases: the unit table without its last unit, the unsteady log and the other level's log fail"
+
+# SRAM power of a level's sign-off run with one probability for each enable
+# net, beside the run's own figure. SRAM_ESTIMATE_RUN points it at another
+# run of the level, SRAM_ESTIMATE_EVENTS at that run's workload log.
+SRAM_ESTIMATE_DIR    ?= build/sram_estimate
+SRAM_ESTIMATE_RUN    ?= build/signoff/$(LEVEL)
+SRAM_ESTIMATE_EVENTS ?= $(POWER_WINDOW_LOG)
+SRAM_ESTIMATE_CASE    = tests/cases/sram_estimate_run
+SRAM_ESTIMATE_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+                        $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+sram_estimate_case    = python3 scripts/sram_estimate.py $(SRAM_ESTIMATE_CASE) --config signoff/czt_engine_l4.toml \
+                        --cycles 772 $(1) 2>> $(SRAM_ESTIMATE_DIR)/cases.txt
+
+.PHONY: sram_estimate sram_estimate_cases
+sram_estimate:
+	mkdir -p $(SRAM_ESTIMATE_DIR)
+	python3 scripts/sram_estimate.py $(SRAM_ESTIMATE_RUN) --config $(LEVEL_CONFIG) --events $(SRAM_ESTIMATE_EVENTS) \
+	    --out $(SRAM_ESTIMATE_DIR)/$(LEVEL).txt
+
+# The case run of one working and one kernel bank passes with the kit's
+# Liberty, and must fail without the kernel bank's Liberty or instance, on
+# an activity line cut short and on a working bank's B_MEN left open.
+sram_estimate_cases:
+	mkdir -p $(SRAM_ESTIMATE_DIR)
+	rm -f $(SRAM_ESTIMATE_DIR)/cases.txt
+	$(call sram_estimate_case,--liberty $(SRAM_ESTIMATE_LIBS)) > $(SRAM_ESTIMATE_DIR)/case_good.txt
+	grep -q "^  g_work_bank\[0\].u_work_bank.u_sram .* +2.181$$" $(SRAM_ESTIMATE_DIR)/case_good.txt
+	! $(call sram_estimate_case,--liberty $(firstword $(SRAM_ESTIMATE_LIBS)))
+	! $(call sram_estimate_case,--liberty $(SRAM_ESTIMATE_LIBS) --instances tests/cases/sram_estimate_no_kernel_bank.tsv)
+	! $(call sram_estimate_case,--liberty $(SRAM_ESTIMATE_LIBS) --activity tests/cases/sram_estimate_unparsed.tcl)
+	! $(call sram_estimate_case,--liberty $(SRAM_ESTIMATE_LIBS) --netlist tests/cases/sram_estimate_no_enable.v)
+	grep -q "macro RM_IHPSG13_1P_64x64_c2_bm_bist has no cell in the Liberty files" $(SRAM_ESTIMATE_DIR)/cases.txt
+	grep -q "macro RM_IHPSG13_1P_64x64_c2_bm_bist has no instance in the instance table" $(SRAM_ESTIMATE_DIR)/cases.txt
+	grep -q "sram_estimate_unparsed.tcl line 22 does not parse" $(SRAM_ESTIMATE_DIR)/cases.txt
+	grep -q "enable pin B_MEN of g_work_bank\[0\].u_work_bank.u_sram has no net in the netlist" $(SRAM_ESTIMATE_DIR)/cases.txt
+	@echo "sram estimate cases: the case run passes, and a missing Liberty, a missing instance, an unparsed line and an open enable fail"
 
 # ------------------------------------------------------------------------------
 # Hand-off

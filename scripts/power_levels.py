@@ -5,6 +5,7 @@
 import argparse
 import json
 import os
+import re
 import sys
 
 CLASSES = ["clock_tree_w", "SRAM_w", "registers_w", "logic_w"]
@@ -13,6 +14,13 @@ CLASS_NAMES = {"clock_tree_w": "clock tree and gates", "SRAM_w": "SRAM macros",
 
 # Largest share of the run's power by which the unit table may differ from it
 TOLERANCE = 0.001
+
+# Largest difference in ns between an edge of the power window and the TLAST
+# event of the workload log that it stands on
+EVENT_MATCH_NS = 0.0005
+
+EVENT_LINE = re.compile(r"^EVENT (\w+) (\d+) ([0-9.]+) ns(?: edge (\d+))?$")
+RUN_WINDOW = re.compile(r"\+so_from_ns=([0-9.]+) \+so_to_ns=([0-9.]+)")
 
 
 class LevelError(Exception):
@@ -23,7 +31,73 @@ def fail(message):
     raise LevelError(message)
 
 
-def read_level(run, units_path):
+# ------------------------------------------------------------------------------
+# Cycles a window in the power window
+# ------------------------------------------------------------------------------
+def run_window(run):
+    path = os.path.join(run, "activity", "run.log.cmd")
+    if not os.path.isfile(path):
+        fail(f"activity command {path} is missing")
+    match = RUN_WINDOW.search(open(path).read())
+    if not match:
+        fail(f"activity command {path} gives no power window")
+    return float(match.group(1)), float(match.group(2))
+
+
+def read_tlasts(path):
+    if not os.path.isfile(path):
+        fail(f"workload log {path} is missing")
+    lines = open(path).read().splitlines()
+    if "BENCH PASS" not in lines:
+        fail(f"workload log {path} has no BENCH PASS")
+    tlasts = []
+    for line in lines:
+        if not line.startswith("EVENT"):
+            continue
+        match = EVENT_LINE.match(line)
+        if not match:
+            fail(f"workload log {path} has an unparsed event line '{line}'")
+        name, number, time, edge = match.groups()
+        if name != "tlast":
+            continue
+        if int(number) != len(tlasts) + 1 or edge is None:
+            fail(f"workload log {path}: TLAST {number} is out of order or has no edge")
+        tlasts.append((float(time), int(edge)))
+    return tlasts
+
+
+# The output windows of a stream leave in pairs at two spacings, so the
+# cycles of a window are taken over the longest even number of TLAST
+# intervals in the power window, and every pair of intervals must span the
+# same cycles.
+def window_cycles(run, events_path):
+    start_ns, end_ns = run_window(run)
+    tlasts = read_tlasts(events_path)
+
+    def number_at(time_ns, edge_name):
+        for number, (time, _) in enumerate(tlasts, start=1):
+            if abs(time - time_ns) <= EVENT_MATCH_NS:
+                return number
+        fail(f"the power window of {run} {edge_name}s at {time_ns:.3f} ns, where {events_path} has no TLAST")
+
+    first, last = number_at(start_ns, "start"), number_at(end_ns, "end")
+    intervals = (last - first) // 2 * 2
+    if intervals < 2:
+        fail(f"the power window of {run} holds TLAST {first} to {last}, fewer than two intervals")
+    edges = [edge for _, edge in tlasts[first - 1:first + intervals]]
+    pairs = sorted({edges[index + 2] - edges[index] for index in range(0, intervals, 2)})
+    if len(pairs) != 1:
+        fail(f"the power window of {run} is not steady: pairs of TLAST intervals in {events_path} "
+             f"span {', '.join(str(pair) for pair in pairs)} cycles")
+    return {"cycles": pairs[0] / 2, "first": first, "last": first + intervals, "window_last": last,
+            "intervals": intervals, "edges": (edges[0], edges[-1]),
+            "window_cycles": tlasts[last - 1][1] - tlasts[first - 1][1]}
+
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+def read_level(run, units_path, events_path):
     report_path = os.path.join(run, "report.json")
     if not os.path.isfile(report_path):
         fail(f"report {report_path} is missing")
@@ -55,10 +129,11 @@ def read_level(run, units_path):
     power = figures["power_mw"] * 1e-3
     if abs(total - power) > TOLERANCE * power:
         fail(f"unit table {units_path} adds up to {total * 1e3:.3f} mW, the run gives {power * 1e3:.3f} mW")
-    window = figures["bench_window_cycles"] * figures["period_ns"] * 1e-9
+    steady = window_cycles(run, events_path)
+    window = steady["cycles"] * figures["period_ns"] * 1e-9
     return {"name": report.get("name", os.path.basename(os.path.normpath(run))), "units": units, "power": power,
-            "window": window, "cycles": figures["bench_window_cycles"],
-            "leakage": figures["leakage_power_mw"] * 1e-3}
+            "window": window, "cycles": steady["cycles"], "steady": steady,
+            "bench_cycles": figures["bench_window_cycles"], "leakage": figures["leakage_power_mw"] * 1e-3}
 
 
 def table(title, headers, rows):
@@ -72,6 +147,14 @@ def table(title, headers, rows):
     return lines
 
 
+def cycles_line(data):
+    steady = data["steady"]
+    return (f"  {data['label']}: {steady['cycles']:g} cycles a window ({data['window'] * 1e9:.1f} ns), "
+            f"TLAST {steady['first']} to {steady['last']} at edges {steady['edges'][0]} to {steady['edges'][1]}, "
+            f"{steady['intervals']} intervals of the power window's TLAST {steady['first']} to "
+            f"{steady['window_last']} ({steady['window_cycles']} cycles); the bench gives {data['bench_cycles']:g}")
+
+
 def compare(base, level):
     def nj(power, data):
         return power * data["window"] * 1e9
@@ -82,11 +165,10 @@ def compare(base, level):
         return [label, f"{power_base * 1e3:.3f}", f"{power_level * 1e3:.3f}", f"{energy_base:.2f}",
                 f"{energy_level:.2f}", f"{energy_level - energy_base:+.2f}", ratio]
 
-    headers = ["", f"{base['name']} mW", f"{level['name']} mW", f"{base['name']} nJ", f"{level['name']} nJ",
+    headers = ["", f"{base['label']} mW", f"{level['label']} mW", f"{base['label']} nJ", f"{level['label']} nJ",
                "difference nJ", "ratio"]
-    lines = [f"Energy of a window: {base['name']} {base['cycles']:.0f} cycles ({base['window'] * 1e9:.1f} ns), "
-             f"{level['name']} {level['cycles']:.0f} cycles ({level['window'] * 1e9:.1f} ns), power in sustained "
-             f"operation times the window", ""]
+    lines = ["Energy of a window, the power in sustained operation times the cycles of a window in the power window",
+             "", cycles_line(base), cycles_line(level), ""]
 
     rows = []
     for name in CLASSES:
@@ -111,15 +193,29 @@ def compare(base, level):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Energy of a window by class and unit at two levels.")
+    parser = argparse.ArgumentParser(description="Energy of a window by class and unit of two runs.")
     parser.add_argument("--base", nargs=2, required=True, metavar=("RUN", "UNITS"),
-                        help="sign-off folder and unit table of the reference level")
+                        help="sign-off folder and unit table of the reference run")
     parser.add_argument("--level", nargs=2, required=True, metavar=("RUN", "UNITS"),
-                        help="sign-off folder and unit table of the level compared")
+                        help="sign-off folder and unit table of the run compared")
+    parser.add_argument("--base-events", required=True, metavar="LOG",
+                        help="workload log with the TLAST events of the reference run's power window")
+    parser.add_argument("--level-events", required=True, metavar="LOG",
+                        help="workload log with the TLAST events of the compared run's power window")
+    parser.add_argument("--names", nargs=2, metavar=("BASE", "LEVEL"),
+                        help="column names, needed where both runs are of one level")
     parser.add_argument("--out", help="report file (default standard output)")
     args = parser.parse_args()
     try:
-        text = compare(read_level(*args.base), read_level(*args.level))
+        base = read_level(*args.base, args.base_events)
+        level = read_level(*args.level, args.level_events)
+        if args.names:
+            base["label"], level["label"] = args.names
+        elif base["name"] == level["name"]:
+            fail(f"both runs are of {base['name']}: give --names")
+        else:
+            base["label"], level["label"] = base["name"], level["name"]
+        text = compare(base, level)
     except LevelError as error:
         print(f"power_levels: FAIL {error}", file=sys.stderr)
         return 1
