@@ -19,6 +19,8 @@ BANK_LINE = re.compile(r"^TOGGLES bank (\d) crossbar written (\d+) words (\d+) t
 ACTIVITY_LINE = re.compile(r'^set\s+"::so::activity\((.+)\)"\s+\{(\S+)\s+(\S+)\}\s*$')
 
 CROSSBAR_REGISTER = "u_write_xbar.bank_data[{bit}]$_DFF_P_"
+CROSSBAR_GATE = "g_parity[{parity}].u_bank_gate.u_cell"
+DATAPATH_GATE = "u_datapath_gate.u_cell"
 DATA_REGISTER = "g_work_bank[{bank}].u_work_bank.b_data[{bit}]$_DFF_P_"
 SRAM = "g_work_bank[{bank}].u_work_bank.u_sram"
 
@@ -144,6 +146,30 @@ def read_network(folder):
     return names, cells, kinds, loads
 
 
+def read_gates(folder):
+    """Clock gate of each register in the run's clock network trace."""
+    gates = {}
+    with open_input(os.path.join(folder, "clock_network.tsv"), "clock network trace") as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "register" and len(fields) > 4:
+                gates[fields[4]] = fields[2]
+    return gates
+
+
+def check_crossbar_gates(gates):
+    """Each bank register of the write crossbar is clocked by the gate of its bank's parity."""
+    for bank in range(BANKS):
+        expected = CROSSBAR_GATE.format(parity=bank % 2)
+        for bit in range(BITS):
+            name = CROSSBAR_REGISTER.format(bit=BITS * bank + bit)
+            if name not in gates:
+                fail(f"crossbar register {name} is not in the clock network trace")
+            if gates[name] != expected:
+                fail(f"crossbar register {name} is clocked through {gates[name]}, not {expected}: "
+                     f"the run is not of the RTL with the bank gates")
+
+
 def read_din_energy(lib_path):
     """Mean of rise and fall internal energy of B_DIN with B_MEN low, in J."""
     with open_input(lib_path, "macro Liberty") as handle:
@@ -226,16 +252,15 @@ def group_power(instances, activity, names, slope, network):
 
 def analyse(args):
     window, banks = read_counts(args.log)
+    gates = read_gates(args.network)
+    check_crossbar_gates(gates)
     figures, instances, activity = read_run(args.run)
     network = read_network(args.network)
     din_energy = read_din_energy(os.path.join(args.run, "power", "macro0.lib"))
 
-    domain = set()
-    with open_input(os.path.join(args.network, "clock_network.tsv"), "clock network trace") as handle:
-        for line in handle:
-            fields = line.split("\t")
-            if fields[0] == "register" and len(fields) > 4 and fields[2] == "u_datapath_gate.u_cell":
-                domain.add(fields[4])
+    # The data path gate passes every edge of the power window, so its
+    # registers give the internal energy per toggle.
+    domain = {name for name, gate in gates.items() if gate == DATAPATH_GATE}
     slope, intercept, fitted = internal_per_toggle(instances, activity, domain)
 
     seconds = figures["workload_ns"] * 1e-9

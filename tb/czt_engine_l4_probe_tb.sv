@@ -22,18 +22,59 @@ module czt_engine_l4_probe_tb;
   localparam int IDLE_EDGES    = 32;
 
   // clock gate groups: instance name, description and count
-  localparam int    GROUPS = 10;
+  localparam int    GROUPS = 19;
   localparam string GATE_INSTANCE [GROUPS] = '{"u_datapath_gate", "u_premult_gate", "u_port_a_gate",
                                               "u_port_b_gate", "u_interface_gate", "u_reorder_gate",
                                               "u_kernel_word_gate", "u_rate_gate", "u_chirp_gate",
-                                              "u_input_gate"};
+                                              "u_input_gate", "u_even_gate", "u_odd_gate", "u_join_gate",
+                                              "u_total_gate", "u_centre_gate", "u_bank_gate",
+                                              "u_product_gate", "u_lookup_gate", "u_pass_gate"};
   localparam string GATE_GROUP    [GROUPS] = '{"data path", "premultiplier", "working bank port A",
                                               "working bank port B", "kernel bank interface",
                                               "output reorder", "kernel word", "chirp rate copy",
-                                              "post-chirp accumulator", "input register"};
+                                              "post-chirp accumulator", "input register",
+                                              "butterfly even term", "butterfly odd term",
+                                              "butterfly join", "butterfly odd total",
+                                              "read crossbar centre", "write crossbar bank",
+                                              "held multiplier", "coefficient lookup", "pass code"};
   // the post-chirp lanes 0 to 3 lie in coefficient units 0 and 1
-  localparam int    GATE_COUNT    [GROUPS] = '{1, 1, 8, 8, 4, 1, 1, 2, 2, 1};
-  localparam int    GATES                  = 29;
+  localparam int    GATE_COUNT    [GROUPS] = '{1, 1, 8, 8, 4, 1, 1, 2, 2, 1, 1, 1, 1, 1, 2, 2, 2, 4, 1};
+  localparam int    GATES                  = 44;
+
+  // power recovery gates, judged one by one
+  localparam int         RECOVERY_GATES = 15;
+  localparam int         EVEN_GATE      = 0;
+  localparam int         ODD_GATE       = 1;
+  localparam int         JOIN_GATE      = 2;
+  localparam int         TOTAL_GATE     = 3;
+  localparam int         CENTRE_GATE    = 4;
+  localparam int         BANK_GATE      = 6;
+  localparam int         PRODUCT_GATE   = 8;
+  localparam int         LOOKUP_GATE    = 10;
+  localparam int         PASS_GATE      = 14;
+  localparam int         PASS_EDGES     = 13;
+  localparam int         HISTORY        = 14;
+  localparam logic [2:0] CODE_F3        = 3'd2;
+  localparam logic [2:0] CODE_I3        = 3'd5;
+  localparam string      PASS_NAME [8]  = '{"F1", "F2", "F3", "I1", "I2", "I3", "drain", "code 7"};
+
+  localparam string RECOVERY_PATH [RECOVERY_GATES] = '{"u_even_gate", "u_odd_gate", "u_join_gate", "u_total_gate",
+                                                      "g_parity[0].u_centre_gate", "g_parity[1].u_centre_gate",
+                                                      "g_parity[0].u_bank_gate", "g_parity[1].u_bank_gate",
+                                                      "g_lane[2].g_held.u_product_gate",
+                                                      "g_lane[3].g_held.u_product_gate",
+                                                      "g_lane[0].u_coef_unit.u_lookup_gate",
+                                                      "g_lane[1].u_coef_unit.u_lookup_gate",
+                                                      "g_lane[2].u_coef_unit.u_lookup_gate",
+                                                      "g_lane[3].u_coef_unit.u_lookup_gate",
+                                                      "u_bank_sched.u_pass_gate"};
+  localparam string RECOVERY_NAME [RECOVERY_GATES] = '{"butterfly even term", "butterfly odd term", "butterfly join",
+                                                      "butterfly odd total", "read crossbar centre parity 0",
+                                                      "read crossbar centre parity 1", "write crossbar bank parity 0",
+                                                      "write crossbar bank parity 1", "held multiplier 2",
+                                                      "held multiplier 3", "coefficient lookup unit 0",
+                                                      "coefficient lookup unit 1", "coefficient lookup unit 2",
+                                                      "coefficient lookup unit 3", "pass code"};
 
   czt_engine_l4_tb u_bench ();
 
@@ -49,6 +90,7 @@ module czt_engine_l4_probe_tb;
   longint bank_edges    [KERNEL_BANKS];
   bit     load_window   = 1'b0;
   int     gate_probes   [GROUPS + 1];
+  int     recovery_probes [RECOVERY_GATES];
   longint shift_edges   [GROUPS + 1];
   bit     shift_window  = 1'b0;
   longint idle_edges    [GROUPS + 1];
@@ -72,6 +114,8 @@ module czt_engine_l4_probe_tb;
       bank_writes[b] = 0;
       bank_edges[b]  = 0;
     end
+    for (int g = 0; g < RECOVERY_GATES; g++)
+      recovery_probes[g] = 0;
   end
 
   // ================================================================
@@ -111,6 +155,11 @@ module czt_engine_l4_probe_tb;
       if (gate_probes[g] != GATE_COUNT[g]) begin
         u_bench.fail($sformatf("%s: %0d %s clock gates found, %0d expected", when, gate_probes[g],
                                GATE_GROUP[g], GATE_COUNT[g]));
+        gates_found = 1'b0;
+      end
+    for (int g = 0; g < RECOVERY_GATES; g++)
+      if (recovery_probes[g] != 1) begin
+        u_bench.fail($sformatf("%s: %s clock gate found %0d times", when, RECOVERY_PATH[g], recovery_probes[g]));
         gates_found = 1'b0;
       end
     if (gate_probes[GROUPS] != 0) begin
@@ -333,6 +382,321 @@ module czt_engine_l4_probe_tb;
   end
 
   // ================================================================
+  // Power recovery gates, edge by edge
+  // ================================================================
+
+  // edges in a lone window, whose passes each issue 128 halves back to back
+  localparam int LONE_HALF_EDGES    = 6 * 64;
+  localparam int LONE_PRODUCT_EDGES = 5 * (128 + 2);
+  localparam int LONE_LOOKUP_EDGES  [2] = '{5 * (128 + 6), 4 * (128 + 6)};
+
+  typedef struct {
+    bit         valid;
+    logic [2:0] pass;
+    logic [5:0] block;
+    logic       half;
+  } issued_t;
+
+  issued_t    issued           [HISTORY];
+  logic [4:0] code_seen;
+  int         code_left        = 0;
+  bit         recovery_armed   = 1'b0;
+  bit         edge_judged      = 1'b0;
+  bit         edge_counted     = 1'b0;
+  bit         edge_expected    [RECOVERY_GATES];
+  int         edge_cause       [RECOVERY_GATES];
+  issued_t    edge_half        [RECOVERY_GATES];
+  int         recovery_pulses  [RECOVERY_GATES];
+  longint     recovery_extra   [RECOVERY_GATES];
+  longint     recovery_missed  [RECOVERY_GATES];
+  longint     recovery_edges   [RECOVERY_GATES];
+  longint     recovery_marks   [RECOVERY_GATES];
+  longint     recovery_judged  = 0;
+  longint     recovery_clocks  = 0;
+  longint     recovery_mark    = 0;
+  longint     code_changes     = 0;
+  longint     code_mark        = 0;
+  int         lone_checked     = 0;
+  int         halves_checked   = 0;
+
+  // cumulative counts at each output TLAST of the workload run
+  longint     tlast_clocks     [$];
+  longint     tlast_gate_edges [$];
+
+  initial
+    for (int g = 0; g < RECOVERY_GATES; g++) begin
+      recovery_pulses[g] = 0;
+      recovery_extra[g]  = 0;
+      recovery_missed[g] = 0;
+      recovery_edges[g]  = 0;
+      recovery_marks[g]  = 0;
+    end
+
+  function automatic int index_after(input string path, input string name);
+    byte digit;
+    for (int i = 0; i + name.len() < path.len(); i++)
+      if (path.substr(i, i + name.len() - 1) == name) begin
+        digit = path[i + name.len()];
+        if (digit >= "0" && digit <= "9")
+          return digit - "0";
+      end
+    return -1;
+  endfunction
+
+  // Gate of an instance path, or -1 for a gate of another group
+  function automatic int recovery_gate(input string path);
+    int group;
+    int unit;
+    group = gate_group(path);
+    if (group >= GROUPS)
+      return -1;
+    case (GATE_INSTANCE[group])
+      "u_even_gate":    return EVEN_GATE;
+      "u_odd_gate":     return ODD_GATE;
+      "u_join_gate":    return JOIN_GATE;
+      "u_total_gate":   return TOTAL_GATE;
+      "u_pass_gate":    return PASS_GATE;
+      "u_centre_gate":  begin unit = index_after(path, "g_parity["); return unit inside {[0:1]} ? CENTRE_GATE + unit : -1; end
+      "u_bank_gate":    begin unit = index_after(path, "g_parity["); return unit inside {[0:1]} ? BANK_GATE + unit : -1; end
+      "u_product_gate": begin unit = index_after(path, "g_lane[");   return unit inside {[2:3]} ? PRODUCT_GATE + unit - 2 : -1; end
+      "u_lookup_gate":  begin unit = index_after(path, "g_lane[");   return unit inside {[0:3]} ? LOOKUP_GATE + unit : -1; end
+      default:          return -1;
+    endcase
+  endfunction
+
+  // Lane l of butterfly b lies in bank (l + r) mod 8 with r = b div 8 +
+  // b mod 8, and half h holds the lanes of parity h. The first pass enters
+  // the centre stage at rotation 0.
+  function automatic bit write_parity(input issued_t half);
+    return half.block[3] ^ half.block[0] ^ half.half;
+  endfunction
+
+  function automatic bit read_parity(input issued_t half);
+    return (half.pass == CODE_F1) ? half.half : write_parity(half);
+  endfunction
+
+  function automatic void needs(input int gate, input int cause);
+    edge_expected[gate] = 1'b1;
+    edge_cause[gate]    = cause;
+    if (cause >= 0)
+      edge_half[gate] = issued[cause];
+  endfunction
+
+  function automatic string edge_reason(input int gate);
+    issued_t half;
+    half = edge_half[gate];
+    case (edge_cause[gate])
+      -1:      return "an edge after a pass code change or reset";
+      -2:      return "a reset edge";
+      -3:      return "a shift mode edge";
+      default: return $sformatf("the edge that starts cycle %0d of %s butterfly %0d, %s half", edge_cause[gate] - 1,
+                                PASS_NAME[half.pass], half.block, half.half ? "odd" : "even");
+    endcase
+  endfunction
+
+  // Each power recovery gate must pass exactly the edges on which its
+  // registers load, and every edge in reset and in shift mode. The loads
+  // follow from the launch cycles of the four-lane pipeline and from the
+  // halves that use each group, not from the gate enables: the even or odd
+  // terms on the edge that starts cycle 5 of their half, the join and the
+  // odd totals on cycles 6 and 7 of the odd half, the centre stage on cycle
+  // 3 and the write crossbar on cycle 12 of a half whose banks have the
+  // gate's parity, multipliers 2 and 3 on cycles 9 to 11 of a half outside
+  // I3, a lookup on cycles 1 to 7 of a half outside F3 (and outside I3 for
+  // units 2 and 3), and the pass code copies on the 13 edges after the
+  // issue register's pass or slot code changes or a reset. The halves are
+  // taken from the issue register, which holds each in cycle -2, and the
+  // butterfly's input must show the same half in cycle 4.
+  //
+  // The scheduler's registers are read at the rising edge, before they
+  // load, which gives the values that the gate latches hold at that edge.
+  always @(posedge u_bench.clk) begin
+    bit         in_reset;
+    bit         shifting;
+    logic [4:0] code;
+
+    in_reset = u_bench.dut.core_rst_n !== 1'b1;
+    shifting = u_bench.scan_en === 1'b1;
+    code     = {u_bench.dut.u_bank_sched.issue_pass, u_bench.dut.u_bank_sched.issue_slot};
+
+    for (int k = HISTORY - 1; k > 0; k--)
+      issued[k] = issued[k - 1];
+    issued[0].valid = u_bench.dut.u_bank_sched.issue_valid === 1'b1;
+    issued[0].pass  = u_bench.dut.u_bank_sched.issue_pass;
+    issued[0].block = u_bench.dut.u_bank_sched.issue_block;
+    issued[0].half  = u_bench.dut.u_bank_sched.issue_half;
+
+    if (recovery_armed && !in_reset) begin
+      if (u_bench.dut.u_butterfly.valid !== issued[6].valid
+          || (issued[6].valid && u_bench.dut.u_butterfly.half !== issued[6].half))
+        u_bench.fail($sformatf("butterfly input valid %b half %b, but the issue register gave valid %b half %b six cycles before",
+                               u_bench.dut.u_butterfly.valid, u_bench.dut.u_butterfly.half, issued[6].valid,
+                               issued[6].half));
+      else if (issued[6].valid)
+        halves_checked++;
+    end
+
+    // the code changed at the edge before this one
+    if (code !== code_seen) begin
+      code_left = PASS_EDGES;
+      if (recovery_armed && !in_reset)
+        code_changes++;
+    end
+    code_seen = code;
+
+    for (int g = 0; g < RECOVERY_GATES; g++) begin
+      edge_expected[g] = 1'b0;
+      edge_cause[g]    = 0;
+    end
+
+    if (issued[6].valid)
+      needs(issued[6].half ? ODD_GATE : EVEN_GATE, 6);
+    if (issued[7].valid && issued[7].half)
+      needs(JOIN_GATE, 7);
+    if (issued[8].valid && issued[8].half)
+      needs(TOTAL_GATE, 8);
+    if (issued[4].valid)
+      needs(CENTRE_GATE + read_parity(issued[4]), 4);
+    if (issued[13].valid)
+      needs(BANK_GATE + write_parity(issued[13]), 13);
+    for (int k = 10; k <= 12; k++)
+      if (issued[k].valid && issued[k].pass != CODE_I3) begin
+        needs(PRODUCT_GATE, k);
+        needs(PRODUCT_GATE + 1, k);
+      end
+    for (int k = 2; k <= 8; k++)
+      if (issued[k].valid && issued[k].pass != CODE_F3) begin
+        needs(LOOKUP_GATE, k);
+        needs(LOOKUP_GATE + 1, k);
+        if (issued[k].pass != CODE_I3) begin
+          needs(LOOKUP_GATE + 2, k);
+          needs(LOOKUP_GATE + 3, k);
+        end
+      end
+    if (code_left > 0) begin
+      needs(PASS_GATE, -1);
+      code_left--;
+    end
+
+    if (in_reset || shifting)
+      for (int g = 0; g < RECOVERY_GATES; g++)
+        needs(g, in_reset ? -2 : -3);
+
+    edge_judged  = recovery_armed;
+    edge_counted = recovery_armed && !in_reset && !shifting;
+
+    // A reset clears the pipeline, and the 13 edges after it flush the
+    // pass code copies.
+    if (in_reset && u_bench.dut.core_rst_n === 1'b0) begin
+      for (int k = 0; k < HISTORY; k++)
+        issued[k].valid = 1'b0;
+      code_left      = PASS_EDGES;
+      recovery_armed = 1'b1;
+    end
+
+    if (u_bench.test_name == "workload" && u_bench.m_axis_tvalid === 1'b1 && u_bench.m_axis_tready === 1'b1
+        && u_bench.m_axis_tlast === 1'b1) begin
+      tlast_clocks.push_back(recovery_clocks);
+      for (int g = 0; g < RECOVERY_GATES; g++)
+        tlast_gate_edges.push_back(recovery_edges[g]);
+    end
+  end
+
+  // The first extra and the first missing edge of each gate are reported,
+  // and all are counted for the verdict.
+  always @(negedge u_bench.clk) begin
+    if (edge_judged) begin
+      recovery_judged++;
+      for (int g = 0; g < RECOVERY_GATES; g++)
+        if (recovery_pulses[g] > 1)
+          u_bench.fail($sformatf("%s clock gate gave %0d pulses in one clk cycle", RECOVERY_NAME[g],
+                                 recovery_pulses[g]));
+        else if (recovery_pulses[g] == 1 && !edge_expected[g]) begin
+          if (recovery_extra[g] == 0)
+            u_bench.fail($sformatf("%s clock gate passed an edge with nothing to load", RECOVERY_NAME[g]));
+          recovery_extra[g]++;
+        end else if (recovery_pulses[g] == 0 && edge_expected[g]) begin
+          if (recovery_missed[g] == 0)
+            u_bench.fail($sformatf("%s clock gate shut at %s", RECOVERY_NAME[g], edge_reason(g)));
+          recovery_missed[g]++;
+        end
+    end
+    if (edge_counted) begin
+      recovery_clocks++;
+      for (int g = 0; g < RECOVERY_GATES; g++)
+        recovery_edges[g] += recovery_pulses[g];
+    end
+    for (int g = 0; g < RECOVERY_GATES; g++)
+      recovery_pulses[g] = 0;
+  end
+
+  // counts by span, reset and shift edges left out
+  always @(u_bench.span_opened) begin
+    recovery_mark = recovery_clocks;
+    code_mark     = code_changes;
+    for (int g = 0; g < RECOVERY_GATES; g++)
+      recovery_marks[g] = recovery_edges[g];
+  end
+
+  // Every window loads each half register and each parity of both
+  // crossbars once a butterfly, in any schedule. A lone window also gives
+  // the multiplier and lookup counts, and each of its 5 or 6 pass code
+  // changes (the first F1 after reset keeps the reset code) opens 13 edges.
+  always @(u_bench.span_closed) begin
+    longint windows;
+    longint clocks;
+    longint edges   [RECOVERY_GATES];
+    longint changes;
+    bit     lone;
+    windows = u_bench.out_windows - window_mark;
+    clocks  = recovery_clocks - recovery_mark;
+    changes = code_changes - code_mark;
+    lone    = u_bench.span_name.len() > 11 && u_bench.span_name.substr(0, 10) == "lone window";
+    for (int g = 0; g < RECOVERY_GATES; g++)
+      edges[g] = recovery_edges[g] - recovery_marks[g];
+
+    for (int g = EVEN_GATE; g <= BANK_GATE + 1; g++)
+      if (edges[g] != windows * LONE_HALF_EDGES)
+        u_bench.fail($sformatf("%s: %0d edges of the %s clock gate for %0d windows, %0d expected", u_bench.span_name,
+                               edges[g], RECOVERY_NAME[g], windows, windows * LONE_HALF_EDGES));
+    if (lone) begin
+      for (int g = PRODUCT_GATE; g <= PRODUCT_GATE + 1; g++)
+        if (edges[g] != LONE_PRODUCT_EDGES)
+          u_bench.fail($sformatf("%s: %0d edges of the %s clock gate, %0d expected", u_bench.span_name, edges[g],
+                                 RECOVERY_NAME[g], LONE_PRODUCT_EDGES));
+      for (int g = LOOKUP_GATE; g <= LOOKUP_GATE + 3; g++)
+        if (edges[g] != LONE_LOOKUP_EDGES[(g - LOOKUP_GATE) / 2])
+          u_bench.fail($sformatf("%s: %0d edges of the %s clock gate, %0d expected", u_bench.span_name, edges[g],
+                                 RECOVERY_NAME[g], LONE_LOOKUP_EDGES[(g - LOOKUP_GATE) / 2]));
+      if (!(changes inside {5, 6}) || edges[PASS_GATE] != PASS_EDGES * changes)
+        u_bench.fail($sformatf("%s: %0d edges of the pass code clock gate for %0d pass code changes, 65 or 78 expected",
+                               u_bench.span_name, edges[PASS_GATE], changes));
+      lone_checked++;
+    end
+
+    for (int g = 0; g < RECOVERY_GATES; g++)
+      if (clocks > 0)
+        $display("[probes] %s: %s clock gate open %0.1f%% of %0d clk edges (%0d edges)", u_bench.span_name,
+                 RECOVERY_PATH[g], 100.0 * edges[g] / clocks, clocks, edges[g]);
+
+    // The power window of sign-off runs from the first output TLAST to the
+    // TLAST two windows before the last.
+    if (u_bench.test_name == "workload") begin
+      int last;
+      last = tlast_clocks.size() - 3;
+      if (last < 1)
+        u_bench.fail($sformatf("workload: %0d output TLASTs, too few for a power window", tlast_clocks.size()));
+      else
+        for (int g = 0; g < RECOVERY_GATES; g++) begin
+          clocks   = tlast_clocks[last] - tlast_clocks[0];
+          edges[g] = tlast_gate_edges[RECOVERY_GATES * last + g] - tlast_gate_edges[g];
+          $display("[probes] workload power window (%0d windows): %s clock gate open %0.1f%% of %0d clk edges (%0.1f edges a window)",
+                   last, RECOVERY_PATH[g], 100.0 * edges[g] / clocks, clocks, real'(edges[g]) / last);
+        end
+    end
+  end
+
+  // ================================================================
   // Verdict
   // ================================================================
 
@@ -364,12 +728,29 @@ module czt_engine_l4_probe_tb;
                code_ends, code_windows);
       failed = 1'b1;
     end
+    if (recovery_judged == 0 || halves_checked == 0) begin
+      $display("PROBES FAIL [%s] power recovery gates judged at %0d clk edges and %0d halves", u_bench.test_name,
+               recovery_judged, halves_checked);
+      failed = 1'b1;
+    end
+    for (int g = 0; g < RECOVERY_GATES; g++)
+      if (recovery_extra[g] != 0 || recovery_missed[g] != 0) begin
+        $display("PROBES FAIL [%s] %s clock gate: %0d edges passed with nothing to load, %0d loads missed",
+                 u_bench.test_name, RECOVERY_NAME[g], recovery_extra[g], recovery_missed[g]);
+        failed = 1'b1;
+      end
+    if (u_bench.test_name == "latency" && lone_checked != spans_checked) begin
+      $display("PROBES FAIL [%s] %0d of %0d lone windows judged by gate edges", u_bench.test_name, lone_checked,
+               spans_checked);
+      failed = 1'b1;
+    end
+    $display("[probes] power recovery gates: %0d clk edges and %0d halves judged", recovery_judged, halves_checked);
     $display("[probes] pass code changes: %0d at ends of passes, %0d at new windows, %0d at resets",
              code_ends, code_windows, code_resets);
     if (!failed)
-      $display("PROBES PASS [%s] window spans %0d, kernel loads %0d, shift mode %s, idle stretches %0d, pass code changes %0d",
+      $display("PROBES PASS [%s] window spans %0d, kernel loads %0d, shift mode %s, idle stretches %0d, pass code changes %0d, gate edges judged %0d",
                u_bench.test_name, spans_checked, loads_checked, shift_checked ? "judged" : "not run",
-               idle_checked, code_ends + code_windows + code_resets);
+               idle_checked, code_ends + code_windows + code_resets, recovery_judged);
   end
 
 endmodule
@@ -417,10 +798,14 @@ module czt_clock_gate_probe_l4 (
 );
   int group;
   int bank;
+  int recovery;
 
   // Only the interface gates are counted by kernel bank.
   initial begin
-    group = czt_engine_l4_probe_tb.gate_group($sformatf("%m"));
+    group    = czt_engine_l4_probe_tb.gate_group($sformatf("%m"));
+    recovery = czt_engine_l4_probe_tb.recovery_gate($sformatf("%m"));
+    if (recovery >= 0)
+      czt_engine_l4_probe_tb.recovery_probes[recovery]++;
     bank  = -1;
     if (group < czt_engine_l4_probe_tb.GROUPS && czt_engine_l4_probe_tb.GATE_INSTANCE[group] == "u_interface_gate")
       bank = czt_engine_l4_probe_tb.kernel_bank($sformatf("%m"));
@@ -432,6 +817,7 @@ module czt_clock_gate_probe_l4 (
     if (czt_engine_l4_probe_tb.shift_window) czt_engine_l4_probe_tb.shift_edges[group]++;
     if (czt_engine_l4_probe_tb.idle_window)  czt_engine_l4_probe_tb.idle_edges[group]++;
     if (czt_engine_l4_probe_tb.load_window && bank >= 0) czt_engine_l4_probe_tb.bank_edges[bank]++;
+    if (recovery >= 0) czt_engine_l4_probe_tb.recovery_pulses[recovery]++;
   end
 endmodule
 

@@ -54,18 +54,34 @@ module write_toggles_tb;
   // it sees the word loaded at the previous edge. The crossbar's word is
   // written when the bank's write enable is high as the pin registers take
   // it, and the pin registers' word when their enable came up with it.
+  // The crossbar's bank registers load only on the edges that their
+  // parity's gate passes, so a crossbar word counts only after such an edge.
+  // The gate's edge is noted at the falling edge, away from the rising edge
+  // at which both clocks change.
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic [31:0] crossbar_last;
     logic [31:0] data_last;
+    bit          crossbar_pulse  = 1'b0;
+    bit          crossbar_loaded = 1'b0;
+
+    always @(posedge u_bench.dut.u_write_xbar.bank_clk[k % 2])
+      crossbar_pulse = 1'b1;
+
+    always @(negedge u_bench.clk) begin
+      crossbar_loaded = crossbar_pulse;
+      crossbar_pulse  = 1'b0;
+    end
 
     always @(posedge u_bench.clk) begin
       logic [31:0] word;
       word = u_bench.dut.u_write_xbar.bank_data[32*k +: 32];
-      if (counting && !$isunknown(word) && !$isunknown(crossbar_last)) begin
-        crossbar_toggles[k][u_bench.dut.g_work_bank[k].u_work_bank.write_enable] += $countones(word ^ crossbar_last);
-        crossbar_words[k][u_bench.dut.g_work_bank[k].u_work_bank.write_enable]++;
+      if (crossbar_loaded) begin
+        if (counting && !$isunknown(word) && !$isunknown(crossbar_last)) begin
+          crossbar_toggles[k][u_bench.dut.g_work_bank[k].u_work_bank.write_enable] += $countones(word ^ crossbar_last);
+          crossbar_words[k][u_bench.dut.g_work_bank[k].u_work_bank.write_enable]++;
+        end
+        crossbar_last = word;
       end
-      crossbar_last = word;
     end
 
     always @(posedge u_bench.dut.g_work_bank[k].u_work_bank.port_b_clk) begin
