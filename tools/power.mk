@@ -133,8 +133,10 @@ write_toggles: write_toggles_run
 	    --network $(WRITE_TOGGLES_WORK)/network --out $(WRITE_TOGGLES_WORK)/write_toggles.txt
 	@cat $(WRITE_TOGGLES_WORK)/write_toggles.txt
 
-# A log without bank 5's counts and one whose counts are doubled, so that
-# they no longer agree with the run's activity, must both fail.
+# A log without bank 5's counts, one whose counts are doubled, so that
+# they no longer agree with the run's activity, and a clock network whose
+# crossbar registers are all on the data path gate, as before the bank
+# gates, must all fail.
 write_toggles_cases: write_toggles
 	grep -v '^TOGGLES bank 5 ' $(WRITE_TOGGLES_WORK)/workload.log > $(WRITE_TOGGLES_WORK)/bank_lost.log
 	! python3 scripts/write_toggles.py $(WRITE_TOGGLES_WORK)/bank_lost.log --run $(WRITE_TOGGLES_RUN) \
@@ -143,6 +145,14 @@ write_toggles_cases: write_toggles
 	    $(WRITE_TOGGLES_WORK)/workload.log > $(WRITE_TOGGLES_WORK)/doubled.log
 	! python3 scripts/write_toggles.py $(WRITE_TOGGLES_WORK)/doubled.log --run $(WRITE_TOGGLES_RUN) \
 	    --network $(WRITE_TOGGLES_WORK)/network 2>> $(WRITE_TOGGLES_WORK)/cases.txt
+	mkdir -p $(WRITE_TOGGLES_WORK)/shared_gate
+	ln -sf $(abspath $(WRITE_TOGGLES_WORK)/network/netlist.tsv) $(WRITE_TOGGLES_WORK)/shared_gate/netlist.tsv
+	sed 's/g_parity\[[01]\]\.u_bank_gate\.u_cell/u_datapath_gate.u_cell/' $(WRITE_TOGGLES_WORK)/network/clock_network.tsv \
+	    > $(WRITE_TOGGLES_WORK)/shared_gate/clock_network.tsv
+	! python3 scripts/write_toggles.py $(WRITE_TOGGLES_WORK)/workload.log --run $(WRITE_TOGGLES_RUN) \
+	    --network $(WRITE_TOGGLES_WORK)/shared_gate 2>> $(WRITE_TOGGLES_WORK)/cases.txt
 	grep -q "has no counts for bank 5" $(WRITE_TOGGLES_WORK)/cases.txt
 	grep -q "bank 0 crossbar: the bench counts .* toggles, the run's activity" $(WRITE_TOGGLES_WORK)/cases.txt
-	@echo "write toggles cases: the log without a bank and the doubled counts fail"
+	grep -q "crossbar register u_write_xbar.bank_data\[0\]\$$_DFF_P_ is clocked through u_datapath_gate.u_cell" \
+	    $(WRITE_TOGGLES_WORK)/cases.txt
+	@echo "write toggles cases: the log without a bank, the doubled counts and the crossbar on the data path gate fail"

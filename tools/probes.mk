@@ -129,8 +129,9 @@ bench_probes_l4:
 
 # Mutants of the four-lane RTL that only the probes see: R7 undone, so that a
 # kernel write opens every kernel bank's interface gate, the sign-off's
-# survivors by number, the gated groups held open and I3's unread writes
-# enabled again. premult_busy, datapath_busy and i3_writes are also survivors
+# survivors by number, the gated groups held open, I3's unread writes
+# enabled again and the power recovery gates held open or opened on the
+# wrong edges. premult_busy, datapath_busy and i3_writes are also survivors
 # 30, 96 and 109 of the present draw. Each must fail its run with the message
 # named. Mutant 92 inverts the enable of the pass code step alone and leaves
 # the gap reset beside it on end_pass, because the netlist gives the two
@@ -162,4 +163,25 @@ bench_probes_l4_mutants:
 	$(call probes_mutant,chirp_open,rtl/czt_coef_unit_l4.sv,s/(chirp_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*post-chirp accumulator clock gates)
 	$(call probes_mutant,input_open,rtl/czt_in_stage_l4.sv,s/(input_clock_enable | ~rst_n)/(1'b1)/,test=latency,idle after lone window .*input register clock gates)
 	$(call probes_mutant,i3_writes,rtl/czt_bank_sched_l4.sv,s/return !(pass == PASS_I3 \&\& lane\[2\]);/return !(1'b0);/,test=latency,working bank writes)
-	@echo "probes mutants at four lanes: R7 undone, 8, 90, 92, 95, 102, 105 and 107 caught, the premultiplier and data path kept busy, the eight gate groups held open and the I3 writes"
+
+# Power recovery gates held open, one mutant a group, each caught edge by
+# edge at the first edge with nothing to load
+	$(call probes_mutant,even_open,rtl/czt_engine_l4.sv,s/(half_clock_enable\[0\] | ~core_rst_n)/(1'b1)/,test=latency,butterfly even term clock gate passed an edge with nothing to load)
+	$(call probes_mutant,odd_open,rtl/czt_engine_l4.sv,s/(half_clock_enable\[1\] | ~core_rst_n)/(1'b1)/,test=latency,butterfly odd term clock gate passed an edge with nothing to load)
+	$(call probes_mutant,join_open,rtl/czt_engine_l4.sv,s/(half_clock_enable\[2\] | ~core_rst_n)/(1'b1)/,test=latency,butterfly join clock gate passed an edge with nothing to load)
+	$(call probes_mutant,total_open,rtl/czt_engine_l4.sv,s/(half_clock_enable\[3\] | ~core_rst_n)/(1'b1)/,test=latency,butterfly odd total clock gate passed an edge with nothing to load)
+	$(call probes_mutant,centre_open,rtl/czt_engine_l4.sv,s/(centre_clock_enable\[p\] | ~core_rst_n)/(1'b1)/,test=latency,read crossbar centre parity . clock gate passed an edge with nothing to load)
+	$(call probes_mutant,bank_open,rtl/czt_engine_l4.sv,s/(bank_clock_enable\[p\] | ~core_rst_n)/(1'b1)/,test=latency,write crossbar bank parity . clock gate passed an edge with nothing to load)
+	$(call probes_mutant,product_open,rtl/czt_engine_l4.sv,s/(product_clock_enable | ~core_rst_n)/(1'b1)/,test=latency,held multiplier . clock gate passed an edge with nothing to load)
+	$(call probes_mutant,lookup_open,rtl/czt_coef_unit_l4.sv,s/(lookup_clock_enable | ~rst_n)/(1'b1)/,test=latency,coefficient lookup unit . clock gate passed an edge with nothing to load)
+	$(call probes_mutant,pass_open,rtl/czt_bank_sched_l4.sv,s/(pass_clock_enable | ~rst_n)/(1'b1)/,test=latency,pass code clock gate passed an edge with nothing to load)
+
+# Power recovery gates opened on the wrong edges: the first pass's centre
+# parity swapped and the odd totals one edge late, both with the right count
+# of edges, the pass code copies one edge short, and the lookups of units 2
+# and 3 opened in I3, which changes no bin.
+	$(call probes_mutant,centre_parity,rtl/czt_bank_sched_l4.sv,s/(trunk_pass\[1\] == PASS_F1) ? trunk_half\[1\]/(trunk_pass[1] == PASS_F1) ? ~trunk_half[1]/,test=latency,read crossbar centre parity 0 clock gate shut at the edge that starts cycle 3 of F1)
+	$(call probes_mutant,total_late,rtl/czt_bank_sched_l4.sv,s/trunk_valid\[5\] & trunk_half\[5\]/trunk_valid[6] \& trunk_half[6]/,test=latency,butterfly odd total clock gate shut at the edge that starts cycle 7)
+	$(call probes_mutant,pass_short,rtl/czt_bank_sched_l4.sv,s/PASS_EDGES = 4'd13/PASS_EDGES = 4'd12/,test=latency,pass code clock gate shut at an edge after a pass code change or reset)
+	$(call probes_mutant,lookup_i3,rtl/czt_bank_sched_l4.sv,/lookup_next\[1\] =/s/(trunk_pass\[c\] != PASS_I3)/1'b1/,test=latency,coefficient lookup unit 2 clock gate passed an edge with nothing to load)
+	@echo "probes mutants at four lanes: R7 undone, 8, 90, 92, 95, 102, 105 and 107 caught, the premultiplier and data path kept busy, the eight gate groups held open, the I3 writes, the nine power recovery gate groups held open and four of their gates opened on the wrong edges"
