@@ -597,7 +597,9 @@ flip-flops in each of lanes 0 to 3 and 119 in each of lanes 4 to 7, which
 have no post-chirp select) loads for every butterfly in its cycles 0 to 7,
 so in sustained operation it works in about as many cycles as the data
 path, whose gate passes 98% of the edges. A gate there would save about 2% of its clock
-power, less than the gate and its enable register cost, so it has none.
+power, less than the gate and its enable register cost, so it has none at
+eight lanes. The derivative gates them in F3, whose coefficients come from
+the kernel, and in I3 for the units of lanes 4 to 7 (section 9.16).
 
 The data path and premultiplier gates take their enables from logic in the
 same cycle. Each of the other gates has an enable register in its own
@@ -978,11 +980,11 @@ location from which the same lane was read.
 
 The write crossbar has no half input. Bank port ``k`` takes lane port
 ``((k - r) mod 8) div 2`` in both halves, which carries its own lane in the
-half that writes the bank. In the other half the four banks that are not
-written take a word of a neighbouring bank into their write data registers.
-No write enable is raised with these words, so no memory changes, but they
-toggle the crossbar and the port B data registers. Their cost is part of
-the power measured in sustained operation.
+half that writes the bank. The crossbar's register of each bank loads only
+in the half that writes banks of its parity (section 9.16), so in the other
+half it keeps the word just written and the bank's port B data register
+reloads that word without a toggle. In I3 the two banks of lanes 4 to 7 in
+each half still load a word that no write enable passes.
 
 9.3 Pipeline
 ------------
@@ -1316,16 +1318,19 @@ lies over 96 um away.
 The derivative gates the groups of section 6.6 with enables formed the same
 way, but the gate counts and the edges passed follow the four-lane
 pipeline. The gates are listed below with the flip-flops behind each gate in
-the synthesis of the frozen RTL (section 9.13) and the edges that a gate
-must pass.
+the synthesis of the second freeze (section 9.17) and the edges that a gate
+must pass. The 16 gates of section 9.16 are listed there.
 
 ======================  =====  ===================  =====  ==========================================
 Gate                    Count  Registers            Flops  Edges passed
 ======================  =====  ===================  =====  ==========================================
-``u_datapath_gate``     1      read crossbar,       3,491  while a half is in cycles 2 to 11
+``u_datapath_gate``     1      lane ports of the    1,006  while a half is in cycles 2 to 11
+                               read crossbar, the
+                               join and output
+                               registers of lane
+                               ports 0 and 1 of the
                                butterfly, output
-                               multipliers, write
-                               crossbar
+                               multipliers 0 and 1
 ``u_premult_gate``      1      premultiplier        1,474  from ``h + 1`` to ``h + 7`` of each beat
                                                            taken in cycle ``h``, and one after a
                                                            chirp rate change
@@ -1358,8 +1363,8 @@ Gate                    Count  Registers            Flops  Edges passed
                                the input stage             each chirp rate taken at the crossing
 ======================  =====  ===================  =====  ==========================================
 
-The 29 gates leave 1,337 flip-flops of ``clk`` ungated, beside the 212 of
-``ring_clk``, of 9,705 in all. Each enable register takes the access of the
+The 45 gates leave 875 flip-flops of ``clk`` ungated, beside the 212 of
+``ring_clk``, of 9,725 in all. Each enable register takes the access of the
 next cycle as in section 6.6. Where the access follows a butterfly, it is
 taken from the pipeline cycle below:
 
@@ -1555,14 +1560,15 @@ At four lanes a window lasts 772 cycles in sustained operation, twice as
 long as at eight, and the data path gate of section 9.11 passes every edge
 of it. Many registers behind that gate, and the free-running coefficient
 lookups and pass codes, load only once a butterfly or not at all in some
-passes, so release 1.4 spent 30 nJ a window more in the clock tree, 64 nJ
-more in the flip-flops and 31 nJ more in the logic than the eight-lane
-engine (sign-off's power check, run ``l4_signoff_02``). The groups below
+passes, so release 1.4 spent 30.6 nJ a window more in the clock tree,
+64.8 nJ more in the flip-flops and 32.0 nJ more in the logic than the
+eight-lane engine (sign-off's power check, run ``l4_signoff_02``, each level
+priced at its power window's own cycles of a window, 772 and 388). The groups below
 get gates of their own. Each saving is estimated from that run's power
 analysis before the change, with 5.2 uW for a flip-flop clocked in every
 cycle with steady data (the internal power of the pass code copies, whose
 data never change in the power window) and 3.1 uW for the tree's share of
-each clock pin (run record 06). The sum, 8.3 uW or 54 fJ an edge, lies
+each clock pin (run record 06). The sum, 8.3 uW or 55 fJ an edge, lies
 below the measured 90 fJ an edge of a kernel interface gate with its pin
 data (18.00 pJ for 201 flip-flops, run record 11), so the estimates are
 low where a group's data also stop toggling.
@@ -1570,7 +1576,8 @@ low where a group's data also stop toggling.
 The table gives for each gate its registers, its flip-flops in the
 synthesis of the second freeze (section 9.17), the edges that its group
 needs in a window of sustained operation and the estimated saving at the
-typical corner. The centre and bank gates stand in ``g_parity[p]`` of the
+typical corner. The edges are those that the activity bench counts in each
+window of sustained operation of its workload run. The centre and bank gates stand in ``g_parity[p]`` of the
 top, the product gates in ``g_lane[q].g_held`` and the lookup gates in
 each coefficient unit.
 
@@ -1590,11 +1597,13 @@ Gate                      Registers                           Flops    Edges of 
                           at positions of parity ``p``
 ``u_bank_gate`` (2)       ``bank_data`` of the write          2 x 128  384 each      3.44
                           crossbar for banks of parity ``p``
+``u_result_gate``         ``bf_s3_result`` of lane ports 2    64       642           0.09
+                          and 3
 ``u_product_gate`` (2)    output multipliers 2 and 3          2 x 406  642 each      3.02
-``u_lookup_gate`` (4)     ``twiddle_exponent``,               4 x 91   646 (units    0.74
+``u_lookup_gate`` (4)     ``twiddle_exponent``,               4 x 91   647 (units    0.74
                           ``index_delay``, ``lookup_word``             0 and 1),
-                          of each coefficient unit                     518 (2, 3)
-``u_pass_gate``           ``trunk_pass``, ``trunk_slot``,     118      about 80      0.87
+                          of each coefficient unit                     521 (2, 3)
+``u_pass_gate``           ``trunk_pass``, ``trunk_slot``,     118      78            0.87
                           ``bank_pass``, ``bank_slot``,
                           ``lane_issue_pass``, ``inverse``
                           of the scheduler
@@ -1605,25 +1614,33 @@ the odd terms and the even words of stage 2, which loaded a word of no use
 in every other cycle (0.37 and 0.33 mW of their data power); the
 unwritten words of the write crossbar and of the port B data registers
 (2.37 mW, measured in run record 11); and the whole power of multipliers 2
-and 3 in I3 (15.44 mW for both, over 130 of 772 cycles, 2.60 mW). The
-lookups' inputs hold in F3 and I3 already, since the exponent is 0 there,
-so only their clock is counted. The 15 gates cost 15 gate cells, 15
-enable registers and the four bits of the pass wave count, about 0.22 mW
-with their tree branches. The net estimate is 14.2 mW, 73 nJ a window at
-772 cycles (5.147 us), against the aim of 55 nJ (10.7 mW), which would
-bring the sign-off figure of 124.03 mW to about 109.8 mW against the aim
-of 113.3 mW.
+and 3 in I3 (15.44 mW for both, over 130 of 772 cycles, 2.60 mW), whose
+inputs the result gate holds there, since a clock gate on the multipliers
+alone would leave the logic ahead of their first stage toggling with the
+butterfly's output. The lookups' inputs hold in F3 and I3 already, since
+the exponent is 0 there, so only their clock is counted. The 16 gates cost
+16 gate cells, 16 enable registers and the four bits of the pass wave
+count, about 0.23 mW with their tree branches. The net estimate is
+14.3 mW, 73 nJ a window at 772 cycles (5.147 us), against the aim of
+55 nJ (10.7 mW), which would bring the sign-off figure of 124.03 mW to
+about 109.7 mW against the aim of 113.3 mW.
 
-Two levers of the plan are not built. The input register's gate already
+Two levers of the plan are not built, because each returns too little
+for the change of a verified unit. The input register's gate already
 passes only the edges of an open window, fill or discard (17% of them in
-sustained operation), and passing only the edges of the beats themselves
-would save about 0.13 mW; its enable would then need the framing state of
-the next cycle, which ``s_axis_tvalid`` decides, and section 6.6 keeps
-every input port off the gate enables. The scheduler's slot records
-(``slot_pass``, ``slot_gap``, the flight, drain and last slots, 40
-flip-flops) load at ends of passes, window accepts and drain ends, each on
-an enable of its own, and would save about 0.3 mW for a gate and enable
-each.
+sustained operation). An enable from registers alone could pass only the
+edges of a take or a fill word (the open window with TREADY low, TREADY
+with the count at its end or the engine disabled, the discard, the fill,
+a window accept or a chirp rate take), and would save about 0.13 mW less
+its own 15 uW, 0.6 nJ a window, in the framing logic that the bench's
+framing runs judge. The scheduler's slot records (``slot_pass``,
+``slot_gap``, the flight, drain and last slots, 40 flip-flops) would save
+about 0.3 mW. The 16 bits of ``slot_gap`` count for 15 cycles after each
+end of a pass, and the others load at ends of passes, window accepts and
+drain ends. A window accept (``commit``) follows ``first_offered``, which
+takes ``s_axis_tvalid`` of the cycle before, so a gate that opens for it
+a cycle ahead would put an input port on its enable, which section 6.6
+does not allow.
 
 Each gate follows the rules of section 6.6. Its enable register is loaded
 a cycle ahead from the scheduler's trunk, or from the scheduler's own
@@ -1644,6 +1661,7 @@ Enable register             Load of the next cycle
 ``half_clock_enable[3]``    an odd half in cycle 6 (the odd totals)
 ``centre_clock_enable[p]``  a half in cycle 2 whose banks have parity ``p``
 ``bank_clock_enable[p]``    a half in cycle 11 whose banks have parity ``p``
+``result_clock_enable``     a half of a pass other than I3 in cycle 7
 ``product_clock_enable``    a half of a pass other than I3 in cycles 8 to 10
 ``lookup_clock_enable``     a half of a pass other than F3 (units 0 and 1),
                             or other than F3 and I3 (units 2 and 3), in
@@ -1665,11 +1683,25 @@ gate passes, so the data enables of ``bf_s1_even`` and ``bf_s2_odd_*``
 are removed, and an edge passed in error changes a bin. The multiplier
 gates stop multipliers 2 and 3 only while all that they hold is I3's and
 open again for the first half of the next pass to reach them, so the
-stages hold stale I3 words that no write takes. The pass codes and slots
+stages hold stale I3 words that no write takes. The result gate holds lane
+ports 2 and 3 of the butterfly's output in I3 in the same way, so the
+multipliers' inputs and the write crossbar's lane ports 2 and 3 stay still
+there too. The pass codes and slots
 in the bank copies, the trunk and the lane issue registers equal the code
 ahead of them whenever the pass gate is shut, because the gate passes
 every edge until a change has reached the last trunk stage, and the
-scheduler's assertion ``a_pass_held`` checks it in every cycle.
+scheduler's assertion ``a_pass_held`` checks it in every cycle. Assertions
+in the top tie the half, centre and bank enables to the halves at the
+butterfly's input, the first pass's select and the bank write enables, and
+the activity bench checks every new gate edge by edge against the
+schedule (section 9.11).
+
+Placement puts a gate near its enable register, which may stand far from
+the registers that the gate clocks. Before the clock trees are built, a
+gate of the derivative that lies more than 30 um from the box of its loads
+is moved with its enable register and the cells between them to the box's
+centre (``clock_gate_offset``), and the slack at every gate's enable is
+reported after the trees (``cts_gate_enables.rpt``).
 
 Every change is in the derivative's own files (``rtl/*_l4.sv``), because
 every shared unit is compiled into the eight-lane engine. The bins, the

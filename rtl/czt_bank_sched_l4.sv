@@ -64,6 +64,7 @@ module czt_bank_sched_l4 (
   output logic [3:0]  half_load_next,
   output logic [1:0]  lookup_next,
   output logic        product_next,
+  output logic        result_next,
   output logic [1:0]  centre_load_next,
   output logic [1:0]  bank_load_next,
 
@@ -680,8 +681,11 @@ module czt_bank_sched_l4 (
     end
   end
 
-  // The multipliers of lanes 4 to 7 load in cycles 8 to 10 of a half, and
-  // their products are written in every pass but I3.
+  // The outputs of lanes 4 to 7 load in cycle 7 of a half, and their
+  // multipliers in cycles 8 to 10. Their products are written in every pass
+  // but I3.
+  assign result_next = trunk_valid[6] & (trunk_pass[6] != PASS_I3);
+
   always_comb begin
     product_next = 1'b0;
     for (int c = 7; c <= 9; c++) begin

@@ -10,6 +10,7 @@ module czt_butterfly_l4 (
   input  wire          odd_clk,
   input  wire          join_clk,
   input  wire          total_clk,
+  input  wire          upper_clk,
   input  wire          valid,
   input  wire          half,
   input  wire          inverse,
@@ -470,11 +471,18 @@ module czt_butterfly_l4 (
     assign odd_word[m] = {odd_part[1], odd_part[0]};
   end
 
-  // outputs 0, 2, 4, 6 in the cycle after the join, then 1, 3, 5, 7
+  // Outputs 0, 2, 4, 6 in the cycle after the join, then 1, 3, 5, 7. Lane
+  // ports 2 and 3 have a clock of their own, which holds them in I3.
   logic [127:0] bf_s3_result;
 
   always_ff @(posedge clk) begin
-    for (int q = 0; q < 4; q++) begin
+    for (int q = 0; q < 2; q++) begin
+      bf_s3_result[32*q +: 32] <= bf_s2_first ? bf_s2_even[q] : odd_word[q];
+    end
+  end
+
+  always_ff @(posedge upper_clk) begin
+    for (int q = 2; q < 4; q++) begin
       bf_s3_result[32*q +: 32] <= bf_s2_first ? bf_s2_even[q] : odd_word[q];
     end
   end

@@ -210,6 +210,7 @@ module czt_engine_l4 #(
   logic [3:0]   half_load_next;
   logic [1:0]   lookup_next;
   logic         product_next;
+  logic         result_next;
   logic [1:0]   centre_load_next;
   logic [1:0]   bank_load_next;
 
@@ -263,6 +264,7 @@ module czt_engine_l4 #(
     .half_load_next      (half_load_next),
     .lookup_next         (lookup_next),
     .product_next        (product_next),
+    .result_next         (result_next),
     .centre_load_next    (centre_load_next),
     .bank_load_next      (bank_load_next),
     .slots               (slots)
@@ -346,16 +348,20 @@ module czt_engine_l4 #(
   logic [1:0] centre_clk;
   logic [1:0] bank_clock_enable;
   logic [1:0] bank_clk;
+  logic       result_clock_enable;
+  logic       result_clk;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       half_clock_enable   <= 4'h0;
       centre_clock_enable <= 2'b00;
       bank_clock_enable   <= 2'b00;
+      result_clock_enable <= 1'b0;
     end else begin
       half_clock_enable   <= half_load_next;
       centre_clock_enable <= centre_load_next;
       bank_clock_enable   <= bank_load_next;
+      result_clock_enable <= result_next;
     end
   end
 
@@ -385,6 +391,13 @@ module czt_engine_l4 #(
     .enable      (half_clock_enable[3] | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (half_clk[3])
+  );
+
+  czt_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_clock_enable | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
   );
 
   for (genvar p = 0; p < 2; p++) begin : g_parity
@@ -420,6 +433,7 @@ module czt_engine_l4 #(
     .odd_clk   (half_clk[1]),
     .join_clk  (half_clk[2]),
     .total_clk (half_clk[3]),
+    .upper_clk (result_clk),
     .valid     (butterfly_valid),
     .half      (butterfly_half),
     .inverse   (inverse),
@@ -563,12 +577,29 @@ module czt_engine_l4 #(
 
   // The products of beat j stand in for the read capture of F1 butterfly
   // j, the even half in its cycle 2 and the odd half in cycle 3.
+  // odd halves at the butterfly's input, one and two cycles back
+  logic [1:0] odd_seen;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      odd_seen <= 2'b00;
+    end else begin
+      odd_seen <= {odd_seen[0], butterfly_valid & butterfly_half};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       a_premult_aligned: assert (product_valid == select_product[0]);
       a_premult_half: assert (!product_valid || product_half == select_half);
       a_even_clocked: assert (half_clock_enable[0] == (butterfly_valid && !butterfly_half));
       a_odd_clocked: assert (half_clock_enable[1] == (butterfly_valid && butterfly_half));
+      a_join_clocked: assert (half_clock_enable[2] == odd_seen[0]);
+      a_total_clocked: assert (half_clock_enable[3] == odd_seen[1]);
+      a_centre_clocked: assert (!select_product[0] || centre_clock_enable[select_half]);
+      for (int k = 0; k < 8; k++) begin
+        a_bank_clocked: assert (!bank_write_next[k] || bank_clock_enable[k % 2]);
+      end
     end
   end
 
