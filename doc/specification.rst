@@ -1597,7 +1597,7 @@ Gate                      Registers                           Flops    Edges of 
                           at positions of parity ``p``
 ``u_bank_gate`` (2)       ``bank_data`` of the write          2 x 128  384 each      3.44
                           crossbar for banks of parity ``p``
-``u_result_gate``         ``bf_s3_result`` of lane ports 2    64       642           0.09
+``u_result_gate``         ``bf_s3_result`` of lane ports 2    64       640           0.09
                           and 3
 ``u_product_gate`` (2)    output multipliers 2 and 3          2 x 406  642 each      3.02
 ``u_lookup_gate`` (4)     ``twiddle_exponent``,               4 x 91   647 (units    0.74

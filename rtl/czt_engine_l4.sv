@@ -575,8 +575,6 @@ module czt_engine_l4 #(
   // Checks
   // ================================================================
 
-  // The products of beat j stand in for the read capture of F1 butterfly
-  // j, the even half in its cycle 2 and the odd half in cycle 3.
   // odd halves at the butterfly's input, one and two cycles back
   logic [1:0] odd_seen;
 
@@ -588,6 +586,8 @@ module czt_engine_l4 #(
     end
   end
 
+  // The products of beat j stand in for the read capture of F1 butterfly
+  // j, the even half in its cycle 2 and the odd half in cycle 3.
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       a_premult_aligned: assert (product_valid == select_product[0]);

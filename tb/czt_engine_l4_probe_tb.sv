@@ -22,13 +22,14 @@ module czt_engine_l4_probe_tb;
   localparam int IDLE_EDGES    = 32;
 
   // clock gate groups: instance name, description and count
-  localparam int    GROUPS = 19;
+  localparam int    GROUPS = 20;
   localparam string GATE_INSTANCE [GROUPS] = '{"u_datapath_gate", "u_premult_gate", "u_port_a_gate",
                                               "u_port_b_gate", "u_interface_gate", "u_reorder_gate",
                                               "u_kernel_word_gate", "u_rate_gate", "u_chirp_gate",
                                               "u_input_gate", "u_even_gate", "u_odd_gate", "u_join_gate",
                                               "u_total_gate", "u_centre_gate", "u_bank_gate",
-                                              "u_product_gate", "u_lookup_gate", "u_pass_gate"};
+                                              "u_product_gate", "u_lookup_gate", "u_pass_gate",
+                                              "u_result_gate"};
   localparam string GATE_GROUP    [GROUPS] = '{"data path", "premultiplier", "working bank port A",
                                               "working bank port B", "kernel bank interface",
                                               "output reorder", "kernel word", "chirp rate copy",
@@ -36,13 +37,14 @@ module czt_engine_l4_probe_tb;
                                               "butterfly even term", "butterfly odd term",
                                               "butterfly join", "butterfly odd total",
                                               "read crossbar centre", "write crossbar bank",
-                                              "held multiplier", "coefficient lookup", "pass code"};
+                                              "held multiplier", "coefficient lookup", "pass code",
+                                              "output lanes 4 to 7"};
   // the post-chirp lanes 0 to 3 lie in coefficient units 0 and 1
-  localparam int    GATE_COUNT    [GROUPS] = '{1, 1, 8, 8, 4, 1, 1, 2, 2, 1, 1, 1, 1, 1, 2, 2, 2, 4, 1};
-  localparam int    GATES                  = 44;
+  localparam int    GATE_COUNT    [GROUPS] = '{1, 1, 8, 8, 4, 1, 1, 2, 2, 1, 1, 1, 1, 1, 2, 2, 2, 4, 1, 1};
+  localparam int    GATES                  = 45;
 
   // power recovery gates, judged one by one
-  localparam int         RECOVERY_GATES = 15;
+  localparam int         RECOVERY_GATES = 16;
   localparam int         EVEN_GATE      = 0;
   localparam int         ODD_GATE       = 1;
   localparam int         JOIN_GATE      = 2;
@@ -52,6 +54,7 @@ module czt_engine_l4_probe_tb;
   localparam int         PRODUCT_GATE   = 8;
   localparam int         LOOKUP_GATE    = 10;
   localparam int         PASS_GATE      = 14;
+  localparam int         RESULT_GATE    = 15;
   localparam int         PASS_EDGES     = 13;
   localparam int         HISTORY        = 14;
   localparam logic [2:0] CODE_F3        = 3'd2;
@@ -67,14 +70,15 @@ module czt_engine_l4_probe_tb;
                                                       "g_lane[1].u_coef_unit.u_lookup_gate",
                                                       "g_lane[2].u_coef_unit.u_lookup_gate",
                                                       "g_lane[3].u_coef_unit.u_lookup_gate",
-                                                      "u_bank_sched.u_pass_gate"};
+                                                      "u_bank_sched.u_pass_gate", "u_result_gate"};
   localparam string RECOVERY_NAME [RECOVERY_GATES] = '{"butterfly even term", "butterfly odd term", "butterfly join",
                                                       "butterfly odd total", "read crossbar centre parity 0",
                                                       "read crossbar centre parity 1", "write crossbar bank parity 0",
                                                       "write crossbar bank parity 1", "held multiplier 2",
                                                       "held multiplier 3", "coefficient lookup unit 0",
                                                       "coefficient lookup unit 1", "coefficient lookup unit 2",
-                                                      "coefficient lookup unit 3", "pass code"};
+                                                      "coefficient lookup unit 3", "pass code",
+                                                      "output lanes 4 to 7"};
 
   czt_engine_l4_tb u_bench ();
 
@@ -387,6 +391,7 @@ module czt_engine_l4_probe_tb;
 
   // edges in a lone window, whose passes each issue 128 halves back to back
   localparam int LONE_HALF_EDGES    = 6 * 64;
+  localparam int LONE_RESULT_EDGES  = 5 * 128;
   localparam int LONE_PRODUCT_EDGES = 5 * (128 + 2);
   localparam int LONE_LOOKUP_EDGES  [2] = '{5 * (128 + 6), 4 * (128 + 6)};
 
@@ -456,6 +461,7 @@ module czt_engine_l4_probe_tb;
       "u_join_gate":    return JOIN_GATE;
       "u_total_gate":   return TOTAL_GATE;
       "u_pass_gate":    return PASS_GATE;
+      "u_result_gate":  return RESULT_GATE;
       "u_centre_gate":  begin unit = index_after(path, "g_parity["); return unit inside {[0:1]} ? CENTRE_GATE + unit : -1; end
       "u_bank_gate":    begin unit = index_after(path, "g_parity["); return unit inside {[0:1]} ? BANK_GATE + unit : -1; end
       "u_product_gate": begin unit = index_after(path, "g_lane[");   return unit inside {[2:3]} ? PRODUCT_GATE + unit - 2 : -1; end
@@ -502,8 +508,9 @@ module czt_engine_l4_probe_tb;
   // odd totals on cycles 6 and 7 of the odd half, the centre stage on cycle
   // 3 and the write crossbar on cycle 12 of a half whose banks have the
   // gate's parity, multipliers 2 and 3 on cycles 9 to 11 of a half outside
-  // I3, a lookup on cycles 1 to 7 of a half outside F3 (and outside I3 for
-  // units 2 and 3), and the pass code copies on the 13 edges after the
+  // I3, the outputs of lanes 4 to 7 on cycle 8 of a half outside I3, a
+  // lookup on cycles 1 to 7 of a half outside F3 (and outside I3 for units
+  // 2 and 3), and the pass code copies on the 13 edges after the
   // issue register's pass or slot code changes or a reset. The halves are
   // taken from the issue register, which holds each in cycle -2, and the
   // butterfly's input must show the same half in cycle 4.
@@ -564,6 +571,8 @@ module czt_engine_l4_probe_tb;
         needs(PRODUCT_GATE, k);
         needs(PRODUCT_GATE + 1, k);
       end
+    if (issued[9].valid && issued[9].pass != CODE_I3)
+      needs(RESULT_GATE, 9);
     for (int k = 2; k <= 8; k++)
       if (issued[k].valid && issued[k].pass != CODE_F3) begin
         needs(LOOKUP_GATE, k);
@@ -639,7 +648,8 @@ module czt_engine_l4_probe_tb;
   end
 
   // Every window loads each half register and each parity of both
-  // crossbars once a butterfly, in any schedule. A lone window also gives
+  // crossbars once a butterfly, and the outputs of lanes 4 to 7 once a half
+  // of its five passes before I3, in any schedule. A lone window also gives
   // the multiplier and lookup counts, and each of its 5 or 6 pass code
   // changes (the first F1 after reset keeps the reset code) opens 13 edges.
   always @(u_bench.span_closed) begin
@@ -659,6 +669,9 @@ module czt_engine_l4_probe_tb;
       if (edges[g] != windows * LONE_HALF_EDGES)
         u_bench.fail($sformatf("%s: %0d edges of the %s clock gate for %0d windows, %0d expected", u_bench.span_name,
                                edges[g], RECOVERY_NAME[g], windows, windows * LONE_HALF_EDGES));
+    if (edges[RESULT_GATE] != windows * LONE_RESULT_EDGES)
+      u_bench.fail($sformatf("%s: %0d edges of the %s clock gate for %0d windows, %0d expected", u_bench.span_name,
+                             edges[RESULT_GATE], RECOVERY_NAME[RESULT_GATE], windows, windows * LONE_RESULT_EDGES));
     if (lone) begin
       for (int g = PRODUCT_GATE; g <= PRODUCT_GATE + 1; g++)
         if (edges[g] != LONE_PRODUCT_EDGES)
