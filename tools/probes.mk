@@ -175,13 +175,17 @@ bench_probes_l4_mutants:
 	$(call probes_mutant,product_open,rtl/czt_engine_l4.sv,s/(product_clock_enable | ~core_rst_n)/(1'b1)/,test=latency,held multiplier . clock gate passed an edge with nothing to load)
 	$(call probes_mutant,lookup_open,rtl/czt_coef_unit_l4.sv,s/(lookup_clock_enable | ~rst_n)/(1'b1)/,test=latency,coefficient lookup unit . clock gate passed an edge with nothing to load)
 	$(call probes_mutant,pass_open,rtl/czt_bank_sched_l4.sv,s/(pass_clock_enable | ~rst_n)/(1'b1)/,test=latency,pass code clock gate passed an edge with nothing to load)
+	$(call probes_mutant,result_open,rtl/czt_engine_l4.sv,s/(result_clock_enable | ~core_rst_n)/(1'b1)/,test=latency,output lanes 4 to 7 clock gate passed an edge with nothing to load)
 
 # Power recovery gates opened on the wrong edges: the first pass's centre
-# parity swapped and the odd totals one edge late, both with the right count
-# of edges, the pass code copies one edge short, and the lookups of units 2
-# and 3 opened in I3, which changes no bin.
+# parity swapped and the odd totals and the outputs of lanes 4 to 7 one edge
+# late, each with the right count of edges, the pass code copies one edge
+# short, and the lookups of units 2 and 3 and the outputs of lanes 4 to 7
+# opened in I3, which changes no bin.
 	$(call probes_mutant,centre_parity,rtl/czt_bank_sched_l4.sv,s/(trunk_pass\[1\] == PASS_F1) ? trunk_half\[1\]/(trunk_pass[1] == PASS_F1) ? ~trunk_half[1]/,test=latency,read crossbar centre parity 0 clock gate shut at the edge that starts cycle 3 of F1)
 	$(call probes_mutant,total_late,rtl/czt_bank_sched_l4.sv,s/trunk_valid\[5\] & trunk_half\[5\]/trunk_valid[6] \& trunk_half[6]/,test=latency,butterfly odd total clock gate shut at the edge that starts cycle 7)
 	$(call probes_mutant,pass_short,rtl/czt_bank_sched_l4.sv,s/PASS_EDGES = 4'd13/PASS_EDGES = 4'd12/,test=latency,pass code clock gate shut at an edge after a pass code change or reset)
 	$(call probes_mutant,lookup_i3,rtl/czt_bank_sched_l4.sv,/lookup_next\[1\] =/s/(trunk_pass\[c\] != PASS_I3)/1'b1/,test=latency,coefficient lookup unit 2 clock gate passed an edge with nothing to load)
-	@echo "probes mutants at four lanes: R7 undone, 8, 90, 92, 95, 102, 105 and 107 caught, the premultiplier and data path kept busy, the eight gate groups held open, the I3 writes, the nine power recovery gate groups held open and four of their gates opened on the wrong edges"
+	$(call probes_mutant,result_late,rtl/czt_bank_sched_l4.sv,s/result_next = trunk_valid\[6\] & (trunk_pass\[6\] != PASS_I3)/result_next = trunk_valid[7] \& (trunk_pass[7] != PASS_I3)/,test=latency,output lanes 4 to 7 clock gate shut at the edge that starts cycle 8)
+	$(call probes_mutant,result_i3,rtl/czt_bank_sched_l4.sv,s/result_next = trunk_valid\[6\] & (trunk_pass\[6\] != PASS_I3)/result_next = trunk_valid[6]/,test=latency,output lanes 4 to 7 clock gate passed an edge with nothing to load)
+	@echo "probes mutants at four lanes: R7 undone, 8, 90, 92, 95, 102, 105 and 107 caught, the premultiplier and data path kept busy, the eight gate groups held open, the I3 writes, the ten power recovery gate groups held open and six of their gates opened on the wrong edges"
