@@ -328,8 +328,9 @@ signoff_l4: gds extract
 	signoff run $(LEVEL_CONFIG) --out $(L4_SIGNOFF_DIR) $(SIGNOFF_ARGS)
 	python3 scripts/stage_balance.py --level $(LEVEL) $(L4_SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
-	    --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/final.def
+	    --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/final.def $(FLOORPLAN_SIZED)
 	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/final.def
+	$(MAKE) -s check_scan_hops
 	$(MAKE) -s clock_arrivals
 else
 signoff_l4:
@@ -507,13 +508,24 @@ spare_distance_miss = ! python3 scripts/check_spare_distance.py --settings $(SET
 # The floorplan is the spares stage's, which holds the clusters. Without the
 # clusters of the SRAM bands the distance to a spare cell must fail, and so
 # must the floorplan with kernel banks K1 and K2 in each other's place.
+# At four lanes the clusters by which the floorplan sized the core must be
+# those that the spares stage placed, and a count one short must fail.
+FLOORPLAN_SIZED = $(if $(filter czt_engine_l4,$(LEVEL)),--sized $(FLOW_DIR)/reports/floorplan_spares.rpt)
+
 check_floorplan: detailed_place spare_distance_cases
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
-	    --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/detailed_place.def
+	    --floorplan $(FLOW_DIR)/spares.def --placed $(FLOW_DIR)/detailed_place.def $(FLOORPLAN_SIZED)
 ifeq ($(LEVEL),czt_engine)
 	$(call spare_distance_miss,$(FLOW_DIR)/detailed_place.def,$(FLOW_DIR)/reports/spare_distance_placed.txt,$(SPARE_MISS_PLACED),czt_engine)
 else
 	python3 scripts/check_spare_distance.py --settings $(SETTINGS) $(FLOW_DIR)/detailed_place.def
+	awk '$$1 == "spare_clusters" { $$2 -= 1 } { print }' $(FLOW_DIR)/reports/floorplan_spares.rpt \
+	    > $(FLOW_DIR)/reports/floorplan_spares_short.rpt
+	! python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) --floorplan $(FLOW_DIR)/spares.def \
+	    --placed $(FLOW_DIR)/detailed_place.def --sized $(FLOW_DIR)/reports/floorplan_spares_short.rpt \
+	    > $(FLOW_DIR)/reports/floorplan_spares_short.txt
+	grep -q 'FAIL spares: the floorplan sized the core with [0-9]* spare clusters, the spares stage placed' \
+	    $(FLOW_DIR)/reports/floorplan_spares_short.txt
 endif
 	! python3 scripts/check_spare_distance.py --settings $(SETTINGS) --drop-in-bands \
 	    $(FLOW_DIR)/detailed_place.def > $(FLOW_DIR)/reports/spare_distance_no_bands.txt
@@ -578,7 +590,8 @@ floorplan_small_case: floorplan_stage
 	grep -q 'Floorplan: outline rule least width at the target utilization' $(SMALL_FLOOR_DIR)/logs/floorplan.out
 	grep -q 'Floorplan: outline rule least width and least height' $(LEAST_FLOOR_DIR)/logs/floorplan.out
 	for dir in $(SMALL_FLOOR_DIR) $(LEAST_FLOOR_DIR); do \
-	    python3 tests/cases/floorplan_small_check.py --settings $(SETTINGS) $$dir/floorplan.def --pdn $$dir/pdn.def || exit 1; \
+	    python3 tests/cases/floorplan_small_check.py --settings $(SETTINGS) $$dir/floorplan.def --pdn $$dir/pdn.def \
+	        $(if $(filter czt_engine_l4,$(LEVEL)),--sized $$dir/reports/floorplan_spares.rpt) || exit 1; \
 	done
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) --placed $(SMALL_FLOOR_DIR)/pdn.def
 	python3 scripts/check_floorplan.py --settings $(SETTINGS) --limits $(LEVEL_LIMITS) \
@@ -729,6 +742,46 @@ check_stitch_cases: global_place
 	! FLOW_DIR=$(STITCH_CASE) taskset -c $(CPUS) $(PNR_SCRIPT) \
 	    flow/scan_stitch.tcl > $(FLOW_DIR)/logs/stitch_case.log 2>&1
 	grep -q "CLK of spare flip-flop spare_000_flop is not tied low by a spare tie" $(FLOW_DIR)/logs/stitch_case.log
+
+# Scan hops of the routed layout, from the Q pin to the next SCD pin along x
+# and y, judged against the four-lane level's limit at either level. The
+# eight-lane layout of release 1.3 stays as it is, so there the figures are
+# only printed. At four lanes every hop over the limit must be buffered.
+SCAN_HOP_LIMIT := $(shell sed -n 's/^if {$$design eq "czt_engine_l4"} { set scan_hop_limit \([0-9.]*\) }$$/\1/p' $(SETTINGS))
+scan_hops_cmd   = python3 scripts/check_scan_hops.py --settings $(SETTINGS) --level $(LEVEL) \
+                  --chains $(FLOW_DIR)/scan_chains.txt
+
+.PHONY: scan_hops check_scan_hops check_scan_hops_cases
+
+scan_hops:
+	$(scan_hops_cmd) --limit $(SCAN_HOP_LIMIT) --measure $(FLOW_DIR)/final.def
+
+check_scan_hops:
+	@test "$(LEVEL)" = czt_engine_l4 || { echo "check_scan_hops FAIL: the eight-lane hops are measured by make scan_hops"; exit 1; }
+	$(scan_hops_cmd) $(FLOW_DIR)/final.def
+
+# The routed layout with the buffer of its longest hop turned into a delay
+# cell, a chain list with two flip-flops of a chain swapped and a missing
+# layout must each fail.
+HOP_CASES = $(FLOW_DIR)/check_cases/scan_hops
+
+check_scan_hops_cases:
+	@test "$(LEVEL)" = czt_engine_l4 || { echo "check_scan_hops_cases FAIL: the cases are of czt_engine_l4"; exit 1; }
+	mkdir -p $(HOP_CASES)
+	$(scan_hops_cmd) $(FLOW_DIR)/final.def > $(HOP_CASES)/routed.txt
+	buffer=$$(sed -n 's/^check_scan_hops: longest hop .*, buffered by \([^ ,]*\)$$/\1/p' $(HOP_CASES)/routed.txt); \
+	test -n "$$buffer" && \
+	sed -E "s/^( *- $$buffer) sg13g2_buf_[0-9]+ /\1 sg13g2_dlygate4sd3_1 /" $(FLOW_DIR)/final.def > $(HOP_CASES)/unbuffered.def
+	! cmp -s $(FLOW_DIR)/final.def $(HOP_CASES)/unbuffered.def
+	! $(scan_hops_cmd) $(HOP_CASES)/unbuffered.def > $(HOP_CASES)/unbuffered.txt
+	grep -q '^check_scan_hops: FAIL 1 hops over .* um have no buffer' $(HOP_CASES)/unbuffered.txt
+	awk 'NR == 1 { first = $$4; $$4 = $$5; $$5 = first } { print }' $(FLOW_DIR)/scan_chains.txt > $(HOP_CASES)/scan_chains_swapped.txt
+	! python3 scripts/check_scan_hops.py --settings $(SETTINGS) --level $(LEVEL) --chains $(HOP_CASES)/scan_chains_swapped.txt \
+	    $(FLOW_DIR)/final.def > $(HOP_CASES)/swapped.txt
+	grep -q '^check_scan_hops: FAIL chain scan_in\[0\]: .* takes its scan data from' $(HOP_CASES)/swapped.txt
+	! $(scan_hops_cmd) $(HOP_CASES)/no_such.def > $(HOP_CASES)/missing.txt
+	grep -q '^check_scan_hops: FAIL DEF .*no_such.def is missing' $(HOP_CASES)/missing.txt
+	@echo "check_scan_hops_cases: the unbuffered hop, the swapped chain list and the missing layout fail"
 
 # The scan shift takes czt_engine as the top unless told another.
 SCAN_TOP = $(if $(filter-out czt_engine,$(LEVEL)), --top $(LEVEL))

@@ -64,13 +64,84 @@ if {$moved} {
     detailed_placement
 }
 
+# ------------------------------------------------------------------------------
+# Shares split
+# ------------------------------------------------------------------------------
+# The loads of a share can spread apart in legalization since the ties
+# stage grouped them, and a tie at their centre then still leaves some
+# beyond the distance. Those loads are grouped again in boxes of the share
+# distance, and each box takes a tie of its own at its centre, of the same
+# master, in the band group of its loads and kept from repair. The ties are
+# legalized again, and a round is repeated while loads are left.
+proc far_groups {output loads limit} {
+    lassign [pin_centre $output] tie_x tie_y
+    set groups {}
+    foreach load $loads {
+        lassign [pin_centre $load] x y
+        if {abs($x - $tie_x) + abs($y - $tie_y) <= $limit} continue
+        set joined 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            lassign [lindex $groups $index] x0 y0 x1 y1 members
+            set box [list [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}]]
+            if {[lindex $box 2] - [lindex $box 0] > $limit || [lindex $box 3] - [lindex $box 1] > $limit} continue
+            lset groups $index [list {*}$box [concat $members [list $load]]]
+            set joined 1
+            break
+        }
+        if {!$joined} { lappend groups [list $x $y $x $y [list $load]] }
+    }
+    return $groups
+}
+
+proc split_share {inst group} {
+    lassign $group x0 y0 x1 y1 loads
+    set first [[lindex $loads 0] getInst]
+    set name [$first getName]_tie
+    for {set number 1} {[$::block findInst $name] ne "NULL"} {incr number} { set name [$first getName]_tie$number }
+    set tie [odb::dbInst_create $::block [$inst getMaster] $name]
+    if {[$first getGroup] ne "NULL"} { [$first getGroup] addInst $tie }
+    set net [odb::dbNet_create $::block ${name}_net]
+    foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
+    foreach load $loads {
+        $load disconnect
+        $load connect $net
+    }
+    set site [expr {round($::site_width * $::dbu)}]
+    set row  [expr {round($::row_height * $::dbu)}]
+    set x [expr {($x0 + $x1) / 2 - [[$inst getMaster] getWidth] / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    $tie setOrient [$inst getOrient]
+    $tie setLocation [expr {[$::core xMin] + (($x - [$::core xMin]) / $site) * $site}] \
+                     [expr {[$::core yMin] + (($y - [$::core yMin]) / $row) * $row}]
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
+}
+
+set split 0
+if {$tie_share_split} {
+    for {set round 0} {$round < 3} {incr round} {
+        set made 0
+        foreach inst [$block getInsts] {
+            lassign [flip_flop_tie_loads $inst] output loads
+            if {![llength $loads]} continue
+            foreach group [far_groups $output $loads $limit] {
+                split_share $inst $group
+                incr made
+            }
+        }
+        if {!$made} break
+        incr split $made
+        detailed_placement
+    }
+}
+
 set worst 0
 foreach inst [$block getInsts] {
     lassign [flip_flop_tie_loads $inst] output loads
     if {[llength $loads]} { set worst [expr {max($worst, [farthest_load $output $loads])}] }
 }
-puts [format "Detailed place: %d shared ties moved back to their loads, farthest load %.1f um" \
-    $moved [expr {double($worst) / $dbu}]]
+puts [format "Detailed place: %d shared ties moved back to their loads, %d ties added to split shares, farthest load %.1f um" \
+    $moved $split [expr {double($worst) / $dbu}]]
 
 optimize_mirroring
 check_placement -verbose

@@ -104,28 +104,105 @@ set least_height [expr {ceil($least_height / $row_height - 1e-6) * $row_height}]
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
 # A synthesis too small for the target utilization at 3:1 with a bank row
 # across takes the least width at that utilization, and the core is made
 # lower, so that its aspect goes above 3:1. Below the least height the core
 # keeps that height, and the utilization falls under its target.
-set outline_rule "3:1 at the target utilization"
-if {$core_width < $least_width} {
-    puts [format "Floorplan: %.0f um2 at 3:1 is %.2f um wide, under the least width of %.2f um, which the core takes" \
-        $core_area $core_width $least_width]
-    set outline_rule "least width at the target utilization"
-    set core_width  $least_width
-    set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+proc core_outline {core_area} {
+    global core_aspect row_height site_width least_width least_height west_span
+    global clusters spare_area cluster_area spare_pitch_x spare_pitch_y macro_count
+    set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+    set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+    set outline_rule "3:1 at the target utilization"
+    if {$core_width < $least_width} {
+        puts [format "Floorplan: %.0f um2 at 3:1 is %.2f um wide, under the least width of %.2f um, which the core takes" \
+            $core_area $core_width $least_width]
+        set outline_rule "least width at the target utilization"
+        set core_width  $least_width
+        set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+    }
+    if {$core_height < $least_height} {
+        set clusters   [expr {round($core_width * $least_height / ($spare_pitch_x * $spare_pitch_y)) + $macro_count}]
+        set spare_area [expr {$clusters * $cluster_area}]
+        puts [format "Floorplan: a core %.2f um high is under the least height of %.2f um for %.2f um of west pins, which the core takes with about %d spare clusters" \
+            $core_height $least_height $west_span $clusters]
+        set outline_rule "least width and least height"
+        set core_height $least_height
+    }
+    list $core_width $core_height $outline_rule
 }
-if {$core_height < $least_height} {
-    set clusters   [expr {round($core_width * $least_height / ($spare_pitch_x * $spare_pitch_y)) + $macro_count}]
-    set spare_area [expr {$clusters * $cluster_area}]
-    puts [format "Floorplan: a core %.2f um high is under the least height of %.2f um for %.2f um of west pins, which the core takes with about %d spare clusters" \
-        $core_height $least_height $west_span $clusters]
-    set outline_rule "least width and least height"
-    set core_height $least_height
+
+lassign [core_outline $core_area] core_width core_height outline_rule
+
+# ------------------------------------------------------------------------------
+# Spare clusters by trial
+# ------------------------------------------------------------------------------
+# The spares stage places its clusters by the macros, bands and blockages of
+# the outline, which the estimate above cannot see: release 1.4 sized the
+# derivative's core with 209 clusters where that stage placed 242. The
+# stages from the scan swap to the spares therefore run on each trial
+# outline in a folder of their own, with the flow's scripts, and the core
+# is sized again with the clusters that they place until the outline holds.
+proc trial_clusters {core_width core_height} {
+    set trial $::flow_dir/floorplan_trial
+    file delete -force $trial
+    file mkdir $trial/logs $trial/reports
+    file link -symbolic $trial/synth.v [file normalize $::flow_dir/synth.v]
+    set saved $::env(FLOW_DIR)
+    set ::env(FLOW_DIR) $trial
+    set ::env(FLOORPLAN_CORE) [list $core_width $core_height]
+    set failed ""
+    foreach stage {floorplan scan_swap macros pins pdn spares} {
+        if {[catch {exec [info nameofexecutable] -exit -no_splash flow/$stage.tcl >& $trial/logs/$stage.out}]} {
+            set failed $stage
+            break
+        }
+    }
+    set ::env(FLOW_DIR) $saved
+    unset ::env(FLOORPLAN_CORE)
+    if {$failed ne ""} { error "Floorplan: the $failed stage of the trial failed, see $trial/logs/$failed.out" }
+    set channel [open $trial/logs/spares.out]
+    set log [read $channel]
+    close $channel
+    if {![regexp {Spares: (\d+) clusters} $log -> count]} { error "Floorplan: the trial's spares stage gave no cluster count" }
+    file delete -force $trial
+    return $count
+}
+
+if {[info exists ::env(FLOORPLAN_CORE)]} {
+    lassign $::env(FLOORPLAN_CORE) core_width core_height
+    set outline_rule "given for a trial"
+} elseif {$floorplan_spare_trial} {
+    set candidate [list $core_width $core_height]
+    set kept [llength $floorplan_kept_core]
+    if {$kept} { set candidate $floorplan_kept_core }
+    for {set round 1} {1} {incr round} {
+        lassign $candidate core_width core_height
+        set clusters   [trial_clusters $core_width $core_height]
+        set spare_area [expr {$clusters * $cluster_area}]
+        set used       [expr {$cell_area + $spare_area + $macro_area}]
+        set utilization [expr {$used / $core_width / $core_height}]
+        puts [format "Floorplan: trial %d, the spares stage places %d clusters in a core %.2f x %.2f um, utilization %.2f%%" \
+            $round $clusters $core_width $core_height [expr {100 * $utilization}]]
+
+        # One point above the target is the floorplan check's tolerance.
+        if {$kept && $utilization >= $target_utilization && $utilization <= $target_utilization + 0.01} {
+            set outline_rule "core of the closure kept, within a point above the target utilization"
+            break
+        }
+        set kept 0
+        set counted $clusters
+        lassign [core_outline [expr {$used / $target_utilization}]] width height outline_rule
+        set clusters   $counted
+        set spare_area [expr {$clusters * $cluster_area}]
+        if {abs($width - $core_width) < 0.001 && abs($height - $core_height) < 0.001} break
+        if {$round >= 6} { error "Floorplan: the outline and the spare count did not settle in $round trials" }
+        set candidate [list $width $height]
+    }
+    set channel [open $flow_dir/reports/floorplan_spares.rpt w]
+    puts $channel "spare_clusters $clusters"
+    puts $channel [format "starting_utilization %.4f" $utilization]
+    close $channel
 }
 puts "Floorplan: outline rule $outline_rule"
 

@@ -54,6 +54,14 @@ set shift_sdc constraints/czt_engine_shift.sdc
 # ------------------------------------------------------------------------------
 set target_utilization 0.62
 set core_aspect        3.0
+# The derivative counts its spare clusters by a trial of the stages from the
+# scan swap to the spares on the outline. It keeps the core of its closure
+# (release 1.4) while the starting utilization with them counted lies
+# between the target and one point above it.
+set floorplan_spare_trial 0
+if {$design eq "czt_engine_l4"} { set floorplan_spare_trial 1 }
+set floorplan_kept_core {}
+if {$design eq "czt_engine_l4"} { set floorplan_kept_core {3269.76 1088.64} }
 # Margins on the site width across and on whole rows along
 set core_margin_x      10.08
 set core_margin_y      11.34
@@ -74,10 +82,17 @@ set scan_tie_master sg13g2_tielo
 set scan_column_width 0
 if {$design eq "czt_engine_l4"} { set scan_column_width 120.0 }
 # A scan hop longer than this gets a buffer of its own beside the launching
-# flip-flop (0: never)
+# flip-flop (0: never). The stitch judges the hops on the global placement,
+# and the ECO stage again on the routed layout, from the Q pin to the next
+# SCD pin along x and y.
 set scan_hop_limit  0
 if {$design eq "czt_engine_l4"} { set scan_hop_limit 150.0 }
 set scan_hop_buffer sg13g2_buf_2
+# A hop counts as buffered where its first cell is a buffer whose input lies
+# within this of the Q pin, so that the flip-flop drives at most a third of
+# the wire that the limit allows. The scan flip-flops are 16.8 um wide, and
+# legalization put the buffers 16 to 34 um from their Q pins.
+set scan_hop_beside 50.0
 # A second synchronizer stage further than this from its first stage is
 # placed beside it before the chains are stitched (0: never)
 set sync_pair_distance 0
@@ -186,6 +201,10 @@ set diode_cell     sg13g2_antennanp
 # 1,842 and 80 um 1,777 on the release 1.1 placement.
 set tie_share_fanout   8
 set tie_share_distance 60.0
+# Loads that legalization leaves beyond the share distance take a tie of
+# their own at their centre (0: the tie moves back to all its loads once)
+set tie_share_split 0
+if {$design eq "czt_engine_l4"} { set tie_share_split 1 }
 # Via resistances of the technology LEF, in ohms a cut
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 

@@ -326,6 +326,28 @@ class Checker:
             self.fail(f"utilization: {100 * utilization:.2f}% at the floorplan, the target is "
                       f"{100 * TARGET_UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points")
 
+    def sized_clusters(self, path):
+        """The spare clusters by which the floorplan stage sized the core, against
+        those that the floorplan DEF holds."""
+        if self.floorplan is None:
+            self.fail("spares: no floorplan DEF given to count the clusters of the sizing against")
+            return
+        if not os.path.isfile(path):
+            self.fail(f"spares: the floorplan's cluster count {path} is missing")
+            return
+        match = re.search(r"^spare_clusters (\d+)$", open(path).read(), re.M)
+        if not match:
+            self.fail(f"spares: {path} gives no spare_clusters line")
+            return
+        sized = int(match.group(1))
+        pattern = re.compile(rf"^{re.escape(self.spare_prefix)}(\d+)_")
+        placed = {pattern.match(component["name"]).group(1) for component in self.floorplan.components
+                  if pattern.match(component["name"])}
+        self.note(f"the floorplan sized the core with {sized} spare clusters, the spares stage placed {len(placed)}")
+        if sized != len(placed):
+            self.fail(f"spares: the floorplan sized the core with {sized} spare clusters, "
+                      f"the spares stage placed {len(placed)}")
+
     def banks(self):
         """The SRAM instances by kind and index, as placed."""
         found = {"work": {}, "kernel": {}}
@@ -595,10 +617,12 @@ class Checker:
         if plain:
             self.fail(f"scan: {len(plain)} flip-flops have no scan twin, such as {plain[0]}")
 
-    def run(self):
+    def run(self, sized=None):
         self.settings_targets()
         self.outline()
         self.utilization()
+        if sized:
+            self.sized_clusters(sized)
         banks = self.banks()
         self.macros(banks)
         self.keepouts(banks)
@@ -620,6 +644,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the last floorplan stage; without it the utilization is not checked")
     parser.add_argument("--placed", required=True, help="DEF of the placed design")
     parser.add_argument("--lef", nargs="*", help="LEF files with the cell and macro sizes")
+    parser.add_argument("--sized", help="the floorplan stage's spare cluster count, held against the floorplan DEF")
     args = parser.parse_args()
 
     lefs = args.lef or [
@@ -635,7 +660,7 @@ def main():
     floorplan = Def(args.floorplan) if args.floorplan else None
 
     checker = Checker(settings, limits, sizes, floorplan, placed)
-    passed = checker.run()
+    passed = checker.run(args.sized)
     for note in checker.notes:
         print(f"check_floorplan: {note}")
     for failure in checker.failures:

@@ -56,6 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("floorplan", help="DEF written by the floorplan stage")
     parser.add_argument("--pdn", help="DEF written by the power grid stage of the same run")
+    parser.add_argument("--sized", help="the floorplan stage's spare cluster count, where it gives one")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--lef", nargs="*", help="LEF files with the cell and macro sizes")
     args = parser.parse_args()
@@ -124,6 +125,9 @@ def main():
     cluster_area = sum(w * h for w, h in cluster)
     core_area = width * height
     clusters = round(core_area / (value("spare_pitch_x") * value("spare_pitch_y"))) + macros
+    if args.sized:
+        # The level counts the clusters by a trial of the spares stage.
+        clusters = int(re.search(r"^spare_clusters (\d+)$", open(args.sized).read(), re.M).group(1))
     utilization = (cell_area + clusters * cluster_area + macro_area) / core_area
     target = value("target_utilization")
     # Rounding to whole rows moves the utilization by up to half a row's share.
