@@ -413,8 +413,17 @@ module czt_butterfly_l4 (
       operand_t second;
       pair_t    tree;
 
+      // Each part takes the direction from a copy of its own, because the
+      // selects of all eight parts on one register made a net of some 900
+      // loads ahead of the slowest stage.
+      logic bf_s1_part_inverse;
+
+      always_ff @(posedge even_clk) begin
+        bf_s1_part_inverse <= inverse;
+      end
+
       always_comb begin
-        if (bf_s1_inverse) begin
+        if (bf_s1_part_inverse) begin
           base   = odd_base[3-m][c];
           first  = BACKWARD_FIRST ? ~odd_first[3-m][c] : odd_first[3-m][c];
           second = BACKWARD_SECOND ? ~odd_second[3-m][c] : odd_second[3-m][c];
@@ -423,7 +432,7 @@ module czt_butterfly_l4 (
           first  = FORWARD_FIRST ? ~odd_first[m][c] : odd_first[m][c];
           second = FORWARD_SECOND ? ~odd_second[m][c] : odd_second[m][c];
         end
-        tree = compress_rows(odd_rows(base, first, second, bf_s1_inverse ? BACKWARD : FORWARD));
+        tree = compress_rows(odd_rows(base, first, second, bf_s1_part_inverse ? BACKWARD : FORWARD));
       end
 
       // loaded at the join only
