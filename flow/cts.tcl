@@ -18,6 +18,87 @@ set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHP
 set_clock_latency $sram_clock_early $sram_clock_pins
 
 # ------------------------------------------------------------------------------
+# Clock gates to their loads
+# ------------------------------------------------------------------------------
+# Placement pulls a gate towards its enable register, which may sit by the
+# scheduler far from the registers that the gate clocks, and the builder
+# puts the branch root among those registers. A gate further than the limit
+# from the box of its loads therefore goes to the box's centre, so that its
+# one weak output does not drive the way to the root. The cells that feed
+# only its enable pin, up to and including the enable register, go with it.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+proc enable_cone {gate} {
+    set cone {}
+    set pins {}
+    foreach iterm [$gate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "GATE"} { lappend pins $iterm }
+    }
+    while {[llength $pins]} {
+        set pins [lassign $pins pin]
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        # a scan input on the net does not keep the driver where it is
+        set loads 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SCD"} { incr loads }
+        }
+        if {$loads != 1} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set inst [$driver getInst]
+            if {[$inst isFixed] || [lsearch -exact $cone $inst] >= 0} continue
+            lappend cone $inst
+            if {[string match *df* [[$inst getMaster] getName]]} continue
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} { lappend pins $input }
+            }
+        }
+    }
+    return $cone
+}
+
+if {$clock_gate_offset > 0} {
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm} continue
+                set box [$load getBBox]
+                lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            }
+        }
+        if {![llength $xs]} continue
+        lassign [$inst getLocation] x y
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        set offset [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+        if {$offset <= $clock_gate_offset * $dbu} continue
+        set cone [enable_cone $inst]
+        foreach cell [concat [list $inst] $cone] {
+            $cell setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        }
+        lappend moved [list [$inst getName] [expr {double($offset) / $dbu}] [llength $cone]]
+    }
+    if {[llength $moved]} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    foreach item $moved {
+        puts [format "Clock tree: gate %s moved to its loads from %.0f um, with %d enable cells" {*}$item]
+    }
+    puts "Clock tree: [llength $moved] clock gates moved to their loads"
+}
+
+# ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
 # Every driver of the tree, the outputs of the clock gates included,
@@ -130,22 +211,74 @@ proc leaf_offsets {} {
     return $result
 }
 
-set block [ord::get_db_block]
+# Where the move would lengthen the net from the buffer above by more than
+# the limit, a buffer stays in the leaf's old place to drive the way.
 if {$clock_leaf_offset > 0} {
     set worst 0
     set moved 0
+    set leaf_buffers {}
     foreach item [leaf_offsets] {
         lassign $item inst offset x y
         set worst [expr {max($worst, $offset)}]
         if {$offset <= $clock_leaf_offset * $dbu} continue
+        lassign [$inst getLocation] old_x old_y
+        if {$clock_leaf_keep_buffer} {
+            set input [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+            lappend leaf_buffers [insert_buffer -buffer_cell $clock_gate_buffer -load_pins $input \
+                -buffer_name clkbuf_leaf_way -net_name clknet_leaf_way \
+                -location [list [expr {double($old_x) / $dbu}] [expr {double($old_y) / $dbu}]]]
+        }
         $inst setLocation $x $y
         incr moved
     }
     if {$moved} { detailed_placement }
+    if {[llength $leaf_buffers]} { set_dont_touch $leaf_buffers }
     set after 0
     foreach item [leaf_offsets] { set after [expr {max($after, [lindex $item 1])}] }
     puts [format "Clock tree: %d leaf buffers moved back to their loads, farthest %.0f um before, %.0f um after" \
         $moved [expr {double($worst) / $dbu}] [expr {double($after) / $dbu}]]
+}
+
+# Far taps of the tree
+# ------------------------------------------------------------------------------
+# The builder can hang a buffer on a net of the tree far from the net's
+# driver, and sizes the driver for its loads alone (a level-2 net of clk ran
+# 2.3 mm to a leaf, and an inverter at a gate's root drove 753 um, whose far
+# ends saw 422 and 386 ps at the slow corner). A tree buffer further than the
+# span from the buffer that drives it gets a buffer halfway along the way.
+if {$clock_tap_span > 0} {
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^clkbuf_} [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            lassign [$inst getLocation] x0 y0
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load eq $iterm || ![regexp {^clkbuf_} [[$load getInst] getName]]} continue
+                lassign [[$load getInst] getLocation] x1 y1
+                if {abs($x1 - $x0) + abs($y1 - $y0) > $clock_tap_span * $dbu} {
+                    lappend taps [list [$load getInst] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+                }
+            }
+        }
+    }
+    set tap_buffers {}
+    foreach tap $taps {
+        lassign $tap load x y
+        set cell [get_cells [$load getName]]
+        set held [$load isDoNotTouch]
+        if {$held} { unset_dont_touch $cell }
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        lappend tap_buffers [insert_buffer -buffer_cell $clock_tap_buffer -load_pins $input \
+            -buffer_name clkbuf_tap -net_name clknet_tap \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+        if {$held} { set_dont_touch $cell }
+    }
+    if {[llength $tap_buffers]} {
+        detailed_placement
+        set_dont_touch $tap_buffers
+    }
+    puts "Clock tree: [llength $tap_buffers] far tree taps given a buffer halfway"
 }
 
 # ------------------------------------------------------------------------------
@@ -168,6 +301,9 @@ foreach corner {slow fast} {
         [sta::worst_slack -min -corner $corner]]
 }
 report_checks -path_delay max -group_path_count 20 -digits 3 > $report_dir/cts_setup_paths.rpt
+set gate_enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*lgcp*"] -filter "lib_pin_name == GATE"]
+report_checks -path_delay max -to $gate_enable_pins -group_path_count 100 -endpoint_path_count 1 -format end \
+    -digits 3 > $report_dir/cts_gate_enables.rpt
 report_checks -path_delay min -group_path_count 20 -digits 3 > $report_dir/cts_hold_paths.rpt
 report_design_area
 report_cell_usage

@@ -244,6 +244,19 @@ set clock_gate_span   400.0
 # back into it (0: never)
 set clock_leaf_offset 0
 if {$design eq "czt_engine_l4"} { set clock_leaf_offset 150.0 }
+# Farthest a clock gate may stand from the box of its loads before the trees
+# are built (um, 0 leaves the gates where placement put them)
+set clock_gate_offset 0
+if {$design eq "czt_engine_l4"} { set clock_gate_offset 30.0 }
+# A moved leaf buffer leaves a buffer of the gate buffer's cell in its old
+# place (0: the move lengthens the net from the buffer above)
+set clock_leaf_keep_buffer 0
+if {$design eq "czt_engine_l4"} { set clock_leaf_keep_buffer 1 }
+# A tree buffer further than this from the buffer that drives it gets a
+# buffer of this cell halfway (um, 0: never)
+set clock_tap_span 0
+if {$design eq "czt_engine_l4"} { set clock_tap_span 500.0 }
+set clock_tap_buffer sg13g2_buf_8
 # Clock slew limit at the clock gate pins, typical corner. Sign-off allows
 # 150 ps at register clock pins and does not check the gate pins, which the
 # tree can tap into a long trunk net. make clock_arrivals fails above it.
