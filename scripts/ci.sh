@@ -53,6 +53,7 @@ step bench_probes_mutants make -s bench_probes_mutants
 step power_window make -s power_window
 step power_window_cases make -s power_window_cases
 step power_sources_cases make -s power_sources_cases
+step sram_estimate_cases make -s sram_estimate_cases
 
 # Flow at full size through detailed routing
 step flow make -s final
@@ -121,6 +122,8 @@ step l4_check_floorplan make -s check_floorplan $L4
 step l4_floorplan_small_case make -s floorplan_small_case $L4
 step l4_stage_balance make -s stage_balance $L4
 step l4_check_layout make -s check_layout $L4
+step l4_check_scan_hops make -s check_scan_hops $L4
+step l4_check_scan_hops_cases make -s check_scan_hops_cases $L4
 step l4_reset_x_check make -s reset_x_check $L4 NETLIST=build/flow_l4/final.v WORK=build/flow_l4/reset_x
 step l4_reset_x_top_cases make -s reset_x_top_cases
 step l4_removed_registers make -s removed_registers $L4
