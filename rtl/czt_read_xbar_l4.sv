@@ -20,8 +20,9 @@ module czt_read_xbar_l4 (
   // The premultiplier gives lanes h and 2 + h of the first pass, whose
   // rotation is taken as 0, so product word k / 2 enters position k.
   // Positions 4 to 7 are the zero padding. A half uses the positions of
-  // one parity only, so each parity has a clock of its own.
-  logic [31:0] centre [8];
+  // one parity only, so each parity has a clock of its own. The stage is a
+  // packed array, since an array written on two clocks reads as a memory.
+  logic [7:0][31:0] centre;
 
   for (genvar k = 0; k < 8; k++) begin : g_centre
     always_ff @(posedge centre_clk[k % 2]) begin
