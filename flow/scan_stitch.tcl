@@ -289,6 +289,48 @@ foreach chain $chains index [lsearch -all [lrepeat [llength $chains] x] x] {
     lappend lengths [llength $chain]
 }
 
+# ------------------------------------------------------------------------------
+# Scan enable of the bands
+# ------------------------------------------------------------------------------
+# The registers of an SRAM interface band take the scan enable from a buffer
+# of their own in the band, so that the repair buffers of the enable stay
+# with them. Branches of the enable that served both sides of a kernel bank
+# crossed it where only a track or two of TopMetal1 passes, and overflowed
+# the global routes there.
+set band_buffers 0
+if {$scan_enable_band_buffers} {
+    foreach group [$block getGroups] {
+        set members {}
+        foreach inst [$group getInsts] {
+            set enable [$inst findITerm SCE]
+            if {$enable ne "NULL" && [$enable getNet] eq $scan_enable} { lappend members $inst }
+        }
+        if {![llength $members]} continue
+        set xs {}
+        set ys {}
+        foreach inst $members {
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set buffer [odb::dbInst_create $block $buffer_master scan_en_band_buffer_$band_buffers]
+        $buffer setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $buffer setPlacementStatus PLACED
+        $group addInst $buffer
+        set band_enable [odb::dbNet_create $block scan_en_band_$band_buffers]
+        [$buffer findITerm A] connect $scan_enable
+        [$buffer findITerm X] connect $band_enable
+        foreach inst $members {
+            set enable [$inst findITerm SCE]
+            $enable disconnect
+            $enable connect $band_enable
+        }
+        incr band_buffers
+    }
+}
+puts "Scan stitch: $band_buffers bands take the scan enable from a buffer of their own"
+
 # Repair keeps the scan port buffers, as it does the other port buffers.
 foreach inst [$block getInsts] {
     if {[string match scan_*_buffer* [$inst getName]]} { $inst setDoNotTouch 1 }

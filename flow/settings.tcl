@@ -88,6 +88,10 @@ if {$design eq "czt_engine_l4"} { set scan_column_width 120.0 }
 set scan_hop_limit  0
 if {$design eq "czt_engine_l4"} { set scan_hop_limit 150.0 }
 set scan_hop_buffer sg13g2_buf_2
+# The registers of each SRAM interface band take the scan enable from a
+# buffer of their own in the band (0: from the enable's one tree)
+set scan_enable_band_buffers 0
+if {$design eq "czt_engine_l4"} { set scan_enable_band_buffers 1 }
 # A hop counts as buffered where its first cell is a buffer whose input lies
 # within this of the Q pin, so that the flip-flop drives at most a third of
 # the wire that the limit allows. The scan flip-flops are 16.8 um wide, and
