@@ -129,12 +129,13 @@ bench_probes_l4:
 
 # Mutants of the four-lane RTL that only the probes see: R7 undone, so that a
 # kernel write opens every kernel bank's interface gate, the survivors of the
-# sign-off's draw on the second freeze (run l4_signoff_03) by number, the
+# sign-off's draw on the second freeze (runs l4_signoff_03 and 04) by number, the
 # gated groups held open, I3's unread writes enabled again and the power
 # recovery gates held open or opened on the wrong edges. pass_open is also
-# survivor 102 of that draw, and f1_read_bank_0 is survivor 107 of the draw
-# on the first freeze. Survivors 93, 101 and 106 of the present draw change
-# no register, output or gate edge, so none has a mutant here. Each must
+# survivor 102 of that draw. Survivors 93 and 101 of the present draw were
+# proved equivalent by sign-off's proofs in run l4_signoff_04, and 106
+# changes nothing after a reset of the length that the radar reset needs,
+# so none has a mutant here. Each must
 # fail its run with the message named. Mutant 92 inverts the enable of the
 # pass code step alone and leaves the gap reset beside it on end_pass,
 # because the netlist gives the two separate enables. Its sed closes the
@@ -156,7 +157,7 @@ bench_probes_l4_mutants:
 	$(call probes_mutant,21,rtl/czt_bank_sched_l4.sv,s/slot_pass\[s\] <= PASS_F1;/slot_pass[(s == 0) ? 1 : s] <= PASS_F1;/,test=latency,pass code of slot 0 is .* after a reset)
 	$(call probes_mutant,107,rtl/czt_coef_unit_l4.sv,s/(rate_clock_enable | ~rst_n)/(rate_clock_enable | ~rst_n | UNIT == 0)/,test=latency,idle after lone window .*chirp rate copy clock gates)
 	$(call probes_mutant,108,rtl/czt_bank_sched_l4.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 7)/,test=latency,working bank reads)
-	$(call probes_mutant,f1_read_bank_0,rtl/czt_bank_sched_l4.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 0)/,test=latency,working bank reads)
+	$(call probes_mutant,111,rtl/czt_bank_sched_l4.sv,s/(bank_pass\[k\] != PASS_F1)/(bank_pass[k] != PASS_F1 || k == 0)/,test=latency,working bank reads)
 	$(call probes_mutant,109,rtl/czt_engine_l4.sv,s/result_clock_enable <= result_next;/result_clock_enable <= 1'b1;/,test=latency,output lanes 4 to 7 clock gate passed an edge with nothing to load)
 	$(call probes_mutant,premult_busy,rtl/czt_in_stage_l4.sv,s/| (|beat_history) |/| 1'b1 |/,test=latency,idle after lone window .*premultiplier clock gates)
 	$(call probes_mutant,96,rtl/czt_bank_sched_l4.sv,s/datapath_busy = datapath_busy | trunk_valid\[c\];/datapath_busy = 1'b1;/,test=latency,idle after lone window .*data path clock gates)
@@ -194,4 +195,4 @@ bench_probes_l4_mutants:
 	$(call probes_mutant,lookup_i3,rtl/czt_bank_sched_l4.sv,/lookup_next\[1\] =/s/(trunk_pass\[c\] != PASS_I3)/1'b1/,test=latency,coefficient lookup unit 2 clock gate passed an edge with nothing to load)
 	$(call probes_mutant,result_late,rtl/czt_bank_sched_l4.sv,s/result_next = trunk_valid\[6\] & (trunk_pass\[6\] != PASS_I3)/result_next = trunk_valid[7] \& (trunk_pass[7] != PASS_I3)/,test=latency,output lanes 4 to 7 clock gate shut at the edge that starts cycle 8)
 	$(call probes_mutant,result_i3,rtl/czt_bank_sched_l4.sv,s/result_next = trunk_valid\[6\] & (trunk_pass\[6\] != PASS_I3)/result_next = trunk_valid[6]/,test=latency,output lanes 4 to 7 clock gate passed an edge with nothing to load)
-	@echo "probes mutants at four lanes: R7 undone, 8, 12, 21, 90, 92, 95, 96, 107, 108 and 109 caught, the F1 reads of bank 0, the premultiplier kept busy, the eight gate groups held open, the I3 writes, the ten power recovery gate groups held open and six of their gates opened on the wrong edges"
+	@echo "probes mutants at four lanes: R7 undone, 8, 12, 21, 90, 92, 95, 96, 107, 108, 109 and 111 caught, the premultiplier kept busy, the eight gate groups held open, the I3 writes, the ten power recovery gate groups held open and six of their gates opened on the wrong edges"
