@@ -43,6 +43,7 @@ step reset_x_cases make -s reset_x_cases
 
 # Unit benches of the data path and the ring node
 step unit_benches python3 tb/units/run_units.py --build build/units
+step unit_bench_cases python3 tb/units/run_units.py --build build/units --cases
 step ring_benches bash tb/units/ring/run.sh
 
 # White-box counts of the RTL, and each on its mutant

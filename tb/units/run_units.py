@@ -29,9 +29,25 @@ BENCHES = {
 
 # bench-side models of the kit cells that a unit instantiates
 MODELS = {
-    "coef_unit":    ["clock_gate_cell.sv"],
-    "coef_unit_l4": ["clock_gate_cell.sv"],
+    "coef_unit":     ["clock_gate_cell.sv"],
+    "butterfly_l4":  ["clock_gate_cell.sv"],
+    "read_xbar_l4":  ["clock_gate_cell.sv"],
+    "write_xbar_l4": ["clock_gate_cell.sv"],
+    "coef_unit_l4":  ["clock_gate_cell.sv"],
 }
+
+# A vector whose parts load on clocks of their own draws MULTIDRIVEN, which
+# costs only simulation speed. The read crossbar's centre stage names
+# product words past their end in a branch that only positions 0 to 3 take,
+# which draws SELRANGE.
+WAIVERS = {
+    "butterfly_l4":  ["-Wno-MULTIDRIVEN"],
+    "read_xbar_l4":  ["-Wno-MULTIDRIVEN", "-Wno-SELRANGE"],
+    "write_xbar_l4": ["-Wno-MULTIDRIVEN"],
+}
+
+# benches with a bad clock gate under UNIT_BAD_GATE, which must fail
+BAD_GATES = ["butterfly_l4", "read_xbar_l4", "write_xbar_l4", "coef_unit_l4"]
 
 SUMMARY = re.compile(r"^tb_czt_\w+: (\d+) passed, (\d+) failed$", re.M)
 
@@ -41,18 +57,20 @@ def run(command, cwd=None, timeout=600):
                           text=True, timeout=timeout)
 
 
-def build(bench, build_root):
+def build(bench, build_root, defines=()):
     sources = [os.path.join(HERE, name) for name in MODELS.get(bench, [])] + \
               [os.path.join(ROOT, "rtl", name) for name in BENCHES[bench]]
     testbench = os.path.join(HERE, "tb_czt_%s.sv" % bench)
-    objects = os.path.join(build_root, "obj", bench)
+    objects = os.path.join(build_root, "obj", bench + "".join("_" + name.lower() for name in defines))
     os.makedirs(objects, exist_ok=True)
-    lint = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDSIGNAL",
-                "--top-module", "czt_%s" % bench] + sources)
+    waivers = WAIVERS.get(bench, [])
+    lint = run(["verilator", "--lint-only", "-Wall", "-Wno-UNUSEDSIGNAL"] + waivers +
+               ["--top-module", "czt_%s" % bench] + sources)
     if lint.returncode != 0:
         return None, "lint failed:\n" + lint.stdout
-    result = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-DECLFILENAME",
-                  "--top-module", "tb_czt_%s" % bench, "-Mdir", objects] + sources + [testbench],
+    result = run(["verilator", "--binary", "--timing", "-j", "4", "-Wno-DECLFILENAME"] + waivers +
+                 ["+define+" + name for name in defines] +
+                 ["--top-module", "tb_czt_%s" % bench, "-Mdir", objects] + sources + [testbench],
                  timeout=1200)
     if result.returncode != 0:
         return None, "build failed:\n" + result.stdout
@@ -78,14 +96,39 @@ def simulate(binary, folder):
         passed, failed, result.stdout
 
 
+def bad_gates(benches, build_root, seed, scale):
+    failed = 0
+    for bench in [name for name in benches if name in BAD_GATES]:
+        binary, message = build(bench, build_root, ("UNIT_BAD_GATE",))
+        if binary is None:
+            print("%s with a bad gate: FAILED, %s" % (bench, message))
+            failed += 1
+            continue
+        folder = os.path.join(build_root, "sim", bench)
+        vectors(bench, folder, seed, scale, False)
+        ok, passed, bad, output = simulate(binary, folder)
+        if ok or bad <= 0:
+            print("%s with a bad gate: FAILED, not caught (%d passed, %d failed)\n%s" %
+                  (bench, passed, bad, output[-3000:]))
+            failed += 1
+        else:
+            print("%s with a bad gate: caught (%d passed, %d failed)" % (bench, passed, bad))
+    print("%d bad gates caught, %d missed" % (len([b for b in benches if b in BAD_GATES]) - failed, failed))
+    return 0 if failed == 0 else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="unit benches in Verilator")
     parser.add_argument("benches", nargs="*", default=list(BENCHES))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "units"))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--scale", type=int, default=1)
+    parser.add_argument("--cases", action="store_true",
+                        help="build the four-lane benches with a bad clock gate and expect each to fail")
     args = parser.parse_args()
     args.build = os.path.abspath(args.build)
+    if args.cases:
+        return bad_gates(args.benches, args.build, args.seed, args.scale)
     total_passed = 0
     total_failed = 0
     for bench in args.benches:

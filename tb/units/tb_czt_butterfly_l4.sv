@@ -12,24 +12,76 @@ module tb_czt_butterfly_l4;
   logic [130:0] stimulus [DEPTH];
   logic [128:0] expected [DEPTH];
   logic         clk;
+  logic         even_clk;
+  logic         odd_clk;
+  logic         join_clk;
+  logic         total_clk;
+  logic         upper_clk;
   logic         valid;
   logic         half;
   logic         inverse;
   logic [127:0] points;
   logic [127:0] result;
   logic [128:0] entry;
+  logic [3:1]   odd_delay;
+  logic [4:0]   half_enable;
+  logic [4:0]   half_clk;
   int           count;
   int           cycle;
   int           passed;
   int           failed;
 
+  // ------------------------------------------------------------------
+  // Half clocks
+  // ------------------------------------------------------------------
+
+  // Each gate passes the edges that the top's enable gives its group. Lane
+  // ports 2 and 3 of the output take the edges that load the even and the
+  // odd outputs of every butterfly, since the unit sees no pass.
+  always @(posedge clk) begin
+    odd_delay <= {odd_delay[2:1], valid && half};
+  end
+
+  always_comb begin
+    half_enable[0] = valid && !half;
+    half_enable[1] = valid && half;
+    half_enable[2] = odd_delay[1];
+    half_enable[3] = odd_delay[2];
+    half_enable[4] = odd_delay[2] || odd_delay[3];
+  end
+
+  for (genvar g = 0; g < 5; g++) begin : g_gate
+    sg13g2_slgcp_1 u_gate (
+      .GCLK (half_clk[g]),
+      .GATE (half_enable[g]),
+      .CLK  (clk),
+      .SCE  (1'b0)
+    );
+  end
+
+`ifdef UNIT_BAD_GATE
+  // bad input: the even terms load on every edge
+  assign even_clk = clk;
+`else
+  assign even_clk = half_clk[0];
+`endif
+  assign odd_clk   = half_clk[1];
+  assign join_clk  = half_clk[2];
+  assign total_clk = half_clk[3];
+  assign upper_clk = half_clk[4];
+
   czt_butterfly_l4 dut (
-    .clk     (clk),
-    .valid   (valid),
-    .half    (half),
-    .inverse (inverse),
-    .points  (points),
-    .result  (result)
+    .clk       (clk),
+    .even_clk  (even_clk),
+    .odd_clk   (odd_clk),
+    .join_clk  (join_clk),
+    .total_clk (total_clk),
+    .upper_clk (upper_clk),
+    .valid     (valid),
+    .half      (half),
+    .inverse   (inverse),
+    .points    (points),
+    .result    (result)
   );
 
   initial begin
@@ -42,8 +94,9 @@ module tb_czt_butterfly_l4;
     cycle  = 0;
     passed = 0;
     failed = 0;
-    valid  = 1'b0;
-    clk    = 1'b0;
+    valid     = 1'b0;
+    odd_delay = '0;
+    clk       = 1'b0;
     forever #5 clk = ~clk;
   end
 

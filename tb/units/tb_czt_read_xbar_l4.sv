@@ -18,13 +18,40 @@ module tb_czt_read_xbar_l4;
   logic [11:0]  rotation;
   logic         half;
   logic [127:0] lane_data;
+  logic [12:0]  next_rotation;
+  logic [1:0]   centre_enable;
+  logic [1:0]   centre_clk;
   int           count;
   int           cycle;
   int           passed;
   int           failed;
 
+  // ------------------------------------------------------------------
+  // Centre clocks
+  // ------------------------------------------------------------------
+
+  // The centre positions of parity p load only on the edge that takes the
+  // bank words of a half of parity (r + h) mod 2 = p. The first pass's
+  // product words come at rotation 0.
+  assign next_rotation = stimulus[cycle+1][332:320];
+
+  for (genvar p = 0; p < 2; p++) begin : g_parity
+    sg13g2_slgcp_1 u_gate (
+      .GCLK (centre_clk[p]),
+`ifdef UNIT_BAD_GATE
+      // bad input: each parity takes the other's halves
+      .GATE (centre_enable[1-p]),
+`else
+      .GATE (centre_enable[p]),
+`endif
+      .CLK  (clk),
+      .SCE  (1'b0)
+    );
+  end
+
   czt_read_xbar_l4 dut (
     .clk            (clk),
+    .centre_clk     (centre_clk),
     .bank_data      (bank_data),
     .product_data   (product_data),
     .select_product (select_product),
@@ -49,8 +76,10 @@ module tb_czt_read_xbar_l4;
 
   // bank words of line i in cycle 2, its rotation and half in cycle 3
   always @(posedge clk) begin
+    centre_enable <= 2'b00;
     if (cycle < count) begin
       {select_product, product_data, bank_data} <= {stimulus[cycle+1][340:333], stimulus[cycle+1][319:0]};
+      centre_enable                             <= 2'b01 << (next_rotation[12] ^ next_rotation[0]);
     end else begin
       select_product <= 8'h00;
       bank_data      <= {8{32'hdead_beef}};

@@ -420,7 +420,7 @@ CORRUPTION = {
     "premult_l4":   ("premult_l4_expected.hex", 63),
     "read_xbar_l4": ("read_xbar_l4_expected.hex", 127),
     "write_xbar_l4": ("write_xbar_l4_expected.hex", 31),
-    "coef_unit_l4": ("coef_l4_expected.hex", 127),
+    "coef_unit_l4": ("coef_l4_expected.hex", 63),
 }
 
 # bit of an expected word that marks it as checked, where the bench skips some
