@@ -15,7 +15,7 @@ CHAINS = 17
 RING_CHAIN = 16
 
 # Scan flip-flops of each level's routed netlist, spares left out
-FLIP_FLOPS = {"czt_engine": 12879, "czt_engine_l4": 9705}
+FLIP_FLOPS = {"czt_engine": 12879, "czt_engine_l4": 9733}
 
 # Port values while the chains shift
 SHIFT_VALUES = [
