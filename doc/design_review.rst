@@ -649,3 +649,51 @@ The reviewer worked through the argument of section 9.15 against the RTL
 and found it sound for the outputs, the other registers and the
 assertions, and found the outline figures of section 9.10 consistent with
 the floorplan stage and its check.
+
+15. Review of the derivative's power recovery
+=============================================
+
+The second RTL freeze of the derivative (the gates of specification section
+9.16 against the first freeze) and the flow's move of clock gates to their
+loads were read against the requirements, the plan and this record by a
+reviewer who had no part in them. The derivative's bench was run once, and
+every case below was otherwise worked by reading and arithmetic. The
+findings and what was done are listed below.
+
+=====  ==========================================================  ========  ==========================================================
+No.    Finding                                                     Severity  Disposition
+=====  ==========================================================  ========  ==========================================================
+F1     The multiplier gates stop the clocks of multipliers 2 and   major     A 16th gate holds lane ports 2 and 3 of the butterfly's
+       3 in I3, but their inputs, lane ports 2 and 3 of the                  output register in I3 (``u_result_gate``), so the
+       butterfly's output, still change in every cycle, so the               multipliers' inputs and the crossbar's lane ports stay
+       logic ahead of their first stage keeps toggling and part              still there, as the plan asks.
+       of the estimated saving would not return.
+F2     The move of a gate to its loads left its enable register    major     The enable register and the cells between it and the gate
+       behind, up to 1.55 mm away, against the rule that the                 go with the gate, each moved gate is named in the clock
+       enable stands beside its gate, and nothing reported the               tree stage's log, and the slack at every gate's enable pin
+       paths at the gates' enables.                                          is reported (``cts_gate_enables.rpt``).
+F3     The second freeze was cited but not declared.               minor     Section 9.17 declares it.
+F4     Sections 6.6, 9.2 and 9.11 and the integration notes gave   minor     Each is brought up to date.
+       the write crossbar's toggles, the gate count and the
+       ungated flip-flops of the first freeze.
+F5     Two assertions compared registers loaded from the same      minor     Assertions tie the join, total, centre and bank enables to
+       bits, and most new enables had none.                                  the halves at the butterfly's input, the first pass's
+                                                                             select and the write enables. The product, result and
+                                                                             lookup enables are checked edge by edge by the activity
+                                                                             bench only.
+F6     The input stage lever was rejected on a wrong reason, and   minor     Section 9.16 gives a register-only enable for the input
+       the slot records were given none.                                     stage and rejects it on its return (0.6 nJ a window), and
+                                                                             rejects the slot records because a window accept follows
+                                                                             ``s_axis_tvalid`` of the cycle before.
+F7     The pass gate drives copies spread over 2.9 by 0.7 mm.      note      Accepted. The gate's tree is built like the others and is
+                                                                             judged by the clock slew limits of section 7.5.
+F8     The eight-lane DEFs had not been rebuilt with the changed   note      ``make release_defs`` rebuilds both with the final flow
+       flow scripts, and the gate move should exclude the working            scripts (run record 12). The move is a setting of the
+       banks' gates explicitly.                                              derivative alone, and a bank gate that lies within its
+                                                                             loads' box is not moved.
+F9     The exactness of each gate, worked by pass order, lone      note      No change.
+       window, early TLAST, zero fill, disable, reset, scan and
+       sink stall, found no fault.
+F10    The edge energy is 55 fJ, not 54, and the opening class     note      Corrected.
+       differences were priced at 769 cycles.
+=====  ==========================================================  ========  ==========================================================

@@ -1057,9 +1057,10 @@ Coefficient unit ``q`` forms the coefficient of output lane ``2 q`` and then
 of ``2 q + 1`` by the table of section 3.2, each in its select register one
 cycle ahead of ``mul_s1`` of that output (cycle 8 for the even output,
 cycle 9 for the odd one). Units 0 and 1 hold the post-chirp accumulators of
-lanes 0 to 3. Units 2 and 3 take ``E(0)`` in I3, as lanes 4 to 7 do at
-eight lanes, and I3 writes lanes 0 and 2 in its even half and lanes 1 and 3
-in its odd half.
+lanes 0 to 3. In I3 the lookup gates of units 2 and 3 are shut (section
+9.16), so their coefficients hold the last word of their lookups, which no
+write takes, where lanes 4 to 7 take ``E(0)`` at eight lanes. I3 writes
+lanes 0 and 2 in its even half and lanes 1 and 3 in its odd half.
 
 In F3 each kernel bank is read once per butterfly, for row ``b``. The
 address is at the kernel bank pins in cycle 4, the data are captured at
@@ -1328,9 +1329,10 @@ Gate                    Count  Registers            Flops  Edges passed
                                read crossbar, the
                                join and output
                                registers of lane
-                               ports 0 and 1 of the
-                               butterfly, output
-                               multipliers 0 and 1
+                               ports 0 and 1 of
+                               the butterfly,
+                               output multipliers
+                               0 and 1
 ``u_premult_gate``      1      premultiplier        1,474  from ``h + 1`` to ``h + 7`` of each beat
                                                            taken in cycle ``h``, and one after a
                                                            chirp rate change
@@ -1409,11 +1411,13 @@ bank scheduler  ``write_rotation`` of bank      0     4      An odd bank port ``
                 ports 1, 3, 5 and 7                          port ``((k - r) mod 8) div 2``,
                                                              which does not depend on bit 0 of
                                                              ``r``.
+top             ``odd_seen``                    all   2      Only the assertions on the join and
+                                                             total gate enables read them.
 ==============  ==============================  ====  =====  ====================================
 
-Synthesis removes these 280 bits, counted by comparing the flip-flops of
-the elaborated RTL (9,985 bits) with those of the synthesized netlist
-(9,705 bits) of the frozen RTL (section 9.13). The ``phase_valid`` register of the chirp generator, which
+Synthesis removes these 282 bits, counted by comparing the flip-flops of
+the elaborated RTL (10,015 bits) with those of the synthesized netlist
+(9,733 bits) of the second freeze (section 9.17). The ``phase_valid`` register of the chirp generator, which
 synthesis removes at eight lanes, is kept, because it times the lookups of
 lanes 1 and 3.
 
@@ -1584,9 +1588,10 @@ each coefficient unit.
 ========================  ==================================  =======  ============  ===========
 Gate                      Registers                           Flops    Edges of 772  Saving (mW)
 ========================  ==================================  =======  ============  ===========
-``u_even_gate``           ``bf_s1_even_real``,                145      384           0.60
+``u_even_gate``           ``bf_s1_even_real``,                153      384           0.60
                           ``bf_s1_even_imag``,
-                          ``bf_s1_inverse``
+                          ``bf_s1_inverse`` and its eight
+                          copies ``bf_s1_part_inverse``
 ``u_odd_gate``            ``bf_s1_odd_real``,                 144      384           0.97
                           ``bf_s1_odd_imag``
 ``u_join_gate``           ``bf_s2_even``,                     672      384           3.13
@@ -1703,7 +1708,75 @@ is moved with its enable register and the cells between them to the box's
 centre (``clock_gate_offset``), and the slack at every gate's enable is
 reported after the trees (``cts_gate_enables.rpt``).
 
+Control mutant 106 of sign-off's draw on this RTL (runs ``l4_signoff_03``
+and ``l4_signoff_04``) removes the reset of ``lookup_clock_enable`` in
+coefficient unit 0, which then loads ``lookup_next`` in reset too. In reset
+the lookup gate is open through its reset term whatever the enable register
+holds. ``lookup_next`` is formed from ``trunk_valid[-1]`` to
+``trunk_valid[5]``, which the first reset edge clears, so from the second
+reset edge on the register loads 0, as in the RTL. A radar reset lasts at
+least 180 ns (section 6.2), 27 edges of ``clk``, and the synchronizer
+passes its whole length to the core reset, so the register is 0 at every
+release. Only the value held between the first and second reset edges
+differs, and nothing reads it while the gate's reset term is high, so every
+register, output, macro pin and gate edge is the same after the second edge
+of every reset. The other control survivors of that draw change gate edges,
+SRAM reads or a pass code, which the activity bench catches (``make
+bench_probes_l4_mutants``).
+
 Every change is in the derivative's own files (``rtl/*_l4.sv``), because
 every shared unit is compiled into the eight-lane engine. The bins, the
 window rate, the latency of 841 cycles to the first bin and 904 to TLAST,
 and L = 13 do not change.
+
+9.17 Second RTL freeze
+----------------------
+
+The RTL of the derivative is frozen a second time for power. Release 1.4's
+power breakdown (section 9.16) showed that its window cost 55 nJ more than
+the eight-lane engine's by sign-off's power check, all of it in registers
+clocked in cycles in which they load nothing. The second freeze adds the 16
+gates of section 9.16, eight copies of the butterfly's direction register
+(``bf_s1_part_inverse``, one for each odd output part, because one
+register drove some 900 selects ahead of ``bf_s2``) and assertions on the
+new enables. It changes no function: the bench gives the same bins, 769
+cycles a window, 841 cycles to the first bin and 904 to TLAST, and L = 13.
+The frozen RTL is that of the release 1.5 commit in the README, and its
+synthesis gives the figures below.
+
+===============================  ===============================
+Item                             Value
+===============================  ===============================
+cells after synthesis            73,570
+flip-flops                       9,733, behind 45 clock gates
+cells (9,733 scan flip-flops)    1,199,790 um2
+spare clusters                   242, 3,388 cells, 44,348 um2
+macros                           972,090 um2
+core                             3269.76 x 1088.64 um, 3.560 mm2
+die                              3289.92 x 1111.32 um, 3.656 mm2
+starting utilization             62.26%
+===============================  ===============================
+
+The floorplan stage now counts the spare clusters by a trial of the stages
+from the scan swap to the spares on the outline, so its count is the 242
+that the spares stage places, and it keeps release 1.4's core while the
+starting utilization lies between 62% and 63%. The closure keeps the rules
+of section 9.14 and adds six for the layout items that release 1.4 left
+open and for the new gates:
+
+- A tie share whose loads legalization has spread beyond the 60 um share
+  distance is split, with a tie of its own at the centre of the far loads,
+  at detailed placement and again on the routed layout.
+- Every scan hop over 150 um, measured from the launching Q pin to the next
+  scan data pin along x and y, is judged on the routed layout and given a
+  buffer within 50 um of its flip-flop in the ECO stage, and ``make
+  check_scan_hops`` fails on any hop over 150 um without one.
+- A clock gate more than 30 um from the box of its loads is moved to the
+  box's centre with its enable register before the trees are built.
+- A leaf buffer that the rule of section 9.14 moves back to its loads
+  leaves a buffer in its old place to drive the way.
+- A tree buffer more than 500 um from the buffer that drives it gets a
+  buffer halfway.
+- The registers of each SRAM interface band take the scan enable from a
+  buffer of their own in the band, so that no branch of the enable crosses
+  a kernel bank, over which only a track or two of TopMetal1 passes.
