@@ -49,3 +49,16 @@ signoff_14,b37f489,signoff,0.160,0.000,0.105,0,0,1968482,131990,czt_engine base 
 signoff_15,b37f489,signoff,0.159,0.000,0.105,0,0,1968482,131990,czt_engine ECO'd layout of release 1.3 rebuilt byte for byte (DEF 10c0d843): SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 225.46 mW; run record 11
 l4_signoff_02,b37f489,signoff,0.556,0.000,0.061,0,0,1391186,89396,czt_engine_l4 closure (DEF ccc98ef0): SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 124.03 mW; IR 0.129%; stage spread 0.502 ns; die 3656154 um2 within the goal; run record 11
 l4_x9,fc32420,final,0.547,0.000,0.054,0,0,,,czt_engine_l4 trial: three rounds of the far-tie move with moved ties held fixed; two flip-flop tie loads still over 60 um (60.7 um); not kept; run record 11
+l4_y1,2b86f5e,final,0.422,0.000,0.062,1,0,,,czt_engine_l4 second freeze trial: 15 gates of specification 9.16 on release 1.4's flow; tree input 532 ps at a kernel interface gate 201 um from its root; run record 12
+l4_power_x1,2b86f5e,signoff power,,,,,,,,czt_engine_l4 trial l4_y1: signoff --only power gave 109.46 mW against the aim of 113.3 mW; run record 12
+l4_y2,ff3a6ec,final,0.439,0.000,0.042,0,0,,,czt_engine_l4 trial: output gate and the working tree's flow of 0185af7 and 4d140fe in part (gates moved to their loads); bf_s2 0.083 ns and stage spread 1.030 ns at placement; run record 12
+l4_y3,7f0661b,final,0.173,0.000,0.055,10,0,,,czt_engine_l4 trial: eight direction copies; tree input 682 ps behind a moved leaf and scan enable branches over kernel bank 1; run record 12
+l4_y4,7f0661b,cts,-1.039,-1.755,0.239,,,,,czt_engine_l4 trial: clock tree nets buffered over 300 um; 213 buffers in 94 nets and 2016 hold buffers; dropped; run record 12
+l4_y5,7f0661b,final,0.196,0.000,0.054,0,0,,,czt_engine_l4 trial: a moved leaf buffer leaves a buffer in its place; tree input 422 ps on a 2.3 mm level-2 net; run record 12
+l4_y6,7f0661b,final,0.213,0.000,0.055,0,0,,,czt_engine_l4 trial: far tree taps buffered over 800 um; tree input 386 ps behind an inverter at a gate's root; run record 12
+l4_y7,4d140fe,final,0.111,0.000,0.058,0,0,,,czt_engine_l4 trial: far tree taps buffered over 500 um; every layout check passed; run record 12
+l4_signoff_03,4d140fe,signoff,0.111,0.000,0.058,0,0,1389800,,czt_engine_l4 sign-off of l4_y7: rtl ERROR (centre stage read as a memory of two write clocks) and no mutant proof ran; power 110.42 mW; run record 12
+l4_y8,6b47b74,final,0.093,0.000,0.098,10,0,,,czt_engine_l4 trial: centre stage as a packed array; scan enable branches over kernel bank 2; run record 12
+l4_y9,1f4eb22,final,0.476,0.000,0.078,0,0,,,czt_engine_l4 release 1.5 layout: scan enable buffer in each SRAM band; DEF 3096d6c8; run record 12
+l4_signoff_04,1f4eb22,signoff,0.476,0.000,0.078,0,0,1392525,89823,czt_engine_l4 sign-off of l4_y9 without --record: 28 passed; record failed against release 1.4's figures; mutants 28 of 30 and 10 of 20 in control; power 111.49 mW; IR 0.147%; run record 12
+l4_spans_03,1f4eb22,signoff power,,,,,,,,czt_engine_l4 layout l4_y9: make power_spans gave idle 11.681 mW and kernel load 11.655 mW; run record 12
