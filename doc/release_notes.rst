@@ -2,7 +2,157 @@
 Pontevedra-CZT release notes
 ==============================================
 
-1. Release 1.4
+1. Release 1.5
+==============
+
+Release 1.5 holds both levels. The eight-lane ``czt_engine`` is the base
+and the ECO'd layout of release 1.3, rebuilt byte for byte (routed DEF MD5
+86ca5519 and 10c0d843). The four-lane derivative ``czt_engine_l4`` is its
+second RTL freeze (specification, section 9.17), which gates the registers
+that release 1.4 clocked in cycles in which they load nothing, taken to a
+new closure layout. The three configurations are one ``make signoff`` of a
+clean checkout with an empty build folder (run record 12), which gave the
+verdicts below.
+
+.. code-block:: text
+
+   SIGNOFF OPEN czt_engine (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN czt_engine_eco (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN czt_engine_l4 (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+The power recovery met its aim at the first layout of the gated RTL.
+Sign-off's power check gives the derivative 111.5 mW in sustained
+operation, 573.8 nJ a window of 772 cycles, 64.6 nJ less than release 1.4
+and 9.4 nJ under the eight-lane engine's 583.2 nJ. The clock tree, the
+flip-flops and the logic give 62.4 nJ of it, against the 55 nJ that the
+aim asked. The release also closes release 1.4's open layout items of the
+derivative: no tie share spreads beyond 60 um, every scan hop over 150 um
+of the routed layout has a buffer, and the floorplan counts the spare
+clusters that the spares stage places. The figures of both derivative
+releases and the eight-lane ECO'd layout are listed below.
+
+=======================================  =========================  =========================  =========================
+Item                                     czt_engine_l4 1.4          czt_engine_l4 1.5          czt_engine 1.5 ECO'd
+                                         (``l4_signoff_02``)        (``l4_signoff_05``)        (``signoff_17``)
+=======================================  =========================  =========================  =========================
+RTL                                      first freeze, 29 gates     second freeze, 45 gates    release 1.3
+Die                                      3289.92 x 1111.32 um       the same                   3680.64 x 1239.84 um
+                                         (3,656,154 um2)                                       (4,563,405 um2)
+Spare clusters, cells                    242, 3,388                 242, 3,388                 261, 3,654 (32 taken)
+Worst spare distance, section 7.4        96.0 um                    96.0 um                    172.0 um, 2,332 cells
+                                                                                               over 100 um (listed)
+Starting, final utilization              62.17%, 66.4%              62.26%, 66.4%              62.01%, 66.0%
+Cells after synthesis, placed            73,640, 89,396             73,570, 89,823             113,569, 131,990
+Flip-flops                               9,705                      9,733                      12,879
+Standard-cell area                       1,391,186 um2              1,392,525 um2              1,968,482 um2
+Setup, func, slow / typ / fast           +0.556 / +1.757 /          +0.476 / +1.756 /          +0.159 / +1.504 /
+                                         +2.430 ns                  +2.451 ns                  +2.254 ns
+Hold, func, slow / typ / fast            +0.262 / +0.140 /          +0.294 / +0.157 /          +0.283 / +0.191 /
+                                         +0.061 ns                  +0.078 ns                  +0.105 ns
+Setup, shift, slow / typ / fast          +16.199 / +18.452 /        +15.720 / +18.052 /        +14.305 / +17.350 /
+                                         +19.718 ns                 +19.411 ns                 +19.048 ns
+Hold, shift, slow / typ / fast           +0.262 / +0.139 /          +0.294 / +0.157 /          +0.283 / +0.191 /
+                                         +0.061 ns                  +0.078 ns                  +0.105 ns
+Stage slacks bf_s1 to mul_s3             0.885 0.780 0.962          0.899 0.925 0.909          0.584 0.870 1.033
+                                         1.045 0.656 1.158 ns       0.847 0.969 1.102 ns       0.559 1.046 1.167 ns
+Stage spread                             0.502 ns                   0.254 ns                   0.609 ns
+Worst clock slew, tree inputs, slow      213 ps                     232 ps                     283 ps
+Worst tie load distance                  64.1 um (listed)           within 60 um               within 60 um
+Longest scan hop, routed layout          659 um, buffered           1353.6 um, buffered        1188.5 um, unbuffered
+Scan hops over 150 um, without a buffer  54, 3                      69, 0                      81, 79
+Power, sustained operation               124.0 mW                   111.5 mW                   225.5 mW
+Energy of a window (772, 772, 388        638.4 nJ                   573.8 nJ                   583.2 nJ
+cycles)
+Power, idle and kernel load              16.19, 16.15 mW            11.68, 11.66 mW            19.26, 19.24 mW
+Static IR drop                           0.129%                     0.147%                     0.159%
+Coverage, lines and branches             99.58%, 98.79%             99.60%, 98.81%             99.56%, 98.73%
+Mutants caught, all and control          28 of 30, 12 of 20         28 of 30, 11 of 20         27 of 30, 12 of 20
+Sign-off                                 OPEN, mutants in control   OPEN, mutants in control   OPEN, mutants in control
+=======================================  =========================  =========================  =========================
+
+TNS is 0 in both modes at every corner of every layout. The release 1.4
+column takes its scan hop figures from the measure of ``make scan_hops``,
+which counts three unbuffered hops over 150 um in that layout where run
+record 11 counted five at stitching. The eight-lane hop figures are
+measured on its routed base without change (``make scan_hops``): 26 hops
+are over 300 um, and its longest is a ring crossing's synchronizer pair.
+
+Power of the derivative
+-----------------------
+
+The gates and their estimated savings are those of specification section
+9.16. The breakdown of the two derivative runs by class (``make
+power_levels``, each priced at its power window's 772 cycles a window) is
+listed below, with the eight-lane engine's run for reference.
+
+=============================  ==============  ==============  ==========  ==============
+Class                          l4, 1.4         l4, 1.5         Difference  czt_engine
+=============================  ==============  ==============  ==========  ==============
+clock tree and gates           89.3 nJ         82.9 nJ         -6.4 nJ     58.7 nJ
+flip-flops                     283.9 nJ        250.6 nJ        -33.4 nJ    219.1 nJ
+combinational logic            180.8 nJ        158.1 nJ        -22.7 nJ    148.8 nJ
+SRAMs, as the power check      84.4 nJ         82.3 nJ         -2.1 nJ     156.7 nJ
+gives them
+all                            638.4 nJ        573.8 nJ        -64.6 nJ    583.2 nJ
+=============================  ==============  ==============  ==========  ==============
+
+By unit, the butterfly gives most (-26.9 nJ, to 0.74 of release 1.4), then
+the write crossbar (-9.1 nJ, 0.68), the working banks (-7.1 nJ, whose port
+B data registers no longer reload unwritten words), the clock tree
+(-6.4 nJ), the output multipliers (-6.4 nJ), the read crossbar (-3.6 nJ),
+the coefficient units (-2.7 nJ) and the bank scheduler (-2.6 nJ). Each
+lever's flip-flops are set against the estimate below, in mW. The clock
+tree's and the logic's shares are not split by lever, so the measured
+figures of the flip-flops are lower bounds of each lever's saving.
+
+==============================  ========  ===============  =========
+Lever                           Estimate  Flip-flops, run  Duty, run
+==============================  ========  ===============  =========
+butterfly half registers        5.27      2.37             49.7%
+centre stage                    1.07      0.61             49.7%
+write crossbar bank registers   3.44      1.45             49.7%
+output register, ports 2 and 3  0.09      0.13             82.2%
+multipliers 2 and 3             3.02      0.80             82.5%
+coefficient lookups             0.74      0.37             84.1%, 67.6%
+pass codes                      0.87      0.53             10.1%
+new gates and enable registers  -0.23     -0.28            
+==============================  ========  ===============  =========
+
+The estimates counted the tree's share of each clock pin, 3.1 uW, with the
+flip-flops, and the run gives that share to the clock tree class, which
+fell by 1.24 mW in all. The toggle bench (``make write_toggles
+LEVEL=czt_engine_l4``) gives the unwritten words' toggle power as 0.07 mW,
+against 2.37 mW in release 1.4: the crossbar loads 265 unwritten words a
+window where it loaded 3,358, all of them I3's banks of lanes 4 to 7, and
+the port B data registers' unwritten words toggle no bit. Multipliers 2
+and 3 fell shortest of their estimate: the output multipliers' unit fell by
+1.24 mW against the 3.02 mW estimated for the two held in I3, an estimate
+that took their average power over the window as their power in I3, which
+was not measured.
+
+The idle and kernel-load power fell from 16.19 and 16.15 mW to 11.68 and
+11.66 mW (``make power_spans LEVEL=czt_engine_l4``, run ``l4_spans_03``),
+because the lookups, the pass codes and the half registers now hold while
+no half runs.
+
+The closure's layout added to the tree: 45 clock gates in place of 29, the
+gates moved to their loads, the leaf buffers kept in their old places and
+the far taps' buffers raise the mean insertion delay of ``clk`` at the slow
+corner from 2.299 to 2.450 ns.
+
+The project's SRAM estimate (``make sram_estimate``), which counts each
+shared enable net with one probability, puts the SRAM macros 17.45 mW
+higher at four lanes and 6.14 mW higher at eight than sign-off's power
+check, whose figure the targets keep. The sustained power then comes to
+128.9 mW at four lanes and 231.6 mW at eight, and a window to 663.6 nJ
+against 599.0 nJ. The release closes the gap that the power check reports
+between the levels, but by the estimate it does not reach energy parity:
+the derivative's window still costs 10.8% more. By the estimate the
+eight-lane engine is 0.3 mW over the bound of 231.3 mW that release 1.1's
+figure set under the power check's method (section 9).
+
+
+2. Release 1.4
 ==============
 
 Release 1.4 holds both levels. The eight-lane ``czt_engine`` is the base
@@ -73,7 +223,7 @@ The project's checks changed with the release, and the eight-lane layouts
 were judged again under them without change. The spare-distance check now
 measures a cell only to the clusters that its route reaches, entering a
 band only from inside it (specification, section 7.4). The eight-lane
-layout misses that measure (section 8), the derivative passes it at
+layout misses that measure (section 9), the derivative passes it at
 96.0 um. ``make clock_arrivals`` limits the inputs of the clock tree's
 buffers to 350 ps at the slow corner (section 7.5). The floorplan stage
 applies the small-synthesis rule of section 9.10.
@@ -132,9 +282,9 @@ is equal a window at both levels, as it must be, and the sustained power
 is about 18 mW higher at four lanes and 6 mW higher at eight. That
 estimate is not a sign-off figure. It puts the eight-lane engine near its
 bound of 231.3 mW, which release 1.1's figure set under the same method
-(section 8).
+(section 9).
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
 Release 1.3 of ``czt_engine`` is release 1.2 laid out again with 261
@@ -236,7 +386,7 @@ rebuilt with ``make final`` gave the routed DEF of ``signoff_11`` byte for
 byte. The hand-off of the ECO'd layout passed the view timing check within
 4.8 ps of the routed block at each corner.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
 Release 1.2 of ``czt_engine`` is release 1.1 with 7.2% less standard-cell
@@ -323,7 +473,7 @@ rebuilt with ``make final`` routed layouts of 2,061,723 um2 in 144,657
 cells and of 2,057,513 um2 in 143,667 cells, the figures of ``signoff_09``
 and ``signoff_10``, with no router violation.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
 Release 1.1 of ``czt_engine`` is release 1.0 with its power in sustained
@@ -378,7 +528,7 @@ Release 1.0 stays buildable from its commit, 1f1181d: a checkout of that
 commit rebuilt, with ``make final``, a routed DEF identical to the one that
 ``signoff_09`` signed off.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
 Release 1.0 of ``czt_engine`` is the eight-lane chirp-Z zoom engine in IHP
@@ -405,7 +555,7 @@ Power                                  82.4 mW on the workload
 Router violations, DRC, LVS            0, 0, pass
 =====================================  =====================================
 
-6. Views
+7. Views
 ========
 
 ``make handoff`` builds every view of the ECO'd layout from a clean
@@ -420,10 +570,10 @@ for each of the slow, typical and fast corners (at the capacitance that
 sign-off times at that corner), the functional and shift constraints
 resolved on the routed layout, and the scan chain description.
 
-7. Known limitations
+8. Known limitations
 ====================
 
-The limitations below hold for release 1.4, at both levels unless an item
+The limitations below hold for release 1.5, at both levels unless an item
 names one.
 
 - The kit's extra DRC rules were not run (sign-off leaves them out above
@@ -433,20 +583,26 @@ names one.
 - The timing models hold functional mode only. The chip times scan from the
   resolved shift constraints.
 - Mutants of the sign-off draw survive the port-level testbench, 27 of 30
-  caught and 12 of 20 in control logic, under that bar. None changes the
-  ports. The activity bench catches the survivors in control logic.
+  caught and 12 of 20 in control logic at eight lanes, 28 of 30 and 11 of
+  20 at four, under the bar of 14 in control logic. None changes the
+  ports. The activity benches catch the survivors in control logic, but
+  for one of the derivative's, which changes nothing after a reset of the
+  required length (specification, section 9.16).
 - The four-state reset check runs with idle ports and without delays.
 - The spare-distance check measures from a cluster's centre on 4 um
   squares, so a given spare cell may lie up to 20 um farther than its
   figure. It counts spares that an ECO has taken.
 - ``make clock_arrivals`` finds the clock tree's cells by the names that
   the tree builder gives them.
-- In the four-lane scan chains, hops are judged on the global placement at
-  stitching, and five hops of the closure layout between 150 and 225 um
-  have no buffer of their own. No check counts them on the final layout.
+- In the four-lane scan chains, every hop over 150 um has a buffer on the
+  routed layout, but the enable registers that the clock tree stage moves
+  beside their gates leave 35 hops over 300 um, the longest 1353.6 um, and
+  234.9 mm of scan wire. A restitch after the move would shorten them. The
+  eight-lane chains have no hop buffers, and 79 of their 81 hops over
+  150 um have none, the longest a synchronizer pair 1188.5 um apart.
 - Sign-off's power check counts each working bank access at its duty
-  squared (section 1), so its SRAM power is low by an estimated 18 mW at
-  four lanes and 6 mW at eight.
+  squared (section 1), so its SRAM power is low by an estimated 17.4 mW at
+  four lanes and 6.1 mW at eight (``make sram_estimate``).
 - The equivalence tool proves the ECO'd netlist equal to the patched RTL,
   but on netlists that differ from it it ends with no answer, 300 to
   1,200 s on, and was never seen to find a counterexample on this design.
@@ -454,7 +610,7 @@ names one.
 - No check judges noise on the shared tie nets, which hold asynchronous
   reset pins over up to 118.8 um.
 
-8. Open items
+9. Open items
 =============
 
 ``signoff/pending`` lists the control draw of the mutants check for each
@@ -471,23 +627,23 @@ and 11 are interface registers at the near ends of bank bands 1 and 5 that
 relied on the clusters of bands 0 and 4 across the bank gap. The layout
 stays as released. The other open items are minor:
 
-- Three flip-flop tie loads of the derivative lie 60.7, 63.7 and 64.1 um
-  from their shared tie, over the 60 um share distance, listed in
-  ``signoff/pending``. The detailed placement stage moves a far tie back to
-  its loads once and legalizes once more. Further rounds with the moved
-  ties held fixed left two over (trial ``l4_x9``), because the loads of such
-  a share have spread apart since the ties stage grouped them. Splitting
-  such a share with a tie of its own is the next step.
-- The four-lane activity bench rebuilds control survivors 105 and 107 by
-  an edit of the RTL that stands in for the draw's netlist change, not the
-  same change. Its pass code check reads the scheduler's own commit and
-  slot, so a mutant that moved the commit would move the check with it.
+- The four-lane activity bench rebuilds the control survivors of the new
+  draw by edits of the RTL, each traced to the draw's netlist change. Its
+  pass code check reads the scheduler's own commit and slot, so a mutant
+  that moved the commit would move the check with it, and its schedule is
+  read from the scheduler's issue register.
+- In I3 the write crossbar's banks of lanes 4 to 7 load a word that no
+  write takes in the half of their parity, about 2,400 toggles a window,
+  since the bank gates go by parity and not by bank.
+- The input register's gate between beats and a gate for the scheduler's
+  slot records were not built (specification, section 9.16), about 0.13
+  and 0.3 mW.
+- The derivative's setup slack at the slow corner fell from +0.556 to
+  +0.476 ns, and the clock tree's mean insertion delay rose by 0.15 ns with
+  the new gates and their moves.
 - The ECO stage lets a register outside the bands take a band's spare,
   which the corrected measure no longer counts (design review record, E9).
   It keeps the rule so that R7 rebuilds as released.
-- The floorplan counts 209 clusters for the derivative, where its spares
-  stage places 242 for the corrected measure, so its starting utilization
-  is 62.17%.
 - The closure's repair margins apply to the whole four-lane level. Their
   cost is given in run record 11.
 - No layout of the derivative without R7 was built, so R7's saving there
@@ -527,10 +683,24 @@ stays as released. The other open items are minor:
 - The layout's six-cycle multicycle from ``scan_en`` has sign-off's
   shift-mode timing as its proof, not a testbench assertion.
 
-9. Closed items
-===============
+10. Closed items
+================
 
-The items below are closed, in release 1.4 or before it.
+The items below are closed, in release 1.5 or before it.
+
+- the derivative's power recovery: 16 clock gates of its second RTL freeze,
+  each checked edge by edge by the activity bench, bring sign-off's figure
+  from 124.0 to 111.5 mW, 62.4 nJ a window less in the clock tree,
+  flip-flops and logic against the aim of 55 nJ (1.5)
+- the derivative's tie shares split where legalization spread their loads
+  beyond 60 um, and its row left ``signoff/pending`` (1.5)
+- every scan hop of the derivative over 150 um judged and buffered on the
+  routed layout, with ``make check_scan_hops`` (1.5)
+- the derivative's floorplan counts the spare clusters that its spares
+  stage places (1.5)
+- the project's SRAM estimate for both levels as a committed script, ``make
+  sram_estimate``, and each level's window priced at its power window's own
+  cycles (1.5)
 
 - the four-lane derivative signed off from a clean checkout within its
   die-area goal, with its closure at the causes of its weak points: the
@@ -587,7 +757,7 @@ The items below are closed, in release 1.4 or before it.
 - hand-off views with sign-off's corner parasitics and both modes'
   constraints resolved, and the integration notes (1.0)
 
-10. Corrections
+11. Corrections
 ===============
 
 The corrections below apply to the documents of release 1.3 and to the

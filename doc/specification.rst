@@ -1271,24 +1271,26 @@ the kernel pair at the highest place that its rounding and gcell move can
 give, and it sets the utilization under 62% only in that case.
 
 The rules are run by ``make floorplan_small_case`` on the netlist of the
-RTL freeze (section 9.13), thinned to every macro and an even share of the
-standard cells, through the power grid stage. Three cells in four (55,230
-of 73,640) take the least width at 62%, and one cell in two (36,820) the
-least width and the least height. Their figures are listed below.
+second freeze (section 9.17), thinned to every macro and an even share of
+the standard cells, through the power grid stage. Three cells in four
+(55,168 of 73,558) take the least width at 62%, and one cell in two
+(36,779) the least width and the least height. Their figures are listed
+below, with the spare clusters that the floorplan's trial of the spares
+stage counts.
 
 ===============================  ====================  ====================
 Item                             Three cells in four   One cell in two
 ===============================  ====================  ====================
-cells                            897,279 um2           597,803 um2
-scan flip-flops                  7,278                 4,852
-spare clusters, estimated        182, 33,352 um2       179, 32,803 um2
-width of the core at 3:1         3029.28 um            2783.52 um
-height at 62%, least width       997.92 um             839.16 um
-core                             3070.08 x 997.92 um   3070.08 x 982.80 um
-die                              3090.24 x 1020.60 um  3090.24 x 1005.48 um
-aspect of the core               3.08                  3.12
-starting utilization             62.11%                53.12%
-stretch of the 74 west pins      132.20 um             117.08 um
+cells                            899,264 um2           600,029 um2
+scan flip-flops                  7,299                 4,866
+spare clusters, counted          217, 39,766 um2       217, 39,766 um2
+width of the core at 3:1         3042.72 um            2796.00 um
+height at 62%, least width       1005.48 um            846.72 um
+core                             3070.08 x 1005.48 um  3070.08 x 982.80 um
+die                              3090.24 x 1028.16 um  3090.24 x 1005.48 um
+aspect of the core               3.05                  3.12
+starting utilization             61.91%                53.42%
+stretch of the 74 west pins      139.76 um             117.08 um
 ===============================  ====================  ====================
 
 In both cases the power grid stage found every supply shape connected, and
@@ -1297,8 +1299,9 @@ case fails the outline of the full netlist and a core one row under the
 least height, and the floorplan check fails a core one site wider than the
 least width and a core at the least width one row higher than the least
 height. Without the least height, one cell in two took a core 839.16 um
-high, and the pin stage stopped with 74 pins for 54 places. The spares
-stage, placement and routing are not run on these cases.
+high with release 1.4's estimate of the clusters, and the pin stage
+stopped with 74 pins for 54 places. Placement and routing are not run on
+these cases.
 
 The pins keep the sides of ``czt_engine``: the input stream enters on the
 north over the premultiplier, the output stream leaves on the south under

@@ -33,17 +33,17 @@ czt_engine_eco,window_rate,3104
 czt_engine_eco,wire_length_um,6.4924e+06
 czt_engine_l4,bench_lanes,4
 czt_engine_l4,bench_window_cycles,769
-czt_engine_l4,cell_area_um2,1.39119e+06
+czt_engine_l4,cell_area_um2,1.39252e+06
 czt_engine_l4,core_area_um2,3.55959e+06
 czt_engine_l4,die_area_um2,3.65615e+06
-czt_engine_l4,excepted_endpoints,20362
+czt_engine_l4,excepted_endpoints,20450
 czt_engine_l4,exceptions,17
-czt_engine_l4,hold_slack_ns,0.06073
+czt_engine_l4,hold_slack_ns,0.077833
 czt_engine_l4,max_delays_ns,46.667
 czt_engine_l4,period_ns,6.667
-czt_engine_l4,power_mw,124.03
-czt_engine_l4,setup_slack_ns,0.556421
-czt_engine_l4,synth_cells,73640
-czt_engine_l4,timed_endpoints,51011
+czt_engine_l4,power_mw,111.488
+czt_engine_l4,setup_slack_ns,0.476481
+czt_engine_l4,synth_cells,73558
+czt_engine_l4,timed_endpoints,51167
 czt_engine_l4,window_rate,3076
-czt_engine_l4,wire_length_um,4.52512e+06
+czt_engine_l4,wire_length_um,4.51511e+06
