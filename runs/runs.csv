@@ -62,3 +62,6 @@ l4_y8,6b47b74,final,0.093,0.000,0.098,10,0,,,czt_engine_l4 trial: centre stage a
 l4_y9,1f4eb22,final,0.476,0.000,0.078,0,0,,,czt_engine_l4 release 1.5 layout: scan enable buffer in each SRAM band; DEF 3096d6c8; run record 12
 l4_signoff_04,1f4eb22,signoff,0.476,0.000,0.078,0,0,1392525,89823,czt_engine_l4 sign-off of l4_y9 without --record: 28 passed; record failed against release 1.4's figures; mutants 28 of 30 and 10 of 20 in control; power 111.49 mW; IR 0.147%; run record 12
 l4_spans_03,1f4eb22,signoff power,,,,,,,,czt_engine_l4 layout l4_y9: make power_spans gave idle 11.681 mW and kernel load 11.655 mW; run record 12
+signoff_16,1f4eb22,signoff,0.160,0.000,0.105,0,0,1968482,131990,czt_engine base of release 1.3 (DEF 86ca5519) in the release 1.5 run: SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 225.44 mW; run record 12
+signoff_17,1f4eb22,signoff,0.159,0.000,0.105,0,0,1968482,131990,czt_engine ECO'd layout of release 1.3 (DEF 10c0d843) in the release 1.5 run: SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 225.46 mW; run record 12
+l4_signoff_05,1f4eb22,signoff,0.476,0.000,0.078,0,0,1392525,89823,czt_engine_l4 release 1.5 (DEF 3096d6c8) from a clean checkout with an empty build folder: SIGNOFF OPEN with mutants in control 11 of 20 (listed); power 111.49 mW; IR 0.147%; stage spread 0.254 ns; run record 12
