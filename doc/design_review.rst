@@ -650,7 +650,51 @@ and found it sound for the outputs, the other registers and the
 assertions, and found the outline figures of section 9.10 consistent with
 the floorplan stage and its check.
 
-15. Review of the derivative's power recovery
+15. Review of the derivative's power plan
+=========================================
+
+The plan's section on the power of the derivative after release 1.4 was
+reviewed before any work on it by reading and arithmetic, with one short
+calculation of the butterfly's row widths, against the requirements, the
+whole plan, the earlier findings and the release 1.4 design. The findings,
+as taken into the plan, and the test or run that covers each are listed
+below. Finding numbers are those of the plan's review.
+
+=====  ==========================================================  ========  ==========================================================  ===================================================
+No.    Failing case                                                Severity  Fix                                                         Covered by
+=====  ==========================================================  ========  ==========================================================  ===================================================
+39     The power check counts each working bank access at its      serious   The aim is a cut of 55 nJ a window in the clock tree,       the whole sign-off run l4_signoff_05 with its
+       enables' duty squared, which by the project's estimate                flip-flop and logic classes (the command's figure at most   breakdown against l4_signoff_02 and make
+       leaves 91 nJ a window out at four lanes and 16 nJ at                  113.3 mW), stated as closing the gap that the command       sram_estimate on both levels (run record 12,
+       eight, so an aim of the eight-lane engine's 583 nJ judged             reports and not as energy parity, with both levels' window  release notes section 1)
+       by the command would claim a parity that does not hold.               energy and the SRAM estimate beside the command's figure.
+40     Holding the port B data registers of unwritten banks with   serious   Only the write crossbar's bank registers, in the            CI's comparison of the base's and ECO'd DEFs with
+       an enable on b_data in the shared bank wrapper would add              derivative's own file, are held in a half that does not     release 1.3's (2 of 2 equal) and make write_toggles
+       256 muxes to the eight-lane engine and move its released              write their bank, so b_data reloads the word just written.  on the new RTL (unwritten words 0.065 mW, no toggle
+       DEFs.                                                                 No shared file changes.                                     at b_data)
+41     The bench's 769 cycles a window is a mean that includes     minor     The window is priced at the power window's own cycles       make power_levels, which derives the cycles from
+       the last windows, while the power window holds the steady             (772, 5.147 us), and 769 stays the bench's rate figure.     the power window's TLAST events and fails on an
+       pattern of 772, so a result priced at 769 would read                                                                              unsteady log, in run record 12
+       better than it is.
+42     A half gate's enable register inside u_butterfly would be   minor     The half gates and their enable registers stand in the top  make stage_balance LEVEL=czt_engine_l4 on placed
+       a register of the butterfly that ends none of the named               beside u_datapath_gate, so the stage rule still names       timing (0.561 ns) and on sign-off's timing of
+       stages, and the stage-balance check would fail.                       every register of the butterfly and the multipliers.        l4_signoff_05 (0.254 ns)
+43     Only about 1,100 of the 3,491 flip-flops behind the data    minor     The gated groups are named by register with their flip-     the workload, latency and framing runs bit-exact on
+       path gate load once a butterfly, and a centre stage held              flops and estimated savings before the RTL changes, and a   the gated RTL, gate-level simulation of the sign-
+       by bank would keep stale words where an F1 butterfly takes            register held by bank still loads every value that its      off run (18 of 18), and the activity bench's edge-
+       the zero padding.                                                     pass uses, the F1 zero padding included (specification      by-edge check of each new gate
+                                                                             section 9.16).
+=====  ==========================================================  ========  ==========================================================  ===================================================
+
+The reviewer also worked and found sound: L = 13, the latency and the rate
+unchanged, since no gated register is read in a cycle its gate stops; the
+two halves of a butterfly in consecutive cycles in lone windows, early
+TLAST, the disable fill and sink stalls; each enable formed a cycle ahead
+from scheduler registers; the four-state reset bench seeing every gate
+open in reset; the release 1.4 outline's room for growth; and the estimate
+of 55 to 70 nJ a window from the levers.
+
+16. Review of the derivative's power recovery
 =============================================
 
 The second RTL freeze of the derivative (the gates of specification section

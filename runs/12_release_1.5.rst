@@ -19,7 +19,7 @@ gave the same bins, 769 cycles a window, 841 cycles to the first bin and
 gave 109.46 mW by sign-off's power check alone (``l4_power_x1``), so the
 aim was met at the first attempt.
 
-A review of the second freeze (design review record, section 15) found two
+A review of the second freeze (design review record, section 16) found two
 major points. Multipliers 2 and 3 were held by their clocks while their
 inputs still changed, and the flow's move of a clock gate to its loads
 left its enable register behind. The output gate of lane ports 2 and 3 and
