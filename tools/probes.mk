@@ -66,9 +66,12 @@ bench_probes:
 # by name. Mutants 17, 35 and 109 keep the numbers of the earlier draws that
 # found them, which name other mutants in the present draw. Each copies one
 # RTL file, changes one line with sed, and must fail its run with the
-# message named. $(1) number or name, $(2) RTL file, $(3) sed expression,
+# message named. The mutant's folder is emptied first: a persistent build
+# folder keeps the files of an earlier draw, which a mutant of the same
+# number would otherwise compile in place of the present RTL. $(1) number or name, $(2) RTL file, $(3) sed expression,
 # $(4) run, $(5) message.
 define probes_mutant
+	@rm -rf $(PROBES_WORK)/mutant_$(1)
 	@mkdir -p $(PROBES_WORK)/mutant_$(1)/rtl
 	@cp $(2) $(PROBES_WORK)/mutant_$(1)/rtl/
 	@sed -i "$(3)" $(PROBES_WORK)/mutant_$(1)/rtl/$(notdir $(2))
@@ -77,7 +80,7 @@ define probes_mutant
 	@! { $(call probes_cmd,$(PROBES_WORK)/mutant_$(1)/files.f,$(4),$(PROBES_WORK)/mutant_$(1)/run.log) && \
 	     $(call probes_passed,$(PROBES_WORK)/mutant_$(1)/run.log); } || { echo "probes FAIL mutant $(1): $(4) passed"; exit 1; }
 	@grep -q -E '^BENCH FAIL .*$(5)' $(PROBES_WORK)/mutant_$(1)/run.log || \
-	    { echo "probes FAIL mutant $(1): no '$(5)'"; grep FAIL $(PROBES_WORK)/mutant_$(1)/run.log | head -n 3; exit 1; }
+	    { echo "probes FAIL mutant $(1): no '$(5)'"; grep -i -E 'FAIL|error' $(PROBES_WORK)/mutant_$(1)/run.log | head -n 3; exit 1; }
 	@echo "probes mutant $(1) caught: $$(grep -m 1 -E '^BENCH FAIL .*$(5)' $(PROBES_WORK)/mutant_$(1)/run.log | cut -c 1-160)"
 
 endef
