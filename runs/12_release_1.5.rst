@@ -257,6 +257,37 @@ brought to the gates (specification section 9.16), and the scan
 description's count of the derivative's flip-flops, on which its hand-off
 failed in the working tree, was corrected before the preview above.
 
+The project's CI then failed on commit b676c8e, which changes documents
+only, after 61 minutes: ``72 passed, 1 failed``, the failed step
+``l4_bench_probes_mutants``:
+
+.. code-block:: text
+
+   probes FAIL mutant 107: no 'idle after lone window .*chirp rate copy clock gates'
+
+CI keeps its build folder between runs. Mutant 107 of the first freeze's
+draw changed the scheduler, and its copy of ``czt_bank_sched_l4.sv`` still
+lay in the mutant's folder; the present mutant 107 changes the coefficient
+unit, and its run compiled both files, so that the scheduler of the first
+freeze met the engine of the second and the bench stopped on missing ports
+(``czt_bank_sched_l4 has no port half_load_next``) before any message of
+its own. A clean clone has no such file, which is why the preview passed.
+With the stale file planted in the working tree's build folder the step
+failed the same way; commit 9e99c5b empties each mutant's folder before
+copying its RTL, after which the step passed with the file planted, and a
+mutant that fails to compile now shows its error lines.
+
+``.ci/run`` on commit 9e99c5b, both with an empty HOME and side by side:
+
+=============================================  ==========  ==========
+Build folder                                   Steps       Time
+=============================================  ==========  ==========
+empty                                          73 passed   75 min 41 s
+copy of CI's kept folder after the failed run  73 passed   58 min 10 s
+=============================================  ==========  ==========
+
+Both listed no misses, and both compared the release DEFs 2 of 2 equal.
+
 6. Not run or left open
 =======================
 
@@ -274,3 +305,20 @@ failed in the working tree, was corrected before the preview above.
   was not changed with the lookup gate, which now holds their last word
   there; specification section 9.4 gives the behaviour.
 - No ECO target and no layout without R7 were run on the derivative.
+- The equivalence tool's case on the ECO'd netlist ends with no answer
+  (exit 2), which counts as a failure, and has never shown a
+  counterexample. Tried again on the working tree's ECO'd netlist, with the
+  case's mutant at a budget of 1200 s it ended with no answer after
+  1007 s, no relation between the registers found; with the buffer of
+  output ``m_axis_tdata[0]`` turned into an inverter at 300 s it ended the
+  same way after 282 s, but its diagnosis named the changed cell as a sure
+  suspect. Neither run is part of CI.
+- The three control-mutant rows of ``signoff/pending``, each with a
+  ``tool:`` reason, were tried again after the release run on the working
+  tree at commit 9e99c5b, with the same command version (``signoff run
+  ... --only mutants``, each into its own folder): the eight-lane base
+  caught the same 12 of 20 with the same eight survivors, and the
+  derivative 10 of 20, with 93 and 101 proved equivalent and the proof of
+  102 again not ending so, as in ``l4_signoff_04``.
+  The ECO'd configuration caught the same 12 of 20, with the base's eight
+  survivors. No row's figures moved to the bar of 14.
