@@ -151,6 +151,14 @@ the derivative's window still costs 10.8% more. By the estimate the
 eight-lane engine is 0.3 mW over the bound of 231.3 mW that release 1.1's
 figure set under the power check's method (section 9).
 
+The project's CI failed once on the release's documents: its kept build
+folder still held a scheduler file that mutant 107 of the first freeze had
+copied, and the present mutant 107, of the coefficient unit, compiled it
+beside the present RTL. The probe mutants now empty each mutant's folder
+first; with that change CI passed both on a clean clone and on a copy of
+its kept build folder (run record 12, section 5). No layout, bench or
+sign-off input changed.
+
 
 2. Release 1.4
 ==============
@@ -606,7 +614,10 @@ names one.
 - The equivalence tool proves the ECO'd netlist equal to the patched RTL,
   but on netlists that differ from it it ends with no answer, 300 to
   1,200 s on, and was never seen to find a counterexample on this design.
-  Such an end counts as a failure.
+  Such an end counts as a failure. With an output port's buffer of the
+  ECO'd netlist turned into an inverter it also ended with no answer,
+  though its diagnosis named the changed cell as a sure suspect (run
+  record 12, section 6).
 - No check judges noise on the shared tie nets, which hold asynchronous
   reset pins over up to 118.8 um.
 

@@ -57,11 +57,11 @@ Closed in release 1.4 and before: the derivative's first closure, the corrected 
 
 Open:
 
-- No configuration is signed off. The mutants check catches 12 of 20 control mutants at eight lanes and 11 of 20 at four (with 93, 101 and 102 proved equivalent), against a bar of 14. No survivor changes an output. The activity benches catch every survivor but one of the derivative's, which changes nothing after a reset of the required length (specification section 9.16). The rows stand in `signoff/pending` with a tool reason, so each release run of the sign-off command is OPEN on that item alone.
+- No configuration is signed off. The mutants check catches 12 of 20 control mutants at eight lanes and 11 of 20 at four (with 93, 101 and 102 proved equivalent; 10 of 20 where the proof of 102 did not end so, in `l4_signoff_04` and in a retry after the release run), against a bar of 14. No survivor changes an output. The activity benches catch every survivor but one of the derivative's, which changes nothing after a reset of the required length (specification section 9.16). The rows stand in `signoff/pending` with a tool reason, so each release run of the sign-off command is OPEN on that item alone.
 - The eight-lane base and ECO'd layout miss the corrected spare-distance measure: 2,332 logic cells lie over 100 um from a reachable cluster, the worst 172.0 um, since their clusters were placed under release 1.3's measure and the layouts stay as released. The miss stands in `signoff/pending` with those figures, which the checks require.
 - Sign-off's power check counts each working bank access at its duty squared, because one net drives both the memory enable and the read or write enable. By the project's estimate (`make sram_estimate`) the sustained power is 17.4 mW higher at four lanes and 6.1 mW higher at eight, 128.9 and 231.6 mW. By the estimate the derivative's window costs 663.6 nJ against 599.0 nJ, so energy parity is not reached, and the eight-lane engine lies 0.3 mW over the bound of 231.3 mW that release 1.1 set by the command's method. The estimate is not a sign-off figure.
 - The derivative's enable registers that the clock tree stage moves beside their gates leave 35 scan hops over 300 um (each buffered, the longest 1353.6 um). The eight-lane chains, measured without change, have 79 hops over 150 um without a buffer.
-- The equivalence tool was never seen to find a counterexample on a bad ECO netlist; it ends with no answer, which counts as a failure.
+- The equivalence tool was never seen to find a counterexample on a bad ECO netlist; it ends with no answer, which counts as a failure. Tried again with four times the case's time budget (1200 s) and with an output port's buffer turned into an inverter, it ended with no answer both times, finding no relation between the registers; on the inverted output its diagnosis named the changed cell as a sure suspect (run record 12, section 6).
 - The other open items and known limitations are listed in the release notes.
 
 ## Four-lane derivative
@@ -99,11 +99,11 @@ Power is judged as for the eight-lane engine, in sustained operation from the fi
 
 ## Releases
 
-Each release is named by a commit whose CI passed, with the commit of its layouts. Release 1.0 is commit 1f1181d (layout of e0f39f3), release 1.1 commit 0b54e70 (layout of 4faa690), release 1.2 commit a7c221b (layout of b331956), and release 1.3 commit 6c11344 (base of 2c8fee5, ECO'd layout of 57fc076); each stays buildable from its commit. Release 1.4 is commit ec096d9: the base and ECO'd layout of release 1.3, byte for byte, and the derivative's closure of commit f282e67, whose flow is that of b37f489, the commit of its release run. Its README named b37f489, whose own CI failed on the derivative's tie distance until a later commit listed it. Release 1.5 is commit 8e4b76e, whose CI run by `.ci/run` on a clean clone passed (run record 12): the same eight-lane layouts and the derivative's second freeze and layout of commit 1f4eb22, the commit of its release run; the commits after 8e4b76e change documents, the recorded sign-off figures and the text of a `signoff/pending` row only. The release notes in `doc/` set each release against the one before.
+Each release is named by a commit whose CI passed, with the commit of its layouts. Release 1.0 is commit 1f1181d (layout of e0f39f3), release 1.1 commit 0b54e70 (layout of 4faa690), release 1.2 commit a7c221b (layout of b331956), and release 1.3 commit 6c11344 (base of 2c8fee5, ECO'd layout of 57fc076); each stays buildable from its commit. Release 1.4 is commit ec096d9: the base and ECO'd layout of release 1.3, byte for byte, and the derivative's closure of commit f282e67, whose flow is that of b37f489, the commit of its release run. Its README named b37f489, whose own CI failed on the derivative's tie distance until a later commit listed it. Release 1.5 is commit 9e99c5b, whose CI run by `.ci/run` passed both on a clean clone with an empty build folder and on a copy of CI's kept build folder (run record 12): the same eight-lane layouts and the derivative's second freeze and layout of commit 1f4eb22, the commit of its release run. The project's CI failed on the commit before it, b676c8e, at the derivative's probe mutants: its kept build folder still held a scheduler file of mutant 107 of the first freeze, which the mutant's run compiled beside the present RTL. Commit 9e99c5b empties each mutant's folder first and changes nothing that the layouts or the sign-off read; the commits after it change documents only. The release notes in `doc/` set each release against the one before.
 
 ## Building and checking
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the unit benches, the project's checks on their bad inputs, the flow at full size through detailed routing and final timing with its layout checks, the clock slews and the area breakdown, the sign-off command's function checks with the placement and the goals, the removed-register and radar reset checks, the four-state reset check on the routed netlist, the power window, the flow's power figure and the equivalence proof of the routed netlist against the RTL. It then carries out the R7 ECO on the base that it built, checks its masks and its frozen base, proves the ECO'd netlist equal to the patched RTL and compares both routed DEFs with release 1.3's. Last it builds the four-lane derivative through detailed routing with its own checks, among them the scan hops of the routed layout, runs the sign-off command's function checks with its coverage and mutants, proves its routed netlist equal to its RTL, and writes its hand-off views with their checks. On a clean clone of commit 8e4b76e with an empty build folder it passed 73 steps in 69 minutes (run record 12).
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the unit benches, the project's checks on their bad inputs, the flow at full size through detailed routing and final timing with its layout checks, the clock slews and the area breakdown, the sign-off command's function checks with the placement and the goals, the removed-register and radar reset checks, the four-state reset check on the routed netlist, the power window, the flow's power figure and the equivalence proof of the routed netlist against the RTL. It then carries out the R7 ECO on the base that it built, checks its masks and its frozen base, proves the ECO'd netlist equal to the patched RTL and compares both routed DEFs with release 1.3's. Last it builds the four-lane derivative through detailed routing with its own checks, among them the scan hops of the routed layout, runs the sign-off command's function checks with its coverage and mutants, proves its routed netlist equal to its RTL, and writes its hand-off views with their checks. On a clean clone of commit 9e99c5b with an empty build folder it passed 73 steps in 76 minutes, and on a copy of CI's kept build folder in 58 minutes, the two runs side by side (run record 12).
 
 | Target | What it does |
 |---|---|
