@@ -21,6 +21,9 @@ LATENCY         = 12
 K               = 46341
 UNITY           = 65536
 FIFO_ROUND_TRIP = 4
+OFFER_DELAY     = 4
+DRAIN_RELEASE   = 2
+SLOT_RELEASE    = 3
 
 LANES_L4        = 4
 LATENCY_L4      = 13
@@ -42,11 +45,12 @@ ISSUE_LANES = {
     4: ((0, 2, 4, 6), (1, 3, 5, 7)),
 }
 
-# Butterfly latency, cycles between input beats, and the butterfly cycle
-# in which the kernel read is at the kernel bank pins.
+# Butterfly latency, cycles between input beats, the butterfly cycle in
+# which the kernel read is at the kernel bank pins, and the budget of
+# cycles a window.
 LEVELS = {
-    8: {"latency": LATENCY,    "beat_spacing": 1, "kernel_read": 3},
-    4: {"latency": LATENCY_L4, "beat_spacing": 2, "kernel_read": 4},
+    8: {"latency": LATENCY,    "beat_spacing": 1, "kernel_read": 3, "budget": 400},
+    4: {"latency": LATENCY_L4, "beat_spacing": 2, "kernel_read": 4, "budget": 800},
 }
 
 
@@ -609,56 +613,122 @@ def drain_hazards(i3_issue_cycles, drain_read_cycles, latency=None, lanes=LANES)
 # ----------------------------------------------------------------------
 
 
-def schedule_windows(count, latency=None, limit=1000000, lanes=LANES):
-    """Cycle-level schedule of a stream of windows.
+def beat_offsets(late=0, lanes=LANES):
+    """Cycle of each beat after the first, with late cycles spread over a window.
 
-    The source is always valid and the sink always ready. The first beat of
-    a window is taken in the cycle in which the scheduler chooses the new
-    window, and its F1 issues four cycles later. At four lanes a beat is
-    taken every second cycle and every butterfly issues in two consecutive
+    At four lanes a beat that misses its cycle waits two cycles, so the
+    late cycles come in pairs there.
+    """
+    spacing = LEVELS[lanes]["beat_spacing"]
+    if late % spacing:
+        raise ValueError("late cycles at %d lanes come in steps of %d" % (lanes, spacing))
+    missed = late // spacing
+    delayed = {1 + (BEATS - 1) * i // missed for i in range(missed)} if missed else set()
+    offsets = []
+    offset = 0
+    for j in range(BEATS):
+        if j in delayed:
+            offset += spacing
+        offsets.append(offset + spacing * j)
+    return offsets
+
+
+def schedule_windows(count, latency=None, limit=1000000, lanes=LANES,
+                     source="stream", late=0):
+    """Cycle-level schedule of a sequence of windows, in cycles at the bank pins.
+
+    The sink is always ready. The source offers each first beat as below,
+    and then the window's beats at the level's pacing, late by the given
+    number of cycles a window.
+
+    stream   always valid, so a first beat is offered from the cycle after
+             the last beat of the window before, and the first one from
+             cycle -4, so that it is taken in cycle 0
+    budget   every first beat offered on the grid of the level's budget,
+             the first in cycle 0, or after the window before if that is
+             later
+    free     each first beat offered only in a cycle in which the scheduler
+             could start a new window, had it seen the beat
+    a list   the cycle in which each first beat is first offered, or the
+             cycle after the window before if that is later
+
+    The scheduler chooses three cycles ahead of the bank pins and sees
+    s_axis_tvalid through a register, so rule 3 counts a first beat as
+    offered from OFFER_DELAY cycles after its offer. A new window is
+    chosen in the cycle in which its first beat is taken, and its F1
+    issues four cycles later. A pass that waits for a drain begins
+    DRAIN_RELEASE cycles after the drain's last read, and the drain's slot
+    is free for a window whose first beat is taken from SLOT_RELEASE cycles
+    after it. At four lanes every butterfly issues in two consecutive
     cycles, so the issue lists hold the even and odd half of each in turn.
     """
     latency = level_latency(lanes, latency)
-    spacing = LEVELS[lanes]["beat_spacing"]
     pass_issues = BUTTERFLIES * issues_per_butterfly(lanes)
+    offsets = beat_offsets(late, lanes)
     windows = []
     in_flight = []
-    free_slots = list(range(SLOTS))
+    slot_free_from = {slot: -1 for slot in range(SLOTS)}
     drains = deque()
+    port_a_free_from = None
     input_window = None
     issuing = None
     last_window = None
     issues = []
     drain_reads = []
     tlast_cycles = []
+    offer = -OFFER_DELAY if source == "stream" else None
+    after_last_beat = None if source == "stream" else -OFFER_DELAY
 
     for cycle in range(limit):
         if len(tlast_cycles) == count:
             break
 
+        # the source's offer of the next first beat
+        if offer is None and len(windows) < count and after_last_beat is not None:
+            if source == "budget":
+                offer = max(after_last_beat, len(windows) * LEVELS[lanes]["budget"])
+            elif source == "stream":
+                offer = after_last_beat
+            elif not isinstance(source, str):
+                offer = max(after_last_beat, source[len(windows)])
+            elif source != "free":
+                raise ValueError("unknown source %r" % source)
+
         # pass choice in a free issue cycle
         f1_busy = any(w["passes_done"] == 0 for w in in_flight)
         if issuing is None and not f1_busy:
-            drain_pending = bool(drains) and drains[0]["reads"] < BEATS
+            drain_pending = ((bool(drains) and drains[0]["reads"] < BEATS)
+                             or (port_a_free_from is not None and cycle < port_a_free_from))
             ready = [w for w in in_flight
                      if 1 <= w["passes_done"] <= 5
                      and cycle >= w["last_issue"] + latency + 1
                      and not drain_pending]
             others = [w for w in ready if w is not last_window]
-            offered = len(windows) < count
+            free_slots = [slot for slot, start in slot_free_from.items()
+                          if start is not None and start <= cycle]
+            can_start = not others and len(in_flight) < 2 and bool(free_slots)
+            if (source == "free" and can_start and offer is None
+                    and len(windows) < count and after_last_beat is not None
+                    and cycle >= after_last_beat):
+                offer = cycle
+            offered = offer is not None and cycle >= offer + OFFER_DELAY
             chosen = None
             if others:
                 chosen = others[0]
-            elif len(in_flight) < 2 and free_slots and offered:
-                window = {"index": len(windows), "slot": min(free_slots),
+            elif can_start and offered:
+                slot = min(free_slots)
+                window = {"index": len(windows), "slot": slot, "offer": offer,
                           "passes_done": 0, "last_issue": None,
-                          "first_beat": cycle, "beats": [], "f1_issues": [],
-                          "issues": {}, "reads": 0, "drain_start": None}
-                free_slots.remove(window["slot"])
+                          "first_beat": cycle, "beat_cycles": [cycle + o for o in offsets],
+                          "beats": [], "f1_issues": [], "issues": {}, "reads": 0,
+                          "drain_start": None, "tlast": None}
+                slot_free_from[slot] = None
                 windows.append(window)
                 in_flight.append(window)
                 input_window = window
                 last_window = window
+                offer = None
+                after_last_beat = None
             elif ready:
                 chosen = min(ready, key=lambda w: w["index"])
             if chosen is not None:
@@ -669,11 +739,12 @@ def schedule_windows(count, latency=None, limit=1000000, lanes=LANES):
 
         # input beats and F1 issue
         if input_window is not None:
-            if cycle == input_window["first_beat"] + spacing * len(input_window["beats"]):
+            if cycle == input_window["beat_cycles"][len(input_window["beats"])]:
                 input_window["beats"].append(cycle)
                 input_window["f1_issues"].extend(f1_issue_cycles(cycle, lanes))
                 if len(input_window["beats"]) == BEATS:
                     input_window = None
+                    after_last_beat = cycle + 1
         for window in in_flight:
             if window["passes_done"] == 0 and cycle in window["f1_issues"]:
                 issues.append((cycle, window["index"], "F1"))
@@ -703,8 +774,10 @@ def schedule_windows(count, latency=None, limit=1000000, lanes=LANES):
             drain_reads.append((cycle, window["index"], window["reads"]))
             window["reads"] += 1
             if window["reads"] == BEATS:
-                tlast_cycles.append(cycle + FIFO_ROUND_TRIP)
-                free_slots.append(window["slot"])
+                window["tlast"] = cycle + FIFO_ROUND_TRIP
+                tlast_cycles.append(window["tlast"])
+                port_a_free_from = cycle + DRAIN_RELEASE
+                slot_free_from[window["slot"]] = cycle + SLOT_RELEASE
                 drains.popleft()
     else:
         raise RuntimeError("schedule did not finish in %d cycles" % limit)
@@ -713,18 +786,58 @@ def schedule_windows(count, latency=None, limit=1000000, lanes=LANES):
             "tlast_cycles": tlast_cycles}
 
 
-def mean_window_cycles(count=36, skip=4, lanes=LANES):
+def mean_window_cycles(count=36, skip=4, lanes=LANES, source="stream", late=0):
     """Mean cycles between output TLASTs over an even number of intervals.
 
     The windows run in pairs, so the intervals alternate between short and
     long and only an even number of them gives the window rate.
     """
-    tlast_cycles = schedule_windows(count, lanes=lanes)["tlast_cycles"]
+    tlast_cycles = schedule_windows(count, lanes=lanes, source=source, late=late)["tlast_cycles"]
     intervals = count - 1 - skip
     intervals -= intervals % 2
     first = tlast_cycles[skip]
     last = tlast_cycles[skip + intervals]
     return (last - first) / intervals
+
+
+def late_allowance(lanes=LANES, source="stream"):
+    """Most late cycles a window at which the source still meets the budget."""
+    budget = LEVELS[lanes]["budget"]
+    spacing = LEVELS[lanes]["beat_spacing"]
+    late = 0
+    while mean_window_cycles(lanes=lanes, source=source, late=late + spacing) <= budget:
+        late += spacing
+    return late
+
+
+def window_figures(count=16, lanes=LANES):
+    """Window rate, latencies and waits at the ports, in rising edges of clk.
+
+    Each latency counts from the edge that takes the window's first beat,
+    and a wait from the cycle in which the first beat is first offered.
+    """
+    lone = lone_window_cycles(lanes=lanes)
+    stream = schedule_windows(count, lanes=lanes)
+    budget = schedule_windows(count, lanes=lanes, source="budget")
+    first = [w["first_beat"] for w in stream["windows"]]
+    last = [w["beats"][-1] for w in stream["windows"]]
+    return {
+        "beat_spacing": LEVELS[lanes]["beat_spacing"],
+        "sustained": mean_window_cycles(lanes=lanes),
+        "budget": LEVELS[lanes]["budget"],
+        "lone_first_output": lone["first_output"],
+        "lone_tlast": lone["last_output"],
+        "first_pair_apart": first[1] - first[0],
+        "pair_apart": first[3] - first[2],
+        "ready_low_after_pair": first[2] - last[1] - 1,
+        "pair_to_pair": first[4] - first[2],
+        "stream_first_latency": stream["windows"][0]["tlast"] - first[0],
+        "stream_latency": max(w["tlast"] - w["first_beat"] for w in stream["windows"]),
+        "budget_wait": max(w["first_beat"] - w["offer"] for w in budget["windows"]),
+        "budget_latency": max(w["tlast"] - w["first_beat"] for w in budget["windows"]),
+        "late_cycles": late_allowance(lanes, "free"),
+        "late_cycles_offered": late_allowance(lanes, "stream"),
+    }
 
 
 # ----------------------------------------------------------------------

@@ -333,6 +333,13 @@ class ScheduleTest(unittest.TestCase):
         self.assertEqual(window["issues"]["I3"][-1], 447)
         self.assertEqual(window["drain_start"], 448)
         self.assertEqual(run["tlast_cycles"], [515])
+        self.assertEqual(model.schedule_windows(1, source=[0])["windows"][0]["first_beat"], 4)
+        second = model.schedule_windows(2, source=[-4, 78])["windows"][1]
+        self.assertEqual(second["first_beat"], 144)
+        self.assertEqual(run["drain_reads"][-1][0], 511)
+        slots = [model.schedule_windows(2, source=[-4, t - 4])["windows"][1]["slot"]
+                 for t in range(512, 516)]
+        self.assertEqual(slots, [1, 1, 0, 0])
 
     def test_stream_rules(self):
         run = model.schedule_windows(24)
@@ -353,11 +360,25 @@ class ScheduleTest(unittest.TestCase):
         spans = [(w["issues"]["F1"][0], w["issues"]["I3"][-1]) for w in run["windows"]]
         for cycle in range(0, max(end for _, end in spans), 7):
             self.assertLessEqual(sum(start <= cycle <= end for start, end in spans), 2)
+        pair = model.schedule_windows(2)
+        first_reads = [cycle for cycle, index, _ in pair["drain_reads"] if index == 0]
+        second = pair["windows"][1]
+        self.assertEqual((second["first_beat"], first_reads[-1]), (68, 775))
+        self.assertEqual(second["issues"]["I3"][0], 777)
+        self.assertEqual(second["tlast"] - second["first_beat"], 840)
 
     def test_window_rate(self):
         mean = model.mean_window_cycles()
         self.assertGreaterEqual(mean, 384)
         self.assertLessEqual(mean, 400)
+        self.assertEqual(model.window_figures(), {
+            "beat_spacing": 1, "sustained": 388, "budget": 400,
+            "lone_first_output": 452, "lone_tlast": 515,
+            "first_pair_apart": 68, "pair_apart": 132, "ready_low_after_pair": 580,
+            "pair_to_pair": 776, "stream_first_latency": 779, "stream_latency": 843,
+            "budget_wait": 52, "budget_latency": 855,
+            "late_cycles": 8, "late_cycles_offered": 12})
+        self.assertEqual(model.mean_window_cycles(source="free", late=12), 404)
 
 
 # ----------------------------------------------------------------------
@@ -556,6 +577,11 @@ class FourLaneScheduleTest(unittest.TestCase):
         self.assertEqual(window["drain_start"], 837)
         self.assertEqual([cycle for cycle, _, _ in run["drain_reads"]], list(range(837, 901)))
         self.assertEqual(run["tlast_cycles"], [904])
+        second = model.schedule_windows(2, lanes=self.LANES, source=[-4, 143])["windows"][1]
+        self.assertEqual(second["first_beat"], 273)
+        slots = [model.schedule_windows(2, lanes=self.LANES, source=[-4, t - 4])["windows"][1]["slot"]
+                 for t in range(901, 905)]
+        self.assertEqual(slots, [1, 1, 0, 0])
 
     def test_no_port_used_twice(self):
         self.assertEqual(model.port_collisions(self.accesses), [])
@@ -633,6 +659,20 @@ class FourLaneScheduleTest(unittest.TestCase):
         tlast = model.schedule_windows(16, lanes=self.LANES)["tlast_cycles"]
         intervals = [after - before for before, after in zip(tlast[4:15], tlast[5:15])]
         self.assertEqual(intervals, [260, 1284] * 5)
+        self.assertEqual(model.window_figures(lanes=self.LANES), {
+            "beat_spacing": 2, "sustained": 772, "budget": 800,
+            "lone_first_output": 841, "lone_tlast": 904,
+            "first_pair_apart": 132, "pair_apart": 260, "ready_low_after_pair": 1157,
+            "pair_to_pair": 1544, "stream_first_latency": 1483, "stream_latency": 1611,
+            "budget_wait": 122, "budget_latency": 1639,
+            "late_cycles": 24, "late_cycles_offered": 28})
+        self.assertEqual(model.mean_window_cycles(lanes=self.LANES, source="free", late=28), 804)
+        pair = model.schedule_windows(2, lanes=self.LANES)
+        first_reads = [cycle for cycle, index, _ in pair["drain_reads"] if index == 0]
+        second = pair["windows"][1]
+        self.assertEqual((second["first_beat"], first_reads[-1]), (132, 1479))
+        self.assertEqual(second["issues"]["I3"][0], 1481)
+        self.assertEqual(second["tlast"] - second["first_beat"], 1544)
 
     def test_eight_lane_ports(self):
         run = model.schedule_windows(6)
