@@ -76,14 +76,19 @@ Enable cleared with a beat  A beat taken in a cycle in which the radar domain
                             still sees the enable belongs to the window. A
                             TLAST beat ends the window with no discard after
                             it, and a first beat opens a window that is then
-                            closed as above.
+                            closed as above. A first beat that the scheduler
+                            chose while the enable was still seen can be
+                            taken up to three cycles after the radar domain
+                            stops seeing it, and also opens a window that is
+                            closed at once.
 ==========================  ===================================================
 
 While a window is taken, ``s_axis_tready`` follows the pacing of the level
 (section 5). It is high in every cycle while beats are discarded. Between
 windows it rises for a first beat only when a new window can start four
-cycles later (section 5.5 of the specification), so a first beat taken in
-cycle ``c`` claims the issue cycles from ``c + 4``. The source
+cycles later, and no sooner than four cycles after the beat is first
+offered (section 5.5 of the specification), so a first beat taken in cycle
+``c`` claims the issue cycles from ``c + 4``. The source
 must start each window with its first beat. After a disable it must either
 finish the open window through its TLAST, or be reset with the engine,
 because the discard otherwise runs into its next window. STATUS shows an
@@ -96,14 +101,17 @@ two cycles later, not one.
 
 The engine adds no gaps of its own to a window beyond its pacing. F1
 follows the source's gaps, and every cycle by which a window's beats come
-late adds a cycle to that window's share of the schedule. The sustained
-rates of section 5 therefore assume that each window's 64 beats are taken
-within 76 cycles at eight lanes and within 155 cycles at four lanes. The
-count starts with the cycle in which ``s_axis_tready`` first rises for the
-window's first beat, which is cycle 1. At eight lanes this allows 12 cycles
-of late beats, the difference between the sustained 388 cycles and the
-budget of 400. At four lanes it allows 28 cycles, or 14 missed beats of two
-cycles each, between 772 and 800.
+late adds a cycle to that window's share of the schedule. The budgets of
+section 5 therefore hold while each window's 64 beats are taken within 76
+cycles at eight lanes and within 155 cycles at four lanes. The count starts
+with the fourth cycle before ``s_axis_tready`` first rises for the window's
+first beat, which is cycle 1, because a first beat offered only once the
+engine could take it waits those four cycles. At eight lanes this allows 8
+cycles of late beats, and at four lanes 24 cycles, or 12 missed beats of two
+cycles each. A source that already offers the next first beat while the
+engine could not yet take it loses none of the four cycles, and keeps 12
+cycles at eight lanes and 28 at four, the differences between the
+sustained rates and the budgets.
 
 2.2 Output stream
 -----------------
@@ -169,20 +177,28 @@ Code     Name    Meaning
 -------------
 
 Registers are 16 bits and all readable registers are held in the ring
-domain, so a read never waits on the radar domain. The map is listed below.
+domain, so a read never waits on the radar domain. The map is listed below
+with the value of each register after a ring reset.
 
-================  =======  ======  =============================================
-Address           Name     Access  Content
-================  =======  ======  =============================================
-0x0000            ID       R       0xC2E1
-0x0001            CTRL     RW      bit 0 ENABLE, other bits read 0
-0x0002            STATUS   R/W1C   see below
-0x0003            CHIRP0   RW      chirp rate ``C`` bits 15:0
-0x0004            CHIRP1   RW      chirp rate ``C`` bits 31:16, write commits
-0x0005            WINDOWS  R       completed windows, modulo 2^16
-0x0400 - 0x07FF   KERNEL   W       word ``i`` at 0x0400 + 2i (real part) and
-                                   0x0401 + 2i (imaginary part, commits)
-================  =======  ======  =============================================
+================  =======  ======  ======  =============================================
+Address           Name     Access  Reset   Content
+================  =======  ======  ======  =============================================
+0x0000            ID       R       0xC2E1  block identifier
+0x0001            CTRL     RW      0x0000  bit 0 ENABLE, other bits read 0
+0x0002            STATUS   R/W1C   0x0001  see below
+0x0003            CHIRP0   RW      0x0000  chirp rate ``C`` bits 15:0
+0x0004            CHIRP1   RW      0x0000  chirp rate ``C`` bits 31:16, write commits
+0x0005            WINDOWS  R       0x0000  windows whose TLAST beat the sink has taken,
+                                           modulo 2^16
+0x0400 - 0x07FF   KERNEL   W       -       word ``i`` at 0x0400 + 2i (real part) and
+                                           0x0401 + 2i (imaginary part, commits)
+================  =======  ======  ======  =============================================
+
+STATUS reads 0x0001 once the radar domain is out of reset and idle. At the
+nominal clocks WINDOWS shows a window within five ``ring_clk`` cycles of the
+``clk`` edge at which the sink takes its TLAST beat, so a read whose data
+flit is sampled six or more ring cycles after that edge returns the new
+count.
 
 The STATUS bits are listed below.
 
@@ -192,7 +208,9 @@ Bit    Name             Meaning
 0      IDLE             radar domain out of reset, disabled, SLOTS = 0
 1      CORE_RESET       radar domain in reset
 2      INPUT_OPEN       an input window is taken or discarded
-3      PENDING          a crossing to the radar domain is under way
+3      PENDING          a crossing to the radar domain is under way, or the
+                        radar domain is in reset or being sent its registers
+                        again (PENDING is 1 while CORE_RESET is 1)
 7:4    SLOTS            one bit per window slot in use (at most three)
 8      FRAME_ERROR      sticky framing error, write 1 to clear
 15:9   -                read 0
@@ -213,11 +231,19 @@ real part written last, whatever its address, so firmware writes each pair
 in turn. The node keeps a committed copy of the chirp rate for the resend
 after a radar reset. OK on a
 write means that the node has taken it, and the node then completes the
-crossing by itself. Writes to ID and WINDOWS, reads of KERNEL and any access
-outside the map are answered with ERROR.
+crossing by itself. Writes to ID and WINDOWS, reads of KERNEL and any
+access outside the map are answered with ERROR.
 
-The register values at reset and the outcome when two requests meet are
-listed below.
+At the nominal clocks a crossing write answered OK is applied in the radar
+domain within four ``clk`` cycles (26.7 ns) of the ring edge that takes its
+fourth flit, and STATUS.PENDING falls at the fifth ring edge after it. A
+crossing write whose frame starts six or more ring cycles after the frame
+of the crossing write before is therefore never answered RETRY on its
+account, while one that follows at the least frame spacing of five cycles
+always is. After a radar reset PENDING stays 1 until the resend has ended,
+at most 18 ring cycles (720 ns) after ``rst_n`` rises.
+
+The outcome when two requests meet is listed below.
 
 ==============================================  ================================================
 Requests that meet                              Outcome
@@ -261,21 +287,24 @@ radar reset alone        The radar domain enters reset at the third rising
 ring reset alone         The ring node and registers are cleared,
                          ``ring_out_valid`` is low and ``ring_in_valid`` is
                          ignored. Frames in transit are lost. The radar domain
-                         sees the engine disabled, finishes the windows in
-                         flight and takes no new window. After the reset the
-                         node takes a header only after an idle cycle, so a
-                         flit in the first cycle after the reset passes
-                         unanswered. Firmware loads CHIRP and the kernel
-                         again before it sets ENABLE.
+                         sees the engine disabled within four ``clk`` cycles
+                         of the fall of ``ring_rst_n``, finishes the windows
+                         in flight and takes no first beat after the
+                         seventh ``clk`` edge after that fall. After the
+                         reset the node takes a header only after an idle
+                         cycle, so a flit in the first cycle after the
+                         reset passes unanswered. Firmware loads CHIRP and
+                         the kernel again before it sets ENABLE.
 both                     Both of the above. The kernel banks keep their
                          contents.
 =======================  ======================================================
 
 The minimum lengths are 180 ns for ``rst_n`` and four ``ring_clk`` cycles
 (160 ns) for ``ring_rst_n``, derived in section 6 of the specification.
-Because the radar reset is taken synchronously and each domain learns of
-the other's reset through a synchronizer, both ``clk`` and ``ring_clk`` must
-run while either reset is low. ``s_axis_tready``, ``m_axis_tvalid`` and
+Both ``clk`` and ``ring_clk`` must run continuously, also while either
+reset is low, because the radar reset is taken synchronously, each domain
+learns of the other's reset through a synchronizer, and a crossing waits on
+both clocks. ``s_axis_tready``, ``m_axis_tvalid`` and
 ``m_axis_tlast`` are defined from the third ``clk`` edge after ``rst_n``
 falls when ``rst_n`` meets its input budget, and from the fourth edge in
 any case. ``m_axis_tdata`` is undefined until the first output beat. The cube DMA and the
@@ -320,22 +349,27 @@ In a stream with the source always valid and the sink always ready, the
 windows are taken in pairs. The first beats of a pair are taken a short
 interval apart, and after the second window's last beat ``s_axis_tready``
 stays low for a first beat until the next pair can start. A window's
-latency then includes the passes of the other window of its pair. When the
-first beats are offered at the budget rate instead (every 400 cycles at
-eight lanes, every 800 at four), a first beat can also wait for
-``s_axis_tready``. The figures below come from the reference model's window
-schedule and are counted in rising edges of ``clk`` as above. The rows
-marked "budget rate" are for first beats offered at that rate, the others
-for a source that is always valid.
+latency then includes the passes of the other window of its pair. At the
+budget rate instead, the source offers every first beat on a grid of the
+budget, the first one included (in cycles 0, 400, 800 and so on at eight
+lanes, every 800 cycles at four), and the window's beats back to back once
+its first beat is taken. Every first beat then waits for
+``s_axis_tready``, at least four cycles and, once the first windows have
+passed, exactly four. The figures below come from the reference model's
+window schedule and are counted in rising edges of ``clk`` as above, each
+wait from the cycle in which the first beat is first offered. The rows
+marked "budget rate" are for that source, the others for a source that is
+always valid.
 
 ======================================================  ==============  =================
 Figure                                                  ``czt_engine``  ``czt_engine_l4``
 ======================================================  ==============  =================
 first beats of a pair, cycles apart                     132             260
+first beats of a stream's first pair, cycles apart      68              132
 ``s_axis_tready`` low after a pair's last beat          580             1,157
 first beat of one pair to that of the next              776             1,544
 first beat to ``m_axis_tlast``, at most                 843             1,611
-budget rate, wait of a first beat, at most              48              114
+budget rate, wait of a first beat, at most              52              122
 budget rate, first beat to ``m_axis_tlast``, at most    855             1,639
 ======================================================  ==============  =================
 

@@ -380,11 +380,19 @@ issuing and no F1 is under way, the scheduler chooses the next pass by these
 rules, in order:
 
 1. A pass that reads port A (F2 to I3) waits while a drain has reads left.
-2. If the other window in flight is ready, it runs next, so two windows
-   alternate pass by pass.
+   A pass that waits for a drain begins in the second cycle after the
+   drain's last read.
+2. If a window in flight other than the one that issued the last pass is
+   ready, it runs next, so two windows alternate pass by pass.
 3. Otherwise, a new window starts if the engine is enabled, fewer than two
    windows are in flight, a window slot is free and a first beat is offered.
 4. Otherwise, the oldest ready window runs.
+
+The cycles of these rules are those of the bank pins. The scheduler
+chooses three cycles ahead of the bank pins and sees ``s_axis_tvalid``
+through a register, so rule 3 counts a first beat as offered from the
+fourth cycle after it is first offered. An idle engine takes a first beat
+four cycles after its offer.
 
 A window is ready when its previous pass ended at least ``L + 1`` cycles
 before. A new window is chosen in the cycle in which its first beat is
@@ -399,9 +407,10 @@ F1 costs four cycles for the premultiplier, so the sustained rate is 388
 cycles per window, within the 400-cycle budget. Output windows therefore
 leave in pairs, 132 and 644 cycles apart, and a rate is measured over an
 even number of TLAST intervals. A new window takes the free slot with the
-lowest index, and a slot is free again once the last read of its drain has
-been issued. At most three slots are in use (two windows in flight and one
-draining), and the fourth is spare. Windows leave in the order in which they arrived.
+lowest index. A slot is free again for a window whose first beat is taken
+from the third cycle after the last read of its drain. At most three slots
+are in use (two windows in flight and one draining), and the fourth is
+spare. Windows leave in the order in which they arrived.
 
 5.6 Drain and output
 --------------------
@@ -415,10 +424,12 @@ write on every bank word.
 
 Drain reads are issued against the credits of an output FIFO of six beats,
 which holds the read round trip of four cycles plus two beats. A drain read
-issued in cycle ``d`` reaches the output register in cycle ``d + 4`` when the
-FIFO is empty. Port A stays with the drain until all 64 reads of the window
-are issued, and the next pass that needs port A waits if a stalled sink
-delays them.
+issued in cycle ``d`` reaches the output register in cycle ``d + 4`` when
+the FIFO is empty. A beat taken by the sink in cycle ``t`` frees its credit
+for a drain read in cycle ``t + 2``, so six credits keep the drain at one
+beat a cycle while the sink is ready. Port A stays with the drain until all
+64 reads of the window are issued, and the next pass that needs port A waits
+if a stalled sink delays them.
 
 5.7 Window latency
 ------------------
@@ -447,6 +458,10 @@ Clock          Port   Functional period       Shift period
 ``ring_clk``   ring   40 ns, asynchronous     40 ns
 =============  =====  ======================  ===========
 
+Both clocks run continuously. A crossing (section 6.4) waits on both, and
+each domain learns of the other's reset only through a synchronizer on its
+own clock, so neither clock may stop, also while either reset is low.
+
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``scan_en``. A gate is enabled while its domain's reset is asserted, so that
 the synchronous reset reaches every register. The gated groups are given in
@@ -468,10 +483,7 @@ The minimum length of a radar reset is 180 ns. The synchronizer needs three
 ``clk`` cycles (20 ns) to enter reset, and the ring domain must then see the
 core in reset in two consecutive ``ring_clk`` edges through its own
 two-stage synchronizer, which four ``ring_clk`` cycles (160 ns) ensure.
-Both minimum lengths assume that both clocks run. The ring side learns of
-a radar reset, and the radar side of a ring reset, only through a
-synchronizer on its own clock, so both clocks must run while either reset
-is low.
+Both minimum lengths assume that both clocks run.
 
 6.3 Ring reset
 --------------
@@ -496,8 +508,10 @@ merged, which only a sticky error bit sees. Either reset clears the toggles
 of its own domain. Each toggle therefore passes one more ring register than
 the core-in-reset level, and the ring side counts no event while it sees the
 radar domain in reset, for three ring cycles after that, and for three ring
-cycles after a ring reset. No spurious event is counted, and an event less
-than about two ring cycles before a reset can be lost.
+cycles after a ring reset. No spurious event is counted. An event less than
+two ``ring_clk`` cycles before ``rst_n`` falls can be lost, and one two or
+more ring cycles before it never is. A ring reset clears WINDOWS and the
+sticky bit itself.
 
 A write taken by the ring side loads three held registers without reset
 (the kind, the index and 32 bits of data) and raises the request. The radar
@@ -1104,7 +1118,9 @@ high in every cycle.
 Passes F2 to I3 issue the halves of ``b`` = 0 to 63 in order, one half a
 cycle, so a pass takes 128 cycles. A pass of a window begins no earlier than
 ``L + 1 = 14`` cycles after the last issue (the odd half of butterfly 63) of
-that window's previous pass. The window rules of section 5.5 are unchanged.
+that window's previous pass. The window rules of section 5.5 are unchanged,
+so a pass that waits for a drain also begins in the second cycle after the
+drain's last read.
 
 The drain reads the 256 bins in natural order, bins ``4 t`` to ``4 t + 3`` in
 beat ``t``, from four banks on port A, one beat a cycle from the cycle after
