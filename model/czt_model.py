@@ -656,11 +656,12 @@ def schedule_windows(count, latency=None, limit=1000000, lanes=LANES,
     s_axis_tvalid through a register, so rule 3 counts a first beat as
     offered from OFFER_DELAY cycles after its offer. A new window is
     chosen in the cycle in which its first beat is taken, and its F1
-    issues four cycles later. A pass that waits for a drain begins
-    DRAIN_RELEASE cycles after the drain's last read, and the drain's slot
-    is free for a window whose first beat is taken from SLOT_RELEASE cycles
-    after it. At four lanes every butterfly issues in two consecutive
-    cycles, so the issue lists hold the even and odd half of each in turn.
+    issues four cycles later. A pass that waits for a drain begins no
+    earlier than DRAIN_RELEASE cycles after the drain's last read, and the
+    drain's slot is free for a window whose first beat is taken from
+    SLOT_RELEASE cycles after it. At four lanes every butterfly issues in
+    two consecutive cycles, so the issue lists hold the even and odd half
+    of each in turn.
     """
     latency = level_latency(lanes, latency)
     pass_issues = BUTTERFLIES * issues_per_butterfly(lanes)
@@ -801,7 +802,14 @@ def mean_window_cycles(count=36, skip=4, lanes=LANES, source="stream", late=0):
 
 
 def late_allowance(lanes=LANES, source="stream"):
-    """Most late cycles a window at which the source still meets the budget."""
+    """Most late cycles a window at which the source still meets the budget.
+
+    A source on the budget grid runs at the grid's rate, and the first of
+    its windows catch up on their waits for longer than the mean's skip, so
+    the mean of its TLASTs tells nothing here.
+    """
+    if source not in ("stream", "free"):
+        raise ValueError("late allowance of source %r is not measured by the mean" % (source,))
     budget = LEVELS[lanes]["budget"]
     spacing = LEVELS[lanes]["beat_spacing"]
     late = 0

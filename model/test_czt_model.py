@@ -379,6 +379,8 @@ class ScheduleTest(unittest.TestCase):
             "budget_wait": 52, "budget_latency": 855,
             "late_cycles": 8, "late_cycles_offered": 12})
         self.assertEqual(model.mean_window_cycles(source="free", late=12), 404)
+        with self.assertRaises(ValueError):
+            model.late_allowance(source="budget")
 
 
 # ----------------------------------------------------------------------
