@@ -741,3 +741,52 @@ F9     The exactness of each gate, worked by pass order, lone      note      No 
 F10    The edge energy is 55 fJ, not 54, and the opening class     note      Corrected.
        differences were priced at 769 cycles.
 =====  ==========================================================  ========  ==========================================================
+
+17. Review of the window schedule and crossing times as documented
+==================================================================
+
+The corrections of the window schedule, the source allowance and the
+crossing times to the behaviour of the RTL (run record 13), and the
+reference model's window schedule that gives their figures, were read
+against the RTL of both levels by a reviewer who had no part in them. The
+reviewer ran a testbench of each top against the model's schedule for
+several kinds of source, window by window, and the crossing measurement
+again at 14 phases of ``clk``, and worked the other cases by reading the
+RTL. The findings and what was done are listed below.
+
+=====  ==========================================================  ========  ==========================================================
+No.    Finding                                                     Severity  Disposition
+=====  ==========================================================  ========  ==========================================================
+S1     The allowance, counted from the fourth cycle before         major     Interface specification section 2.1 states the sources
+       ``s_axis_tready`` rises, does not cover a source that                 that the count covers (on the budget grid, or no later
+       holds a first beat back after the engine could take it.               than the engine could take the beat) and that a source
+       A DMA that offers each window after the TLAST of the                  which holds a first beat back loses that wait as well;
+       window two before takes every window within 68 cycles                 integration notes section 11.3 likewise. The model and
+       of the count and runs at 422.5 cycles a window (804.5 at              the RTL gave the case's figures.
+       four lanes).
+S2     A first beat offered one to three cycles before the         minor     Section 2.1 gives 12 and 28 late cycles for a source that
+       engine could take it is taken one to three cycles late,               offers each first beat at least four cycles before the
+       so "already offered" does not keep 12 and 28 late cycles.             engine could take it.
+S3     A pass that waits for a drain begins in the second cycle    major     Rule 1 of specification section 5.5 and section 9.6 say
+       after the drain's last read only when no F1 intervenes; in            "no earlier than" the second cycle.
+       a stream the next pair's first F1 runs first (I3 at 780
+       after a last read at 775).
+S4     A first beat chosen while the engine was enabled is taken   minor     Section 5.5 says that rule 3 sees the enable three cycles
+       up to three cycles after the enable is seen low, against              ahead of the pins, and points to the framing table.
+       section 5.5's account of rule 3.
+S5     A kernel word reaches its bank two cycles after the radar   minor     Interface specification section 3.3 says so.
+       port takes the crossing write.
+S6     During the resend after a radar reset, STATUS reads 0x0009  minor     Section 3.2 gives 0x0001 once the radar domain is out of
+       with the radar domain out of reset and idle.                          reset and idle and no crossing or resend is pending.
+S7     Finding D3's disposition counts the allowance from          minor     The count of interface specification section 2.1
+       TREADY's first rise.                                                  supersedes it; D3 stays as recorded.
+S8     The model's late allowance of a source on the budget grid   minor     ``late_allowance`` refuses that source.
+       reads a mean that includes the first windows' catch-up
+       (814.3 cycles at four lanes, an allowance of 0).
+S9     The schedule figures of the documents, the three delays of  note      No change.
+       the RTL, the credit release, rule 2, the crossing and
+       resend bounds at any phase, WINDOWS, PENDING, the event
+       loss bound, the ring reset and the reset values of ID,
+       CTRL, CHIRP and WINDOWS, worked or run at both levels,
+       found no other fault.
+=====  ==========================================================  ========  ==========================================================

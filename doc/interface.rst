@@ -103,15 +103,20 @@ The engine adds no gaps of its own to a window beyond its pacing. F1
 follows the source's gaps, and every cycle by which a window's beats come
 late adds a cycle to that window's share of the schedule. The budgets of
 section 5 therefore hold while each window's 64 beats are taken within 76
-cycles at eight lanes and within 155 cycles at four lanes. The count starts
-with the fourth cycle before ``s_axis_tready`` first rises for the window's
-first beat, which is cycle 1, because a first beat offered only once the
-engine could take it waits those four cycles. At eight lanes this allows 8
-cycles of late beats, and at four lanes 24 cycles, or 12 missed beats of two
-cycles each. A source that already offers the next first beat while the
-engine could not yet take it loses none of the four cycles, and keeps 12
-cycles at eight lanes and 28 at four, the differences between the
-sustained rates and the budgets.
+cycles at eight lanes and within 155 cycles at four lanes, for a source that
+offers each first beat on the grid of the budget (section 5) or no later
+than the cycle in which the engine could take it. The count starts with the
+fourth cycle before ``s_axis_tready`` first rises for the window's first
+beat, which is cycle 1, because a first beat is taken no sooner than four
+cycles after its offer. At eight lanes this allows 8 cycles of late beats,
+and at four lanes 24 cycles, or 12 missed beats of two cycles each. A source
+that offers each first beat at least four cycles before the engine could
+take it, as a source that is always valid between windows does, keeps 12
+cycles at eight lanes and 28 at four, the differences between the sustained
+rates and the budgets. A source that holds a first beat back after the
+engine could take it, for example until it has seen an output TLAST or a
+register value, loses every cycle of that wait as well, and the count does
+not show them.
 
 2.2 Output stream
 -----------------
@@ -194,7 +199,8 @@ Address           Name     Access  Reset   Content
                                            0x0401 + 2i (imaginary part, commits)
 ================  =======  ======  ======  =============================================
 
-STATUS reads 0x0001 once the radar domain is out of reset and idle. At the
+STATUS reads 0x0001 once the radar domain is out of reset and idle and no
+crossing or resend is pending. At the
 nominal clocks WINDOWS shows a window within five ``ring_clk`` cycles of the
 ``clk`` edge at which the sink takes its TLAST beat, so a read whose data
 flit is sampled six or more ring cycles after that edge returns the new
@@ -234,9 +240,10 @@ write means that the node has taken it, and the node then completes the
 crossing by itself. Writes to ID and WINDOWS, reads of KERNEL and any
 access outside the map are answered with ERROR.
 
-At the nominal clocks a crossing write answered OK is applied in the radar
-domain within four ``clk`` cycles (26.7 ns) of the ring edge that takes its
-fourth flit, and STATUS.PENDING falls at the fifth ring edge after it. A
+At the nominal clocks the radar side takes a crossing write answered OK
+within four ``clk`` cycles (26.7 ns) of the ring edge that takes its fourth
+flit, and a kernel word reaches its bank two cycles later. STATUS.PENDING
+falls at the fifth ring edge after that edge. A
 crossing write whose frame starts six or more ring cycles after the frame
 of the crossing write before is therefore never answered RETRY on its
 account, while one that follows at the least frame spacing of five cycles

@@ -380,8 +380,8 @@ issuing and no F1 is under way, the scheduler chooses the next pass by these
 rules, in order:
 
 1. A pass that reads port A (F2 to I3) waits while a drain has reads left.
-   A pass that waits for a drain begins in the second cycle after the
-   drain's last read.
+   A pass that waits for a drain begins no earlier than the second cycle
+   after the drain's last read.
 2. If a window in flight other than the one that issued the last pass is
    ready, it runs next, so two windows alternate pass by pass.
 3. Otherwise, a new window starts if the engine is enabled, fewer than two
@@ -392,7 +392,10 @@ The cycles of these rules are those of the bank pins. The scheduler
 chooses three cycles ahead of the bank pins and sees ``s_axis_tvalid``
 through a register, so rule 3 counts a first beat as offered from the
 fourth cycle after it is first offered. An idle engine takes a first beat
-four cycles after its offer.
+four cycles after its offer. Rule 3 sees the enable three cycles ahead of
+the pins as well, so a first beat chosen while the engine was enabled is
+taken up to three cycles after the radar domain stops seeing the enable
+(interface specification, section 2.1).
 
 A window is ready when its previous pass ended at least ``L + 1`` cycles
 before. A new window is chosen in the cycle in which its first beat is
@@ -1119,8 +1122,8 @@ Passes F2 to I3 issue the halves of ``b`` = 0 to 63 in order, one half a
 cycle, so a pass takes 128 cycles. A pass of a window begins no earlier than
 ``L + 1 = 14`` cycles after the last issue (the odd half of butterfly 63) of
 that window's previous pass. The window rules of section 5.5 are unchanged,
-so a pass that waits for a drain also begins in the second cycle after the
-drain's last read.
+so a pass that waits for a drain also begins no earlier than the second
+cycle after the drain's last read.
 
 The drain reads the 256 bins in natural order, bins ``4 t`` to ``4 t + 3`` in
 beat ``t``, from four banks on port A, one beat a cycle from the cycle after
