@@ -159,6 +159,36 @@ first; with that change CI passed both on a clean clone and on a copy of
 its kept build folder (run record 12, section 5). No layout, bench or
 sign-off input changed.
 
+Corrections to the documents
+----------------------------
+
+After the release the documents were corrected to the window schedule as
+the RTL of both levels runs it (run record 13). The RTL, the layouts and
+the sign-off figures did not change. Two corrections change what a
+source may rely on:
+
+- A first beat is taken no sooner than four cycles after it is first
+  offered, so the source allowance of interface specification section 2.1
+  counts from the fourth cycle before ``s_axis_tready`` rises. A source
+  that offers each first beat no later than the engine could take it
+  keeps its budget with 8 cycles of late beats a window at eight lanes and
+  24 at four, not 12 and 28. One that offers it at least four cycles
+  earlier, as a source that is always valid between windows does, keeps 12
+  and 28, and one that holds a first beat back loses that wait as well.
+- At the budget rate a first beat waits at most 52 cycles at eight lanes
+  and 122 at four, not 48 and 114.
+
+The stream figures, the latencies and the sustained rates are unchanged.
+Of the crossing times that the interface specification now gives (section
+3.3), firmware must allow for one in particular: a crossing write whose
+frame follows the last crossing write's at the least spacing of five ring
+cycles is answered RETRY, and one six or more cycles after it is not. The
+documents also state the other points that they had left open: register
+values after a ring reset, crossing and resend times, when a window counts
+in WINDOWS, PENDING during a radar reset, continuous clocks, the events
+that a radar reset can lose, and a first beat that the scheduler chose
+before a disable.
+
 
 2. Release 1.4
 ==============

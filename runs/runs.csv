@@ -65,3 +65,7 @@ l4_spans_03,1f4eb22,signoff power,,,,,,,,czt_engine_l4 layout l4_y9: make power_
 signoff_16,1f4eb22,signoff,0.160,0.000,0.105,0,0,1968482,131990,czt_engine base of release 1.3 (DEF 86ca5519) in the release 1.5 run: SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 225.44 mW; run record 12
 signoff_17,1f4eb22,signoff,0.159,0.000,0.105,0,0,1968482,131990,czt_engine ECO'd layout of release 1.3 (DEF 10c0d843) in the release 1.5 run: SIGNOFF OPEN with mutants in control 12 of 20 (listed); power 225.46 mW; run record 12
 l4_signoff_05,1f4eb22,signoff,0.476,0.000,0.078,0,0,1392525,89823,czt_engine_l4 release 1.5 (DEF 3096d6c8) from a clean checkout with an empty build folder: SIGNOFF OPEN with mutants in control 11 of 20 (listed); power 111.49 mW; IR 0.147%; stage spread 0.254 ns; run record 12
+schedule_model_01,7227884,model,,,,,,,,window_figures of both levels from the schedule with the RTL's three delays: budget-rate waits 52 and 122 cycles; allowance 8 and 24 late cycles (12 and 28 with the next first beat offered four cycles ahead); run record 13
+budget_rtl_01,4d2cfcc,bench,,,,,,,,RTL of both levels with first beats on the budget grid over 20 and 24 windows (testbench copy outside the repository): waits and latencies equal to the model's window by window; run record 13
+crossing_rtl_01,4d2cfcc,bench,,,,,,,,crossing times of both tops at 14 clk phases (testbench outside the repository): write taken by the 3rd clk edge; PENDING 5 ring cycles; RETRY at frame spacing 5 only; resend within 18 ring cycles of rst_n rising; no event lost 80 ns before rst_n falls; run record 13
+mutants_retry_13,4d2cfcc,signoff mutants,,,,,,,,control rows tried again on a new machine with signoff 1.6d: czt_engine 12 of 20 with the same eight survivors; czt_engine_l4 10 of 20 with two proved equivalent; run record 13

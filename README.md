@@ -53,6 +53,13 @@ Closed in release 1.5:
 - the derivative's floorplan counts the spare clusters that its spares stage places
 - the SRAM estimate of both levels is a committed script (`make sram_estimate`), and each level's window is priced at its power window's own cycles
 
+Closed after release 1.5, in the documents alone (run record 13):
+
+- the specification, the interface specification and the integration notes give the window schedule as the RTL of both levels runs it: a first beat is taken four cycles after its offer, a pass that waits for a drain begins in the second cycle after its last read, and a drained slot is free for a first beat taken from the third cycle after it
+- the source allowance counts from the fourth cycle before `s_axis_tready` rises, 8 late cycles a window at eight lanes and 24 at four for a source that offers each first beat no later than the engine could take it (12 and 28 when it offers four cycles ahead, as an always-valid source does), and the budget-rate waits are 52 and 122 cycles; the reference model's window schedule gives every schedule figure of the documents from commit 4d2cfcc on, and the RTL of both levels gave the budget-rate waits window by window
+- register values after a ring reset, the crossing and resend times, when a window counts in WINDOWS, PENDING during a radar reset, continuous clocks and the events that a radar reset can lose are stated, each measured on the RTL of both levels
+- a review of the corrections found two major and six minor faults in their first draft, each fixed (design review record, section 17)
+
 Closed in release 1.4 and before: the derivative's first closure, the corrected spare-distance measure, the clock slew limits at every clock pin, the small-synthesis floorplan rules, the spare clusters, no clock gate on a trunk net, and R7 as a metal-only ECO with its own sign-off configuration; the items are listed in the release notes.
 
 Open:
@@ -62,6 +69,7 @@ Open:
 - Sign-off's power check counts each working bank access at its duty squared, because one net drives both the memory enable and the read or write enable. By the project's estimate (`make sram_estimate`) the sustained power is 17.4 mW higher at four lanes and 6.1 mW higher at eight, 128.9 and 231.6 mW. By the estimate the derivative's window costs 663.6 nJ against 599.0 nJ, so energy parity is not reached, and the eight-lane engine lies 0.3 mW over the bound of 231.3 mW that release 1.1 set by the command's method. The estimate is not a sign-off figure.
 - The derivative's enable registers that the clock tree stage moves beside their gates leave 35 scan hops over 300 um (each buffered, the longest 1353.6 um). The eight-lane chains, measured without change, have 79 hops over 150 um without a buffer.
 - The equivalence tool was never seen to find a counterexample on a bad ECO netlist; it ends with no answer, which counts as a failure. Tried again with four times the case's time budget (1200 s) and with an output port's buffer turned into an inverter, it ended with no answer both times, finding no relation between the registers; on the inverted output its diagnosis named the changed cell as a sure suspect (run record 12, section 6).
+- The budget-rate waits and the crossing times were measured on the RTL by benches outside the repository (run record 13), so no committed bench checks them; the model's tests check the schedule figures.
 - The other open items and known limitations are listed in the release notes.
 
 ## Four-lane derivative
@@ -99,7 +107,7 @@ Power is judged as for the eight-lane engine, in sustained operation from the fi
 
 ## Releases
 
-Each release is named by a commit whose CI passed, with the commit of its layouts. Release 1.0 is commit 1f1181d (layout of e0f39f3), release 1.1 commit 0b54e70 (layout of 4faa690), release 1.2 commit a7c221b (layout of b331956), and release 1.3 commit 6c11344 (base of 2c8fee5, ECO'd layout of 57fc076); each stays buildable from its commit. Release 1.4 is commit ec096d9: the base and ECO'd layout of release 1.3, byte for byte, and the derivative's closure of commit f282e67, whose flow is that of b37f489, the commit of its release run. Its README named b37f489, whose own CI failed on the derivative's tie distance until a later commit listed it. Release 1.5 is commit 9e99c5b, whose CI run by `.ci/run` passed both on a clean clone with an empty build folder and on a copy of CI's kept build folder (run record 12): the same eight-lane layouts and the derivative's second freeze and layout of commit 1f4eb22, the commit of its release run. The project's CI failed on the commit before it, b676c8e, at the derivative's probe mutants: its kept build folder still held a scheduler file of mutant 107 of the first freeze, which the mutant's run compiled beside the present RTL. Commit 9e99c5b empties each mutant's folder first and changes nothing that the layouts or the sign-off read; the commits after it change documents only. The release notes in `doc/` set each release against the one before.
+Each release is named by a commit whose CI passed, with the commit of its layouts. Release 1.0 is commit 1f1181d (layout of e0f39f3), release 1.1 commit 0b54e70 (layout of 4faa690), release 1.2 commit a7c221b (layout of b331956), and release 1.3 commit 6c11344 (base of 2c8fee5, ECO'd layout of 57fc076); each stays buildable from its commit. Release 1.4 is commit ec096d9: the base and ECO'd layout of release 1.3, byte for byte, and the derivative's closure of commit f282e67, whose flow is that of b37f489, the commit of its release run. Its README named b37f489, whose own CI failed on the derivative's tie distance until a later commit listed it. Release 1.5 is commit 9e99c5b, whose CI run by `.ci/run` passed both on a clean clone with an empty build folder and on a copy of CI's kept build folder (run record 12): the same eight-lane layouts and the derivative's second freeze and layout of commit 1f4eb22, the commit of its release run. The project's CI failed on the commit before it, b676c8e, at the derivative's probe mutants: its kept build folder still held a scheduler file of mutant 107 of the first freeze, which the mutant's run compiled beside the present RTL. Commit 9e99c5b empties each mutant's folder first and changes nothing that the layouts or the sign-off read; the commits after it change documents and the reference model's window schedule, whose test vectors are unchanged. The release notes in `doc/` set each release against the one before.
 
 ## Building and checking
 
