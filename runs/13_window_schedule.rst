@@ -179,7 +179,17 @@ waiting I3 begins in cycle 780 after a last read in 775. Both are
 corrected, with the minor points, and the RTL matched the model for every
 source that the reviewer ran.
 
-5. Not run or left open
+5. Continuous integration
+=========================
+
+``.ci/run`` on a clean clone of commit 6250a78, with an empty build folder
+and an empty HOME on a new machine, ended ``73 passed, 0 failed``, listed
+misses 0, in 100 min 55 s of its 180, beside the measurement and review
+benches and the mutant retries. The release DEFs compared 2 of 2 equal.
+The later commits change the model's late allowance, whose tests passed
+on a clean clone, and documents.
+
+6. Not run or left open
 =======================
 
 - No RTL, constraint, flow or layout changed, and no sign-off run was made

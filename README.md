@@ -111,7 +111,7 @@ Each release is named by a commit whose CI passed, with the commit of its layout
 
 ## Building and checking
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the unit benches, the project's checks on their bad inputs, the flow at full size through detailed routing and final timing with its layout checks, the clock slews and the area breakdown, the sign-off command's function checks with the placement and the goals, the removed-register and radar reset checks, the four-state reset check on the routed netlist, the power window, the flow's power figure and the equivalence proof of the routed netlist against the RTL. It then carries out the R7 ECO on the base that it built, checks its masks and its frozen base, proves the ECO'd netlist equal to the patched RTL and compares both routed DEFs with release 1.3's. Last it builds the four-lane derivative through detailed routing with its own checks, among them the scan hops of the routed layout, runs the sign-off command's function checks with its coverage and mutants, proves its routed netlist equal to its RTL, and writes its hand-off views with their checks. On a clean clone of commit 9e99c5b with an empty build folder it passed 73 steps in 76 minutes, and on a copy of CI's kept build folder in 58 minutes, the two runs side by side (run record 12).
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the model's tests, the unit benches, the project's checks on their bad inputs, the flow at full size through detailed routing and final timing with its layout checks, the clock slews and the area breakdown, the sign-off command's function checks with the placement and the goals, the removed-register and radar reset checks, the four-state reset check on the routed netlist, the power window, the flow's power figure and the equivalence proof of the routed netlist against the RTL. It then carries out the R7 ECO on the base that it built, checks its masks and its frozen base, proves the ECO'd netlist equal to the patched RTL and compares both routed DEFs with release 1.3's. Last it builds the four-lane derivative through detailed routing with its own checks, among them the scan hops of the routed layout, runs the sign-off command's function checks with its coverage and mutants, proves its routed netlist equal to its RTL, and writes its hand-off views with their checks. On a clean clone of commit 9e99c5b with an empty build folder it passed 73 steps in 76 minutes, and on a copy of CI's kept build folder in 58 minutes, the two runs side by side (run record 12). On a new machine, a clean clone of commit 6250a78 with an empty build folder passed 73 steps in 101 minutes, beside other runs (run record 13).
 
 | Target | What it does |
 |---|---|
