@@ -55,10 +55,10 @@ Closed in release 1.5:
 
 Closed after release 1.5, in the documents alone (run record 13):
 
-- the specification, the interface specification and the integration notes give the window schedule as the RTL of both levels runs it: a first beat is taken four cycles after its offer, a pass that waits for a drain begins in the second cycle after its last read, and a drained slot is free for a first beat taken from the third cycle after it
-- the source allowance counts from the fourth cycle before `s_axis_tready` rises, 8 late cycles a window at eight lanes and 24 at four for a source that offers each first beat no later than the engine could take it (12 and 28 when it offers four cycles ahead, as an always-valid source does), and the budget-rate waits are 52 and 122 cycles; the reference model's window schedule gives every schedule figure of the documents from commit 4d2cfcc on, and the RTL of both levels gave the budget-rate waits window by window
-- register values after a ring reset, the crossing and resend times, when a window counts in WINDOWS, PENDING during a radar reset, continuous clocks and the events that a radar reset can lose are stated, each measured on the RTL of both levels
-- a review of the corrections found two major and six minor faults in their first draft, each fixed (design review record, section 17)
+- the window schedule as the RTL of both levels runs it: when a first beat is taken, when a pass that waits for a drain begins, when a drained slot is free for a new window and when a drain read may use a beat's credit (specification sections 5.5 and 5.6, interface specification sections 2.1 and 5)
+- the source allowance, the first pair of a stream and the budget-rate waits (interface specification sections 2.1 and 5, integration notes section 11.3); the reference model's window schedule gives the schedule figures of the documents, and the model's tests check them
+- register values after a ring reset, the crossing and resend times, when a window counts in WINDOWS, PENDING during a radar reset, continuous clocks, the events that a radar reset can lose and a first beat that the scheduler chose before a disable (specification sections 6.1 and 6.4, interface specification sections 2.1, 3.2, 3.3 and 4, integration notes section 3)
+- the review of these corrections, with each finding and what was done about it, is section 17 of the design review record, and the release notes of release 1.5 say what a source may now rely on
 
 Closed in release 1.4 and before: the derivative's first closure, the corrected spare-distance measure, the clock slew limits at every clock pin, the small-synthesis floorplan rules, the spare clusters, no clock gate on a trunk net, and R7 as a metal-only ECO with its own sign-off configuration; the items are listed in the release notes.
 
