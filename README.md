@@ -69,7 +69,7 @@ Open:
 - Sign-off's power check counts each working bank access at its duty squared, because one net drives both the memory enable and the read or write enable. By the project's estimate (`make sram_estimate`) the sustained power is 17.4 mW higher at four lanes and 6.1 mW higher at eight, 128.9 and 231.6 mW. By the estimate the derivative's window costs 663.6 nJ against 599.0 nJ, so energy parity is not reached, and the eight-lane engine lies 0.3 mW over the bound of 231.3 mW that release 1.1 set by the command's method. The estimate is not a sign-off figure.
 - The derivative's enable registers that the clock tree stage moves beside their gates leave 35 scan hops over 300 um (each buffered, the longest 1353.6 um). The eight-lane chains, measured without change, have 79 hops over 150 um without a buffer.
 - The equivalence tool was never seen to find a counterexample on a bad ECO netlist; it ends with no answer, which counts as a failure. Tried again with four times the case's time budget (1200 s) and with an output port's buffer turned into an inverter, it ended with no answer both times, finding no relation between the registers; on the inverted output its diagnosis named the changed cell as a sure suspect (run record 12, section 6).
-- The budget-rate waits and the crossing times were measured on the RTL by benches outside the repository (run record 13), so no committed bench checks them; the model's tests check the schedule figures.
+- No committed bench checks the budget-rate waits or the crossing times on the RTL; they were measured by benches outside the repository (run record 13).
 - The other open items and known limitations are listed in the release notes.
 
 ## Four-lane derivative
